@@ -1,0 +1,722 @@
+Amesbury-SEM interface
+======================
+
+Amesbury-SEM is the subscriber session emulator of a four-port 100GbE access
+tester. On each port it plays up to 1,024 PPPoE or DHCP clients against a real
+access concentrator or DHCP server. You start and stop clients over APB, and the
+emulator runs discovery, negotiation, renewal and retries by itself. This
+document gives what you see at the ports and registers, fully enough to verify
+the design from. The specification gives the structure and timing behind it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk_core``
+     - in
+     - 830.08 MHz, clocks the streams, the partitions, the lookup table, the
+       timer wheels and the capture bus
+   * - ``clk_apb``
+     - in
+     - 100 MHz, asynchronous to ``clk_core``, clocks the APB port
+   * - ``rst_core_n``
+     - in
+     - asynchronous at the pin, active low, resets all ``clk_core`` logic
+   * - ``rst_apb_n``
+     - in
+     - asynchronous at the pin, active low, resets the APB port
+
+Each reset must stay asserted for its minimum length, given in the
+specification (section Resets). After ``rst_core_n`` is released the design
+clears its memories. The lookup table takes 2,048 ``clk_core`` cycles and the
+contexts and timer wheels take 256. Until then ``rxN_tready`` stays low and APB
+accesses to ``clk_core`` logic end with ``apb_pslverr``. Read ``STATUS`` to see
+when the sweep is done.
+
+Port streams
+------------
+
+Each port ``N`` (0 to 3) has one AXI4-Stream receive and one transmit channel of
+128-bit beats on ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``rxN_tdata[127:0]``
+     - in
+     - frame bytes, byte ``n`` of a beat in bits ``8n+7:8n``
+   * - ``rxN_tkeep[15:0]``
+     - in
+     - byte enables, contiguous from bit 0, all ones except in the last beat
+   * - ``rxN_tlast``
+     - in
+     - last beat of a frame
+   * - ``rxN_tuser``
+     - in
+     - frame error, read in the last beat
+   * - ``rxN_tvalid``, ``rxN_tready``
+     - in, out
+     - handshake
+   * - ``txN_tdata[127:0]``, ``txN_tkeep[15:0]``, ``txN_tlast``
+     - out
+     - as on receive
+   * - ``txN_tvalid``, ``txN_tready``
+     - out, in
+     - handshake
+
+The first byte on the wire is the first destination MAC byte, in
+``tdata[7:0]`` of the first beat. The stream carries no frame check sequence,
+because the port MAC adds and strips it. A transmitted frame is padded with zero
+bytes to 60 bytes. The transmitter keeps ``tdata``, ``tkeep`` and ``tlast`` stable
+while ``tvalid`` is high and ``tready`` is low, as AXI4-Stream requires.
+
+Received frames
+~~~~~~~~~~~~~~~
+
+The receiver accepts one optional 802.1Q tag with any VID. It recognises the
+frames below and drops all others, counting them in ``RX_DROPPED``. A frame is
+also dropped when ``tuser`` is set in its last beat, when it is too short for its
+headers, when its IPv4 header checksum is wrong, or when its AC-Cookie is longer
+than 8 bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Match
+     - Fields taken
+   * - PADO, PADS, PADT
+     - EtherType 0x8863, version and type 0x11, code 0x07, 0x65, 0xA7
+     - session ID, AC-Cookie tag (0x0104)
+   * - LCP Configure-Request, Configure-Ack, Echo-Request, Terminate-Request
+     - EtherType 0x8864, protocol 0xC021, code 1, 2, 9, 5
+     - identifier, MRU option (1), Magic-Number option (5)
+   * - IPCP Configure-Request, Configure-Nak, Configure-Ack
+     - EtherType 0x8864, protocol 0x8021, code 1, 3, 2
+     - identifier, IP-Address option (3)
+   * - DHCP OFFER, ACK, NAK
+     - EtherType 0x0800, UDP to port 68, BOOTP op 2, option 53 = 2, 5, 6
+     - xid, yiaddr, options 54 (server identifier), 58 (T1) and 51 (lease time)
+
+Tags and options may appear in any order. The receiver reads the first 64 bytes
+of the tag or option area and ignores what follows. A PPPoE frame belongs to the
+client whose MAC is the destination address, and a DHCP frame to the client whose
+MAC is in ``chaddr``. The renewal time is T1 from option 58, or half the lease
+time from option 51, or 32,767 ticks when neither is present. It is converted to
+ticks with ``TICKS_PER_SECOND`` and saturates at 32,767 ticks.
+
+Transmitted frames
+~~~~~~~~~~~~~~~~~~
+
+Every transmitted frame has the client's MAC as source address, and an 802.1Q
+tag when ``VLAN.ENABLE`` is set. The access concentrator's MAC, the DHCP server's
+MAC and the server's address come from the peer registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Destination
+     - Contents
+   * - PADI
+     - broadcast
+     - code 0x09, session 0, Service-Name (empty), Host-Uniq (2 bytes, context index)
+   * - PADR
+     - AC MAC
+     - code 0x19, session 0, Service-Name, Host-Uniq, AC-Cookie as received in the PADO
+   * - PADT
+     - AC MAC
+     - code 0xA7, the session ID, no tags
+   * - LCP Configure-Request
+     - AC MAC
+     - identifier = transaction counter, MRU 1492, own Magic-Number
+   * - LCP Configure-Ack
+     - AC MAC
+     - the peer's identifier, its MRU and Magic-Number options echoed
+   * - LCP Echo-Reply, Terminate-Ack
+     - AC MAC
+     - the peer's identifier; Echo-Reply carries the own Magic-Number
+   * - IPCP Configure-Request
+     - AC MAC
+     - identifier = transaction counter, IP-Address option with the context's address
+   * - IPCP Configure-Ack
+     - AC MAC
+     - the peer's identifier and its IP-Address option
+   * - DHCP DISCOVER
+     - broadcast
+     - from 0.0.0.0 to 255.255.255.255, broadcast flag, option 53 = 1
+   * - DHCP REQUEST
+     - broadcast
+     - as DISCOVER, option 53 = 3, 50 (offered address), 54 (server)
+   * - DHCP REQUEST (renewal)
+     - server MAC
+     - from the leased address to the server, ``ciaddr`` set, option 53 = 3
+   * - DHCP RELEASE
+     - server MAC
+     - from the leased address to the server, ``ciaddr`` set, option 53 = 7, 54
+
+PPPoE session frames carry code 0x00 and the session ID. The own Magic-Number is
+``{16'h5E5E, 6'b0, context}``. The DHCP frames carry TTL 64, a correct IPv4 header
+checksum, UDP checksum 0, ``xid = {transaction counter[6:0], context[9:0], 15'b0}``,
+and a BOOTP message padded to 300 bytes. A DHCP reply whose ``xid`` differs from
+the client's current one is dropped. When LCP opens on the emulator's own
+Configure-Ack, the Configure-Ack and the first IPCP Configure-Request leave back
+to back.
+
+Capture bus
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``capture_in_data[511:0]``, ``capture_in_side[63:0]``
+     - in
+     - traffic generator capture bus, west edge
+   * - ``capture_out_data[511:0]``, ``capture_out_side[63:0]``
+     - out
+     - the same bus, east edge
+
+``capture_out`` equals ``capture_in`` exactly three ``clk_core`` cycles earlier,
+in every cycle. The bus has no reset and no handshake, so it passes through
+during either reset too.
+
+APB
+---
+
+The APB port is an APB3 slave on ``clk_apb`` with a 16-bit byte address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - APB control
+   * - ``apb_paddr[15:0]``, ``apb_pwdata[31:0]``
+     - in
+     - byte address (bits 1:0 ignored) and write data
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - read data, completion and error
+
+Only ``SCRATCH`` lives on ``clk_apb``. Every other register is on ``clk_core``,
+and the access crosses over a request and acknowledge handshake, so it takes
+several ``clk_apb`` cycles. An access completes with ``apb_pslverr`` set, and has
+no effect, when its address is unmapped or when the ``clk_core`` logic behind it
+is in reset or in its memory sweep. If ``rst_apb_n`` is asserted during an access,
+the access is abandoned. A write may or may not have taken effect, read data
+that arrives late is discarded, and the next access after the reset is not
+affected.
+
+Address map
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Block
+   * - 0x0000 to 0x0FFF
+     - top registers
+   * - 0x1000 to 0x1FFF
+     - port 0 registers, at 0x1000 + 4 x word address
+   * - 0x2000, 0x3000, 0x4000
+     - ports 1, 2 and 3, likewise
+   * - others
+     - unmapped, ``apb_pslverr``
+
+Top registers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x5E0A_0100
+     - design identifier
+   * - 0x0004
+     - ``TICK_CYCLES``
+     - RW
+     - 1000
+     - ``clk_core`` cycles per timer tick
+   * - 0x0008
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 lookup sweep done, bits 4:1 wheel sweeps done, bits 8:5 partitions ready
+   * - 0x0010
+     - ``LOOKUPS``
+     - RO
+     - 0
+     - lookups served
+   * - 0x0014
+     - ``INSERTS``
+     - RO
+     - 0
+     - inserts done
+   * - 0x0018
+     - ``INSERT_FULL``
+     - RO
+     - 0
+     - inserts refused because the set was full
+   * - 0x001C
+     - ``DELETES``
+     - RO
+     - 0
+     - deletes done
+   * - 0x0020
+     - ``SCRATCH``
+     - RW
+     - 0
+     - on ``clk_apb``, reset by ``rst_apb_n`` alone
+
+Port registers
+~~~~~~~~~~~~~~
+
+Each port's context engine holds the registers below. Word addresses are given;
+the byte address is 0x1000 x (N + 1) + 4 x word address, with the word address
+in bits 11:2 of ``apb_paddr``. Counters are 32 bits,
+saturate, and are cleared by ``rst_core_n`` only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``CONTROL``
+     - RW
+     - 0
+     - bit 0 receive enable
+   * - 0x001
+     - ``CLIENT_MAC_HI``
+     - RW
+     - 0
+     - bits 15:0 client MAC bits 47:32, for the next command
+   * - 0x002
+     - ``CLIENT_MAC_LO``
+     - RW
+     - 0
+     - client MAC bits 31:0
+   * - 0x003
+     - ``CLIENT_CMD``
+     - RW
+     - 0
+     - a write issues a command: bits 31:30 action (1 start PPPoE, 2 start DHCP,
+       3 stop), bits 9:0 context index
+   * - 0x004, 0x005
+     - ``AC_MAC_HI``, ``AC_MAC_LO``
+     - RW
+     - 0
+     - access concentrator MAC, learned from the first accepted PADO
+   * - 0x006
+     - ``SERVER_IP``
+     - RW
+     - 0
+     - DHCP server address, learned from the first accepted OFFER
+   * - 0x007, 0x008
+     - ``SERVER_MAC_HI``, ``SERVER_MAC_LO``
+     - RW
+     - 0
+     - DHCP server or relay MAC, learned with ``SERVER_IP``
+   * - 0x009
+     - ``RETRY``
+     - RW
+     - 0x308
+     - bits 7:0 retry interval in ticks, bits 10:8 most retries
+   * - 0x00A
+     - ``VLAN``
+     - RW
+     - 0
+     - bit 12 enable, bits 11:0 VID of transmitted frames
+   * - 0x00B
+     - ``TICKS_PER_SECOND``
+     - RW
+     - 4
+     - bits 7:0, converts the DHCP renewal time to ticks
+   * - 0x00C
+     - ``CURRENT_TICK``
+     - RO
+     - 0
+     - the tick count last received from the timer wheel
+   * - 0x010
+     - ``RX_FRAMES``
+     - RO
+     - 0
+     - frames received
+   * - 0x011
+     - ``RX_DROPPED``
+     - RO
+     - 0
+     - frames dropped by the receiver
+   * - 0x012
+     - ``TX_FRAMES``
+     - RO
+     - 0
+     - frames sent
+   * - 0x013
+     - ``LOOKUP_MISS``
+     - RO
+     - 0
+     - frames for no known client
+   * - 0x014
+     - ``MAC_MISMATCH``
+     - RO
+     - 0
+     - lookup hits whose stored MAC differed, and frames for idle clients
+   * - 0x015
+     - ``INSERT_FAILED``
+     - RO
+     - 0
+     - sessions failed because their lookup set was full
+   * - 0x016
+     - ``SESSIONS_UP``
+     - RO
+     - 0
+     - sessions that reached PPP up or DHCP bound
+   * - 0x017
+     - ``RETRIES``
+     - RO
+     - 0
+     - retransmissions after a timeout
+   * - 0x018
+     - ``TIMEOUTS``
+     - RO
+     - 0
+     - sessions failed after the last retry
+   * - 0x019
+     - ``STALE_EVENTS``
+     - RO
+     - 0
+     - timer events for clients with no outstanding timer entry
+
+A peer register is learned only while it has not been set. A write over APB
+sets it, and only ``rst_core_n`` clears it.
+
+Client commands
+~~~~~~~~~~~~~~~
+
+Write ``CLIENT_MAC_HI`` and ``CLIENT_MAC_LO``, then ``CLIENT_CMD``. A start on a
+client that is idle or failed sets up its context, inserts its key into the
+lookup table and sends PADI or DISCOVER. A start on any other client is ignored.
+A stop sends PADT for a PPPoE client with a session, or RELEASE for a bound DHCP
+client, removes the key and makes the client idle. A command and a received
+frame for one client are applied in the order in which they reach the context
+pipeline, and each sees the other's result.
+
+Client behaviour
+----------------
+
+A client is one context, 0 to 1,023 on each port. Its state changes as below; a
+frame or event not listed for a state is ignored. Every step that sends a
+request also sets a deadline of ``CURRENT_TICK`` + ``RETRY.INTERVAL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Event
+     - Action, next state
+   * - PADI sent
+     - PADO
+     - learn AC MAC, send PADR; PADR sent
+   * - PADR sent
+     - PADS
+     - keep the session ID, send LCP Configure-Request; LCP request sent
+   * - LCP request sent
+     - LCP Configure-Ack
+     - LCP ack received
+   * - LCP request sent
+     - LCP Configure-Request
+     - send Configure-Ack; LCP ack sent
+   * - LCP ack received
+     - LCP Configure-Request
+     - send Configure-Ack and IPCP Configure-Request; IPCP request sent
+   * - LCP ack sent
+     - LCP Configure-Ack
+     - send IPCP Configure-Request; IPCP request sent
+   * - IPCP request sent or IPCP ack sent
+     - IPCP Configure-Nak
+     - take the address, send IPCP Configure-Request again
+   * - IPCP request sent
+     - IPCP Configure-Ack
+     - IPCP ack received
+   * - IPCP request sent
+     - IPCP Configure-Request
+     - send IPCP Configure-Ack; IPCP ack sent
+   * - IPCP ack received
+     - IPCP Configure-Request
+     - send IPCP Configure-Ack; PPP up
+   * - IPCP ack sent
+     - IPCP Configure-Ack
+     - PPP up
+   * - LCP open or PPP up
+     - LCP Echo-Request
+     - send Echo-Reply
+   * - any PPPoE state after PADR sent
+     - LCP Terminate-Request
+     - send Terminate-Ack, remove the key; idle
+   * - any PPPoE state
+     - PADT
+     - remove the key; idle
+   * - selecting
+     - OFFER
+     - learn the server, take the address, send REQUEST; requesting
+   * - requesting or renewing
+     - ACK
+     - take the address, deadline = now + renewal time; bound
+   * - requesting or renewing
+     - NAK
+     - new transaction, send DISCOVER; selecting
+   * - bound
+     - deadline
+     - new transaction, send the renewal REQUEST; renewing
+   * - any waiting state
+     - deadline, retries left
+     - send the last request again (a PADR timeout restarts from PADI)
+   * - any waiting state
+     - deadline, no retries left
+     - remove the key; failed
+   * - any state
+     - lookup set full on insert
+     - failed
+
+Counting ``SESSIONS_UP`` happens on entering PPP up, and on entering bound from
+requesting.
+
+Channels between the top and a partition
+----------------------------------------
+
+Each context engine partition ``ctx_engine`` talks to the top over three
+valid/ready channels on ``clk_core``. A transfer happens in a cycle where both
+valid and ready are high. Every partition output comes straight from a flop,
+and every input goes straight into a flop, except ``tx_tready`` and
+``req_ready``, which load the channel's output register directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk_core``, ``rst_core_n``
+     - in
+     - clock, and the reset from a top register
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, in, out
+     - scan
+   * - ``rx_*``, ``tx_*``
+     - as at the top
+     - the port's streams
+   * - ``req_valid``, ``req_ready``, ``req_data[111:0]``
+     - out, in, out
+     - requests to the top
+   * - ``rsp_valid``, ``rsp_ready``, ``rsp_data[31:0]``
+     - in, out, in
+     - results and timer events from the top
+   * - ``cmd_valid``, ``cmd_ready``, ``cmd_data[31:0]``
+     - in, out, in
+     - register commands from the top
+
+Request word
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 111:108
+     - ``op``
+     - 1 lookup, 2 insert, 3 delete, 4 timer arm, 5 read data
+   * - 107:104
+     - ``tag``
+     - window entry of a lookup, returned with its result
+   * - 103:102
+     - ``key_type``
+     - 1 PPPoE, 2 DHCP
+   * - 101:54
+     - ``mac``
+     - client MAC
+   * - 53:44
+     - ``ctx``
+     - context index (insert, delete, timer arm)
+   * - 43:12
+     - ``data``
+     - read data, or the deadline tick in bits 27:12 for a timer arm
+   * - 11:0
+     - ``addr``
+     - word address of read data
+
+Response word
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Lookup, insert, delete outcome
+     - Timer event and tick
+   * - 31:28
+     - kind: 1 hit, 2 miss, 3 inserted, 4 already present, 5 set full,
+       6 deleted, 7 delete missed
+     - kind: 8 timer event, 9 tick
+   * - 27:24
+     - ``tag``
+     - zero
+   * - 23:14
+     - ``ctx``: the stored index of a hit or present entry, else the request's
+     - bits 25:16 ``ctx`` of a timer event
+   * - 13:0
+     - zero
+     - bits 15:0 tick count
+
+Command word
+~~~~~~~~~~~~
+
+A register write is two command words, the address word with ``op`` = 1
+followed by the data word. A read is one word with ``op`` = 2, answered by one
+request word with ``op`` = 5 carrying the data and the word address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:28
+     - ``op``: 1 write, 2 read
+   * - 27:12
+     - zero
+   * - 11:0
+     - word address
+
+Stored formats
+--------------
+
+Context word (128 bits, one per client)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 127:80
+     - client MAC
+   * - 79:75
+     - state: 0 idle, 1 PADI sent, 2 PADR sent, 3 LCP request sent, 4 LCP ack
+       received, 5 LCP ack sent, 6 IPCP request sent, 7 IPCP ack received, 8 IPCP
+       ack sent, 9 PPP up, 16 selecting, 17 requesting, 18 bound, 19 renewing,
+       31 failed
+   * - 74:59
+     - PPPoE session ID
+   * - 58:27
+     - leased or negotiated IPv4 address
+   * - 26:20
+     - transaction counter
+   * - 19
+     - timer entry outstanding
+   * - 18:16
+     - retries
+   * - 15:0
+     - deadline tick
+
+Lookup entry (39 bits, 2,048 per way, four ways)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 38
+     - valid
+   * - 37:36
+     - key type
+   * - 35:34
+     - port
+   * - 33:24
+     - context index
+   * - 23:0
+     - signature
+
+The key is ``{port, key type, MAC}``. The signature and the set index of way
+``w`` (0 to 3) are
+
+.. code-block:: text
+
+   upper     = {port, key_type, mac[47:11]}                    (41 bits)
+   top       = upper[40:24]                                    (17 bits)
+   signature = upper[23:0] ^ {top, top[16:10]} ^ {top[6:0], top}
+   rotated_w = signature rotated left by 6 x w bits            (24 bits)
+   set_w     = mac[10:0] ^ rotated_w[10:0] ^ rotated_w[21:11]
+
+A lookup hits in a way whose entry is valid and whose signature, key type and
+port match. The partition confirms every hit against the MAC in the context.
+
+Timer slot word (64 bits, 256 per port)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:61
+     - number of entries, 0 to 5
+   * - 60:50
+     - zero
+   * - 49:0
+     - five context indices, entry ``i`` in bits ``10i+9:10i``
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Back-to-back frames to one context
+     - processed in arrival order, each sees the previous one's update
+   * - A timer event and a frame for one context
+     - processed in the order in which they enter the context pipeline, each
+       sees the other's update; the order between them is free
+   * - A register command and a frame for one context
+     - likewise, in pipeline order; the order between them is free
+   * - Inserts from two ports into one set
+     - served in arbiter order; the second sees the first's write and takes
+       another way, or is refused with set full
+   * - An insert and a lookup of one set
+     - the lookup that follows the insert waits until the write is done and
+       sees the new entry; a lookup granted before the insert does not
+   * - Arms to one slot in consecutive cycles
+     - each sees the other's count; a full slot passes the arm to the next slot
+       with room, which fires late
+   * - An APB access during ``rst_core_n`` or the sweep
+     - ends with ``apb_pslverr``, no effect
+   * - An APB access during ``rst_apb_n``
+     - abandoned; late read data is discarded and the next access is correct
+   * - Two commands to one client
+     - applied in the order written

@@ -1,0 +1,379 @@
+Amesbury-SEM specification
+==========================
+
+Amesbury-SEM emulates PPPoE and DHCP subscribers on the four 100GbE ports of an
+access tester. Each port has a context engine partition that parses the
+received control frames, finds the client's context, runs the session state
+machines and builds the reply. The top level holds the shared lookup table, one
+timer wheel per port, the arbitration between the partitions, the APB registers
+and a pass-through capture bus for the traffic generator. The design is built in
+ASAP7 at 830.08 MHz. What is seen at the ports and registers is given in the
+interface document (Amesbury-SEM interface); this document gives the structure,
+the timing and the floorplan behind it.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+   * - top
+     - ``amesbury_sem``
+     - 1
+     - 17,000 own, 129,000 with the partitions
+   * - partition
+     - ``ctx_engine``
+     - ``u_ctx0`` to ``u_ctx3``
+     - 28,000
+
+The partition is hardened once and placed four times. It is instantiated with
+no parameter override, so all four copies are identical and none knows its port
+number. The top appends the port number wherever it matters (the lookup key).
+
+Partition units, in the order of a received frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``rx_parser``
+     - Ethernet, an optional VLAN tag, PPPoE discovery and session (LCP,
+       IPCP), IPv4, UDP and DHCP fields from 128-bit beats, into a frame
+       descriptor and a lookup key
+   * - ``ctx_pipe``
+     - the window of in-flight frames and the read-modify-write pipeline over
+       1,024 contexts in four 256 x 128 SRAMs
+   * - ``event_queue``
+     - merges looked-up frames, timer events, insert outcomes and client
+       commands into the pipeline, one a cycle at most
+   * - ``session_fsm``
+     - the session update: PPPoE discovery, LCP, IPCP, DHCP with renewal,
+       retries and deadlines
+   * - ``tx_builder``
+     - builds the replies and requests, with the IPv4 header checksum
+   * - ``req_mux``, ``rsp_demux``, ``cmd_decode``
+     - the three channels to the top, the port registers and counters
+   * - ``peer_regs``
+     - access concentrator MAC, DHCP server address and MAC
+
+Top units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``req_station``
+     - one above each partition: registers its requests, sends timer arms to
+       the port's wheel and read data to the APB bridge
+   * - ``req_arbiter``
+     - round robin over the four lookup streams, with admission by result
+       buffer credits
+   * - ``lookup_table``
+     - hash and 4-way lookup, insert and delete over four 2048 x 39 SRAMs
+   * - ``rsp_router``
+     - one per port: result buffer and merge of results, timer events and
+       ticks into the response channel
+   * - ``timer_wheel``
+     - one per port: 256 slots of up to five context indices in a 256 x 64
+       SRAM
+   * - ``tick_gen``
+     - the tick count, every ``TICK_CYCLES`` cycles
+   * - ``apb_regs``, ``apb_bridge``
+     - the APB slave on ``clk_apb`` and the crossing to ``clk_core``
+   * - ``capture_pipe``
+     - three register stages on the 576-bit capture bus
+
+Every SRAM, clock gate and synchronizer is behind a wrapper
+(``sram_256x128``, ``sram_2048x39``, ``sram_256x64``, ``clock_gate``,
+``sync_bit``, ``reset_sync``), so that a change of macro or cell touches one
+file.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Drives
+   * - ``clk_core``
+     - 1.205 ns (830.08 MHz)
+     - all logic except the APB slave
+   * - ``clk_apb``
+     - 10 ns, asynchronous
+     - the APB slave and its half of the crossing
+
+The ``clk_core`` period is the 128-bit word clock of the 106.25 Gb/s port lanes.
+Uncertainty is 36 ps for setup and 8 ps for hold. Setup and hold are signed off
+at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation on cells and
+nets, and hold also at the fast corner. The SRAMs have a typical timing view
+only, so they get a 10% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Constraints
+     - Case analysis
+     - Clocks
+   * - ``func``
+     - ``constraints/NAME.func.sdc``
+     - ``scan_en`` = 0
+     - ``clk_core`` 1.205 ns, ``clk_apb`` 10 ns
+   * - ``shift``
+     - ``constraints/NAME.shift.sdc``
+     - ``scan_en`` = 1
+     - both clocks 10 ns
+
+The layout flow reads ``constraints/NAME.flow.sdc``, which leaves ``scan_en``
+free, so that shift paths get hold repair too. At-speed capture is timed by
+``func``.
+
+The only crossings are the APB bridge's request and acknowledge, each through a
+two-stage synchronizer, with the request's address and data held stable while
+the request is high, and the two asynchronous reset inputs. Each is bounded to
+one ``clk_core`` period (1.205 ns) by a maximum delay that ignores clock
+latency, so the data held behind a request is settled before the synchronized
+request is seen.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_apb_n`` are active low and asynchronous at the pins.
+Each goes through a two-stage reset synchronizer into its own domain, and every
+flop of that domain uses the result as a synchronous reset. The top sends the
+synchronized ``clk_core`` reset to each partition from a register placed near
+it, and the partition registers it once more.
+
+Each reset must be asserted for at least 40 ns, alone or together. That is four
+``clk_apb`` cycles and 34 ``clk_core`` cycles, which covers the two synchronizer
+stages, the two register stages to the partitions, and the handshake of the
+crossing in either direction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_core_n`` alone
+     - Every ``clk_core`` flop resets. The contexts and wheels are swept for
+       256 cycles and the lookup table for 2,048. Until the sweep ends,
+       ``rxN_tready`` is low and APB accesses to ``clk_core`` registers end
+       with ``apb_pslverr``. An access in flight when the reset arrives ends
+       with ``apb_pslverr``. ``SCRATCH`` keeps its value.
+   * - ``rst_apb_n`` alone
+     - The APB slave resets and ``SCRATCH`` clears. Sessions keep running. An
+       access in flight is abandoned: the ``clk_core`` half sees its request
+       fall before its acknowledge, aborts, and discards late read data.
+   * - both
+     - as both of the above
+
+No port accepts a transfer while the logic behind it is in reset or in its
+memory sweep.
+
+Lookup round trip
+-----------------
+
+A received frame takes a window entry when its descriptor is accepted. The key
+register (the flop behind ``req_data``) sends the lookup, and the result
+returns to the result register (the flop behind ``rsp_data``). The round trip
+has seven stations, against a limit of 11 cycles for the farthest partition
+without contention.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Where
+   * - 0
+     - partition key register
+     - partition, north edge
+   * - 1
+     - ``req_station``
+     - top, above the partition
+   * - 2
+     - lookup ingress after the arbiter
+     - top, middle of the die
+   * - 3
+     - hash result, which is the SRAM address
+     - beside the lookup SRAMs
+   * - 4
+     - SRAM read data
+     - beside the lookup SRAMs
+   * - 5
+     - way compare and result
+     - beside the lookup SRAMs
+   * - 6
+     - ``rsp_router`` station
+     - top, above the partition
+   * - 7
+     - partition result register
+     - partition, north edge
+
+The two long hops, from the station to the ingress and from the result to the
+station, cross up to half the die width (about 330 um) in one cycle each.
+
+Window and throughput
+---------------------
+
+Each partition must accept one minimum-size frame (64 bytes, 4 beats) every 5
+cycles on all four ports at once, including back-to-back frames to one context.
+A frame holds its window entry from the key register to the write-back of its
+context. ``WINDOW_DEPTH`` entries are in the window, and frames may use all but
+one. The last entry is reserved for timer events, insert outcomes and client
+commands, which hold an entry only from issue to write-back and never wait on
+the lookup pipeline. A client command does not hold its entry while its insert
+is in flight, because the insert outcome returns as an event of its own.
+
+With an entry held for ``H`` cycles, depth ``D`` sustains one frame every
+``H / (D - 1)`` cycles. ``model/sizing.py`` computes the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Depth
+     - Cycles per frame at H = 28
+     - at H = 35
+   * - 4
+     - 9.3
+     - 11.7
+   * - 8
+     - 4.0
+     - 5.0
+   * - 12
+     - 2.5
+     - 3.2
+
+Timer events, ticks and insert outcomes go into a four-entry event buffer in
+``rsp_demux``, outside the window, so a result is never blocked behind an event
+that waits for a window entry. The top admits a lookup only when its port's
+result buffer has a free place, so the shared lookup pipeline never waits on
+one port.
+
+Context pipeline
+----------------
+
+The pipeline reads a context, forwards newer values of the same context from the
+in-flight stages through a 128-bit mux, confirms the stored MAC, runs the
+session update and writes the context back. Events for one context are applied
+in issue order, and each sees the previous one's update, whether it is a frame,
+a timer event or a command. Every hash hit is confirmed against the MAC in the
+context, and a mismatch is counted and dropped.
+
+Timers
+------
+
+Each port has a wheel of 256 slots, and each slot holds up to five context
+indices. The tick generator counts ``TICK_CYCLES`` cycles per tick. At every tick
+each wheel reads the slot of the new tick count, sends a timer event with the
+tick count for each index in it, clears the slot, and sends the tick count to
+its partition. The partition computes every deadline from the last tick count
+it received, so a client started after a long idle time gets a correct deadline.
+
+A context has at most one outstanding wheel entry, recorded in its ``armed``
+bit. An arm for deadline ``D`` at tick ``T`` goes to slot ``D`` if ``D - T`` is
+between 1 and 255, to slot ``T + 1`` if it is not positive, and to slot
+``T + 255`` if it is further. A timer event that arrives before the deadline
+re-arms for the time that remains, so a deadline may lie many turns ahead. The
+deadline field has 16 bits and is compared as a serial number, so a deadline can
+be at most 32,767 ticks ahead. With a T1 of 1,800 s, the tick must therefore be
+at least 55 ms. An arm to a full slot takes the next slot with room and fires
+late. The wheel takes arms while its events wait to go out.
+
+Lookup table
+------------
+
+The top appends the requesting port to the key, so one MAC on two ports gives
+two entries. Each of the four ways has its own set index, the low 11 MAC bits
+XOR a rotation of the key's 24-bit signature (the interface document gives the
+functions). A contiguous block of one port's MACs therefore never shares a set
+within a way. An insert takes the lowest free way of its four places. Insert and
+delete read and then write, so each takes two pipeline slots, and a later
+operation on a set that is being written waits. ``model/sizing.py`` gives the
+number of keys refused for 4,096 random keys.
+
+Capture bus
+-----------
+
+The capture bus has exactly three register stages without reset, one at the
+west edge, one at the middle of the die and one at the east edge, so
+``capture_out`` equals ``capture_in`` three cycles earlier. Each stage has about
+400 ps of the period left after the 663 ps port budget at the edges, and a full
+cycle for the 330 um hops between stages.
+
+Floorplan
+---------
+
+The die is a rectangle of about 2:1. The four partitions sit in one row on the
+south edge, in port order from west to east, each above its port's stream pins.
+An 8 um strip lies between the row and the south edge for the port buffers, and
+the channels between the partitions and at both ends are 10 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - partition
+     - 154 x 120 um
+   * - die
+     - 666 x 333 um
+   * - south strip
+     - 8 um
+   * - channels
+     - 10 um, five of them
+   * - top band above the partitions
+     - 205 um
+
+Inside a partition the stream pins are on the south edge and the channel pins
+to the top on the north edge near its middle. The four context SRAMs stand in
+two facing pairs, their pin edges towards the window and forwarding logic.
+
+In the top band the lookup SRAMs stand in two facing pairs at the middle of the
+die with the lookup logic between them. Each timer wheel sits above its
+partition and the APB logic at the north edge. The capture bus runs west to
+east in its own corridor on M6 and M4, and the request buses run their
+horizontal parts in a separate band. Vertical runs use M5 and M7, so the two
+only cross.
+
+Partitions route on M1 to M6 and have their supply pins on M6. The top routes
+signals on M1 to M7 and uses M8 and M9 for power. The supply comes from the
+chip's bumps, 16 um pads on a 50 um pitch for each rail, which are given to
+sign-off as the power sources.
+
+Power and IR drop
+-----------------
+
+The static IR drop limit of 2.5% of the supply on each rail is shared between
+the levels, since their drops add. A partition may drop 0.8% and the top 1.7%.
+The SRAM powers used for the IR analysis are estimates: 5 mW for a 256 x 128,
+4 mW for a 2048 x 39 and 3 mW for a 256 x 64.
+
+Scan
+----
+
+Every flop is a scan flop and every clock gate is an ICG with its test enable on
+``scan_en``. A clock gate opens when its enable, its domain's reset or
+``scan_en`` is high, so synchronous resets reach gated flops. A partition has 8
+chains. The top has 41 scan inputs and outputs. Bits 0 to 31 go to the
+partitions' chains (8 each), bits 32 to 39 are the top's ``clk_core`` chains and
+bit 40 is the ``clk_apb`` chain. Chains never mix clocks and never end on a
+synchronizer's first stage.
+
+Known limits
+------------
+
+- An entry of the lookup table never moves, so some scattered MACs are refused
+  with set full while the table has room elsewhere.
+- A context has one wheel entry, so a new deadline earlier than the outstanding
+  entry's slot fires late, when the old entry fires.
+- AC-Cookies over 8 bytes are not supported, and only the first 64 bytes of
+  PPPoE tags and DHCP options are read.

@@ -1,0 +1,227 @@
+// Amesbury-SEM shared definitions
+
+package sem_pkg;
+
+  // Sizes
+  localparam int PORTS = 4;
+  localparam int CONTEXTS = 1024;
+  localparam int CTX_W = 10;
+  localparam int TAG_W = 4;
+  localparam int TICK_W = 16;
+  localparam int MAC_W = 48;
+
+  // Key types
+  localparam logic [1:0] KEY_PPPOE = 2'd1;
+  localparam logic [1:0] KEY_DHCP = 2'd2;
+
+  // Request channel, partition to top (112 bits)
+  localparam logic [3:0] REQ_LOOKUP = 4'd1;
+  localparam logic [3:0] REQ_INSERT = 4'd2;
+  localparam logic [3:0] REQ_DELETE = 4'd3;
+  localparam logic [3:0] REQ_TIMER_ARM = 4'd4;
+  localparam logic [3:0] REQ_READ_DATA = 4'd5;
+
+  typedef struct packed {
+    logic [3:0] op;           // 111:108
+    logic [TAG_W-1:0] tag;    // 107:104
+    logic [1:0] key_type;     // 103:102
+    logic [MAC_W-1:0] mac;    // 101:54
+    logic [CTX_W-1:0] ctx;    // 53:44
+    logic [31:0] data;        // 43:12  read data, or the deadline tick in 15:0
+    logic [11:0] addr;        // 11:0   register word address of read data
+  } req_word_t;
+
+  // Response channel, top to partition (32 bits)
+  localparam logic [3:0] RSP_LOOKUP_HIT = 4'd1;
+  localparam logic [3:0] RSP_LOOKUP_MISS = 4'd2;
+  localparam logic [3:0] RSP_INSERT_DONE = 4'd3;
+  localparam logic [3:0] RSP_INSERT_PRESENT = 4'd4;
+  localparam logic [3:0] RSP_INSERT_FULL = 4'd5;
+  localparam logic [3:0] RSP_DELETE_DONE = 4'd6;
+  localparam logic [3:0] RSP_DELETE_MISS = 4'd7;
+  localparam logic [3:0] RSP_TIMER_EVENT = 4'd8;
+  localparam logic [3:0] RSP_TICK = 4'd9;
+
+  // Lookup, insert and delete outcomes: kind, tag, context index, zero
+  typedef struct packed {
+    logic [3:0] kind;         // 31:28
+    logic [TAG_W-1:0] tag;    // 27:24
+    logic [CTX_W-1:0] ctx;    // 23:14
+    logic [13:0] zero;        // 13:0
+  } rsp_result_t;
+
+  // Timer events and ticks: kind, zero, context index, tick count
+  typedef struct packed {
+    logic [3:0] kind;         // 31:28
+    logic [1:0] zero;         // 27:26
+    logic [CTX_W-1:0] ctx;    // 25:16
+    logic [TICK_W-1:0] tick;  // 15:0
+  } rsp_timer_t;
+
+  // Command channel, top to partition (32 bits)
+  // A write is two words: the address word, then the data word.
+  localparam logic [3:0] CMD_WRITE = 4'd1;
+  localparam logic [3:0] CMD_READ = 4'd2;
+
+  typedef struct packed {
+    logic [3:0] op;           // 31:28
+    logic [15:0] zero;        // 27:12
+    logic [11:0] addr;        // 11:0
+  } cmd_word_t;
+
+  // Partition registers (word addresses)
+  localparam logic [11:0] REG_CONTROL = 12'h000;
+  localparam logic [11:0] REG_CLIENT_MAC_HI = 12'h001;
+  localparam logic [11:0] REG_CLIENT_MAC_LO = 12'h002;
+  localparam logic [11:0] REG_CLIENT_CMD = 12'h003;
+  localparam logic [11:0] REG_AC_MAC_HI = 12'h004;
+  localparam logic [11:0] REG_AC_MAC_LO = 12'h005;
+  localparam logic [11:0] REG_SERVER_IP = 12'h006;
+  localparam logic [11:0] REG_SERVER_MAC_HI = 12'h007;
+  localparam logic [11:0] REG_SERVER_MAC_LO = 12'h008;
+  localparam logic [11:0] REG_RETRY = 12'h009;
+  localparam logic [11:0] REG_VLAN = 12'h00A;
+  localparam logic [11:0] REG_TICKS_PER_SECOND = 12'h00B;
+  localparam logic [11:0] REG_CURRENT_TICK = 12'h00C;
+  localparam logic [11:0] REG_CNT_RX_FRAMES = 12'h010;
+  localparam logic [11:0] REG_CNT_RX_DROPPED = 12'h011;
+  localparam logic [11:0] REG_CNT_TX_FRAMES = 12'h012;
+  localparam logic [11:0] REG_CNT_LOOKUP_MISS = 12'h013;
+  localparam logic [11:0] REG_CNT_MAC_MISMATCH = 12'h014;
+  localparam logic [11:0] REG_CNT_INSERT_FAILED = 12'h015;
+  localparam logic [11:0] REG_CNT_SESSIONS_UP = 12'h016;
+  localparam logic [11:0] REG_CNT_RETRIES = 12'h017;
+  localparam logic [11:0] REG_CNT_TIMEOUTS = 12'h018;
+  localparam logic [11:0] REG_CNT_STALE_EVENTS = 12'h019;
+
+  // Client commands (REG_CLIENT_CMD bits 31:30)
+  localparam logic [1:0] CLIENT_START_PPPOE = 2'd1;
+  localparam logic [1:0] CLIENT_START_DHCP = 2'd2;
+  localparam logic [1:0] CLIENT_STOP = 2'd3;
+
+  // Context word (128 bits)
+  typedef struct packed {
+    logic [MAC_W-1:0] mac;    // 127:80
+    logic [4:0] state;        // 79:75
+    logic [15:0] session;     // 74:59  PPPoE session ID
+    logic [31:0] address;     // 58:27  leased or negotiated IPv4 address
+    logic [6:0] xact;         // 26:20  transaction counter
+    logic armed;              // 19     one timer entry outstanding
+    logic [2:0] retries;      // 18:16
+    logic [TICK_W-1:0] deadline;  // 15:0
+  } context_t;
+
+  // Session states
+  localparam logic [4:0] ST_IDLE = 5'd0;
+  localparam logic [4:0] ST_PADI_SENT = 5'd1;
+  localparam logic [4:0] ST_PADR_SENT = 5'd2;
+  localparam logic [4:0] ST_LCP_REQ_SENT = 5'd3;
+  localparam logic [4:0] ST_LCP_ACK_RCVD = 5'd4;
+  localparam logic [4:0] ST_LCP_ACK_SENT = 5'd5;
+  localparam logic [4:0] ST_IPCP_REQ_SENT = 5'd6;
+  localparam logic [4:0] ST_IPCP_ACK_RCVD = 5'd7;
+  localparam logic [4:0] ST_IPCP_ACK_SENT = 5'd8;
+  localparam logic [4:0] ST_PPP_UP = 5'd9;
+  localparam logic [4:0] ST_PADT_SENT = 5'd10;
+  localparam logic [4:0] ST_DHCP_SELECTING = 5'd16;
+  localparam logic [4:0] ST_DHCP_REQUESTING = 5'd17;
+  localparam logic [4:0] ST_DHCP_BOUND = 5'd18;
+  localparam logic [4:0] ST_DHCP_RENEWING = 5'd19;
+  localparam logic [4:0] ST_FAILED = 5'd31;
+
+  // Lookup entry (39 bits)
+  typedef struct packed {
+    logic valid;              // 38
+    logic [1:0] key_type;     // 37:36
+    logic [1:0] port;         // 35:34
+    logic [CTX_W-1:0] ctx;    // 33:24
+    logic [23:0] signature;   // 23:0
+  } lookup_entry_t;
+
+  // Timer slot word (64 bits): count and five context indices
+  typedef struct packed {
+    logic [2:0] count;        // 63:61
+    logic [10:0] zero;        // 60:50
+    logic [4:0][CTX_W-1:0] ctx;  // 49:0, entry 0 in 9:0
+  } timer_slot_t;
+
+  // Received frame kinds
+  localparam logic [3:0] RX_PADO = 4'd1;
+  localparam logic [3:0] RX_PADS = 4'd2;
+  localparam logic [3:0] RX_PADT = 4'd3;
+  localparam logic [3:0] RX_LCP_CONF_REQ = 4'd4;
+  localparam logic [3:0] RX_LCP_CONF_ACK = 4'd5;
+  localparam logic [3:0] RX_LCP_ECHO_REQ = 4'd6;
+  localparam logic [3:0] RX_LCP_TERM_REQ = 4'd7;
+  localparam logic [3:0] RX_IPCP_CONF_REQ = 4'd8;
+  localparam logic [3:0] RX_IPCP_CONF_NAK = 4'd9;
+  localparam logic [3:0] RX_IPCP_CONF_ACK = 4'd10;
+  localparam logic [3:0] RX_DHCP_OFFER = 4'd11;
+  localparam logic [3:0] RX_DHCP_ACK = 4'd12;
+  localparam logic [3:0] RX_DHCP_NAK = 4'd13;
+
+  // Frame descriptor, receive parser to context pipeline
+  typedef struct packed {
+    logic [3:0] kind;
+    logic [1:0] key_type;
+    logic [MAC_W-1:0] client_mac;   // destination
+    logic [MAC_W-1:0] peer_mac;     // source
+    logic [15:0] session;           // PPPoE session ID
+    logic [7:0] ident;              // LCP or IPCP identifier
+    logic [31:0] magic;             // LCP magic number, or DHCP xid
+    logic [15:0] mru;               // LCP MRU option, 0 when absent
+    logic [31:0] address;           // IPCP address option, or DHCP yiaddr
+    logic [31:0] server;            // DHCP server identifier
+    logic [TICK_W-1:0] renew_ticks; // DHCP T1 in ticks, saturated
+    logic [3:0] cookie_len;         // AC-Cookie length in bytes, 0 to 8
+    logic [63:0] cookie;            // AC-Cookie, first byte in 63:56
+  } frame_desc_t;
+
+  // Frames that the transmit builder makes
+  localparam logic [3:0] TX_PADI = 4'd1;
+  localparam logic [3:0] TX_PADR = 4'd2;
+  localparam logic [3:0] TX_PADT = 4'd3;
+  localparam logic [3:0] TX_LCP_CONF_REQ = 4'd4;
+  localparam logic [3:0] TX_LCP_CONF_ACK = 4'd5;
+  localparam logic [3:0] TX_LCP_ECHO_REPLY = 4'd6;
+  localparam logic [3:0] TX_LCP_TERM_ACK = 4'd7;
+  localparam logic [3:0] TX_IPCP_CONF_REQ = 4'd8;
+  localparam logic [3:0] TX_IPCP_CONF_ACK = 4'd9;
+  localparam logic [3:0] TX_DHCP_DISCOVER = 4'd10;
+  localparam logic [3:0] TX_DHCP_REQUEST = 4'd11;
+  localparam logic [3:0] TX_DHCP_RENEW = 4'd12;
+  localparam logic [3:0] TX_DHCP_RELEASE = 4'd13;
+  localparam logic [3:0] TX_LCP_ACK_IPCP_REQ = 4'd14;
+
+  // Build request, context pipeline to transmit builder
+  typedef struct packed {
+    logic [3:0] kind;
+    logic [CTX_W-1:0] ctx;
+    logic [MAC_W-1:0] client_mac;
+    logic [6:0] xact;               // our identifier and the DHCP xid derive from it
+    logic [15:0] session;
+    logic [7:0] ident;              // the peer's identifier, for acks and replies
+    logic [31:0] magic;             // the peer's magic number, for an LCP ack
+    logic [15:0] mru;
+    logic [31:0] address;           // requested or acknowledged address
+    logic [3:0] cookie_len;
+    logic [63:0] cookie;
+  } tx_req_t;
+
+  // Key signature: a fold of the key above the low MAC bits
+  function automatic logic [23:0] key_signature(input logic [1:0] port, input logic [1:0] key_type, input logic [MAC_W-1:0] mac);
+    logic [40:0] upper_key;
+    logic [16:0] top_bits;
+    upper_key = {port, key_type, mac[47:11]};
+    top_bits = upper_key[40:24];
+    return upper_key[23:0] ^ {top_bits, top_bits[16:10]} ^ {top_bits[6:0], top_bits};
+  endfunction
+
+  // Set index of one way: the low MAC bits XOR a rotation of the signature
+  function automatic logic [10:0] way_set(input int way, input logic [10:0] mac_low, input logic [23:0] signature);
+    logic [23:0] rotated;
+    rotated = (signature << (6 * way)) | (signature >> (24 - 6 * way));
+    return mac_low ^ rotated[10:0] ^ rotated[21:11];
+  endfunction
+
+endpackage
