@@ -1,0 +1,317 @@
+// Receive header fields
+
+module rx_header_fields
+  import sem_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic beat_valid,
+  input  logic [127:0] beat_data,
+  input  logic beat_last,
+  input  logic beat_user,
+  input  logic beat_tagged,
+  input  logic [11:0] beat_length,
+  output logic beat_hold,
+  output logic record_valid,
+  output frame_desc_t record_desc,
+  output logic [2:0] record_mode,
+  output logic [6:0] record_remain,
+  output logic record_drop,
+  output logic [511:0] record_area,
+  input  logic record_take
+);
+
+  // Walk modes
+  localparam logic [2:0] WALK_NONE = 3'd0;
+  localparam logic [2:0] WALK_TAGS = 3'd1;
+  localparam logic [2:0] WALK_LCP = 3'd2;
+  localparam logic [2:0] WALK_IPCP = 3'd3;
+  localparam logic [2:0] WALK_DHCP = 3'd4;
+
+  // Beat bytes and position
+  logic [15:0][7:0] bytes;
+  logic [4:0] beat_index;
+  logic accept;
+
+  // Ethernet fields
+  logic [MAC_W-1:0] destination;
+  logic [MAC_W-1:0] source;
+  logic discovery;
+  logic session_frame;
+  logic ipv4;
+  logic [3:0] discovery_kind;
+
+  // PPPoE fields
+  logic [15:0] session;
+  logic [16:0] pppoe_need;
+  logic [6:0] tags_remain;
+  logic [6:0] options_remain;
+  logic lcp_bad;
+  logic [3:0] ppp_kind;
+  logic [2:0] ppp_mode;
+  logic [7:0] ident;
+
+  // IPv4, UDP and BOOTP fields
+  logic udp_protocol;
+  logic udp_port;
+  logic bootp_reply;
+  logic [31:0] xid;
+  logic [31:0] your_address;
+  logic [MAC_W-1:0] hardware_address;
+  logic magic_cookie;
+  logic magic_cookie_next;
+
+  // Header checksum
+  logic [15:0] first_word;
+  logic [15:0] last_word;
+  logic [3:0][16:0] pair_sum;
+  logic [1:0][17:0] quad_sum;
+  logic [16:0] end_sum;
+  logic [19:0] total_sum;
+  logic [16:0] folded_sum;
+  logic checksum_good;
+
+  // Option area capture
+  logic [63:0][7:0] area;
+  logic [4:0] capture_step;
+  logic capture_active;
+
+  // Record
+  logic frame_short;
+  logic pppoe_short;
+  logic dhcp_long;
+  logic [11:0] dhcp_options;
+  logic [6:0] dhcp_remain;
+  frame_desc_t desc_next;
+  logic [2:0] mode_next;
+  logic [6:0] remain_next;
+  logic drop_next;
+
+  assign bytes = beat_data;
+
+  // Stall every beat but a frame's first while the record waits
+  // The first beat only writes header fields, which the record has copied.
+  assign beat_hold = record_valid && (beat_index != 5'd0 || beat_last);
+  assign accept = beat_valid && !beat_hold;
+
+  // Beat position
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_index <= 5'd0;
+    end else if (accept) begin
+      if (beat_last) begin
+        beat_index <= 5'd0;
+      end else if (beat_index != 5'd31) begin
+        beat_index <= beat_index + 5'd1;
+      end
+    end
+  end
+
+  // Beat 0: addresses and type
+  always_ff @(posedge clk) begin
+    if (accept && beat_index == 5'd0) begin
+      destination <= {bytes[0], bytes[1], bytes[2], bytes[3], bytes[4], bytes[5]};
+      source <= {bytes[6], bytes[7], bytes[8], bytes[9], bytes[10], bytes[11]};
+      discovery <= ({bytes[12], bytes[13]} == 16'h8863) && (bytes[14] == 8'h11);
+      session_frame <= ({bytes[12], bytes[13]} == 16'h8864) && (bytes[14] == 8'h11) && (bytes[15] == 8'h00);
+      ipv4 <= ({bytes[12], bytes[13]} == 16'h0800) && (bytes[14] == 8'h45);
+      first_word <= {bytes[14], bytes[15]};
+      case (bytes[15])
+        8'h07: discovery_kind <= RX_PADO;
+        8'h65: discovery_kind <= RX_PADS;
+        8'hA7: discovery_kind <= RX_PADT;
+        default: discovery_kind <= 4'd0;
+      endcase
+    end
+  end
+
+  // Beat 1: PPPoE and PPP headers, IPv4 header words
+  always_ff @(posedge clk) begin
+    if (accept && beat_index == 5'd1) begin
+      session <= {bytes[0], bytes[1]};
+      pppoe_need <= {1'b0, bytes[2], bytes[3]} + 17'd20;
+      tags_remain <= ({bytes[2], bytes[3][7:6]} != 10'd0) ? 7'd64 : {1'b0, bytes[3][5:0]};
+      lcp_bad <= ({bytes[8], bytes[9]} < 16'd4) || ({1'b0, bytes[2], bytes[3]} < {1'b0, bytes[8], bytes[9]} + 17'd2);
+      ident <= bytes[7];
+      udp_protocol <= (bytes[7] == 8'd17);
+      for (int pair = 0; pair < 4; pair++) begin
+        pair_sum[pair] <= {1'b0, bytes[4 * pair], bytes[4 * pair + 1]} + {1'b0, bytes[4 * pair + 2], bytes[4 * pair + 3]};
+      end
+    end
+  end
+
+  // Clip the option length to the area
+  always_ff @(posedge clk) begin
+    if (accept && beat_index == 5'd1) begin
+      if ({bytes[8], bytes[9]} < 16'd4) begin
+        options_remain <= 7'd0;
+      end else if ({bytes[8], bytes[9]} >= 16'd68) begin
+        options_remain <= 7'd64;
+      end else begin
+        options_remain <= bytes[9][6:0] - 7'd4;
+      end
+    end
+  end
+
+  // Decode the PPP protocol and code
+  always_ff @(posedge clk) begin
+    if (accept && beat_index == 5'd1) begin
+      ppp_kind <= 4'd0;
+      ppp_mode <= WALK_NONE;
+      if ({bytes[4], bytes[5]} == 16'hC021) begin
+        case (bytes[6])
+          8'd1: ppp_kind <= RX_LCP_CONF_REQ;
+          8'd2: ppp_kind <= RX_LCP_CONF_ACK;
+          8'd9: ppp_kind <= RX_LCP_ECHO_REQ;
+          8'd5: ppp_kind <= RX_LCP_TERM_REQ;
+          default: ppp_kind <= 4'd0;
+        endcase
+        if (bytes[6] == 8'd1) begin
+          ppp_mode <= WALK_LCP;
+        end
+      end
+      if ({bytes[4], bytes[5]} == 16'h8021) begin
+        case (bytes[6])
+          8'd1: ppp_kind <= RX_IPCP_CONF_REQ;
+          8'd3: ppp_kind <= RX_IPCP_CONF_NAK;
+          8'd2: ppp_kind <= RX_IPCP_CONF_ACK;
+          default: ppp_kind <= 4'd0;
+        endcase
+        if (bytes[6] == 8'd1 || bytes[6] == 8'd2 || bytes[6] == 8'd3) begin
+          ppp_mode <= WALK_IPCP;
+        end
+      end
+    end
+  end
+
+  // Beat 2: UDP port, BOOTP op, transaction ID
+  always_ff @(posedge clk) begin
+    if (accept && beat_index == 5'd2) begin
+      last_word <= {bytes[0], bytes[1]};
+      udp_port <= ({bytes[4], bytes[5]} == 16'd68);
+      bootp_reply <= (bytes[10] == 8'd2);
+      xid[31:16] <= {bytes[14], bytes[15]};
+    end
+  end
+
+  // Beat 3: transaction ID and offered address
+  always_ff @(posedge clk) begin
+    if (accept && beat_index == 5'd3) begin
+      xid[15:0] <= {bytes[0], bytes[1]};
+      your_address <= {bytes[10], bytes[11], bytes[12], bytes[13]};
+    end
+  end
+
+  // Beat 4: client hardware address
+  always_ff @(posedge clk) begin
+    if (accept && beat_index == 5'd4) begin
+      hardware_address <= {bytes[6], bytes[7], bytes[8], bytes[9], bytes[10], bytes[11]};
+    end
+  end
+
+  // Beat 17: magic cookie
+  assign magic_cookie_next = (beat_index == 5'd17) ? ({bytes[6], bytes[7], bytes[8], bytes[9]} == 32'h63825363) : magic_cookie;
+
+  always_ff @(posedge clk) begin
+    if (accept && beat_index == 5'd17) begin
+      magic_cookie <= magic_cookie_next;
+    end
+  end
+
+  // Add the header words
+  // These sums run every cycle; a DHCP frame ends long after its header.
+  always_ff @(posedge clk) begin
+    quad_sum[0] <= {1'b0, pair_sum[0]} + {1'b0, pair_sum[1]};
+    quad_sum[1] <= {1'b0, pair_sum[2]} + {1'b0, pair_sum[3]};
+    end_sum <= {1'b0, first_word} + {1'b0, last_word};
+    total_sum <= {2'b0, quad_sum[0]} + {2'b0, quad_sum[1]} + {3'b0, end_sum};
+    folded_sum <= {1'b0, total_sum[15:0]} + {13'd0, total_sum[19:16]};
+    checksum_good <= (folded_sum[15:0] + {15'd0, folded_sum[16]}) == 16'hFFFF;
+  end
+
+  // Capture the option area
+  // Tags start at byte 20, PPP options at 26 and DHCP options at 282.
+  assign capture_step = beat_index - (ipv4 ? 5'd17 : 5'd1);
+  assign capture_active = accept && (discovery || session_frame || ipv4) && (beat_index != 5'd0) && (capture_step < 5'd5);
+
+  always_ff @(posedge clk) begin
+    for (int position = 0; position < 64; position++) begin
+      if (capture_active && discovery && capture_step == 5'((position + 4) / 16)) begin
+        area[position] <= bytes[(position + 4) % 16];
+      end
+      if (capture_active && !discovery && capture_step == 5'((position + 10) / 16)) begin
+        area[position] <= bytes[(position + 10) % 16];
+      end
+    end
+  end
+
+  assign record_area = area;
+
+  // Check the frame length
+  assign frame_short = beat_length < (beat_tagged ? 12'd56 : 12'd60);
+  assign pppoe_short = {5'd0, beat_length} < pppoe_need;
+  assign dhcp_long = beat_length >= 12'd282;
+  assign dhcp_options = beat_length - 12'd282;
+  assign dhcp_remain = (dhcp_options >= 12'd64) ? 7'd64 : dhcp_options[6:0];
+
+  // Classify the frame
+  always_comb begin
+    desc_next = '0;
+    desc_next.peer_mac = source;
+    mode_next = WALK_NONE;
+    remain_next = 7'd0;
+    drop_next = 1'b1;
+    if (discovery) begin
+      desc_next.kind = discovery_kind;
+      desc_next.key_type = KEY_PPPOE;
+      desc_next.client_mac = destination;
+      desc_next.session = session;
+      mode_next = WALK_TAGS;
+      remain_next = tags_remain;
+      drop_next = (discovery_kind == 4'd0) || pppoe_short;
+    end
+    if (session_frame) begin
+      desc_next.kind = ppp_kind;
+      desc_next.key_type = KEY_PPPOE;
+      desc_next.client_mac = destination;
+      desc_next.session = session;
+      desc_next.ident = ident;
+      mode_next = ppp_mode;
+      remain_next = options_remain;
+      drop_next = (ppp_kind == 4'd0) || pppoe_short || lcp_bad;
+    end
+    if (ipv4) begin
+      desc_next.key_type = KEY_DHCP;
+      desc_next.client_mac = hardware_address;
+      desc_next.magic = xid;
+      desc_next.address = your_address;
+      mode_next = WALK_DHCP;
+      remain_next = dhcp_remain;
+      drop_next = !(udp_protocol && udp_port && bootp_reply && magic_cookie_next && dhcp_long && checksum_good);
+    end
+    if (beat_user || frame_short) begin
+      drop_next = 1'b1;
+    end
+  end
+
+  // Record register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_valid <= 1'b0;
+    end else if (accept && beat_last) begin
+      record_valid <= 1'b1;
+    end else if (record_take) begin
+      record_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && beat_last) begin
+      record_desc <= desc_next;
+      record_mode <= drop_next ? WALK_NONE : mode_next;
+      record_remain <= drop_next ? 7'd0 : remain_next;
+      record_drop <= drop_next;
+    end
+  end
+
+endmodule
