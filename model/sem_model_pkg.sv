@@ -1,0 +1,837 @@
+// Session emulator reference model
+
+package sem_model_pkg;
+
+  import sem_pkg::*;
+
+  localparam logic [47:0] BROADCAST_MAC = 48'hFFFF_FFFF_FFFF;
+  localparam int MIN_FRAME_BYTES = 60;
+  localparam int BOOTP_BYTES = 300;
+
+  // Frame bytes
+  class frame_item;
+    byte unsigned data[$];
+    string name;
+    int ctx;
+    bit error_flag;
+
+    function new(string name = "", int ctx = -1);
+      this.name = name;
+      this.ctx = ctx;
+    endfunction
+
+    function void put8(logic [7:0] value);
+      data.push_back(value);
+    endfunction
+
+    function void put16(logic [15:0] value);
+      put8(value[15:8]);
+      put8(value[7:0]);
+    endfunction
+
+    function void put32(logic [31:0] value);
+      put16(value[31:16]);
+      put16(value[15:0]);
+    endfunction
+
+    function void put_mac(logic [47:0] value);
+      put16(value[47:32]);
+      put32(value[31:0]);
+    endfunction
+
+    function void put_zero(int count);
+      repeat (count) put8(8'h00);
+    endfunction
+
+    function void pad_to(int length);
+      while (data.size() < length) put8(8'h00);
+    endfunction
+
+    function void set16(int offset, logic [15:0] value);
+      data[offset] = value[15:8];
+      data[offset + 1] = value[7:0];
+    endfunction
+
+    function logic [7:0] get8(int offset);
+      if (offset >= data.size()) return 8'h00;
+      return data[offset];
+    endfunction
+
+    function logic [15:0] get16(int offset);
+      return {get8(offset), get8(offset + 1)};
+    endfunction
+
+    function logic [31:0] get32(int offset);
+      return {get16(offset), get16(offset + 2)};
+    endfunction
+
+    function logic [47:0] get_mac(int offset);
+      return {get16(offset), get32(offset + 2)};
+    endfunction
+
+    // Offset of the EtherType after an optional tag
+    function int ethertype_offset();
+      return (get16(12) == 16'h8100) ? 16 : 12;
+    endfunction
+
+    function logic [15:0] ethertype();
+      return get16(ethertype_offset());
+    endfunction
+
+    function int payload_offset();
+      return ethertype_offset() + 2;
+    endfunction
+
+    function string hex(int first = 0, int count = 400);
+      string text;
+      text = "";
+      for (int i = first; i < data.size() && i < first + count; i++) begin
+        text = {text, $sformatf("%02x", data[i])};
+        if (i % 16 == 15) text = {text, " "};
+      end
+      return text;
+    endfunction
+
+    // Compare with another frame, return the first differing byte or -1
+    function int compare(frame_item other);
+      int length;
+      length = (data.size() > other.data.size()) ? data.size() : other.data.size();
+      for (int i = 0; i < length; i++) begin
+        if (get8(i) != other.get8(i) || i >= data.size() || i >= other.data.size()) return i;
+      end
+      return -1;
+    endfunction
+  endclass
+
+  // Compute an IPv4 header checksum
+  function automatic logic [15:0] ipv4_checksum(frame_item frame, int offset);
+    int unsigned sum;
+    sum = 0;
+    for (int i = 0; i < 20; i += 2) begin
+      if (i != 10) sum += frame.get16(offset + i);
+    end
+    while (sum > 32'hFFFF) sum = (sum & 32'hFFFF) + (sum >> 16);
+    return ~sum[15:0];
+  endfunction
+
+  // Lookup table
+  class lookup_model;
+    lookup_entry_t way_entry[4][2048];
+    int lookups;
+    int inserts;
+    int insert_full;
+    int deletes;
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      for (int way = 0; way < 4; way++) begin
+        for (int set = 0; set < 2048; set++) way_entry[way][set] = '0;
+      end
+      lookups = 0;
+      inserts = 0;
+      insert_full = 0;
+      deletes = 0;
+    endfunction
+
+    function logic [10:0] set_of(int way, logic [1:0] port, logic [1:0] key_type, logic [47:0] mac);
+      return way_set(way, mac[10:0], key_signature(port, key_type, mac));
+    endfunction
+
+    // Find the way holding a key, or -1
+    function int find_way(logic [1:0] port, logic [1:0] key_type, logic [47:0] mac);
+      logic [23:0] signature;
+      lookup_entry_t entry;
+      signature = key_signature(port, key_type, mac);
+      for (int way = 0; way < 4; way++) begin
+        entry = way_entry[way][way_set(way, mac[10:0], signature)];
+        if (entry.valid && entry.key_type == key_type && entry.port == port && entry.signature == signature) return way;
+      end
+      return -1;
+    endfunction
+
+    function bit lookup(logic [1:0] port, logic [1:0] key_type, logic [47:0] mac, output logic [9:0] ctx);
+      int way;
+      lookups++;
+      way = find_way(port, key_type, mac);
+      ctx = '0;
+      if (way < 0) return 0;
+      ctx = way_entry[way][set_of(way, port, key_type, mac)].ctx;
+      return 1;
+    endfunction
+
+    // Insert into the lowest free way
+    function logic [3:0] insert(logic [1:0] port, logic [1:0] key_type, logic [47:0] mac, logic [9:0] ctx);
+      logic [10:0] set;
+      if (find_way(port, key_type, mac) >= 0) return RSP_INSERT_PRESENT;
+      for (int way = 0; way < 4; way++) begin
+        set = set_of(way, port, key_type, mac);
+        if (!way_entry[way][set].valid) begin
+          way_entry[way][set] = '{valid: 1'b1, key_type: key_type, port: port, ctx: ctx,
+                                  signature: key_signature(port, key_type, mac)};
+          inserts++;
+          return RSP_INSERT_DONE;
+        end
+      end
+      insert_full++;
+      return RSP_INSERT_FULL;
+    endfunction
+
+    function logic [3:0] remove(logic [1:0] port, logic [1:0] key_type, logic [47:0] mac);
+      int way;
+      way = find_way(port, key_type, mac);
+      if (way < 0) return RSP_DELETE_MISS;
+      way_entry[way][set_of(way, port, key_type, mac)].valid = 1'b0;
+      deletes++;
+      return RSP_DELETE_DONE;
+    endfunction
+
+    // Tell whether an insert would find a free way
+    function bit would_fit(logic [1:0] port, logic [1:0] key_type, logic [47:0] mac);
+      for (int way = 0; way < 4; way++) begin
+        if (!way_entry[way][set_of(way, port, key_type, mac)].valid) return 1;
+      end
+      return 0;
+    endfunction
+  endclass
+
+  // Timer wheel of one port
+  class wheel_model;
+    int slot_ctx[256][$];
+
+    function void clear();
+      for (int slot = 0; slot < 256; slot++) slot_ctx[slot].delete();
+    endfunction
+
+    // Place an arm, return its slot
+    function int arm(int ctx, logic [15:0] deadline, logic [15:0] now);
+      logic signed [15:0] delta;
+      logic [7:0] slot;
+      delta = deadline - now;
+      if (delta <= 0) slot = now[7:0] + 8'd1;
+      else if (delta > 255) slot = now[7:0] + 8'd255;
+      else slot = deadline[7:0];
+      for (int step = 0; step < 256 && slot_ctx[slot].size() >= 5; step++) slot++;
+      slot_ctx[slot].push_back(ctx);
+      return slot;
+    endfunction
+
+    // Take the events of one tick
+    function int fire(logic [15:0] tick, ref int events[$]);
+      int count;
+      count = slot_ctx[tick[7:0]].size();
+      for (int i = 0; i < count; i++) events.push_back(slot_ctx[tick[7:0]][i]);
+      slot_ctx[tick[7:0]].delete();
+      return count;
+    endfunction
+  endclass
+
+  // Counter indices, word address minus REG_CNT_RX_FRAMES
+  localparam int CNT_RX_FRAMES = 0;
+  localparam int CNT_RX_DROPPED = 1;
+  localparam int CNT_TX_FRAMES = 2;
+  localparam int CNT_LOOKUP_MISS = 3;
+  localparam int CNT_MAC_MISMATCH = 4;
+  localparam int CNT_INSERT_FAILED = 5;
+  localparam int CNT_SESSIONS_UP = 6;
+  localparam int CNT_RETRIES = 7;
+  localparam int CNT_TIMEOUTS = 8;
+  localparam int CNT_STALE = 9;
+  localparam int COUNTERS = 10;
+
+  function automatic string counter_name(int index);
+    case (index)
+      CNT_RX_FRAMES: return "RX_FRAMES";
+      CNT_RX_DROPPED: return "RX_DROPPED";
+      CNT_TX_FRAMES: return "TX_FRAMES";
+      CNT_LOOKUP_MISS: return "LOOKUP_MISS";
+      CNT_MAC_MISMATCH: return "MAC_MISMATCH";
+      CNT_INSERT_FAILED: return "INSERT_FAILED";
+      CNT_SESSIONS_UP: return "SESSIONS_UP";
+      CNT_RETRIES: return "RETRIES";
+      CNT_TIMEOUTS: return "TIMEOUTS";
+      default: return "STALE_EVENTS";
+    endcase
+  endfunction
+
+  function automatic string state_name(logic [4:0] state);
+    case (state)
+      ST_IDLE: return "IDLE";
+      ST_PADI_SENT: return "PADI_SENT";
+      ST_PADR_SENT: return "PADR_SENT";
+      ST_LCP_REQ_SENT: return "LCP_REQ_SENT";
+      ST_LCP_ACK_RCVD: return "LCP_ACK_RCVD";
+      ST_LCP_ACK_SENT: return "LCP_ACK_SENT";
+      ST_IPCP_REQ_SENT: return "IPCP_REQ_SENT";
+      ST_IPCP_ACK_RCVD: return "IPCP_ACK_RCVD";
+      ST_IPCP_ACK_SENT: return "IPCP_ACK_SENT";
+      ST_PPP_UP: return "PPP_UP";
+      ST_DHCP_SELECTING: return "SELECTING";
+      ST_DHCP_REQUESTING: return "REQUESTING";
+      ST_DHCP_BOUND: return "BOUND";
+      ST_DHCP_RENEWING: return "RENEWING";
+      ST_FAILED: return "FAILED";
+      default: return $sformatf("STATE_%0d", state);
+    endcase
+  endfunction
+
+  function automatic bit is_pppoe_state(logic [4:0] state);
+    return state >= ST_PADI_SENT && state <= ST_PADT_SENT;
+  endfunction
+
+  function automatic bit is_dhcp_state(logic [4:0] state);
+    return state >= ST_DHCP_SELECTING && state <= ST_DHCP_RENEWING;
+  endfunction
+
+  // Client contexts of one port
+  class port_model;
+    int port;
+    lookup_model table_model;
+    context_t contexts[1024];
+    frame_item expected[1024][$];
+    longint arm_cycle[1024];
+    int arm_ticks[1024];
+    bit retry_pending[1024];
+
+    logic [47:0] ac_mac;
+    bit ac_valid;
+    logic [31:0] server_ip;
+    logic [47:0] server_mac;
+    bit server_valid;
+
+    logic [7:0] retry_ticks;
+    logic [2:0] max_retries;
+    bit vlan_enable;
+    logic [11:0] vlan_id;
+    logic [7:0] ticks_per_second;
+    int tick_cycles;
+    int latency_cycles;
+
+    int counters[COUNTERS];
+    int inserts_sent;
+    int deletes_sent;
+    int early_timeouts;
+    string last_error;
+
+    function new(int port, lookup_model table_model);
+      this.port = port;
+      this.table_model = table_model;
+      reset();
+    endfunction
+
+    // Return to the state after rst_core_n
+    function void reset();
+      for (int ctx = 0; ctx < 1024; ctx++) begin
+        contexts[ctx] = '0;
+        expected[ctx].delete();
+        arm_cycle[ctx] = 0;
+        arm_ticks[ctx] = 0;
+        retry_pending[ctx] = 0;
+      end
+      ac_mac = '0;
+      ac_valid = 0;
+      server_ip = '0;
+      server_mac = '0;
+      server_valid = 0;
+      retry_ticks = 8'd8;
+      max_retries = 3'd3;
+      vlan_enable = 0;
+      vlan_id = '0;
+      ticks_per_second = 8'd4;
+      tick_cycles = 1000;
+      latency_cycles = 400;
+      for (int i = 0; i < COUNTERS; i++) counters[i] = 0;
+      inserts_sent = 0;
+      deletes_sent = 0;
+      early_timeouts = 0;
+      last_error = "";
+    endfunction
+
+    function logic [31:0] our_magic(int ctx);
+      return {16'h5E5E, 6'b0, ctx[9:0]};
+    endfunction
+
+    function logic [31:0] xid(int ctx);
+      return {contexts[ctx].xact, ctx[9:0], 15'b0};
+    endfunction
+
+    function int pending_frames();
+      int total;
+      total = 0;
+      for (int ctx = 0; ctx < 1024; ctx++) total += expected[ctx].size();
+      return total;
+    endfunction
+
+    // Build the Ethernet header of a transmitted frame
+    function frame_item ethernet(string name, int ctx, logic [47:0] destination, logic [15:0] ethertype);
+      frame_item frame;
+      frame = new(name, ctx);
+      frame.put_mac(destination);
+      frame.put_mac(contexts[ctx].mac);
+      if (vlan_enable) begin
+        frame.put16(16'h8100);
+        frame.put16({4'b0, vlan_id});
+      end
+      frame.put16(ethertype);
+      return frame;
+    endfunction
+
+    // Build a PPPoE discovery frame
+    function frame_item discovery(int ctx, logic [3:0] kind, logic [3:0] cookie_len, logic [63:0] cookie);
+      frame_item frame;
+      int length;
+      logic [47:0] destination;
+      logic [7:0] code;
+      destination = (kind == TX_PADI) ? BROADCAST_MAC : ac_mac;
+      code = (kind == TX_PADI) ? 8'h09 : (kind == TX_PADR) ? 8'h19 : 8'hA7;
+      frame = ethernet((kind == TX_PADI) ? "PADI" : (kind == TX_PADR) ? "PADR" : "PADT", ctx, destination, 16'h8863);
+      frame.put8(8'h11);
+      frame.put8(code);
+      frame.put16((kind == TX_PADT) ? contexts[ctx].session : 16'h0000);
+      length = 0;
+      if (kind != TX_PADT) length = 10;
+      if (kind == TX_PADR && cookie_len != 0) length += 4 + cookie_len;
+      frame.put16(length[15:0]);
+      if (kind != TX_PADT) begin
+        frame.put16(16'h0101);
+        frame.put16(16'h0000);
+        frame.put16(16'h0103);
+        frame.put16(16'h0002);
+        frame.put16({6'b0, ctx[9:0]});
+      end
+      if (kind == TX_PADR && cookie_len != 0) begin
+        frame.put16(16'h0104);
+        frame.put16({12'b0, cookie_len});
+        for (int i = 0; i < cookie_len; i++) frame.put8(cookie[63 - 8 * i -: 8]);
+      end
+      frame.pad_to(MIN_FRAME_BYTES);
+      return frame;
+    endfunction
+
+    // Build a PPP frame in a PPPoE session
+    function frame_item ppp(string name, int ctx, logic [15:0] protocol, logic [7:0] code, logic [7:0] ident,
+                            byte unsigned body[$]);
+      frame_item frame;
+      int length;
+      frame = ethernet(name, ctx, ac_mac, 16'h8864);
+      length = 4 + body.size();
+      frame.put8(8'h11);
+      frame.put8(8'h00);
+      frame.put16(contexts[ctx].session);
+      frame.put16(length[15:0] + 16'd2);
+      frame.put16(protocol);
+      frame.put8(code);
+      frame.put8(ident);
+      frame.put16(length[15:0]);
+      foreach (body[i]) frame.put8(body[i]);
+      frame.pad_to(MIN_FRAME_BYTES);
+      return frame;
+    endfunction
+
+    function frame_item lcp_conf_req(int ctx);
+      byte unsigned body[$];
+      logic [31:0] magic;
+      magic = our_magic(ctx);
+      body = '{8'd1, 8'd4, 8'h05, 8'hD4, 8'd5, 8'd6, magic[31:24], magic[23:16], magic[15:8], magic[7:0]};
+      return ppp("LCP Conf-Req", ctx, 16'hC021, 8'd1, {1'b0, contexts[ctx].xact}, body);
+    endfunction
+
+    function frame_item lcp_conf_ack(int ctx, frame_desc_t desc);
+      byte unsigned body[$];
+      if (desc.mru != 0) begin
+        body.push_back(8'd1);
+        body.push_back(8'd4);
+        body.push_back(desc.mru[15:8]);
+        body.push_back(desc.mru[7:0]);
+      end
+      if (desc.magic != 0) begin
+        body.push_back(8'd5);
+        body.push_back(8'd6);
+        body.push_back(desc.magic[31:24]);
+        body.push_back(desc.magic[23:16]);
+        body.push_back(desc.magic[15:8]);
+        body.push_back(desc.magic[7:0]);
+      end
+      return ppp("LCP Conf-Ack", ctx, 16'hC021, 8'd2, desc.ident, body);
+    endfunction
+
+    function frame_item lcp_echo_reply(int ctx, logic [7:0] ident);
+      byte unsigned body[$];
+      logic [31:0] magic;
+      magic = our_magic(ctx);
+      body = '{magic[31:24], magic[23:16], magic[15:8], magic[7:0]};
+      return ppp("LCP Echo-Reply", ctx, 16'hC021, 8'd10, ident, body);
+    endfunction
+
+    function frame_item lcp_term_ack(int ctx, logic [7:0] ident);
+      byte unsigned body[$];
+      return ppp("LCP Term-Ack", ctx, 16'hC021, 8'd6, ident, body);
+    endfunction
+
+    function frame_item ipcp(string name, int ctx, logic [7:0] code, logic [7:0] ident, logic [31:0] address);
+      byte unsigned body[$];
+      body = '{8'd3, 8'd6, address[31:24], address[23:16], address[15:8], address[7:0]};
+      return ppp(name, ctx, 16'h8021, code, ident, body);
+    endfunction
+
+    // Build a DHCP client frame
+    function frame_item dhcp(int ctx, logic [3:0] kind);
+      frame_item frame;
+      bit broadcast;
+      logic [31:0] source_ip;
+      logic [31:0] destination_ip;
+      int ip_offset;
+      int option_offset;
+      string name;
+      broadcast = (kind == TX_DHCP_DISCOVER || kind == TX_DHCP_REQUEST);
+      source_ip = broadcast ? 32'h0 : contexts[ctx].address;
+      destination_ip = broadcast ? 32'hFFFF_FFFF : server_ip;
+      case (kind)
+        TX_DHCP_DISCOVER: name = "DISCOVER";
+        TX_DHCP_REQUEST: name = "REQUEST";
+        TX_DHCP_RENEW: name = "RENEW";
+        default: name = "RELEASE";
+      endcase
+      frame = ethernet(name, ctx, broadcast ? BROADCAST_MAC : server_mac, 16'h0800);
+      ip_offset = frame.data.size();
+
+      // IPv4 and UDP headers
+      frame.put8(8'h45);
+      frame.put8(8'h00);
+      frame.put16(16'd328);
+      frame.put16(16'h0000);
+      frame.put16(16'h0000);
+      frame.put8(8'd64);
+      frame.put8(8'd17);
+      frame.put16(16'h0000);
+      frame.put32(source_ip);
+      frame.put32(destination_ip);
+      frame.set16(ip_offset + 10, ipv4_checksum(frame, ip_offset));
+      frame.put16(16'd68);
+      frame.put16(16'd67);
+      frame.put16(16'd308);
+      frame.put16(16'h0000);
+
+      // BOOTP fixed part
+      frame.put8(8'd1);
+      frame.put8(8'd1);
+      frame.put8(8'd6);
+      frame.put8(8'd0);
+      frame.put32(xid(ctx));
+      frame.put16(16'h0000);
+      frame.put16(broadcast ? 16'h8000 : 16'h0000);
+      frame.put32((kind == TX_DHCP_RENEW || kind == TX_DHCP_RELEASE) ? contexts[ctx].address : 32'h0);
+      frame.put32(32'h0);
+      frame.put32(32'h0);
+      frame.put32(32'h0);
+      frame.put_mac(contexts[ctx].mac);
+      frame.put_zero(10 + 64 + 128);
+      frame.put32(32'h6382_5363);
+      option_offset = frame.data.size();
+
+      // Options
+      frame.put8(8'd53);
+      frame.put8(8'd1);
+      case (kind)
+        TX_DHCP_DISCOVER: frame.put8(8'd1);
+        TX_DHCP_RELEASE: frame.put8(8'd7);
+        default: frame.put8(8'd3);
+      endcase
+      if (kind == TX_DHCP_REQUEST) begin
+        frame.put8(8'd50);
+        frame.put8(8'd4);
+        frame.put32(contexts[ctx].address);
+      end
+      if (kind == TX_DHCP_REQUEST || kind == TX_DHCP_RELEASE) begin
+        frame.put8(8'd54);
+        frame.put8(8'd4);
+        frame.put32(server_ip);
+      end
+      frame.put8(8'd255);
+      frame.pad_to(ip_offset + 28 + BOOTP_BYTES);
+      return frame;
+    endfunction
+
+    // Queue a frame that the design must send
+    function void send(int ctx, frame_item frame);
+      expected[ctx].push_back(frame);
+      counters[CNT_TX_FRAMES]++;
+    endfunction
+
+    function void send_kind(int ctx, logic [3:0] kind);
+      case (kind)
+        TX_PADI: send(ctx, discovery(ctx, TX_PADI, 4'd0, 64'd0));
+        TX_PADT: send(ctx, discovery(ctx, TX_PADT, 4'd0, 64'd0));
+        TX_LCP_CONF_REQ: send(ctx, lcp_conf_req(ctx));
+        TX_IPCP_CONF_REQ: send(ctx, ipcp("IPCP Conf-Req", ctx, 8'd1, {1'b0, contexts[ctx].xact}, contexts[ctx].address));
+        default: send(ctx, dhcp(ctx, kind));
+      endcase
+    endfunction
+
+    // Set a deadline, arm only when no entry is outstanding
+    function void arm(int ctx, int ticks, longint now_cycle);
+      contexts[ctx].armed = 1'b1;
+      arm_cycle[ctx] = now_cycle;
+      arm_ticks[ctx] = ticks;
+    endfunction
+
+    function void remove_key(int ctx);
+      logic [1:0] key_type;
+      key_type = is_dhcp_state(contexts[ctx].state) ? KEY_DHCP : KEY_PPPOE;
+      void'(table_model.remove(port[1:0], key_type, contexts[ctx].mac));
+      deletes_sent++;
+    endfunction
+
+    // Apply a client command
+    function void command(logic [1:0] action, int ctx, logic [47:0] mac, longint now_cycle);
+      logic [3:0] outcome;
+      logic [4:0] state;
+      state = contexts[ctx].state;
+      if (action == CLIENT_START_PPPOE || action == CLIENT_START_DHCP) begin
+        if (state != ST_IDLE && state != ST_FAILED) return;
+        contexts[ctx].mac = mac;
+        contexts[ctx].state = (action == CLIENT_START_PPPOE) ? ST_PADI_SENT : ST_DHCP_SELECTING;
+        contexts[ctx].session = '0;
+        contexts[ctx].address = '0;
+        contexts[ctx].xact = contexts[ctx].xact + 7'd1;
+        contexts[ctx].retries = '0;
+        outcome = table_model.insert(port[1:0], (action == CLIENT_START_PPPOE) ? KEY_PPPOE : KEY_DHCP, mac, ctx[9:0]);
+        inserts_sent++;
+        send_kind(ctx, (action == CLIENT_START_PPPOE) ? TX_PADI : TX_DHCP_DISCOVER);
+        arm(ctx, retry_ticks, now_cycle);
+        if (outcome == RSP_INSERT_FULL) begin
+          contexts[ctx].state = ST_FAILED;
+          counters[CNT_INSERT_FAILED]++;
+        end
+      end else if (action == CLIENT_STOP) begin
+        if (state == ST_IDLE) return;
+        if (state >= ST_LCP_REQ_SENT && state <= ST_PPP_UP) send_kind(ctx, TX_PADT);
+        if (state == ST_DHCP_BOUND || state == ST_DHCP_RENEWING) send_kind(ctx, TX_DHCP_RELEASE);
+        if (state != ST_FAILED) remove_key(ctx);
+        contexts[ctx].state = ST_IDLE;
+      end
+    endfunction
+
+    // Apply a received frame that the parser accepted
+    function void receive(frame_desc_t desc, longint now_cycle);
+      logic [9:0] ctx_index;
+      int ctx;
+      logic [4:0] state;
+      bit xid_ok;
+      counters[CNT_RX_FRAMES]++;
+      if (!table_model.lookup(port[1:0], desc.key_type, desc.client_mac, ctx_index)) begin
+        counters[CNT_LOOKUP_MISS]++;
+        return;
+      end
+      ctx = ctx_index;
+      state = contexts[ctx].state;
+      if (contexts[ctx].mac != desc.client_mac || state == ST_IDLE) begin
+        counters[CNT_MAC_MISMATCH]++;
+        return;
+      end
+      xid_ok = (desc.magic == xid(ctx));
+      case (desc.kind)
+        RX_PADO: begin
+          if (state == ST_PADI_SENT) begin
+            if (!ac_valid) begin
+              ac_mac = desc.peer_mac;
+              ac_valid = 1;
+            end
+            contexts[ctx].state = ST_PADR_SENT;
+            contexts[ctx].retries = '0;
+            send(ctx, discovery(ctx, TX_PADR, desc.cookie_len, desc.cookie));
+            arm(ctx, retry_ticks, now_cycle);
+          end
+        end
+        RX_PADS: begin
+          if (state == ST_PADR_SENT) begin
+            contexts[ctx].session = desc.session;
+            contexts[ctx].state = ST_LCP_REQ_SENT;
+            contexts[ctx].retries = '0;
+            send_kind(ctx, TX_LCP_CONF_REQ);
+            arm(ctx, retry_ticks, now_cycle);
+          end
+        end
+        RX_PADT: begin
+          if (is_pppoe_state(state)) begin
+            remove_key(ctx);
+            contexts[ctx].state = ST_IDLE;
+          end
+        end
+        RX_LCP_CONF_ACK: begin
+          if (state == ST_LCP_REQ_SENT) begin
+            contexts[ctx].state = ST_LCP_ACK_RCVD;
+          end else if (state == ST_LCP_ACK_SENT) begin
+            contexts[ctx].state = ST_IPCP_REQ_SENT;
+            contexts[ctx].retries = '0;
+            send_kind(ctx, TX_IPCP_CONF_REQ);
+            arm(ctx, retry_ticks, now_cycle);
+          end
+        end
+        RX_LCP_CONF_REQ: begin
+          if (state == ST_LCP_REQ_SENT || state == ST_LCP_ACK_SENT) begin
+            contexts[ctx].state = ST_LCP_ACK_SENT;
+            send(ctx, lcp_conf_ack(ctx, desc));
+          end else if (state == ST_LCP_ACK_RCVD) begin
+            contexts[ctx].state = ST_IPCP_REQ_SENT;
+            contexts[ctx].retries = '0;
+            contexts[ctx].address = '0;
+            send(ctx, lcp_conf_ack(ctx, desc));
+            send_kind(ctx, TX_IPCP_CONF_REQ);
+            arm(ctx, retry_ticks, now_cycle);
+          end
+        end
+        RX_LCP_ECHO_REQ: begin
+          if (state >= ST_LCP_ACK_RCVD && state <= ST_PPP_UP) send(ctx, lcp_echo_reply(ctx, desc.ident));
+        end
+        RX_LCP_TERM_REQ: begin
+          if (state >= ST_LCP_REQ_SENT && state <= ST_PADT_SENT) begin
+            send(ctx, lcp_term_ack(ctx, desc.ident));
+            remove_key(ctx);
+            contexts[ctx].state = ST_IDLE;
+          end
+        end
+        RX_IPCP_CONF_NAK: begin
+          if (state == ST_IPCP_REQ_SENT || state == ST_IPCP_ACK_SENT) begin
+            contexts[ctx].address = desc.address;
+            send_kind(ctx, TX_IPCP_CONF_REQ);
+          end
+        end
+        RX_IPCP_CONF_ACK: begin
+          if (state == ST_IPCP_REQ_SENT) begin
+            contexts[ctx].state = ST_IPCP_ACK_RCVD;
+          end else if (state == ST_IPCP_ACK_SENT) begin
+            contexts[ctx].state = ST_PPP_UP;
+            counters[CNT_SESSIONS_UP]++;
+          end
+        end
+        RX_IPCP_CONF_REQ: begin
+          if (state == ST_IPCP_REQ_SENT) begin
+            contexts[ctx].state = ST_IPCP_ACK_SENT;
+            send(ctx, ipcp("IPCP Conf-Ack", ctx, 8'd2, desc.ident, desc.address));
+          end else if (state == ST_IPCP_ACK_RCVD) begin
+            contexts[ctx].state = ST_PPP_UP;
+            counters[CNT_SESSIONS_UP]++;
+            send(ctx, ipcp("IPCP Conf-Ack", ctx, 8'd2, desc.ident, desc.address));
+          end
+        end
+        RX_DHCP_OFFER: begin
+          if (state == ST_DHCP_SELECTING && xid_ok) begin
+            if (!server_valid) begin
+              server_ip = desc.server;
+              server_mac = desc.peer_mac;
+              server_valid = 1;
+            end
+            contexts[ctx].address = desc.address;
+            contexts[ctx].state = ST_DHCP_REQUESTING;
+            contexts[ctx].retries = '0;
+            send_kind(ctx, TX_DHCP_REQUEST);
+            arm(ctx, retry_ticks, now_cycle);
+          end
+        end
+        RX_DHCP_ACK: begin
+          if ((state == ST_DHCP_REQUESTING || state == ST_DHCP_RENEWING) && xid_ok) begin
+            if (state == ST_DHCP_REQUESTING) counters[CNT_SESSIONS_UP]++;
+            contexts[ctx].address = desc.address;
+            contexts[ctx].state = ST_DHCP_BOUND;
+            contexts[ctx].retries = '0;
+            arm(ctx, desc.renew_ticks, now_cycle);
+          end
+        end
+        RX_DHCP_NAK: begin
+          if ((state == ST_DHCP_REQUESTING || state == ST_DHCP_RENEWING) && xid_ok) begin
+            contexts[ctx].xact = contexts[ctx].xact + 7'd1;
+            contexts[ctx].state = ST_DHCP_SELECTING;
+            contexts[ctx].retries = '0;
+            send_kind(ctx, TX_DHCP_DISCOVER);
+            arm(ctx, retry_ticks, now_cycle);
+          end
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // Tell whether a timeout of this state sends a frame
+    function bit timeout_sends(int ctx);
+      logic [4:0] state;
+      state = contexts[ctx].state;
+      if (state == ST_DHCP_BOUND) return 1;
+      if (state == ST_IDLE || state == ST_PPP_UP || state == ST_FAILED || state == ST_PADT_SENT) return 0;
+      return contexts[ctx].retries < max_retries;
+    endfunction
+
+    // Apply a timeout at or after the deadline
+    function void timeout(int ctx, longint now_cycle);
+      logic [4:0] state;
+      state = contexts[ctx].state;
+      contexts[ctx].armed = 1'b0;
+      if (state == ST_IDLE || state == ST_PPP_UP || state == ST_FAILED || state == ST_PADT_SENT) return;
+      if (state == ST_DHCP_BOUND) begin
+        contexts[ctx].xact = contexts[ctx].xact + 7'd1;
+        contexts[ctx].state = ST_DHCP_RENEWING;
+        contexts[ctx].retries = '0;
+        send_kind(ctx, TX_DHCP_RENEW);
+        arm(ctx, retry_ticks, now_cycle);
+        return;
+      end
+      if (contexts[ctx].retries == max_retries) begin
+        remove_key(ctx);
+        contexts[ctx].state = ST_FAILED;
+        counters[CNT_TIMEOUTS]++;
+        return;
+      end
+      contexts[ctx].retries = contexts[ctx].retries + 3'd1;
+      counters[CNT_RETRIES]++;
+      case (state)
+        ST_PADI_SENT: send_kind(ctx, TX_PADI);
+        ST_PADR_SENT: begin
+          contexts[ctx].state = ST_PADI_SENT;
+          send_kind(ctx, TX_PADI);
+        end
+        ST_LCP_REQ_SENT, ST_LCP_ACK_RCVD, ST_LCP_ACK_SENT: send_kind(ctx, TX_LCP_CONF_REQ);
+        ST_IPCP_REQ_SENT, ST_IPCP_ACK_RCVD, ST_IPCP_ACK_SENT: send_kind(ctx, TX_IPCP_CONF_REQ);
+        ST_DHCP_SELECTING: send_kind(ctx, TX_DHCP_DISCOVER);
+        ST_DHCP_REQUESTING: send_kind(ctx, TX_DHCP_REQUEST);
+        ST_DHCP_RENEWING: send_kind(ctx, TX_DHCP_RENEW);
+        default: ;
+      endcase
+      arm(ctx, retry_ticks, now_cycle);
+    endfunction
+
+    // Earliest cycle at which the outstanding deadline may fire
+    function longint earliest_timeout(int ctx);
+      return arm_cycle[ctx] + longint'(arm_ticks[ctx] - 1) * tick_cycles;
+    endfunction
+
+    // Check a transmitted frame, inferring a timeout where none was queued
+    function bit check_frame(int ctx, frame_item frame, longint now_cycle);
+      frame_item wanted;
+      int position;
+      if (expected[ctx].size() == 0) begin
+        if (!timeout_sends(ctx)) begin
+          last_error = $sformatf("port %0d ctx %0d state %s: unexpected frame %s", port, ctx,
+                                 state_name(contexts[ctx].state), frame.hex(0, 64));
+          return 0;
+        end
+        if (now_cycle < earliest_timeout(ctx)) begin
+          early_timeouts++;
+          last_error = $sformatf("port %0d ctx %0d state %s: timeout frame at cycle %0d, deadline not before %0d",
+                                 port, ctx, state_name(contexts[ctx].state), now_cycle, earliest_timeout(ctx));
+          return 0;
+        end
+        timeout(ctx, now_cycle - latency_cycles);
+      end
+      wanted = expected[ctx].pop_front();
+      position = wanted.compare(frame);
+      if (position >= 0) begin
+        last_error = $sformatf("port %0d ctx %0d %s: byte %0d differs\n  expected %s\n  received %s", port, ctx,
+                               wanted.name, position, wanted.hex(), frame.hex());
+        return 0;
+      end
+      return 1;
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,1417 @@
+// Session emulator testbench
+
+module amesbury_sem_tb;
+
+  import sem_pkg::*;
+  import sem_model_pkg::*;
+  import sem_peer_pkg::*;
+
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_TICK_CYCLES = 16'h0004;
+  localparam logic [15:0] ADDR_STATUS = 16'h0008;
+  localparam logic [15:0] ADDR_LOOKUPS = 16'h0010;
+  localparam logic [15:0] ADDR_INSERTS = 16'h0014;
+  localparam logic [15:0] ADDR_INSERT_FULL = 16'h0018;
+  localparam logic [15:0] ADDR_DELETES = 16'h001C;
+  localparam logic [15:0] ADDR_SCRATCH = 16'h0020;
+  localparam logic [31:0] STATUS_READY = 32'h0000_01FF;
+  localparam logic [31:0] ID_VALUE = 32'h5E0A_0100;
+  localparam int APB_TIMEOUT = 2000;
+  localparam int SWEEP_CYCLES = 256;
+
+  // Clocks
+  real period_ns;
+  realtime half_core;
+  logic clk_core;
+  logic clk_apb;
+  longint cycle;
+
+  initial begin
+    period_ns = 1.205;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    half_core = period_ns * 1ns / 2.0;
+    clk_core = 1'b0;
+    forever #(half_core) clk_core = ~clk_core;
+  end
+
+  initial begin
+    clk_apb = 1'b0;
+    #(2.3ns);
+    forever #(5ns) clk_apb = ~clk_apb;
+  end
+
+  initial cycle = 0;
+  always @(posedge clk_core) cycle <= cycle + 1;
+
+  // Design ports
+  logic rst_core_n;
+  logic rst_apb_n;
+  logic [127:0] rx_tdata [4];
+  logic [15:0] rx_tkeep [4];
+  logic rx_tlast [4];
+  logic rx_tuser [4];
+  logic rx_tvalid [4];
+  logic rx_tready [4];
+  logic [127:0] tx_tdata [4];
+  logic [15:0] tx_tkeep [4];
+  logic tx_tlast [4];
+  logic tx_tvalid [4];
+  logic tx_tready [4];
+  logic [511:0] capture_in_data;
+  logic [63:0] capture_in_side;
+  logic [511:0] capture_out_data;
+  logic [63:0] capture_out_side;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [15:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic scan_en;
+  logic [40:0] scan_in;
+  logic [40:0] scan_out;
+
+  amesbury_sem dut (
+    .clk_core(clk_core),
+    .clk_apb(clk_apb),
+    .rst_core_n(rst_core_n),
+    .rst_apb_n(rst_apb_n),
+    .rx0_tdata(rx_tdata[0]), .rx0_tkeep(rx_tkeep[0]), .rx0_tlast(rx_tlast[0]), .rx0_tuser(rx_tuser[0]),
+    .rx0_tvalid(rx_tvalid[0]), .rx0_tready(rx_tready[0]),
+    .rx1_tdata(rx_tdata[1]), .rx1_tkeep(rx_tkeep[1]), .rx1_tlast(rx_tlast[1]), .rx1_tuser(rx_tuser[1]),
+    .rx1_tvalid(rx_tvalid[1]), .rx1_tready(rx_tready[1]),
+    .rx2_tdata(rx_tdata[2]), .rx2_tkeep(rx_tkeep[2]), .rx2_tlast(rx_tlast[2]), .rx2_tuser(rx_tuser[2]),
+    .rx2_tvalid(rx_tvalid[2]), .rx2_tready(rx_tready[2]),
+    .rx3_tdata(rx_tdata[3]), .rx3_tkeep(rx_tkeep[3]), .rx3_tlast(rx_tlast[3]), .rx3_tuser(rx_tuser[3]),
+    .rx3_tvalid(rx_tvalid[3]), .rx3_tready(rx_tready[3]),
+    .tx0_tdata(tx_tdata[0]), .tx0_tkeep(tx_tkeep[0]), .tx0_tlast(tx_tlast[0]), .tx0_tvalid(tx_tvalid[0]),
+    .tx0_tready(tx_tready[0]),
+    .tx1_tdata(tx_tdata[1]), .tx1_tkeep(tx_tkeep[1]), .tx1_tlast(tx_tlast[1]), .tx1_tvalid(tx_tvalid[1]),
+    .tx1_tready(tx_tready[1]),
+    .tx2_tdata(tx_tdata[2]), .tx2_tkeep(tx_tkeep[2]), .tx2_tlast(tx_tlast[2]), .tx2_tvalid(tx_tvalid[2]),
+    .tx2_tready(tx_tready[2]),
+    .tx3_tdata(tx_tdata[3]), .tx3_tkeep(tx_tkeep[3]), .tx3_tlast(tx_tlast[3]), .tx3_tvalid(tx_tvalid[3]),
+    .tx3_tready(tx_tready[3]),
+    .capture_in_data(capture_in_data),
+    .capture_in_side(capture_in_side),
+    .capture_out_data(capture_out_data),
+    .capture_out_side(capture_out_side),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Models and peers
+  lookup_model table_model;
+  port_model models [4];
+  peer_port peers [4];
+  wheel_model wheel;
+
+  // Bench state
+  string test_name;
+  int error_count;
+  bit keep_going;
+  int tick_cycles;
+  bit core_in_reset;
+  bit rx_block_check;
+  longint rx_block_until;
+  rx_item rx_queue [4][$];
+  rx_item rx_answers [4][$];
+  bit answering;
+  rx_item rx_current [4];
+  int rx_beat [4];
+  bit rx_ready_seen [4];
+  bit rx_pause [4];
+  int rx_frames_sent [4];
+  frame_item tx_partial [4];
+  bit tx_hold [4];
+  bit tx_random [4];
+  bit tx_prev_valid [4];
+  bit tx_prev_ready [4];
+  logic [144:0] tx_prev_beat [4];
+  int tx_frames_seen [4];
+  int ctx_of_key [4][logic [49:0]];
+  int seen_kind [4][1024][16];
+  int drop_answer [4][1024][16];
+  bit answer_enable [4];
+  bit lcp_ack_first [4][1024];
+  bit nak_request [4][1024];
+  int cookie_length [4][1024];
+  longint dhcp_t1 [4];
+  longint dhcp_lease [4];
+  int answers_dropped;
+  longint mac_hi_cache [4];
+  bit measure_on [4];
+  longint measure_first [4];
+  longint measure_last [4];
+  int measure_count [4];
+  logic [575:0] capture_history [8];
+  int capture_cycles;
+  int capture_latency;
+  int capture_checked;
+  longint watchdog_cycles;
+
+  // Report a failure and stop
+  function automatic void fail(string message);
+    error_count++;
+    $display("BENCH FAIL: %s: %s (cycle %0d)", test_name, message, cycle);
+    if (!keep_going || error_count >= 200) begin
+      $error("%s", message);
+      $finish;
+    end
+  endfunction
+
+  function automatic void phase(string message);
+    $display("[%0d] %s: %s", cycle, test_name, message);
+  endfunction
+
+  function automatic logic [47:0] client_mac(int port, int ctx);
+    return 48'h02_00_5E_00_00_00 | (48'(port) << 16) | 48'(ctx);
+  endfunction
+
+  function automatic logic [31:0] offered_address(int port, int ctx);
+    return 32'h6400_0000 | (32'(port) << 16) | 32'(ctx + 1);
+  endfunction
+
+  function automatic logic [15:0] session_of(int port, int ctx);
+    return 16'h2000 + 16'(port * 1024 + ctx);
+  endfunction
+
+  // Queue a frame for a port and apply it to the model
+  function automatic void send_rx(int port, rx_item item);
+    if (item.accepted && !item.bad) models[port].receive(item.desc, cycle);
+    else models[port].counters[CNT_RX_DROPPED]++;
+    if (answering) rx_answers[port].push_back(item);
+    else rx_queue[port].push_back(item);
+  endfunction
+
+  // Answer a frame as the access concentrator or DHCP server
+  function automatic void respond(int port, int ctx, logic [3:0] kind, frame_item frame);
+    int offset;
+    logic [47:0] mac;
+    logic [15:0] session;
+    logic [7:0] ident;
+    logic [31:0] address;
+    logic [31:0] xid;
+    rx_item ack;
+    rx_item request;
+    byte unsigned body[$];
+    if (!answer_enable[port]) return;
+    if (drop_answer[port][ctx][kind] > 0) begin
+      drop_answer[port][ctx][kind]--;
+      answers_dropped++;
+      return;
+    end
+    offset = frame.payload_offset();
+    mac = frame.get_mac(6);
+    session = frame.get16(offset + 2);
+    ident = frame.get8(offset + 9);
+    case (kind)
+      TX_PADI: send_rx(port, peers[port].discovery(RX_PADO, mac, frame.get16(offset + 14 + 4), 16'h0,
+                                                   cookie_length[port][ctx], ctx % 3));
+      TX_PADR: send_rx(port, peers[port].discovery(RX_PADS, mac, frame.get16(offset + 14 + 4), session_of(port, ctx), 0, 1));
+      TX_LCP_CONF_REQ: begin
+        for (int i = 0; i < frame.get16(offset + 10) - 4; i++) body.push_back(frame.get8(offset + 12 + i));
+        ack = peers[port].lcp_simple(RX_LCP_CONF_ACK, mac, session, ident, body);
+        request = peers[port].lcp_conf_req(mac, session, (ctx % 4 == 3) ? 16'h0 : 16'd1492 + 16'(ctx % 2) * 16'd8,
+                                           32'hA5A5_0000 | 32'(ctx));
+        if (lcp_ack_first[port][ctx]) begin
+          send_rx(port, ack);
+          send_rx(port, request);
+        end else begin
+          send_rx(port, request);
+          send_rx(port, ack);
+        end
+      end
+      TX_IPCP_CONF_REQ: begin
+        address = frame.get32(offset + 14);
+        if (address == 32'h0) begin
+          send_rx(port, peers[port].ipcp(RX_IPCP_CONF_NAK, mac, session, ident, offered_address(port, ctx)));
+        end else begin
+          ack = peers[port].ipcp(RX_IPCP_CONF_ACK, mac, session, ident, address);
+          peers[port].ident++;
+          request = peers[port].ipcp(RX_IPCP_CONF_REQ, mac, session, peers[port].ident, 32'h0AFF_0001 | (32'(port) << 8));
+          if (lcp_ack_first[port][ctx]) begin
+            send_rx(port, request);
+            send_rx(port, ack);
+          end else begin
+            send_rx(port, ack);
+            send_rx(port, request);
+          end
+        end
+      end
+      TX_DHCP_DISCOVER: begin
+        xid = frame.get32(offset + 32);
+        send_rx(port, peers[port].dhcp(RX_DHCP_OFFER, mac, xid, offered_address(port, ctx), dhcp_t1[port], dhcp_lease[port],
+                                       models[port].ticks_per_second, ctx % 2));
+      end
+      TX_DHCP_REQUEST, TX_DHCP_RENEW: begin
+        xid = frame.get32(offset + 32);
+        if (nak_request[port][ctx]) begin
+          nak_request[port][ctx] = 0;
+          send_rx(port, peers[port].dhcp(RX_DHCP_NAK, mac, xid, 32'h0, -1, -1, models[port].ticks_per_second, 0));
+        end else begin
+          send_rx(port, peers[port].dhcp(RX_DHCP_ACK, mac, xid, offered_address(port, ctx), dhcp_t1[port], dhcp_lease[port],
+                                         models[port].ticks_per_second, kind == TX_DHCP_RENEW));
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // Check a transmitted frame and answer it
+  function automatic void handle_tx(int port, frame_item frame);
+    logic [3:0] kind;
+    logic [1:0] key_type;
+    logic [47:0] source;
+    int ctx;
+    kind = tx_kind(frame);
+    key_type = (frame.ethertype() == 16'h0800) ? KEY_DHCP : KEY_PPPOE;
+    source = frame.get_mac(6);
+    tx_frames_seen[port]++;
+    if (!ctx_of_key[port].exists({key_type, source})) begin
+      fail($sformatf("port %0d: frame from unknown client %012x: %s", port, source, frame.hex(0, 64)));
+      return;
+    end
+    ctx = ctx_of_key[port][{key_type, source}];
+    seen_kind[port][ctx][kind]++;
+    if (!models[port].check_frame(ctx, frame, cycle)) fail(models[port].last_error);
+    answering = 1;
+    respond(port, ctx, kind, frame);
+    answering = 0;
+  endfunction
+
+  // Drive one receive stream
+  function automatic void service_rx(int port);
+    int first;
+    if (rx_tvalid[port] && rx_ready_seen[port] && rx_current[port] != null) begin
+      if (rx_beat[port] == 0 && measure_on[port]) begin
+        if (measure_count[port] == 0) measure_first[port] = cycle;
+        measure_last[port] = cycle;
+        measure_count[port]++;
+      end
+      if (rx_tlast[port]) begin
+        rx_current[port] = null;
+        rx_frames_sent[port]++;
+      end else begin
+        rx_beat[port]++;
+      end
+    end
+    if (core_in_reset) rx_current[port] = null;
+    if (rx_current[port] == null && !rx_pause[port] && !core_in_reset) begin
+      if (rx_answers[port].size() > 0) rx_current[port] = rx_answers[port].pop_front();
+      else if (rx_queue[port].size() > 0) rx_current[port] = rx_queue[port].pop_front();
+      rx_beat[port] = 0;
+    end
+    if (rx_current[port] == null) begin
+      rx_tvalid[port] = 1'b0;
+      rx_tlast[port] = 1'b0;
+      rx_tuser[port] = 1'b0;
+      rx_tkeep[port] = '0;
+      rx_tdata[port] = '0;
+    end else begin
+      first = 16 * rx_beat[port];
+      for (int i = 0; i < 16; i++) begin
+        rx_tdata[port][8 * i +: 8] = rx_current[port].frame.get8(first + i);
+        rx_tkeep[port][i] = (first + i < rx_current[port].frame.data.size());
+      end
+      rx_tlast[port] = (first + 16 >= rx_current[port].frame.data.size());
+      rx_tuser[port] = rx_tlast[port] && rx_current[port].bad;
+      rx_tvalid[port] = 1'b1;
+    end
+    if (rx_block_check && rx_tready[port] === 1'b1 && cycle < rx_block_until) begin
+      fail($sformatf("port %0d: rx_tready high while the partition is in reset or sweeping", port));
+    end
+    rx_ready_seen[port] = (rx_tready[port] === 1'b1);
+  endfunction
+
+  // Watch one transmit stream
+  function automatic void service_tx(int port);
+    logic [144:0] beat;
+    int kept;
+    tx_tready[port] = tx_hold[port] ? 1'b0 : tx_random[port] ? ($urandom_range(3) != 0) : 1'b1;
+    beat = {tx_tlast[port], tx_tkeep[port], tx_tdata[port]};
+    if (!core_in_reset && tx_prev_valid[port] && !tx_prev_ready[port]) begin
+      if (tx_tvalid[port] !== 1'b1 || beat !== tx_prev_beat[port]) fail($sformatf("port %0d: tx beat changed while stalled", port));
+    end
+    if (tx_tvalid[port] === 1'b1 && tx_tready[port] && !core_in_reset) begin
+      if (tx_partial[port] == null) tx_partial[port] = new("tx");
+      kept = 0;
+      for (int i = 0; i < 16; i++) begin
+        if (tx_tkeep[port][i]) begin
+          if (kept != i) fail($sformatf("port %0d: tx_tkeep not contiguous: %04x", port, tx_tkeep[port]));
+          tx_partial[port].put8(tx_tdata[port][8 * i +: 8]);
+          kept++;
+        end
+      end
+      if (!tx_tlast[port] && kept != 16) fail($sformatf("port %0d: partial beat before tlast", port));
+      if (tx_tlast[port]) begin
+        handle_tx(port, tx_partial[port]);
+        tx_partial[port] = null;
+      end
+    end
+    if (core_in_reset) tx_partial[port] = null;
+    tx_prev_valid[port] = (tx_tvalid[port] === 1'b1);
+    tx_prev_ready[port] = tx_tready[port];
+    tx_prev_beat[port] = beat;
+  endfunction
+
+  // Drive and check the capture bus
+  function automatic void service_capture();
+    logic [575:0] value;
+    logic [575:0] seen;
+    seen = {capture_out_side, capture_out_data};
+    if (capture_cycles >= 8) begin
+      if (capture_latency < 0) begin
+        for (int delay = 1; delay < 8; delay++) if (seen === capture_history[delay - 1] && capture_latency < 0) capture_latency = delay;
+        if (capture_latency < 0) fail("capture_out matches no recent capture_in");
+      end
+      if (seen !== capture_history[2]) fail($sformatf("capture_out differs from capture_in three cycles earlier"));
+      capture_checked++;
+    end
+    for (int i = 0; i < 18; i++) value[32 * i +: 32] = $urandom();
+    for (int i = 7; i > 0; i--) capture_history[i] = capture_history[i - 1];
+    capture_history[0] = value;
+    {capture_in_side, capture_in_data} = value;
+    capture_cycles++;
+  endfunction
+
+  always @(negedge clk_core) begin
+    service_capture();
+    for (int port = 0; port < 4; port++) begin
+      service_rx(port);
+      service_tx(port);
+    end
+    if (cycle > watchdog_cycles) fail($sformatf("watchdog: run exceeded %0d cycles", watchdog_cycles));
+  end
+
+  // APB master
+  bit apb_busy;
+
+  task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] write_data,
+                            output logic [31:0] read_data, output bit error, output bit completed);
+    int waited;
+    completed = 0;
+    error = 0;
+    read_data = '0;
+    while (apb_busy) @(negedge clk_apb);
+    apb_busy = 1;
+    @(negedge clk_apb);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write_data;
+    @(negedge clk_apb);
+    apb_penable = 1'b1;
+    waited = 0;
+    forever begin
+      #(1ns);
+      if (!rst_apb_n) break;
+      if (apb_pready === 1'b1) begin
+        completed = 1;
+        read_data = apb_prdata;
+        error = (apb_pslverr === 1'b1);
+        if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1) fail($sformatf("apb_pslverr unknown at %04x", address));
+        if (!write && !error && $isunknown(apb_prdata)) fail($sformatf("apb_prdata unknown at %04x", address));
+        break;
+      end
+      waited++;
+      if (waited > APB_TIMEOUT) fail($sformatf("APB access to %04x never completed", address));
+      @(negedge clk_apb);
+    end
+    @(negedge clk_apb);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_busy = 0;
+  endtask
+
+  task automatic apb_write(input logic [15:0] address, input logic [31:0] data, input bit expect_error = 0);
+    logic [31:0] unused;
+    bit error;
+    bit completed;
+    apb_access(1, address, data, unused, error, completed);
+    if (completed && error != expect_error) fail($sformatf("APB write %04x: pslverr %0d, expected %0d", address, error, expect_error));
+  endtask
+
+  task automatic apb_read(input logic [15:0] address, output logic [31:0] data, input bit expect_error = 0);
+    bit error;
+    bit completed;
+    apb_access(0, address, '0, data, error, completed);
+    if (completed && error != expect_error) fail($sformatf("APB read %04x: pslverr %0d, expected %0d", address, error, expect_error));
+  endtask
+
+  function automatic logic [15:0] port_address(int port, logic [11:0] word);
+    return 16'h1000 * 16'(port + 1) + {2'b0, word, 2'b0};
+  endfunction
+
+  task automatic port_write(int port, logic [11:0] word, logic [31:0] data);
+    apb_write(port_address(port, word), data);
+  endtask
+
+  task automatic port_read(int port, logic [11:0] word, output logic [31:0] data);
+    apb_read(port_address(port, word), data);
+  endtask
+
+  task automatic expect_read(logic [15:0] address, logic [31:0] expected, string name);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data !== expected) fail($sformatf("%s at %04x reads %08x, expected %08x", name, address, data, expected));
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // Start and stop clients
+  task automatic start_client(int port, int ctx, logic [47:0] mac, logic [1:0] action);
+    if (mac_hi_cache[port] != longint'(mac[47:32])) begin
+      port_write(port, REG_CLIENT_MAC_HI, {16'h0, mac[47:32]});
+      mac_hi_cache[port] = mac[47:32];
+    end
+    port_write(port, REG_CLIENT_MAC_LO, mac[31:0]);
+    ctx_of_key[port][{(action == CLIENT_START_DHCP) ? KEY_DHCP : KEY_PPPOE, mac}] = ctx;
+    models[port].command(action, ctx, mac, cycle);
+    port_write(port, REG_CLIENT_CMD, {action, 20'h0, ctx[9:0]});
+  endtask
+
+  task automatic stop_client(int port, int ctx);
+    models[port].command(CLIENT_STOP, ctx, '0, cycle);
+    port_write(port, REG_CLIENT_CMD, {CLIENT_STOP, 20'h0, ctx[9:0]});
+  endtask
+
+  // Reset the bench state that follows rst_core_n
+  function automatic void clear_core_state();
+    table_model.clear();
+    for (int port = 0; port < 4; port++) begin
+      models[port].reset();
+      models[port].tick_cycles = tick_cycles;
+      rx_queue[port].delete();
+      rx_answers[port].delete();
+      rx_current[port] = null;
+      tx_partial[port] = null;
+      ctx_of_key[port].delete();
+      mac_hi_cache[port] = 0;
+      measure_on[port] = 0;
+      tx_frames_seen[port] = 0;
+      for (int ctx = 0; ctx < 1024; ctx++) begin
+        for (int kind = 0; kind < 16; kind++) seen_kind[port][ctx][kind] = 0;
+      end
+    end
+  endfunction
+
+  // Wait until the sweeps are done
+  task automatic wait_ready();
+    logic [31:0] status;
+    bit error;
+    bit completed;
+    int tries;
+    tries = 0;
+    forever begin
+      apb_access(0, ADDR_STATUS, '0, status, error, completed);
+      if (completed && !error && status == STATUS_READY) break;
+      tries++;
+      if (tries > 400) fail($sformatf("STATUS never ready, last %08x", status));
+      wait_cycles(100);
+    end
+  endtask
+
+  // Program the registers of every port
+  task automatic configure(int ticks, int retry_interval, int retry_max);
+    tick_cycles = ticks;
+    apb_write(ADDR_TICK_CYCLES, ticks);
+    for (int port = 0; port < 4; port++) begin
+      models[port].tick_cycles = ticks;
+      models[port].retry_ticks = retry_interval;
+      models[port].max_retries = retry_max;
+      port_write(port, REG_RETRY, {21'h0, 3'(retry_max), 8'(retry_interval)});
+      port_write(port, REG_CONTROL, 32'h1);
+    end
+  endtask
+
+  task automatic set_tick_cycles(int ticks);
+    apb_write(ADDR_TICK_CYCLES, ticks);
+    tick_cycles = ticks;
+    for (int port = 0; port < 4; port++) if (ticks < models[port].tick_cycles) models[port].tick_cycles = ticks;
+  endtask
+
+  // Apply both resets at power-up
+  task automatic power_up();
+    rst_core_n = 1'b0;
+    rst_apb_n = 1'b0;
+    #(200ns);
+    rst_apb_n = 1'b1;
+    #(13.7ns);
+    rst_core_n = 1'b1;
+    clear_core_state();
+    wait_ready();
+  endtask
+
+  // Wait until every queued frame went out and every expected frame arrived
+  task automatic wait_quiet(int limit, string what);
+    int calm;
+    int waited;
+    calm = 0;
+    waited = 0;
+    while (calm < 200) begin
+      @(posedge clk_core);
+      waited++;
+      if (busy()) calm = 0;
+      else calm++;
+      if (waited > limit) begin
+        report_pending();
+        fail($sformatf("%s: traffic did not settle within %0d cycles", what, limit));
+      end
+    end
+  endtask
+
+  function automatic bit busy();
+    for (int port = 0; port < 4; port++) begin
+      if (rx_queue[port].size() > 0 || rx_answers[port].size() > 0 || rx_current[port] != null) return 1;
+      if (models[port].pending_frames() > 0) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void report_pending();
+    int shown;
+    shown = 0;
+    for (int port = 0; port < 4; port++) begin
+      $display("  port %0d: %0d frames queued, %0d frames expected", port, rx_queue[port].size(), models[port].pending_frames());
+      for (int ctx = 0; ctx < 1024 && shown < 12; ctx++) begin
+        if (models[port].expected[ctx].size() > 0) begin
+          $display("    ctx %0d waits for %s (state %s)", ctx, models[port].expected[ctx][0].name,
+                   state_name(models[port].contexts[ctx].state));
+          shown++;
+        end
+      end
+    end
+  endfunction
+
+  // Wait for a set of clients to reach a state
+  task automatic wait_state(int port, int first, int count, logic [4:0] state, int limit);
+    int waited;
+    bit done;
+    waited = 0;
+    forever begin
+      done = 1;
+      for (int ctx = first; ctx < first + count; ctx++) if (models[port].contexts[ctx].state != state) done = 0;
+      if (done) break;
+      wait_cycles(50);
+      waited += 50;
+      if (waited > limit) begin
+        for (int ctx = first; ctx < first + count; ctx++) begin
+          if (models[port].contexts[ctx].state != state) begin
+            report_pending();
+            fail($sformatf("port %0d ctx %0d stays in %s, waiting for %s", port, ctx,
+                           state_name(models[port].contexts[ctx].state), state_name(state)));
+          end
+        end
+      end
+    end
+  endtask
+
+  // Compare every counter with the model
+  task automatic check_counters();
+    logic [31:0] value;
+    int accepted;
+    int expected;
+    for (int port = 0; port < 4; port++) begin
+      for (int index = 0; index < COUNTERS; index++) begin
+        port_read(port, REG_CNT_RX_FRAMES + 12'(index), value);
+        expected = models[port].counters[index];
+        if (index == CNT_RX_FRAMES) begin
+          accepted = expected;
+          if (value != accepted && value != accepted + models[port].counters[CNT_RX_DROPPED]) begin
+            fail($sformatf("port %0d RX_FRAMES %0d, expected %0d accepted or %0d in all", port, value, accepted,
+                           accepted + models[port].counters[CNT_RX_DROPPED]));
+          end
+        end else if (index == CNT_STALE) begin
+          if (value != 0) phase($sformatf("port %0d STALE_EVENTS %0d", port, value));
+        end else if (value != expected) begin
+          fail($sformatf("port %0d %s counter %0d, model %0d", port, counter_name(index), value, expected));
+        end
+      end
+      if (tx_frames_seen[port] != models[port].counters[CNT_TX_FRAMES]) begin
+        fail($sformatf("port %0d: %0d frames seen, model sent %0d", port, tx_frames_seen[port], models[port].counters[CNT_TX_FRAMES]));
+      end
+    end
+    expect_read(ADDR_LOOKUPS, table_model.lookups, "LOOKUPS");
+    expect_read(ADDR_INSERTS, table_model.inserts, "INSERTS");
+    expect_read(ADDR_INSERT_FULL, table_model.insert_full, "INSERT_FULL");
+    expect_read(ADDR_DELETES, table_model.deletes, "DELETES");
+    phase($sformatf("counters match: lookups %0d inserts %0d full %0d deletes %0d", table_model.lookups,
+                    table_model.inserts, table_model.insert_full, table_model.deletes));
+  endtask
+
+  // Compare the learned peer registers with the model
+  task automatic check_peer_registers(int port);
+    logic [31:0] high;
+    logic [31:0] low;
+    logic [31:0] address;
+    if (models[port].ac_valid) begin
+      port_read(port, REG_AC_MAC_HI, high);
+      port_read(port, REG_AC_MAC_LO, low);
+      if ({high[15:0], low} != models[port].ac_mac) fail($sformatf("port %0d AC MAC %04x%08x, expected %012x", port, high[15:0], low, models[port].ac_mac));
+    end
+    if (models[port].server_valid) begin
+      port_read(port, REG_SERVER_IP, address);
+      port_read(port, REG_SERVER_MAC_HI, high);
+      port_read(port, REG_SERVER_MAC_LO, low);
+      if (address != models[port].server_ip) fail($sformatf("port %0d SERVER_IP %08x, expected %08x", port, address, models[port].server_ip));
+      if ({high[15:0], low} != models[port].server_mac) fail($sformatf("port %0d SERVER_MAC wrong", port));
+    end
+  endtask
+
+  // Bring clients up on every port
+  task automatic start_range(int port, int first, int count, logic [1:0] action);
+    for (int ctx = first; ctx < first + count; ctx++) start_client(port, ctx, client_mac(port, ctx), action);
+  endtask
+
+  // Send echo requests to up sessions at line rate
+  task automatic echo_burst(int port, int first, int count, int frames);
+    int ctx;
+    ctx = first;
+    for (int i = 0; i < frames; i++) begin
+      if (i % 5 != 4) ctx = first + ($urandom() % count);
+      send_rx(port, peers[port].echo_request(client_mac(port, ctx), session_of(port, ctx)));
+    end
+  endtask
+
+  function automatic real measured_interval(int port);
+    if (measure_count[port] < 2) return 0.0;
+    return real'(measure_last[port] - measure_first[port]) / real'(measure_count[port] - 1);
+  endfunction
+
+  function automatic void measure(bit enable);
+    for (int port = 0; port < 4; port++) begin
+      measure_on[port] = enable;
+      if (enable) measure_count[port] = 0;
+    end
+  endfunction
+
+  // Workload: sessions, then line-rate control frames
+  task automatic test_workload();
+    real worst;
+    real interval;
+    phase("bring up 24 PPPoE and 8 DHCP clients per port");
+    for (int port = 0; port < 4; port++) begin
+      start_range(port, 0, 24, CLIENT_START_PPPOE);
+      start_range(port, 100, 8, CLIENT_START_DHCP);
+    end
+    wait_state(3, 0, 24, ST_PPP_UP, 60000);
+    wait_quiet(60000, "bring-up");
+    for (int port = 0; port < 4; port++) wait_state(port, 100, 8, ST_DHCP_BOUND, 1000);
+    for (int port = 0; port < 4; port++) begin
+      for (int ctx = 0; ctx < 24; ctx++) if (models[port].contexts[ctx].state != ST_PPP_UP) fail("session not up");
+    end
+    phase("sustain line-rate echo requests on all four ports");
+    measure(1);
+    for (int port = 0; port < 4; port++) echo_burst(port, 0, 24, 1200);
+    wait_quiet(40000, "sustained window");
+    measure(0);
+    worst = 0.0;
+    for (int port = 0; port < 4; port++) begin
+      interval = measured_interval(port);
+      phase($sformatf("port %0d: %0d frames, %0.2f cycles per frame", port, measure_count[port], interval));
+      if (interval > worst) worst = interval;
+    end
+    $display("FIGURE frame_interval_cycles %0.2f", worst);
+    $display("FIGURE capture_latency_cycles %0d", capture_latency);
+    if (worst > 5.0) fail($sformatf("frame interval %0.2f cycles exceeds 5", worst));
+    if (capture_latency != 3) fail($sformatf("capture latency %0d cycles", capture_latency));
+  endtask
+
+  // Lost PADS and REQUEST, renewal, stop, failure after the last retry
+  task automatic test_peers();
+    logic [31:0] value;
+    byte unsigned no_options[$];
+    phase("lose a PADS and a DHCP REQUEST answer, retry");
+    dhcp_t1[1] = 3;
+    for (int ctx = 0; ctx < 4; ctx++) drop_answer[0][ctx][TX_PADR] = 1;
+    drop_answer[0][4][TX_PADR] = 2;
+    drop_answer[0][4][TX_PADI] = 1;
+    for (int ctx = 0; ctx < 4; ctx++) drop_answer[1][ctx][TX_DHCP_REQUEST] = 1;
+    nak_request[1][5] = 1;
+    start_range(0, 0, 6, CLIENT_START_PPPOE);
+    start_range(1, 0, 6, CLIENT_START_DHCP);
+    wait_state(0, 0, 6, ST_PPP_UP, 80000);
+    wait_state(1, 0, 6, ST_DHCP_BOUND, 80000);
+    for (int ctx = 0; ctx < 4; ctx++) begin
+      if (seen_kind[0][ctx][TX_PADI] != 2) fail($sformatf("port 0 ctx %0d: PADR timeout did not restart from PADI", ctx));
+      if (seen_kind[1][ctx][TX_DHCP_REQUEST] != 2) fail($sformatf("port 1 ctx %0d: REQUEST not retried", ctx));
+    end
+    phase("renew at T1 by unicast to the server");
+    wait_cycles(14 * tick_cycles);
+    wait_quiet(40000, "renewal");
+    for (int ctx = 0; ctx < 6; ctx++) if (seen_kind[1][ctx][TX_DHCP_RENEW] == 0) fail($sformatf("port 1 ctx %0d: no renewal", ctx));
+    dhcp_t1[1] = 20000;
+    wait_cycles(14 * tick_cycles);
+    wait_quiet(40000, "last renewal");
+    check_peer_registers(0);
+    check_peer_registers(1);
+    phase("stop sends PADT and RELEASE");
+    stop_client(0, 1);
+    stop_client(1, 1);
+    stop_client(1, 2);
+    wait_quiet(20000, "stop");
+    if (seen_kind[0][1][TX_PADT] != 1) fail("no PADT after stop");
+    if (seen_kind[1][1][TX_DHCP_RELEASE] != 1) fail("no RELEASE after stop");
+    phase("terminate by LCP Term-Req and by PADT from the access concentrator");
+    send_rx(0, peers[0].lcp_simple(RX_LCP_TERM_REQ, client_mac(0, 2), session_of(0, 2), 8'h77, no_options));
+    send_rx(0, peers[0].discovery(RX_PADT, client_mac(0, 3), 16'h0, session_of(0, 3), 0, 0));
+    wait_quiet(20000, "terminate");
+    send_rx(0, peers[0].echo_request(client_mac(0, 2), session_of(0, 2)));
+    send_rx(0, peers[0].echo_request(client_mac(0, 0), session_of(0, 0)));
+    phase("exhaust the retries of a DHCP client and a PPPoE client");
+    drop_answer[2][7][TX_DHCP_DISCOVER] = 8;
+    drop_answer[2][8][TX_PADI] = 8;
+    start_client(2, 7, client_mac(2, 7), CLIENT_START_DHCP);
+    start_client(2, 8, client_mac(2, 8), CLIENT_START_PPPOE);
+    wait_cycles(models[2].retry_ticks * (models[2].max_retries + 2) * tick_cycles);
+    if (seen_kind[2][7][TX_DHCP_DISCOVER] != models[2].max_retries + 1) fail("DHCP client retried a wrong number of times");
+    if (seen_kind[2][8][TX_PADI] != models[2].max_retries + 1) fail("PPPoE client retried a wrong number of times");
+    models[2].timeout(7, cycle);
+    models[2].timeout(8, cycle);
+    phase("restart a failed client");
+    drop_answer[2][8][TX_PADI] = 0;
+    start_client(2, 8, client_mac(2, 8), CLIENT_START_PPPOE);
+    wait_state(2, 8, 1, ST_PPP_UP, 40000);
+    phase("send tagged frames and add a tag on transmit");
+    port_write(3, REG_VLAN, 32'h0000_1000 | 32'd301);
+    models[3].vlan_enable = 1;
+    models[3].vlan_id = 12'd301;
+    peers[3].vlan_tag = 1;
+    peers[3].vlan_id = 12'd77;
+    start_range(3, 10, 3, CLIENT_START_PPPOE);
+    start_client(3, 13, client_mac(3, 13), CLIENT_START_DHCP);
+    wait_state(3, 10, 3, ST_PPP_UP, 40000);
+    wait_state(3, 13, 1, ST_DHCP_BOUND, 40000);
+    port_read(3, REG_VLAN, value);
+    if (value != 32'h0000_1000 + 301) fail("VLAN register");
+    wait_quiet(40000, "peers");
+  endtask
+
+  // Deadline several wheel turns ahead, after a long idle time
+  task automatic test_deadlines();
+    logic [31:0] now_tick;
+    int renew_ticks;
+    phase("idle for more than four wheel turns");
+    wait_cycles(1100 * tick_cycles);
+    port_read(0, REG_CURRENT_TICK, now_tick);
+    if (now_tick < 1000 || now_tick > 1200) fail($sformatf("CURRENT_TICK %0d after 1100 ticks", now_tick));
+    phase($sformatf("start DHCP clients at tick %0d with T1 several turns ahead", now_tick));
+    dhcp_t1[0] = 200;
+    dhcp_lease[0] = 3600;
+    dhcp_t1[1] = -1;
+    dhcp_lease[1] = 1700;
+    dhcp_t1[2] = 100000;
+    dhcp_lease[2] = -1;
+    dhcp_t1[3] = -1;
+    dhcp_lease[3] = -1;
+    port_write(1, REG_TICKS_PER_SECOND, 1);
+    models[1].ticks_per_second = 1;
+    for (int port = 0; port < 4; port++) start_range(port, 0, 3, CLIENT_START_DHCP);
+    start_range(0, 3, 2, CLIENT_START_PPPOE);
+    wait_quiet(20000, "bound");
+    for (int port = 0; port < 4; port++) wait_state(port, 0, 3, ST_DHCP_BOUND, 1000);
+    renew_ticks = 850;
+    phase($sformatf("wait %0d ticks for the renewal", renew_ticks));
+    wait_cycles((renew_ticks + 3) * tick_cycles);
+    wait_quiet(20000, "renewal");
+    for (int ctx = 0; ctx < 3; ctx++) begin
+      if (seen_kind[0][ctx][TX_DHCP_RENEW] != 1) fail($sformatf("port 0 ctx %0d: %0d renewals after T1", ctx, seen_kind[0][ctx][TX_DHCP_RENEW]));
+      if (seen_kind[1][ctx][TX_DHCP_RENEW] != 1) fail($sformatf("port 1 ctx %0d: no renewal at lease/2", ctx));
+      if (seen_kind[2][ctx][TX_DHCP_RENEW] != 0) fail("saturated T1 fired early");
+      if (seen_kind[3][ctx][TX_DHCP_RENEW] != 0) fail("absent T1 fired early");
+    end
+    phase("renewals came no earlier than their deadlines");
+  endtask
+
+  // One MAC on two ports
+  task automatic test_two_ports();
+    logic [47:0] mac;
+    mac = 48'h02_11_22_33_44_55;
+    phase("bring up one MAC on ports 0, 1 and 2");
+    for (int port = 0; port < 3; port++) begin
+      ctx_of_key[port][{KEY_PPPOE, mac}] = 7;
+      start_client(port, 7, mac, CLIENT_START_PPPOE);
+    end
+    ctx_of_key[3][{KEY_DHCP, mac}] = 9;
+    start_client(3, 9, mac, CLIENT_START_DHCP);
+    start_client(1, 8, mac, CLIENT_START_DHCP);
+    wait_state(0, 7, 1, ST_PPP_UP, 40000);
+    wait_state(1, 7, 1, ST_PPP_UP, 40000);
+    wait_state(2, 7, 1, ST_PPP_UP, 40000);
+    wait_quiet(20000, "two ports");
+    phase("end the session on port 0 by PADT, stop port 2");
+    send_rx(0, peers[0].discovery(RX_PADT, mac, 16'h0, session_of(0, 7), 0, 0));
+    stop_client(2, 7);
+    wait_quiet(20000, "end");
+    phase("port 1 keeps running, ports 0 and 2 miss");
+    for (int i = 0; i < 40; i++) begin
+      send_rx(1, peers[1].echo_request(mac, session_of(1, 7)));
+      send_rx(0, peers[0].echo_request(mac, session_of(0, 7)));
+      send_rx(2, peers[2].echo_request(mac, session_of(2, 7)));
+    end
+    wait_quiet(20000, "echo");
+    if (seen_kind[1][7][TX_LCP_ECHO_REPLY] != 40) fail("port 1 lost echo replies after port 0 ended");
+    if (models[0].counters[CNT_LOOKUP_MISS] != 40) fail("model miss count");
+    phase("restart on port 0 while port 1 runs");
+    start_client(0, 7, mac, CLIENT_START_PPPOE);
+    wait_state(0, 7, 1, ST_PPP_UP, 40000);
+    for (int i = 0; i < 20; i++) begin
+      send_rx(1, peers[1].echo_request(mac, session_of(1, 7)));
+      send_rx(0, peers[0].echo_request(mac, session_of(0, 7)));
+    end
+    wait_quiet(20000, "restart");
+  endtask
+
+  // Place a key in a given way and set, occupying lower ways first
+  int filler_ctx;
+
+  task automatic occupy(int port, int way, logic [10:0] set);
+    logic [47:0] mac;
+    logic [23:0] signature;
+    logic [10:0] offset;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      mac = {16'h02AB, $urandom()};
+      signature = key_signature(port[1:0], KEY_PPPOE, mac);
+      offset = way_set(way, 11'h0, signature);
+      mac[10:0] = set ^ offset;
+      if (table_model.find_way(port[1:0], KEY_PPPOE, mac) < 0 && key_signature(port[1:0], KEY_PPPOE, mac) == signature) break;
+    end
+    for (int lower = 0; lower < way; lower++) begin
+      if (!table_model.way_entry[lower][table_model.set_of(lower, port[1:0], KEY_PPPOE, mac)].valid) begin
+        occupy(port, lower, table_model.set_of(lower, port[1:0], KEY_PPPOE, mac));
+      end
+    end
+    if (table_model.way_entry[way][set].valid) return;
+    start_client(port, filler_ctx, mac, CLIENT_START_PPPOE);
+    filler_ctx++;
+    if (!table_model.way_entry[way][set].valid) fail("filler key did not land in its way");
+  endtask
+
+  // Full table: 4096 contiguous sessions, then a full set
+  task automatic test_capacity();
+    logic [47:0] mac;
+    logic [23:0] signature;
+    logic [31:0] value;
+    phase("start 1024 contiguous PPPoE clients per port, answer PADI only");
+    for (int port = 0; port < 4; port++) begin
+      for (int ctx = 0; ctx < 1024; ctx++) drop_answer[port][ctx][TX_PADR] = 1000;
+    end
+    for (int ctx = 0; ctx < 1024; ctx++) begin
+      for (int port = 0; port < 4; port++) start_client(port, ctx, client_mac(port, ctx), CLIENT_START_PPPOE);
+      if (ctx % 256 == 255) phase($sformatf("%0d clients per port started", ctx + 1));
+    end
+    wait_quiet(200000, "capacity");
+    for (int port = 0; port < 4; port++) wait_state(port, 0, 1024, ST_PADR_SENT, 1000);
+    if (table_model.insert_full != 0) fail("model refused a contiguous key");
+    expect_read(ADDR_INSERTS, 4096, "INSERTS");
+    phase("free 16 contexts of port 3 and fill the four sets of one key");
+    for (int ctx = 1000; ctx < 1020; ctx++) stop_client(3, ctx);
+    filler_ctx = 1000;
+    mac = {16'h02CD, $urandom()};
+    signature = key_signature(2'd3, KEY_PPPOE, mac);
+    for (int way = 0; way < 4; way++) begin
+      if (!table_model.way_entry[way][way_set(way, mac[10:0], signature)].valid) occupy(3, way, way_set(way, mac[10:0], signature));
+    end
+    if (table_model.would_fit(2'd3, KEY_PPPOE, mac)) fail("set-full construction left a way free");
+    if (filler_ctx > 1019) fail("set-full construction needed too many contexts");
+    phase($sformatf("insert into the full set with %0d fillers", filler_ctx - 1000));
+    start_client(3, 1019, mac, CLIENT_START_PPPOE);
+    wait_quiet(40000, "set full");
+    if (models[3].contexts[1019].state != ST_FAILED) fail("model did not fail the client");
+    port_read(3, REG_CNT_INSERT_FAILED, value);
+    if (value != 1) fail($sformatf("INSERT_FAILED reads %0d after a full set", value));
+  endtask
+
+  // tx0 held while the other ports run at full rate
+  task automatic test_stall();
+    real interval;
+    phase("bring up sessions on every port, DHCP clients on port 0 retrying");
+    for (int port = 0; port < 4; port++) start_range(port, 0, 16, CLIENT_START_PPPOE);
+    wait_quiet(60000, "bring-up");
+    for (int ctx = 20; ctx < 28; ctx++) drop_answer[0][ctx][TX_DHCP_DISCOVER] = 1;
+    start_range(0, 20, 8, CLIENT_START_DHCP);
+    wait_cycles(100);
+    phase("hold tx0_tready low across eight ticks");
+    tx_hold[0] = 1;
+    models[0].latency_cycles = 12 * tick_cycles;
+    measure(1);
+    for (int port = 0; port < 4; port++) echo_burst(port, 0, 16, (port == 0) ? 300 : 2000);
+    wait_cycles(8 * tick_cycles);
+    for (int port = 1; port < 4; port++) begin
+      interval = measured_interval(port);
+      phase($sformatf("port %0d: %0.2f cycles per frame during the stall", port, interval));
+      if (interval > 5.0 || measure_count[port] < 8 * tick_cycles / 6) fail($sformatf("port %0d lost its rate during the stall", port));
+    end
+    phase($sformatf("port 0 accepted %0d frames before its window filled", measure_count[0]));
+    measure(0);
+    phase("release tx0_tready");
+    tx_hold[0] = 0;
+    wait_quiet(80000, "release");
+    wait_state(0, 20, 8, ST_DHCP_BOUND, 40000);
+    wait_quiet(40000, "after release");
+    for (int ctx = 20; ctx < 28; ctx++) if (seen_kind[0][ctx][TX_DHCP_DISCOVER] != 2) fail("port 0 retry lost during the stall");
+  endtask
+
+  // 1024 clients of one port started in one tick
+  task automatic test_one_tick();
+    int retried;
+    phase("start 1024 PPPoE clients on port 0 within one long tick, drop every fifth PADO");
+    set_tick_cycles(150000);
+    for (int ctx = 0; ctx < 1024; ctx += 5) drop_answer[0][ctx][TX_PADI] = 1;
+    for (int ctx = 0; ctx < 1024; ctx++) begin
+      start_client(0, ctx, client_mac(0, ctx), CLIENT_START_PPPOE);
+      if (ctx % 256 == 255) phase($sformatf("%0d clients started", ctx + 1));
+    end
+    wait_quiet(40000, "answered clients");
+    phase("shorten the tick to 64 cycles and wait for the retries");
+    set_tick_cycles(64);
+    wait_state(0, 0, 1024, ST_PPP_UP, 120000);
+    wait_quiet(40000, "one tick");
+    retried = 0;
+    for (int ctx = 0; ctx < 1024; ctx++) begin
+      if (seen_kind[0][ctx][TX_PADI] == 2) retried++;
+      else if (ctx % 5 == 0 || seen_kind[0][ctx][TX_PADI] != 1) fail($sformatf("ctx %0d sent %0d PADI", ctx, seen_kind[0][ctx][TX_PADI]));
+    end
+    phase($sformatf("%0d clients retried after a dropped PADO", retried));
+  endtask
+
+  // Inserts meeting in one set, and an insert burst at full lookup load
+  task automatic test_lookup_race();
+    logic [47:0] mac_a;
+    logic [47:0] mac_b;
+    logic [10:0] set;
+    phase("insert keys of ports 0 and 1 into one set, back to back");
+    for (int pair = 0; pair < 8; pair++) begin
+      mac_a = {16'h0233, $urandom()};
+      set = table_model.set_of(0, 2'd0, KEY_PPPOE, mac_a);
+      mac_b = {16'h0244, $urandom()};
+      mac_b[10:0] = set ^ way_set(0, 11'h0, key_signature(2'd1, KEY_PPPOE, mac_b));
+      start_client(0, 200 + pair, mac_a, CLIENT_START_PPPOE);
+      start_client(1, 200 + pair, mac_b, CLIENT_START_PPPOE);
+    end
+    wait_state(0, 200, 8, ST_PPP_UP, 40000);
+    wait_state(1, 200, 8, ST_PPP_UP, 40000);
+    phase("end sessions on port 0 while port 1 inserts into the same sets");
+    for (int pair = 0; pair < 8; pair++) begin
+      mac_a = models[0].contexts[200 + pair].mac;
+      set = table_model.set_of(0, 2'd0, KEY_PPPOE, mac_a);
+      mac_b = {16'h0255, $urandom()};
+      mac_b[10:0] = set ^ way_set(0, 11'h0, key_signature(2'd1, KEY_PPPOE, mac_b));
+      fork
+        begin
+          wait_cycles(pair * 6);
+          send_rx(0, peers[0].discovery(RX_PADT, mac_a, 16'h0, session_of(0, 200 + pair), 0, 0));
+        end
+        start_client(1, 300 + pair, mac_b, CLIENT_START_PPPOE);
+      join
+    end
+    wait_state(1, 300, 8, ST_PPP_UP, 40000);
+    wait_quiet(20000, "set race");
+    phase("insert burst while all four ports run line-rate echo traffic");
+    for (int port = 0; port < 4; port++) start_range(port, 0, 8, CLIENT_START_PPPOE);
+    wait_state(3, 0, 8, ST_PPP_UP, 40000);
+    wait_quiet(20000, "sessions");
+    measure(1);
+    for (int port = 0; port < 4; port++) echo_burst(port, 0, 8, 2500);
+    for (int ctx = 400; ctx < 424; ctx++) start_client(ctx % 4, ctx, client_mac(ctx % 4, ctx), CLIENT_START_PPPOE);
+    wait_quiet(60000, "burst");
+    for (int port = 0; port < 4; port++) begin
+      phase($sformatf("port %0d: %0.2f cycles per frame during the burst", port, measured_interval(port)));
+      if (measured_interval(port) > 5.0) fail("lookup load slowed a port below its rate");
+    end
+    measure(0);
+    for (int ctx = 400; ctx < 424; ctx++) if (models[ctx % 4].contexts[ctx].state != ST_PPP_UP) fail("burst session not up");
+  endtask
+
+  // Register map, drops and counters
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [47:0] mac;
+    logic [47:0] twin;
+    logic [16:0] top_difference;
+    logic [23:0] fold;
+    rx_item item;
+    bit error;
+    bit completed;
+    phase("read the top registers and their reset values");
+    expect_read(ADDR_ID, ID_VALUE, "ID");
+    expect_read(ADDR_STATUS, STATUS_READY, "STATUS");
+    expect_read(ADDR_SCRATCH, 32'h0, "SCRATCH");
+    apb_write(ADDR_SCRATCH, 32'hA5C3_0F96);
+    expect_read(ADDR_SCRATCH, 32'hA5C3_0F96, "SCRATCH");
+    apb_write(ADDR_ID, 32'h0);
+    expect_read(ADDR_ID, ID_VALUE, "ID after a write");
+    expect_read(ADDR_TICK_CYCLES, tick_cycles, "TICK_CYCLES");
+    phase("unmapped addresses end with pslverr");
+    apb_write(16'h0030, 32'h1, 1);
+    apb_read(16'h0FFC, value, 1);
+    apb_read(16'h5000, value, 1);
+    apb_write(16'hF000, 32'h1, 1);
+    phase("read and write the port registers");
+    for (int port = 0; port < 4; port++) begin
+      expect_read(port_address(port, REG_RETRY), {21'h0, 3'(models[port].max_retries), models[port].retry_ticks}, "RETRY");
+      expect_read(port_address(port, REG_TICKS_PER_SECOND), 32'd4, "TICKS_PER_SECOND reset");
+      expect_read(port_address(port, REG_VLAN), 32'd0, "VLAN reset");
+      expect_read(port_address(port, REG_CONTROL), 32'd1, "CONTROL");
+      port_write(port, REG_TICKS_PER_SECOND, 32'd10 + port);
+      models[port].ticks_per_second = 10 + port;
+      expect_read(port_address(port, REG_TICKS_PER_SECOND), 32'd10 + port, "TICKS_PER_SECOND");
+      port_write(port, REG_AC_MAC_HI, 32'h0000_0A0C);
+      port_write(port, REG_AC_MAC_LO, 32'h1234_5600 + port);
+      models[port].ac_mac = {16'h0A0C, 32'h1234_5600 + port};
+      models[port].ac_valid = 1;
+      expect_read(port_address(port, REG_AC_MAC_LO), 32'h1234_5600 + port, "AC_MAC_LO");
+      port_write(port, REG_CLIENT_MAC_LO, 32'hDEAD_BEEF);
+      expect_read(port_address(port, REG_CLIENT_MAC_LO), 32'hDEAD_BEEF, "CLIENT_MAC_LO");
+    end
+    phase("bring up clients, the written AC MAC stays");
+    for (int port = 0; port < 4; port++) start_range(port, 0, 4, CLIENT_START_PPPOE);
+    start_range(2, 10, 2, CLIENT_START_DHCP);
+    wait_quiet(40000, "bring-up");
+    for (int port = 0; port < 4; port++) check_peer_registers(port);
+    phase("send frames the receiver must drop");
+    mac = client_mac(0, 1);
+    item = peers[0].echo_request(mac, session_of(0, 1));
+    item.bad = 1;
+    send_rx(0, item);
+    item = peers[0].echo_request(mac, session_of(0, 1));
+    item.frame.set16(12, 16'h86DD);
+    item.accepted = 0;
+    send_rx(0, item);
+    item = peers[0].discovery(RX_PADO, mac, 16'h1, 16'h0, 12, 1);
+    send_rx(0, item);
+    item = peers[2].dhcp(RX_DHCP_ACK, client_mac(2, 10), 32'h1, 32'h1, 5, 10, 8'd4, 0);
+    item.frame.data[14 + 10] ^= 8'h01;
+    item.accepted = 0;
+    send_rx(2, item);
+    item = peers[1].echo_request(client_mac(1, 1), session_of(1, 1));
+    item.frame.data = item.frame.data[0:13];
+    item.accepted = 0;
+    send_rx(1, item);
+    item = peers[1].echo_request(client_mac(1, 1), session_of(1, 1));
+    item.frame.data[22] = 8'd12;
+    item.accepted = 0;
+    send_rx(1, item);
+    phase("send frames for unknown clients and a signature twin");
+    send_rx(3, peers[3].echo_request(48'h02_99_99_99_99_99, 16'h1));
+    send_rx(3, peers[3].dhcp(RX_DHCP_OFFER, 48'h02_99_99_99_99_98, 32'h5, 32'h1, 5, 10, 8'd13, 0));
+    mac = client_mac(3, 2);
+    top_difference = 17'h00001;
+    fold = {top_difference, top_difference[16:10]} ^ {top_difference[6:0], top_difference};
+    twin = mac ^ (48'(top_difference[12:0]) << 35) ^ (48'(fold) << 11);
+    if (key_signature(2'd3, KEY_PPPOE, twin) != key_signature(2'd3, KEY_PPPOE, mac)) fail("twin construction");
+    send_rx(3, peers[3].echo_request(twin, session_of(3, 2)));
+    phase("send a stale DHCP reply and a reply to an idle client");
+    send_rx(2, peers[2].dhcp(RX_DHCP_ACK, client_mac(2, 10), 32'h0BAD_0000, 32'h1, 5, 10, 8'd12, 0));
+    stop_client(3, 3);
+    wait_quiet(20000, "stop");
+    send_rx(3, peers[3].echo_request(client_mac(3, 3), session_of(3, 3)));
+    wait_quiet(20000, "drops");
+    phase("write the server registers, DHCP learning stops");
+    port_write(1, REG_SERVER_IP, 32'h0A0B_0C0D);
+    port_write(1, REG_SERVER_MAC_HI, 32'h0000_0A0B);
+    port_write(1, REG_SERVER_MAC_LO, 32'h0C0D_0E0F);
+    models[1].server_ip = 32'h0A0B_0C0D;
+    models[1].server_mac = 48'h0A0B_0C0D_0E0F;
+    models[1].server_valid = 1;
+    dhcp_t1[1] = 2;
+    start_range(1, 20, 2, CLIENT_START_DHCP);
+    wait_state(1, 20, 2, ST_DHCP_BOUND, 20000);
+    dhcp_t1[1] = 20000;
+    wait_cycles(26 * tick_cycles);
+    for (int ctx = 20; ctx < 22; ctx++) if (seen_kind[1][ctx][TX_DHCP_RENEW] != 1) fail("no renewal to the written server");
+    wait_quiet(20000, "server");
+    check_peer_registers(1);
+    port_read(0, REG_CURRENT_TICK, value);
+    phase($sformatf("CURRENT_TICK %0d", value));
+    apb_access(0, ADDR_SCRATCH, '0, value, error, completed);
+    if (value != 32'hA5C3_0F96) fail("SCRATCH lost its value");
+  endtask
+
+  // Resets alone, together, at minimum length and during a crossing
+  task automatic core_reset(realtime length, bit check_access);
+    logic [31:0] value;
+    bit error;
+    bit completed;
+    longint asserted;
+    rst_core_n = 1'b0;
+    asserted = cycle;
+    core_in_reset = 1;
+    fork
+      begin
+        wait_cycles(8);
+        rx_block_check = 1;
+        rx_block_until = 64'h7FFF_FFFF_FFFF;
+      end
+      begin
+        if (check_access) begin
+          apb_access(1, port_address(1, REG_TICKS_PER_SECOND), 32'd99, value, error, completed);
+          if (completed && !error) fail("port write accepted during rst_core_n");
+        end
+      end
+    join_none
+    #(length);
+    rst_core_n = 1'b1;
+    clear_core_state();
+    core_in_reset = 0;
+    rx_block_until = cycle + SWEEP_CYCLES + 2;
+  endtask
+
+  task automatic after_core_reset();
+    logic [31:0] value;
+    bit error;
+    bit completed;
+    phase("access in the first APB cycle after rst_core_n ends");
+    apb_access(1, ADDR_TICK_CYCLES, 32'd777, value, error, completed);
+    if (!error) fail("TICK_CYCLES write accepted while the core sweeps");
+    apb_access(1, port_address(2, REG_TICKS_PER_SECOND), 32'd55, value, error, completed);
+    if (!error) fail("port write accepted while the partition sweeps");
+    wait_ready();
+    rx_block_check = 0;
+    expect_read(ADDR_TICK_CYCLES, 32'd1000, "TICK_CYCLES after rst_core_n");
+    expect_read(port_address(2, REG_TICKS_PER_SECOND), 32'd4, "TICKS_PER_SECOND after rst_core_n");
+    expect_read(ADDR_SCRATCH, 32'h5C5C_0001, "SCRATCH after rst_core_n");
+    expect_read(ADDR_INSERTS, 32'd0, "INSERTS after rst_core_n");
+  endtask
+
+  task automatic apb_reset(realtime length);
+    rst_apb_n = 1'b0;
+    #(length);
+    rst_apb_n = 1'b1;
+  endtask
+
+  task automatic traffic_check(string what);
+    for (int port = 0; port < 4; port++) begin
+      start_range(port, 0, 4, CLIENT_START_PPPOE);
+      start_client(port, 4, client_mac(port, 4), CLIENT_START_DHCP);
+    end
+    wait_state(3, 0, 4, ST_PPP_UP, 40000);
+    wait_quiet(40000, what);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [31:0] read_value;
+    bit error;
+    bit completed;
+    int length;
+    realtime minimum;
+    minimum = 40ns;
+    apb_write(ADDR_SCRATCH, 32'h5C5C_0001);
+    phase("rst_core_n alone in mid-traffic");
+    traffic_check("sessions");
+    for (int port = 0; port < 4; port++) echo_burst(port, 0, 4, 400);
+    wait_cycles(300);
+    core_reset(100ns, 1);
+    after_core_reset();
+    configure(tick_cycles, 4, 3);
+    traffic_check("after rst_core_n");
+
+    phase("rst_apb_n alone in mid-traffic");
+    for (int port = 0; port < 4; port++) echo_burst(port, 0, 4, 600);
+    wait_cycles(200);
+    apb_reset(100ns);
+    phase("access in the first APB cycle after rst_apb_n ends");
+    apb_access(1, ADDR_SCRATCH, 32'h0000_BEEF, value, error, completed);
+    apb_access(0, ADDR_SCRATCH, '0, read_value, error, completed);
+    if (error || (read_value != 32'h0000_BEEF && read_value != 32'h0)) fail($sformatf("SCRATCH after rst_apb_n reads %08x", read_value));
+    apb_access(1, port_address(0, REG_CLIENT_MAC_LO), 32'h0000_4321, value, error, completed);
+    expect_read(port_address(0, REG_CLIENT_MAC_LO), error ? 32'h0 : 32'h0000_4321, "CLIENT_MAC_LO after rst_apb_n");
+    apb_write(ADDR_SCRATCH, 32'h5C5C_0001);
+    wait_quiet(40000, "after rst_apb_n");
+    for (int port = 0; port < 4; port++) echo_burst(port, 0, 4, 20);
+    wait_quiet(40000, "sessions kept running");
+
+    phase("rst_core_n at its minimum length");
+    core_reset(minimum, 0);
+    after_core_reset();
+    configure(tick_cycles, 4, 3);
+    traffic_check("after minimum rst_core_n");
+    phase("rst_apb_n at its minimum length");
+    apb_reset(minimum);
+    expect_read(ADDR_SCRATCH, 32'h0, "SCRATCH after rst_apb_n");
+    apb_write(ADDR_SCRATCH, 32'h5C5C_0001);
+    phase("both resets together at their minimum length");
+    fork
+      apb_reset(minimum);
+      core_reset(minimum, 0);
+    join
+    wait_ready();
+    rx_block_check = 0;
+    expect_read(ADDR_SCRATCH, 32'h0, "SCRATCH after both resets");
+    apb_write(ADDR_SCRATCH, 32'h5C5C_0001);
+    configure(tick_cycles, 4, 3);
+    traffic_check("after both resets");
+
+    phase("measure a crossing");
+    port_write(0, REG_TICKS_PER_SECOND, 32'd21);
+    port_write(0, REG_CLIENT_MAC_LO, 32'h0000_0C0C);
+    length = 0;
+    fork
+      begin
+        apb_read(port_address(0, REG_TICKS_PER_SECOND), value);
+      end
+      begin
+        @(negedge clk_apb);
+        while (!(apb_psel && apb_penable && apb_pready)) begin
+          @(negedge clk_apb);
+          length++;
+        end
+      end
+    join
+    phase($sformatf("a port read takes %0d APB cycles", length));
+    for (int offset = 0; offset <= length + 2; offset++) begin
+      phase($sformatf("rst_apb_n in cycle %0d of a port read", offset));
+      for (int port = 0; port < 4; port++) echo_burst(port, 0, 4, 30);
+      fork
+        apb_access(0, port_address(0, REG_TICKS_PER_SECOND), '0, value, error, completed);
+        begin
+          repeat (offset + 1) @(negedge clk_apb);
+          #(3ns);
+          apb_reset(minimum);
+        end
+      join
+      expect_read(port_address(0, REG_CLIENT_MAC_LO), 32'h0000_0C0C, "next read after an abandoned read");
+      apb_access(1, port_address(0, REG_RETRY), {21'h0, 3'd3, 8'(offset + 4)}, value, error, completed);
+      if (error) fail("write after an abandoned read failed");
+      expect_read(port_address(0, REG_RETRY), {21'h0, 3'd3, 8'(offset + 4)}, "RETRY after an abandoned read");
+      fork
+        apb_access(1, port_address(1, REG_CLIENT_MAC_LO), 32'h0000_0D00 + offset, value, error, completed);
+        begin
+          repeat (offset + 1) @(negedge clk_apb);
+          #(3ns);
+          apb_reset(minimum);
+        end
+      join
+      expect_read(port_address(0, REG_TICKS_PER_SECOND), 32'd21, "read after an abandoned write");
+    end
+    port_write(0, REG_RETRY, {21'h0, 3'd3, 8'd4});
+    models[0].retry_ticks = 4;
+    wait_quiet(40000, "crossing resets");
+  endtask
+
+  initial begin
+    int seed;
+    scan_en = 1'b0;
+    scan_in = '0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    apb_busy = 0;
+    for (int port = 0; port < 4; port++) begin
+      rx_tvalid[port] = 1'b0;
+      rx_tdata[port] = '0;
+      rx_tkeep[port] = '0;
+      rx_tlast[port] = 1'b0;
+      rx_tuser[port] = 1'b0;
+      tx_tready[port] = 1'b1;
+      answer_enable[port] = 1;
+      dhcp_t1[port] = 2000;
+      dhcp_lease[port] = 6000;
+      for (int ctx = 0; ctx < 1024; ctx++) begin
+        lcp_ack_first[port][ctx] = (ctx % 2 == 0);
+        cookie_length[port][ctx] = (ctx + port) % 9;
+      end
+    end
+    capture_latency = -1;
+    tick_cycles = 1000;
+    watchdog_cycles = 2_000_000;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    keep_going = $test$plusargs("keep_going");
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    table_model = new();
+    wheel = new();
+    for (int port = 0; port < 4; port++) begin
+      models[port] = new(port, table_model);
+      peers[port] = new(port);
+    end
+    phase($sformatf("clk_core period %0.3f ns", period_ns));
+
+    power_up();
+    phase("design ready");
+    case (test_name)
+      "workload": begin
+        watchdog_cycles = 400_000;
+        configure(2000, 16, 3);
+        test_workload();
+      end
+      "resets": begin
+        watchdog_cycles = 600_000;
+        configure(400, 4, 3);
+        test_resets();
+      end
+      "peers": begin
+        watchdog_cycles = 600_000;
+        configure(300, 4, 3);
+        test_peers();
+      end
+      "deadlines": begin
+        watchdog_cycles = 400_000;
+        configure(24, 8, 3);
+        test_deadlines();
+      end
+      "two_ports": begin
+        watchdog_cycles = 300_000;
+        configure(1000, 8, 3);
+        test_two_ports();
+      end
+      "capacity": begin
+        watchdog_cycles = 1_500_000;
+        configure(60000, 255, 3);
+        test_capacity();
+      end
+      "stall": begin
+        watchdog_cycles = 400_000;
+        configure(400, 7, 3);
+        test_stall();
+      end
+      "one_tick": begin
+        watchdog_cycles = 600_000;
+        configure(1000, 2, 3);
+        test_one_tick();
+      end
+      "lookup_race": begin
+        watchdog_cycles = 400_000;
+        configure(2000, 16, 3);
+        test_lookup_race();
+      end
+      "registers": begin
+        watchdog_cycles = 300_000;
+        configure(300, 5, 2);
+        test_registers();
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    phase("check the counters");
+    wait_quiet(40000, "end of run");
+    check_counters();
+    if (capture_checked < 100) fail("capture bus checked too rarely");
+    phase($sformatf("%0d cycles, %0d capture cycles checked, %0d answers withheld", cycle, capture_checked, answers_dropped));
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %s: %0d checks failed", test_name, error_count);
+      $error("%0d checks failed", error_count);
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# Build and run the testbench in Verilator
+
+set -u
+cd "$(dirname "$0")/.."
+
+build=build/bench/verilator
+mkdir -p "$build"
+runs=(workload resets peers deadlines two_ports capacity stall one_tick lookup_race registers)
+if [ $# -gt 0 ]; then
+  runs=("$@")
+fi
+
+# List the sources, shared definitions first
+files=(rtl/common/sem_pkg.sv)
+for file in rtl/common/*.sv rtl/ctx_engine/*.sv rtl/top/*.sv; do
+  [ "$file" = rtl/common/sem_pkg.sv ] || files+=("$file")
+done
+files+=(tb/models/*.sv model/sem_model_pkg.sv tb/sem_peer_pkg.sv tb/amesbury_sem_tb.sv)
+printf '%s\n' "${files[@]}" > build/bench/files.f
+
+# Build once
+echo "building the testbench"
+start=$(date +%s)
+if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+     --top-module amesbury_sem_tb -Mdir "$build" -o amesbury_sem_tb "${files[@]}" > "$build/build.log" 2>&1; then
+  tail -30 "$build/build.log"
+  echo "0 passed, ${#runs[@]} failed"
+  exit 1
+fi
+echo "built in $(( $(date +%s) - start )) s"
+
+# Run each entry as sign-off does
+passed=0
+failed=0
+for run in "${runs[@]}"; do
+  log="build/bench/$run.log"
+  start=$(date +%s.%N)
+  "$build/amesbury_sem_tb" +test="$run" +period_ns=1.205 > "$log" 2>&1
+  status=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  if [ $status -eq 0 ] && [ "$(tail -n 1 "$log")" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+    passed=$((passed + 1))
+    printf 'PASS %-12s %6.2f s  %s\n' "$run" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
+  else
+    failed=$((failed + 1))
+    printf 'FAIL %-12s %6.2f s  %s\n' "$run" "$seconds" "$(grep -m1 'BENCH FAIL\|Error' "$log")"
+  fi
+done
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
