@@ -31,7 +31,7 @@ First review
      - high
      - Peer registers in each partition, learned or written over APB, and PADT
        in the transmit builder.
-     - ``retries``: lost PADS, renewal to the server, stop with PADT
+     - ``peers``: lost PADS, renewal to the server, stop with PADT
    * - 3. A deadline beyond one wheel turn (T1 of 1,800 s at a 0.25 s tick) was
        dropped as stale, so the lease was never renewed.
      - high
@@ -47,7 +47,7 @@ First review
      - high
      - One set index per way, the insert outcome on the response channel, and a
        failed session with its own counter.
-     - ``table_fill``: 4,096 sessions inserted, a set-full case;
+     - ``capacity``: 4,096 sessions inserted, a set-full case;
        ``model/sizing.py`` for random keys
    * - 6. A timer event waiting in a station blocked the results behind it and
        deadlocked all ports while one transmit port was stalled.
@@ -55,7 +55,7 @@ First review
      - Admission of a lookup only with a free place in its port's result
        buffer, a reserved window entry for events and commands, and a wheel that
        takes arms while its events wait.
-     - ``tx_stall``: ``tx0_tready`` low across ticks, ports 1 to 3 at full rate
+     - ``stall``: ``tx0_tready`` low across ticks, ports 1 to 3 at full rate
    * - 7. Superseded wheel entries filled the slots, and a client started in the
        same tick lost its arm.
      - high
@@ -68,13 +68,13 @@ First review
      - medium
      - The ``clk_core`` half aborts when the request falls before the
        acknowledge and discards late read data.
-     - ``reset_apb``: ``rst_apb_n`` in each cycle of a crossing
+     - ``resets``: ``rst_apb_n`` in each cycle of a crossing
    * - 9. Gated flops missed the synchronous reset, so gate-level simulation
        from all ones saw a full window.
      - medium
      - A clock gate opens on its enable, its domain's reset or ``scan_en``.
      - gate-level runs of sign-off from all ones and random starts;
-       ``reset_both``
+       ``resets``
    * - 10. Four 150 um partitions in a 670 um die forced 14 um channels.
      - medium
      - Partitions of about 154 x 120 um, 10 um channels and an 8 um south strip
@@ -85,8 +85,10 @@ First review
      - medium
      - Inserts and deletes take two slots, the arbiter skips a grant after
        each, and an operation on a set being written waits.
-     - ``insert_race``: two ports into one set in consecutive cycles, inserts at
-       full load
+     - ``lookup_race``: start pairs on two ports into one set, and a delete
+       against an insert at offsets of 0 to 42 cycles, at full lookup load.
+       The APB port serialises commands, so the bench cannot issue two inserts
+       in consecutive cycles; the top's unit test did.
    * - 12. A window of 4 to 6 entries cannot sustain one frame per 5 cycles.
      - low
      - ``WINDOW_DEPTH`` is chosen within 8 to 12.
@@ -110,13 +112,13 @@ Second review
      - A command holds a window entry only from issue to write-back. Insert
        outcomes and timer events go into an event buffer of the response
        demultiplexer, not into the window, so results always get through.
-     - ``tx_stall`` and ``one_tick``
+     - ``stall`` and ``one_tick``
    * - 14. Registering ``tx_tready`` and ``req_ready`` at the partition boundary
        breaks valid/ready: a beat is lost or sent twice.
      - high
      - These two inputs load their channel's output register directly, behind a
        two-entry buffer, and have their own port budgets.
-     - ``tx_stall``, and ready toggled every cycle in ``workload``
+     - ``stall``, and ready toggled every cycle in ``workload``
    * - 15. The partition knew the tick count only from timer events, so a client
        started after a long idle time computed a deadline from a stale count
        and renewed far too early.
@@ -136,7 +138,7 @@ Second review
      - high
      - A PADR timeout restarts discovery from PADI, and the server registers are
        learned from the first accepted OFFER.
-     - ``retries``
+     - ``peers``
    * - 18. A long outstanding timer entry delays a later, shorter retry by up to
        a wheel turn.
      - medium

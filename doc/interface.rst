@@ -75,7 +75,7 @@ Each port ``N`` (0 to 3) has one AXI4-Stream receive and one transmit channel of
 The first byte on the wire is the first destination MAC byte, in
 ``tdata[7:0]`` of the first beat. The stream carries no frame check sequence,
 because the port MAC adds and strips it. A transmitted frame is padded with zero
-bytes to 60 bytes. The transmitter keeps ``tdata``, ``tkeep`` and ``tlast`` stable
+bytes to 60 bytes, a VLAN tag included. The transmitter keeps ``tdata``, ``tkeep`` and ``tlast`` stable
 while ``tvalid`` is high and ``tready`` is low, as AXI4-Stream requires.
 
 Received frames
