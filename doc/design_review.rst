@@ -87,8 +87,8 @@ First review
        each, and an operation on a set being written waits.
      - ``lookup_race``: start pairs on two ports into one set, and a delete
        against an insert at offsets of 0 to 42 cycles, at full lookup load.
-       The APB port serialises commands, so the bench cannot issue two inserts
-       in consecutive cycles; the top's unit test did.
+       The APB port serialises commands, so two inserts in consecutive cycles
+       are not reached by the bench and stay uncovered.
    * - 12. A window of 4 to 6 entries cannot sustain one frame per 5 cycles.
      - low
      - ``WINDOW_DEPTH`` is chosen within 8 to 12.
