@@ -1,0 +1,25 @@
+# Tool commands of the flow
+
+SYNTHESIS := gatesyn
+LAYOUT := /usr/local/bin/laypnr
+THREADS ?= 8
+
+# Synthesize one level: $(call synthesize,TOP,FILELIST,SDC,OUT_DIR[,BLACKBOX,LIBERTY])
+synthesize = SYNTH_THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+  $(SYNTHESIS) $(PROJECT_DIR)/tools/synth.tcl $(1) $(2) $(3) $(4) $(5) $(6) > $(4)/synth.log 2>&1 \
+  || { tail -20 $(4)/synth.log; exit 1; }
+
+# Run stock flow steps on the layout tool: $(call flow_steps,LEVEL,STEPS)
+flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(PROJECT_DIR)/build/$(1)/orfs \
+  OPENROAD_EXE=$(LAYOUT) \
+  NUM_CORES=$(THREADS) \
+  PROJECT_DIR=$(PROJECT_DIR) \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
+flow_steps = $(call flow_make,$(1)) $(addprefix do-,$(2)) > $(PROJECT_DIR)/build/$(1)/$(lastword $(2)).log 2>&1 \
+  || { tail -30 $(PROJECT_DIR)/build/$(1)/$(lastword $(2)).log; exit 1; }
+
+# Write a layout step as DEF: $(call write_def,ODB,DEF)
+write_def = LAYOUT_ODB=$(1) LAYOUT_DEF=$(2) $(LAYOUT) -exit -no_init -threads $(THREADS) $(PROJECT_DIR)/flow/common/write_def.tcl > $(2).log 2>&1 \
+  || { tail -20 $(2).log; exit 1; }
