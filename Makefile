@@ -1,0 +1,163 @@
+# Amesbury-SEM build
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export PROJECT_DIR FLOW_HOME
+
+include $(PROJECT_DIR)/tools/tools.mk
+
+.PHONY: all ci-flow synth floorplan place picture check FORCE
+.PHONY: ctx_engine-synth ctx_engine-floorplan ctx_engine-place ctx_engine-picture ctx_engine-check ctx_engine-abstract
+.PHONY: amesbury_sem-synth amesbury_sem-floorplan amesbury_sem-place amesbury_sem-picture amesbury_sem-check
+
+all: place
+synth: ctx_engine-synth amesbury_sem-synth
+floorplan: ctx_engine-floorplan amesbury_sem-floorplan
+place: ctx_engine-place amesbury_sem-place
+picture: ctx_engine-picture amesbury_sem-picture
+check: ctx_engine-check amesbury_sem-check
+
+# Partition through placement, and its floorplan check
+ci-flow: ctx_engine-place ctx_engine-check
+
+# Redo a stage only when the content of its inputs changes
+stamp = @mkdir -p $(@D); sha256sum $(1) | sha256sum > $@.new; \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+
+# Results of the stock flow for a level
+results = $(PROJECT_DIR)/build/$(1)/orfs/results/asap7/$(1)/base
+
+# Layout views for pictures and checks
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CTX_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+TOP_LEFS := $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+  build/ctx_engine/ctx_engine.lef
+
+COMMON_FLOW := $(wildcard flow/common/*.tcl)
+
+# ---------------------------------------------------------------- ctx_engine
+
+CTX := build/ctx_engine
+CTX_RTL := rtl/common/sem_pkg.sv $(filter-out rtl/common/sem_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+  $(sort $(wildcard rtl/ctx_engine/*.sv))
+
+$(CTX)/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(addprefix $(PROJECT_DIR)/,$(CTX_RTL)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CTX)/synth.hash: $(CTX)/files.f FORCE
+	$(call stamp,$(CTX_RTL) $(CTX)/files.f tools/synth.tcl constraints/ctx_engine.flow.sdc)
+
+$(CTX)/synth/ctx_engine.v: $(CTX)/synth.hash
+	@echo "ctx_engine: synthesis"
+	@mkdir -p $(@D)
+	$(call synthesize,ctx_engine,$(PROJECT_DIR)/$(CTX)/files.f,$(PROJECT_DIR)/constraints/ctx_engine.flow.sdc,$(PROJECT_DIR)/$(CTX)/synth)
+	@grep -h "FLOW-040" $(CTX)/synth/synth.log
+
+ctx_engine-synth: $(CTX)/synth/ctx_engine.v
+
+$(CTX)/floorplan.hash: $(CTX)/synth/ctx_engine.v FORCE
+	$(call stamp,$(CTX)/synth/ctx_engine.v constraints/ctx_engine.flow.sdc flow/ctx_engine/config.mk flow/ctx_engine/floorplan.tcl flow/common/scan_swap.tcl flow/common/pdn_partition.tcl)
+
+$(CTX)/floorplan.def: $(CTX)/floorplan.hash
+	@echo "ctx_engine: floorplan, banks, taps, power grid, scan swap"
+	@mkdir -p $(call results,ctx_engine)
+	cp $(CTX)/synth/ctx_engine.v $(call results,ctx_engine)/1_2_yosys.v
+	cp constraints/ctx_engine.flow.sdc $(call results,ctx_engine)/1_2_yosys.sdc
+	$(call flow_steps,ctx_engine,1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 2_floorplan 2_floorplan.sdc)
+	$(call write_def,$(call results,ctx_engine)/2_floorplan.odb,$(PROJECT_DIR)/$@)
+
+ctx_engine-floorplan: $(CTX)/floorplan.def
+
+$(CTX)/place.hash: $(CTX)/floorplan.def FORCE
+	$(call stamp,$(CTX)/floorplan.def constraints/ctx_engine.flow.sdc flow/ctx_engine/config.mk flow/ctx_engine/pins.tcl flow/common/scan_stitch.tcl)
+
+$(CTX)/place.def: $(CTX)/place.hash
+	@echo "ctx_engine: global placement, scan stitch, pins, repair, detailed placement"
+	$(call flow_steps,ctx_engine,3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp)
+	$(call write_def,$(call results,ctx_engine)/3_3_place_gp.odb,$(PROJECT_DIR)/$(CTX)/global_place.def)
+	$(call flow_steps,ctx_engine,3_4_place_resized 3_5_place_dp 3_place 3_place.sdc)
+	$(call write_def,$(call results,ctx_engine)/3_place.odb,$(PROJECT_DIR)/$@)
+
+ctx_engine-place: $(CTX)/place.def
+
+$(CTX)/place.png: $(CTX)/place.def
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(CTX_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/common/picture.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+ctx_engine-picture: $(CTX)/place.png
+
+ctx_engine-check: $(CTX)/place.def
+	LEVEL=ctx_engine CHECK_DEF=$< CHECK_LEFS="$(KIT_LEFS) $(CTX_LEFS)" CHECK_CONFIG=flow/ctx_engine/config.mk \
+	  openroad -no_init -exit flow/common/check_floorplan.tcl
+
+# ---------------------------------------------------------------- amesbury_sem
+
+TOP := build/amesbury_sem
+TOP_RTL := rtl/common/sem_pkg.sv $(filter-out rtl/common/sem_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+  $(sort $(wildcard rtl/ctx_engine/ctx_engine.sv rtl/top/*.sv))
+
+$(TOP)/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(addprefix $(PROJECT_DIR)/,$(TOP_RTL)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP)/synth.hash: $(TOP)/files.f $(CTX)/ctx_engine.lef FORCE
+	$(call stamp,$(TOP_RTL) $(TOP)/files.f tools/synth.tcl constraints/amesbury_sem.flow.sdc $(CTX)/ctx_engine.lib)
+
+$(TOP)/synth/amesbury_sem.v: $(TOP)/synth.hash
+	@echo "amesbury_sem: synthesis, ctx_engine kept as a macro"
+	@mkdir -p $(@D)
+	$(call synthesize,amesbury_sem,$(PROJECT_DIR)/$(TOP)/files.f,$(PROJECT_DIR)/constraints/amesbury_sem.flow.sdc,$(PROJECT_DIR)/$(TOP)/synth,ctx_engine,$(PROJECT_DIR)/$(CTX)/ctx_engine.lib)
+	@grep -h "FLOW-040" $(TOP)/synth/synth.log
+
+amesbury_sem-synth: $(TOP)/synth/amesbury_sem.v
+
+# Partition abstract from the placed partition
+$(CTX)/ctx_engine.lef: $(CTX)/place.def
+	@echo "ctx_engine: abstract from the placed partition"
+	$(call flow_make,ctx_engine) ABSTRACT_SOURCE=3_place do-generate_abstract > $(CTX)/abstract.log 2>&1 || { tail -30 $(CTX)/abstract.log; exit 1; }
+	cp $(call results,ctx_engine)/ctx_engine.lef $(CTX)/ctx_engine.lef
+	cp $(call results,ctx_engine)/ctx_engine_typ.lib $(CTX)/ctx_engine.lib
+
+ctx_engine-abstract: $(CTX)/ctx_engine.lef
+
+$(TOP)/floorplan.hash: $(TOP)/synth/amesbury_sem.v $(CTX)/ctx_engine.lef FORCE
+	$(call stamp,$(TOP)/synth/amesbury_sem.v $(CTX)/ctx_engine.lef $(CTX)/ctx_engine.lib constraints/amesbury_sem.flow.sdc flow/amesbury_sem/config.mk flow/amesbury_sem/floorplan.tcl flow/common/scan_swap.tcl flow/common/pdn_top.tcl)
+
+$(TOP)/floorplan.def: $(TOP)/floorplan.hash
+	@echo "amesbury_sem: floorplan, partitions, macros, taps, power grid, scan swap"
+	@mkdir -p $(call results,amesbury_sem)
+	cp $(TOP)/synth/amesbury_sem.v $(call results,amesbury_sem)/1_2_yosys.v
+	cp constraints/amesbury_sem.flow.sdc $(call results,amesbury_sem)/1_2_yosys.sdc
+	$(call flow_steps,amesbury_sem,1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 2_floorplan 2_floorplan.sdc)
+	$(call write_def,$(call results,amesbury_sem)/2_floorplan.odb,$(PROJECT_DIR)/$@)
+
+amesbury_sem-floorplan: $(TOP)/floorplan.def
+
+$(TOP)/place.hash: $(TOP)/floorplan.def FORCE
+	$(call stamp,$(TOP)/floorplan.def constraints/amesbury_sem.flow.sdc flow/amesbury_sem/config.mk flow/amesbury_sem/pins.tcl flow/common/scan_stitch.tcl)
+
+$(TOP)/place.def: $(TOP)/place.hash
+	@echo "amesbury_sem: global placement, scan stitch, pins, repair, detailed placement"
+	$(call flow_steps,amesbury_sem,3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp)
+	$(call write_def,$(call results,amesbury_sem)/3_3_place_gp.odb,$(PROJECT_DIR)/$(TOP)/global_place.def)
+	$(call flow_steps,amesbury_sem,3_4_place_resized 3_5_place_dp 3_place 3_place.sdc)
+	$(call write_def,$(call results,amesbury_sem)/3_place.odb,$(PROJECT_DIR)/$@)
+
+amesbury_sem-place: $(TOP)/place.def
+
+$(TOP)/place.png: $(TOP)/place.def
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(TOP_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/common/picture.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+amesbury_sem-picture: $(TOP)/place.png
+
+amesbury_sem-check: $(TOP)/place.def
+	LEVEL=amesbury_sem CHECK_DEF=$< CHECK_LEFS="$(KIT_LEFS) $(TOP_LEFS)" CHECK_CONFIG=flow/amesbury_sem/config.mk \
+	  openroad -no_init -exit flow/common/check_floorplan.tcl
+
+FORCE:

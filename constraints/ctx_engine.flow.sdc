@@ -1,0 +1,63 @@
+# Context engine, flow constraints
+
+# Clocks
+create_clock -name clk_core -period 1205 [get_ports clk_core]
+set_clock_uncertainty -setup 36 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+
+# Reset from the top's register
+set_input_delay {*}$outside -max 600 [get_ports rst_core_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_core_n]
+
+# Receive stream, south edge
+set rx_inputs [get_ports {rx_tdata* rx_tkeep* rx_tlast rx_tuser rx_tvalid}]
+set_input_delay {*}$outside -max 510 $rx_inputs
+set_input_delay {*}$outside -min 0 $rx_inputs
+set_output_delay {*}$outside -max 510 [get_ports rx_tready]
+set_output_delay {*}$outside -min 0 [get_ports rx_tready]
+
+# Transmit stream, south edge
+set tx_outputs [get_ports {tx_tdata* tx_tkeep* tx_tlast tx_tvalid}]
+set_output_delay {*}$outside -max 510 $tx_outputs
+set_output_delay {*}$outside -min 0 $tx_outputs
+set_input_delay {*}$outside -max 510 [get_ports tx_tready]
+set_input_delay {*}$outside -min 0 [get_ports tx_tready]
+
+# Request channel to the top station
+set request_outputs [get_ports {req_valid req_data*}]
+set_output_delay {*}$outside -max 600 $request_outputs
+set_output_delay {*}$outside -min 0 $request_outputs
+set_input_delay {*}$outside -max 400 [get_ports req_ready]
+set_input_delay {*}$outside -min 0 [get_ports req_ready]
+
+# Response and command channels from the top stations
+set channel_inputs [get_ports {rsp_valid rsp_data* cmd_valid cmd_data*}]
+set_input_delay {*}$outside -max 600 $channel_inputs
+set_input_delay {*}$outside -min 0 $channel_inputs
+set channel_readies [get_ports {rsp_ready cmd_ready}]
+set_output_delay {*}$outside -max 600 $channel_readies
+set_output_delay {*}$outside -min 0 $channel_readies
+
+# Scan ports
+# Leave scan_en free here, so that shift paths get hold repair.
+set_input_delay {*}$outside -max 482 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+# Give scan_en eight cycles, since it only changes around shift at 10 ns; its hold stays at the launch edge.
+set_multicycle_path -setup 8 -from [get_ports scan_en]
+# Move scan_en's hold check back to the launch edge to match.
+set_multicycle_path -hold 7 -from [get_ports scan_en]
+set_output_delay {*}$outside -max 482 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

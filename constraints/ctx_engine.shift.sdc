@@ -1,0 +1,61 @@
+# Context engine, scan shift
+
+# Clocks
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+set_clock_uncertainty -setup 36 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
+
+# Shift the chains
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+
+# Reset from the top's register
+set_input_delay {*}$outside -max 4000 [get_ports rst_core_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_core_n]
+
+# Receive stream, south edge
+set rx_inputs [get_ports {rx_tdata* rx_tkeep* rx_tlast rx_tuser rx_tvalid}]
+set_input_delay {*}$outside -max 4000 $rx_inputs
+set_input_delay {*}$outside -min 0 $rx_inputs
+set_output_delay {*}$outside -max 4000 [get_ports rx_tready]
+set_output_delay {*}$outside -min 0 [get_ports rx_tready]
+
+# Transmit stream, south edge
+set tx_outputs [get_ports {tx_tdata* tx_tkeep* tx_tlast tx_tvalid}]
+set_output_delay {*}$outside -max 4000 $tx_outputs
+set_output_delay {*}$outside -min 0 $tx_outputs
+set_input_delay {*}$outside -max 4000 [get_ports tx_tready]
+set_input_delay {*}$outside -min 0 [get_ports tx_tready]
+
+# Request channel to the top station
+set request_outputs [get_ports {req_valid req_data*}]
+set_output_delay {*}$outside -max 4000 $request_outputs
+set_output_delay {*}$outside -min 0 $request_outputs
+set_input_delay {*}$outside -max 4000 [get_ports req_ready]
+set_input_delay {*}$outside -min 0 [get_ports req_ready]
+
+# Response and command channels from the top stations
+set channel_inputs [get_ports {rsp_valid rsp_data* cmd_valid cmd_data*}]
+set_input_delay {*}$outside -max 4000 $channel_inputs
+set_input_delay {*}$outside -min 0 $channel_inputs
+set channel_readies [get_ports {rsp_ready cmd_ready}]
+set_output_delay {*}$outside -max 4000 $channel_readies
+set_output_delay {*}$outside -min 0 $channel_readies
+
+# Scan ports
+set_input_delay {*}$outside -max 4000 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,0 +1,116 @@
+# Amesbury-SEM top floorplan
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set middle [expr {($core_left + $core_right) / 2}]
+puts "floorplan: core [format %.2f [expr {$core_right - $core_left}]] x [format %.2f [expr {$core_top - $core_bottom}]] um"
+
+# Macros of one master, ordered by instance name
+proc macros_of {master_name pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name && [regexp $pattern [$inst getName] -> index]} {
+      lappend found [list $index $inst]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }]
+}
+
+# Place a macro with its lower-left corner on the site grid, and fix it
+proc put {inst x y orient} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set left [expr {[$core xMin] / double($dbu)}]
+  set bottom [expr {[$core yMin] / double($dbu)}]
+  set x [expr {$left + round(($x - $left) / 0.054) * 0.054}]
+  set y [expr {$bottom + round(($y - $bottom) / 0.27) * 0.27}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
+  puts "floorplan: [$inst getName] at [format %.3f $x] [format %.3f $y] $orient"
+}
+
+# Place the partitions in one row on the south edge, in port order
+# The 8 um strip below holds the stream port buffers, and the channels between partitions stay at 10 um.
+set partitions [macros_of ctx_engine {u_ctx([0-9])}]
+if {[llength $partitions] != 4} {
+  error "floorplan: expected 4 partitions, found [llength $partitions]"
+}
+set partition_width [expr {[[[lindex $partitions 0] getMaster] getWidth] / double($dbu)}]
+set partition_height [expr {[[[lindex $partitions 0] getMaster] getHeight] / double($dbu)}]
+set strip 8.0
+set channel [expr {($core_right - $core_left - 4 * $partition_width) / 5}]
+puts "floorplan: partition channels [format %.3f $channel] um, south strip $strip um"
+set row_top [expr {$core_bottom + $strip + $partition_height}]
+set partition_x {}
+foreach inst $partitions {
+  set x [expr {$core_left + $channel + [llength $partition_x] * ($partition_width + $channel)}]
+  put $inst $x [expr {$core_bottom + $strip}] R0
+  lappend partition_x $x
+}
+
+# Place the lookup ways in two facing pairs at the middle, top-aligned
+# Ways 0 and 1 face each other across the west lookup channel and ways 2 and 3 across the east one; the
+# compare logic sits in both channels and in the gap between the pairs.
+set ways [macros_of fakeram7_2048x39 {u_way([0-9])}]
+set way_width [expr {[[[lindex $ways 0] getMaster] getWidth] / double($dbu)}]
+set way_height [expr {[[[lindex $ways 0] getMaster] getHeight] / double($dbu)}]
+set lookup_channel 20.0
+set pair_gap 6.0
+set cluster [expr {4 * $way_width + 2 * $lookup_channel + $pair_gap}]
+set cluster_left [expr {$middle - $cluster / 2}]
+set cluster_right [expr {$middle + $cluster / 2}]
+set way_y [expr {$core_top - $way_height - 0.3}]
+put [lindex $ways 0] $cluster_left $way_y MY
+put [lindex $ways 1] [expr {$cluster_left + $way_width + $lookup_channel}] $way_y R0
+put [lindex $ways 2] [expr {$cluster_right - 2 * $way_width - $lookup_channel}] $way_y MY
+put [lindex $ways 3] [expr {$cluster_right - $way_width}] $way_y R0
+
+# Place each timer wheel above its partition, clear of the lookup ways, pins towards the middle
+set wheels [macros_of fakeram_256x64 {u_wheel([0-9])}]
+set wheel_width [expr {[[[lindex $wheels 0] getMaster] getWidth] / double($dbu)}]
+set wheel_y [expr {$row_top + 40.0}]
+foreach inst $wheels x $partition_x {
+  set wheel_x [expr {$x + ($partition_width - $wheel_width) / 2}]
+  if {$wheel_x < $middle} {
+    set wheel_x [expr {min($wheel_x, $cluster_left - 10.0 - $wheel_width)}]
+    put $inst $wheel_x $wheel_y MY
+  } else {
+    set wheel_x [expr {max($wheel_x, $cluster_right + 10.0)}]
+    put $inst $wheel_x $wheel_y R0
+  }
+}
+
+# Swap every flop for its scan flop
+source $::env(FLOW_DIR)/common/scan_swap.tcl
+
+# Fence the capture stages at the west edge, the middle and the east edge of the capture corridor
+# The corridor lies just above the partition row, below the request band, so the two buses only cross.
+set corridor_bottom [expr {$row_top + 2.0}]
+set corridor_top [expr {$row_top + 30.0}]
+set stage_width 16.0
+set stage_left [list $core_left [expr {$middle - $stage_width / 2}] [expr {$core_right - $stage_width}]]
+foreach stage {0 1 2} left $stage_left {
+  set name capture_stage$stage
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($corridor_bottom * $dbu)}] \
+    [expr {round(($left + $stage_width) * $dbu)}] [expr {round($corridor_top * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match "*u_stage$stage.*" [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "floorplan: capture stage $stage not found"
+  }
+  puts "floorplan: capture stage $stage, $members cells in [format %.1f $left]-[format %.1f [expr {$left + $stage_width}]] x [format %.1f $corridor_bottom]-[format %.1f $corridor_top] um"
+}
+

@@ -1,0 +1,41 @@
+# Context engine partition with routing layers and chains that the layout does not have
+
+export DESIGN_NAME = ctx_engine
+export DESIGN_NICKNAME = ctx_engine
+export PLATFORM = asap7
+export FLOW_DIR = $(PROJECT_DIR)/flow
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/ctx_engine/synth/ctx_engine.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/ctx_engine.flow.sdc
+
+# Libraries: slow corner, three thresholds, context banks
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Floorplan: 167.5 x 148.2 um partition for 53% utilization, banks and scan swap by script
+export DIE_AREA = 0 0 167.508 148.23
+export CORE_AREA = 1.08 1.08 166.428 147.15
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/ctx_engine/floorplan.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(FLOW_DIR)/common/pdn_partition.tcl
+
+# Routing layers: the partition stays on M1 to M6
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Placement: chains stitched after the first global placement, then pins
+export SCAN_CHAINS = clk_core:0:9
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/ctx_engine/pins.tcl
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
