@@ -1,0 +1,68 @@
+# Context engine partition
+include = "signoff/ctx_engine.limits.toml"
+design = "designs/ctx_engine.json"
+patience = 2
+
+[files]
+synth = "build/ctx_engine/synth/ctx_engine.v"
+def = "build/ctx_engine/final.def"
+gds = "build/ctx_engine/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ctx_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ctx_engine.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and chains stitched after placement"
+
+# Partition port budgets, from the top floorplan
+[[timing.port]]
+name = ["rx_*", "tx_*"]
+modes = ["func"]
+input_ns = [0.0, 0.510]
+output_ns = [0.0, 0.510]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["req_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["req_valid", "req_data*", "rsp_*", "cmd_*", "rst_core_n"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
