@@ -197,13 +197,14 @@ without contention.
      - partition key register
      - partition, north edge
    * - 1
-     - ``req_station``
+     - ``req_station``, which also registers the key's signature and set
+       indices
      - top, above the partition
    * - 2
-     - lookup ingress after the arbiter
+     - lookup ingress after the arbiter, which drives the SRAM address
      - top, middle of the die
    * - 3
-     - hash result, which is the SRAM address
+     - SRAM address, inside the macro
      - beside the lookup SRAMs
    * - 4
      - SRAM read data
@@ -218,7 +219,9 @@ without contention.
      - partition result register
      - partition, north edge
 
-The two long hops, from the station to the ingress and from the result to the
+The hash is computed in front of the station register, so the check of a set
+that is being written runs from registers, and the ingress register is the
+SRAM address. The two long hops, from the station to the ingress and from the result to the
 station, cross up to half the die width (about 330 um) in one cycle each.
 
 Window and throughput
@@ -233,24 +236,38 @@ commands, which hold an entry only from issue to write-back and never wait on
 the lookup pipeline. A client command does not hold its entry while its insert
 is in flight, because the insert outcome returns as an event of its own.
 
-With an entry held for ``H`` cycles, depth ``D`` sustains one frame every
-``H / (D - 1)`` cycles. ``model/sizing.py`` computes the table below.
+A frame's entry is held 14 cycles without contention: 7 for the lookup round
+trip, 3 to become the oldest ready entry and issue, 3 through the pipeline to
+write-back, and one to free it. With an entry held for ``H`` cycles, depth
+``D`` sustains one frame every ``H / (D - 1)`` cycles, and the pipeline issues
+at most one frame every 2 cycles. ``model/sizing.py`` gives the table for the
+plan's more cautious hold of 28 cycles (35 with arbitration waits).
 
 .. list-table::
    :header-rows: 1
 
    * - Depth
-     - Cycles per frame at H = 28
-     - at H = 35
+     - Cycles per frame, H = 14
+     - H = 28
+     - H = 35
    * - 4
+     - 4.7
      - 9.3
      - 11.7
    * - 8
+     - 2.0
      - 4.0
      - 5.0
    * - 12
+     - 2.0
      - 2.5
      - 3.2
+
+``WINDOW_DEPTH`` is 8. It meets one frame per 5 cycles even at the plan's
+35-cycle hold, and it is the depth within 8 to 12 that brings a partition
+nearest its planned 28,000 cells (34,685 at the first synthesis, see Size).
+A receive port delivers at most one minimum-size frame every 4 cycles, and the
+workload run measured 4.00 cycles per frame on every port.
 
 Timer events, ticks and insert outcomes go into a four-entry event buffer in
 ``rsp_demux``, outside the window, so a result is never blocked behind an event
@@ -309,13 +326,48 @@ west edge, one at the middle of the die and one at the east edge, so
 400 ps of the period left after the 663 ps port budget at the edges, and a full
 cycle for the 330 um hops between stages.
 
+Size
+----
+
+The first synthesis (slow corner, every register kept as written, before the
+scan swap) gave the counts below. The partition is about 24% over its planned
+28,000 cells, mostly in the receive parser, whose option walker shifts a 64-byte
+register by one tag or option a cycle. The top's own logic is about 13% over its
+planned 17,000. Both are well inside the ceilings of the limits (56,000 and
+34,000).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - ``rx_parser`` (option walker 6,718, header fields 4,334, descriptor queue 2,285)
+     - 16,336
+   * - ``ctx_pipe`` with ``event_queue`` and ``session_fsm`` (window 3,073)
+     - 7,304
+   * - ``tx_builder`` (frame header 3,655, output buffer 1,720)
+     - 5,549
+   * - counters, ``req_mux``, ``cmd_decode``, ``peer_regs``, ``rsp_demux``, other
+     - 4,896
+   * - ``ctx_engine`` total (10,220 flops)
+     - 34,685
+   * - ``amesbury_sem`` own logic (5,940 flops; capture pipe 3,456, timer wheels 6,403)
+     - 19,159
+
 Floorplan
 ---------
 
-The die is a rectangle of about 2:1. The four partitions sit in one row on the
-south edge, in port order from west to east, each above its port's stream pins.
-An 8 um strip lies between the row and the south edge for the port buffers, and
-the channels between the partitions and at both ends are 10 um wide.
+The die is a rectangle of 2:1. The four partitions sit in one row on the south
+edge, in port order from west to east, each above its port's stream pins. An
+8 um strip lies between the row and the south edge for the port buffers, and the
+channels between the partitions and at both ends are 10 um wide.
+
+The sizes follow from the first synthesis. A partition holds about 6,120 um2 of
+cells after the scan swap, 15% more for the clock tree and repair, its taps,
+and four 16.72 x 84 um SRAMs (5,618 um2). At 53% utilization that needs a core
+of about 24,150 um2. Keeping the channels, the strip, a top band of about
+205 um and the 2:1 ratio then gives the sizes below, against 154 x 120 um and
+666 x 333 um in the plan.
 
 .. list-table::
    :header-rows: 1
@@ -323,19 +375,21 @@ the channels between the partitions and at both ends are 10 um wide.
    * - Item
      - Size
    * - partition
-     - 154 x 120 um
+     - 167.5 x 148.2 um
    * - die
-     - 666 x 333 um
+     - 720 x 360 um
    * - south strip
      - 8 um
    * - channels
      - 10 um, five of them
    * - top band above the partitions
-     - 205 um
+     - about 204 um
 
 Inside a partition the stream pins are on the south edge and the channel pins
-to the top on the north edge near its middle. The four context SRAMs stand in
-two facing pairs, their pin edges towards the window and forwarding logic.
+to the top on the north edge near its middle. The four context SRAMs are
+aligned to the north edge in two facing pairs (orientations MY, MY, R0, R0 from
+west to east), so that every pin edge faces the centre column where the window
+and forwarding logic sit.
 
 In the top band the lookup SRAMs stand in two facing pairs at the middle of the
 die with the lookup logic between them. Each timer wheel sits above its
@@ -348,6 +402,38 @@ Partitions route on M1 to M6 and have their supply pins on M6. The top routes
 signals on M1 to M7 and uses M8 and M9 for power. The supply comes from the
 chip's bumps, 16 um pads on a 50 um pitch for each rail, which are given to
 sign-off as the power sources.
+
+Partition port budgets
+----------------------
+
+Every budget counts from the mean clock arrival at the partition's registers,
+with a minimum of 0, and holds in all four placements, because each partition
+sits at the same distance from its stream pins and its stations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Derivation
+   * - ``rx_*`` in, ``rx_tready`` out, ``tx_*`` out, ``tx_tready`` in
+     - 510 ps
+     - the top's 482 ps plus about 23 ps for the port buffer and 10 um of wire
+       in the south strip, with 5% derate; ``tx_tready`` then leaves 659 ps for
+       the load enable of the output register
+   * - ``req_valid``, ``req_data`` out; ``rsp_*``, ``cmd_*`` in; ``rsp_ready``,
+       ``cmd_ready`` out; ``rst_core_n`` in
+     - 600 ps
+     - half the period; the station flop sits just above the north pins, at
+       most 60 um of M7 and one repeater away (about 150 ps with setup and
+       skew)
+   * - ``req_ready`` in
+     - 400 ps
+     - the station's ready comes from its buffer logic (about 250 ps), which
+       leaves 769 ps for the 112-bit load enable
+   * - ``scan_in``, ``scan_out``
+     - 40% of the period
+     - as at the top, in both modes
 
 Power and IR drop
 -----------------
