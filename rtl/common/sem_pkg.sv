@@ -206,6 +206,8 @@ package sem_pkg;
     logic [31:0] address;           // requested or acknowledged address
     logic [3:0] cookie_len;
     logic [63:0] cookie;
+    logic [47:0] peer_mac;          // PADR destination from the PADO, 0 otherwise
+    logic [31:0] server;            // REQUEST server identifier from the OFFER, 0 otherwise
   } tx_req_t;
 
   // Key signature: a fold of the key above the low MAC bits

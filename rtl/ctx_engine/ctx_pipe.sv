@@ -432,6 +432,8 @@ module ctx_pipe
     .peer_address(late_address),
     .cookie_len(late_cookie_len),
     .cookie(late_cookie),
+    .peer_mac(late_peer_mac),
+    .peer_server(late_server),
     .next(next_word),
     .store(next_store),
     .tx_valid(next_tx_valid),

@@ -25,6 +25,8 @@ module session_fsm
   input  logic [31:0]       peer_address,
   input  logic [3:0]        cookie_len,
   input  logic [63:0]       cookie,
+  input  logic [MAC_W-1:0]  peer_mac,
+  input  logic [31:0]       peer_server,
   output context_t          next,
   output logic              store,
   output logic              tx_valid,
@@ -316,6 +318,11 @@ module session_fsm
   assign tx_req.address = send_ipcp_conf_ack ? peer_address : next.address;
   assign tx_req.cookie_len = cookie_len;
   assign tx_req.cookie = cookie;
+
+  // Carry the peer of this frame
+  // The learned peer registers take the value only after the builder has read them.
+  assign tx_req.peer_mac = {MAC_W{pado_accept}} & peer_mac;
+  assign tx_req.server = {32{offer_accept}} & peer_server;
 
   // Peer learning
   assign learn_ac = pado_accept;

@@ -25,9 +25,9 @@ module tx_frame_header
   // Request register
   logic request_valid;
   tx_req_t request;
-  logic [47:0] access_mac;
+  logic [47:0] request_ac_mac;
+  logic [31:0] request_server;
   logic [47:0] peer_mac;
-  logic [31:0] peer_ip;
   logic request_tagged;
   logic [11:0] request_vid;
   logic second_frame;
@@ -91,12 +91,18 @@ module tx_frame_header
     end
   end
 
+  // Choose the AC MAC and the server address
+  // An unset register gives way to the peer that the request carries, because the register learns
+  // from a PADO or OFFER only after the PADR or REQUEST made from it is taken here.
+  assign request_ac_mac = (client_ac_mac != 48'd0) ? client_ac_mac : tx_req.peer_mac;
+  assign request_server = (server_ip != 32'd0) ? server_ip : tx_req.server;
+
   always_ff @(posedge clk) begin
     if (tx_valid && tx_ready) begin
       request <= tx_req;
-      access_mac <= client_ac_mac;
+      request.peer_mac <= request_ac_mac;
+      request.server <= request_server;
       peer_mac <= server_mac;
-      peer_ip <= server_ip;
       request_tagged <= vlan_enable;
       request_vid <= vlan_id;
     end
@@ -105,7 +111,7 @@ module tx_frame_header
   // Add the header words
   // The constant words sum to 8659h; the four cycles are counted by age.
   assign ip_source = unicast_dhcp ? request.address : 32'h0000_0000;
-  assign ip_destination = unicast_dhcp ? peer_ip : 32'hFFFF_FFFF;
+  assign ip_destination = unicast_dhcp ? request.server : 32'hFFFF_FFFF;
 
   always_ff @(posedge clk) begin
     source_sum <= {1'b0, ip_source[31:16]} + {1'b0, ip_source[15:0]};
@@ -123,7 +129,7 @@ module tx_frame_header
 
   // Choose the destination
   always_comb begin
-    destination = access_mac;
+    destination = request.peer_mac;
     if (kind == TX_PADI || kind == TX_DHCP_DISCOVER || kind == TX_DHCP_REQUEST) begin
       destination = 48'hFFFF_FFFF_FFFF;
     end
@@ -239,13 +245,13 @@ module tx_frame_header
         {options[3], options[4]} = 16'h3204;
         {options[5], options[6], options[7], options[8]} = request.address;
         {options[9], options[10]} = 16'h3604;
-        {options[11], options[12], options[13], options[14]} = peer_ip;
+        {options[11], options[12], options[13], options[14]} = request.server;
         options[15] = 8'hFF;
       end
       TX_DHCP_RELEASE: begin
         options[2] = 8'h07;
         {options[3], options[4]} = 16'h3604;
-        {options[5], options[6], options[7], options[8]} = peer_ip;
+        {options[5], options[6], options[7], options[8]} = request.server;
         options[9] = 8'hFF;
       end
       default: options[2] = 8'h03;

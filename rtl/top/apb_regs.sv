@@ -53,9 +53,11 @@ module apb_regs (
     .data_out(ack_sync)
   );
 
+  // Keep the ready synchronizer out of the APB reset
+  // It follows a clk_core level, so the first access after rst_apb_n must already see the true state.
   sync_bit u_ready_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .data_in(core_ready),
     .data_out(core_ready_sync)
   );

@@ -330,9 +330,9 @@ module lookup_table
         write_entry <= '0;
       end
       count_lookup <= data_valid && (data_op == OP_LOOKUP);
-      count_insert <= data_valid && (data_op == OP_INSERT);
+      count_insert <= data_valid && (result_kind == RSP_INSERT_DONE);
       count_insert_full <= data_valid && (result_kind == RSP_INSERT_FULL);
-      count_delete <= data_valid && (data_op == OP_DELETE);
+      count_delete <= data_valid && (result_kind == RSP_DELETE_DONE);
     end
   end
 
