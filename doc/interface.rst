@@ -413,8 +413,10 @@ saturate, and are cleared by ``rst_core_n`` only.
      - 0
      - timer events for clients with no outstanding timer entry
 
-A peer register is learned only while it has not been set. A write over APB
-sets it, and only ``rst_core_n`` clears it.
+A peer register is learned only while it is zero, from the first accepted PADO
+or OFFER, and a PADR or REQUEST built from that frame already uses it. A write
+over APB sets it to the written value, and ``rst_core_n`` clears it. A peer
+register written as zero counts as unset.
 
 Client commands
 ~~~~~~~~~~~~~~~
