@@ -3,8 +3,6 @@
 package sem_pkg;
 
   // Sizes
-  localparam int PORTS = 4;
-  localparam int CONTEXTS = 1024;
   localparam int CTX_W = 10;
   localparam int TAG_W = 4;
   localparam int TICK_W = 16;

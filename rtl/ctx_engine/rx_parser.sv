@@ -13,8 +13,6 @@ module rx_parser
   input  logic rx_tvalid,
   output logic rx_tready,
   input  logic [7:0] ticks_per_second,
-  input  logic vlan_enable,
-  input  logic [11:0] vlan_id,
   output logic desc_valid,
   output frame_desc_t desc,
   input  logic desc_ready,
