@@ -309,8 +309,8 @@ saturate, and are cleared by ``rst_core_n`` only.
    * - 0x000
      - ``CONTROL``
      - RW
-     - 0
-     - bit 0 receive enable
+     - 1
+     - bit 0 receive enable; while it is 0, ``rxN_tready`` stays low
    * - 0x001
      - ``CLIENT_MAC_HI``
      - RW
