@@ -23,3 +23,6 @@ flow_steps = $(call flow_make,$(1)) $(addprefix do-,$(2)) > $(PROJECT_DIR)/build
 # Write a layout step as DEF: $(call write_def,ODB,DEF)
 write_def = LAYOUT_ODB=$(1) LAYOUT_DEF=$(2) $(LAYOUT) -exit -no_init -threads $(THREADS) $(PROJECT_DIR)/flow/common/write_def.tcl > $(2).log 2>&1 \
   || { tail -20 $(2).log; exit 1; }
+
+# Prove a level's placed netlist equal to its RTL: $(call equivalence,LEVEL,ODB_OR_NETLIST,OUT_DIR)
+equivalence = EQ_THREADS=4 tools/eqcheck.sh $(1) $(2) $(3)
