@@ -7,7 +7,7 @@ export PROJECT_DIR FLOW_HOME
 
 include $(PROJECT_DIR)/tools/tools.mk
 
-.PHONY: all ci-flow synth floorplan place picture check FORCE
+.PHONY: all ci ci-function ci-flow ci-equivalence ci-early synth floorplan place picture check FORCE
 .PHONY: ctx_engine-synth ctx_engine-floorplan ctx_engine-place ctx_engine-picture ctx_engine-check ctx_engine-abstract
 .PHONY: amesbury_sem-synth amesbury_sem-floorplan amesbury_sem-place amesbury_sem-picture amesbury_sem-check
 
@@ -18,8 +18,27 @@ place: ctx_engine-place amesbury_sem-place
 picture: ctx_engine-picture amesbury_sem-picture
 check: ctx_engine-check amesbury_sem-check
 
+# Checks of every landing
+ci: ci-function ci-flow ci-equivalence ci-early
+	@echo "ci: all checks passed"
+
+# Bench, design description and locked limits at both levels
+SIGNOFF_CHECKS := lock,design,bench,mutants
+ci-function:
+	signoff run signoff/ctx_engine.toml --only $(SIGNOFF_CHECKS) -j 4 --out build/signoff/ci-function-ctx_engine
+	signoff run signoff/amesbury_sem.toml --only $(SIGNOFF_CHECKS) -j 4 --out build/signoff/ci-function-amesbury_sem
+
 # Partition through placement, and its floorplan check
 ci-flow: ctx_engine-place ctx_engine-check
+
+# The placed partition's netlist against its RTL
+ci-equivalence: ctx_engine-place
+	$(call equivalence,ctx_engine,$(call results,ctx_engine)/3_place.odb,build/eq/ctx_engine)
+
+# Constraints and taps of the placed partition, and of the synthesized top
+ci-early: ctx_engine-place amesbury_sem-synth
+	signoff run signoff/ctx_engine.toml --early build/ctx_engine/place.def -j 4 --out build/signoff/ci-early-ctx_engine
+	signoff run signoff/amesbury_sem.toml --early build/amesbury_sem/synth/amesbury_sem.v -j 4 --out build/signoff/ci-early-amesbury_sem
 
 # Redo a stage only when the content of its inputs changes
 stamp = @mkdir -p $(@D); sha256sum $(1) | sha256sum > $@.new; \

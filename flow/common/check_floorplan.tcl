@@ -138,6 +138,42 @@ foreach inst [$block getInsts] {
 }
 check {$intruders == 0} "no cell within [setting MACRO_ROWS_HALO_X] um of a macro ($intruders found)"
 
+# Check that no two macros overlap and each sits on the manufacturing grid
+set grid [expr {round([$tech getManufacturingGrid])}]
+set overlaps 0
+set off_grid 0
+foreach macro $macros {
+  set box [$macro getBBox]
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    incr off_grid
+  }
+  foreach other $macros {
+    if {$other eq $macro} {
+      continue
+    }
+    set them [$other getBBox]
+    if {[$box xMax] > [$them xMin] && [$box xMin] < [$them xMax] && [$box yMax] > [$them yMin] && [$box yMin] < [$them yMax]} {
+      incr overlaps
+    }
+  }
+}
+check {$overlaps == 0} "no two macros overlap ([expr {$overlaps / 2}] pairs found)"
+check {$off_grid == 0} "every macro on the manufacturing grid ($off_grid off it)"
+
+# Check that every cell and macro has its supply pins on a supply net
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+        lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+check {[llength $unconnected] == 0} "every supply pin on a supply net ([llength $unconnected] not[expr {[llength $unconnected] ? ": [lrange $unconnected 0 3]" : ""}])"
+
 # Check pin sides
 proc pin_side {bterm die} {
   foreach pin [$bterm getBPins] {

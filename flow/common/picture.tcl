@@ -9,10 +9,14 @@ foreach vt {R L SL} {
 foreach lef $::env(PICTURE_LEFS) {
   read_lef $lef
 }
-
-# Draw the layout
 read_def $::env(PICTURE_DEF)
-set die [[ord::get_db_block] getDieArea]
-set resolution [expr {[$die dx] / double([[ord::get_db_block] getDbUnitsPerMicron]) / 1600}]
-save_image -resolution $resolution $::env(PICTURE_PNG)
+
+# Draw macros and the placement density without the power grid
+# Standard cells are below a pixel at this width, so the density map shows where they sit.
+gui::set_heatmap Placement rebuild
+save_image -width 900 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {{Heat Maps/Placement Density} true} \
+  $::env(PICTURE_PNG)
 puts "picture: $::env(PICTURE_PNG)"
