@@ -7,7 +7,7 @@ export PROJECT_DIR FLOW_HOME
 
 include $(PROJECT_DIR)/tools/tools.mk
 
-.PHONY: all ci ci-function ci-flow ci-equivalence ci-early synth floorplan place picture check FORCE
+.PHONY: all ci ci-function-ctx_engine ci-function-amesbury_sem ci-layout ci-flow ci-equivalence ci-early synth floorplan place picture check FORCE
 .PHONY: ctx_engine-synth ctx_engine-floorplan ctx_engine-place ctx_engine-picture ctx_engine-check ctx_engine-abstract
 .PHONY: amesbury_sem-synth amesbury_sem-floorplan amesbury_sem-place amesbury_sem-picture amesbury_sem-check
 
@@ -18,15 +18,20 @@ place: ctx_engine-place amesbury_sem-place
 picture: ctx_engine-picture amesbury_sem-picture
 check: ctx_engine-check amesbury_sem-check
 
-# Checks of every landing
-ci: ci-function ci-flow ci-equivalence ci-early
+# Checks of every landing, in three parallel streams
+ci:
+	$(MAKE) --no-print-directory -j 3 ci-function-ctx_engine ci-function-amesbury_sem ci-layout
 	@echo "ci: all checks passed"
 
-# Bench, design description and locked limits at both levels
-SIGNOFF_CHECKS := lock,design,bench,mutants
-ci-function:
-	signoff run signoff/ctx_engine.toml --only $(SIGNOFF_CHECKS) -j 4 --out build/signoff/ci-function-ctx_engine
-	signoff run signoff/amesbury_sem.toml --only $(SIGNOFF_CHECKS) -j 4 --out build/signoff/ci-function-amesbury_sem
+# Bench and design description at both levels; mutants at the top, whose draw spans both levels' RTL
+ci-function-ctx_engine:
+	signoff run signoff/ctx_engine.toml --only lock,design,bench -j 3 --out build/signoff/ci-function-ctx_engine
+ci-function-amesbury_sem:
+	signoff run signoff/amesbury_sem.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci-function-amesbury_sem
+
+# Partition layout, its equivalence, and the constraints of both levels
+ci-layout: ci-flow
+	$(MAKE) --no-print-directory ci-equivalence ci-early
 
 # Partition through placement, and its floorplan check
 ci-flow: ctx_engine-place ctx_engine-check
