@@ -314,8 +314,10 @@ XOR a rotation of the key's 24-bit signature (the interface document gives the
 functions). A contiguous block of one port's MACs therefore never shares a set
 within a way. An insert takes the lowest free way of its four places. Insert and
 delete read and then write, so each takes two pipeline slots, and a later
-operation on a set that is being written waits. ``model/sizing.py`` gives the
-number of keys refused for 4,096 random keys.
+operation on a set that is being written waits. For 4,096 random PPPoE keys,
+spread over the four ports, ``model/sizing.py`` counts 8.05 refused inserts on
+average over 20 seeds (15 at worst), and none for 1,024 contiguous MACs on each
+port.
 
 Capture bus
 -----------
