@@ -10,7 +10,7 @@ synthesize = SYNTH_THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
   || { tail -20 $(4)/synth.log; exit 1; }
 
 # Run stock flow steps on the layout tool: $(call flow_steps,LEVEL,STEPS)
-flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+flow_make = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
   WORK_HOME=$(PROJECT_DIR)/build/$(1)/orfs \
   OPENROAD_EXE=$(LAYOUT) \
