@@ -27,16 +27,16 @@ set_input_delay {*}$outside -min 0 [get_ports rst_core_n]
 
 # Receive stream, south edge
 set rx_inputs [get_ports {rx_tdata* rx_tkeep* rx_tlast rx_tuser rx_tvalid}]
-set_input_delay {*}$outside -max 510 $rx_inputs
+set_input_delay {*}$outside -max 560 $rx_inputs
 set_input_delay {*}$outside -min 0 $rx_inputs
-set_output_delay {*}$outside -max 510 [get_ports rx_tready]
+set_output_delay {*}$outside -max 560 [get_ports rx_tready]
 set_output_delay {*}$outside -min 0 [get_ports rx_tready]
 
 # Transmit stream, south edge
 set tx_outputs [get_ports {tx_tdata* tx_tkeep* tx_tlast tx_tvalid}]
-set_output_delay {*}$outside -max 510 $tx_outputs
+set_output_delay {*}$outside -max 560 $tx_outputs
 set_output_delay {*}$outside -min 0 $tx_outputs
-set_input_delay {*}$outside -max 510 [get_ports tx_tready]
+set_input_delay {*}$outside -max 560 [get_ports tx_tready]
 set_input_delay {*}$outside -min 0 [get_ports tx_tready]
 
 # Request channel to the top station
@@ -55,7 +55,7 @@ set_output_delay {*}$outside -max 600 $channel_readies
 set_output_delay {*}$outside -min 0 $channel_readies
 
 # Scan ports
-set_input_delay {*}$outside -max 482 [get_ports scan_in*]
+set_input_delay {*}$outside -max 720 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 482 [get_ports scan_out*]
+set_output_delay {*}$outside -max 720 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

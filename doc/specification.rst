@@ -419,10 +419,11 @@ sits at the same distance from its stream pins and its stations.
      - Budget
      - Derivation
    * - ``rx_*`` in, ``rx_tready`` out, ``tx_*`` out, ``tx_tready`` in
-     - 510 ps
-     - the top's 482 ps plus about 23 ps for the port buffer and 10 um of wire
-       in the south strip, with 5% derate; ``tx_tready`` then leaves 659 ps for
-       the load enable of the output register
+     - 560 ps
+     - the top's 482 ps plus up to 78 ps for the port buffer and the wire in
+       the south strip (the placed top measured 523 ps with ideal clocks);
+       ``tx_tready`` then leaves 609 ps for the load enable of the output
+       register
    * - ``req_valid``, ``req_data`` out; ``rsp_*``, ``cmd_*`` in; ``rsp_ready``,
        ``cmd_ready`` out; ``rst_core_n`` in
      - 600 ps
@@ -434,8 +435,10 @@ sits at the same distance from its stream pins and its stations.
      - the station's ready comes from its buffer logic (about 250 ps), which
        leaves 769 ps for the 112-bit load enable
    * - ``scan_in``, ``scan_out``
-     - 40% of the period
-     - as at the top, in both modes
+     - 60% of the period in ``func``, 50% in ``shift``
+     - the top's 40% plus its buffers and wires between its scan pins and the
+       partition, about 240 ps at 1.205 ns; the partition's chain ends sit at
+       its north edge and need far less than the rest
 
 Power and IR drop
 -----------------

@@ -39,8 +39,8 @@ reason = "scan flops are swapped and chains stitched after placement"
 [[timing.port]]
 name = ["rx_*", "tx_*"]
 modes = ["func"]
-input_ns = [0.0, 0.510]
-output_ns = [0.0, 0.510]
+input_ns = [0.0, 0.560]
+output_ns = [0.0, 0.560]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
@@ -62,8 +62,14 @@ load_ff = 5
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_pct = [0, 40]
-output_pct = [0, 40]
+input_pct = [0, 60]
+output_pct = [0, 60]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
 
 [[timing.port]]
 name = ["*"]
