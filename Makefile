@@ -185,3 +185,108 @@ amesbury_sem-check: $(TOP)/place.def
 	  openroad -no_init -exit flow/common/check_floorplan.tcl
 
 FORCE:
+
+# ---------------------------------------------------------------- checks
+
+# Own checks of what sign-off does not measure, on the routed databases once they exist, else the placed ones
+include $(PROJECT_DIR)/tools/checks.mk
+
+.PHONY: checks checks-scan checks-xcheck checks-latency checks-flat checks-budgets checks-figures
+
+CHECKS := build/checks
+checks_stage = $(if $(wildcard $(call results,$(1))/6_final.odb),6_final,3_place)
+CTX_STAGE := $(call checks_stage,ctx_engine)
+TOP_STAGE := $(call checks_stage,amesbury_sem)
+CTX_NETLIST := $(CHECKS)/ctx_engine.$(CTX_STAGE).v
+TOP_NETLIST := $(CHECKS)/amesbury_sem.$(TOP_STAGE).v
+CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
+MACRO_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_2048x39.sv tb/models/fakeram_256x64.sv
+CHECKS_CTX_SPEF_slow ?= build/ctx_engine/ctx_engine_slow.spef
+CHECKS_CTX_SPEF_fast ?= build/ctx_engine/ctx_engine_fast.spef
+CHECKS_TOP_SPEF_slow ?= $(call results,amesbury_sem)/6_final.spef
+CHECKS_TOP_SPEF_fast ?= $(call results,amesbury_sem)/6_final.spef
+
+checks: checks-scan checks-xcheck checks-latency checks-flat checks-budgets checks-figures
+	@echo "checks: all passed"
+
+# Netlist of a level's database
+$(CTX_NETLIST): $(call results,ctx_engine)/$(CTX_STAGE).odb
+	@mkdir -p $(@D)
+	$(call checks_netlist,$<,$(PROJECT_DIR)/$@)
+$(TOP_NETLIST): $(call results,amesbury_sem)/$(TOP_STAGE).odb
+	@mkdir -p $(@D)
+	$(call checks_netlist,$<,$(PROJECT_DIR)/$@)
+
+$(CELL_MODELS): checks/common/cell_models.py
+	python3 checks/common/cell_models.py --out $@
+
+# Shift a pattern through every chain of both levels
+checks-scan: $(CTX_NETLIST) $(TOP_NETLIST) $(CELL_MODELS)
+	@echo "checks-scan: partition $(CTX_STAGE), top $(TOP_STAGE)"
+	python3 checks/scan/chains.py --netlist $(CTX_NETLIST) --top ctx_engine --out $(CHECKS)/scan/ctx_engine.args
+	$(call checks_simulate,$(CELL_MODELS) tb/models/fakeram_256x128.sv $(CTX_NETLIST) checks/scan/scan_shift_tb.sv \
+	  --top scan_shift_tb -f $(CHECKS)/scan/ctx_engine.args,$(CHECKS)/scan/ctx_engine.log)
+	python3 checks/scan/chains.py --netlist $(TOP_NETLIST) $(CTX_NETLIST) --top amesbury_sem --out $(CHECKS)/scan/amesbury_sem.args
+	$(call checks_simulate,$(CELL_MODELS) $(MACRO_MODELS) $(CTX_NETLIST) $(TOP_NETLIST) checks/scan/scan_shift_tb.sv \
+	  -DSCAN_TOP --top scan_shift_tb -f $(CHECKS)/scan/amesbury_sem.args,$(CHECKS)/scan/amesbury_sem.log)
+	@grep -q "PASS" $(CHECKS)/scan/ctx_engine.log && grep -q "PASS" $(CHECKS)/scan/amesbury_sem.log && echo "checks-scan: PASS"
+
+# No control output unknown after reset and the sweeps, on the netlists
+checks-xcheck: $(CTX_NETLIST) $(TOP_NETLIST) $(CELL_MODELS)
+	@echo "checks-xcheck: netlists, partition $(CTX_STAGE), top $(TOP_STAGE)"
+	@mkdir -p $(CHECKS)/netlist_sim
+	$(call checks_simulate,$(CELL_MODELS) $(MACRO_MODELS) $(CTX_NETLIST) $(TOP_NETLIST) checks/netlist_sim/top_netlist_tb.sv \
+	  --top top_netlist_tb +test=xcheck,$(CHECKS)/netlist_sim/xcheck.log)
+	@grep -q "xcheck: PASS" $(CHECKS)/netlist_sim/xcheck.log && echo "checks-xcheck: PASS"
+
+# Lookup round trip and capture bus latency, on the netlists
+checks-latency: $(CTX_NETLIST) $(TOP_NETLIST) $(CELL_MODELS)
+	@echo "checks-latency: netlists, partition $(CTX_STAGE), top $(TOP_STAGE)"
+	@mkdir -p $(CHECKS)/netlist_sim
+	$(call checks_simulate,$(CELL_MODELS) $(MACRO_MODELS) $(CTX_NETLIST) $(TOP_NETLIST) checks/netlist_sim/top_netlist_tb.sv \
+	  --top top_netlist_tb +test=latency,$(CHECKS)/netlist_sim/latency.log)
+	@grep -q "latency: PASS" $(CHECKS)/netlist_sim/latency.log && echo "checks-latency: PASS"
+
+# Flat setup and hold of both levels, with parasitics once both are routed
+checks_parasitics = $(if $(filter 6_final6_final,$(CTX_STAGE)$(TOP_STAGE)),$(CHECKS_TOP_SPEF_$(1)) $(CHECKS_CTX_SPEF_$(1)),none)
+flat_session = export FLAT_STAGES="partition $(CTX_STAGE), top $(TOP_STAGE)" FLAT_JUDGE=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_CTX_NETLIST=$(CTX_NETLIST) \
+  FLAT_SDC=$(or $(FLAT_SDC_OVERRIDE),constraints/amesbury_sem.$(2).sdc) FLAT_BUDGETS=$(or $(FLAT_BUDGETS_OVERRIDE),$(CHECKS)/timing/budgets.tcl) FLAT_KIT=$(PLATFORM_DIR) \
+  FLAT_PARASITICS="$(call checks_parasitics,$(3))"; $(call checks_flat,$(CHECKS)/timing/$(1)_$(2)_$(3).log)
+
+$(CHECKS)/timing/budgets.tcl: signoff/ctx_engine.toml checks/timing/budgets.py
+	@mkdir -p $(@D)
+	python3 checks/timing/budgets.py --config $< --mode func --out $@
+
+checks-flat: $(CTX_NETLIST) $(TOP_NETLIST) $(CHECKS)/timing/budgets.tcl
+	@echo "checks-flat: partition $(CTX_STAGE), top $(TOP_STAGE)"
+	@failed=0; for mode in func shift; do for corner in slow fast; do \
+	  $(MAKE) --no-print-directory checks-flat-session JUDGE=slack MODE=$$mode CORNER=$$corner || failed=1; \
+	done; done; \
+	if [ $$failed -eq 0 ]; then echo "checks-flat: PASS"; else echo "checks-flat: FAIL"; exit 1; fi
+
+# Partition port budgets, skew and insertion at the port registers, in all four placements
+checks-budgets: $(CTX_NETLIST) $(TOP_NETLIST) $(CHECKS)/timing/budgets.tcl
+	@echo "checks-budgets: partition $(CTX_STAGE), top $(TOP_STAGE)"
+	@failed=0; for corner in slow fast; do \
+	  $(MAKE) --no-print-directory checks-flat-session JUDGE=budgets MODE=func CORNER=$$corner || failed=1; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "checks-budgets: PASS"; else echo "checks-budgets: FAIL"; exit 1; fi
+
+.PHONY: checks-flat-session
+checks-flat-session: $(CTX_NETLIST) $(TOP_NETLIST) $(CHECKS)/timing/budgets.tcl
+	@mkdir -p $(CHECKS)/timing
+	@$(call flat_session,$(JUDGE),$(MODE),$(CORNER))
+
+# Utilization, channels, SLVT share and the drop of both levels, from the routed layouts
+CHECKS_FIGURE_DEF ?= final
+checks-figures:
+	@mkdir -p $(CHECKS)/figures
+	@failed=0; \
+	export FIG_LEVEL=ctx_engine FIG_DEF=$(CTX)/$(CHECKS_FIGURE_DEF).def FIG_LEFS="$(KIT_LEFS) $(CTX_LEFS)"; \
+	  $(call checks_layout,$(CHECKS)/figures/ctx_engine.log) || failed=1; \
+	export FIG_LEVEL=amesbury_sem FIG_DEF=$(TOP)/$(CHECKS_FIGURE_DEF).def FIG_LEFS="$(KIT_LEFS) $(TOP_LEFS)"; \
+	  $(call checks_layout,$(CHECKS)/figures/amesbury_sem.log) || failed=1; \
+	python3 checks/figures/ir_sum.py --report build/signoff/ctx_engine/report.json build/signoff/amesbury_sem/report.json || failed=1; \
+	if [ $$failed -eq 0 ]; then echo "checks-figures: PASS"; else echo "checks-figures: FAIL"; exit 1; fi
+
+FORCE:
