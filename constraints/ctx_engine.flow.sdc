@@ -53,11 +53,11 @@ set_output_delay {*}$outside -min 0 $channel_readies
 
 # Scan ports
 # Leave scan_en free here, so that shift paths get hold repair.
-set_input_delay {*}$outside -max 720 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max 725 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 # Give scan_en eight cycles, since it only changes around shift at 10 ns; its hold stays at the launch edge.
 set_multicycle_path -setup 8 -from [get_ports scan_en]
 # Move scan_en's hold check back to the launch edge to match.
 set_multicycle_path -hold 7 -from [get_ports scan_en]
-set_output_delay {*}$outside -max 720 [get_ports scan_out*]
+set_output_delay {*}$outside -max 725 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -55,7 +55,7 @@ set_output_delay {*}$outside -max 600 $channel_readies
 set_output_delay {*}$outside -min 0 $channel_readies
 
 # Scan ports
-set_input_delay {*}$outside -max 720 [get_ports scan_in*]
+set_input_delay {*}$outside -max 725 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 720 [get_ports scan_out*]
+set_output_delay {*}$outside -max 725 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
