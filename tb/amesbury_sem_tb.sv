@@ -147,8 +147,12 @@ module amesbury_sem_tb;
   bit lcp_ack_first [4][1024];
   bit nak_request [4][1024];
   int cookie_length [4][1024];
+  int cookie_layout [4][1024];
   longint dhcp_t1 [4];
   longint dhcp_lease [4];
+  longint client_t1 [4][int];
+  longint client_lease [4][int];
+  bit stray_replies [4][1024];
   int answers_dropped;
   longint mac_hi_cache [4];
   bit measure_on [4];
@@ -206,6 +210,8 @@ module amesbury_sem_tb;
     rx_item ack;
     rx_item request;
     byte unsigned body[$];
+    longint t1;
+    longint lease;
     if (!answer_enable[port]) return;
     if (drop_answer[port][ctx][kind] > 0) begin
       drop_answer[port][ctx][kind]--;
@@ -216,9 +222,13 @@ module amesbury_sem_tb;
     mac = frame.get_mac(6);
     session = frame.get16(offset + 2);
     ident = frame.get8(offset + 9);
+
+    // Take the client's own renewal times, else the port's
+    t1 = client_t1[port].exists(ctx) ? client_t1[port][ctx] : dhcp_t1[port];
+    lease = client_lease[port].exists(ctx) ? client_lease[port][ctx] : dhcp_lease[port];
     case (kind)
       TX_PADI: send_rx(port, peers[port].discovery(RX_PADO, mac, frame.get16(offset + 14 + 4), 16'h0,
-                                                   cookie_length[port][ctx], ctx % 3));
+                                                   cookie_length[port][ctx], cookie_layout[port][ctx]));
       TX_PADR: send_rx(port, peers[port].discovery(RX_PADS, mac, frame.get16(offset + 14 + 4), session_of(port, ctx), 0, 1));
       TX_LCP_CONF_REQ: begin
         for (int i = 0; i < frame.get16(offset + 10) - 4; i++) body.push_back(frame.get8(offset + 12 + i));
@@ -252,8 +262,19 @@ module amesbury_sem_tb;
       end
       TX_DHCP_DISCOVER: begin
         xid = frame.get32(offset + 32);
-        send_rx(port, peers[port].dhcp(RX_DHCP_OFFER, mac, xid, offered_address(port, ctx), dhcp_t1[port], dhcp_lease[port],
-                                       models[port].ticks_per_second, ctx % 2));
+        if (stray_replies[port][ctx]) begin
+
+          // Answer with replies a selecting client must ignore, so it retries
+          stray_replies[port][ctx] = 0;
+          send_rx(port, peers[port].dhcp(RX_DHCP_OFFER, mac, xid ^ 32'h0200_0000, offered_address(port, ctx), t1, lease,
+                                         models[port].ticks_per_second, 0));
+          send_rx(port, peers[port].dhcp(RX_DHCP_ACK, mac, xid, offered_address(port, ctx), t1, lease,
+                                         models[port].ticks_per_second, 0));
+          send_rx(port, peers[port].dhcp(RX_DHCP_NAK, mac, xid, 32'h0, -1, -1, models[port].ticks_per_second, 0));
+        end else begin
+          send_rx(port, peers[port].dhcp(RX_DHCP_OFFER, mac, xid, offered_address(port, ctx), t1, lease,
+                                         models[port].ticks_per_second, ctx % 2));
+        end
       end
       TX_DHCP_REQUEST, TX_DHCP_RENEW: begin
         xid = frame.get32(offset + 32);
@@ -261,7 +282,7 @@ module amesbury_sem_tb;
           nak_request[port][ctx] = 0;
           send_rx(port, peers[port].dhcp(RX_DHCP_NAK, mac, xid, 32'h0, -1, -1, models[port].ticks_per_second, 0));
         end else begin
-          send_rx(port, peers[port].dhcp(RX_DHCP_ACK, mac, xid, offered_address(port, ctx), dhcp_t1[port], dhcp_lease[port],
+          send_rx(port, peers[port].dhcp(RX_DHCP_ACK, mac, xid, offered_address(port, ctx), t1, lease,
                                          models[port].ticks_per_second, kind == TX_DHCP_RENEW));
         end
       end
@@ -688,6 +709,16 @@ module amesbury_sem_tb;
     end
   endtask
 
+  // Send frames for an unknown client, keeping the queue short
+  task automatic miss_burst(int port, int frames);
+    logic [47:0] mac;
+    mac = 48'h02_77_00_00_00_00 | 48'(port);
+    for (int i = 0; i < frames; i++) begin
+      while (rx_queue[port].size() >= 16) @(posedge clk_core);
+      send_rx(port, peers[port].echo_request(mac, 16'h0001));
+    end
+  endtask
+
   function automatic real measured_interval(int port);
     if (measure_count[port] < 2) return 0.0;
     return real'(measure_last[port] - measure_first[port]) / real'(measure_count[port] - 1);
@@ -736,7 +767,8 @@ module amesbury_sem_tb;
   task automatic test_peers();
     logic [31:0] value;
     byte unsigned no_options[$];
-    phase("lose a PADS and a DHCP REQUEST answer, retry");
+    phase("lose a PADS and a DHCP REQUEST answer, retry, with tx_tready random on every port");
+    for (int port = 0; port < 4; port++) tx_random[port] = 1;
     dhcp_t1[1] = 3;
     for (int ctx = 0; ctx < 4; ctx++) drop_answer[0][ctx][TX_PADR] = 1;
     drop_answer[0][4][TX_PADR] = 2;
@@ -787,18 +819,33 @@ module amesbury_sem_tb;
     drop_answer[2][8][TX_PADI] = 0;
     start_client(2, 8, client_mac(2, 8), CLIENT_START_PPPOE);
     wait_state(2, 8, 1, ST_PPP_UP, 40000);
-    phase("send tagged frames and add a tag on transmit");
-    port_write(3, REG_VLAN, 32'h0000_1000 | 32'd301);
-    models[3].vlan_enable = 1;
-    models[3].vlan_id = 12'd301;
-    peers[3].vlan_tag = 1;
-    peers[3].vlan_id = 12'd77;
-    start_range(3, 10, 3, CLIENT_START_PPPOE);
-    start_client(3, 13, client_mac(3, 13), CLIENT_START_DHCP);
-    wait_state(3, 10, 3, ST_PPP_UP, 40000);
-    wait_state(3, 13, 1, ST_DHCP_BOUND, 40000);
-    port_read(3, REG_VLAN, value);
-    if (value != 32'h0000_1000 + 301) fail("VLAN register");
+    phase("send tagged frames and add a tag on transmit on every port");
+    wait_quiet(40000, "before tags");
+    for (int port = 0; port < 4; port++) begin
+      port_write(port, REG_VLAN, 32'h0000_1000 | (32'd301 + 32'(port)));
+      models[port].vlan_enable = 1;
+      models[port].vlan_id = 12'd301 + 12'(port);
+      peers[port].vlan_tag = 1;
+      peers[port].vlan_id = 12'd77 + 12'(port);
+
+      // Place full cookies across the tag area
+      cookie_length[port][10] = 8;
+      cookie_layout[port][10] = 0;
+      cookie_length[port][11] = 8;
+      cookie_layout[port][11] = 3;
+      cookie_length[port][12] = 5;
+      cookie_layout[port][12] = 3;
+    end
+    for (int port = 0; port < 4; port++) begin
+      start_range(port, 10, 3, CLIENT_START_PPPOE);
+      start_client(port, 13, client_mac(port, 13), CLIENT_START_DHCP);
+    end
+    for (int port = 0; port < 4; port++) begin
+      wait_state(port, 10, 3, ST_PPP_UP, 40000);
+      wait_state(port, 13, 1, ST_DHCP_BOUND, 40000);
+      port_read(port, REG_VLAN, value);
+      if (value != 32'h0000_1000 + 301 + port) fail($sformatf("port %0d VLAN register", port));
+    end
     wait_quiet(40000, "peers");
   endtask
 
@@ -806,36 +853,83 @@ module amesbury_sem_tb;
   task automatic test_deadlines();
     logic [31:0] now_tick;
     int renew_ticks;
+    int rule;
+    int tps;
     phase("idle for more than four wheel turns");
     wait_cycles(1100 * tick_cycles);
     port_read(0, REG_CURRENT_TICK, now_tick);
     if (now_tick < 1000 || now_tick > 1200) fail($sformatf("CURRENT_TICK %0d after 1100 ticks", now_tick));
     phase($sformatf("start DHCP clients at tick %0d with T1 several turns ahead", now_tick));
-    dhcp_t1[0] = 200;
-    dhcp_lease[0] = 3600;
-    dhcp_t1[1] = -1;
-    dhcp_lease[1] = 1700;
-    dhcp_t1[2] = 100000;
-    dhcp_lease[2] = -1;
-    dhcp_t1[3] = -1;
-    dhcp_lease[3] = -1;
     port_write(1, REG_TICKS_PER_SECOND, 1);
     models[1].ticks_per_second = 1;
-    for (int port = 0; port < 4; port++) start_range(port, 0, 3, CLIENT_START_DHCP);
-    start_range(0, 3, 2, CLIENT_START_PPPOE);
+
+    // Give each port one client of each renewal rule
+    // The rules are T1 with a longer lease, lease alone, a saturating T1 with a short lease, and neither;
+    // only the first two renew within the wait. The first client of each port first gets replies it must ignore.
+    for (int port = 0; port < 4; port++) begin
+      tps = models[port].ticks_per_second;
+      for (int ctx = 0; ctx < 4; ctx++) begin
+        rule = (ctx + port) % 4;
+        case (rule)
+          0: begin
+            client_t1[port][ctx] = 800 / tps;
+            client_lease[port][ctx] = 3600;
+          end
+          1: begin
+            client_t1[port][ctx] = -1;
+            client_lease[port][ctx] = 1700 / tps;
+          end
+          2: begin
+            client_t1[port][ctx] = 100000;
+            client_lease[port][ctx] = 1000 / tps;
+          end
+          default: begin
+            client_t1[port][ctx] = -1;
+            client_lease[port][ctx] = -1;
+          end
+        endcase
+      end
+      stray_replies[port][0] = 1;
+    end
+    for (int port = 0; port < 4; port++) start_range(port, 0, 4, CLIENT_START_DHCP);
+    start_range(0, 4, 2, CLIENT_START_PPPOE);
+
+    // Wait for the retry after the ignored replies
+    phase("selecting clients ignore an ACK, a NAK and a stale OFFER, then retry");
     wait_quiet(20000, "bound");
-    for (int port = 0; port < 4; port++) wait_state(port, 0, 3, ST_DHCP_BOUND, 1000);
+    for (int port = 0; port < 4; port++) wait_state(port, 0, 4, ST_DHCP_BOUND, 2000);
+    wait_quiet(20000, "bound");
+    for (int port = 0; port < 4; port++) begin
+      if (seen_kind[port][0][TX_DHCP_DISCOVER] != 2) fail($sformatf("port %0d: a stray reply changed a selecting client", port));
+    end
     renew_ticks = 850;
     phase($sformatf("wait %0d ticks for the renewal", renew_ticks));
     wait_cycles((renew_ticks + 3) * tick_cycles);
     wait_quiet(20000, "renewal");
-    for (int ctx = 0; ctx < 3; ctx++) begin
-      if (seen_kind[0][ctx][TX_DHCP_RENEW] != 1) fail($sformatf("port 0 ctx %0d: %0d renewals after T1", ctx, seen_kind[0][ctx][TX_DHCP_RENEW]));
-      if (seen_kind[1][ctx][TX_DHCP_RENEW] != 1) fail($sformatf("port 1 ctx %0d: no renewal at lease/2", ctx));
-      if (seen_kind[2][ctx][TX_DHCP_RENEW] != 0) fail("saturated T1 fired early");
-      if (seen_kind[3][ctx][TX_DHCP_RENEW] != 0) fail("absent T1 fired early");
+
+    // Check the renewals by rule
+    for (int port = 0; port < 4; port++) begin
+      for (int ctx = 0; ctx < 4; ctx++) begin
+        rule = (ctx + port) % 4;
+        if (rule < 2 && seen_kind[port][ctx][TX_DHCP_RENEW] != 1) begin
+          fail($sformatf("port %0d ctx %0d: %0d renewals, expected one at %s", port, ctx, seen_kind[port][ctx][TX_DHCP_RENEW],
+                         (rule == 0) ? "T1" : "lease/2"));
+        end
+        if (rule >= 2 && seen_kind[port][ctx][TX_DHCP_RENEW] != 0) begin
+          fail($sformatf("port %0d ctx %0d: %s renewal fired early", port, ctx, (rule == 2) ? "saturated T1" : "absent T1"));
+        end
+      end
     end
     phase("renewals came no earlier than their deadlines");
+    phase("stop the bound clients, each sends RELEASE");
+    for (int port = 0; port < 4; port++) begin
+      for (int ctx = 0; ctx < 4; ctx++) stop_client(port, ctx);
+    end
+    wait_quiet(20000, "release");
+    for (int port = 0; port < 4; port++) begin
+      for (int ctx = 0; ctx < 4; ctx++) if (seen_kind[port][ctx][TX_DHCP_RELEASE] != 1) fail($sformatf("port %0d ctx %0d: no RELEASE", port, ctx));
+      check_peer_registers(port);
+    end
   endtask
 
   // One MAC on two ports
@@ -911,12 +1005,23 @@ module amesbury_sem_tb;
     for (int port = 0; port < 4; port++) begin
       for (int ctx = 0; ctx < 1024; ctx++) drop_answer[port][ctx][TX_PADR] = 1000;
     end
+
+    // Carry the port 2 miss counters into their upper halves
+    phase("send 66000 frames for an unknown client on port 2 meanwhile");
+    fork
+      miss_burst(2, 66000);
+    join_none
     for (int ctx = 0; ctx < 1024; ctx++) begin
       for (int port = 0; port < 4; port++) start_client(port, ctx, client_mac(port, ctx), CLIENT_START_PPPOE);
       if (ctx % 256 == 255) phase($sformatf("%0d clients per port started", ctx + 1));
     end
     wait_quiet(200000, "capacity");
     for (int port = 0; port < 4; port++) wait_state(port, 0, 1024, ST_PADR_SENT, 1000);
+    port_read(2, REG_CNT_LOOKUP_MISS, value);
+    phase($sformatf("port 2 LOOKUP_MISS %0d after the miss burst", value));
+    if (value != models[2].counters[CNT_LOOKUP_MISS] || value < 32'h0001_0000) begin
+      fail($sformatf("port 2 LOOKUP_MISS %08x, model %08x", value, models[2].counters[CNT_LOOKUP_MISS]));
+    end
     if (table_model.insert_full != 0) fail("model refused a contiguous key");
     expect_read(ADDR_INSERTS, 4096, "INSERTS");
     phase("free 16 contexts of port 3 and fill the four sets of one key");
@@ -1122,21 +1227,31 @@ module amesbury_sem_tb;
     wait_quiet(20000, "stop");
     send_rx(3, peers[3].echo_request(client_mac(3, 3), session_of(3, 3)));
     wait_quiet(20000, "drops");
-    phase("write the server registers, DHCP learning stops");
-    port_write(1, REG_SERVER_IP, 32'h0A0B_0C0D);
-    port_write(1, REG_SERVER_MAC_HI, 32'h0000_0A0B);
-    port_write(1, REG_SERVER_MAC_LO, 32'h0C0D_0E0F);
-    models[1].server_ip = 32'h0A0B_0C0D;
-    models[1].server_mac = 48'h0A0B_0C0D_0E0F;
-    models[1].server_valid = 1;
-    dhcp_t1[1] = 2;
-    start_range(1, 20, 2, CLIENT_START_DHCP);
-    wait_state(1, 20, 2, ST_DHCP_BOUND, 20000);
-    dhcp_t1[1] = 20000;
-    wait_cycles(26 * tick_cycles);
-    for (int ctx = 20; ctx < 22; ctx++) if (seen_kind[1][ctx][TX_DHCP_RENEW] != 1) fail("no renewal to the written server");
+    phase("write the server registers on every port, DHCP learning stops");
+    for (int port = 0; port < 4; port++) begin
+      models[port].server_ip = 32'h0A0B_0C00 + 32'(port);
+      models[port].server_mac = 48'h8A0B_0C0D_0E00 + 48'(port * 16 + 15);
+      models[port].server_valid = 1;
+      port_write(port, REG_SERVER_IP, models[port].server_ip);
+      port_write(port, REG_SERVER_MAC_HI, {16'h0, models[port].server_mac[47:32]});
+      port_write(port, REG_SERVER_MAC_LO, models[port].server_mac[31:0]);
+      dhcp_t1[port] = 2;
+    end
+    for (int port = 0; port < 4; port++) start_range(port, 20, 2, CLIENT_START_DHCP);
+    for (int port = 0; port < 4; port++) wait_state(port, 20, 2, ST_DHCP_BOUND, 20000);
+    for (int port = 0; port < 4; port++) dhcp_t1[port] = 20000;
+    wait_cycles(30 * tick_cycles);
+    for (int port = 0; port < 4; port++) begin
+      for (int ctx = 20; ctx < 22; ctx++) if (seen_kind[port][ctx][TX_DHCP_RENEW] != 1) fail($sformatf("port %0d: no renewal to the written server", port));
+    end
     wait_quiet(20000, "server");
-    check_peer_registers(1);
+    phase("stop a client on every port, RELEASE goes to the written server");
+    for (int port = 0; port < 4; port++) stop_client(port, 21);
+    wait_quiet(20000, "release");
+    for (int port = 0; port < 4; port++) begin
+      if (seen_kind[port][21][TX_DHCP_RELEASE] != 1) fail($sformatf("port %0d: no RELEASE after stop", port));
+      check_peer_registers(port);
+    end
     port_read(0, REG_CURRENT_TICK, value);
     phase($sformatf("CURRENT_TICK %0d", value));
     apb_access(0, ADDR_SCRATCH, '0, value, error, completed);
@@ -1328,6 +1443,7 @@ module amesbury_sem_tb;
       for (int ctx = 0; ctx < 1024; ctx++) begin
         lcp_ack_first[port][ctx] = (ctx % 2 == 0);
         cookie_length[port][ctx] = (ctx + port) % 9;
+        cookie_layout[port][ctx] = ctx % 4;
       end
     end
     capture_latency = -1;

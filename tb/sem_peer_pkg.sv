@@ -86,10 +86,11 @@ package sem_peer_pkg;
       for (int i = 0; i < cookie_len && i < 8; i++) cookie[63 - 8 * i -: 8] = 8'hC0 + i[7:0] + client_mac[7:0];
       if (kind != RX_PADT) begin
 
-        // Place the cookie early, late or after a long AC-Name
+        // Place the cookie first, after the Service-Name, last or after a long AC-Name
         if (layout == 0 && kind == RX_PADO) put_cookie(frame, cookie, cookie_len);
         frame.put16(16'h0101);
         frame.put16(16'h0000);
+        if (layout == 3 && kind == RX_PADO) put_cookie(frame, cookie, cookie_len);
         if (layout == 2) begin
           frame.put16(16'h0102);
           frame.put16(16'd22);
@@ -102,7 +103,7 @@ package sem_peer_pkg;
         frame.put16(16'h0103);
         frame.put16(16'd2);
         frame.put16(host_uniq);
-        if (layout != 0 && kind == RX_PADO) put_cookie(frame, cookie, cookie_len);
+        if ((layout == 1 || layout == 2) && kind == RX_PADO) put_cookie(frame, cookie, cookie_len);
       end
       length = frame.data.size() - length_offset - 2;
       frame.set16(length_offset, length[15:0]);
