@@ -27,9 +27,6 @@ module peer_regs
   logic [MAC_W-1:0] ac_mac_q;
   logic [31:0] server_ip_q;
   logic [MAC_W-1:0] server_mac_q;
-  logic ac_mac_known_q;
-  logic server_ip_known_q;
-  logic server_mac_known_q;
 
   logic write_ac_high;
   logic write_ac_low;
@@ -45,20 +42,16 @@ module peer_regs
   assign write_server_low = register_write && register_address == REG_SERVER_MAC_LO;
 
   // Access concentrator MAC
-  // A write marks the register known, and from then on nothing is learned into it.
+  // A zero register is unset and learns from the next accepted frame, so writing zero restarts learning.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ac_mac_q <= '0;
-      ac_mac_known_q <= 1'b0;
     end else if (write_ac_high) begin
       ac_mac_q[47:32] <= register_data[15:0];
-      ac_mac_known_q <= 1'b1;
     end else if (write_ac_low) begin
       ac_mac_q[31:0] <= register_data;
-      ac_mac_known_q <= 1'b1;
-    end else if (learn_ac_valid && !ac_mac_known_q) begin
+    end else if (learn_ac_valid && ac_mac_q == '0) begin
       ac_mac_q <= learn_ac_mac;
-      ac_mac_known_q <= 1'b1;
     end
   end
 
@@ -66,13 +59,10 @@ module peer_regs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       server_ip_q <= '0;
-      server_ip_known_q <= 1'b0;
     end else if (write_server_ip) begin
       server_ip_q <= register_data;
-      server_ip_known_q <= 1'b1;
-    end else if (learn_server_valid && !server_ip_known_q) begin
+    end else if (learn_server_valid && server_ip_q == '0) begin
       server_ip_q <= learn_server_ip;
-      server_ip_known_q <= 1'b1;
     end
   end
 
@@ -80,16 +70,12 @@ module peer_regs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       server_mac_q <= '0;
-      server_mac_known_q <= 1'b0;
     end else if (write_server_high) begin
       server_mac_q[47:32] <= register_data[15:0];
-      server_mac_known_q <= 1'b1;
     end else if (write_server_low) begin
       server_mac_q[31:0] <= register_data;
-      server_mac_known_q <= 1'b1;
-    end else if (learn_server_valid && !server_mac_known_q) begin
+    end else if (learn_server_valid && server_mac_q == '0) begin
       server_mac_q <= learn_server_mac;
-      server_mac_known_q <= 1'b1;
     end
   end
 
