@@ -416,7 +416,9 @@ saturate, and are cleared by ``rst_core_n`` only.
 A peer register is learned only while it is zero, from the first accepted PADO
 or OFFER, and a PADR or REQUEST built from that frame already uses it. A write
 over APB sets it to the written value, and ``rst_core_n`` clears it. A peer
-register written as zero counts as unset.
+register written as zero counts as unset. ``SERVER_IP`` and the server MAC
+learn apart, each while it is zero, so writing only one of them as zero learns
+only that one again.
 
 Client commands
 ~~~~~~~~~~~~~~~

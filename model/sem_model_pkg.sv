@@ -295,11 +295,10 @@ package sem_model_pkg;
     int arm_ticks[1024];
     bit retry_pending[1024];
 
+    // Peer registers, unset while zero
     logic [47:0] ac_mac;
-    bit ac_valid;
     logic [31:0] server_ip;
     logic [47:0] server_mac;
-    bit server_valid;
 
     logic [7:0] retry_ticks;
     logic [2:0] max_retries;
@@ -331,10 +330,8 @@ package sem_model_pkg;
         retry_pending[ctx] = 0;
       end
       ac_mac = '0;
-      ac_valid = 0;
       server_ip = '0;
       server_mac = '0;
-      server_valid = 0;
       retry_ticks = 8'd8;
       max_retries = 3'd3;
       vlan_enable = 0;
@@ -635,10 +632,7 @@ package sem_model_pkg;
       case (desc.kind)
         RX_PADO: begin
           if (state == ST_PADI_SENT) begin
-            if (!ac_valid) begin
-              ac_mac = desc.peer_mac;
-              ac_valid = 1;
-            end
+            if (ac_mac == '0) ac_mac = desc.peer_mac;
             contexts[ctx].state = ST_PADR_SENT;
             contexts[ctx].retries = '0;
             send(ctx, discovery(ctx, TX_PADR, desc.cookie_len, desc.cookie));
@@ -719,11 +713,8 @@ package sem_model_pkg;
         end
         RX_DHCP_OFFER: begin
           if (state == ST_DHCP_SELECTING && xid_ok) begin
-            if (!server_valid) begin
-              server_ip = desc.server;
-              server_mac = desc.peer_mac;
-              server_valid = 1;
-            end
+            if (server_ip == '0) server_ip = desc.server;
+            if (server_mac == '0) server_mac = desc.peer_mac;
             contexts[ctx].address = desc.address;
             contexts[ctx].state = ST_DHCP_REQUESTING;
             contexts[ctx].retries = '0;

@@ -680,18 +680,29 @@ module amesbury_sem_tb;
     logic [31:0] high;
     logic [31:0] low;
     logic [31:0] address;
-    if (models[port].ac_valid) begin
-      port_read(port, REG_AC_MAC_HI, high);
-      port_read(port, REG_AC_MAC_LO, low);
-      if ({high[15:0], low} != models[port].ac_mac) fail($sformatf("port %0d AC MAC %04x%08x, expected %012x", port, high[15:0], low, models[port].ac_mac));
-    end
-    if (models[port].server_valid) begin
-      port_read(port, REG_SERVER_IP, address);
-      port_read(port, REG_SERVER_MAC_HI, high);
-      port_read(port, REG_SERVER_MAC_LO, low);
-      if (address != models[port].server_ip) fail($sformatf("port %0d SERVER_IP %08x, expected %08x", port, address, models[port].server_ip));
-      if ({high[15:0], low} != models[port].server_mac) fail($sformatf("port %0d SERVER_MAC wrong", port));
-    end
+    port_read(port, REG_AC_MAC_HI, high);
+    port_read(port, REG_AC_MAC_LO, low);
+    if ({high[15:0], low} != models[port].ac_mac) fail($sformatf("port %0d AC MAC %04x%08x, expected %012x", port, high[15:0], low, models[port].ac_mac));
+    port_read(port, REG_SERVER_IP, address);
+    port_read(port, REG_SERVER_MAC_HI, high);
+    port_read(port, REG_SERVER_MAC_LO, low);
+    if (address != models[port].server_ip) fail($sformatf("port %0d SERVER_IP %08x, expected %08x", port, address, models[port].server_ip));
+    if ({high[15:0], low} != models[port].server_mac) fail($sformatf("port %0d SERVER_MAC %04x%08x, expected %012x", port, high[15:0], low, models[port].server_mac));
+  endtask
+
+  // Write the peer registers of a port
+  task automatic write_ac_mac(int port, logic [47:0] mac);
+    port_write(port, REG_AC_MAC_HI, {16'h0, mac[47:32]});
+    port_write(port, REG_AC_MAC_LO, mac[31:0]);
+    models[port].ac_mac = mac;
+  endtask
+
+  task automatic write_server(int port, logic [31:0] address, logic [47:0] mac);
+    port_write(port, REG_SERVER_IP, address);
+    port_write(port, REG_SERVER_MAC_HI, {16'h0, mac[47:32]});
+    port_write(port, REG_SERVER_MAC_LO, mac[31:0]);
+    models[port].server_ip = address;
+    models[port].server_mac = mac;
   endtask
 
   // Bring clients up on every port
@@ -1176,10 +1187,7 @@ module amesbury_sem_tb;
       port_write(port, REG_TICKS_PER_SECOND, 32'd10 + port);
       models[port].ticks_per_second = 10 + port;
       expect_read(port_address(port, REG_TICKS_PER_SECOND), 32'd10 + port, "TICKS_PER_SECOND");
-      port_write(port, REG_AC_MAC_HI, 32'h0000_0A0C);
-      port_write(port, REG_AC_MAC_LO, 32'h1234_5600 + port);
-      models[port].ac_mac = {16'h0A0C, 32'h1234_5600 + port};
-      models[port].ac_valid = 1;
+      write_ac_mac(port, {16'h0A0C, 32'h1234_5600 + port});
       expect_read(port_address(port, REG_AC_MAC_LO), 32'h1234_5600 + port, "AC_MAC_LO");
       port_write(port, REG_CLIENT_MAC_LO, 32'hDEAD_BEEF);
       expect_read(port_address(port, REG_CLIENT_MAC_LO), 32'hDEAD_BEEF, "CLIENT_MAC_LO");
@@ -1229,12 +1237,7 @@ module amesbury_sem_tb;
     wait_quiet(20000, "drops");
     phase("write the server registers on every port, DHCP learning stops");
     for (int port = 0; port < 4; port++) begin
-      models[port].server_ip = 32'h0A0B_0C00 + 32'(port);
-      models[port].server_mac = 48'h8A0B_0C0D_0E00 + 48'(port * 16 + 15);
-      models[port].server_valid = 1;
-      port_write(port, REG_SERVER_IP, models[port].server_ip);
-      port_write(port, REG_SERVER_MAC_HI, {16'h0, models[port].server_mac[47:32]});
-      port_write(port, REG_SERVER_MAC_LO, models[port].server_mac[31:0]);
+      write_server(port, 32'h0A0B_0C00 + 32'(port), 48'h8A0B_0C0D_0E00 + 48'(port * 16 + 15));
       dhcp_t1[port] = 2;
     end
     for (int port = 0; port < 4; port++) start_range(port, 20, 2, CLIENT_START_DHCP);
@@ -1252,10 +1255,62 @@ module amesbury_sem_tb;
       if (seen_kind[port][21][TX_DHCP_RELEASE] != 1) fail($sformatf("port %0d: no RELEASE after stop", port));
       check_peer_registers(port);
     end
+    test_zero_peers();
     port_read(0, REG_CURRENT_TICK, value);
     phase($sformatf("CURRENT_TICK %0d", value));
     apb_access(0, ADDR_SCRATCH, '0, value, error, completed);
     if (value != 32'hA5C3_0F96) fail("SCRATCH lost its value");
+  endtask
+
+  // Peer registers written as zero learn again
+  task automatic test_zero_peers();
+    logic [47:0] first_ac;
+    phase("write the port 0 AC MAC as zero, it reads back as zero");
+    write_ac_mac(0, 48'h0);
+    check_peer_registers(0);
+
+    // Answer from another access concentrator
+    first_ac = 48'h0A_AC_5E_00_30_01;
+    peers[0].ac_mac = first_ac;
+    phase("bring up a PPPoE client, its PADO sets the AC MAC");
+    start_client(0, 30, client_mac(0, 30), CLIENT_START_PPPOE);
+    wait_state(0, 30, 1, ST_PPP_UP, 20000);
+    wait_quiet(20000, "learned AC MAC");
+    if (models[0].ac_mac != first_ac) fail("model did not learn the AC MAC");
+    if (seen_kind[0][30][TX_PADR] != 1 || seen_kind[0][30][TX_LCP_CONF_REQ] == 0 || seen_kind[0][30][TX_IPCP_CONF_REQ] == 0) begin
+      fail("port 0 ctx 30: PADR, LCP or IPCP request missing");
+    end
+    check_peer_registers(0);
+
+    // Keep the learned MAC against a later PADO
+    phase("a PADO from a second access concentrator leaves the learned AC MAC");
+    peers[0].ac_mac = 48'h0A_AC_5E_00_30_02;
+    start_client(0, 31, client_mac(0, 31), CLIENT_START_PPPOE);
+    wait_state(0, 31, 1, ST_PPP_UP, 20000);
+    wait_quiet(20000, "second AC");
+    if (models[0].ac_mac != first_ac) fail("model replaced the learned AC MAC");
+    check_peer_registers(0);
+    peers[0].ac_mac = first_ac;
+
+    // Clear the server beside the bound port 1 client
+    phase("write the port 1 server registers as zero beside a bound client");
+    if (models[1].contexts[20].state != ST_DHCP_BOUND) fail("port 1 ctx 20 not bound");
+    write_server(1, 32'h0, 48'h0);
+    check_peer_registers(1);
+    peers[1].server_ip = 32'h0A_FE_30_01;
+    peers[1].server_mac = 48'h0A_5E_5E_00_30_01;
+    phase("start a DHCP client, its OFFER sets the server registers");
+    start_client(1, 30, client_mac(1, 30), CLIENT_START_DHCP);
+    wait_state(1, 30, 1, ST_DHCP_BOUND, 20000);
+    wait_quiet(20000, "learned server");
+    if (models[1].server_ip != peers[1].server_ip || models[1].server_mac != peers[1].server_mac) fail("model did not learn the server");
+    if (seen_kind[1][30][TX_DHCP_REQUEST] != 1) fail("port 1 ctx 30: no REQUEST to the learned server");
+    check_peer_registers(1);
+    phase("stop the client, RELEASE goes to the learned server");
+    stop_client(1, 30);
+    wait_quiet(20000, "release to learned server");
+    if (seen_kind[1][30][TX_DHCP_RELEASE] != 1) fail("port 1 ctx 30: no RELEASE after stop");
+    check_peer_registers(1);
   endtask
 
   // Resets alone, together, at minimum length and during a crossing
