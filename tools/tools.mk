@@ -26,3 +26,9 @@ write_def = LAYOUT_ODB=$(1) LAYOUT_DEF=$(2) $(LAYOUT) -exit -no_init -threads $(
 
 # Prove a level's placed netlist equal to its RTL: $(call equivalence,LEVEL,ODB_OR_NETLIST,OUT_DIR)
 equivalence = EQ_THREADS=4 tools/eqcheck.sh $(1) $(2) $(3)
+
+# ---------------------------------------------------------------- layout scripts
+
+# Run a script on the layout tool: $(call layout_script,SCRIPT,LOG)
+layout_script = $(LAYOUT) -exit -no_init -threads $(THREADS) $(PROJECT_DIR)/$(1) > $(2) 2>&1 \
+  || { tail -30 $(2); exit 1; }
