@@ -39,3 +39,22 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+
+# Corners: slow for setup, fast for hold; the banks have one view, derated in the SDC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Clock tree: built for the slow corner's sink slew, banks hung on the register tree after it
+export PRE_CTS_TCL = $(FLOW_DIR)/common/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_sink_slew 60 -max_skew 25
+export SKIP_CTS_REPAIR_TIMING = 1
+export TREE_SDC_FILE = $(PROJECT_DIR)/constraints/ctx_engine.flow.sdc
+
+# Repair: hold padded a little beyond zero for the top's flat timing
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# Final report by corner
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/common/final.tcl
