@@ -1,8 +1,9 @@
 Runs
 ====
 
-One row for each layout run that decided something. Slacks are at the slow
-corner in ns, with ideal clocks before the clock tree. Overflow is that of
+One row for each layout run that decided something. Slacks are in ns, setup at
+the slow corner and hold at the corner named (slow where none is), with ideal
+clocks before the clock tree. Overflow is that of
 global routing, DRC the router's violation count, and area the placed standard
 cells plus macros over the core. Each run has a record beside this file.
 
@@ -39,6 +40,16 @@ cells plus macros over the core. Each run has a record beside this file.
      - not run
      - not routed
      - 120,514 (46.5%)
+   * - R03
+     - ``ctx_engine``
+     - cce690f
+     - sign-off (OPEN)
+     - +0.086
+     - 0
+     - +0.012 (FF)
+     - 3 tracks
+     - 0
+     - 12,666 (52.9%)
 
 Records
 -------
@@ -47,3 +58,4 @@ Records
 
    r01_partition_placement
    r02_top_placement
+   r03_partition_signoff
