@@ -18,6 +18,7 @@ module amesbury_sem_tb;
   localparam logic [31:0] ID_VALUE = 32'h5E0A_0100;
   localparam int APB_TIMEOUT = 2000;
   localparam int SWEEP_CYCLES = 256;
+  localparam int RESET_ACT_CYCLES = 8;
 
   // Clocks
   real period_ns;
@@ -123,8 +124,10 @@ module amesbury_sem_tb;
   bit keep_going;
   int tick_cycles;
   bit core_in_reset;
-  bit rx_block_check;
-  longint rx_block_until;
+  bit apb_in_reset;
+  bit reset_acted;
+  bit port_block_check;
+  longint port_block_until;
   rx_item rx_queue [4][$];
   rx_item rx_answers [4][$];
   bit answering;
@@ -132,6 +135,7 @@ module amesbury_sem_tb;
   int rx_beat [4];
   bit rx_ready_seen [4];
   bit rx_pause [4];
+  bit rx_gaps [4];
   int rx_frames_sent [4];
   frame_item tx_partial [4];
   bit tx_hold [4];
@@ -345,12 +349,22 @@ module amesbury_sem_tb;
       for (int i = 0; i < 16; i++) begin
         rx_tdata[port][8 * i +: 8] = rx_current[port].frame.get8(first + i);
         rx_tkeep[port][i] = (first + i < rx_current[port].frame.data.size());
+        if (rx_gaps[port] && !rx_tkeep[port][i]) rx_tdata[port][8 * i +: 8] = 8'($urandom());
       end
       rx_tlast[port] = (first + 16 >= rx_current[port].frame.data.size());
       rx_tuser[port] = rx_tlast[port] && rx_current[port].bad;
       rx_tvalid[port] = 1'b1;
+
+      // Withhold a third of the beats, with junk on the data pins
+      if (rx_gaps[port] && $urandom_range(2) == 0) begin
+        rx_tvalid[port] = 1'b0;
+        for (int i = 0; i < 4; i++) rx_tdata[port][32 * i +: 32] = $urandom();
+        rx_tkeep[port] = 16'($urandom());
+        rx_tlast[port] = 1'($urandom());
+        rx_tuser[port] = 1'($urandom());
+      end
     end
-    if (rx_block_check && rx_tready[port] === 1'b1 && cycle < rx_block_until) begin
+    if (port_block_check && rx_tready[port] === 1'b1 && cycle < port_block_until) begin
       fail($sformatf("port %0d: rx_tready high while the partition is in reset or sweeping", port));
     end
     rx_ready_seen[port] = (rx_tready[port] === 1'b1);
@@ -382,6 +396,9 @@ module amesbury_sem_tb;
       end
     end
     if (core_in_reset) tx_partial[port] = null;
+    if (port_block_check && tx_tvalid[port] === 1'b1 && cycle < port_block_until) begin
+      fail($sformatf("port %0d: tx_tvalid high while the partition is in reset or sweeping", port));
+    end
     tx_prev_valid[port] = (tx_tvalid[port] === 1'b1);
     tx_prev_ready[port] = tx_tready[port];
     tx_prev_beat[port] = beat;
@@ -392,7 +409,7 @@ module amesbury_sem_tb;
     logic [575:0] value;
     logic [575:0] seen;
     seen = {capture_out_side, capture_out_data};
-    if (capture_cycles >= 8) begin
+    if (reset_acted && capture_cycles >= 8) begin
       if (capture_latency < 0) begin
         for (int delay = 1; delay < 8; delay++) if (seen === capture_history[delay - 1] && capture_latency < 0) capture_latency = delay;
         if (capture_latency < 0) fail("capture_out matches no recent capture_in");
@@ -407,14 +424,18 @@ module amesbury_sem_tb;
     capture_cycles++;
   endfunction
 
-  always @(negedge clk_core) begin
-    service_capture();
-    for (int port = 0; port < 4; port++) begin
-      service_rx(port);
-      service_tx(port);
+  // Serve the streams on every falling edge
+  task automatic serve_ports();
+    forever begin
+      @(negedge clk_core);
+      service_capture();
+      for (int port = 0; port < 4; port++) begin
+        service_rx(port);
+        service_tx(port);
+      end
+      if (cycle > watchdog_cycles) fail($sformatf("watchdog: run exceeded %0d cycles", watchdog_cycles));
     end
-    if (cycle > watchdog_cycles) fail($sformatf("watchdog: run exceeded %0d cycles", watchdog_cycles));
-  end
+  endtask
 
   // APB master
   bit apb_busy;
@@ -438,7 +459,7 @@ module amesbury_sem_tb;
     waited = 0;
     forever begin
       #(1ns);
-      if (!rst_apb_n) break;
+      if (apb_in_reset) break;
       if (apb_pready === 1'b1) begin
         completed = 1;
         read_data = apb_prdata;
@@ -566,16 +587,28 @@ module amesbury_sem_tb;
     for (int port = 0; port < 4; port++) if (ticks < models[port].tick_cycles) models[port].tick_cycles = ticks;
   endtask
 
-  // Apply both resets at power-up
+  // Release both resets after power-up
+  // Judge no output until the resets have acted: the flops start from any value.
   task automatic power_up();
-    rst_core_n = 1'b0;
-    rst_apb_n = 1'b0;
+    fork
+      begin
+        wait_cycles(RESET_ACT_CYCLES);
+        reset_acted = 1;
+        port_block_check = 1;
+        port_block_until = 64'h7FFF_FFFF_FFFF;
+        phase("resets have acted, outputs are judged from here");
+      end
+    join_none
     #(200ns);
     rst_apb_n = 1'b1;
+    apb_in_reset = 0;
     #(13.7ns);
     rst_core_n = 1'b1;
     clear_core_state();
+    core_in_reset = 0;
+    port_block_until = cycle + SWEEP_CYCLES + 2;
     wait_ready();
+    port_block_check = 0;
   endtask
 
   // Wait until every queued frame went out and every expected frame arrived
@@ -1154,6 +1187,127 @@ module amesbury_sem_tb;
     for (int ctx = 400; ctx < 424; ctx++) if (models[ctx % 4].contexts[ctx].state != ST_PPP_UP) fail("burst session not up");
   endtask
 
+  // Client MACs with the group bit and high bits set
+  function automatic logic [47:0] shaped_mac(int ctx);
+    return 48'hA5_5A_C3_3C_96_00 | 48'(ctx);
+  endfunction
+
+  // Echo request of a given length, tagged or not
+  function automatic rx_item shaped_echo(int ctx, int length, bit with_tag);
+    rx_item item;
+    peers[0].vlan_tag = with_tag;
+    item = peers[0].echo_request(shaped_mac(ctx), session_of(0, ctx));
+    item.frame.pad_to(length);
+    peers[0].vlan_tag = 0;
+    return item;
+  endfunction
+
+  // Frame of a few bytes, which the receiver drops
+  function automatic rx_item runt(int length, bit bad);
+    frame_item frame;
+    rx_item item;
+    frame = new("runt");
+    for (int i = 0; i < length; i++) frame.put8(8'hC0 + 8'(i));
+    item = new(frame, '0, 0);
+    item.bad = bad;
+    return item;
+  endfunction
+
+  // Receive path on port 0: tags, odd lengths, beat gaps, one context back to back, a full window
+  task automatic test_frame_shapes();
+    rx_item item;
+    int accepted;
+    int renewals [2];
+    int length;
+    int header;
+    phase("bring up port 0 clients with group-bit MACs, tagged frames and rx_tvalid gaps");
+    rx_gaps[0] = 1;
+    peers[0].vlan_id = 12'hABC;
+    for (int ctx = 40; ctx < 48; ctx++) begin
+      peers[0].vlan_tag = ctx[0];
+      start_client(0, ctx, shaped_mac(ctx), CLIENT_START_PPPOE);
+    end
+    wait_state(0, 40, 8, ST_PPP_UP, 40000);
+    peers[0].vlan_tag = 0;
+    wait_quiet(40000, "shaped bring-up");
+
+    // Cover every last-beat size, with and without a tag
+    phase("send echo requests of 60 to 100 bytes, tagged and untagged");
+    for (length = 60; length <= 100; length++) send_rx(0, shaped_echo(40 + length % 8, length, length[0]));
+    wait_quiet(40000, "frame lengths");
+
+    // Drop a frame whose PPPoE length runs one byte past its end
+    phase("send echo requests whose PPPoE length ends at the last byte and one past it");
+    for (length = 64; length <= 100; length++) begin
+      for (int over = 0; over < 2; over++) begin
+        item = shaped_echo(40 + length % 8, length, length[1]);
+        header = length[1] ? 18 : 14;
+        item.frame.set16(header + 4, 16'(length - header - 6 + over));
+        item.accepted = !over;
+        send_rx(0, item);
+      end
+    end
+    wait_quiet(40000, "PPPoE lengths");
+
+    // Follow each tagged frame at once by a runt
+    phase("send tagged echo requests, each followed back to back by a runt of 1 to 4 bytes");
+    rx_gaps[0] = 0;
+    for (int round = 0; round < 8; round++) begin
+      send_rx(0, shaped_echo(40 + round, 64 + 16 * (round % 3), 1));
+      send_rx(0, runt(1 + round % 4, round >= 4));
+    end
+    wait_quiet(20000, "runts");
+
+    phase("send DHCP replies to UDP ports 66 and 67, which the receiver drops");
+    for (int port_number = 66; port_number < 68; port_number++) begin
+      item = peers[0].dhcp(RX_DHCP_ACK, shaped_mac(40), 32'h0BAD_0000, 32'h1, 5, 10, 8'd4, 0);
+      item.frame.set16(36, 16'(port_number));
+      item.accepted = 0;
+      send_rx(0, item);
+    end
+    wait_quiet(20000, "UDP ports");
+
+    phase("send 40 echo requests back to back to one context");
+    for (int i = 0; i < 40; i++) send_rx(0, shaped_echo(43, 60, 0));
+    wait_quiet(20000, "one context");
+    if (seen_kind[0][43][TX_LCP_ECHO_REPLY] < 40) fail("port 0 ctx 43: echo replies missing");
+
+    phase("hold tx0_tready until the window fills, with gaps, then release");
+    rx_gaps[0] = 1;
+    tx_hold[0] = 1;
+    measure(1);
+    for (int i = 0; i < 60; i++) send_rx(0, shaped_echo(40 + i % 8, 60 + i % 23, i[0]));
+    wait_cycles(3000);
+    accepted = measure_count[0];
+    phase($sformatf("port 0 accepted %0d of 60 frames while tx0 was held", accepted));
+    if (accepted >= 60) fail("port 0 accepted every frame while its window was full");
+    measure(0);
+    tx_hold[0] = 0;
+    wait_quiet(40000, "window release");
+
+    // Renew at T1 from an option that follows the lease time
+    phase($sformatf("bring up two DHCP clients with T1 of %0d ticks and a long lease, tagged, with gaps",
+                    models[0].ticks_per_second));
+    peers[0].vlan_tag = 1;
+    for (int ctx = 48; ctx < 50; ctx++) begin
+      client_t1[0][ctx] = 1;
+      client_lease[0][ctx] = 3600;
+      start_client(0, ctx, shaped_mac(ctx), CLIENT_START_DHCP);
+    end
+    wait_state(0, 48, 2, ST_DHCP_BOUND, 40000);
+    phase($sformatf("let them renew for %0d ticks", 9 * models[0].ticks_per_second));
+    for (int i = 0; i < 2; i++) renewals[i] = seen_kind[0][48 + i][TX_DHCP_RENEW];
+    wait_cycles(9 * models[0].ticks_per_second * tick_cycles);
+    wait_quiet(20000, "renewals");
+    for (int i = 0; i < 2; i++) begin
+      renewals[i] = seen_kind[0][48 + i][TX_DHCP_RENEW] - renewals[i];
+      phase($sformatf("port 0 ctx %0d renewed %0d times", 48 + i, renewals[i]));
+      if (renewals[i] < 7) fail($sformatf("port 0 ctx %0d: %0d renewals in nine T1 periods", 48 + i, renewals[i]));
+    end
+    peers[0].vlan_tag = 0;
+    rx_gaps[0] = 0;
+  endtask
+
   // Register map, drops and counters
   task automatic test_registers();
     logic [31:0] value;
@@ -1324,9 +1478,9 @@ module amesbury_sem_tb;
     core_in_reset = 1;
     fork
       begin
-        wait_cycles(8);
-        rx_block_check = 1;
-        rx_block_until = 64'h7FFF_FFFF_FFFF;
+        wait_cycles(RESET_ACT_CYCLES);
+        port_block_check = 1;
+        port_block_until = 64'h7FFF_FFFF_FFFF;
       end
       begin
         if (check_access) begin
@@ -1339,7 +1493,7 @@ module amesbury_sem_tb;
     rst_core_n = 1'b1;
     clear_core_state();
     core_in_reset = 0;
-    rx_block_until = cycle + SWEEP_CYCLES + 2;
+    port_block_until = cycle + SWEEP_CYCLES + 2;
   endtask
 
   task automatic after_core_reset();
@@ -1352,7 +1506,7 @@ module amesbury_sem_tb;
     apb_access(1, port_address(2, REG_TICKS_PER_SECOND), 32'd55, value, error, completed);
     if (!error) fail("port write accepted while the partition sweeps");
     wait_ready();
-    rx_block_check = 0;
+    port_block_check = 0;
     expect_read(ADDR_TICK_CYCLES, 32'd1000, "TICK_CYCLES after rst_core_n");
     expect_read(port_address(2, REG_TICKS_PER_SECOND), 32'd4, "TICKS_PER_SECOND after rst_core_n");
     expect_read(ADDR_SCRATCH, 32'h5C5C_0001, "SCRATCH after rst_core_n");
@@ -1361,8 +1515,10 @@ module amesbury_sem_tb;
 
   task automatic apb_reset(realtime length);
     rst_apb_n = 1'b0;
+    apb_in_reset = 1;
     #(length);
     rst_apb_n = 1'b1;
+    apb_in_reset = 0;
   endtask
 
   task automatic traffic_check(string what);
@@ -1422,7 +1578,7 @@ module amesbury_sem_tb;
       core_reset(minimum, 0);
     join
     wait_ready();
-    rx_block_check = 0;
+    port_block_check = 0;
     expect_read(ADDR_SCRATCH, 32'h0, "SCRATCH after both resets");
     apb_write(ADDR_SCRATCH, 32'h5C5C_0001);
     configure(tick_cycles, 4, 3);
@@ -1475,8 +1631,64 @@ module amesbury_sem_tb;
     wait_quiet(40000, "crossing resets");
   endtask
 
+  // Clear the bench state at time zero
+  // Set every variable here, since a run may start from any value.
+  function automatic void clear_bench_state();
+    error_count = 0;
+    answering = 0;
+    answers_dropped = 0;
+    filler_ctx = 0;
+    reset_acted = 0;
+    port_block_check = 0;
+    port_block_until = 0;
+    capture_cycles = 0;
+    capture_checked = 0;
+    capture_latency = -1;
+    for (int i = 0; i < 8; i++) capture_history[i] = '0;
+    for (int port = 0; port < 4; port++) begin
+      rx_queue[port].delete();
+      rx_answers[port].delete();
+      rx_current[port] = null;
+      rx_beat[port] = 0;
+      rx_ready_seen[port] = 0;
+      rx_pause[port] = 0;
+      rx_gaps[port] = 0;
+      rx_frames_sent[port] = 0;
+      tx_partial[port] = null;
+      tx_hold[port] = 0;
+      tx_random[port] = 0;
+      tx_prev_valid[port] = 0;
+      tx_prev_ready[port] = 0;
+      tx_prev_beat[port] = '0;
+      tx_frames_seen[port] = 0;
+      ctx_of_key[port].delete();
+      client_t1[port].delete();
+      client_lease[port].delete();
+      mac_hi_cache[port] = 0;
+      measure_on[port] = 0;
+      measure_first[port] = 0;
+      measure_last[port] = 0;
+      measure_count[port] = 0;
+      for (int ctx = 0; ctx < 1024; ctx++) begin
+        nak_request[port][ctx] = 0;
+        stray_replies[port][ctx] = 0;
+        for (int kind = 0; kind < 16; kind++) begin
+          seen_kind[port][ctx][kind] = 0;
+          drop_answer[port][ctx][kind] = 0;
+        end
+      end
+    end
+  endfunction
+
   initial begin
     int seed;
+
+    // Assert both resets before anything else
+    rst_core_n = 1'b0;
+    rst_apb_n = 1'b0;
+    core_in_reset = 1;
+    apb_in_reset = 1;
+    clear_bench_state();
     scan_en = 1'b0;
     scan_in = '0;
     apb_psel = 1'b0;
@@ -1501,7 +1713,6 @@ module amesbury_sem_tb;
         cookie_layout[port][ctx] = ctx % 4;
       end
     end
-    capture_latency = -1;
     tick_cycles = 1000;
     watchdog_cycles = 2_000_000;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1514,7 +1725,11 @@ module amesbury_sem_tb;
       peers[port] = new(port);
     end
     phase($sformatf("clk_core period %0.3f ns", period_ns));
+    fork
+      serve_ports();
+    join_none
 
+    phase("hold both resets");
     power_up();
     phase("design ready");
     case (test_name)
@@ -1567,6 +1782,7 @@ module amesbury_sem_tb;
         watchdog_cycles = 300_000;
         configure(300, 5, 2);
         test_registers();
+        test_frame_shapes();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
