@@ -10,6 +10,8 @@ include $(PROJECT_DIR)/tools/tools.mk
 .PHONY: all ci ci-function-ctx_engine ci-function-amesbury_sem ci-layout ci-flow ci-equivalence ci-early synth floorplan place picture check FORCE
 .PHONY: ctx_engine-synth ctx_engine-floorplan ctx_engine-place ctx_engine-picture ctx_engine-check ctx_engine-abstract
 .PHONY: amesbury_sem-synth amesbury_sem-floorplan amesbury_sem-place amesbury_sem-picture amesbury_sem-check
+.PHONY: amesbury_sem-cts amesbury_sem-grt amesbury_sem-route amesbury_sem-final amesbury_sem-gds amesbury_sem-layout-picture
+.PHONY: amesbury_sem-bumps amesbury_sem-signoff
 
 all: place
 synth: ctx_engine-synth amesbury_sem-synth
@@ -118,9 +120,95 @@ ctx_engine-check: $(CTX)/place.def
 	LEVEL=ctx_engine CHECK_DEF=$< CHECK_LEFS="$(KIT_LEFS) $(CTX_LEFS)" CHECK_CONFIG=flow/ctx_engine/config.mk \
 	  openroad -no_init -exit flow/common/check_floorplan.tcl
 
+.PHONY: ctx_engine-cts ctx_engine-route ctx_engine-final ctx_engine-gds ctx_engine-views ctx_engine-signoff
+.PHONY: ctx_engine-layout-picture
+
+$(CTX)/cts.hash: $(CTX)/place.def FORCE
+	$(call stamp,$(CTX)/place.def constraints/ctx_engine.flow.sdc flow/ctx_engine/config.mk flow/common/cts.tcl flow/common/post_cts.tcl)
+
+$(CTX)/cts.def: $(CTX)/cts.hash
+	@echo "ctx_engine: clock tree, banks on the register tree, timing repair"
+	$(call flow_steps,ctx_engine,4_1_cts 4_cts)
+	$(call write_def,$(call results,ctx_engine)/4_cts.odb,$(PROJECT_DIR)/$@)
+
+ctx_engine-cts: $(CTX)/cts.def
+
+$(CTX)/route.hash: $(CTX)/cts.def FORCE
+	$(call stamp,$(CTX)/cts.def flow/ctx_engine/config.mk)
+
+$(CTX)/route.def: $(CTX)/route.hash
+	@echo "ctx_engine: global route and repair, detailed route, fill cells"
+	$(call flow_steps,ctx_engine,5_1_grt)
+	$(call write_def,$(call results,ctx_engine)/5_1_grt.odb,$(PROJECT_DIR)/$(CTX)/global_route.def)
+	$(call flow_steps,ctx_engine,5_2_route 5_3_fillcell 5_route 5_route.sdc)
+	$(call write_def,$(call results,ctx_engine)/5_route.odb,$(PROJECT_DIR)/$@)
+
+ctx_engine-route: $(CTX)/route.def
+
+$(CTX)/final.hash: $(CTX)/route.def FORCE
+	$(call stamp,$(CTX)/route.def flow/ctx_engine/config.mk flow/common/final.tcl)
+
+$(CTX)/final.def: $(CTX)/final.hash
+	@echo "ctx_engine: final database, extraction, report by corner, antennas"
+	$(call flow_steps,ctx_engine,6_1_fill 6_1_fill.sdc 6_final.sdc 6_report)
+	cp $(call results,ctx_engine)/6_final.def $@
+	cp $(call results,ctx_engine)/6_final.v $(CTX)/final.v
+
+ctx_engine-final: $(CTX)/final.def doc/images/ctx_engine_layout.png
+
+# Stream the final layout with the kit's cells; each pin's metal lies under its pin shape and label
+$(CTX)/final.gds: $(CTX)/final.def
+	@echo "ctx_engine: GDS merged with the kit's cells"
+	$(call flow_steps,ctx_engine,gds)
+	cp $(call results,ctx_engine)/6_final.gds $@
+
+ctx_engine-gds: $(CTX)/final.gds
+
+# Libraries of each corner for the timing views
+corner_libs = $(foreach vt,L R SL,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+  $(foreach group,AO OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_$(1)_nldm_211120.lib.gz) \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Write one corner's abstract, timing view and parasitics: $(call ctx_views,CORNER,LIBRARY_CORNER)
+ctx_views = VIEW_CORNER=$(1) VIEW_LIBS="$(call corner_libs,$(2))" VIEW_ODB=$(call results,ctx_engine)/6_final.odb \
+  VIEW_SDC=$(CTX)/views.sdc VIEW_DIR=$(CTX)/views RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  $(call layout_script,flow/common/views.tcl,$(CTX)/views/$(1).log)
+
+$(CTX)/views.hash: $(CTX)/final.def FORCE
+	$(call stamp,$(CTX)/final.def constraints/ctx_engine.flow.sdc flow/common/views.tcl)
+
+# Write each corner's views in a session of its own, from the constraints without driving cells
+$(CTX)/views.done: $(CTX)/views.hash
+	@echo "ctx_engine: abstract, timing views and parasitics by corner"
+	grep -v "^set_driving_cell" constraints/ctx_engine.flow.sdc > $(CTX)/views.sdc
+	@mkdir -p $(CTX)/views
+	$(call ctx_views,slow,SS)
+	$(call ctx_views,fast,FF)
+	$(call ctx_views,typical,TT)
+	cp $(CTX)/views/ctx_engine_slow.lib $(CTX)/views/ctx_engine_fast.lib $(CTX)/views/ctx_engine_typical.lib $(CTX)/
+	mv $(CTX)/views/ctx_engine_slow.spef $(CTX)/views/ctx_engine_fast.spef $(CTX)/views/ctx_engine_typical.spef $(CTX)/
+	touch $@
+
+ctx_engine-views: $(CTX)/views.done $(CTX)/ctx_engine.lef
+
+# Picture of the routed layout
+doc/images/ctx_engine_layout.png: $(CTX)/final.def flow/common/layout_picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(CTX_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/common/layout_picture.tcl > $(CTX)/layout_picture.log 2>&1 || { tail $(CTX)/layout_picture.log; exit 1; }
+
+ctx_engine-layout-picture: doc/images/ctx_engine_layout.png
+
+# Whole sign-off of the partition
+ctx_engine-signoff: $(CTX)/final.def $(CTX)/final.gds $(CTX)/views.done
+	signoff run signoff/ctx_engine.toml -j 4 --out build/signoff/ctx_engine
+
 # ---------------------------------------------------------------- amesbury_sem
 
 TOP := build/amesbury_sem
+# Partition timing views: the final ones once written, else the placed abstract's
+TOP_VIEWS = $(or $(wildcard $(CTX)/ctx_engine_slow.lib $(CTX)/ctx_engine_fast.lib),$(CTX)/ctx_engine.lib)
 TOP_RTL := rtl/common/sem_pkg.sv $(filter-out rtl/common/sem_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
   $(sort $(wildcard rtl/ctx_engine/ctx_engine.sv rtl/top/*.sv))
 
@@ -140,17 +228,15 @@ $(TOP)/synth/amesbury_sem.v: $(TOP)/synth.hash
 
 amesbury_sem-synth: $(TOP)/synth/amesbury_sem.v
 
-# Partition abstract from the placed partition
-$(CTX)/ctx_engine.lef: $(CTX)/place.def
-	@echo "ctx_engine: abstract from the placed partition"
-	$(call flow_make,ctx_engine) ABSTRACT_SOURCE=3_place do-generate_abstract > $(CTX)/abstract.log 2>&1 || { tail -30 $(CTX)/abstract.log; exit 1; }
-	cp $(call results,ctx_engine)/ctx_engine.lef $(CTX)/ctx_engine.lef
-	cp $(call results,ctx_engine)/ctx_engine_typ.lib $(CTX)/ctx_engine.lib
+# Partition abstract from the final layout, with the slow view for synthesis
+$(CTX)/ctx_engine.lef: $(CTX)/views.done
+	cp $(CTX)/views/ctx_engine.lef $@
+	cp $(CTX)/views/ctx_engine_slow.lib $(CTX)/ctx_engine.lib
 
 ctx_engine-abstract: $(CTX)/ctx_engine.lef
 
 $(TOP)/floorplan.hash: $(TOP)/synth/amesbury_sem.v $(CTX)/ctx_engine.lef FORCE
-	$(call stamp,$(TOP)/synth/amesbury_sem.v $(CTX)/ctx_engine.lef $(CTX)/ctx_engine.lib constraints/amesbury_sem.flow.sdc flow/amesbury_sem/config.mk flow/amesbury_sem/floorplan.tcl flow/common/scan_swap.tcl flow/common/pdn_top.tcl)
+	$(call stamp,$(TOP)/synth/amesbury_sem.v $(CTX)/ctx_engine.lef $(TOP_VIEWS) constraints/amesbury_sem.flow.sdc flow/amesbury_sem/config.mk flow/amesbury_sem/floorplan.tcl flow/common/scan_swap.tcl flow/common/pdn_top.tcl)
 
 $(TOP)/floorplan.def: $(TOP)/floorplan.hash
 	@echo "amesbury_sem: floorplan, partitions, macros, taps, power grid, scan swap"
@@ -184,7 +270,76 @@ amesbury_sem-check: $(TOP)/place.def
 	LEVEL=amesbury_sem CHECK_DEF=$< CHECK_LEFS="$(KIT_LEFS) $(TOP_LEFS)" CHECK_CONFIG=flow/amesbury_sem/config.mk \
 	  openroad -no_init -exit flow/common/check_floorplan.tcl
 
-FORCE:
+$(TOP)/cts.hash: $(TOP)/place.def FORCE
+	$(call stamp,$(TOP)/place.def $(TOP_VIEWS) constraints/amesbury_sem.flow.sdc flow/amesbury_sem/config.mk flow/amesbury_sem/pre_cts.tcl flow/amesbury_sem/post_cts.tcl)
+
+$(TOP)/cts.def: $(TOP)/cts.hash
+	@echo "amesbury_sem: clock tree, memories on the register tree, repair"
+	$(call flow_steps,amesbury_sem,4_1_cts 4_cts)
+	$(call write_def,$(call results,amesbury_sem)/4_cts.odb,$(PROJECT_DIR)/$@)
+
+amesbury_sem-cts: $(TOP)/cts.def
+
+$(TOP)/grt.hash: $(TOP)/cts.def FORCE
+	$(call stamp,$(TOP)/cts.def flow/amesbury_sem/config.mk)
+
+$(TOP)/grt.def: $(TOP)/grt.hash
+	@echo "amesbury_sem: global route and repair"
+	$(call flow_steps,amesbury_sem,5_1_grt)
+	$(call write_def,$(call results,amesbury_sem)/5_1_grt.odb,$(PROJECT_DIR)/$@)
+
+amesbury_sem-grt: $(TOP)/grt.def
+
+$(TOP)/route.hash: $(TOP)/grt.def FORCE
+	$(call stamp,$(TOP)/grt.def flow/amesbury_sem/config.mk)
+
+$(TOP)/route.def: $(TOP)/route.hash
+	@echo "amesbury_sem: detailed route, antennas, fill cells"
+	$(call flow_steps,amesbury_sem,5_2_route 5_3_fillcell 5_route 5_route.sdc)
+	$(call write_def,$(call results,amesbury_sem)/5_route.odb,$(PROJECT_DIR)/$@)
+
+amesbury_sem-route: $(TOP)/route.def
+
+$(TOP)/final.hash: $(TOP)/route.def FORCE
+	$(call stamp,$(TOP)/route.def flow/amesbury_sem/config.mk flow/amesbury_sem/pre_final.tcl flow/common/final.tcl)
+
+$(TOP)/final.def: $(TOP)/final.hash
+	@echo "amesbury_sem: final database, extraction, reports"
+	$(call flow_steps,amesbury_sem,6_1_fill 6_1_fill.sdc 6_final.sdc 6_report)
+	$(call write_def,$(call results,amesbury_sem)/6_final.odb,$(PROJECT_DIR)/$@)
+
+amesbury_sem-final: $(TOP)/final.def
+
+# Stream the layout with the partitions' and the kit's cells
+$(TOP)/gds.hash: $(TOP)/final.def FORCE
+	$(call stamp,$(TOP)/final.def $(CTX)/final.gds)
+
+$(TOP)/final.gds: $(TOP)/gds.hash
+	@echo "amesbury_sem: GDS merged with the partitions and the kit's cells"
+	$(call flow_steps,amesbury_sem,gds)
+	cp $(call results,amesbury_sem)/6_final.gds $@
+
+amesbury_sem-gds: $(TOP)/final.gds
+
+# Picture of the routed layout
+doc/images/amesbury_sem_layout.png: $(TOP)/final.def flow/common/layout_picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(TOP_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/common/layout_picture.tcl > $(TOP)/layout_picture.log 2>&1 || { tail $(TOP)/layout_picture.log; exit 1; }
+
+amesbury_sem-layout-picture: doc/images/amesbury_sem_layout.png
+
+# Bump feed points on the M9 straps, for the [power] sources of the sign-off configuration
+$(TOP)/bumps.toml: $(TOP)/final.def flow/amesbury_sem/bumps.tcl
+	BUMP_DEF=$< BUMP_TOML=$@ BUMP_LEFS="$(TOP_LEFS)" \
+	  openroad -no_init -exit flow/amesbury_sem/bumps.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+	@grep "^bumps:" $@.log
+
+amesbury_sem-bumps: $(TOP)/bumps.toml
+
+# Whole sign-off of the top, after the partition's own
+amesbury_sem-signoff: $(TOP)/final.def $(TOP)/final.gds
+	signoff run signoff/amesbury_sem.toml -j 4 --out build/signoff/amesbury_sem
 
 # ---------------------------------------------------------------- checks
 
@@ -289,4 +444,44 @@ checks-figures:
 	python3 checks/figures/ir_sum.py --report build/signoff/ctx_engine/report.json build/signoff/amesbury_sem/report.json || failed=1; \
 	if [ $$failed -eq 0 ]; then echo "checks-figures: PASS"; else echo "checks-figures: FAIL"; exit 1; fi
 
+# Bus plan against the routed flat design: ends, stations, latency, layers and slack of every top-level bus
+include $(PROJECT_DIR)/tools/busplan.mk
+
+.PHONY: checks-busplan
+BUSPLAN_PLAN ?= doc/bus_plan.rst
+checks-busplan: $(CTX_NETLIST) $(TOP_NETLIST)
+	@echo "checks-busplan: partition $(CTX_STAGE), top $(TOP_STAGE), plan $(BUSPLAN_PLAN)"
+	@if [ "$(CTX_STAGE)$(TOP_STAGE)" != "6_final6_final" ]; then echo "checks-busplan: FAIL both levels must be routed"; exit 1; fi
+	@mkdir -p $(CHECKS)/busplan
+	@$(call busplan_measure,slow,$(PROJECT_DIR)/$(TOP_NETLIST),$(PROJECT_DIR)/$(CTX_NETLIST),$(CHECKS_TOP_SPEF_slow),$(PROJECT_DIR)/$(CHECKS_CTX_SPEF_slow))
+	@$(call busplan_measure,fast,$(PROJECT_DIR)/$(TOP_NETLIST),$(PROJECT_DIR)/$(CTX_NETLIST),$(CHECKS_TOP_SPEF_fast),$(PROJECT_DIR)/$(CHECKS_CTX_SPEF_fast))
+	@$(call busplan_layers,$(call results,amesbury_sem)/6_final.odb)
+	@python3 checks/busplan/busplan.py merge --slow $(CHECKS)/busplan/slow.csv --fast $(CHECKS)/busplan/fast.csv \
+	  --layers $(CHECKS)/busplan/layers.csv --places $(CHECKS)/busplan/places.csv --runs $(CHECKS)/busplan/runs.csv \
+	  --out $(CHECKS)/busplan/measured.csv
+	@python3 checks/busplan/busplan.py compare --plan $(BUSPLAN_PLAN) --measured $(CHECKS)/busplan/measured.csv
+
 FORCE:
+
+# ---------------------------------------------------------------- sign-off and hand-off
+
+.PHONY: signoff handoff
+
+# Every level from the sources to GDS, the sign-off command on each, then the own checks
+signoff: ctx_engine-signoff amesbury_sem-signoff
+	$(MAKE) --no-print-directory -k checks checks-busplan
+
+# Views for chip integration, collected in one folder
+HANDOFF := build/handoff
+handoff: ctx_engine-views amesbury_sem-gds
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/ctx_engine $(HANDOFF)/amesbury_sem
+	cp $(CTX)/final.gds $(CTX)/ctx_engine.lef $(CTX)/final.v $(HANDOFF)/ctx_engine/
+	cp $(CTX)/ctx_engine_slow.lib $(CTX)/ctx_engine_fast.lib $(CTX)/ctx_engine_typical.lib $(HANDOFF)/ctx_engine/
+	cp $(CTX)/ctx_engine_slow.spef $(CTX)/ctx_engine_fast.spef $(CTX)/ctx_engine_typical.spef $(HANDOFF)/ctx_engine/
+	cp constraints/ctx_engine.func.sdc constraints/ctx_engine.shift.sdc $(HANDOFF)/ctx_engine/
+	cp $(TOP)/final.gds $(TOP)/final.def $(HANDOFF)/amesbury_sem/
+	cp $(call results,amesbury_sem)/6_final.v $(HANDOFF)/amesbury_sem/amesbury_sem.v
+	cp $(call results,amesbury_sem)/6_final.spef $(HANDOFF)/amesbury_sem/amesbury_sem.spef
+	cp constraints/amesbury_sem.func.sdc constraints/amesbury_sem.shift.sdc $(HANDOFF)/amesbury_sem/
+	@echo "handoff: views in $(HANDOFF)"

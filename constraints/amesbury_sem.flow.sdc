@@ -51,6 +51,8 @@ set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_multicycle_path -setup 8 -from [get_ports scan_en]
 # Move scan_en's hold check back to the launch edge to match.
 set_multicycle_path -hold 7 -from [get_ports scan_en]
+# Give scan_en eight clk_core cycles into the clk_apb registers too, in place of the crossing bound below, since it is a static test input and no crossing.
+set_max_delay 9640 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_apb]
 set core_scan_inputs {}
 set core_scan_outputs {}
 for {set bit 0} {$bit < 40} {incr bit} {

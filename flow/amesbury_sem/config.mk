@@ -10,13 +10,23 @@ export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/amesbury_sem/synth/amesbury_se
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(PROJECT_DIR)/constraints/amesbury_sem.flow.sdc
 
-# Libraries: slow corner, three thresholds, memories, the placed partition's abstract
+# Libraries: slow corner, three thresholds, memories, the partition's views
+# The partition's final views replace the placed abstract's single view once they exist.
+PARTITION = $(PROJECT_DIR)/build/ctx_engine
+PARTITION_SLOW_LIB = $(firstword $(wildcard $(PARTITION)/ctx_engine_slow.lib) $(PARTITION)/ctx_engine.lib)
+PARTITION_FAST_LIB = $(firstword $(wildcard $(PARTITION)/ctx_engine_fast.lib) $(PARTITION)/ctx_engine.lib)
+MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
-  $(PROJECT_DIR)/build/ctx_engine/ctx_engine.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
-  $(PROJECT_DIR)/build/ctx_engine/ctx_engine.lib
+  $(PARTITION)/ctx_engine.lef
+export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(PARTITION_SLOW_LIB)
+export ADDITIONAL_GDS = $(PARTITION)/final.gds
+
+# Corners: setup at the slow one, hold at both; the memories have one view for both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(PARTITION_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(PARTITION_FAST_LIB)
 
 # Floorplan: 720 x 360 um, partition row, memories, capture fences and scan swap by script
 export DIE_AREA = 0 0 720.036 360.09
@@ -41,3 +51,17 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+
+# Clock tree: tree wires priced on M5, partitions balanced by their insertion delay
+# Repair runs after the tree in POST_CTS_TCL, once the SDC has set the port budgets against the tree.
+export TOP_SDC = $(PROJECT_DIR)/constraints/amesbury_sem.flow.sdc
+export PRE_CTS_TCL = $(FLOW_DIR)/amesbury_sem/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/amesbury_sem/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -max_skew 30
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 5
+
+# Finish: M8 and M9 resistance for the drop report, timing by corner
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/amesbury_sem/pre_final.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/common/final.tcl

@@ -71,12 +71,39 @@ put [lindex $ways 1] [expr {$cluster_left + $way_width + $lookup_channel}] $way_
 put [lindex $ways 2] [expr {$cluster_right - 2 * $way_width - $lookup_channel}] $way_y MY
 put [lindex $ways 3] [expr {$cluster_right - $way_width}] $way_y R0
 
-# Place each timer wheel above its partition, clear of the lookup ways, pins towards the middle
+# Swap every flop for its scan flop
+source $::env(FLOW_DIR)/common/scan_swap.tcl
+
+# Capture corridor and request band above the partition row
+# The corridor lies just above the partition row and the request band above it, so the capture bus and the
+# request buses only cross, on the vertical layers.
+set corridor_bottom [expr {$row_top + 2.0}]
+set corridor_top [expr {$row_top + 30.0}]
+set band_bottom [expr {$corridor_top + 1.0}]
+set band_top [expr {$band_bottom + 24.0}]
+puts "floorplan: capture corridor [format %.1f $corridor_bottom]-[format %.1f $corridor_top] um, request band [format %.1f $band_bottom]-[format %.1f $band_top] um"
+
+# Find the middle of the partition's channel pins on its north edge
+set master [[lindex $partitions 0] getMaster]
+set north_x {}
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set box [$mterm getBBox]
+  if {[$box yMax] >= [$master getHeight] - 1} {
+    lappend north_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  }
+}
+set pin_middle [expr {([tcl::mathfunc::min {*}$north_x] + [tcl::mathfunc::max {*}$north_x]) / 2}]
+puts "floorplan: channel pins [llength $north_x], middle [format %.2f $pin_middle] um from the partition's west edge"
+
+# Place each timer wheel above its partition's request band, clear of the lookup ways, pins towards the middle
 set wheels [macros_of fakeram_256x64 {u_wheel([0-9])}]
 set wheel_width [expr {[[[lindex $wheels 0] getMaster] getWidth] / double($dbu)}]
-set wheel_y [expr {$row_top + 40.0}]
+set wheel_y [expr {$band_top + 2.0}]
 foreach inst $wheels x $partition_x {
-  set wheel_x [expr {$x + ($partition_width - $wheel_width) / 2}]
+  set wheel_x [expr {$x + $pin_middle - $wheel_width / 2}]
   if {$wheel_x < $middle} {
     set wheel_x [expr {min($wheel_x, $cluster_left - 10.0 - $wheel_width)}]
     put $inst $wheel_x $wheel_y MY
@@ -86,31 +113,42 @@ foreach inst $wheels x $partition_x {
   }
 }
 
-# Swap every flop for its scan flop
-source $::env(FLOW_DIR)/common/scan_swap.tcl
-
-# Fence the capture stages at the west edge, the middle and the east edge of the capture corridor
-# The corridor lies just above the partition row, below the request band, so the two buses only cross.
-set corridor_bottom [expr {$row_top + 2.0}]
-set corridor_top [expr {$row_top + 30.0}]
-set stage_width 16.0
-set stage_left [list $core_left [expr {$middle - $stage_width / 2}] [expr {$core_right - $stage_width}]]
-foreach stage {0 1 2} left $stage_left {
-  set name capture_stage$stage
+# Fence cells of a group into a box
+proc fence {name pattern left bottom right top} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($corridor_bottom * $dbu)}] \
-    [expr {round(($left + $stage_width) * $dbu)}] [expr {round($corridor_top * $dbu)}]
+  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
-    if {[string match "*u_stage$stage.*" [$inst getName]]} {
+    if {[regexp $pattern [$inst getName]]} {
       $group addInst $inst
       incr members
     }
   }
   if {$members == 0} {
-    error "floorplan: capture stage $stage not found"
+    error "floorplan: no cells for $name"
   }
-  puts "floorplan: capture stage $stage, $members cells in [format %.1f $left]-[format %.1f [expr {$left + $stage_width}]] x [format %.1f $corridor_bottom]-[format %.1f $corridor_top] um"
+  puts "floorplan: $name, $members cells in [format %.1f $left]-[format %.1f $right] x [format %.1f $bottom]-[format %.1f $top] um"
 }
 
+# Fence the capture stages at the west edge, the middle and the east edge of the corridor
+# Each fence is twice the stage's flops in width, which leaves room for the hold buffers of the ports.
+set stage_width 32.0
+set stage_left [list $core_left [expr {$middle - $stage_width / 2}] [expr {$core_right - $stage_width}]]
+foreach stage {0 1 2} left $stage_left {
+  fence capture_stage$stage "u_stage$stage\\." $left $corridor_bottom [expr {$left + $stage_width}] $corridor_top
+}
+
+# Fence each port's request and response stations in the band above its channel pins
+# The stations hold the partition's port budgets of 600 ps, so they stay over the pins rather than drift
+# towards the lookup table; the 330 um hop to the middle is theirs to take.
+set station_width 90.0
+foreach inst $partitions x $partition_x {
+  regexp {([0-9])$} [$inst getName] -> port
+  set left [expr {$x + $pin_middle - $station_width / 2}]
+  fence stations$port "^(u_station$port|u_router$port)\\.|^partition_reset_n\\\\?\\\[$port\\\\?\\\]" \
+    $left $band_bottom [expr {$left + $station_width}] $band_top
+}

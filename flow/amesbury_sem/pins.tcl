@@ -5,17 +5,36 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set height [expr {[$die dy] / double($dbu)}]
 
-# Put each port's streams under its partition, receive west of transmit
-foreach inst [lsort [lmap inst [$block getInsts] {
+# Find the span of the partition's receive and transmit pins on its south edge
+proc stream_span {master prefix} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set found {}
+  foreach mterm [$master getMTerms] {
+    if {[string match "${prefix}_*" [$mterm getName]]} {
+      set box [$mterm getBBox]
+      lappend found [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$found] [tcl::mathfunc::max {*}$found]]
+}
+
+# Put each port's streams under its partition's stream pins, receive west of transmit
+# The ports spread 10 um beyond the pins on the outer sides and meet halfway between them.
+set partitions [lsort [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "ctx_engine" ? [$inst getName] : [continue]}
-}]] {
+}]]
+set master [[$block findInst [lindex $partitions 0]] getMaster]
+lassign [stream_span $master rx] rx_first rx_last
+lassign [stream_span $master tx] tx_first tx_last
+set split [expr {($rx_last + $tx_first) / 2}]
+puts "pins: receive pins [format %.1f $rx_first]-[format %.1f $rx_last] um, transmit pins [format %.1f $tx_first]-[format %.1f $tx_last] um into the partition"
+foreach inst $partitions {
   regexp {([0-9])$} $inst -> port
-  set box [[$block findInst $inst] getBBox]
-  set left [expr {[$box xMin] / double($dbu)}]
-  set right [expr {[$box xMax] / double($dbu)}]
-  set half [expr {($left + $right) / 2}]
-  set_io_pin_constraint -pin_names [get_ports "rx${port}_*"] -region bottom:[expr {$left + 2}]-[expr {$half - 2}]
-  set_io_pin_constraint -pin_names [get_ports "tx${port}_*"] -region bottom:[expr {$half + 2}]-[expr {$right - 2}]
+  set left [expr {[[[$block findInst $inst] getBBox] xMin] / double($dbu)}]
+  set_io_pin_constraint -pin_names [get_ports "rx${port}_*"] \
+    -region bottom:[expr {$left + $rx_first - 10}]-[expr {$left + $split - 0.5}]
+  set_io_pin_constraint -pin_names [get_ports "tx${port}_*"] \
+    -region bottom:[expr {$left + $split + 0.5}]-[expr {$left + $tx_last + 10}]
   puts "pins: port $port streams under $inst"
 }
 

@@ -7,7 +7,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Cell rails and M5 columns, M8 and M9 mesh over the whole block
-# M7 stays for signals; the mesh reaches M6 and below through stacked vias.
+# M7 stays for signals outside the partitions; the mesh reaches M5 through stacked vias.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -19,9 +19,13 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Partitions: the mesh lands on their M6 supply pins
+# Partitions: M7 straps over them join their M6 supply pins to the M8 mesh
+# M6 pins and M8 straps run the same way and meet only by chance, so the M7 straps cross both. The V6 arrays
+# take a pitch of 0.34 by 0.08 um, since the default pitch breaks the via spacing rule.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells ctx_engine -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid partitions -layers {M6 M8} -cut_pitch {0.078 0.078}
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partitions -layers {M7 M8}
 
 # Memories: their M4 rails meet the M5 columns that cross them
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_2048x39 fakeram_256x64} -halo {1.0 1.0 1.0 1.0}
