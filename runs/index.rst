@@ -50,6 +50,16 @@ cells plus macros over the core. Each run has a record beside this file.
      - 3 tracks
      - 0
      - 12,666 (52.9%)
+   * - R04
+     - ``amesbury_sem``
+     - 64d9fc7
+     - sign-off (stopped)
+     - +0.093
+     - 0
+     - +0.008 (FF)
+     - 51 tracks
+     - 0
+     - 47%
 
 Records
 -------
@@ -59,3 +69,4 @@ Records
    r01_partition_placement
    r02_top_placement
    r03_partition_signoff
+   r04_top_signoff
