@@ -362,9 +362,9 @@ trip. The worst setup slack is 188.3 ps (``request1``) and the worst hold slack
 Run
 ---
 
-The figures come from ``make checks-busplan`` at commit 70db293 on the top's
-routed database of 25 December 2026, 15:34, and the partition's final views and
-parasitics of 25 December 2026, 15:21. The command writes the full measurement,
+The figures come from ``make checks-busplan`` on the top's routed layout of run
+R04 (commit 64d9fc7) and the partition's final views and parasitics of run R03
+(commit cce690f). The command writes the full measurement,
 with the wire of each bus by layer and the places of its stations, to
 ``build/checks/busplan/measured.csv``.
 
