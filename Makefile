@@ -25,11 +25,11 @@ ci:
 	$(MAKE) --no-print-directory -j 3 ci-function-ctx_engine ci-function-amesbury_sem ci-layout
 	@echo "ci: all checks passed"
 
-# Bench and design description at both levels; mutants at the top, whose draw spans both levels' RTL
+# Bench and design description at both levels; coverage and mutants at the top, which span both levels' RTL
 ci-function-ctx_engine:
 	signoff run signoff/ctx_engine.toml --only lock,design,bench -j 3 --out build/signoff/ci-function-ctx_engine
 ci-function-amesbury_sem:
-	signoff run signoff/amesbury_sem.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci-function-amesbury_sem
+	signoff run signoff/amesbury_sem.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function-amesbury_sem
 
 # Partition layout, its equivalence, and the constraints of both levels
 ci-layout: ci-flow

@@ -82,9 +82,9 @@ The test command is
 
     .ci/run
 
-which runs `make ci` on an empty build folder in about 16 minutes: the
-sign-off command's lock, design and bench checks on both levels and its mutant
-check at the top, the partition's flow through placement with the floorplan
+which runs `make ci` on an empty build folder in about 18 minutes: the
+sign-off command's lock, design and bench checks on both levels and its
+coverage and mutant checks at the top, the partition's flow through placement with the floorplan
 check, the equivalence check of the placed partition's netlist against its
 RTL, and the sign-off command's early checks of both levels' constraints.
 
