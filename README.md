@@ -39,7 +39,7 @@ cce690f (partition, R03) and 64d9fc7 (top, R04).
 | Partition port budgets in all four placements | met | **999 misses at SS** | `checks-budgets`, R04 |
 | Partition cells (synthesis) | planned 28,000, ceiling 56,000 | 34,707 | R03 |
 | Top own cells (synthesis) | planned 17,000, ceiling 34,000 | 19,030 | synthesis at e1f5acc |
-| Coverage, lines and branches | 90% | 99.5%, 98.4% | sign-off `coverage` |
+| Coverage, lines and branches | 90% | partition 99.5%, 98.4%; top 98.5%, 97.5% | sign-off `coverage` |
 | Mutants caught (partition draw) | 85%, control 70% | 96.7%, 80% | sign-off `mutants` |
 
 ## RTL freeze
@@ -61,9 +61,9 @@ Every open sign-off item stands in `signoff/pending` with its figure:
   into the partitions needs denser M7 and wider M8/M9 straps.
 - The partition's port budgets miss in the flat timing (streams at up to
   618 ps against 560, `cmd_valid` and `rsp_ready` over 600).
-- The top's gate-level runs of `registers`, which failed on a bench read while
-  it was being edited, are to be repeated; the top's `drc`, `levels`, `goals`
-  and `faults` did not finish in R04.
+- The top's `drc`, `levels`, `goals` and `faults` did not finish in R04. Its
+  gate-level runs, which first failed on a bench read while it was being
+  edited, were repeated with the finished bench and pass from every start.
 - The partition's `record` row waits for a run with `--record`.
 - Known limits of the function, in the specification: an entry of the lookup
   table never moves (8 of 4,096 random keys refused on average, by
