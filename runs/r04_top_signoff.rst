@@ -46,9 +46,10 @@ top band being the lookup SRAMs' height. Lines of the sign-off log::
     ERROR mutants      0 of 1 items passed
 
 The ``gatesim`` and ``mutants`` failures came from a bench that was being
-edited while the run read it (``registers`` failed with no mutant on). The
-finished bench passes ``registers`` on the RTL; the top's gate-level runs are
-being repeated with it.
+edited while the run read it (``registers`` failed with no mutant on). Repeated
+with the finished bench, all 20 gate-level runs of the top passed
+(``--only gatesim``: synthesized and final netlists, three random starts and
+all ones), and CI's mutant check at the top passed.
 
 The IR drop is the top's grid into the partitions: M7 straps of 0.544 um every
 10.8 um over the partitions and M8/M9 straps of 1.6 um, with each partition at
