@@ -60,6 +60,16 @@ cells plus macros over the core. Each run has a record beside this file.
      - 51 tracks
      - 0
      - 47%
+   * - R05
+     - ``amesbury_sem``
+     - grid change
+     - sign-off ir, routing
+     - +0.118
+     - 0
+     - +0.012 (FF)
+     - not read
+     - 0
+     - 47%
 
 Records
 -------
@@ -70,3 +80,4 @@ Records
    r02_top_placement
    r03_partition_signoff
    r04_top_signoff
+   r05_top_grid

@@ -68,846 +68,790 @@ reason = "read data and error held stable from before the acknowledge until the 
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 23.200, 19.000],
-  ["M9", 23.200, 23.000],
-  ["M9", 23.200, 27.000],
-  ["M9", 23.200, 31.000],
-  ["M9", 71.200, 19.000],
-  ["M9", 71.200, 23.000],
-  ["M9", 71.200, 27.000],
-  ["M9", 71.200, 31.000],
-  ["M9", 119.200, 19.000],
-  ["M9", 119.200, 23.000],
-  ["M9", 119.200, 27.000],
-  ["M9", 119.200, 31.000],
-  ["M9", 167.200, 19.000],
-  ["M9", 167.200, 23.000],
-  ["M9", 167.200, 27.000],
-  ["M9", 167.200, 31.000],
-  ["M9", 231.200, 19.000],
-  ["M9", 231.200, 23.000],
-  ["M9", 231.200, 27.000],
-  ["M9", 231.200, 31.000],
-  ["M9", 279.200, 19.000],
-  ["M9", 279.200, 23.000],
-  ["M9", 279.200, 27.000],
-  ["M9", 279.200, 31.000],
-  ["M9", 327.200, 19.000],
-  ["M9", 327.200, 23.000],
-  ["M9", 327.200, 27.000],
-  ["M9", 327.200, 31.000],
-  ["M9", 375.200, 19.000],
-  ["M9", 375.200, 23.000],
-  ["M9", 375.200, 27.000],
-  ["M9", 375.200, 31.000],
-  ["M9", 423.200, 19.000],
-  ["M9", 423.200, 23.000],
-  ["M9", 423.200, 27.000],
-  ["M9", 423.200, 31.000],
-  ["M9", 471.200, 19.000],
-  ["M9", 471.200, 23.000],
-  ["M9", 471.200, 27.000],
-  ["M9", 471.200, 31.000],
-  ["M9", 519.200, 19.000],
-  ["M9", 519.200, 23.000],
-  ["M9", 519.200, 27.000],
-  ["M9", 519.200, 31.000],
-  ["M9", 567.200, 19.000],
-  ["M9", 567.200, 23.000],
-  ["M9", 567.200, 27.000],
-  ["M9", 567.200, 31.000],
-  ["M9", 631.200, 19.000],
-  ["M9", 631.200, 23.000],
-  ["M9", 631.200, 27.000],
-  ["M9", 631.200, 31.000],
-  ["M9", 679.200, 19.000],
-  ["M9", 679.200, 23.000],
-  ["M9", 679.200, 27.000],
-  ["M9", 679.200, 31.000],
-  ["M9", 23.200, 69.000],
-  ["M9", 23.200, 73.000],
-  ["M9", 23.200, 77.000],
-  ["M9", 23.200, 81.000],
-  ["M9", 71.200, 69.000],
-  ["M9", 71.200, 73.000],
-  ["M9", 71.200, 77.000],
-  ["M9", 71.200, 81.000],
-  ["M9", 119.200, 69.000],
-  ["M9", 119.200, 73.000],
-  ["M9", 119.200, 77.000],
-  ["M9", 119.200, 81.000],
-  ["M9", 167.200, 69.000],
-  ["M9", 167.200, 73.000],
-  ["M9", 167.200, 77.000],
-  ["M9", 167.200, 81.000],
-  ["M9", 231.200, 69.000],
-  ["M9", 231.200, 73.000],
-  ["M9", 231.200, 77.000],
-  ["M9", 231.200, 81.000],
-  ["M9", 279.200, 69.000],
-  ["M9", 279.200, 73.000],
-  ["M9", 279.200, 77.000],
-  ["M9", 279.200, 81.000],
-  ["M9", 327.200, 69.000],
-  ["M9", 327.200, 73.000],
-  ["M9", 327.200, 77.000],
-  ["M9", 327.200, 81.000],
-  ["M9", 375.200, 69.000],
-  ["M9", 375.200, 73.000],
-  ["M9", 375.200, 77.000],
-  ["M9", 375.200, 81.000],
-  ["M9", 423.200, 69.000],
-  ["M9", 423.200, 73.000],
-  ["M9", 423.200, 77.000],
-  ["M9", 423.200, 81.000],
-  ["M9", 471.200, 69.000],
-  ["M9", 471.200, 73.000],
-  ["M9", 471.200, 77.000],
-  ["M9", 471.200, 81.000],
-  ["M9", 519.200, 69.000],
-  ["M9", 519.200, 73.000],
-  ["M9", 519.200, 77.000],
-  ["M9", 519.200, 81.000],
-  ["M9", 567.200, 69.000],
-  ["M9", 567.200, 73.000],
-  ["M9", 567.200, 77.000],
-  ["M9", 567.200, 81.000],
-  ["M9", 631.200, 69.000],
-  ["M9", 631.200, 73.000],
-  ["M9", 631.200, 77.000],
-  ["M9", 631.200, 81.000],
-  ["M9", 679.200, 69.000],
-  ["M9", 679.200, 73.000],
-  ["M9", 679.200, 77.000],
-  ["M9", 679.200, 81.000],
-  ["M9", 23.200, 119.000],
-  ["M9", 23.200, 123.000],
-  ["M9", 23.200, 127.000],
-  ["M9", 23.200, 131.000],
-  ["M9", 71.200, 119.000],
-  ["M9", 71.200, 123.000],
-  ["M9", 71.200, 127.000],
-  ["M9", 71.200, 131.000],
-  ["M9", 119.200, 119.000],
-  ["M9", 119.200, 123.000],
-  ["M9", 119.200, 127.000],
-  ["M9", 119.200, 131.000],
-  ["M9", 167.200, 119.000],
-  ["M9", 167.200, 123.000],
-  ["M9", 167.200, 127.000],
-  ["M9", 167.200, 131.000],
-  ["M9", 231.200, 119.000],
-  ["M9", 231.200, 123.000],
-  ["M9", 231.200, 127.000],
-  ["M9", 231.200, 131.000],
-  ["M9", 279.200, 119.000],
-  ["M9", 279.200, 123.000],
-  ["M9", 279.200, 127.000],
-  ["M9", 279.200, 131.000],
-  ["M9", 327.200, 119.000],
-  ["M9", 327.200, 123.000],
-  ["M9", 327.200, 127.000],
-  ["M9", 327.200, 131.000],
-  ["M9", 375.200, 119.000],
-  ["M9", 375.200, 123.000],
-  ["M9", 375.200, 127.000],
-  ["M9", 375.200, 131.000],
-  ["M9", 423.200, 119.000],
-  ["M9", 423.200, 123.000],
-  ["M9", 423.200, 127.000],
-  ["M9", 423.200, 131.000],
-  ["M9", 471.200, 119.000],
-  ["M9", 471.200, 123.000],
-  ["M9", 471.200, 127.000],
-  ["M9", 471.200, 131.000],
-  ["M9", 519.200, 119.000],
-  ["M9", 519.200, 123.000],
-  ["M9", 519.200, 127.000],
-  ["M9", 519.200, 131.000],
-  ["M9", 567.200, 119.000],
-  ["M9", 567.200, 123.000],
-  ["M9", 567.200, 127.000],
-  ["M9", 567.200, 131.000],
-  ["M9", 631.200, 119.000],
-  ["M9", 631.200, 123.000],
-  ["M9", 631.200, 127.000],
-  ["M9", 631.200, 131.000],
-  ["M9", 679.200, 119.000],
-  ["M9", 679.200, 123.000],
-  ["M9", 679.200, 127.000],
-  ["M9", 679.200, 131.000],
-  ["M9", 23.200, 169.000],
-  ["M9", 23.200, 173.000],
-  ["M9", 23.200, 177.000],
-  ["M9", 23.200, 181.000],
-  ["M9", 71.200, 169.000],
-  ["M9", 71.200, 173.000],
-  ["M9", 71.200, 177.000],
-  ["M9", 71.200, 181.000],
-  ["M9", 119.200, 169.000],
-  ["M9", 119.200, 173.000],
-  ["M9", 119.200, 177.000],
-  ["M9", 119.200, 181.000],
-  ["M9", 167.200, 169.000],
-  ["M9", 167.200, 173.000],
-  ["M9", 167.200, 177.000],
-  ["M9", 167.200, 181.000],
-  ["M9", 231.200, 169.000],
-  ["M9", 231.200, 173.000],
-  ["M9", 231.200, 177.000],
-  ["M9", 231.200, 181.000],
-  ["M9", 279.200, 169.000],
-  ["M9", 279.200, 173.000],
-  ["M9", 279.200, 177.000],
-  ["M9", 279.200, 181.000],
-  ["M9", 327.200, 169.000],
-  ["M9", 327.200, 173.000],
-  ["M9", 327.200, 177.000],
-  ["M9", 327.200, 181.000],
-  ["M9", 375.200, 169.000],
-  ["M9", 375.200, 173.000],
-  ["M9", 375.200, 177.000],
-  ["M9", 375.200, 181.000],
-  ["M9", 423.200, 169.000],
-  ["M9", 423.200, 173.000],
-  ["M9", 423.200, 177.000],
-  ["M9", 423.200, 181.000],
-  ["M9", 471.200, 169.000],
-  ["M9", 471.200, 173.000],
-  ["M9", 471.200, 177.000],
-  ["M9", 471.200, 181.000],
-  ["M9", 519.200, 169.000],
-  ["M9", 519.200, 173.000],
-  ["M9", 519.200, 177.000],
-  ["M9", 519.200, 181.000],
-  ["M9", 567.200, 169.000],
-  ["M9", 567.200, 173.000],
-  ["M9", 567.200, 177.000],
-  ["M9", 567.200, 181.000],
-  ["M9", 631.200, 169.000],
-  ["M9", 631.200, 173.000],
-  ["M9", 631.200, 177.000],
-  ["M9", 631.200, 181.000],
-  ["M9", 679.200, 169.000],
-  ["M9", 679.200, 173.000],
-  ["M9", 679.200, 177.000],
-  ["M9", 679.200, 181.000],
-  ["M9", 23.200, 219.000],
-  ["M9", 23.200, 223.000],
-  ["M9", 23.200, 227.000],
-  ["M9", 23.200, 231.000],
-  ["M9", 71.200, 219.000],
-  ["M9", 71.200, 223.000],
-  ["M9", 71.200, 227.000],
-  ["M9", 71.200, 231.000],
-  ["M9", 119.200, 219.000],
-  ["M9", 119.200, 223.000],
-  ["M9", 119.200, 227.000],
-  ["M9", 119.200, 231.000],
-  ["M9", 167.200, 219.000],
-  ["M9", 167.200, 223.000],
-  ["M9", 167.200, 227.000],
-  ["M9", 167.200, 231.000],
-  ["M9", 231.200, 219.000],
-  ["M9", 231.200, 223.000],
-  ["M9", 231.200, 227.000],
-  ["M9", 231.200, 231.000],
-  ["M9", 279.200, 219.000],
-  ["M9", 279.200, 223.000],
-  ["M9", 279.200, 227.000],
-  ["M9", 279.200, 231.000],
-  ["M9", 327.200, 219.000],
-  ["M9", 327.200, 223.000],
-  ["M9", 327.200, 227.000],
-  ["M9", 327.200, 231.000],
-  ["M9", 375.200, 219.000],
-  ["M9", 375.200, 223.000],
-  ["M9", 375.200, 227.000],
-  ["M9", 375.200, 231.000],
-  ["M9", 423.200, 219.000],
-  ["M9", 423.200, 223.000],
-  ["M9", 423.200, 227.000],
-  ["M9", 423.200, 231.000],
-  ["M9", 471.200, 219.000],
-  ["M9", 471.200, 223.000],
-  ["M9", 471.200, 227.000],
-  ["M9", 471.200, 231.000],
-  ["M9", 519.200, 219.000],
-  ["M9", 519.200, 223.000],
-  ["M9", 519.200, 227.000],
-  ["M9", 519.200, 231.000],
-  ["M9", 567.200, 219.000],
-  ["M9", 567.200, 223.000],
-  ["M9", 567.200, 227.000],
-  ["M9", 567.200, 231.000],
-  ["M9", 631.200, 219.000],
-  ["M9", 631.200, 223.000],
-  ["M9", 631.200, 227.000],
-  ["M9", 631.200, 231.000],
-  ["M9", 679.200, 219.000],
-  ["M9", 679.200, 223.000],
-  ["M9", 679.200, 227.000],
-  ["M9", 679.200, 231.000],
-  ["M9", 23.200, 269.000],
-  ["M9", 23.200, 273.000],
-  ["M9", 23.200, 277.000],
-  ["M9", 23.200, 281.000],
-  ["M9", 71.200, 269.000],
-  ["M9", 71.200, 273.000],
-  ["M9", 71.200, 277.000],
-  ["M9", 71.200, 281.000],
-  ["M9", 119.200, 269.000],
-  ["M9", 119.200, 273.000],
-  ["M9", 119.200, 277.000],
-  ["M9", 119.200, 281.000],
-  ["M9", 167.200, 269.000],
-  ["M9", 167.200, 273.000],
-  ["M9", 167.200, 277.000],
-  ["M9", 167.200, 281.000],
-  ["M9", 231.200, 269.000],
-  ["M9", 231.200, 273.000],
-  ["M9", 231.200, 277.000],
-  ["M9", 231.200, 281.000],
-  ["M9", 279.200, 269.000],
-  ["M9", 279.200, 273.000],
-  ["M9", 279.200, 277.000],
-  ["M9", 279.200, 281.000],
-  ["M9", 327.200, 269.000],
-  ["M9", 327.200, 273.000],
-  ["M9", 327.200, 277.000],
-  ["M9", 327.200, 281.000],
-  ["M9", 375.200, 269.000],
-  ["M9", 375.200, 273.000],
-  ["M9", 375.200, 277.000],
-  ["M9", 375.200, 281.000],
-  ["M9", 423.200, 269.000],
-  ["M9", 423.200, 273.000],
-  ["M9", 423.200, 277.000],
-  ["M9", 423.200, 281.000],
-  ["M9", 471.200, 269.000],
-  ["M9", 471.200, 273.000],
-  ["M9", 471.200, 277.000],
-  ["M9", 471.200, 281.000],
-  ["M9", 519.200, 269.000],
-  ["M9", 519.200, 273.000],
-  ["M9", 519.200, 277.000],
-  ["M9", 519.200, 281.000],
-  ["M9", 567.200, 269.000],
-  ["M9", 567.200, 273.000],
-  ["M9", 567.200, 277.000],
-  ["M9", 567.200, 281.000],
-  ["M9", 631.200, 269.000],
-  ["M9", 631.200, 273.000],
-  ["M9", 631.200, 277.000],
-  ["M9", 631.200, 281.000],
-  ["M9", 679.200, 269.000],
-  ["M9", 679.200, 273.000],
-  ["M9", 679.200, 277.000],
-  ["M9", 679.200, 281.000],
-  ["M9", 23.200, 319.000],
-  ["M9", 23.200, 323.000],
-  ["M9", 23.200, 327.000],
-  ["M9", 23.200, 331.000],
-  ["M9", 71.200, 319.000],
-  ["M9", 71.200, 323.000],
-  ["M9", 71.200, 327.000],
-  ["M9", 71.200, 331.000],
-  ["M9", 119.200, 319.000],
-  ["M9", 119.200, 323.000],
-  ["M9", 119.200, 327.000],
-  ["M9", 119.200, 331.000],
-  ["M9", 167.200, 319.000],
-  ["M9", 167.200, 323.000],
-  ["M9", 167.200, 327.000],
-  ["M9", 167.200, 331.000],
-  ["M9", 231.200, 319.000],
-  ["M9", 231.200, 323.000],
-  ["M9", 231.200, 327.000],
-  ["M9", 231.200, 331.000],
-  ["M9", 279.200, 319.000],
-  ["M9", 279.200, 323.000],
-  ["M9", 279.200, 327.000],
-  ["M9", 279.200, 331.000],
-  ["M9", 327.200, 319.000],
-  ["M9", 327.200, 323.000],
-  ["M9", 327.200, 327.000],
-  ["M9", 327.200, 331.000],
-  ["M9", 375.200, 319.000],
-  ["M9", 375.200, 323.000],
-  ["M9", 375.200, 327.000],
-  ["M9", 375.200, 331.000],
-  ["M9", 423.200, 319.000],
-  ["M9", 423.200, 323.000],
-  ["M9", 423.200, 327.000],
-  ["M9", 423.200, 331.000],
-  ["M9", 471.200, 319.000],
-  ["M9", 471.200, 323.000],
-  ["M9", 471.200, 327.000],
-  ["M9", 471.200, 331.000],
-  ["M9", 519.200, 319.000],
-  ["M9", 519.200, 323.000],
-  ["M9", 519.200, 327.000],
-  ["M9", 519.200, 331.000],
-  ["M9", 567.200, 319.000],
-  ["M9", 567.200, 323.000],
-  ["M9", 567.200, 327.000],
-  ["M9", 567.200, 331.000],
-  ["M9", 631.200, 319.000],
-  ["M9", 631.200, 323.000],
-  ["M9", 631.200, 327.000],
-  ["M9", 631.200, 331.000],
-  ["M9", 679.200, 319.000],
-  ["M9", 679.200, 323.000],
-  ["M9", 679.200, 327.000],
-  ["M9", 679.200, 331.000],
+  ["M9", 22.750, 19.000],
+  ["M9", 22.750, 23.000],
+  ["M9", 22.750, 27.000],
+  ["M9", 22.750, 31.000],
+  ["M9", 72.750, 19.000],
+  ["M9", 72.750, 23.000],
+  ["M9", 72.750, 27.000],
+  ["M9", 72.750, 31.000],
+  ["M9", 122.750, 19.000],
+  ["M9", 122.750, 23.000],
+  ["M9", 122.750, 27.000],
+  ["M9", 122.750, 31.000],
+  ["M9", 172.750, 19.000],
+  ["M9", 172.750, 23.000],
+  ["M9", 172.750, 27.000],
+  ["M9", 172.750, 31.000],
+  ["M9", 222.750, 19.000],
+  ["M9", 222.750, 23.000],
+  ["M9", 222.750, 27.000],
+  ["M9", 222.750, 31.000],
+  ["M9", 272.750, 19.000],
+  ["M9", 272.750, 23.000],
+  ["M9", 272.750, 27.000],
+  ["M9", 272.750, 31.000],
+  ["M9", 322.750, 19.000],
+  ["M9", 322.750, 23.000],
+  ["M9", 322.750, 27.000],
+  ["M9", 322.750, 31.000],
+  ["M9", 372.750, 19.000],
+  ["M9", 372.750, 23.000],
+  ["M9", 372.750, 27.000],
+  ["M9", 372.750, 31.000],
+  ["M9", 422.750, 19.000],
+  ["M9", 422.750, 23.000],
+  ["M9", 422.750, 27.000],
+  ["M9", 422.750, 31.000],
+  ["M9", 472.750, 19.000],
+  ["M9", 472.750, 23.000],
+  ["M9", 472.750, 27.000],
+  ["M9", 472.750, 31.000],
+  ["M9", 522.750, 19.000],
+  ["M9", 522.750, 23.000],
+  ["M9", 522.750, 27.000],
+  ["M9", 522.750, 31.000],
+  ["M9", 572.750, 19.000],
+  ["M9", 572.750, 23.000],
+  ["M9", 572.750, 27.000],
+  ["M9", 572.750, 31.000],
+  ["M9", 622.750, 19.000],
+  ["M9", 622.750, 23.000],
+  ["M9", 622.750, 27.000],
+  ["M9", 622.750, 31.000],
+  ["M9", 672.750, 19.000],
+  ["M9", 672.750, 23.000],
+  ["M9", 672.750, 27.000],
+  ["M9", 672.750, 31.000],
+  ["M9", 22.750, 69.000],
+  ["M9", 22.750, 73.000],
+  ["M9", 22.750, 77.000],
+  ["M9", 22.750, 81.000],
+  ["M9", 72.750, 69.000],
+  ["M9", 72.750, 73.000],
+  ["M9", 72.750, 77.000],
+  ["M9", 72.750, 81.000],
+  ["M9", 122.750, 69.000],
+  ["M9", 122.750, 73.000],
+  ["M9", 122.750, 77.000],
+  ["M9", 122.750, 81.000],
+  ["M9", 172.750, 69.000],
+  ["M9", 172.750, 73.000],
+  ["M9", 172.750, 77.000],
+  ["M9", 172.750, 81.000],
+  ["M9", 222.750, 69.000],
+  ["M9", 222.750, 73.000],
+  ["M9", 222.750, 77.000],
+  ["M9", 222.750, 81.000],
+  ["M9", 272.750, 69.000],
+  ["M9", 272.750, 73.000],
+  ["M9", 272.750, 77.000],
+  ["M9", 272.750, 81.000],
+  ["M9", 322.750, 69.000],
+  ["M9", 322.750, 73.000],
+  ["M9", 322.750, 77.000],
+  ["M9", 322.750, 81.000],
+  ["M9", 372.750, 69.000],
+  ["M9", 372.750, 73.000],
+  ["M9", 372.750, 77.000],
+  ["M9", 372.750, 81.000],
+  ["M9", 422.750, 69.000],
+  ["M9", 422.750, 73.000],
+  ["M9", 422.750, 77.000],
+  ["M9", 422.750, 81.000],
+  ["M9", 472.750, 69.000],
+  ["M9", 472.750, 73.000],
+  ["M9", 472.750, 77.000],
+  ["M9", 472.750, 81.000],
+  ["M9", 522.750, 69.000],
+  ["M9", 522.750, 73.000],
+  ["M9", 522.750, 77.000],
+  ["M9", 522.750, 81.000],
+  ["M9", 572.750, 69.000],
+  ["M9", 572.750, 73.000],
+  ["M9", 572.750, 77.000],
+  ["M9", 572.750, 81.000],
+  ["M9", 622.750, 69.000],
+  ["M9", 622.750, 73.000],
+  ["M9", 622.750, 77.000],
+  ["M9", 622.750, 81.000],
+  ["M9", 672.750, 69.000],
+  ["M9", 672.750, 73.000],
+  ["M9", 672.750, 77.000],
+  ["M9", 672.750, 81.000],
+  ["M9", 22.750, 119.000],
+  ["M9", 22.750, 123.000],
+  ["M9", 22.750, 127.000],
+  ["M9", 22.750, 131.000],
+  ["M9", 72.750, 119.000],
+  ["M9", 72.750, 123.000],
+  ["M9", 72.750, 127.000],
+  ["M9", 72.750, 131.000],
+  ["M9", 122.750, 119.000],
+  ["M9", 122.750, 123.000],
+  ["M9", 122.750, 127.000],
+  ["M9", 122.750, 131.000],
+  ["M9", 172.750, 119.000],
+  ["M9", 172.750, 123.000],
+  ["M9", 172.750, 127.000],
+  ["M9", 172.750, 131.000],
+  ["M9", 222.750, 119.000],
+  ["M9", 222.750, 123.000],
+  ["M9", 222.750, 127.000],
+  ["M9", 222.750, 131.000],
+  ["M9", 272.750, 119.000],
+  ["M9", 272.750, 123.000],
+  ["M9", 272.750, 127.000],
+  ["M9", 272.750, 131.000],
+  ["M9", 322.750, 119.000],
+  ["M9", 322.750, 123.000],
+  ["M9", 322.750, 127.000],
+  ["M9", 322.750, 131.000],
+  ["M9", 372.750, 119.000],
+  ["M9", 372.750, 123.000],
+  ["M9", 372.750, 127.000],
+  ["M9", 372.750, 131.000],
+  ["M9", 422.750, 119.000],
+  ["M9", 422.750, 123.000],
+  ["M9", 422.750, 127.000],
+  ["M9", 422.750, 131.000],
+  ["M9", 472.750, 119.000],
+  ["M9", 472.750, 123.000],
+  ["M9", 472.750, 127.000],
+  ["M9", 472.750, 131.000],
+  ["M9", 522.750, 119.000],
+  ["M9", 522.750, 123.000],
+  ["M9", 522.750, 127.000],
+  ["M9", 522.750, 131.000],
+  ["M9", 572.750, 119.000],
+  ["M9", 572.750, 123.000],
+  ["M9", 572.750, 127.000],
+  ["M9", 572.750, 131.000],
+  ["M9", 622.750, 119.000],
+  ["M9", 622.750, 123.000],
+  ["M9", 622.750, 127.000],
+  ["M9", 622.750, 131.000],
+  ["M9", 672.750, 119.000],
+  ["M9", 672.750, 123.000],
+  ["M9", 672.750, 127.000],
+  ["M9", 672.750, 131.000],
+  ["M9", 22.750, 169.000],
+  ["M9", 22.750, 173.000],
+  ["M9", 22.750, 177.000],
+  ["M9", 22.750, 181.000],
+  ["M9", 72.750, 169.000],
+  ["M9", 72.750, 173.000],
+  ["M9", 72.750, 177.000],
+  ["M9", 72.750, 181.000],
+  ["M9", 122.750, 169.000],
+  ["M9", 122.750, 173.000],
+  ["M9", 122.750, 177.000],
+  ["M9", 122.750, 181.000],
+  ["M9", 172.750, 169.000],
+  ["M9", 172.750, 173.000],
+  ["M9", 172.750, 177.000],
+  ["M9", 172.750, 181.000],
+  ["M9", 222.750, 169.000],
+  ["M9", 222.750, 173.000],
+  ["M9", 222.750, 177.000],
+  ["M9", 222.750, 181.000],
+  ["M9", 272.750, 169.000],
+  ["M9", 272.750, 173.000],
+  ["M9", 272.750, 177.000],
+  ["M9", 272.750, 181.000],
+  ["M9", 322.750, 169.000],
+  ["M9", 322.750, 173.000],
+  ["M9", 322.750, 177.000],
+  ["M9", 322.750, 181.000],
+  ["M9", 372.750, 169.000],
+  ["M9", 372.750, 173.000],
+  ["M9", 372.750, 177.000],
+  ["M9", 372.750, 181.000],
+  ["M9", 422.750, 169.000],
+  ["M9", 422.750, 173.000],
+  ["M9", 422.750, 177.000],
+  ["M9", 422.750, 181.000],
+  ["M9", 472.750, 169.000],
+  ["M9", 472.750, 173.000],
+  ["M9", 472.750, 177.000],
+  ["M9", 472.750, 181.000],
+  ["M9", 522.750, 169.000],
+  ["M9", 522.750, 173.000],
+  ["M9", 522.750, 177.000],
+  ["M9", 522.750, 181.000],
+  ["M9", 572.750, 169.000],
+  ["M9", 572.750, 173.000],
+  ["M9", 572.750, 177.000],
+  ["M9", 572.750, 181.000],
+  ["M9", 622.750, 169.000],
+  ["M9", 622.750, 173.000],
+  ["M9", 622.750, 177.000],
+  ["M9", 622.750, 181.000],
+  ["M9", 672.750, 169.000],
+  ["M9", 672.750, 173.000],
+  ["M9", 672.750, 177.000],
+  ["M9", 672.750, 181.000],
+  ["M9", 22.750, 219.000],
+  ["M9", 22.750, 223.000],
+  ["M9", 22.750, 227.000],
+  ["M9", 22.750, 231.000],
+  ["M9", 72.750, 219.000],
+  ["M9", 72.750, 223.000],
+  ["M9", 72.750, 227.000],
+  ["M9", 72.750, 231.000],
+  ["M9", 122.750, 219.000],
+  ["M9", 122.750, 223.000],
+  ["M9", 122.750, 227.000],
+  ["M9", 122.750, 231.000],
+  ["M9", 172.750, 219.000],
+  ["M9", 172.750, 223.000],
+  ["M9", 172.750, 227.000],
+  ["M9", 172.750, 231.000],
+  ["M9", 222.750, 219.000],
+  ["M9", 222.750, 223.000],
+  ["M9", 222.750, 227.000],
+  ["M9", 222.750, 231.000],
+  ["M9", 272.750, 219.000],
+  ["M9", 272.750, 223.000],
+  ["M9", 272.750, 227.000],
+  ["M9", 272.750, 231.000],
+  ["M9", 322.750, 219.000],
+  ["M9", 322.750, 223.000],
+  ["M9", 322.750, 227.000],
+  ["M9", 322.750, 231.000],
+  ["M9", 372.750, 219.000],
+  ["M9", 372.750, 223.000],
+  ["M9", 372.750, 227.000],
+  ["M9", 372.750, 231.000],
+  ["M9", 422.750, 219.000],
+  ["M9", 422.750, 223.000],
+  ["M9", 422.750, 227.000],
+  ["M9", 422.750, 231.000],
+  ["M9", 472.750, 219.000],
+  ["M9", 472.750, 223.000],
+  ["M9", 472.750, 227.000],
+  ["M9", 472.750, 231.000],
+  ["M9", 522.750, 219.000],
+  ["M9", 522.750, 223.000],
+  ["M9", 522.750, 227.000],
+  ["M9", 522.750, 231.000],
+  ["M9", 572.750, 219.000],
+  ["M9", 572.750, 223.000],
+  ["M9", 572.750, 227.000],
+  ["M9", 572.750, 231.000],
+  ["M9", 622.750, 219.000],
+  ["M9", 622.750, 223.000],
+  ["M9", 622.750, 227.000],
+  ["M9", 622.750, 231.000],
+  ["M9", 672.750, 219.000],
+  ["M9", 672.750, 223.000],
+  ["M9", 672.750, 227.000],
+  ["M9", 672.750, 231.000],
+  ["M9", 22.750, 269.000],
+  ["M9", 22.750, 273.000],
+  ["M9", 22.750, 277.000],
+  ["M9", 22.750, 281.000],
+  ["M9", 72.750, 269.000],
+  ["M9", 72.750, 273.000],
+  ["M9", 72.750, 277.000],
+  ["M9", 72.750, 281.000],
+  ["M9", 122.750, 269.000],
+  ["M9", 122.750, 273.000],
+  ["M9", 122.750, 277.000],
+  ["M9", 122.750, 281.000],
+  ["M9", 172.750, 269.000],
+  ["M9", 172.750, 273.000],
+  ["M9", 172.750, 277.000],
+  ["M9", 172.750, 281.000],
+  ["M9", 222.750, 269.000],
+  ["M9", 222.750, 273.000],
+  ["M9", 222.750, 277.000],
+  ["M9", 222.750, 281.000],
+  ["M9", 272.750, 269.000],
+  ["M9", 272.750, 273.000],
+  ["M9", 272.750, 277.000],
+  ["M9", 272.750, 281.000],
+  ["M9", 322.750, 269.000],
+  ["M9", 322.750, 273.000],
+  ["M9", 322.750, 277.000],
+  ["M9", 322.750, 281.000],
+  ["M9", 372.750, 269.000],
+  ["M9", 372.750, 273.000],
+  ["M9", 372.750, 277.000],
+  ["M9", 372.750, 281.000],
+  ["M9", 422.750, 269.000],
+  ["M9", 422.750, 273.000],
+  ["M9", 422.750, 277.000],
+  ["M9", 422.750, 281.000],
+  ["M9", 472.750, 269.000],
+  ["M9", 472.750, 273.000],
+  ["M9", 472.750, 277.000],
+  ["M9", 472.750, 281.000],
+  ["M9", 522.750, 269.000],
+  ["M9", 522.750, 273.000],
+  ["M9", 522.750, 277.000],
+  ["M9", 522.750, 281.000],
+  ["M9", 572.750, 269.000],
+  ["M9", 572.750, 273.000],
+  ["M9", 572.750, 277.000],
+  ["M9", 572.750, 281.000],
+  ["M9", 622.750, 269.000],
+  ["M9", 622.750, 273.000],
+  ["M9", 622.750, 277.000],
+  ["M9", 622.750, 281.000],
+  ["M9", 672.750, 269.000],
+  ["M9", 672.750, 273.000],
+  ["M9", 672.750, 277.000],
+  ["M9", 672.750, 281.000],
+  ["M9", 22.750, 319.000],
+  ["M9", 22.750, 323.000],
+  ["M9", 22.750, 327.000],
+  ["M9", 22.750, 331.000],
+  ["M9", 72.750, 319.000],
+  ["M9", 72.750, 323.000],
+  ["M9", 72.750, 327.000],
+  ["M9", 72.750, 331.000],
+  ["M9", 122.750, 319.000],
+  ["M9", 122.750, 323.000],
+  ["M9", 122.750, 327.000],
+  ["M9", 122.750, 331.000],
+  ["M9", 172.750, 319.000],
+  ["M9", 172.750, 323.000],
+  ["M9", 172.750, 327.000],
+  ["M9", 172.750, 331.000],
+  ["M9", 222.750, 319.000],
+  ["M9", 222.750, 323.000],
+  ["M9", 222.750, 327.000],
+  ["M9", 222.750, 331.000],
+  ["M9", 272.750, 319.000],
+  ["M9", 272.750, 323.000],
+  ["M9", 272.750, 327.000],
+  ["M9", 272.750, 331.000],
+  ["M9", 322.750, 319.000],
+  ["M9", 322.750, 323.000],
+  ["M9", 322.750, 327.000],
+  ["M9", 322.750, 331.000],
+  ["M9", 372.750, 319.000],
+  ["M9", 372.750, 323.000],
+  ["M9", 372.750, 327.000],
+  ["M9", 372.750, 331.000],
+  ["M9", 422.750, 319.000],
+  ["M9", 422.750, 323.000],
+  ["M9", 422.750, 327.000],
+  ["M9", 422.750, 331.000],
+  ["M9", 472.750, 319.000],
+  ["M9", 472.750, 323.000],
+  ["M9", 472.750, 327.000],
+  ["M9", 472.750, 331.000],
+  ["M9", 522.750, 319.000],
+  ["M9", 522.750, 323.000],
+  ["M9", 522.750, 327.000],
+  ["M9", 522.750, 331.000],
+  ["M9", 572.750, 319.000],
+  ["M9", 572.750, 323.000],
+  ["M9", 572.750, 327.000],
+  ["M9", 572.750, 331.000],
+  ["M9", 622.750, 319.000],
+  ["M9", 622.750, 323.000],
+  ["M9", 622.750, 327.000],
+  ["M9", 622.750, 331.000],
+  ["M9", 672.750, 319.000],
+  ["M9", 672.750, 323.000],
+  ["M9", 672.750, 327.000],
+  ["M9", 672.750, 331.000],
 ]
 sources.VSS = [
-  ["M9", 52.000, 44.000],
-  ["M9", 52.000, 48.000],
-  ["M9", 52.000, 52.000],
-  ["M9", 52.000, 56.000],
-  ["M9", 100.000, 44.000],
-  ["M9", 100.000, 48.000],
-  ["M9", 100.000, 52.000],
-  ["M9", 100.000, 56.000],
-  ["M9", 148.000, 44.000],
-  ["M9", 148.000, 48.000],
-  ["M9", 148.000, 52.000],
-  ["M9", 148.000, 56.000],
-  ["M9", 196.000, 44.000],
-  ["M9", 196.000, 48.000],
-  ["M9", 196.000, 52.000],
-  ["M9", 196.000, 56.000],
-  ["M9", 244.000, 44.000],
-  ["M9", 244.000, 48.000],
-  ["M9", 244.000, 52.000],
-  ["M9", 244.000, 56.000],
-  ["M9", 308.000, 44.000],
-  ["M9", 308.000, 48.000],
-  ["M9", 308.000, 52.000],
-  ["M9", 308.000, 56.000],
-  ["M9", 292.000, 44.000],
-  ["M9", 292.000, 48.000],
-  ["M9", 292.000, 52.000],
-  ["M9", 292.000, 56.000],
-  ["M9", 356.000, 44.000],
-  ["M9", 356.000, 48.000],
-  ["M9", 356.000, 52.000],
-  ["M9", 356.000, 56.000],
+  ["M9", 54.000, 44.000],
+  ["M9", 54.000, 48.000],
+  ["M9", 54.000, 52.000],
+  ["M9", 54.000, 56.000],
+  ["M9", 104.000, 44.000],
+  ["M9", 104.000, 48.000],
+  ["M9", 104.000, 52.000],
+  ["M9", 104.000, 56.000],
+  ["M9", 154.000, 44.000],
+  ["M9", 154.000, 48.000],
+  ["M9", 154.000, 52.000],
+  ["M9", 154.000, 56.000],
+  ["M9", 204.000, 44.000],
+  ["M9", 204.000, 48.000],
+  ["M9", 204.000, 52.000],
+  ["M9", 204.000, 56.000],
+  ["M9", 254.000, 44.000],
+  ["M9", 254.000, 48.000],
+  ["M9", 254.000, 52.000],
+  ["M9", 254.000, 56.000],
+  ["M9", 304.000, 44.000],
+  ["M9", 304.000, 48.000],
+  ["M9", 304.000, 52.000],
+  ["M9", 304.000, 56.000],
+  ["M9", 354.000, 44.000],
+  ["M9", 354.000, 48.000],
+  ["M9", 354.000, 52.000],
+  ["M9", 354.000, 56.000],
   ["M9", 404.000, 44.000],
   ["M9", 404.000, 48.000],
   ["M9", 404.000, 52.000],
   ["M9", 404.000, 56.000],
-  ["M9", 452.000, 44.000],
-  ["M9", 452.000, 48.000],
-  ["M9", 452.000, 52.000],
-  ["M9", 452.000, 56.000],
-  ["M9", 500.000, 44.000],
-  ["M9", 500.000, 48.000],
-  ["M9", 500.000, 52.000],
-  ["M9", 500.000, 56.000],
-  ["M9", 548.000, 44.000],
-  ["M9", 548.000, 48.000],
-  ["M9", 548.000, 52.000],
-  ["M9", 548.000, 56.000],
-  ["M9", 596.000, 44.000],
-  ["M9", 596.000, 48.000],
-  ["M9", 596.000, 52.000],
-  ["M9", 596.000, 56.000],
-  ["M9", 644.000, 44.000],
-  ["M9", 644.000, 48.000],
-  ["M9", 644.000, 52.000],
-  ["M9", 644.000, 56.000],
-  ["M9", 708.000, 44.000],
-  ["M9", 708.000, 48.000],
-  ["M9", 708.000, 52.000],
-  ["M9", 708.000, 56.000],
-  ["M9", 692.000, 44.000],
-  ["M9", 692.000, 48.000],
-  ["M9", 692.000, 52.000],
-  ["M9", 692.000, 56.000],
-  ["M9", 52.000, 94.000],
-  ["M9", 52.000, 98.000],
-  ["M9", 52.000, 102.000],
-  ["M9", 52.000, 106.000],
-  ["M9", 100.000, 94.000],
-  ["M9", 100.000, 98.000],
-  ["M9", 100.000, 102.000],
-  ["M9", 100.000, 106.000],
-  ["M9", 148.000, 94.000],
-  ["M9", 148.000, 98.000],
-  ["M9", 148.000, 102.000],
-  ["M9", 148.000, 106.000],
-  ["M9", 196.000, 94.000],
-  ["M9", 196.000, 98.000],
-  ["M9", 196.000, 102.000],
-  ["M9", 196.000, 106.000],
-  ["M9", 244.000, 94.000],
-  ["M9", 244.000, 98.000],
-  ["M9", 244.000, 102.000],
-  ["M9", 244.000, 106.000],
-  ["M9", 308.000, 94.000],
-  ["M9", 308.000, 98.000],
-  ["M9", 308.000, 102.000],
-  ["M9", 308.000, 106.000],
-  ["M9", 292.000, 94.000],
-  ["M9", 292.000, 98.000],
-  ["M9", 292.000, 102.000],
-  ["M9", 292.000, 106.000],
-  ["M9", 356.000, 94.000],
-  ["M9", 356.000, 98.000],
-  ["M9", 356.000, 102.000],
-  ["M9", 356.000, 106.000],
+  ["M9", 454.000, 44.000],
+  ["M9", 454.000, 48.000],
+  ["M9", 454.000, 52.000],
+  ["M9", 454.000, 56.000],
+  ["M9", 504.000, 44.000],
+  ["M9", 504.000, 48.000],
+  ["M9", 504.000, 52.000],
+  ["M9", 504.000, 56.000],
+  ["M9", 554.000, 44.000],
+  ["M9", 554.000, 48.000],
+  ["M9", 554.000, 52.000],
+  ["M9", 554.000, 56.000],
+  ["M9", 604.000, 44.000],
+  ["M9", 604.000, 48.000],
+  ["M9", 604.000, 52.000],
+  ["M9", 604.000, 56.000],
+  ["M9", 654.000, 44.000],
+  ["M9", 654.000, 48.000],
+  ["M9", 654.000, 52.000],
+  ["M9", 654.000, 56.000],
+  ["M9", 704.000, 44.000],
+  ["M9", 704.000, 48.000],
+  ["M9", 704.000, 52.000],
+  ["M9", 704.000, 56.000],
+  ["M9", 54.000, 94.000],
+  ["M9", 54.000, 98.000],
+  ["M9", 54.000, 102.000],
+  ["M9", 54.000, 106.000],
+  ["M9", 104.000, 94.000],
+  ["M9", 104.000, 98.000],
+  ["M9", 104.000, 102.000],
+  ["M9", 104.000, 106.000],
+  ["M9", 154.000, 94.000],
+  ["M9", 154.000, 98.000],
+  ["M9", 154.000, 102.000],
+  ["M9", 154.000, 106.000],
+  ["M9", 204.000, 94.000],
+  ["M9", 204.000, 98.000],
+  ["M9", 204.000, 102.000],
+  ["M9", 204.000, 106.000],
+  ["M9", 254.000, 94.000],
+  ["M9", 254.000, 98.000],
+  ["M9", 254.000, 102.000],
+  ["M9", 254.000, 106.000],
+  ["M9", 304.000, 94.000],
+  ["M9", 304.000, 98.000],
+  ["M9", 304.000, 102.000],
+  ["M9", 304.000, 106.000],
+  ["M9", 354.000, 94.000],
+  ["M9", 354.000, 98.000],
+  ["M9", 354.000, 102.000],
+  ["M9", 354.000, 106.000],
   ["M9", 404.000, 94.000],
   ["M9", 404.000, 98.000],
   ["M9", 404.000, 102.000],
   ["M9", 404.000, 106.000],
-  ["M9", 452.000, 94.000],
-  ["M9", 452.000, 98.000],
-  ["M9", 452.000, 102.000],
-  ["M9", 452.000, 106.000],
-  ["M9", 500.000, 94.000],
-  ["M9", 500.000, 98.000],
-  ["M9", 500.000, 102.000],
-  ["M9", 500.000, 106.000],
-  ["M9", 548.000, 94.000],
-  ["M9", 548.000, 98.000],
-  ["M9", 548.000, 102.000],
-  ["M9", 548.000, 106.000],
-  ["M9", 596.000, 94.000],
-  ["M9", 596.000, 98.000],
-  ["M9", 596.000, 102.000],
-  ["M9", 596.000, 106.000],
-  ["M9", 644.000, 94.000],
-  ["M9", 644.000, 98.000],
-  ["M9", 644.000, 102.000],
-  ["M9", 644.000, 106.000],
-  ["M9", 708.000, 94.000],
-  ["M9", 708.000, 98.000],
-  ["M9", 708.000, 102.000],
-  ["M9", 708.000, 106.000],
-  ["M9", 692.000, 94.000],
-  ["M9", 692.000, 98.000],
-  ["M9", 692.000, 102.000],
-  ["M9", 692.000, 106.000],
-  ["M9", 52.000, 144.000],
-  ["M9", 52.000, 148.000],
-  ["M9", 52.000, 152.000],
-  ["M9", 52.000, 156.000],
-  ["M9", 100.000, 144.000],
-  ["M9", 100.000, 148.000],
-  ["M9", 100.000, 152.000],
-  ["M9", 100.000, 156.000],
-  ["M9", 148.000, 144.000],
-  ["M9", 148.000, 148.000],
-  ["M9", 148.000, 152.000],
-  ["M9", 148.000, 156.000],
-  ["M9", 196.000, 144.000],
-  ["M9", 196.000, 148.000],
-  ["M9", 196.000, 152.000],
-  ["M9", 196.000, 156.000],
-  ["M9", 244.000, 144.000],
-  ["M9", 244.000, 148.000],
-  ["M9", 244.000, 152.000],
-  ["M9", 244.000, 156.000],
-  ["M9", 308.000, 144.000],
-  ["M9", 308.000, 148.000],
-  ["M9", 308.000, 152.000],
-  ["M9", 308.000, 156.000],
-  ["M9", 292.000, 144.000],
-  ["M9", 292.000, 148.000],
-  ["M9", 292.000, 152.000],
-  ["M9", 292.000, 156.000],
-  ["M9", 356.000, 144.000],
-  ["M9", 356.000, 148.000],
-  ["M9", 356.000, 152.000],
-  ["M9", 356.000, 156.000],
+  ["M9", 454.000, 94.000],
+  ["M9", 454.000, 98.000],
+  ["M9", 454.000, 102.000],
+  ["M9", 454.000, 106.000],
+  ["M9", 504.000, 94.000],
+  ["M9", 504.000, 98.000],
+  ["M9", 504.000, 102.000],
+  ["M9", 504.000, 106.000],
+  ["M9", 554.000, 94.000],
+  ["M9", 554.000, 98.000],
+  ["M9", 554.000, 102.000],
+  ["M9", 554.000, 106.000],
+  ["M9", 604.000, 94.000],
+  ["M9", 604.000, 98.000],
+  ["M9", 604.000, 102.000],
+  ["M9", 604.000, 106.000],
+  ["M9", 654.000, 94.000],
+  ["M9", 654.000, 98.000],
+  ["M9", 654.000, 102.000],
+  ["M9", 654.000, 106.000],
+  ["M9", 704.000, 94.000],
+  ["M9", 704.000, 98.000],
+  ["M9", 704.000, 102.000],
+  ["M9", 704.000, 106.000],
+  ["M9", 54.000, 144.000],
+  ["M9", 54.000, 148.000],
+  ["M9", 54.000, 152.000],
+  ["M9", 54.000, 156.000],
+  ["M9", 104.000, 144.000],
+  ["M9", 104.000, 148.000],
+  ["M9", 104.000, 152.000],
+  ["M9", 104.000, 156.000],
+  ["M9", 154.000, 144.000],
+  ["M9", 154.000, 148.000],
+  ["M9", 154.000, 152.000],
+  ["M9", 154.000, 156.000],
+  ["M9", 204.000, 144.000],
+  ["M9", 204.000, 148.000],
+  ["M9", 204.000, 152.000],
+  ["M9", 204.000, 156.000],
+  ["M9", 254.000, 144.000],
+  ["M9", 254.000, 148.000],
+  ["M9", 254.000, 152.000],
+  ["M9", 254.000, 156.000],
+  ["M9", 304.000, 144.000],
+  ["M9", 304.000, 148.000],
+  ["M9", 304.000, 152.000],
+  ["M9", 304.000, 156.000],
+  ["M9", 354.000, 144.000],
+  ["M9", 354.000, 148.000],
+  ["M9", 354.000, 152.000],
+  ["M9", 354.000, 156.000],
   ["M9", 404.000, 144.000],
   ["M9", 404.000, 148.000],
   ["M9", 404.000, 152.000],
   ["M9", 404.000, 156.000],
-  ["M9", 452.000, 144.000],
-  ["M9", 452.000, 148.000],
-  ["M9", 452.000, 152.000],
-  ["M9", 452.000, 156.000],
-  ["M9", 500.000, 144.000],
-  ["M9", 500.000, 148.000],
-  ["M9", 500.000, 152.000],
-  ["M9", 500.000, 156.000],
-  ["M9", 548.000, 144.000],
-  ["M9", 548.000, 148.000],
-  ["M9", 548.000, 152.000],
-  ["M9", 548.000, 156.000],
-  ["M9", 596.000, 144.000],
-  ["M9", 596.000, 148.000],
-  ["M9", 596.000, 152.000],
-  ["M9", 596.000, 156.000],
-  ["M9", 644.000, 144.000],
-  ["M9", 644.000, 148.000],
-  ["M9", 644.000, 152.000],
-  ["M9", 644.000, 156.000],
-  ["M9", 708.000, 144.000],
-  ["M9", 708.000, 148.000],
-  ["M9", 708.000, 152.000],
-  ["M9", 708.000, 156.000],
-  ["M9", 692.000, 144.000],
-  ["M9", 692.000, 148.000],
-  ["M9", 692.000, 152.000],
-  ["M9", 692.000, 156.000],
-  ["M9", 52.000, 194.000],
-  ["M9", 52.000, 198.000],
-  ["M9", 52.000, 202.000],
-  ["M9", 52.000, 206.000],
-  ["M9", 100.000, 194.000],
-  ["M9", 100.000, 198.000],
-  ["M9", 100.000, 202.000],
-  ["M9", 100.000, 206.000],
-  ["M9", 148.000, 194.000],
-  ["M9", 148.000, 198.000],
-  ["M9", 148.000, 202.000],
-  ["M9", 148.000, 206.000],
-  ["M9", 196.000, 194.000],
-  ["M9", 196.000, 198.000],
-  ["M9", 196.000, 202.000],
-  ["M9", 196.000, 206.000],
-  ["M9", 244.000, 194.000],
-  ["M9", 244.000, 198.000],
-  ["M9", 244.000, 202.000],
-  ["M9", 244.000, 206.000],
-  ["M9", 308.000, 194.000],
-  ["M9", 308.000, 198.000],
-  ["M9", 308.000, 202.000],
-  ["M9", 308.000, 206.000],
-  ["M9", 292.000, 194.000],
-  ["M9", 292.000, 198.000],
-  ["M9", 292.000, 202.000],
-  ["M9", 292.000, 206.000],
-  ["M9", 356.000, 194.000],
-  ["M9", 356.000, 198.000],
-  ["M9", 356.000, 202.000],
-  ["M9", 356.000, 206.000],
+  ["M9", 454.000, 144.000],
+  ["M9", 454.000, 148.000],
+  ["M9", 454.000, 152.000],
+  ["M9", 454.000, 156.000],
+  ["M9", 504.000, 144.000],
+  ["M9", 504.000, 148.000],
+  ["M9", 504.000, 152.000],
+  ["M9", 504.000, 156.000],
+  ["M9", 554.000, 144.000],
+  ["M9", 554.000, 148.000],
+  ["M9", 554.000, 152.000],
+  ["M9", 554.000, 156.000],
+  ["M9", 604.000, 144.000],
+  ["M9", 604.000, 148.000],
+  ["M9", 604.000, 152.000],
+  ["M9", 604.000, 156.000],
+  ["M9", 654.000, 144.000],
+  ["M9", 654.000, 148.000],
+  ["M9", 654.000, 152.000],
+  ["M9", 654.000, 156.000],
+  ["M9", 704.000, 144.000],
+  ["M9", 704.000, 148.000],
+  ["M9", 704.000, 152.000],
+  ["M9", 704.000, 156.000],
+  ["M9", 54.000, 194.000],
+  ["M9", 54.000, 198.000],
+  ["M9", 54.000, 202.000],
+  ["M9", 54.000, 206.000],
+  ["M9", 104.000, 194.000],
+  ["M9", 104.000, 198.000],
+  ["M9", 104.000, 202.000],
+  ["M9", 104.000, 206.000],
+  ["M9", 154.000, 194.000],
+  ["M9", 154.000, 198.000],
+  ["M9", 154.000, 202.000],
+  ["M9", 154.000, 206.000],
+  ["M9", 204.000, 194.000],
+  ["M9", 204.000, 198.000],
+  ["M9", 204.000, 202.000],
+  ["M9", 204.000, 206.000],
+  ["M9", 254.000, 194.000],
+  ["M9", 254.000, 198.000],
+  ["M9", 254.000, 202.000],
+  ["M9", 254.000, 206.000],
+  ["M9", 304.000, 194.000],
+  ["M9", 304.000, 198.000],
+  ["M9", 304.000, 202.000],
+  ["M9", 304.000, 206.000],
+  ["M9", 354.000, 194.000],
+  ["M9", 354.000, 198.000],
+  ["M9", 354.000, 202.000],
+  ["M9", 354.000, 206.000],
   ["M9", 404.000, 194.000],
   ["M9", 404.000, 198.000],
   ["M9", 404.000, 202.000],
   ["M9", 404.000, 206.000],
-  ["M9", 452.000, 194.000],
-  ["M9", 452.000, 198.000],
-  ["M9", 452.000, 202.000],
-  ["M9", 452.000, 206.000],
-  ["M9", 500.000, 194.000],
-  ["M9", 500.000, 198.000],
-  ["M9", 500.000, 202.000],
-  ["M9", 500.000, 206.000],
-  ["M9", 548.000, 194.000],
-  ["M9", 548.000, 198.000],
-  ["M9", 548.000, 202.000],
-  ["M9", 548.000, 206.000],
-  ["M9", 596.000, 194.000],
-  ["M9", 596.000, 198.000],
-  ["M9", 596.000, 202.000],
-  ["M9", 596.000, 206.000],
-  ["M9", 644.000, 194.000],
-  ["M9", 644.000, 198.000],
-  ["M9", 644.000, 202.000],
-  ["M9", 644.000, 206.000],
-  ["M9", 708.000, 194.000],
-  ["M9", 708.000, 198.000],
-  ["M9", 708.000, 202.000],
-  ["M9", 708.000, 206.000],
-  ["M9", 692.000, 194.000],
-  ["M9", 692.000, 198.000],
-  ["M9", 692.000, 202.000],
-  ["M9", 692.000, 206.000],
-  ["M9", 52.000, 244.000],
-  ["M9", 52.000, 248.000],
-  ["M9", 52.000, 252.000],
-  ["M9", 52.000, 256.000],
-  ["M9", 100.000, 244.000],
-  ["M9", 100.000, 248.000],
-  ["M9", 100.000, 252.000],
-  ["M9", 100.000, 256.000],
-  ["M9", 148.000, 244.000],
-  ["M9", 148.000, 248.000],
-  ["M9", 148.000, 252.000],
-  ["M9", 148.000, 256.000],
-  ["M9", 196.000, 244.000],
-  ["M9", 196.000, 248.000],
-  ["M9", 196.000, 252.000],
-  ["M9", 196.000, 256.000],
-  ["M9", 244.000, 244.000],
-  ["M9", 244.000, 248.000],
-  ["M9", 244.000, 252.000],
-  ["M9", 244.000, 256.000],
-  ["M9", 308.000, 244.000],
-  ["M9", 308.000, 248.000],
-  ["M9", 308.000, 252.000],
-  ["M9", 308.000, 256.000],
-  ["M9", 292.000, 244.000],
-  ["M9", 292.000, 248.000],
-  ["M9", 292.000, 252.000],
-  ["M9", 292.000, 256.000],
-  ["M9", 356.000, 244.000],
-  ["M9", 356.000, 248.000],
-  ["M9", 356.000, 252.000],
-  ["M9", 356.000, 256.000],
+  ["M9", 454.000, 194.000],
+  ["M9", 454.000, 198.000],
+  ["M9", 454.000, 202.000],
+  ["M9", 454.000, 206.000],
+  ["M9", 504.000, 194.000],
+  ["M9", 504.000, 198.000],
+  ["M9", 504.000, 202.000],
+  ["M9", 504.000, 206.000],
+  ["M9", 554.000, 194.000],
+  ["M9", 554.000, 198.000],
+  ["M9", 554.000, 202.000],
+  ["M9", 554.000, 206.000],
+  ["M9", 604.000, 194.000],
+  ["M9", 604.000, 198.000],
+  ["M9", 604.000, 202.000],
+  ["M9", 604.000, 206.000],
+  ["M9", 654.000, 194.000],
+  ["M9", 654.000, 198.000],
+  ["M9", 654.000, 202.000],
+  ["M9", 654.000, 206.000],
+  ["M9", 704.000, 194.000],
+  ["M9", 704.000, 198.000],
+  ["M9", 704.000, 202.000],
+  ["M9", 704.000, 206.000],
+  ["M9", 54.000, 244.000],
+  ["M9", 54.000, 248.000],
+  ["M9", 54.000, 252.000],
+  ["M9", 54.000, 256.000],
+  ["M9", 104.000, 244.000],
+  ["M9", 104.000, 248.000],
+  ["M9", 104.000, 252.000],
+  ["M9", 104.000, 256.000],
+  ["M9", 154.000, 244.000],
+  ["M9", 154.000, 248.000],
+  ["M9", 154.000, 252.000],
+  ["M9", 154.000, 256.000],
+  ["M9", 204.000, 244.000],
+  ["M9", 204.000, 248.000],
+  ["M9", 204.000, 252.000],
+  ["M9", 204.000, 256.000],
+  ["M9", 254.000, 244.000],
+  ["M9", 254.000, 248.000],
+  ["M9", 254.000, 252.000],
+  ["M9", 254.000, 256.000],
+  ["M9", 304.000, 244.000],
+  ["M9", 304.000, 248.000],
+  ["M9", 304.000, 252.000],
+  ["M9", 304.000, 256.000],
+  ["M9", 354.000, 244.000],
+  ["M9", 354.000, 248.000],
+  ["M9", 354.000, 252.000],
+  ["M9", 354.000, 256.000],
   ["M9", 404.000, 244.000],
   ["M9", 404.000, 248.000],
   ["M9", 404.000, 252.000],
   ["M9", 404.000, 256.000],
-  ["M9", 452.000, 244.000],
-  ["M9", 452.000, 248.000],
-  ["M9", 452.000, 252.000],
-  ["M9", 452.000, 256.000],
-  ["M9", 500.000, 244.000],
-  ["M9", 500.000, 248.000],
-  ["M9", 500.000, 252.000],
-  ["M9", 500.000, 256.000],
-  ["M9", 548.000, 244.000],
-  ["M9", 548.000, 248.000],
-  ["M9", 548.000, 252.000],
-  ["M9", 548.000, 256.000],
-  ["M9", 596.000, 244.000],
-  ["M9", 596.000, 248.000],
-  ["M9", 596.000, 252.000],
-  ["M9", 596.000, 256.000],
-  ["M9", 644.000, 244.000],
-  ["M9", 644.000, 248.000],
-  ["M9", 644.000, 252.000],
-  ["M9", 644.000, 256.000],
-  ["M9", 708.000, 244.000],
-  ["M9", 708.000, 248.000],
-  ["M9", 708.000, 252.000],
-  ["M9", 708.000, 256.000],
-  ["M9", 692.000, 244.000],
-  ["M9", 692.000, 248.000],
-  ["M9", 692.000, 252.000],
-  ["M9", 692.000, 256.000],
-  ["M9", 52.000, 294.000],
-  ["M9", 52.000, 298.000],
-  ["M9", 52.000, 302.000],
-  ["M9", 52.000, 306.000],
-  ["M9", 100.000, 294.000],
-  ["M9", 100.000, 298.000],
-  ["M9", 100.000, 302.000],
-  ["M9", 100.000, 306.000],
-  ["M9", 148.000, 294.000],
-  ["M9", 148.000, 298.000],
-  ["M9", 148.000, 302.000],
-  ["M9", 148.000, 306.000],
-  ["M9", 196.000, 294.000],
-  ["M9", 196.000, 298.000],
-  ["M9", 196.000, 302.000],
-  ["M9", 196.000, 306.000],
-  ["M9", 244.000, 294.000],
-  ["M9", 244.000, 298.000],
-  ["M9", 244.000, 302.000],
-  ["M9", 244.000, 306.000],
-  ["M9", 308.000, 294.000],
-  ["M9", 308.000, 298.000],
-  ["M9", 308.000, 302.000],
-  ["M9", 308.000, 306.000],
-  ["M9", 292.000, 294.000],
-  ["M9", 292.000, 298.000],
-  ["M9", 292.000, 302.000],
-  ["M9", 292.000, 306.000],
-  ["M9", 356.000, 294.000],
-  ["M9", 356.000, 298.000],
-  ["M9", 356.000, 302.000],
-  ["M9", 356.000, 306.000],
+  ["M9", 454.000, 244.000],
+  ["M9", 454.000, 248.000],
+  ["M9", 454.000, 252.000],
+  ["M9", 454.000, 256.000],
+  ["M9", 504.000, 244.000],
+  ["M9", 504.000, 248.000],
+  ["M9", 504.000, 252.000],
+  ["M9", 504.000, 256.000],
+  ["M9", 554.000, 244.000],
+  ["M9", 554.000, 248.000],
+  ["M9", 554.000, 252.000],
+  ["M9", 554.000, 256.000],
+  ["M9", 604.000, 244.000],
+  ["M9", 604.000, 248.000],
+  ["M9", 604.000, 252.000],
+  ["M9", 604.000, 256.000],
+  ["M9", 654.000, 244.000],
+  ["M9", 654.000, 248.000],
+  ["M9", 654.000, 252.000],
+  ["M9", 654.000, 256.000],
+  ["M9", 704.000, 244.000],
+  ["M9", 704.000, 248.000],
+  ["M9", 704.000, 252.000],
+  ["M9", 704.000, 256.000],
+  ["M9", 54.000, 294.000],
+  ["M9", 54.000, 298.000],
+  ["M9", 54.000, 302.000],
+  ["M9", 54.000, 306.000],
+  ["M9", 104.000, 294.000],
+  ["M9", 104.000, 298.000],
+  ["M9", 104.000, 302.000],
+  ["M9", 104.000, 306.000],
+  ["M9", 154.000, 294.000],
+  ["M9", 154.000, 298.000],
+  ["M9", 154.000, 302.000],
+  ["M9", 154.000, 306.000],
+  ["M9", 204.000, 294.000],
+  ["M9", 204.000, 298.000],
+  ["M9", 204.000, 302.000],
+  ["M9", 204.000, 306.000],
+  ["M9", 254.000, 294.000],
+  ["M9", 254.000, 298.000],
+  ["M9", 254.000, 302.000],
+  ["M9", 254.000, 306.000],
+  ["M9", 304.000, 294.000],
+  ["M9", 304.000, 298.000],
+  ["M9", 304.000, 302.000],
+  ["M9", 304.000, 306.000],
+  ["M9", 354.000, 294.000],
+  ["M9", 354.000, 298.000],
+  ["M9", 354.000, 302.000],
+  ["M9", 354.000, 306.000],
   ["M9", 404.000, 294.000],
   ["M9", 404.000, 298.000],
   ["M9", 404.000, 302.000],
   ["M9", 404.000, 306.000],
-  ["M9", 452.000, 294.000],
-  ["M9", 452.000, 298.000],
-  ["M9", 452.000, 302.000],
-  ["M9", 452.000, 306.000],
-  ["M9", 500.000, 294.000],
-  ["M9", 500.000, 298.000],
-  ["M9", 500.000, 302.000],
-  ["M9", 500.000, 306.000],
-  ["M9", 548.000, 294.000],
-  ["M9", 548.000, 298.000],
-  ["M9", 548.000, 302.000],
-  ["M9", 548.000, 306.000],
-  ["M9", 596.000, 294.000],
-  ["M9", 596.000, 298.000],
-  ["M9", 596.000, 302.000],
-  ["M9", 596.000, 306.000],
-  ["M9", 644.000, 294.000],
-  ["M9", 644.000, 298.000],
-  ["M9", 644.000, 302.000],
-  ["M9", 644.000, 306.000],
-  ["M9", 708.000, 294.000],
-  ["M9", 708.000, 298.000],
-  ["M9", 708.000, 302.000],
-  ["M9", 708.000, 306.000],
-  ["M9", 692.000, 294.000],
-  ["M9", 692.000, 298.000],
-  ["M9", 692.000, 302.000],
-  ["M9", 692.000, 306.000],
-  ["M9", 52.000, 344.000],
-  ["M9", 52.000, 348.000],
-  ["M9", 52.000, 352.000],
-  ["M9", 52.000, 356.000],
-  ["M9", 100.000, 344.000],
-  ["M9", 100.000, 348.000],
-  ["M9", 100.000, 352.000],
-  ["M9", 100.000, 356.000],
-  ["M9", 148.000, 344.000],
-  ["M9", 148.000, 348.000],
-  ["M9", 148.000, 352.000],
-  ["M9", 148.000, 356.000],
-  ["M9", 196.000, 344.000],
-  ["M9", 196.000, 348.000],
-  ["M9", 196.000, 352.000],
-  ["M9", 196.000, 356.000],
-  ["M9", 244.000, 344.000],
-  ["M9", 244.000, 348.000],
-  ["M9", 244.000, 352.000],
-  ["M9", 244.000, 356.000],
-  ["M9", 308.000, 344.000],
-  ["M9", 308.000, 348.000],
-  ["M9", 308.000, 352.000],
-  ["M9", 308.000, 356.000],
-  ["M9", 292.000, 344.000],
-  ["M9", 292.000, 348.000],
-  ["M9", 292.000, 352.000],
-  ["M9", 292.000, 356.000],
-  ["M9", 356.000, 344.000],
-  ["M9", 356.000, 348.000],
-  ["M9", 356.000, 352.000],
-  ["M9", 356.000, 356.000],
+  ["M9", 454.000, 294.000],
+  ["M9", 454.000, 298.000],
+  ["M9", 454.000, 302.000],
+  ["M9", 454.000, 306.000],
+  ["M9", 504.000, 294.000],
+  ["M9", 504.000, 298.000],
+  ["M9", 504.000, 302.000],
+  ["M9", 504.000, 306.000],
+  ["M9", 554.000, 294.000],
+  ["M9", 554.000, 298.000],
+  ["M9", 554.000, 302.000],
+  ["M9", 554.000, 306.000],
+  ["M9", 604.000, 294.000],
+  ["M9", 604.000, 298.000],
+  ["M9", 604.000, 302.000],
+  ["M9", 604.000, 306.000],
+  ["M9", 654.000, 294.000],
+  ["M9", 654.000, 298.000],
+  ["M9", 654.000, 302.000],
+  ["M9", 654.000, 306.000],
+  ["M9", 704.000, 294.000],
+  ["M9", 704.000, 298.000],
+  ["M9", 704.000, 302.000],
+  ["M9", 704.000, 306.000],
+  ["M9", 54.000, 344.000],
+  ["M9", 54.000, 348.000],
+  ["M9", 54.000, 352.000],
+  ["M9", 54.000, 356.000],
+  ["M9", 104.000, 344.000],
+  ["M9", 104.000, 348.000],
+  ["M9", 104.000, 352.000],
+  ["M9", 104.000, 356.000],
+  ["M9", 154.000, 344.000],
+  ["M9", 154.000, 348.000],
+  ["M9", 154.000, 352.000],
+  ["M9", 154.000, 356.000],
+  ["M9", 204.000, 344.000],
+  ["M9", 204.000, 348.000],
+  ["M9", 204.000, 352.000],
+  ["M9", 204.000, 356.000],
+  ["M9", 254.000, 344.000],
+  ["M9", 254.000, 348.000],
+  ["M9", 254.000, 352.000],
+  ["M9", 254.000, 356.000],
+  ["M9", 304.000, 344.000],
+  ["M9", 304.000, 348.000],
+  ["M9", 304.000, 352.000],
+  ["M9", 304.000, 356.000],
+  ["M9", 354.000, 344.000],
+  ["M9", 354.000, 348.000],
+  ["M9", 354.000, 352.000],
+  ["M9", 354.000, 356.000],
   ["M9", 404.000, 344.000],
   ["M9", 404.000, 348.000],
   ["M9", 404.000, 352.000],
   ["M9", 404.000, 356.000],
-  ["M9", 452.000, 344.000],
-  ["M9", 452.000, 348.000],
-  ["M9", 452.000, 352.000],
-  ["M9", 452.000, 356.000],
-  ["M9", 500.000, 344.000],
-  ["M9", 500.000, 348.000],
-  ["M9", 500.000, 352.000],
-  ["M9", 500.000, 356.000],
-  ["M9", 548.000, 344.000],
-  ["M9", 548.000, 348.000],
-  ["M9", 548.000, 352.000],
-  ["M9", 548.000, 356.000],
-  ["M9", 596.000, 344.000],
-  ["M9", 596.000, 348.000],
-  ["M9", 596.000, 352.000],
-  ["M9", 596.000, 356.000],
-  ["M9", 644.000, 344.000],
-  ["M9", 644.000, 348.000],
-  ["M9", 644.000, 352.000],
-  ["M9", 644.000, 356.000],
-  ["M9", 708.000, 344.000],
-  ["M9", 708.000, 348.000],
-  ["M9", 708.000, 352.000],
-  ["M9", 708.000, 356.000],
-  ["M9", 692.000, 344.000],
-  ["M9", 692.000, 348.000],
-  ["M9", 692.000, 352.000],
-  ["M9", 692.000, 356.000],
+  ["M9", 454.000, 344.000],
+  ["M9", 454.000, 348.000],
+  ["M9", 454.000, 352.000],
+  ["M9", 454.000, 356.000],
+  ["M9", 504.000, 344.000],
+  ["M9", 504.000, 348.000],
+  ["M9", 504.000, 352.000],
+  ["M9", 504.000, 356.000],
+  ["M9", 554.000, 344.000],
+  ["M9", 554.000, 348.000],
+  ["M9", 554.000, 352.000],
+  ["M9", 554.000, 356.000],
+  ["M9", 604.000, 344.000],
+  ["M9", 604.000, 348.000],
+  ["M9", 604.000, 352.000],
+  ["M9", 604.000, 356.000],
+  ["M9", 654.000, 344.000],
+  ["M9", 654.000, 348.000],
+  ["M9", 654.000, 352.000],
+  ["M9", 654.000, 356.000],
+  ["M9", 704.000, 344.000],
+  ["M9", 704.000, 348.000],
+  ["M9", 704.000, 352.000],
+  ["M9", 704.000, 356.000],
 ]

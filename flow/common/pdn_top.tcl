@@ -12,8 +12,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 16.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 16.0 -offset 4.0
+# M8 stays at the layer's maximum width of 2 um, offset so that no strap crosses a partition's halo edge, where
+# the M7 strap vias would stand against the stacks of the M5 columns. M9 straps on a 12.5 um pitch put one of each
+# rail under every 16 um bump.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 2.2
+add_pdn_stripe -grid core -layer M9 -width 4.5 -spacing 1.75 -pitch 12.5 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
@@ -21,9 +24,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Partitions: M7 straps over them join their M6 supply pins to the M8 mesh
 # M6 pins and M8 straps run the same way and meet only by chance, so the M7 straps cross both. The V6 arrays
-# take a pitch of 0.34 by 0.08 um, since the default pitch breaks the via spacing rule.
+# take a pitch of 0.34 by 0.08 um, since the default pitch breaks the via spacing rule. M7 is capped at 0.544 um
+# wide, so the straps come dense instead. The drop analysis draws a partition's current at its centre column: the
+# offset puts a VDD and a VSS strap either side of it, 0.544 um off.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells ctx_engine -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.544 -pitch 2.7 -offset 2.21
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid partitions -layers {M7 M8}
 

@@ -12,7 +12,7 @@ one timer wheel per port, the arbitration, the APB registers and a three-stage
 
 ![Routed top level](doc/images/amesbury_sem_layout.png)
 
-The picture is the routed top of run R04 (`runs/`, commit 64d9fc7), written by
+The picture is the routed top of run R05 (`runs/`), written by
 `make amesbury_sem-layout-picture`: the four partitions on the south edge, the
 lookup SRAMs at the middle, a timer wheel above each partition and the capture
 corridor above the row. `doc/images/` also holds the routed partition and both
@@ -21,9 +21,11 @@ placed levels.
 ## Status
 
 The design is **not signed off**. Both levels are routed to GDS. The
-partition's whole sign-off run ended `SIGNOFF OPEN`, and the top's run showed
-the IR drop over its limit. Figures come from the runs named, on commits
-cce690f (partition, R03) and 64d9fc7 (top, R04).
+partition's whole sign-off run ended `SIGNOFF OPEN`; the top's run (R04) was
+stopped before its decks finished, and its grid was then rebuilt (R05).
+Figures come from the runs named, on commits
+cce690f (partition, R03), 64d9fc7 (top, R04) and the grid commit
+of R05 (`runs/index.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -35,7 +37,7 @@ cce690f (partition, R03) and 64d9fc7 (top, R04).
 | Partition utilization | 53% | 52.9% routed | R03 |
 | Channels and south strip | at most 12 um | 10.04 um, 8.10 um | `checks-figures` |
 | SLVT share of cells | at most 32% | partition 1.3%, top 1.0% | `checks-figures` |
-| Static IR drop per rail | partition 0.8%, top 1.7%, 2.5% in all | 0.35%, **3.06% VDD / 3.20% VSS**, 3.41% in all | R03, R04 |
+| Static IR drop per rail | partition 0.8%, top 1.7%, 2.5% in all | 0.35%, 1.10% (worst rail), 1.45% in all | R03, R05 |
 | Partition port budgets in all four placements | met | **999 misses at SS** | `checks-budgets`, R04 |
 | Partition cells (synthesis) | planned 28,000, ceiling 56,000 | 34,707 | R03 |
 | Top own cells (synthesis) | planned 17,000, ceiling 34,000 | 19,030 | synthesis at e1f5acc |
@@ -57,8 +59,10 @@ The routed partition's utilization is 52.9% (R03).
 
 Every open sign-off item stands in `signoff/pending` with its figure:
 
-- The top's IR drop, 3.06% on VDD and 3.20% on VSS against 1.7%. The grid
-  into the partitions needs denser M7 and wider M8/M9 straps.
+- The top's grid was changed after R04 (R05): its IR drop now passes, but the
+  rest of the top's whole sign-off run, the flat timing and the bus plan have
+  not been run again on that layout, so `make checks-busplan` will report its
+  changed repeater counts until the plan is measured again.
 - The partition's port budgets miss in the flat timing (streams at up to
   618 ps against 560, `cmd_valid` and `rsp_ready` over 600).
 - The top's `drc`, `levels`, `goals` and `faults` did not finish in R04. Its
