@@ -62,7 +62,7 @@ cells plus macros over the core. Each run has a record beside this file.
      - 47%
    * - R05
      - ``amesbury_sem``
-     - grid change
+     - 78f585a
      - sign-off ir, routing
      - +0.118
      - 0
