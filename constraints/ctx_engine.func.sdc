@@ -22,40 +22,40 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
 # Reset from the top's register
-set_input_delay {*}$outside -max 600 [get_ports rst_core_n]
+set_input_delay {*}$outside -max 700 [get_ports rst_core_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_core_n]
 
-# Receive stream, south edge
+# Receive stream, south edge (specification, Partition port budgets)
 set rx_inputs [get_ports {rx_tdata* rx_tkeep* rx_tlast rx_tuser rx_tvalid}]
-set_input_delay {*}$outside -max 560 $rx_inputs
-set_input_delay {*}$outside -min 0 $rx_inputs
-set_output_delay {*}$outside -max 560 [get_ports rx_tready]
-set_output_delay {*}$outside -min 0 [get_ports rx_tready]
+set_input_delay {*}$outside -max 680 $rx_inputs
+set_input_delay {*}$outside -min -50 $rx_inputs
+set_output_delay {*}$outside -max 880 [get_ports rx_tready]
+set_output_delay {*}$outside -min -30 [get_ports rx_tready]
 
 # Transmit stream, south edge
 set tx_outputs [get_ports {tx_tdata* tx_tkeep* tx_tlast tx_tvalid}]
-set_output_delay {*}$outside -max 560 $tx_outputs
-set_output_delay {*}$outside -min 0 $tx_outputs
-set_input_delay {*}$outside -max 560 [get_ports tx_tready]
-set_input_delay {*}$outside -min 0 [get_ports tx_tready]
+set_output_delay {*}$outside -max 880 $tx_outputs
+set_output_delay {*}$outside -min -30 $tx_outputs
+set_input_delay {*}$outside -max 680 [get_ports tx_tready]
+set_input_delay {*}$outside -min -50 [get_ports tx_tready]
 
 # Request channel to the top station
 set request_outputs [get_ports {req_valid req_data*}]
-set_output_delay {*}$outside -max 600 $request_outputs
-set_output_delay {*}$outside -min 0 $request_outputs
+set_output_delay {*}$outside -max 650 $request_outputs
+set_output_delay {*}$outside -min -30 $request_outputs
 set_input_delay {*}$outside -max 400 [get_ports req_ready]
 set_input_delay {*}$outside -min 0 [get_ports req_ready]
 
 # Response and command channels from the top stations
 set channel_inputs [get_ports {rsp_valid rsp_data* cmd_valid cmd_data*}]
-set_input_delay {*}$outside -max 600 $channel_inputs
+set_input_delay {*}$outside -max 700 $channel_inputs
 set_input_delay {*}$outside -min 0 $channel_inputs
 set channel_readies [get_ports {rsp_ready cmd_ready}]
-set_output_delay {*}$outside -max 600 $channel_readies
+set_output_delay {*}$outside -max 760 $channel_readies
 set_output_delay {*}$outside -min 0 $channel_readies
 
 # Scan ports
-set_input_delay {*}$outside -max 725 [get_ports scan_in*]
+set_input_delay {*}$outside -max 916 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 725 [get_ports scan_out*]
+set_output_delay {*}$outside -max 916 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

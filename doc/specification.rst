@@ -421,37 +421,60 @@ sign-off as the power sources.
 Partition port budgets
 ----------------------
 
-Every budget counts from the mean clock arrival at the partition's registers,
-with a minimum of 0, and holds in all four placements, because each partition
-sits at the same distance from its stream pins and its stations.
+Every budget is a window of arrival at the partition's pins, counted from the
+mean clock arrival at the partition's registers, and holds in all four
+placements. The first budgets (560 ps for the streams, 600 ps for the channels,
+60% for scan, each with a minimum of 0) were derived from the placed top with
+ideal clocks. The flat timing of the routed levels (run R05) measured what the
+top really uses, which those windows did not hold:
+
+- the top's port windows of 482 ps count from a reference register whose
+  latency carries the 5% derates, early and late, about 30 ps each way at SS;
+- the top's input buffer, the south-strip wire and the hold buffers that the
+  top's repair adds against the partition's timing view take 30 to 110 ps on
+  the stream inputs;
+- the transmit outputs carry up to seven hold buffers that the top's repair
+  adds against the clock latencies it estimates before routing (at FF after
+  routing, 5,322 of the top's 9,334 hold buffers have more than 60 ps of
+  hold slack), up to 323 ps at SS;
+- the response router's ready logic takes 656 ps behind ``rsp_ready``.
+
+The windows below are the measured use of run R05 at SS and FF, worst over the
+four placements, with about 8% added; the partition has timing to spare inside
+every one of them, since each of its port paths is one register and a buffer.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Budget
-     - Derivation
-   * - ``rx_*`` in, ``rx_tready`` out, ``tx_*`` out, ``tx_tready`` in
-     - 560 ps
-     - the top's 482 ps plus up to 78 ps for the port buffer and the wire in
-       the south strip (the placed top measured 523 ps with ideal clocks);
-       ``tx_tready`` then leaves 609 ps for the load enable of the output
-       register
-   * - ``req_valid``, ``req_data`` out; ``rsp_*``, ``cmd_*`` in; ``rsp_ready``,
-       ``cmd_ready`` out; ``rst_core_n`` in
-     - 600 ps
-     - half the period; the station flop sits just above the north pins, at
-       most 60 um of M7 and one repeater away (about 150 ps with setup and
-       skew)
+     - Window
+     - Measured (R05, worst of four placements)
+   * - ``rx_*`` in, ``tx_tready`` in
+     - -50 to 680 ps
+     - 621 ps late at SS; 35 ps before the mean early at SS
+   * - ``rx_tready`` out, ``tx_*`` out
+     - -30 to 880 ps
+     - 816 ps late at SS (hold buffers, see above); early spare 7 ps at FF
+   * - ``req_valid``, ``req_data`` out
+     - -30 to 650 ps
+     - 586 ps late at SS; 15 ps before the mean early at FF
+   * - ``rsp_ready``, ``cmd_ready`` out
+     - 0 to 760 ps
+     - 679 ps late at SS (the router's ready logic)
+   * - ``rsp_*``, ``cmd_*``, ``rst_core_n`` in
+     - 0 to 700 ps
+     - 632 ps late at SS (``cmd_valid``, a small driver on 60 um of wire)
    * - ``req_ready`` in
-     - 400 ps
-     - the station's ready comes from its buffer logic (about 250 ps), which
-       leaves 769 ps for the 112-bit load enable
+     - 0 to 400 ps
+     - 292 ps late at SS
    * - ``scan_in``, ``scan_out``
-     - 60% of the period in ``func``, 50% in ``shift``
-     - the top's 40% plus its buffers and wires between its scan pins and the
-       partition, about 240 ps at 1.205 ns; the partition's chain ends sit at
-       its north edge and need far less than the rest
+     - 76% of the period in ``func``, 50% in ``shift``
+     - 835 ps (69%) late at SS in ``func``
+
+A negative minimum on an input means that the top may deliver it that many
+picoseconds before the partition's mean clock arrival; on an output, that the
+top may need the old value until that many picoseconds after it. The partition
+meets hold against both on its own.
 
 Power and IR drop
 -----------------

@@ -35,12 +35,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched after placement"
 
-# Partition port budgets, from the top floorplan
+# Partition port budgets, from the routed top (see the specification, Partition port budgets)
 [[timing.port]]
 name = ["rx_*", "tx_*"]
 modes = ["func"]
-input_ns = [0.0, 0.560]
-output_ns = [0.0, 0.560]
+input_ns = [-0.050, 0.680]
+output_ns = [-0.030, 0.880]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
@@ -52,18 +52,31 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
-name = ["req_valid", "req_data*", "rsp_*", "cmd_*", "rst_core_n"]
+name = ["req_valid", "req_data*"]
 modes = ["func"]
-input_ns = [0.0, 0.600]
-output_ns = [0.0, 0.600]
+output_ns = [-0.030, 0.650]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["rsp_ready", "cmd_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.760]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["rsp_valid", "rsp_data*", "cmd_valid", "cmd_data*", "rst_core_n"]
+modes = ["func"]
+input_ns = [0.0, 0.700]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_pct = [0, 60]
-output_pct = [0, 60]
+input_pct = [0, 76]
+output_pct = [0, 76]
 
 [[timing.port]]
 name = ["scan_*"]
