@@ -187,6 +187,7 @@ $(CTX)/views.done: $(CTX)/views.hash
 	$(call ctx_views,fast,FF)
 	$(call ctx_views,typical,TT)
 	cp $(CTX)/views/ctx_engine_slow.lib $(CTX)/views/ctx_engine_fast.lib $(CTX)/views/ctx_engine_typical.lib $(CTX)/
+	cp $(CTX)/views/ctx_engine_slow.insertion $(CTX)/views/ctx_engine_fast.insertion $(CTX)/
 	mv $(CTX)/views/ctx_engine_slow.spef $(CTX)/views/ctx_engine_fast.spef $(CTX)/views/ctx_engine_typical.spef $(CTX)/
 	touch $@
 
@@ -271,7 +272,7 @@ amesbury_sem-check: $(TOP)/place.def
 	  openroad -no_init -exit flow/common/check_floorplan.tcl
 
 $(TOP)/cts.hash: $(TOP)/place.def FORCE
-	$(call stamp,$(TOP)/place.def $(TOP_VIEWS) constraints/amesbury_sem.flow.sdc flow/amesbury_sem/config.mk flow/amesbury_sem/pre_cts.tcl flow/amesbury_sem/post_cts.tcl)
+	$(call stamp,$(TOP)/place.def $(TOP_VIEWS) $(CTX)/ctx_engine_slow.insertion constraints/amesbury_sem.flow.sdc flow/amesbury_sem/config.mk flow/amesbury_sem/pre_cts.tcl flow/amesbury_sem/post_cts.tcl)
 
 $(TOP)/cts.def: $(TOP)/cts.hash
 	@echo "amesbury_sem: clock tree, memories on the register tree, repair"
@@ -291,10 +292,10 @@ $(TOP)/grt.def: $(TOP)/grt.hash
 amesbury_sem-grt: $(TOP)/grt.def
 
 $(TOP)/route.hash: $(TOP)/grt.def FORCE
-	$(call stamp,$(TOP)/grt.def flow/amesbury_sem/config.mk)
+	$(call stamp,$(TOP)/grt.def flow/amesbury_sem/config.mk flow/common/post_route.tcl)
 
 $(TOP)/route.def: $(TOP)/route.hash
-	@echo "amesbury_sem: detailed route, antennas, fill cells"
+	@echo "amesbury_sem: detailed route, antennas, hold repair on the routed wires, fill cells"
 	$(call flow_steps,amesbury_sem,5_2_route 5_3_fillcell 5_route 5_route.sdc)
 	$(call write_def,$(call results,amesbury_sem)/5_route.odb,$(PROJECT_DIR)/$@)
 

@@ -55,12 +55,17 @@ export TNS_END_PERCENT = 100
 # Clock tree: tree wires priced on M5, partitions balanced by their insertion delay
 # Repair runs after the tree in POST_CTS_TCL, once the SDC has set the port budgets against the tree.
 export TOP_SDC = $(PROJECT_DIR)/constraints/amesbury_sem.flow.sdc
+export PARTITION_INSERTION = $(PARTITION)/ctx_engine_slow.insertion
 export PRE_CTS_TCL = $(FLOW_DIR)/amesbury_sem/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/amesbury_sem/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -max_skew 30
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 5
+
+# After detailed routing: hold repaired against the extracted wires, the new buffers routed
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/common/post_route.tcl
+export POST_ROUTE_HOLD_MARGIN = 5
 
 # Finish: M8 and M9 resistance for the drop report, timing by corner
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/amesbury_sem/pre_final.tcl
