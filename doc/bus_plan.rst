@@ -32,144 +32,144 @@ Buses
      - ``capture_in_*`` to ``capture_out_*``
      - M2-M7
      - ``u_capture.u_stage0`` (576); ``u_capture.u_stage1`` (576); ``u_capture.u_stage2`` (576)
-     - 15649
-     - 118.9
-     - 16.1
+     - 16261
+     - 57.6
+     - 10.0
      - 3
    * - ``request0``
      - 114
      - ``u_ctx0`` to ``u_arbiter``
      - M2-M7
      - ``u_station0`` (89)
-     - 711
-     - 245.8
-     - 29.0
+     - 670
+     - 208.3
+     - 20.5
      - 2
    * - ``response0``
      - 34
      - ``u_router0`` to ``u_ctx0``
      - M2-M7
      - none
-     - 111
-     - 218.4
-     - 24.8
+     - 99
+     - 249.1
+     - 34.6
      - 1
    * - ``command0``
      - 34
      - ``u_cmd`` to ``u_ctx0``
      - M2-M7
      - none
-     - 175
-     - 278.4
-     - 42.7
+     - 174
+     - 311.7
+     - 41.8
      - 1
    * - ``rx0``
      - 148
      - ``rx0_*`` to ``u_ctx0``
      - M2-M5
      - none
-     - 304
-     - 318.4
-     - 14.5
+     - 148
+     - 245.9
+     - 48.0
      - 1
    * - ``tx0``
      - 147
      - ``u_ctx0`` to ``tx0_*``
      - M2-M5
      - none
-     - 285
-     - 158.1
-     - 12.5
+     - 147
+     - 185.7
+     - 31.2
      - 0
    * - ``arm0``
      - 34
      - ``u_station0`` to ``u_wheel0``
      - M2-M7
      - none
-     - 107
-     - 227.1
-     - 28.9
+     - 94
+     - 195.8
+     - 25.3
      - 1
    * - ``request1``
      - 114
      - ``u_ctx1`` to ``u_arbiter``
      - M2-M7
      - ``u_station1`` (89)
-     - 469
-     - 188.3
-     - 26.1
+     - 314
+     - 208.3
+     - 27.6
      - 2
    * - ``response1``
      - 34
      - ``u_router1`` to ``u_ctx1``
      - M2-M7
      - none
-     - 109
-     - 229.5
-     - 32.3
+     - 89
+     - 190.1
+     - 25.1
      - 1
    * - ``command1``
      - 34
      - ``u_cmd`` to ``u_ctx1``
-     - M2-M7
+     - M2-M6
      - none
      - 39
-     - 515.8
-     - 46.7
+     - 470.2
+     - 44.2
      - 1
    * - ``rx1``
      - 148
      - ``rx1_*`` to ``u_ctx1``
-     - M2-M6
+     - M2-M7
      - none
-     - 148
-     - 304.3
-     - 8.2
+     - 149
+     - 247.3
+     - 49.2
      - 1
    * - ``tx1``
      - 147
      - ``u_ctx1`` to ``tx1_*``
-     - M2-M6
+     - M2-M5
      - none
-     - 409
-     - 175.7
-     - 10.2
+     - 147
+     - 188.8
+     - 31.2
      - 0
    * - ``arm1``
      - 34
      - ``u_station1`` to ``u_wheel1``
      - M2-M7
      - none
-     - 174
-     - 188.3
-     - 27.9
+     - 121
+     - 211.3
+     - 31.9
      - 1
    * - ``request2``
      - 114
      - ``u_ctx2`` to ``u_arbiter``
      - M2-M7
      - ``u_station2`` (89)
-     - 246
-     - 227.1
-     - 24.2
+     - 277
+     - 208.3
+     - 27.2
      - 2
    * - ``response2``
      - 34
      - ``u_router2`` to ``u_ctx2``
      - M2-M7
      - none
-     - 79
-     - 288.7
-     - 27.9
+     - 110
+     - 243.3
+     - 15.5
      - 1
    * - ``command2``
      - 34
      - ``u_cmd`` to ``u_ctx2``
-     - M2-M6
+     - M2-M5
      - none
-     - 37
-     - 390.8
-     - 45.8
+     - 35
+     - 470.2
+     - 45.5
      - 1
    * - ``rx2``
      - 148
@@ -177,116 +177,116 @@ Buses
      - M2-M6
      - none
      - 148
-     - 285.3
-     - 7.8
+     - 238.0
+     - 53.7
      - 1
    * - ``tx2``
      - 147
      - ``u_ctx2`` to ``tx2_*``
      - M2-M6
      - none
-     - 224
-     - 175.2
-     - 9.8
+     - 147
+     - 177.6
+     - 31.2
      - 0
    * - ``arm2``
      - 34
      - ``u_station2`` to ``u_wheel2``
      - M2-M7
      - none
-     - 156
-     - 246.9
-     - 24.0
+     - 92
+     - 234.4
+     - 31.9
      - 1
    * - ``request3``
      - 114
      - ``u_ctx3`` to ``u_arbiter``
      - M2-M7
      - ``u_station3`` (89)
-     - 508
-     - 216.9
-     - 24.8
+     - 639
+     - 208.3
+     - 27.6
      - 2
    * - ``response3``
      - 34
      - ``u_router3`` to ``u_ctx3``
      - M2-M7
      - none
-     - 85
-     - 321.6
-     - 26.6
+     - 125
+     - 252.5
+     - 26.5
      - 1
    * - ``command3``
      - 34
      - ``u_cmd`` to ``u_ctx3``
      - M2-M7
      - none
-     - 171
-     - 273.4
-     - 42.9
+     - 180
+     - 428.1
+     - 41.9
      - 1
    * - ``rx3``
      - 148
      - ``rx3_*`` to ``u_ctx3``
-     - M2-M7
+     - M2-M6
      - none
-     - 563
-     - 267.8
-     - 30.0
+     - 148
+     - 235.9
+     - 52.6
      - 1
    * - ``tx3``
      - 147
      - ``u_ctx3`` to ``tx3_*``
-     - M2-M5
+     - M2-M7
      - none
-     - 149
-     - 102.3
-     - 25.9
+     - 147
+     - 175.2
+     - 31.2
      - 0
    * - ``arm3``
      - 34
      - ``u_station3`` to ``u_wheel3``
      - M2-M7
      - none
-     - 87
-     - 206.2
-     - 28.7
+     - 96
+     - 267.8
+     - 28.6
      - 1
    * - ``result``
      - 40
      - ``u_lookup`` to ``u_router0`` ``u_router1`` ``u_router2`` ``u_router3``
      - M2-M7
      - none
-     - 567
-     - 218.4
-     - 24.8
+     - 724
+     - 190.1
+     - 15.5
      - 1
    * - ``apb``
      - 85
      - ``apb_*`` to ``u_apb_regs``
      - M2-M7
      - none
-     - 302
-     - 932.0
-     - 38.3
+     - 297
+     - 893.1
+     - 34.4
      - 1
    * - ``scan``
      - 82
-     - ``scan_in`` to ``u_apb_regs`` ``u_capture`` ``u_ctx0`` ``u_ctx1`` ``u_ctx2`` ``u_ctx3`` ``u_router3`` ``u_station1`` ``u_station2`` ``u_wheel1`` ``u_wheel3``
+     - ``scan_in`` to ``u_apb_regs`` ``u_capture`` ``u_ctx0`` ``u_ctx1`` ``u_ctx2`` ``u_ctx3`` ``u_station1`` ``u_wheel0`` ``u_wheel2`` ``u_wheel3``
      - M2-M7
      - none
-     - 295
-     - 106.5
-     - 5.5
+     - 242
+     - 206.2
+     - 17.0
      - 1
    * - ``reset_core``
      - 1
      - ``rst_core_n`` to ``u_ctx0`` ``u_ctx1`` ``u_ctx2`` ``u_ctx3``
      - M2-M7
      - ``u_core_reset`` (1); ``u_core_reset`` (1); ``partition_reset_n`` (4)
-     - 23
-     - 185.1
-     - 23.0
+     - 22
+     - 253.5
+     - 28.3
      - 4
    * - ``reset_apb``
      - 1
@@ -294,8 +294,8 @@ Buses
      - M2-M7
      - ``u_apb_reset`` (1); ``u_apb_reset`` (1)
      - 57
-     - 932.0
-     - 30.4
+     - 893.1
+     - 33.7
      - 3
 
 The columns are read as follows.
@@ -319,26 +319,26 @@ The columns are read as follows.
   none, so the transmit streams, which leave the partition's output registers
   straight to the pins, have a latency of 0.
 
-Every bus meets setup and hold. The worst setup slack of any bus is 102.3 ps
-(``tx3`` at the slow corner) and the worst hold slack 5.5 ps (``scan`` at the
-fast corner), against 72 ps and 6 ps for the whole flat design.
+Every bus meets setup and hold. The worst setup slack of any bus is 57.6 ps
+(``capture`` at the slow corner) and the worst hold slack 10.0 ps (``capture``
+at the fast corner), against 58 ps and 7 ps for the whole flat design.
 
 Capture corridor
 ----------------
 
 The specification places the three capture stages at the west edge, the middle
 of the die and the east edge, in a corridor of their own on M6 and M4. In the
-routed top the stages sit at x = 22, 362 and 702 um and y = 172 um (the mean of
+routed top the stages sit at x = 22, 363 and 701 um and y = 172 um (the mean of
 each stage's 576 registers), so the two hops between stages span about 340 um
 each. The middle 80% of the bus's long horizontal wires lie between y = 160 and
 184 um, just above the partition row.
 
-The bus has 449,700 um of wire. Its horizontal runs use M2 (37%), M4 (36%) and
-M6 (20%), and its vertical runs M3 (4%), M5 (2.5%) and M7 (1%). You should note
+The bus has 458,400 um of wire. Its horizontal runs use M2 (37%), M4 (37%) and
+M6 (18%), and its vertical runs M3 (5%), M5 (3%) and M7 (1%). You should note
 that the router takes M2 as well as the planned M4 and M6 for a large share of
-the corridor. The 2,304 bit hops carry 15,649 repeaters, about seven each. The
-worst setup slack is 118.9 ps at the slow corner and the worst hold slack
-16.1 ps at the fast corner. The output follows the input after exactly three
+the corridor. The 2,304 bit hops carry 16,261 repeaters, about seven each. The
+worst setup slack is 57.6 ps at the slow corner and the worst hold slack
+10.0 ps at the fast corner. The output follows the input after exactly three
 cycles, as the specification requires.
 
 Request band
@@ -346,25 +346,25 @@ Request band
 
 Each partition's request channel rises from its north pins to the station
 above it and runs on to the arbiter ingress at the middle of the die. The
-stations sit at x = 129, 300, 418 and 588 um and y = 190 to 195 um. The long
-horizontal wires of the four channels lie mostly between y = 186 and 198 um, so
-the request band sits directly above the capture corridor. Only a few wires of
-``request1`` and ``request2`` drop to y = 178 um and share its upper edge.
+stations sit at x = 130, 301, 419 and 590 um and y = 190 to 194 um. The long
+horizontal wires of the four channels lie mostly between y = 185 and 199 um, so
+the request band sits directly above the capture corridor. Some wires of
+``request1`` and ``request2`` drop to y = 169 to 171 um and share its upper
+edge.
 
-The four channels have 95,400 um of wire: M4 30%, M6 25% and M2 18% for the
-horizontal runs, and M5 13%, M3 10% and M7 4% for the vertical runs. The
+The four channels have 94,500 um of wire: M4 31%, M6 21% and M2 18% for the
+horizontal runs, and M5 15%, M3 10% and M7 5% for the vertical runs. The
 Floorplan section plans the vertical runs on M5 and M7, but the router puts
 more of them on M3 than on M7. The latency is two cycles from the partition key
 register to the ingress register, which are edges 0 and 2 of the lookup round
-trip. The worst setup slack is 188.3 ps (``request1``) and the worst hold slack
-24.2 ps (``request2``).
+trip. The worst setup slack is 208.3 ps (all four channels) and the worst hold
+slack 20.5 ps (``request0``).
 
 Run
 ---
 
-The figures come from ``make checks-busplan`` on the top's routed layout of run
-R04 (commit 64d9fc7) and the partition's final views and parasitics of run R03
-(commit cce690f). The command writes the full measurement,
+The figures come from ``make checks-busplan`` on the top's routed layout and
+the partition's final views and parasitics of run R06 (commit 524340d). The command writes the full measurement,
 with the wire of each bus by layer and the places of its stations, to
 ``build/checks/busplan/measured.csv``.
 
