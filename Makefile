@@ -11,7 +11,7 @@ include $(PROJECT_DIR)/tools/tools.mk
 .PHONY: ctx_engine-synth ctx_engine-floorplan ctx_engine-place ctx_engine-picture ctx_engine-check ctx_engine-abstract
 .PHONY: amesbury_sem-synth amesbury_sem-floorplan amesbury_sem-place amesbury_sem-picture amesbury_sem-check
 .PHONY: amesbury_sem-cts amesbury_sem-grt amesbury_sem-route amesbury_sem-final amesbury_sem-gds amesbury_sem-layout-picture
-.PHONY: amesbury_sem-bumps amesbury_sem-signoff
+.PHONY: amesbury_sem-bumps amesbury_sem-signoff amesbury_sem-views
 
 all: place
 synth: ctx_engine-synth amesbury_sem-synth
@@ -322,6 +322,27 @@ $(TOP)/final.gds: $(TOP)/gds.hash
 
 amesbury_sem-gds: $(TOP)/final.gds
 
+# Write one corner's abstract, timing view and parasitics of the top: $(call top_views,CORNER,LIBRARY_CORNER)
+top_views = VIEW_CORNER=$(1) VIEW_LIBS="$(call corner_libs,$(2)) $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(CTX)/ctx_engine_$(1).lib" VIEW_ODB=$(call results,amesbury_sem)/6_final.odb \
+  VIEW_SDC=$(TOP)/views.sdc VIEW_DIR=$(TOP)/views RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  $(call layout_script,flow/common/views.tcl,$(TOP)/views/$(1).log)
+
+$(TOP)/views.hash: $(TOP)/final.def $(CTX)/views.done FORCE
+	$(call stamp,$(TOP)/final.def $(CTX)/ctx_engine_slow.lib $(CTX)/ctx_engine_fast.lib $(CTX)/ctx_engine_typical.lib constraints/amesbury_sem.flow.sdc flow/common/views.tcl)
+
+# The top's views for integration, each corner in a session of its own, from the constraints without driving cells
+$(TOP)/views.done: $(TOP)/views.hash
+	@echo "amesbury_sem: abstract, timing views and parasitics by corner"
+	grep -v "^set_driving_cell" constraints/amesbury_sem.flow.sdc > $(TOP)/views.sdc
+	@mkdir -p $(TOP)/views
+	$(call top_views,slow,SS)
+	$(call top_views,fast,FF)
+	$(call top_views,typical,TT)
+	touch $@
+
+amesbury_sem-views: $(TOP)/views.done
+
 # Picture of the routed layout
 doc/images/amesbury_sem_layout.png: $(TOP)/final.def flow/common/layout_picture.tcl
 	@mkdir -p $(@D)
@@ -474,7 +495,7 @@ signoff: ctx_engine-signoff amesbury_sem-signoff
 
 # Views for chip integration, collected in one folder
 HANDOFF := build/handoff
-handoff: ctx_engine-views amesbury_sem-gds
+handoff: ctx_engine-views amesbury_sem-gds amesbury_sem-views
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/ctx_engine $(HANDOFF)/amesbury_sem
 	cp $(CTX)/final.gds $(CTX)/ctx_engine.lef $(CTX)/final.v $(HANDOFF)/ctx_engine/
@@ -484,5 +505,7 @@ handoff: ctx_engine-views amesbury_sem-gds
 	cp $(TOP)/final.gds $(TOP)/final.def $(HANDOFF)/amesbury_sem/
 	cp $(call results,amesbury_sem)/6_final.v $(HANDOFF)/amesbury_sem/amesbury_sem.v
 	cp $(call results,amesbury_sem)/6_final.spef $(HANDOFF)/amesbury_sem/amesbury_sem.spef
+	cp $(TOP)/views/amesbury_sem.lef $(TOP)/views/amesbury_sem_slow.lib $(TOP)/views/amesbury_sem_fast.lib \
+	  $(TOP)/views/amesbury_sem_typical.lib $(HANDOFF)/amesbury_sem/
 	cp constraints/amesbury_sem.func.sdc constraints/amesbury_sem.shift.sdc $(HANDOFF)/amesbury_sem/
 	@echo "handoff: views in $(HANDOFF)"
