@@ -292,7 +292,7 @@ $(TOP)/grt.def: $(TOP)/grt.hash
 amesbury_sem-grt: $(TOP)/grt.def
 
 $(TOP)/route.hash: $(TOP)/grt.def FORCE
-	$(call stamp,$(TOP)/grt.def flow/amesbury_sem/config.mk flow/common/post_route.tcl)
+	$(call stamp,$(TOP)/grt.def $(CTX)/ctx_engine_slow.insertion flow/amesbury_sem/config.mk flow/amesbury_sem/post_route.tcl flow/common/post_route.tcl)
 
 $(TOP)/route.def: $(TOP)/route.hash
 	@echo "amesbury_sem: detailed route, antennas, hold repair on the routed wires, fill cells"

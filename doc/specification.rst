@@ -155,6 +155,20 @@ and each gets a buffer of its own beside its pin after it, fed from the net
 above the nearest leaf, so the SRAMs are clocked with the registers that read
 them. The top balances its own registers and its SRAM clock pins to the
 partitions' insertion delay, as its Liberty views of the partition give it.
+That left the partitions' registers 29 to 41 ps ahead of the top's in the flat
+timing of R06's first top (SS), which the early side of the port windows felt.
+The partition's views therefore also write its mean register clock arrival
+from its clock pin (262.5 ps at SS, 146.0 ps at FF in R06). After the tree,
+the top buffers each partition's clock pin until, by the estimated wires, that
+arrival lies within 12 ps of its own registers' mean at SS; after detailed
+routing it checks the same on the extracted wires and takes out or adds one
+buffer where the partition lies more than 12 ps off. The estimates before
+routing overstate the top registers' latency (613.6 ps against 567.0 ps
+extracted), so in R06 each partition got two buffers after the tree and lost
+one after routing. In the flat timing of R06 the registers' mean clock arrival
+is then 567.1 ps at the top and 562.5 to 577.0 ps in the partitions at SS
+(330.3 ps and 323.9 to 328.3 ps at FF), and the clock arrivals at the port
+registers of both levels spread over at most 44.6 ps (SS) and 22.1 ps (FF).
 
 Resets
 ------

@@ -63,8 +63,9 @@ export CTS_ARGS = -max_skew 30
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 5
 
-# After detailed routing: hold repaired against the extracted wires, the new buffers routed
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/common/post_route.tcl
+# After detailed routing: the partitions' clock delay checked and hold repaired against the extracted
+# wires, the changed nets routed again
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/amesbury_sem/post_route.tcl
 export POST_ROUTE_HOLD_MARGIN = 5
 
 # Finish: M8 and M9 resistance for the drop report, timing by corner
