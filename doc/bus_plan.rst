@@ -32,9 +32,9 @@ Buses
      - ``capture_in_*`` to ``capture_out_*``
      - M2-M7
      - ``u_capture.u_stage0`` (576); ``u_capture.u_stage1`` (576); ``u_capture.u_stage2`` (576)
-     - 16261
-     - 57.6
-     - 10.0
+     - 16264
+     - 86.7
+     - 12.6
      - 3
    * - ``request0``
      - 114
@@ -42,7 +42,7 @@ Buses
      - M2-M7
      - ``u_station0`` (89)
      - 670
-     - 208.3
+     - 208.4
      - 20.5
      - 2
    * - ``response0``
@@ -69,16 +69,16 @@ Buses
      - M2-M5
      - none
      - 148
-     - 245.9
-     - 48.0
+     - 247.2
+     - 55.2
      - 1
    * - ``tx0``
      - 147
      - ``u_ctx0`` to ``tx0_*``
      - M2-M5
      - none
-     - 147
-     - 185.7
+     - 176
+     - 187.0
      - 31.2
      - 0
    * - ``arm0``
@@ -96,7 +96,7 @@ Buses
      - M2-M7
      - ``u_station1`` (89)
      - 314
-     - 208.3
+     - 208.4
      - 27.6
      - 2
    * - ``response1``
@@ -105,7 +105,7 @@ Buses
      - M2-M7
      - none
      - 89
-     - 190.1
+     - 221.1
      - 25.1
      - 1
    * - ``command1``
@@ -123,16 +123,16 @@ Buses
      - M2-M7
      - none
      - 149
-     - 247.3
-     - 49.2
+     - 248.7
+     - 56.8
      - 1
    * - ``tx1``
      - 147
      - ``u_ctx1`` to ``tx1_*``
      - M2-M5
      - none
-     - 147
-     - 188.8
+     - 162
+     - 190.2
      - 31.2
      - 0
    * - ``arm1``
@@ -140,8 +140,8 @@ Buses
      - ``u_station1`` to ``u_wheel1``
      - M2-M7
      - none
-     - 121
-     - 211.3
+     - 122
+     - 211.2
      - 31.9
      - 1
    * - ``request2``
@@ -150,7 +150,7 @@ Buses
      - M2-M7
      - ``u_station2`` (89)
      - 277
-     - 208.3
+     - 208.4
      - 27.2
      - 2
    * - ``response2``
@@ -159,7 +159,7 @@ Buses
      - M2-M7
      - none
      - 110
-     - 243.3
+     - 247.6
      - 15.5
      - 1
    * - ``command2``
@@ -177,8 +177,8 @@ Buses
      - M2-M6
      - none
      - 148
-     - 238.0
-     - 53.7
+     - 239.3
+     - 44.8
      - 1
    * - ``tx2``
      - 147
@@ -186,7 +186,7 @@ Buses
      - M2-M6
      - none
      - 147
-     - 177.6
+     - 178.9
      - 31.2
      - 0
    * - ``arm2``
@@ -204,7 +204,7 @@ Buses
      - M2-M7
      - ``u_station3`` (89)
      - 639
-     - 208.3
+     - 208.4
      - 27.6
      - 2
    * - ``response3``
@@ -213,7 +213,7 @@ Buses
      - M2-M7
      - none
      - 125
-     - 252.5
+     - 252.4
      - 26.5
      - 1
    * - ``command3``
@@ -222,7 +222,7 @@ Buses
      - M2-M7
      - none
      - 180
-     - 428.1
+     - 429.1
      - 41.9
      - 1
    * - ``rx3``
@@ -231,8 +231,8 @@ Buses
      - M2-M6
      - none
      - 148
-     - 235.9
-     - 52.6
+     - 237.2
+     - 47.0
      - 1
    * - ``tx3``
      - 147
@@ -240,7 +240,7 @@ Buses
      - M2-M7
      - none
      - 147
-     - 175.2
+     - 176.6
      - 31.2
      - 0
    * - ``arm3``
@@ -249,7 +249,7 @@ Buses
      - M2-M7
      - none
      - 96
-     - 267.8
+     - 267.7
      - 28.6
      - 1
    * - ``result``
@@ -258,7 +258,7 @@ Buses
      - M2-M7
      - none
      - 724
-     - 190.1
+     - 221.1
      - 15.5
      - 1
    * - ``apb``
@@ -276,7 +276,7 @@ Buses
      - M2-M7
      - none
      - 242
-     - 206.2
+     - 214.8
      - 17.0
      - 1
    * - ``reset_core``
@@ -319,9 +319,9 @@ The columns are read as follows.
   none, so the transmit streams, which leave the partition's output registers
   straight to the pins, have a latency of 0.
 
-Every bus meets setup and hold. The worst setup slack of any bus is 57.6 ps
-(``capture`` at the slow corner) and the worst hold slack 10.0 ps (``capture``
-at the fast corner), against 58 ps and 7 ps for the whole flat design.
+Every bus meets setup and hold. The worst setup slack of any bus is 86.7 ps
+(``capture`` at the slow corner) and the worst hold slack 12.6 ps (``capture``
+at the fast corner), against 63 ps and 7 ps for the whole flat design.
 
 Capture corridor
 ----------------
@@ -336,9 +336,9 @@ each. The middle 80% of the bus's long horizontal wires lie between y = 160 and
 The bus has 458,400 um of wire. Its horizontal runs use M2 (37%), M4 (37%) and
 M6 (18%), and its vertical runs M3 (5%), M5 (3%) and M7 (1%). You should note
 that the router takes M2 as well as the planned M4 and M6 for a large share of
-the corridor. The 2,304 bit hops carry 16,261 repeaters, about seven each. The
-worst setup slack is 57.6 ps at the slow corner and the worst hold slack
-10.0 ps at the fast corner. The output follows the input after exactly three
+the corridor. The 2,304 bit hops carry 16,264 repeaters, about seven each. The
+worst setup slack is 86.7 ps at the slow corner and the worst hold slack
+12.6 ps at the fast corner. The output follows the input after exactly three
 cycles, as the specification requires.
 
 Request band
@@ -357,14 +357,14 @@ horizontal runs, and M5 15%, M3 10% and M7 5% for the vertical runs. The
 Floorplan section plans the vertical runs on M5 and M7, but the router puts
 more of them on M3 than on M7. The latency is two cycles from the partition key
 register to the ingress register, which are edges 0 and 2 of the lookup round
-trip. The worst setup slack is 208.3 ps (all four channels) and the worst hold
+trip. The worst setup slack is 208.4 ps (all four channels) and the worst hold
 slack 20.5 ps (``request0``).
 
 Run
 ---
 
 The figures come from ``make checks-busplan`` on the top's routed layout and
-the partition's final views and parasitics of run R06 (commit 524340d). The command writes the full measurement,
+the partition's final views and parasitics of run R06 (commit 6f0d3f6). The command writes the full measurement,
 with the wire of each bus by layer and the places of its stations, to
 ``build/checks/busplan/measured.csv``.
 
