@@ -114,9 +114,21 @@ foreach inst $wheels x $partition_x {
 }
 
 # Fence cells of a group into a box
+# The box is snapped to the rows' sites: an edge between two sites leaves a gap narrower than any fill cell
+# beside the cells inside, whose select layers then break their width rules (seen at port 2's stations in R06).
 proc fence {name pattern left bottom right top} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set row [lindex [$block getRows] 0]
+  set site [$row getSite]
+  set site_width [expr {[$site getWidth] / double($dbu)}]
+  set site_height [expr {[$site getHeight] / double($dbu)}]
+  set origin_x [expr {[lindex [$row getOrigin] 0] / double($dbu)}]
+  set origin_y [expr {[lindex [$row getOrigin] 1] / double($dbu)}]
+  set left [expr {$origin_x + round(($left - $origin_x) / $site_width) * $site_width}]
+  set right [expr {$origin_x + round(($right - $origin_x) / $site_width) * $site_width}]
+  set bottom [expr {$origin_y + round(($bottom - $origin_y) / $site_height) * $site_height}]
+  set top [expr {$origin_y + round(($top - $origin_y) / $site_height) * $site_height}]
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
     [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]

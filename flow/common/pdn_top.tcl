@@ -13,13 +13,17 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 # M8 stays at the layer's maximum width of 2 um, offset so that no strap crosses a partition's halo edge, where
-# the M7 strap vias would stand against the stacks of the M5 columns. M9 straps on a 12.5 um pitch put one of each
-# rail under every 16 um bump.
+# the M7 strap vias would stand against the stacks of the M5 columns. M9 is at most 2 um wide too (the deck's
+# M9.W.5, which the 4.5 um straps of R05 broke): 1.8 um straps with one of each rail every 6.25 um put two or
+# three of each rail under every 16 um bump.
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 2.2
-add_pdn_stripe -grid core -layer M9 -width 4.5 -spacing 1.75 -pitch 12.5 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.325 -pitch 6.25 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# The stacks from the M5 columns to M8 take at most six rows of cuts: with a whole M8 strap's 25 the M6 landing
+# stood 1.93 um tall, over the deck's 0.64 um (M6.W.2), and the V6 and V7 arrays (25 and 26 rows) did not line
+# up, which left the outer V7 cuts without their M7 enclosure (V7.M7.EN.1).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Partitions: M7 straps over them join their M6 supply pins to the M8 mesh
