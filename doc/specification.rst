@@ -160,15 +160,18 @@ timing of R06's first top (SS), which the early side of the port windows felt.
 The partition's views therefore also write its mean register clock arrival
 from its clock pin (262.5 ps at SS, 146.0 ps at FF in R06). After the tree,
 the top buffers each partition's clock pin until, by the estimated wires, that
-arrival lies within 12 ps of its own registers' mean at SS; after detailed
-routing it checks the same on the extracted wires and takes out or adds one
-buffer where the partition lies more than 12 ps off. The estimates before
-routing overstate the top registers' latency (613.6 ps against 567.0 ps
-extracted), so in R06 each partition got two buffers after the tree and lost
-one after routing. In the flat timing of R06 the registers' mean clock arrival
-is then 567.1 ps at the top and 562.5 to 577.0 ps in the partitions at SS
-(330.3 ps and 323.9 to 328.3 ps at FF), and the clock arrivals at the port
-registers of both levels spread over at most 44.6 ps (SS) and 22.1 ps (FF).
+arrival lies within 12 ps of the mean of the top registers on the partition's
+port paths (the stations, routers, command and reset registers, 398 for each
+partition) at SS. After detailed routing it checks the same on the extracted
+wires and takes out or adds one buffer where the gap exceeds 18 ps, half of a
+buffer's 33 ps. The estimates before routing overstate the top's clock
+latency (617 ps against 560 to 573 ps extracted for those registers), so in
+R06 the partitions got one or two buffers after the tree and two of them lost
+one after routing. In the flat timing of the final R06 layouts the registers'
+mean clock arrival is 569.5 ps at the top and 555.8 to 583.0 ps in the
+partitions at SS (317.4 ps and 315.5 to 329.6 ps at FF), and the clock
+arrivals at the port registers of both levels spread over at most 56.2 ps
+(SS) and 28.0 ps (FF).
 
 Resets
 ------
