@@ -488,6 +488,11 @@ every one of them, since each of its port paths is one register and a buffer.
      - 76% of the period in ``func``, 50% in ``shift``
      - 835 ps (69%) late at SS in ``func``
 
+On the final layouts of run R06 the flat timing holds every window at FF
+(worst use 79.2%) and all but one at SS: ``u_ctx1``'s ``rsp_ready`` uses
+763.8 ps of its 760 ps, since six hold buffers sit on the response router's
+register behind the ready logic. That miss is listed as open.
+
 A negative minimum on an input means that the top may deliver it that many
 picoseconds before the partition's mean clock arrival; on an output, that the
 top may need the old value until that many picoseconds after it. The partition

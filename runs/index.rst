@@ -70,6 +70,26 @@ cells plus macros over the core. Each run has a record beside this file.
      - not read
      - 0
      - 47%
+   * - R06
+     - ``ctx_engine``
+     - 2968658
+     - sign-off (PASS)
+     - +0.024
+     - 0
+     - +0.009 (FF)
+     - 1 track
+     - 0
+     - 12,830 (53.1%)
+   * - R06
+     - ``amesbury_sem``
+     - 0b0bfa2
+     - sign-off (see record)
+     - +0.096
+     - 0
+     - +0.007 (FF)
+     - 49 tracks
+     - 0
+     - 121,768 (47%)
 
 Records
 -------
@@ -81,3 +101,4 @@ Records
    r03_partition_signoff
    r04_top_signoff
    r05_top_grid
+   r06_budgets_and_signoff
