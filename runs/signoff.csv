@@ -1,4 +1,19 @@
 name,figure,value
+amesbury_sem,bench_capture_latency_cycles,3
+amesbury_sem,bench_frame_interval_cycles,4
+amesbury_sem,cell_area_um2,5446.32
+amesbury_sem,core_area_um2,259148
+amesbury_sem,die_area_um2,259278
+amesbury_sem,excepted_endpoints,344
+amesbury_sem,exceptions,14
+amesbury_sem,hold_slack_ns,0.007047
+amesbury_sem,max_delays_ns,1.205
+amesbury_sem,period_ns,1.205
+amesbury_sem,power_mw,230.797
+amesbury_sem,setup_slack_ns,0.118599
+amesbury_sem,synth_cells,19047
+amesbury_sem,timed_endpoints,29032
+amesbury_sem,wire_length_um,809037
 ctx_engine,bench_capture_latency_cycles,3
 ctx_engine,bench_frame_interval_cycles,4
 ctx_engine,cell_area_um2,7110.05
