@@ -83,8 +83,8 @@ cells plus macros over the core. Each run has a record beside this file.
    * - R06
      - ``amesbury_sem``
      - 0b0bfa2
-     - sign-off (see record)
-     - +0.096
+     - sign-off (PASS)
+     - +0.119
      - 0
      - +0.007 (FF)
      - 49 tracks

@@ -113,3 +113,34 @@ The own checks on these layouts: ``checks-flat``, ``checks-scan`` (8 and 41
 chains), ``checks-xcheck``, ``checks-latency`` (7 and 3 cycles),
 ``checks-busplan`` (30 buses) and the layout figures of ``checks-figures``
 (utilization 53.1%, SLVT 1.6% and 1.3%, channel 10.04 um, strip 8.10 um) pass.
+
+Top sign-off
+------------
+
+The whole run on those layouts (``signoff run signoff/amesbury_sem.toml -j 14
+--record``, 47 minutes, after the partition's PASS) ended::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        3 of 3 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS amesbury_sem: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +118.6 ps and hold +7.0 ps (worst corner), static IR drop
+1.03% on VDD and 1.16% on VSS (8.1 mV), 230.8 mW, clock skew 36 ps and mean
+register clock arrival 582 ps at SS, clock slew 34.9 ps, port skew 14.7 ps,
+19,047 cells from synthesis, lines 98.5% and branches 97.6% covered, 93.3% of
+mutants caught (control 90%). The deck still shows markers of the classes
+that stock blocks break (the via arrays under wide straps, select-layer width,
+M4 and M5 spacing); sign-off counts them as stock. ``checks-figures`` then
+adds both levels' drop: 1.25% on VDD and 1.38% on VSS, against 2.5%.
+
+An earlier whole run on the same layouts, without ``--record`` and at 8 jobs,
+was stopped after 38 minutes so that this one could record; every check it had
+finished (through ``sdc``, ``gatesim`` and ``mutants``) had passed.

@@ -12,7 +12,7 @@ one timer wheel per port, the arbitration, the APB registers and a three-stage
 
 ![Routed top level](doc/images/amesbury_sem_layout.png)
 
-The picture is the routed top of run R05 (`runs/`), written by
+The picture is the routed top of run R06 (`runs/`), written by
 `make amesbury_sem-layout-picture`: the four partitions on the south edge, the
 lookup SRAMs at the middle, a timer wheel above each partition and the capture
 corridor above the row. `doc/images/` also holds the routed partition and both
@@ -20,29 +20,36 @@ placed levels.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS. The
-partition's whole sign-off run ended `SIGNOFF OPEN`; the top's run (R04) was
-stopped before its decks finished, and its grid was then rebuilt (R05).
-Figures come from the runs named, on commits
-cce690f (partition, R03), 64d9fc7 (top, R04) and the grid commit
-of R05 (`runs/index.rst`).
+Both levels are **signed off** by the sign-off command in run R06:
+`SIGNOFF PASS ctx_engine` (28 checks) and `SIGNOFF PASS amesbury_sem`
+(29 checks, with the partition's run under `levels`). One own check is open:
+the partition's port windows hold in every placement at FF but one window at
+SS misses by 3.8 ps (see Open).
+
+Figures come from run R06 (`runs/index.rst`): the partition's layout and
+sign-off run on commit 1f19ed8 (its layout inputs unchanged since 2968658),
+the top's layout and sign-off run on commit 0b0bfa2, and the own checks on
+those layouts. The recorded sign-off figures of both levels stand in
+`runs/signoff.csv`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 36 ps uncertainty | >= 0 | partition +85.7 ps, top +92.8 ps, flat +72 ps | R03 sign-off, R04 final report, `checks-flat` |
-| Hold at SS and FF | >= 0 | partition +11.6 ps (FF), top +7.6 ps (FF), flat +6 ps (FF) | R03, R04, `checks-flat` |
+| Setup at SS, 5% OCV, 36 ps uncertainty | >= 0 | partition +23.9 ps, top +118.6 ps, flat +63 ps | R06 sign-off, `checks-flat` |
+| Hold at SS and FF | >= 0 | partition +8.8 ps, top +7.0 ps, flat +7 ps (all at FF) | R06 sign-off, `checks-flat` |
 | Frames per port, sustained, all four ports | at most 5.0 cycles | 4.00 | bench `workload` |
 | Capture bus latency | exactly 3 cycles | 3 (RTL and routed netlist) | bench `workload`, `checks-latency` |
 | Lookup round trip, farthest partition | at most 11 cycles | 7 on every partition (routed netlist) | `checks-latency` |
-| Partition utilization | 53% | 52.9% routed | R03 |
+| Partition utilization | 53% | 53.1% routed | R06, `checks-figures` |
 | Channels and south strip | at most 12 um | 10.04 um, 8.10 um | `checks-figures` |
-| SLVT share of cells | at most 32% | partition 1.3%, top 1.0% | `checks-figures` |
-| Static IR drop per rail | partition 0.8%, top 1.7%, 2.5% in all | 0.35%, 1.10% (worst rail), 1.45% in all | R03, R05 |
-| Partition port budgets in all four placements | met | **999 misses at SS** | `checks-budgets`, R04 |
-| Partition cells (synthesis) | planned 28,000, ceiling 56,000 | 34,707 | R03 |
-| Top own cells (synthesis) | planned 17,000, ceiling 34,000 | 19,030 | synthesis at e1f5acc |
-| Coverage, lines and branches | 90% | partition 99.5%, 98.4%; top 98.5%, 97.5% | sign-off `coverage` |
-| Mutants caught (partition draw) | 85%, control 70% | 96.7%, 80% | sign-off `mutants` |
+| SLVT share of cells | at most 32% | partition 1.6%, top 1.3% | `checks-figures` |
+| Static IR drop per rail | partition 0.8%, top 1.7%, 2.5% in all | 0.22%; 1.03% VDD, 1.16% VSS; 1.25% and 1.38% in all | R06 sign-off, `checks-figures` |
+| Partition port budgets in all four placements | met | **1 miss at SS** (`u_ctx1` `rsp_ready`, 763.8 ps of 760); none at FF | `checks-budgets` |
+| Bus plan against the routed design | matches | 30 buses match | `checks-busplan` |
+| Scan shift and four-state check | every chain; no unknown control output | 8 and 41 chains; none unknown | `checks-scan`, `checks-xcheck` |
+| Partition cells (synthesis) | planned 28,000, ceiling 56,000 | 34,898 | R06 |
+| Top own cells (synthesis) | planned 17,000, ceiling 34,000 | 19,047 | R06 |
+| Coverage, lines and branches | 90% | partition 99.5%, 98.4%; top 98.5%, 97.6% | R06 sign-off `coverage` |
+| Mutants caught | 85%, control 70% | partition 96.7%, 80%; top 93.3%, 90% | R06 sign-off `mutants` |
 
 ## RTL freeze
 
@@ -53,27 +60,23 @@ The RTL is frozen at commit f9538d0. The outline that joins the limits:
 | die (`amesbury_sem`) | 720.036 um | 360.090 um | 259,278 um2 |
 | partition (`ctx_engine`) | 167.508 um | 148.230 um | 24,830 um2 |
 
-The routed partition's utilization is 52.9% (R03).
+The routed partition's utilization is 53.1% (R06).
 
 ## Open
 
-Every open sign-off item stands in `signoff/pending` with its figure:
+Every open item stands in `signoff/pending` with its figure:
 
-- The top's grid was changed after R04 (R05): its IR drop now passes, but the
-  rest of the top's whole sign-off run, the flat timing and the bus plan have
-  not been run again on that layout, so `make checks-busplan` will report its
-  changed repeater counts until the plan is measured again.
-- The partition's port budgets miss in the flat timing (streams at up to
-  618 ps against 560, `cmd_valid` and `rsp_ready` over 600).
-- The top's `drc`, `levels`, `goals` and `faults` did not finish in R04. Its
-  gate-level runs, which first failed on a bench read while it was being
-  edited, were repeated with the finished bench and pass from every start.
-- The partition's `record` row waits for a run with `--record`.
+- `checks-budgets`: in the flat timing of R06 at SS, `u_ctx1`'s `rsp_ready`
+  uses 763.8 ps of its 760 ps window (100.5%). The response router's ready
+  logic takes about 650 ps and six hold buffers sit on the router's response
+  register, whose clock arrives about 60 ps before the partition's registers.
+  All other windows hold in all four placements at SS and FF. Closing it needs
+  the top's repair to see the window, or a wider window and a new partition
+  run.
 - Known limits of the function, in the specification: an entry of the lookup
   table never moves (8 of 4,096 random keys refused on average, by
   `model/sizing.py`), and a context's single wheel entry makes an earlier
   deadline fire late.
-- No abstract (LEF and Liberty) of the top itself is written yet.
 
 ## Build and test
 
@@ -86,16 +89,19 @@ The test command is
 
     .ci/run
 
-which runs `make ci` on an empty build folder in about 18 minutes: the
+which runs `make ci` on an empty build folder in about 21 minutes: the
 sign-off command's lock, design and bench checks on both levels and its
-coverage and mutant checks at the top, the partition's flow through placement with the floorplan
-check, the equivalence check of the placed partition's netlist against its
-RTL, and the sign-off command's early checks of both levels' constraints.
+coverage and mutant checks at the top, the partition's flow through placement
+with the floorplan check, the equivalence check of the placed partition's
+netlist against its RTL, the partition's routing and views that the top's
+synthesis reads, and the sign-off command's early checks of both levels'
+constraints.
 
 `make signoff` builds every level from the sources to GDS, runs the sign-off
 command on each and then the project's own checks (`make checks
-checks-busplan`). `make handoff` collects the views for integration (GDS, LEF,
-Liberty by corner, netlists, SPEF, constraints) in `build/handoff/`. Stages can
+checks-busplan`). `make handoff` collects the views for integration in
+`build/handoff/`: for each level the GDS, LEF, Liberty by corner (each written
+in a session of its own), netlist, SPEF and constraints. Stages can
 be run alone, such as `make ctx_engine-place` or `make amesbury_sem-route`.
 Results go to `build/`, which can be a link to a folder outside the checkout.
 The testbench alone runs with `tb/run_bench.sh`.
