@@ -170,10 +170,11 @@ corner_libs = $(foreach vt,L R SL,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz) \
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
-# Write one corner's abstract, timing view and parasitics: $(call ctx_views,CORNER,LIBRARY_CORNER)
-ctx_views = VIEW_CORNER=$(1) VIEW_LIBS="$(call corner_libs,$(2))" VIEW_ODB=$(call results,ctx_engine)/6_final.odb \
-  VIEW_SDC=$(CTX)/views.sdc VIEW_DIR=$(CTX)/views RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-  $(call layout_script,flow/common/views.tcl,$(CTX)/views/$(1).log)
+# Write one corner's abstract, timing view and parasitics of a level:
+# $(call level_views,LEVEL,CORNER,LIBRARY_CORNER,EXTRA_LIBRARIES)
+level_views = VIEW_CORNER=$(2) VIEW_LIBS="$(call corner_libs,$(3)) $(4)" VIEW_ODB=$(call results,$(1))/6_final.odb \
+  VIEW_SDC=build/$(1)/views.sdc VIEW_DIR=build/$(1)/views RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  $(call layout_script,flow/common/views.tcl,build/$(1)/views/$(2).log)
 
 $(CTX)/views.hash: $(CTX)/final.def FORCE
 	$(call stamp,$(CTX)/final.def constraints/ctx_engine.flow.sdc flow/common/views.tcl)
@@ -183,9 +184,9 @@ $(CTX)/views.done: $(CTX)/views.hash
 	@echo "ctx_engine: abstract, timing views and parasitics by corner"
 	grep -v "^set_driving_cell" constraints/ctx_engine.flow.sdc > $(CTX)/views.sdc
 	@mkdir -p $(CTX)/views
-	$(call ctx_views,slow,SS)
-	$(call ctx_views,fast,FF)
-	$(call ctx_views,typical,TT)
+	$(call level_views,ctx_engine,slow,SS)
+	$(call level_views,ctx_engine,fast,FF)
+	$(call level_views,ctx_engine,typical,TT)
 	cp $(CTX)/views/ctx_engine_slow.lib $(CTX)/views/ctx_engine_fast.lib $(CTX)/views/ctx_engine_typical.lib $(CTX)/
 	cp $(CTX)/views/ctx_engine_slow.insertion $(CTX)/views/ctx_engine_fast.insertion $(CTX)/
 	mv $(CTX)/views/ctx_engine_slow.spef $(CTX)/views/ctx_engine_fast.spef $(CTX)/views/ctx_engine_typical.spef $(CTX)/
@@ -292,7 +293,7 @@ $(TOP)/grt.def: $(TOP)/grt.hash
 amesbury_sem-grt: $(TOP)/grt.def
 
 $(TOP)/route.hash: $(TOP)/grt.def FORCE
-	$(call stamp,$(TOP)/grt.def $(CTX)/ctx_engine_slow.insertion flow/amesbury_sem/config.mk flow/amesbury_sem/post_route.tcl flow/amesbury_sem/port_clock.tcl flow/common/post_route.tcl)
+	$(call stamp,$(TOP)/grt.def $(CTX)/ctx_engine_slow.insertion flow/amesbury_sem/config.mk flow/amesbury_sem/post_route.tcl flow/amesbury_sem/port_clock.tcl flow/common/post_route.tcl flow/common/route_eco.tcl)
 
 $(TOP)/route.def: $(TOP)/route.hash
 	@echo "amesbury_sem: detailed route, antennas, hold repair on the routed wires, fill cells"
@@ -322,11 +323,8 @@ $(TOP)/final.gds: $(TOP)/gds.hash
 
 amesbury_sem-gds: $(TOP)/final.gds
 
-# Write one corner's abstract, timing view and parasitics of the top: $(call top_views,CORNER,LIBRARY_CORNER)
-top_views = VIEW_CORNER=$(1) VIEW_LIBS="$(call corner_libs,$(2)) $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
-  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(CTX)/ctx_engine_$(1).lib" VIEW_ODB=$(call results,amesbury_sem)/6_final.odb \
-  VIEW_SDC=$(TOP)/views.sdc VIEW_DIR=$(TOP)/views RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-  $(call layout_script,flow/common/views.tcl,$(TOP)/views/$(1).log)
+# The top's views also read its memories' and the partition's views of the corner
+top_view_libs = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(CTX)/ctx_engine_$(1).lib
 
 $(TOP)/views.hash: $(TOP)/final.def $(CTX)/views.done FORCE
 	$(call stamp,$(TOP)/final.def $(CTX)/ctx_engine_slow.lib $(CTX)/ctx_engine_fast.lib $(CTX)/ctx_engine_typical.lib constraints/amesbury_sem.flow.sdc flow/common/views.tcl)
@@ -336,9 +334,9 @@ $(TOP)/views.done: $(TOP)/views.hash
 	@echo "amesbury_sem: abstract, timing views and parasitics by corner"
 	grep -v "^set_driving_cell" constraints/amesbury_sem.flow.sdc > $(TOP)/views.sdc
 	@mkdir -p $(TOP)/views
-	$(call top_views,slow,SS)
-	$(call top_views,fast,FF)
-	$(call top_views,typical,TT)
+	$(call level_views,amesbury_sem,slow,SS,$(call top_view_libs,slow))
+	$(call level_views,amesbury_sem,fast,FF,$(call top_view_libs,fast))
+	$(call level_views,amesbury_sem,typical,TT,$(call top_view_libs,typical))
 	touch $@
 
 amesbury_sem-views: $(TOP)/views.done

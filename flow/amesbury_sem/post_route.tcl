@@ -8,18 +8,9 @@
 # 33 ps at SS, so only a gap over half of that shrinks by the change. The changed nets are routed again
 # before the hold repair of the common stage.
 
-proc ::top_extract {} {
-  set spef $::env(RESULTS_DIR)/5_2_route_clock.spef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  foreach scene [sta::scenes] {
-    read_spef -corner [$scene name] $spef
-  }
-}
-
+source $::env(FLOW_DIR)/common/route_eco.tcl
 source $::env(FLOW_DIR)/amesbury_sem/port_clock.tcl
-::top_extract
+::route_eco::extract $::env(RESULTS_DIR)/5_2_route_clock.spef
 
 # Decide one change for each partition, against the top registers on its port paths
 set block [ord::get_db_block]
@@ -50,10 +41,7 @@ foreach partition [get_cells -filter "ref_name == ctx_engine"] {
 
 # Make the changes, legalize, and route every net on a changed or moved cell again
 if {[llength $removals] || [llength $additions]} {
-  set places {}
-  foreach inst [$block getInsts] {
-    dict set places [$inst getName] [$inst getLocation]
-  }
+  set places [::route_eco::places]
   global_route -start_incremental
   set touched {}
   foreach {name driver} $removals {
@@ -68,27 +56,8 @@ if {[llength $removals] || [llength $additions]} {
   }
   detailed_placement
   check_placement -verbose
-  foreach inst [$block getInsts] {
-    set inst_name [$inst getName]
-    if {[dict exists $places $inst_name] && [dict get $places $inst_name] eq [$inst getLocation]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend touched [$net getName]
-      }
-    }
-  }
-  set unrouted 0
-  foreach net_name [lsort -unique $touched] {
-    set net [$block findNet $net_name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr unrouted
-    }
-  }
-  puts "post_route: [llength [lsort -unique $touched]] nets on changed or moved cells, $unrouted unrouted"
+  lassign [::route_eco::unroute $places $touched] nets unrouted
+  puts "post_route: $nets nets on changed or moved cells, $unrouted unrouted"
   global_route -end_incremental
   detailed_route {*}$::all_args
 }
