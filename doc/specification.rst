@@ -148,9 +148,8 @@ Clock trees
 
 Each level builds its own ``clk_core`` tree, routed on M5 and driven to meet a
 clock-pin slew of 60 ps. A partition's planned insertion delay is 300 ps at the
-slow corner (the tree builder's 301 to 308 ps; 284 ps mean arrival at the
-registers in sign-off, 200 ps typical and 153 ps fast), with about 20 ps of
-skew. The context SRAMs' clock pins are taken off the tree before it is built,
+slow corner (292 ps mean arrival at the registers in the sign-off run of R06,
+205 ps typical and 156 ps fast), with 35 ps of skew. The context SRAMs' clock pins are taken off the tree before it is built,
 and each gets a buffer of its own beside its pin after it, fed from the net
 above the nearest leaf, so the SRAMs are clocked with the registers that read
 them. The top balances its own registers and its SRAM clock pins to the
