@@ -5,6 +5,10 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export PROJECT_DIR FLOW_HOME
 
+# Parallel jobs of the sign-off command at each level
+CTX_SIGNOFF_JOBS ?= 4
+TOP_SIGNOFF_JOBS ?= 4
+
 include $(PROJECT_DIR)/tools/tools.mk
 
 .PHONY: all ci ci-function-ctx_engine ci-function-amesbury_sem ci-layout ci-flow ci-equivalence ci-early synth floorplan place picture check FORCE
@@ -229,7 +233,7 @@ ctx_engine-layout-picture: doc/images/ctx_engine_layout.png
 
 # Whole sign-off of the partition
 ctx_engine-signoff: $(CTX)/final.def $(CTX)/final.gds $(CTX)/handoff_views.done
-	signoff run signoff/ctx_engine.toml -j 4 --out build/signoff/ctx_engine
+	signoff run signoff/ctx_engine.toml -j $(CTX_SIGNOFF_JOBS) --out build/signoff/ctx_engine
 
 # ---------------------------------------------------------------- amesbury_sem
 
@@ -380,7 +384,7 @@ amesbury_sem-bumps: $(TOP)/bumps.toml
 
 # Whole sign-off of the top, after the partition's own
 amesbury_sem-signoff: $(TOP)/final.def $(TOP)/final.gds
-	signoff run signoff/amesbury_sem.toml -j 4 --out build/signoff/amesbury_sem
+	signoff run signoff/amesbury_sem.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/amesbury_sem
 
 # ---------------------------------------------------------------- checks
 
@@ -558,9 +562,20 @@ FORCE:
 
 .PHONY: signoff handoff
 
-# Every level from the sources to GDS, the sign-off command on each, then the own checks
-signoff: ctx_engine-signoff amesbury_sem-signoff
-	$(MAKE) --no-print-directory -k checks checks-busplan
+# Every level from the sources to GDS, the sign-off command on each, then the own checks. The top's run
+# comes after the partition's, whose verdict its levels check reads; with make -j 2 the partition's run
+# goes on beside the top's layout, and the own checks beside the top's run.
+signoff: ctx_engine-signoff $(TOP)/final.def $(TOP)/final.gds
+	$(MAKE) --no-print-directory -k amesbury_sem-signoff checks checks-busplan
+
+# The release bars at both levels, each a whole run of its own folder, on the layouts that make signoff
+# built; the top's levels check reads the partition's sign-off run in build/signoff/ctx_engine
+.PHONY: release release-ctx_engine release-amesbury_sem
+release: release-ctx_engine release-amesbury_sem
+release-ctx_engine:
+	signoff run signoff/ctx_engine.toml --release -j $(CTX_SIGNOFF_JOBS) --out build/signoff/release-ctx_engine
+release-amesbury_sem:
+	signoff run signoff/amesbury_sem.toml --release -j $(TOP_SIGNOFF_JOBS) --out build/signoff/release-amesbury_sem
 
 # Views of both levels for integration, a folder a level, each checked for every view
 # The partition's folder is the one that the top reads; the top's is collected afresh.
