@@ -528,7 +528,7 @@ include $(PROJECT_DIR)/tools/busplan.mk
 
 .PHONY: checks-busplan
 BUSPLAN_PLAN ?= doc/bus_plan.rst
-checks-busplan: $(CTX_NETLIST) $(TOP_NETLIST)
+checks-busplan: $(CTX_NETLIST) $(TOP_NETLIST) $(if $(filter 6_final6_final,$(CTX_STAGE)$(TOP_STAGE)),$(CHECKS_TOP_SPEF))
 	@echo "checks-busplan: partition $(CTX_STAGE), top $(TOP_STAGE), plan $(BUSPLAN_PLAN)"
 	@if [ "$(CTX_STAGE)$(TOP_STAGE)" != "6_final6_final" ]; then echo "checks-busplan: FAIL both levels must be routed"; exit 1; fi
 	@mkdir -p $(CHECKS)/busplan
@@ -563,10 +563,12 @@ FORCE:
 .PHONY: signoff handoff
 
 # Every level from the sources to GDS, the sign-off command on each, then the own checks. The top's run
-# comes after the partition's, whose verdict its levels check reads; with make -j 2 the partition's run
-# goes on beside the top's layout, and the own checks beside the top's run.
+# comes after the partition's, whose verdict its levels check reads, and the own checks after the top's
+# run, whose drop they add to the partition's; with make -j 2 the partition's run goes on beside the
+# top's layout.
 signoff: ctx_engine-signoff $(TOP)/final.def $(TOP)/final.gds
-	$(MAKE) --no-print-directory -k amesbury_sem-signoff checks checks-busplan
+	$(MAKE) --no-print-directory amesbury_sem-signoff
+	$(MAKE) --no-print-directory -k checks checks-busplan
 
 # The release bars at both levels, each a whole run of its own folder, on the layouts that make signoff
 # built; the top's levels check reads the partition's sign-off run in build/signoff/ctx_engine
