@@ -1,7 +1,7 @@
 name,figure,value
 amesbury_sem,bench_capture_latency_cycles,3
 amesbury_sem,bench_frame_interval_cycles,4
-amesbury_sem,bench_reloc_fill_moves,7
+amesbury_sem,bench_reloc_fill_moves,4
 amesbury_sem,bench_reloc_rate_interval_cycles,5
 amesbury_sem,bench_timer_expiry_race_first_retry_offset,-29
 amesbury_sem,bench_timer_full_late_ticks,223
