@@ -452,13 +452,24 @@ Run
 ---
 
 The figures come from ``make checks-busplan`` on the routed layouts of both
-levels from run R08 (commit 717ba33), with the partition's final views and
-parasitics of the same run. The command writes the full measurement, with the
-wire of each bus by layer and the places of its stations, to
-``build/checks/busplan/measured.csv``. The capture repeaters by hop and the
-wire of the request runs were counted in the routed top's DEF of R08, and the
-chain slew is from the flow's final timing report of that run. The figures
-that name R07 were not measured again.
+levels of run R09, the release build of release 1.0 (commit 9dd8b20), with
+the partition's final views and parasitics of the same build; it found 30
+buses matching this table and no difference. R09's layouts equal R08's byte
+for byte, where the table was first measured. The command writes the full
+measurement, with the wire of each bus by layer and the places of its
+stations, to ``build/checks/busplan/measured.csv``. The capture repeaters by
+hop and the wire of the request runs were counted in the routed top's DEF of
+R08, and the chain slew is from the flow's final timing report of that run.
+The figures that name R07 were not measured again.
+
+The two fixed latencies were shown again on the routed netlists of R09 by the
+netlist testbench (``make checks-latency``):
+
+::
+
+    FIGURE lookup_round_trip_cycles 7
+    FIGURE capture_latency_cycles 3
+    latency: PASS, round trip 7 cycles (limit 11), capture bus 3 cycles
 
 Checking the plan
 -----------------

@@ -9,13 +9,13 @@ inside its outline. You place it, bring its supply to its M9 straps, drive its
 two clocks and two resets, and connect its pins at its edges. The partition's
 own views are shipped too, for a flow that needs the hierarchy.
 
-Every figure below comes from run R08, the layouts on which both levels were
-last signed off (the run record R08, the sign-off reports of both levels and the
-project's own checks of that run). Both levels were built from the layout
-inputs of commit 4be62c2. The figures will be replaced by those of the release
-run. A figure marked *estimate* rests on the SRAMs' typical-only timing
-views or on their assumed power, since the kit's SRAM stand-ins have no other
-data.
+Every figure below comes from run R09, the release build of release 1.0
+(commit 9dd8b20): both levels built from a clean checkout, the sign-off
+reports of both levels, the project's own checks and the hand-off of that
+build (the run record R09). Its layouts equal those of R08 byte for byte, so a
+figure that names R08 in the other documents is the same in R09. A figure
+marked *estimate* rests on the SRAMs' typical-only timing views or on their
+assumed power, since the kit's SRAM stand-ins have no other data.
 
 Hand-off views
 --------------
@@ -100,7 +100,7 @@ Pins
 
 Every signal pin is a 24 x 84 nm shape at the outline, at least 96 nm from its
 neighbour (every second track). The vertical edges take their pins on M4, the
-horizontal ones on M5. The table gives the pins of the routed top of R08, from
+horizontal ones on M5. The table gives the pins of the routed top of R09, from
 which its abstract is written.
 
 .. list-table::
@@ -201,7 +201,7 @@ because their drops add: 0.8% for a partition and 1.7% for the top.
 .. list-table::
    :header-rows: 1
 
-   * - Level (R08, estimate)
+   * - Level (R09, estimate)
      - Limit
      - ``VDD``
      - ``VSS``
@@ -218,13 +218,13 @@ because their drops add: 0.8% for a partition and 1.7% for the top.
      - 1.46% (10.19 mV)
      - 1.57% (11.00 mV)
 
-The drops of each level are figures of its sign-off run of R08, and the row for
+The drops of each level are figures of its sign-off run of R09, and the row for
 both levels is their sum. They are estimates, since the SRAMs' power is assumed
 (5 mW for a 256 x 128, 4 mW for a 2048 x 39, 3 mW for a 256 x 64). Your grid
 above M9, the bumps and the package are not part of them. The levels' shares
 take up the whole 2.5%, so if your own budget for the block counts from the
 supply pins of the chip, your grid may use only what the levels leave: 1.04%
-(7.31 mV) on ``VDD`` and 0.93% (6.50 mV) on ``VSS`` at the R08 figures. That
+(7.31 mV) on ``VDD`` and 0.93% (6.50 mV) on ``VSS`` at the R09 figures. That
 share shrinks as the levels' drop grows towards their limits.
 
 The block takes 230.7 mW at TT in the workload test (estimate), the four
@@ -252,21 +252,22 @@ Clocks
      - 145.1 / 85.8 ps
      - 0.5 / 0.7 ps (115 registers)
 
-The arrivals and spreads are the sign-off figures of R08 (TT: 419.6 ps and
+The arrivals and spreads are the sign-off figures of R09 (TT: 419.6 ps and
 107.6 ps). The port budgets below count from the mean arrival, so clock your
 registers that talk to the block's ports to arrive at that time, or count the
 difference against the budget. Each level builds its own ``clk_core`` tree on
-M5 to a clock-pin slew of 60 ps (34.4 ps worst at TT in R08). The
+M5 to a clock-pin slew of 60 ps (34.4 ps worst at TT in R09). The
 ``.insertion`` files give the mean arrival that the layout tool measures over
 all ``clk_core`` registers when it writes the views (247.6 ps at SS, 179.4 ps
-at TT and 139.8 ps at FF for the partition of R08). The top's views have not
-yet been written from the R08 layout, so its ``.insertion`` figures are not
-given here. The sign-off figure above is the one to plan the chip's clock with.
+at TT and 139.8 ps at FF for the partition, and 526.5 ps, 387.7 ps and
+306.1 ps for the top, in R09). They are taken midway between the earliest and
+latest arrival of each register and over every ``clk_core`` register, so they
+differ from the sign-off means above. The sign-off figure above is the one to plan the chip's clock with.
 
 Inside the top, each partition's registers are aligned with the top's by its
 own delay buffers. The partition alone has a mean register arrival of
 276.6 ps at SS and 149.5 ps at FF from its clock pin, with its port registers
-within 29.6 and 18.4 ps of it (sign-off of R08).
+within 29.6 and 18.4 ps of it (sign-off of R09).
 
 ``clk_apb`` and ``clk_core`` are asynchronous, and you need no phase relation
 between them. The block crosses between them in one place, the APB bridge. An
@@ -347,7 +348,7 @@ was shifted in.
      - top
      - 123 (inverting)
 
-The lengths are those that the scan check of R08 traced on the routed netlists,
+The lengths are those that the scan check of R09 traced on the routed netlists,
 and every chain shifted its length in its simulation. Chains never mix clocks.
 Shift runs at 100 MHz, with both clocks at 10 ns and ``scan_en`` high (mode
 ``shift``). Capture runs at speed in the functional mode, with ``scan_en`` low.
@@ -377,7 +378,7 @@ drive the inputs at least as strongly and load the outputs no more.
      - Ports
      - Clock
      - Your share, in and out
-     - Margin inside the block (R08, setup / hold)
+     - Margin inside the block (R09, setup / hold)
    * - south streams
      - ``rxN_*``, ``txN_*``
      - ``clk_core``
@@ -410,7 +411,7 @@ drive the inputs at least as strongly and load the outputs no more.
      - bounded to 1.205 ns inside the block
 
 The margins are the worst slack on each interface's paths in the flat timing of
-both levels at SS and FF with extracted parasitics, in run R08 (Amesbury-SEM
+both levels at SS and FF with extracted parasitics, in run R09 (Amesbury-SEM
 bus plan, section Buses). In the top's own sign-off the worst setup slack of an
 input port path is 158.9 ps at SS (``capture_in_data[317]``), and that of an
 output 162.4 ps (``scan_out[36]``, at speed) and 240.0 ps on
@@ -437,7 +438,7 @@ that names it applies.
 
 .. include:: ctx_engine_port_windows.inc
 
-In the flat timing of R08 every window holds in all four placements, with a
+In the flat timing of R09 every window holds in all four placements, with a
 worst use of 87.2% at SS (``rx_*`` of ``u_ctx3``, 593 of 680 ps) and 78.9% at
 FF. ``rsp_ready`` uses at most 425 ps of its 520 ps.
 
@@ -447,13 +448,15 @@ What was run
 .. list-table::
    :header-rows: 1
 
-   * - Run on the R08 layouts
+   * - Run on the release layouts (R09)
      - Result
    * - Sign-off of ``ctx_engine`` (function, equivalence, crossings, layout,
        DRC, LVS, IR drop, power, timing in both modes at SS, TT and FF)
-     - PASS, 27 checks; setup +41.1 ps at SS, hold +12.0 ps at FF
+     - PASS, 27 checks, in the whole run and with ``--release``; setup
+       +41.1 ps at SS, hold +12.0 ps at FF
    * - Sign-off of ``amesbury_sem``, with the partition's views and its run
-     - PASS, 29 checks; setup +135.4 ps at SS, hold +9.7 ps at FF
+     - PASS, 29 checks, in the whole run and with ``--release``; setup
+       +135.4 ps at SS, hold +9.7 ps at FF
    * - Flat timing of both levels, extracted (own check)
      - setup +39 ps at SS, hold +20 ps at SS and +4 ps at FF
    * - Partition port windows in all four placements (own check)
@@ -466,14 +469,14 @@ What was run
    * - Cells as placed, by class (own check)
      - 213,592 in the whole design, 26,708 of them hold buffers
    * - Hand-off views of both levels (``make handoff``)
-     - not run on R08; the partition's abstract, Liberty views, parasitics
-       and insertion files were written for the top's build
+     - pass: 15 views of the partition and 14 of the top, each present, not
+       empty and of its kind
 
 Timing of paths through the SRAMs is an estimate in every run above, and so
 are power and IR drop. DRC passes with markers only of the classes that the
 kit's stock blocks break as well (via arrays under wide straps, select-layer
 width, M4 and M5 spacing), 390,574 at the top and 22,816 in the partition in
-R08. The sign-off deck ran on a sample of each die's windows (541 of 2,701 at
+R09. The sign-off deck ran on a sample of each die's windows (541 of 2,701 at
 the top, 51 of 255 in the partition), so your DRC run of the chip will show
 these classes in larger numbers.
 
@@ -488,9 +491,7 @@ These were not run:
 - an antenna check, since the kit has no antenna rules;
 - timing of the block in the chip, with your clock tree, bumps and package;
 - a comparison of the Liberty views with the flat timing of the layout, since
-  the flat check times the netlists of both levels and not their views;
-- ``make handoff`` on the R08 layouts, so the top's abstract, Liberty views,
-  parasitics and insertion files of R08 have not been written or checked.
+  the flat check times the netlists of both levels and not their views.
 
 Known limits
 ------------

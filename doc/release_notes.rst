@@ -1,24 +1,18 @@
-Amesbury-SEM release 1.0 (draft)
-================================
+Amesbury-SEM release 1.0
+========================
 
 Release 1.0 delivers Amesbury-SEM, the PPPoE and DHCP subscriber session
 emulator of a four-port 100GbE access tester, as a signed-off hard block in
 ASAP7 at 830.08 MHz, with its context engine partition as a block of its own.
 
 The lookup table makes room for a new key whose four places are taken by
-moving up to two entries. When a session update changes the deadline of a client that has a timer
-entry, the port's wheel moves the entry to its new slot. Each response router
+moving up to two entries. When a session update changes the deadline of a
+client that has a timer entry, the port's wheel moves the entry to its new
+slot. Each response router
 sends to its partition through a two-entry output buffer, so the partition's
 ``rsp_ready`` only moves that buffer. The specification and the interface
 document (Amesbury-SEM specification, Amesbury-SEM interface) give the design,
 its ports and its registers.
-
-.. note::
-
-   This draft carries the figures of run R08, the last full build and sign-off
-   of both levels. The release run has not been made. Every figure marked R08
-   is replaced by the release run's, and the commits below by the release
-   commit, once a full rebuild, sign-off and hand-off of that commit have run.
 
 Contents
 --------
@@ -57,34 +51,36 @@ Commit and run
 
    * - Item
      - Release 1.0
-     - This draft (R08)
    * - Commit
-     - the release commit
-     - layout of both levels from the inputs of 4be62c2; sign-off of the
-       partition with the sources of e96bc30 and of the top with those of
-       2618bd0, which change only the testbench and the sign-off's bench order
+     - 9dd8b20. Its layout inputs equal those of 0fa754a, from which the
+       build started; the two commits between change only the Makefile's
+       order of the own checks and one recorded bench figure.
    * - Build
-     - ``make signoff`` and ``make handoff`` from a clean checkout
-     - both levels rebuilt from the sources, then the whole sign-off of each
-       and the own checks; ``make handoff`` not run
+     - run R09 (run record R09): a clean clone with an empty build folder,
+       ``make signoff`` (both levels from the sources to GDS, the whole
+       sign-off of each, the own checks), ``--release`` at both levels (the
+       targets of ``make release``) and ``make handoff``; the record gives
+       the order and the top's runs that were repeated
    * - Sign-off verdict
-     - SIGNOFF PASS at both levels
-     - ``SIGNOFF PASS ctx_engine`` (27 checks), ``SIGNOFF PASS amesbury_sem``
-       (29 checks, the partition's run under ``levels``)
+     - ``SIGNOFF PASS ctx_engine`` (27 checks) and ``SIGNOFF PASS
+       amesbury_sem`` (29 checks, the partition's run under ``levels``), each
+       in the whole run and in the ``--release`` run
+   * - Layouts
+     - the same as R08's, the DEF files byte for byte
 
 Figures
 -------
 
-All figures are from run R08. Those marked *estimate* rest on the SRAMs'
-typical-only timing views or on their assumed power.
+All figures are from run R09, the release build. Those marked *estimate* rest
+on the SRAMs' typical-only timing views or on their assumed power.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit
-     - ``ctx_engine`` (R08)
-     - ``amesbury_sem`` (R08)
+     - ``ctx_engine`` (R09)
+     - ``amesbury_sem`` (R09)
    * - Setup slack, SS, 5% OCV, 36 ps uncertainty
      - at least 0
      - +41.1 ps
@@ -138,7 +134,7 @@ typical-only timing views or on their assumed power.
    * - Inserts refused, 4,096 scattered keys over four ports (``reloc_fill``)
      - none
      - measured at the top
-     - none, after 7 moves
+     - none, after 4 moves (in sign-off's group, after ``reloc_race``)
    * - Retry of a restarted client after its timer move (``timer_move``)
      - 18 to 21 ticks after the restart (testbench)
      - measured at the top
@@ -150,7 +146,7 @@ typical-only timing views or on their assumed power.
    * - Mutants caught, all and control
      - 85%, 70%
      - 96.7%, 80%
-     - 90.0%, 80%
+     - 93.3%, 90%
    * - Partition port windows, four placements
      - every window met
      - measured at the top
@@ -161,29 +157,33 @@ typical-only timing views or on their assumed power.
      - 0
    * - Hand-off views
      - every view present and of its kind
-     - not checked (abstract, Liberty, parasitics and insertion written for
-       the top's build)
-     - not written
+     - 15 views, pass
+     - 14 views, pass
 
 The setup and hold slacks include paths through the SRAMs, whose timing is an
 estimate.
 
-Open at R08:
+Open in release 1.0:
 
-- ``make handoff`` has not run on the R08 layouts, so the top's views of R08
-  have not been written and neither level's views have been checked.
-- The own check that adds the two levels' IR drops ran before the R08
-  sign-offs and read the reports of an earlier run. The sums above are taken
-  from the two R08 sign-off reports.
+- The design places 213,592 cells (26,708 of them hold buffers) where the
+  requirements count about 129,000. The partitions' own hold buffers (5,813 a
+  copy) were not worked on.
 - Global routing of the top ends 1,178 tracks over its derated capacity, on
   the capture chains and the grid's via stacks. The detailed router finished
   with no violation.
+- Sign-off's mutant check leaves four survivors at the top: a command word
+  address bit that the top never sets, the APB request synchronizer's reset
+  value, a counter's upper bit, and the server MAC's low word write in
+  ``peer_regs``, which is reachable and which no test checks.
 - Sign-off's bench runs ``reloc_race`` ahead of ``reloc_fill``, because after
   ``reloc_fill`` its search for leads left one cycle offset unreached in 20
   rounds.
+- The interface says that an insert of a key already present returns the
+  stored context; the RTL returns the request's. Nothing in the design uses
+  that answer.
 
-Nothing is pending in the sign-off configuration. The release states whether
-the release run leaves anything open.
+Nothing is pending in the sign-off configuration, and both ``--release`` runs
+passed with nothing open.
 
 What was not run
 ----------------
@@ -201,14 +201,16 @@ What was not run
 - Timing of the block in the chip, with its clock tree, bumps and package.
 - DRC over the whole die. The sign-off deck ran on a sample of the windows
   (51 of 255 in the partition, 541 of 2,701 at the top).
-- The hand-off of R08 (``make handoff``) and its check of the views.
+- The sign-off command's lock check, which compares the locked limits with
+  the specification's lock folder, has nothing to compare in a clean clone
+  and said so (N/A) in every release run; the limits files are those of the
+  lock.
 
 Known limits
 ------------
 
 The limits of the function are those that the specification states
-(Amesbury-SEM specification, section Known limits) at the release commit. At
-R08 they are:
+(Amesbury-SEM specification, section Known limits) at the release commit:
 
 - The set functions are linear in the key, so a plan of MACs a power of two
   apart can have fewer places than keys, and relocation cannot place the rest
@@ -231,7 +233,7 @@ Tool versions
 
 The versions of the synthesis, layout, simulation and equivalence tools, and
 which tool runs each step, are given in the tool notes (Tools, sections
-Versions and Steps). The other tools installed for this draft:
+Versions and Steps). The other tools installed for this release:
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +241,7 @@ Versions and Steps). The other tools installed for this draft:
    * - Tool
      - Version
    * - sign-off command (``signoff``)
-     - 1.6d (the version in both R08 sign-off reports)
+     - 1.6d (the version in all four R09 sign-off reports)
    * - OpenROAD
      - 26Q2
    * - OpenROAD-flow-scripts

@@ -158,6 +158,30 @@ file.
      - 121,856 (47%)
      - 39,088 (213,592 with the partitions)
      - 3,456
+   * - R09
+     - ``ctx_engine``
+     - 9dd8b20
+     - release (PASS, ``--release`` PASS)
+     - +0.041
+     - 0
+     - +0.012 (FF)
+     - 0
+     - 0
+     - 12,876 (53.3%)
+     - 43,626
+     - 5,813
+   * - R09
+     - ``amesbury_sem``
+     - 9dd8b20
+     - release (PASS, ``--release`` PASS)
+     - +0.135
+     - 0
+     - +0.010 (FF)
+     - 1,178 tracks
+     - 0
+     - 121,856 (47%)
+     - 39,088 (213,592 with the partitions)
+     - 3,456
 
 Records
 -------
@@ -173,3 +197,4 @@ Records
    r07_top_hold
    r07_corridor
    r08_closure_signoff
+   r09_release
