@@ -52,8 +52,10 @@ ci-early: ctx_engine-place amesbury_sem-synth
 	signoff run signoff/amesbury_sem.toml --early build/amesbury_sem/synth/amesbury_sem.v -j 4 --out build/signoff/ci-early-amesbury_sem
 
 # Redo a stage only when the content of its inputs changes
-stamp = @mkdir -p $(@D); sha256sum $(1) | sha256sum > $@.new; \
-  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+# Each recipe writes a temporary file of its own (named by its shell's process), so that two makes that
+# reach the same stamp at once do not take each other's file.
+stamp = @mkdir -p $(@D); sha256sum $(1) | sha256sum > $@.new.$$$$; \
+  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "$@: inputs changed"; fi
 
 # Results of the stock flow for a level
 results = $(PROJECT_DIR)/build/$(1)/orfs/results/asap7/$(1)/base
@@ -80,8 +82,8 @@ CTX_RTL := rtl/common/sem_pkg.sv $(filter-out rtl/common/sem_pkg.sv,$(sort $(wil
 
 $(CTX)/files.f: FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(addprefix $(PROJECT_DIR)/,$(CTX_RTL)) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@printf '%s\n' $(addprefix $(PROJECT_DIR)/,$(CTX_RTL)) > $@.new.$$$$; \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(CTX)/synth.hash: $(CTX)/files.f FORCE
 	$(call stamp,$(CTX_RTL) $(CTX)/files.f tools/synth.tcl constraints/ctx_engine.flow.sdc)
@@ -245,8 +247,8 @@ TOP_RTL := rtl/common/sem_pkg.sv $(filter-out rtl/common/sem_pkg.sv,$(sort $(wil
 
 $(TOP)/files.f: FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(addprefix $(PROJECT_DIR)/,$(TOP_RTL)) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@printf '%s\n' $(addprefix $(PROJECT_DIR)/,$(TOP_RTL)) > $@.new.$$$$; \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(TOP)/synth.hash: $(TOP)/files.f $(CTX)/handoff_views.done FORCE
 	$(call stamp,$(TOP_RTL) $(TOP)/files.f tools/synth.tcl constraints/amesbury_sem.flow.sdc $(CTX_VIEWS)/ctx_engine_slow.lib)
@@ -415,6 +417,11 @@ $(CHECKS_TOP_SPEF): $(TOP)/final.def
 	  EXTRACT_DEF=$< EXTRACT_SPEF=$@ openroad -no_init -exit flow/common/extract.tcl > $@.log 2>&1 \
 	  || { tail -5 $@.log; exit 1; }
 
+# A make of the own checks that reads the built layouts and does not enter the layout chain again
+LAYOUT_BUILT := $(CTX)/final.def $(TOP)/final.def
+checks_make = $(MAKE) --no-print-directory $(addprefix -o ,$(LAYOUT_BUILT))
+ROUTED_TOP_SPEF = $(if $(filter 6_final6_final,$(CTX_STAGE)$(TOP_STAGE)),$(CHECKS_TOP_SPEF))
+
 checks: checks-scan checks-xcheck checks-latency checks-flat checks-budgets checks-figures checks-cells checks-timer
 	@echo "checks: all passed"
 
@@ -475,31 +482,31 @@ $(CHECKS)/timing/budgets.tcl: signoff/ctx_engine.toml checks/timing/budgets.py
 	@mkdir -p $(@D)
 	python3 checks/timing/budgets.py --config $< --mode func --out $@
 
-checks-flat: $(CTX_NETLIST) $(TOP_NETLIST) $(CHECKS)/timing/budgets.tcl
+checks-flat: $(CTX_NETLIST) $(TOP_NETLIST) $(CHECKS)/timing/budgets.tcl $(ROUTED_TOP_SPEF)
 	@echo "checks-flat: partition $(CTX_STAGE), top $(TOP_STAGE)"
 	@failed=0; for mode in func shift; do for corner in slow fast; do \
-	  $(MAKE) --no-print-directory checks-flat-session JUDGE=slack MODE=$$mode CORNER=$$corner || failed=1; \
+	  $(checks_make) checks-flat-session JUDGE=slack MODE=$$mode CORNER=$$corner || failed=1; \
 	done; done; \
 	if [ $$failed -eq 0 ]; then echo "checks-flat: PASS"; else echo "checks-flat: FAIL"; exit 1; fi
 
 # Partition port budgets, skew and insertion at the port registers, in all four placements
-checks-budgets: $(CTX_NETLIST) $(TOP_NETLIST) $(CHECKS)/timing/budgets.tcl
+checks-budgets: $(CTX_NETLIST) $(TOP_NETLIST) $(CHECKS)/timing/budgets.tcl $(ROUTED_TOP_SPEF)
 	@echo "checks-budgets: partition $(CTX_STAGE), top $(TOP_STAGE)"
 	@failed=0; for corner in slow fast; do \
-	  $(MAKE) --no-print-directory checks-flat-session JUDGE=budgets MODE=func CORNER=$$corner || failed=1; \
+	  $(checks_make) checks-flat-session JUDGE=budgets MODE=func CORNER=$$corner || failed=1; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "checks-budgets: PASS"; else echo "checks-budgets: FAIL"; exit 1; fi
 
 # Parts of each port class's worst path, from which the partition budgets are derived
-checks-parts: $(CTX_NETLIST) $(TOP_NETLIST) $(CHECKS)/timing/budgets.tcl
+checks-parts: $(CTX_NETLIST) $(TOP_NETLIST) $(CHECKS)/timing/budgets.tcl $(ROUTED_TOP_SPEF)
 	@echo "checks-parts: partition $(CTX_STAGE), top $(TOP_STAGE)"
 	@for corner in slow fast; do \
-	  $(MAKE) --no-print-directory checks-flat-session JUDGE=parts MODE=func CORNER=$$corner || exit 1; \
+	  $(checks_make) checks-flat-session JUDGE=parts MODE=func CORNER=$$corner || exit 1; \
 	  grep "^PARTS" $(CHECKS)/timing/parts_func_$$corner.log; \
 	done
 
 .PHONY: checks-flat-session
-checks-flat-session: $(CTX_NETLIST) $(TOP_NETLIST) $(CHECKS)/timing/budgets.tcl $(if $(filter 6_final6_final,$(CTX_STAGE)$(TOP_STAGE)),$(CHECKS_TOP_SPEF))
+checks-flat-session: $(CTX_NETLIST) $(TOP_NETLIST) $(CHECKS)/timing/budgets.tcl $(ROUTED_TOP_SPEF)
 	@mkdir -p $(CHECKS)/timing
 	@$(call flat_session,$(JUDGE),$(MODE),$(CORNER))
 
@@ -540,17 +547,35 @@ checks-busplan: $(CTX_NETLIST) $(TOP_NETLIST) $(if $(filter 6_final6_final,$(CTX
 	  --out $(CHECKS)/busplan/measured.csv
 	@python3 checks/busplan/busplan.py compare --plan $(BUSPLAN_PLAN) --measured $(CHECKS)/busplan/measured.csv
 
-# Hold buffers of the routed top by path class, on its extracted wires at FF and SS
-.PHONY: checks-hold
+# Hold buffers of both routed levels by path class, on their extracted wires at FF and SS
+.PHONY: checks-hold checks-hold-ctx_engine checks-hold-amesbury_sem
+checks-hold: checks-hold-ctx_engine checks-hold-amesbury_sem
+
+# The partition alone, on the wires that its views carry, by class and by port channel
+CHECKS_HOLD_CTX_ODB ?= $(call results,ctx_engine)/6_final.odb
+hold_ctx_session = HOLD_LEVEL=ctx_engine HOLD_CORNER=$(1) HOLD_LIBS="$(call corner_libs,$(2))" HOLD_ODB=$(CHECKS_HOLD_CTX_ODB) \
+  HOLD_PARASITICS=$(CHECKS_CTX_SPEF_$(1)) HOLD_SDC=constraints/ctx_engine.flow.sdc \
+  HOLD_PLATFORM=$(PLATFORM_DIR) HOLD_CSV=$(CHECKS)/hold/ctx_engine_$(1).csv \
+  $(call layout_script,checks/timing/hold_buffers.tcl,$(CHECKS)/hold/ctx_engine_$(1).log)
+checks-hold-ctx_engine: $(CHECKS_HOLD_CTX_ODB) $(CHECKS_CTX_SPEF_fast) $(CHECKS_CTX_SPEF_slow)
+	@mkdir -p $(CHECKS)/hold
+	@echo "checks-hold-ctx_engine: $(CHECKS_HOLD_CTX_ODB), wires of the partition's views"
+	$(call hold_ctx_session,fast,FF)
+	$(call hold_ctx_session,slow,SS)
+	@grep -h "^FIGURE" $(CHECKS)/hold/ctx_engine_fast.log $(CHECKS)/hold/ctx_engine_slow.log
+	python3 checks/timing/hold_buffers.py --level ctx_engine --fast $(CHECKS)/hold/ctx_engine_fast.csv \
+	  --slow $(CHECKS)/hold/ctx_engine_slow.csv | tee $(CHECKS)/hold/ctx_engine_table.txt
+
+# The top with the partitions' views
 CHECKS_HOLD_ODB ?= $(call results,amesbury_sem)/6_final.odb
 CHECKS_HOLD_DEF ?= $(TOP)/final.def
 CHECKS_HOLD_SPEF ?= $(CHECKS_TOP_SPEF)
 hold_session = HOLD_CORNER=$(1) HOLD_LIBS="$(call corner_libs,$(2)) $(call top_view_libs,$(1))" HOLD_ODB=$(CHECKS_HOLD_ODB) \
   HOLD_PARASITICS=$(CHECKS_HOLD_SPEF) HOLD_SDC=constraints/amesbury_sem.flow.sdc HOLD_INSERTION=$(CTX_VIEWS)/ctx_engine_$(1).insertion \
   HOLD_PLATFORM=$(PLATFORM_DIR) HOLD_CSV=$(CHECKS)/hold/$(1).csv $(call layout_script,checks/timing/hold_buffers.tcl,$(CHECKS)/hold/$(1).log)
-checks-hold: $(CHECKS_HOLD_ODB) $(CHECKS_HOLD_SPEF)
+checks-hold-amesbury_sem: $(CHECKS_HOLD_ODB) $(CHECKS_HOLD_SPEF)
 	@mkdir -p $(CHECKS)/hold
-	@echo "checks-hold: $(CHECKS_HOLD_ODB), wires of $(CHECKS_HOLD_DEF) extracted as sign-off extracts them"
+	@echo "checks-hold-amesbury_sem: $(CHECKS_HOLD_ODB), wires of $(CHECKS_HOLD_DEF) extracted as sign-off extracts them"
 	$(call hold_session,fast,FF)
 	$(call hold_session,slow,SS)
 	@grep -h "^FIGURE" $(CHECKS)/hold/fast.log $(CHECKS)/hold/slow.log
@@ -568,7 +593,7 @@ FORCE:
 # top's layout.
 signoff: ctx_engine-signoff $(TOP)/final.def $(TOP)/final.gds
 	$(MAKE) --no-print-directory amesbury_sem-signoff
-	$(MAKE) --no-print-directory -k checks checks-busplan
+	$(checks_make) -k checks checks-busplan
 
 # The release bars at both levels, each a whole run of its own folder, on the layouts that make signoff
 # built; the top's levels check reads the partition's sign-off run in build/signoff/ctx_engine

@@ -197,6 +197,11 @@ if {$judge eq "parts"} {
 }
 
 # Judge each port of each placement
+# The earliest arrival of each input class against the partition's mean, for deriving the windows' minimums
+set earliest {}
+proc port_group {port} {
+  return [regsub {(_t?data|_tkeep|_tlast|_tuser|_tvalid|_valid)(\[.*)?$} $port ""]
+}
 set misses 0
 set untimed {}
 set worst_use -1e30
@@ -229,6 +234,10 @@ foreach partition $partitions {
       }
       set used [expr {$late - $mean}]
       set spare [expr {$early - $mean - $least}]
+      set group [port_group $port]
+      if {![dict exists $earliest $group] || $early - $mean < [dict get $earliest $group]} {
+        dict set earliest $group [expr {$early - $mean}]
+      }
     } else {
       set late [worst $pin arrival_max max]
       set slack [worst $pin slack_max min]
@@ -254,6 +263,9 @@ foreach partition $partitions {
   }
   set worst_use [expr {max($worst_use, $partition_worst)}]
   say "$partition: mean register clock arrival [format %.1f $mean] ps, worst port uses [format %.1f $partition_worst]% of its budget"
+}
+dict for {group value} $earliest {
+  say "earliest input $group: [format %.1f $value] ps from the partition's mean clock arrival, worst of the placements"
 }
 puts "FIGURE flat_budget_misses_${corner} $misses"
 

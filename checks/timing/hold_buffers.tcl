@@ -1,4 +1,5 @@
-# Hold buffers of the top by path class
+# Hold buffers of a level by path class: the top (HOLD_LEVEL amesbury_sem, the default) or the partition
+# (HOLD_LEVEL ctx_engine), whose classes follow its ports by channel
 
 proc say {text} {
   puts "hold_buffers: $text"
@@ -9,12 +10,24 @@ proc stop {text} {
 }
 
 # Read the settings, failing on any that is missing
-foreach name {HOLD_ODB HOLD_SDC HOLD_LIBS HOLD_CORNER HOLD_INSERTION HOLD_CSV HOLD_PARASITICS} {
+set level [expr {[info exists ::env(HOLD_LEVEL)] && $::env(HOLD_LEVEL) ne "" ? $::env(HOLD_LEVEL) : "amesbury_sem"}]
+if {$level ni {amesbury_sem ctx_engine}} {
+  stop "unknown level $level"
+}
+set needed {HOLD_ODB HOLD_SDC HOLD_LIBS HOLD_CORNER HOLD_CSV HOLD_PARASITICS}
+if {$level eq "amesbury_sem"} {
+  lappend needed HOLD_INSERTION
+}
+foreach name $needed {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     stop "$name is not set"
   }
 }
-foreach file [concat $::env(HOLD_ODB) $::env(HOLD_SDC) $::env(HOLD_LIBS) $::env(HOLD_INSERTION)] {
+set inputs [concat $::env(HOLD_ODB) $::env(HOLD_SDC) $::env(HOLD_LIBS)]
+if {$level eq "amesbury_sem"} {
+  lappend inputs $::env(HOLD_INSERTION)
+}
+foreach file $inputs {
   if {![file readable $file]} {
     stop "missing input $file"
   }
@@ -63,12 +76,15 @@ set hold [worst_slack -min]
 puts "FIGURE hold_buffers_setup_slack_ps_$corner [format %.1f $setup]"
 puts "FIGURE hold_buffers_hold_slack_ps_$corner [format %.1f $hold]"
 
-# Partition register arrival: the clock pin's, plus the insertion that the views measured
-set handle [open $::env(HOLD_INSERTION)]
-set insertion [string trim [read $handle]]
-close $handle
-if {![string is double -strict $insertion]} {
-  stop "no insertion in $::env(HOLD_INSERTION)"
+# Partition register arrival at the top: the clock pin's, plus the insertion that the views measured
+set insertion 0.0
+if {$level eq "amesbury_sem"} {
+  set handle [open $::env(HOLD_INSERTION)]
+  set insertion [string trim [read $handle]]
+  close $handle
+  if {![string is double -strict $insertion]} {
+    stop "no insertion in $::env(HOLD_INSERTION)"
+  }
 }
 proc arrival {pin side} {
   with_output_to_variable text {report_arrival -digits 3 $pin}
@@ -92,7 +108,34 @@ proc channel {port} {
   }
   return "partition_other"
 }
+# The partition's classes: scan links between its registers, scan ports, each input and output port by its
+# channel, the banks' pins, and paths between registers
+proc partition_class {start end} {
+  set end_leaf [lindex [split $end /] end]
+  if {[regexp {^scan_} $start] || [regexp {^scan_} $end]} {
+    return [list scan_port scan]
+  }
+  if {$end_leaf eq "SI"} {
+    return [list scan_link scan]
+  }
+  if {[llength [get_ports -quiet $start]]} {
+    return [list input [channel [regsub {\[.*$} $start ""]]]
+  }
+  if {[llength [get_ports -quiet $end]]} {
+    return [list output [channel [regsub {\[.*$} $end ""]]]
+  }
+  foreach pin [list $start $end] {
+    set cell [get_cells -quiet -of_objects [get_pins -quiet $pin]]
+    if {[llength $cell] && [string match fakeram* [get_property $cell ref_name]]} {
+      return [list bank internal]
+    }
+  }
+  return [list internal internal]
+}
 proc path_class {start end start_clock end_clock} {
+  if {$::level eq "ctx_engine"} {
+    return [partition_class $start $end]
+  }
   set start_leaf [lindex [split $start /] end]
   set end_leaf [lindex [split $end /] end]
   if {[regexp {^(SI|SE)$} $end_leaf] || [regexp {^scan_} $start] || [regexp {^scan_} $end]
@@ -158,7 +201,7 @@ if {![llength $buffers]} {
   stop "no hold buffer (hold*) in $::env(HOLD_ODB)"
 }
 set out [open $::env(HOLD_CSV) w]
-puts $out "buffer,master,class,start,end,start_clock,end_clock,hold_slack_ps,setup_slack_ps,buffer_delay_ps,path_buffers,path_buffer_delay_ps,launch_ps,capture_ps"
+puts $out "buffer,master,class,channel,start,end,start_clock,end_clock,hold_slack_ps,setup_slack_ps,buffer_delay_ps,path_buffers,path_buffer_delay_ps,launch_ps,capture_ps"
 set untimed 0
 set count 0
 foreach cell $buffers {
@@ -168,7 +211,7 @@ foreach cell $buffers {
   set paths [find_timing_paths -through $output -path_delay min -group_path_count 1]
   if {![llength $paths]} {
     incr untimed
-    puts $out "$name,$master,untimed,,,,,,,,,,,"
+    puts $out "$name,$master,untimed,,,,,,,,,,,,"
     continue
   }
   set path [lindex $paths 0]
@@ -176,7 +219,10 @@ foreach cell $buffers {
   set end [get_full_name [get_property $path endpoint]]
   set start_clock [get_name [get_property $path startpoint_clock]]
   set end_clock [get_name [get_property $path endpoint_clock]]
-  set class [path_class $start $end $start_clock $end_clock]
+  lassign [path_class $start $end $start_clock $end_clock] class channel
+  if {$channel eq ""} {
+    set channel $class
+  }
 
   # Sum the delay of the repair's buffers on the path
   set delay 0.0
@@ -202,7 +248,7 @@ foreach cell $buffers {
   set setup_slack [expr {[llength $late] ? [format %.1f [get_property [lindex $late 0] slack]] : ""}]
   set launch [launch_arrival $path $start]
   set capture [capture_arrival $path $end]
-  puts $out [join [list $name $master $class $start $end $start_clock $end_clock \
+  puts $out [join [list $name $master $class $channel $start $end $start_clock $end_clock \
     [format %.1f [get_property $path slack]] $setup_slack [format %.1f $own] $along [format %.1f $delay] \
     [expr {$launch eq "" ? "" : [format %.1f $launch]}] [expr {$capture eq "" ? "" : [format %.1f $capture]}]] ,]
   incr count
