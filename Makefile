@@ -135,7 +135,7 @@ ctx_engine-check: $(CTX)/place.def
 .PHONY: ctx_engine-layout-picture
 
 $(CTX)/cts.hash: $(CTX)/place.def FORCE
-	$(call stamp,$(CTX)/place.def constraints/ctx_engine.flow.sdc flow/ctx_engine/config.mk flow/common/cts.tcl flow/common/post_cts.tcl)
+	$(call stamp,$(CTX)/place.def constraints/ctx_engine.flow.sdc flow/ctx_engine/config.mk flow/common/cts.tcl flow/common/post_cts.tcl flow/common/scan_reorder.tcl tools/timing.tcl)
 
 $(CTX)/cts.def: $(CTX)/cts.hash
 	@echo "ctx_engine: clock tree, banks on the register tree, timing repair"
@@ -145,7 +145,7 @@ $(CTX)/cts.def: $(CTX)/cts.hash
 ctx_engine-cts: $(CTX)/cts.def
 
 $(CTX)/route.hash: $(CTX)/cts.def FORCE
-	$(call stamp,$(CTX)/cts.def flow/ctx_engine/config.mk)
+	$(call stamp,$(CTX)/cts.def flow/ctx_engine/config.mk tools/timing.tcl flow/common/post_route.tcl flow/common/route_eco.tcl flow/common/hold_trim.tcl flow/common/extract.tcl)
 
 $(CTX)/route.def: $(CTX)/route.hash
 	@echo "ctx_engine: global route and repair, detailed route, fill cells"
@@ -474,7 +474,7 @@ checks-timer:
 
 # Flat setup and hold of both levels, with parasitics once both are routed
 checks_parasitics = $(if $(filter 6_final6_final,$(CTX_STAGE)$(TOP_STAGE)),$(CHECKS_TOP_SPEF_$(1)) $(CHECKS_CTX_SPEF_$(1)),none)
-flat_session = export FLAT_STAGES="partition $(CTX_STAGE), top $(TOP_STAGE)" FLAT_JUDGE=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_CTX_NETLIST=$(CTX_NETLIST) \
+flat_session = export FLAT_LOG=$(CHECKS)/timing/$(1)_$(2)_$(3).log FLAT_STAGES="partition $(CTX_STAGE), top $(TOP_STAGE)" FLAT_JUDGE=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_CTX_NETLIST=$(CTX_NETLIST) \
   FLAT_SDC=$(or $(FLAT_SDC_OVERRIDE),constraints/amesbury_sem.$(2).sdc) FLAT_BUDGETS=$(or $(FLAT_BUDGETS_OVERRIDE),$(CHECKS)/timing/budgets.tcl) FLAT_KIT=$(PLATFORM_DIR) \
   FLAT_PARASITICS="$(call checks_parasitics,$(3))"; $(call checks_flat,$(CHECKS)/timing/$(1)_$(2)_$(3).log)
 
@@ -565,6 +565,19 @@ checks-hold-ctx_engine: $(CHECKS_HOLD_CTX_ODB) $(CHECKS_CTX_SPEF_fast) $(CHECKS_
 	@grep -h "^FIGURE" $(CHECKS)/hold/ctx_engine_fast.log $(CHECKS)/hold/ctx_engine_slow.log
 	python3 checks/timing/hold_buffers.py --level ctx_engine --fast $(CHECKS)/hold/ctx_engine_fast.csv \
 	  --slow $(CHECKS)/hold/ctx_engine_slow.csv | tee $(CHECKS)/hold/ctx_engine_table.txt
+
+# Hold at the partition's endpoints alone and in flat timing, at FF in both modes, by path class
+.PHONY: checks-hold-levels
+alone_session = ALONE_NETLIST=$(CTX_NETLIST) ALONE_SDC=constraints/ctx_engine.$(1).sdc ALONE_LIBS="$(call corner_libs,FF)" \
+  ALONE_SPEF=$(CHECKS_CTX_SPEF_fast) ALONE_CSV=$(CHECKS)/hold/alone_$(1)_fast.csv \
+  $(call layout_script,checks/timing/alone.tcl,$(CHECKS)/hold/alone_$(1)_fast.log)
+checks-hold-levels: $(CTX_NETLIST) $(TOP_NETLIST) $(CHECKS)/timing/budgets.tcl $(ROUTED_TOP_SPEF)
+	@mkdir -p $(CHECKS)/hold
+	@for mode in func shift; do $(checks_make) checks-flat-session JUDGE=endpoints MODE=$$mode CORNER=fast || exit 1; done
+	$(call alone_session,func)
+	$(call alone_session,shift)
+	@for mode in func shift; do python3 checks/timing/hold_levels.py --alone $(CHECKS)/hold/alone_$${mode}_fast.csv \
+	  --flat $(CHECKS)/timing/endpoints_$${mode}_fast.csv --label $${mode}_fast || exit 1; done | tee $(CHECKS)/hold/levels.txt
 
 # The top with the partitions' views
 CHECKS_HOLD_ODB ?= $(call results,amesbury_sem)/6_final.odb

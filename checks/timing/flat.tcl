@@ -115,6 +115,17 @@ if {$judge eq "slack"} {
   say "PASS $mode $corner"
   exit 0
 }
+# Early slack at every partition endpoint, for comparing the partition alone with flat timing
+if {$judge eq "endpoints"} {
+  source [file join [file dirname [info script]] endpoint_slack.tcl]
+  set file [file rootname $::env(FLAT_LOG)].csv
+  set count [write_endpoint_slack $file $partitions]
+  if {!$count} {
+    stop "no partition endpoint timed"
+  }
+  say "$mode $corner: $count partition endpoints written to $file"
+  exit 0
+}
 if {$mode ne "func"} {
   stop "budgets are judged in the functional mode, not $mode"
 }

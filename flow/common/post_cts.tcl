@@ -82,10 +82,18 @@ foreach inst_name $::detached_clock_pins {
 }
 global_connect
 
+# Estimate the wires from the extraction rules from here on, and pad only the ends that miss hold
+source $::env(TIMING_SETTINGS_TCL)
+
 # Time the ports against the built tree
 set ::clock_tree_built 1
 source $::env(TREE_SDC_FILE)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Order the scan chains against the tree's leaves
+source $::env(FLOW_DIR)/common/scan_reorder.tcl
+::scan_reorder::run
 estimate_parasitics -placement
 puts "post_cts: before repair"
 report_worst_slack -max

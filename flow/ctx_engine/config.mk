@@ -52,9 +52,18 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_sink_slew 60 -
 export SKIP_CTS_REPAIR_TIMING = 1
 export TREE_SDC_FILE = $(PROJECT_DIR)/constraints/ctx_engine.flow.sdc
 
-# Repair: hold padded a little beyond zero for the top's flat timing
+# Repair: wires estimated from the extraction rules after the tree, hold padded only where it misses
+# Flat timing reads the partition's internal hold as it reads it alone, and its port paths better, so one
+# small margin serves every path class (specification, Clock trees).
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 5
+export TIMING_SETTINGS_TCL = $(PROJECT_DIR)/tools/timing.tcl
+export HOLD_DELAY_CELLS = HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export PRE_GLOBAL_ROUTE_TCL = $(TIMING_SETTINGS_TCL)
+
+# After detailed routing: hold buffers that the extracted wires do not need taken out, misses repaired
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/common/post_route.tcl
+export POST_ROUTE_HOLD_MARGIN = 4
 
 # Final report by corner
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/common/final.tcl
