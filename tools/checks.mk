@@ -18,3 +18,7 @@ checks_flat = ( $(LAYOUT) -exit -no_init -threads $(CHECKS_THREADS) $(PROJECT_DI
 # Read a DEF for the layout figures: $(call checks_layout,LOG) with FIG_* set
 checks_layout = ( openroad -no_init -exit $(PROJECT_DIR)/checks/figures/layout_figures.tcl > $(1) 2>&1; \
   status=$$?; grep -E '^(FIGURE|figures: |\[ERROR)' $(1); exit $$status )
+
+# Power of one level on the workload's activity: $(call checks_power,LOG) with POWER_* set
+checks_power = ( $(LAYOUT) -exit -no_init -threads $(CHECKS_THREADS) $(PROJECT_DIR)/checks/power/power.tcl > $(1) 2>&1; \
+  status=$$?; grep -E '^(power: |Error)' $(1); exit $$status )
