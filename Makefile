@@ -581,6 +581,34 @@ checks-hold-amesbury_sem: $(CHECKS_HOLD_ODB) $(CHECKS_HOLD_SPEF)
 	@grep -h "^FIGURE" $(CHECKS)/hold/fast.log $(CHECKS)/hold/slow.log
 	python3 checks/timing/hold_buffers.py --fast $(CHECKS)/hold/fast.csv --slow $(CHECKS)/hold/slow.csv | tee $(CHECKS)/hold/table.txt
 
+# Power of both routed levels at TT on the workload's activity, by group, with clock gating and thresholds
+# The activity is the one that sign-off's power check annotates: its gate-level run of the workload on each
+# level's routed netlist, recorded in the sign-off folder of that level.
+.PHONY: checks-power
+CHECKS_POWER_CTX_ODB ?= $(call results,ctx_engine)/6_final.odb
+CHECKS_POWER_TOP_ODB ?= $(call results,amesbury_sem)/6_final.odb
+CHECKS_POWER_CTX_SPEF ?= $(CTX_VIEWS)/ctx_engine_typical.spef
+CHECKS_POWER_TOP_SPEF ?= $(CHECKS_TOP_SPEF)
+CHECKS_POWER_ACTIVITY_ctx_engine ?= build/signoff/ctx_engine/activity/activity.tcl
+CHECKS_POWER_ACTIVITY_amesbury_sem ?= build/signoff/amesbury_sem/activity/activity.tcl
+CHECKS_POWER_DIR ?= $(CHECKS)/power
+CHECKS_POWER_LABEL ?=
+power_session = export POWER_LEVEL=$(1) POWER_ODB=$(2) POWER_LIBS="$(3)" POWER_SDC=constraints/$(1).func.sdc \
+  POWER_SPEF=$(4) POWER_ACTIVITY=$(CHECKS_POWER_ACTIVITY_$(1)) POWER_REPORT=$(CHECKS_POWER_DIR)/$(1).txt; \
+  $(call checks_power,$(CHECKS_POWER_DIR)/$(1).log)
+checks-power:
+	@mkdir -p $(CHECKS_POWER_DIR)
+	@rm -f $(CHECKS_POWER_DIR)/ctx_engine.txt $(CHECKS_POWER_DIR)/amesbury_sem.txt
+	@echo "checks-power: partition $(CHECKS_POWER_CTX_ODB), top $(CHECKS_POWER_TOP_ODB)"
+	@failed=0; \
+	$(call power_session,ctx_engine,$(CHECKS_POWER_CTX_ODB),$(call corner_libs,TT),$(CHECKS_POWER_CTX_SPEF)) || failed=1; \
+	$(call power_session,amesbury_sem,$(CHECKS_POWER_TOP_ODB),$(call corner_libs,TT) $(call top_view_libs,typical),$(CHECKS_POWER_TOP_SPEF)) || failed=1; \
+	python3 checks/power/power.py --partition $(CHECKS_POWER_DIR)/ctx_engine.txt --top $(CHECKS_POWER_DIR)/amesbury_sem.txt \
+	  --limits signoff/ctx_engine.limits.toml signoff/amesbury_sem.limits.toml $(if $(CHECKS_POWER_LABEL),--label $(CHECKS_POWER_LABEL)) \
+	  > $(CHECKS_POWER_DIR)/table.txt; \
+	status=$$?; cat $(CHECKS_POWER_DIR)/table.txt; [ $$status -eq 0 ] || failed=1; \
+	if [ $$failed -eq 0 ]; then echo "checks-power: PASS"; else echo "checks-power: FAIL"; exit 1; fi
+
 FORCE:
 
 # ---------------------------------------------------------------- sign-off and hand-off
