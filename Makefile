@@ -609,6 +609,63 @@ checks-power:
 	status=$$?; cat $(CHECKS_POWER_DIR)/table.txt; [ $$status -eq 0 ] || failed=1; \
 	if [ $$failed -eq 0 ]; then echo "checks-power: PASS"; else echo "checks-power: FAIL"; exit 1; fi
 
+# Leakage recovery by threshold swap on each routed level, into a folder of its own
+# Data cells go to RVT, the highest threshold that sign-off reads, where their setup slack at SS keeps
+# VT_SETUP_MARGIN; a swap that leaves a cell's hold at FF below the flow's margin (15 ps in the partition, 10
+# ps at the top after routing) and below what it had is taken back. Pins and wires stay, so nothing is
+# routed again. The partition's views are then written afresh from the swapped layout.
+.PHONY: vt-swap ctx_engine-vt-swap amesbury_sem-vt-swap
+VT_SWAP_DIR ?= build/vt_swap
+VT_SETUP_MARGIN ?= 50
+VT_HOLD_MARGIN_ctx_engine ?= 15
+VT_HOLD_MARGIN_amesbury_sem ?= 10
+vt_swap_phase = VT_PHASE=$(2) VT_LIBS="$(3)" VT_SPEF=$(4) VT_ODB=$(call results,$(1))/6_final.odb \
+  VT_MARGIN=$(if $(filter setup,$(2)),$(VT_SETUP_MARGIN),$(VT_HOLD_MARGIN_$(1))) VT_SDC=constraints/$(1).flow.sdc \
+  VT_SWAPS=$(VT_SWAP_DIR)/$(1)/swaps.txt VT_OUT_ODB=$(VT_SWAP_DIR)/$(1)/6_final.odb \
+  $(call layout_script,flow/common/vt_swap.tcl,$(VT_SWAP_DIR)/$(1)/$(2).log) && grep -h "^vt_swap: [a-z]*:" $(VT_SWAP_DIR)/$(1)/$(2).log
+vt_swap_views = VIEW_CORNER=$(1) VIEW_LIBS="$(call corner_libs,$(2))" VIEW_ODB=$(VT_SWAP_DIR)/ctx_engine/6_final.odb \
+  VIEW_SDC=$(VT_SWAP_DIR)/ctx_engine/views.sdc VIEW_DIR=$(VT_SWAP_DIR)/ctx_engine/views RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  $(call layout_script,flow/common/views.tcl,$(VT_SWAP_DIR)/ctx_engine/views/$(1).log)
+
+vt-swap: ctx_engine-vt-swap amesbury_sem-vt-swap
+
+ctx_engine-vt-swap:
+	@mkdir -p $(VT_SWAP_DIR)/ctx_engine/views
+	@echo "ctx_engine: threshold swap, then views and parasitics of the swapped layout"
+	@$(call vt_swap_phase,ctx_engine,setup,$(call corner_libs,SS),$(CTX_VIEWS)/ctx_engine_slow.spef)
+	@$(call vt_swap_phase,ctx_engine,hold,$(call corner_libs,FF),$(CTX_VIEWS)/ctx_engine_fast.spef)
+	grep -v "^set_driving_cell" constraints/ctx_engine.flow.sdc > $(VT_SWAP_DIR)/ctx_engine/views.sdc
+	@$(call vt_swap_views,slow,SS)
+	@$(call vt_swap_views,fast,FF)
+	@$(call vt_swap_views,typical,TT)
+
+amesbury_sem-vt-swap:
+	@mkdir -p $(VT_SWAP_DIR)/amesbury_sem
+	@echo "amesbury_sem: threshold swap, then extraction of the swapped layout"
+	@$(call vt_swap_phase,amesbury_sem,setup,$(call corner_libs,SS) $(call top_view_libs,slow),$(CHECKS_TOP_SPEF))
+	@$(call vt_swap_phase,amesbury_sem,hold,$(call corner_libs,FF) $(call top_view_libs,fast),$(CHECKS_TOP_SPEF))
+	$(call write_def,$(PROJECT_DIR)/$(VT_SWAP_DIR)/amesbury_sem/6_final.odb,$(PROJECT_DIR)/$(VT_SWAP_DIR)/amesbury_sem/final.def)
+	TECH_LEF=$(firstword $(KIT_LEFS)) SC_LEF="$(wordlist 2,4,$(KIT_LEFS))" ADDITIONAL_LEFS="$(TOP_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  EXTRACT_DEF=$(VT_SWAP_DIR)/amesbury_sem/final.def EXTRACT_SPEF=$(VT_SWAP_DIR)/amesbury_sem/amesbury_sem.spef \
+	  openroad -no_init -exit flow/common/extract.tcl > $(VT_SWAP_DIR)/amesbury_sem/extract.log 2>&1 \
+	  || { tail -5 $(VT_SWAP_DIR)/amesbury_sem/extract.log; exit 1; }
+
+# Hold and setup of each level alone and flat, and power, of the swapped layouts, in the swap folder
+.PHONY: vt-swap-checks
+vt-swap-checks:
+	$(checks_make) checks-hold CHECKS=$(VT_SWAP_DIR)/checks CHECKS_HOLD_CTX_ODB=$(VT_SWAP_DIR)/ctx_engine/6_final.odb \
+	  CHECKS_CTX_SPEF_slow=$(VT_SWAP_DIR)/ctx_engine/views/ctx_engine_slow.spef CHECKS_CTX_SPEF_fast=$(VT_SWAP_DIR)/ctx_engine/views/ctx_engine_fast.spef \
+	  CHECKS_HOLD_ODB=$(VT_SWAP_DIR)/amesbury_sem/6_final.odb CHECKS_HOLD_SPEF=$(VT_SWAP_DIR)/amesbury_sem/amesbury_sem.spef
+	@mkdir -p $(VT_SWAP_DIR)/checks
+	$(call checks_netlist,$(VT_SWAP_DIR)/ctx_engine/6_final.odb,$(PROJECT_DIR)/$(VT_SWAP_DIR)/checks/ctx_engine.6_final.v)
+	$(call checks_netlist,$(VT_SWAP_DIR)/amesbury_sem/6_final.odb,$(PROJECT_DIR)/$(VT_SWAP_DIR)/checks/amesbury_sem.6_final.v)
+	$(checks_make) checks-flat CHECKS=$(VT_SWAP_DIR)/checks -o $(VT_SWAP_DIR)/checks/ctx_engine.6_final.v -o $(VT_SWAP_DIR)/checks/amesbury_sem.6_final.v \
+	  CHECKS_CTX_SPEF_slow=$(VT_SWAP_DIR)/ctx_engine/views/ctx_engine_slow.spef CHECKS_CTX_SPEF_fast=$(VT_SWAP_DIR)/ctx_engine/views/ctx_engine_fast.spef \
+	  CHECKS_TOP_SPEF=$(VT_SWAP_DIR)/amesbury_sem/amesbury_sem.spef
+	$(checks_make) checks-power CHECKS_POWER_DIR=$(VT_SWAP_DIR)/power CHECKS_POWER_LABEL=vt_swap \
+	  CHECKS_POWER_CTX_ODB=$(VT_SWAP_DIR)/ctx_engine/6_final.odb CHECKS_POWER_CTX_SPEF=$(VT_SWAP_DIR)/ctx_engine/views/ctx_engine_typical.spef \
+	  CHECKS_POWER_TOP_ODB=$(VT_SWAP_DIR)/amesbury_sem/6_final.odb CHECKS_POWER_TOP_SPEF=$(VT_SWAP_DIR)/amesbury_sem/amesbury_sem.spef
+
 FORCE:
 
 # ---------------------------------------------------------------- sign-off and hand-off
