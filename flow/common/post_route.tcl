@@ -6,6 +6,11 @@
 
 source $::env(FLOW_DIR)/common/route_eco.tcl
 source $::env(FLOW_DIR)/common/hold_trim.tcl
+source $::env(TIMING_SETTINGS_TCL)
+
+# Bar the cells that the stages before routing bar
+# The routing step sets no bar of its own, so its repair would otherwise take any cell of the kit.
+set_dont_use $::env(DONT_USE_CELLS)
 
 proc ::post_route_worst {} {
   return [list [worst_slack -max] [worst_slack -min]]
