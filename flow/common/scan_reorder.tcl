@@ -33,6 +33,28 @@ proc ::scan_reorder::next_flop {net} {
   return {}
 }
 
+# Whether a net's tree of buffers and inverters reaches a hardened block
+proc ::scan_reorder::feeds_block {net} {
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        return 1
+      }
+      if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # Follow a net through buffers and inverters to a port; returns the load pin on the port's own net
 # (the port, or the input of the buffer that drives it), or "" where the tree does not reach the port
 proc ::scan_reorder::port_load {net port} {
@@ -70,6 +92,10 @@ proc ::scan_reorder::chains {block} {
     }
     set net [$bterm getNet]
     if {$net eq "NULL"} {
+      continue
+    }
+    # A top-level chain that enters a partition is left as stitched
+    if {[::scan_reorder::feeds_block $net]} {
       continue
     }
     set found [::scan_reorder::next_flop $net]
