@@ -25,7 +25,7 @@ set_input_delay {*}$outside -min 0 [get_ports rst_core_n]
 # Receive stream, south edge (specification, Partition port budgets)
 set rx_inputs [get_ports {rx_tdata* rx_tkeep* rx_tlast rx_tuser rx_tvalid}]
 set_input_delay {*}$outside -max 680 $rx_inputs
-set_input_delay {*}$outside -min -30 $rx_inputs
+set_input_delay {*}$outside -min -40 $rx_inputs
 set_output_delay {*}$outside -max 680 [get_ports rx_tready]
 set_output_delay {*}$outside -min -30 [get_ports rx_tready]
 
@@ -34,7 +34,7 @@ set tx_outputs [get_ports {tx_tdata* tx_tkeep* tx_tlast tx_tvalid}]
 set_output_delay {*}$outside -max 680 $tx_outputs
 set_output_delay {*}$outside -min -30 $tx_outputs
 set_input_delay {*}$outside -max 680 [get_ports tx_tready]
-set_input_delay {*}$outside -min -30 [get_ports tx_tready]
+set_input_delay {*}$outside -min -40 [get_ports tx_tready]
 
 # Request channel to the top station
 set request_outputs [get_ports {req_valid req_data*}]

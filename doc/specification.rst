@@ -1168,12 +1168,12 @@ built from these parts:
      - Use in run R08 (SS, worst of four)
    * - ``rx_*``, ``tx_tready`` in
      - 482 + 30 + 30 + 60 = 602 ps
-     - -30 to 680 ps
+     - -40 to 680 ps
      - 78 ps
      - 593 ps
    * - ``rx_tready``, ``tx_*`` out
      - 482 + 30 + 30 + 70 = 612 ps
-     - -30 to 680 ps
+     - -40 to 680 ps
      - 68 ps
      - 585 ps
    * - ``req_valid``, ``req_data`` out
@@ -1226,13 +1226,15 @@ picoseconds before the partition's mean clock arrival; on an output, that the
 top may need the old value until that many picoseconds after it. The partition
 meets hold against both on its own.
 
-The stream inputs come from the top's stream registers, whose clock at FF
-lies within the spread of the port registers of both levels (33.8 ps in R08)
-around the partition's mean, and whose clock-to-output and wire at FF add at
-least 15 ps. They can therefore arrive about 19 ps before the mean, and
-``make checks-budgets`` measured 17.2 ps on the R09 layouts. The minimum of
--30 ps keeps 11 ps beyond that. Until release 1.0 it was -50 ps, which cost
-each receive input about 70 ps of hold delay in the partition.
+The stream inputs come from the top's stream registers, whose clock lies
+within the spread of the port registers of both levels around the
+partition's mean (62.0 ps at SS and 33.8 ps at FF in R08), and whose
+clock-to-output and wire add at least 15 ps at FF and 30 ps at SS. They can
+therefore arrive up to about 19 ps (FF) and 32 ps (SS) before the mean. The
+minimum of -40 ps keeps at least 8 ps beyond that, and ``make
+checks-budgets`` reports the earliest arrival of each input class in all
+four placements. Until release 1.0 the minimum was -50 ps, which cost each
+receive input about 70 ps of hold delay in the partition.
 
 Power and IR drop
 -----------------

@@ -39,7 +39,7 @@ reason = "scan flops are swapped and chains stitched after placement"
 [[timing.port]]
 name = ["rx_*", "tx_*"]
 modes = ["func"]
-input_ns = [-0.030, 0.680]
+input_ns = [-0.040, 0.680]
 output_ns = [-0.030, 0.680]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
