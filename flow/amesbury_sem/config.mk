@@ -59,6 +59,7 @@ export TNS_END_PERCENT = 100
 export TOP_SDC = $(PROJECT_DIR)/constraints/amesbury_sem.flow.sdc
 export PARTITION_INSERTION = $(PARTITION)/ctx_engine_slow.insertion
 export PRE_CTS_TCL = $(FLOW_DIR)/amesbury_sem/pre_cts.tcl
+export SCAN_REORDER_SEGMENT = 48
 export POST_CTS_TCL = $(FLOW_DIR)/amesbury_sem/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -max_skew 30
@@ -67,6 +68,7 @@ export SETUP_SLACK_MARGIN = 5
 
 # From the tree on: wires estimated from the extraction rules, hold repaired on the global routes
 export TIMING_SETTINGS_TCL = $(PROJECT_DIR)/tools/timing.tcl
+export HOLD_DELAY_CELLS = HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export PRE_GLOBAL_ROUTE_TCL = $(TIMING_SETTINGS_TCL)
 
 # After detailed routing: the partitions' clock delay checked, hold buffers that the extracted wires do not

@@ -9,6 +9,11 @@ source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "post_cts: constraints read again against the tree"
+
+# Order the top's own scan chains against the tree's leaves
+source $::env(FLOW_DIR)/common/scan_reorder.tcl
+::scan_reorder::run
+estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

@@ -5,6 +5,8 @@
 # is built, each chain keeps its flops and its ends' ports, and is ordered again: leaves by falling clock
 # arrival, so that a link between leaves goes from a later flop to an earlier one, and the flops of a leaf by
 # nearest neighbour. Arrivals within one bin count as equal, and such leaves go in a serpentine by place.
+# On a large die a chain is ordered in segments of SCAN_REORDER_SEGMENT flops along its stitched order, so
+# that it keeps its path and ends and no link runs far: a long link is timed in the functional mode too.
 
 namespace eval ::scan_reorder {}
 
@@ -283,6 +285,10 @@ proc ::scan_reorder::uphill {members bin} {
 proc ::scan_reorder::run {{bin 4.0} {strip_um 10.0}} {
   set block [ord::get_db_block]
   set strip [expr {int($strip_um * [$block getDbUnitsPerMicron])}]
+  set segment 0
+  if {[info exists ::env(SCAN_REORDER_SEGMENT)] && $::env(SCAN_REORDER_SEGMENT) ne ""} {
+    set segment $::env(SCAN_REORDER_SEGMENT)
+  }
   set chains [::scan_reorder::chains $block]
   if {![dict size $chains]} {
     error "scan_reorder: no chain found"
@@ -290,7 +296,15 @@ proc ::scan_reorder::run {{bin 4.0} {strip_um 10.0}} {
   dict for {bit chain} $chains {
     lassign $chain members in_net out_pin
     set before [::scan_reorder::uphill $members $bin]
-    set ordered [::scan_reorder::order $members $bin $strip]
+    if {$segment > 0} {
+      set ordered {}
+      for {set first 0} {$first < [llength $members]} {incr first $segment} {
+        set part [lrange $members $first [expr {$first + $segment - 1}]]
+        lappend ordered {*}[::scan_reorder::order $part $bin $strip]
+      }
+    } else {
+      set ordered [::scan_reorder::order $members $bin $strip]
+    }
     if {[llength $ordered] != [llength $members]} {
       error "scan_reorder: chain $bit lost flops"
     }
