@@ -22,15 +22,15 @@ amesbury_sem,timed_endpoints,33012
 amesbury_sem,wire_length_um,857983
 ctx_engine,bench_capture_latency_cycles,3
 ctx_engine,bench_frame_interval_cycles,4
-ctx_engine,cell_area_um2,7155.6
+ctx_engine,cell_area_um2,6689.06
 ctx_engine,core_area_um2,24152.4
 ctx_engine,die_area_um2,24829.7
 ctx_engine,excepted_endpoints,0
 ctx_engine,exceptions,2
-ctx_engine,hold_slack_ns,0.011997
+ctx_engine,hold_slack_ns,0.004308
 ctx_engine,period_ns,1.205
-ctx_engine,power_mw,40.5852
-ctx_engine,setup_slack_ns,0.041052
+ctx_engine,power_mw,40.5444
+ctx_engine,setup_slack_ns,0.042062
 ctx_engine,synth_cells,34744
 ctx_engine,timed_endpoints,42746
-ctx_engine,wire_length_um,314024
+ctx_engine,wire_length_um,318021
