@@ -422,7 +422,8 @@ LAYOUT_BUILT := $(CTX)/final.def $(TOP)/final.def
 checks_make = $(MAKE) --no-print-directory $(addprefix -o ,$(LAYOUT_BUILT))
 ROUTED_TOP_SPEF = $(if $(filter 6_final6_final,$(CTX_STAGE)$(TOP_STAGE)),$(CHECKS_TOP_SPEF))
 
-checks: checks-scan checks-xcheck checks-latency checks-flat checks-budgets checks-figures checks-cells checks-timer
+checks: checks-scan checks-xcheck checks-latency checks-flat checks-budgets checks-figures checks-cells checks-timer \
+  checks-hold checks-hold-levels checks-power
 	@echo "checks: all passed"
 
 # Netlist of a level's database
@@ -609,7 +610,7 @@ CHECKS_POWER_LABEL ?=
 power_session = export POWER_LEVEL=$(1) POWER_ODB=$(2) POWER_LIBS="$(3)" POWER_SDC=constraints/$(1).func.sdc \
   POWER_SPEF=$(4) POWER_ACTIVITY=$(CHECKS_POWER_ACTIVITY_$(1)) POWER_REPORT=$(CHECKS_POWER_DIR)/$(1).txt; \
   $(call checks_power,$(CHECKS_POWER_DIR)/$(1).log)
-checks-power:
+checks-power: $(ROUTED_TOP_SPEF)
 	@mkdir -p $(CHECKS_POWER_DIR)
 	@rm -f $(CHECKS_POWER_DIR)/ctx_engine.txt $(CHECKS_POWER_DIR)/amesbury_sem.txt
 	@echo "checks-power: partition $(CHECKS_POWER_CTX_ODB), top $(CHECKS_POWER_TOP_ODB)"
@@ -624,13 +625,13 @@ checks-power:
 
 # Leakage recovery by threshold swap on each routed level, into a folder of its own
 # Data cells go to RVT, the highest threshold that sign-off reads, where their setup slack at SS keeps
-# VT_SETUP_MARGIN; a swap that leaves a cell's hold at FF below the flow's margin (15 ps in the partition, 10
-# ps at the top after routing) and below what it had is taken back. Pins and wires stay, so nothing is
+# VT_SETUP_MARGIN; a swap that leaves a cell's hold at FF below the flow's margin after routing (4 ps in the
+# partition, 10 ps at the top) and below what it had is taken back. Pins and wires stay, so nothing is
 # routed again. The partition's views are then written afresh from the swapped layout.
 .PHONY: vt-swap ctx_engine-vt-swap amesbury_sem-vt-swap
 VT_SWAP_DIR ?= build/vt_swap
 VT_SETUP_MARGIN ?= 50
-VT_HOLD_MARGIN_ctx_engine ?= 15
+VT_HOLD_MARGIN_ctx_engine ?= 4
 VT_HOLD_MARGIN_amesbury_sem ?= 10
 vt_swap_phase = VT_PHASE=$(2) VT_LIBS="$(3)" VT_SPEF=$(4) VT_ODB=$(call results,$(1))/6_final.odb \
   VT_MARGIN=$(if $(filter setup,$(2)),$(VT_SETUP_MARGIN),$(VT_HOLD_MARGIN_$(1))) VT_SDC=constraints/$(1).flow.sdc \
