@@ -168,6 +168,33 @@ to 589.1 ps at SS and 336.2 to 340.3 ps at FF, and the clock arrivals at the
 port registers of both levels spread over at most 62.0 ps (SS) and 33.8 ps
 (FF).
 
+Hold repair
+-----------
+
+Hold is repaired only where it misses, to a margin that the difference between
+the levels needs. In the flat timing of the release 1.0 layouts (``make
+checks-hold-levels``) every internal endpoint of the partition has the same hold
+slack at FF as in the partition alone, and its port paths have 10 to 30 ps more,
+because the port windows are wider than the top's real clock spread. The
+partition therefore repairs to 5 ps on estimated wires and to 4 ps on the
+extracted wires after routing. The top repairs to 5 ps and then 10 ps, because
+flat timing reads its capture inputs up to 7 ps worse than the top alone. From
+the clock tree on, wires are estimated from the extraction rules.
+
+Only hold repair may use the kit's delay cells HB2xp67, HB3xp67 and HB4xp67,
+which give 18 to 40 ps at FF in about the area of a BUFx2. After detailed
+routing, the hold buffers that the extracted wires show are not needed are taken
+out, and the few ends that then miss the margin are repaired again.
+
+The scan chains are stitched by place before the clock tree exists. Once the
+tree is built, each chain keeps its flops and is ordered again: leaves by
+falling clock arrival, so that a link between leaves runs from a later flop to
+an earlier one, and the flops of a leaf by nearest neighbour. A partition's
+chains are ordered whole, since each lies in a band 18 um high. The top orders
+its own chains in segments of 48 flops along the stitched order, because the
+functional mode times the scan links too, and a link across the die cost 100 ps
+of setup.
+
 Resets
 ------
 
