@@ -73,7 +73,7 @@ def main():
         judged = [alone - flat for alone, flat in pairs if flat < args.below]
         worst = max(judged) if judged else None
         print(f"| {name} | {len(pairs)} | {min(a for a, _ in pairs):.1f} | {min(f for _, f in pairs):.1f} | {len(judged)} "
-              f"| {statistics.median(judged) if judged else 0:.1f} | {'' if worst is None else f'{worst:.1f}'} |")
+              f"| {f'{statistics.median(judged):.1f}' if judged else ''} | {'' if worst is None else f'{worst:.1f}'} |")
         print(f"FIGURE hold_levels_{args.label}_{name} {len(judged)} {'' if worst is None else f'{worst:.1f}'}")
     return 0
 
