@@ -104,6 +104,48 @@ proc ::corridor::remove {insts} {
   remove_buffers {*}[lmap inst $insts {get_full_name [sta::db_inst_to_sta $inst]}]
 }
 
+# Give each bit a lane of its own across the corridor, in the order of its ports on the west and east edges
+# Placement bunched the stage registers at the top and bottom of their fences, and their wires crowded the
+# tracks left between the power grid's via stacks at every M5 column. Each register moves to its bit's lane
+# and keeps its place along the corridor; detailed placement legalizes it.
+set fence_box [lindex [[$block findRegion capture_stage0] getBoundaries] 0]
+set lane_bottom [expr {[$fence_box yMin] / $dbu}]
+set lane_top [expr {[$fence_box yMax] / $dbu}]
+set bits {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^capture_in_(data|side)(\[[0-9]+\])$} [$bterm getName] -> field index]} {
+    continue
+  }
+  set output [$block findBTerm "capture_out_$field$index"]
+  if {$output eq "NULL"} {
+    error "corridor: no capture_out_$field$index"
+  }
+  set middle 0.0
+  foreach port [list $bterm $output] {
+    set box [$port getBBox]
+    set middle [expr {$middle + ([$box yMin] + [$box yMax]) / 4.0 / $dbu}]
+  }
+  lappend bits [list $middle "${field}_out$index"]
+}
+set lane_pitch [expr {($lane_top - $lane_bottom) / [llength $bits]}]
+set lane 0
+set moved 0
+foreach bit [lsort -real -index 0 $bits] {
+  set y [expr {$lane_bottom + ($lane + 0.5) * $lane_pitch}]
+  foreach stage {0 1 2} {
+    set inst [$block findInst "u_capture.u_stage$stage.[lindex $bit 1]\$_DFF_P_"]
+    if {$inst eq "NULL"} {
+      error "corridor: no register u_capture.u_stage$stage.[lindex $bit 1]"
+    }
+    set height [[$inst getMaster] getHeight]
+    $inst setLocation [lindex [$inst getLocation] 0] [expr {round($y * $dbu - $height / 2.0)}]
+    incr moved
+  }
+  incr lane
+}
+puts "corridor: $moved stage registers on $lane lanes [format %.3f $lane_pitch] um apart,\
+  [format %.1f $lane_bottom]-[format %.1f $lane_top] um"
+
 # Find each bit's path from a capture stage to the next, with the buffers that placement put on it
 # A scan chain may run on into the next stage; its scan input stays on the register's own net.
 set hops {}
@@ -144,6 +186,9 @@ puts "corridor: [llength $hops] bit hops between capture stages, [llength $place
 set chain_cells {}
 set chain_nets {}
 set longest 0.0
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / $dbu}]
+set slot_pitch [expr {[[[ord::get_db] findMaster $repeater_cell] getWidth] / $dbu + 0.108}]
+set row_slots {}
 foreach hop $hops {
   lassign $hop stage inst sink
   set fence [$block findGroup capture_stage$stage]
@@ -159,6 +204,14 @@ foreach hop $hops {
   for {set step [expr {$spans - 1}]} {$step >= 0} {incr step -1} {
     set x [expr {$x0 + ($x1 - $x0) * $step / $spans}]
     set y [expr {$y0 + ($y1 - $y0) * $step / $spans}]
+    # Spread the repeaters that share a row along it, alternately east and west of the hop's point
+    # Left on one spot, legalizing pushed half of them out of the corridor, and their wires with them.
+    if {$step > 0} {
+      set slot "$stage,$spans,$step,[expr {round($y / $row_height)}]"
+      set taken [expr {[dict exists $row_slots $slot] ? [dict get $row_slots $slot] : 0}]
+      dict set row_slots $slot [expr {$taken + 1}]
+      set x [expr {$x + ($taken % 2 ? 1 : -1) * (($taken + 1) / 2) * $slot_pitch}]
+    }
     set buffer [insert_buffer -buffer_cell $repeater_cell -load_pins $load -location [list $x $y] \
       -buffer_name capture_repeater -net_name capture_wire]
     lappend chain_cells $buffer

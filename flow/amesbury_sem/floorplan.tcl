@@ -76,9 +76,12 @@ source $::env(FLOW_DIR)/common/scan_swap.tcl
 
 # Capture corridor and request band above the partition row
 # The corridor lies just above the partition row and the request band above it, so the capture bus and the
-# request buses only cross, on the vertical layers.
-set corridor_bottom [expr {$row_top + 2.0}]
-set corridor_top [expr {$row_top + 30.0}]
+# request buses only cross, on the vertical layers. Its 34 um hold the bus's 576 lanes on M4 and M6 with a
+# quarter of the tracks to spare where the power grid's via stacks stand at every M5 column (bus plan,
+# Capture corridor); at 28 um the bus alone took all but a few of them there. The top stays 2 um below the
+# lookup ways.
+set corridor_bottom [expr {$row_top + 1.0}]
+set corridor_top [expr {$row_top + 35.0}]
 set band_bottom [expr {$corridor_top + 1.0}]
 set band_top [expr {$band_bottom + 24.0}]
 puts "floorplan: capture corridor [format %.1f $corridor_bottom]-[format %.1f $corridor_top] um, request band [format %.1f $band_bottom]-[format %.1f $band_top] um"
@@ -147,11 +150,14 @@ proc fence {name pattern left bottom right top} {
 }
 
 # Fence the capture stages at the west edge, the middle and the east edge of the corridor
-# Each fence is twice the stage's flops in width, which leaves room for the hold buffers of the ports.
+# Each fence is twice the stage's flops in width, which leaves room for the hold buffers of the ports. The
+# fences and the bus's lanes leave the corridor's top 4 um to the request buses, which cross under the
+# lookup ways to the arbiter there.
 set stage_width 32.0
+set stage_top [expr {$corridor_top - 4.0}]
 set stage_left [list $core_left [expr {$middle - $stage_width / 2}] [expr {$core_right - $stage_width}]]
 foreach stage {0 1 2} left $stage_left {
-  fence capture_stage$stage "u_stage$stage\\." $left $corridor_bottom [expr {$left + $stage_width}] $corridor_top
+  fence capture_stage$stage "u_stage$stage\\." $left $corridor_bottom [expr {$left + $stage_width}] $stage_top
 }
 
 # Keep the rest of the logic out of the corridor between the stage fences

@@ -7,11 +7,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Cell rails and M5 columns, M8 and M9 mesh over the whole block
-# M7 stays for signals outside the partitions; the mesh reaches M5 through stacked vias.
+# M7 stays for signals outside the partitions; the mesh reaches M5 through stacked vias. Each VSS column
+# stands halfway between two VDD columns: side by side, the two columns' stacks down to the rails took a
+# third of the M4 tracks of the routing cell that held them, and the capture bus overflowed there.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.3
 # M8 stays at the layer's maximum width of 2 um, offset so that no strap crosses a partition's halo edge, where
 # the M7 strap vias would stand against the stacks of the M5 columns. M9 is at most 2 um wide too (the deck's
 # M9.W.5, which the 4.5 um straps of R05 broke): 1.8 um straps with one of each rail every 6.25 um put two or
