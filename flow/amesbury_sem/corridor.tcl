@@ -6,14 +6,14 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 # Load the router's per-net layer command
 source $::env(NET_LAYERS_TCL)
 
-# Planned layers, repeater cell and pitch
-# The pitch cuts each 340 um hop between capture stages into three spans. With the router's detours, the
-# kit's 320 ps slew limit allows about 150 um of M4 behind a repeater, and three spans still leave half of the
-# cycle unused.
+# Planned layers, repeater cell and longest span
+# A span of 172 um, routed half as long again on M4, reaches the kit's 320 ps slew limit behind a BUFx12f
+# (bus plan, Repeater pitch). A hop between capture stages of up to 344 um therefore takes two spans, and a
+# longer one three.
 set corridor_layers M4-M6
 set band_layers M4-M7
-set repeater_cell BUFx4_ASAP7_75t_R
-set pitch 113.0
+set repeater_cell BUFx12f_ASAP7_75t_R
+set pitch 172.0
 set long_net 20.0
 
 namespace eval ::corridor {}
@@ -189,6 +189,7 @@ set longest 0.0
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / $dbu}]
 set slot_pitch [expr {[[[ord::get_db] findMaster $repeater_cell] getWidth] / $dbu + 0.108}]
 set row_slots {}
+set span_counts {}
 foreach hop $hops {
   lassign $hop stage inst sink
   set fence [$block findGroup capture_stage$stage]
@@ -198,8 +199,9 @@ foreach hop $hops {
   lassign [::corridor::centre $inst] x0 y0
   lassign [::corridor::centre [$sink getInst]] x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set spans [expr {max(1, round($length / $pitch))}]
+  set spans [expr {max(1, int(ceil($length / $pitch)))}]
   set longest [expr {max($longest, $length / $spans)}]
+  dict incr span_counts $spans
   set load [sta::db_to_sta_pin $sink]
   for {set step [expr {$spans - 1}]} {$step >= 0} {incr step -1} {
     set x [expr {$x0 + ($x1 - $x0) * $step / $spans}]
@@ -227,8 +229,9 @@ foreach object [concat $chain_cells $chain_nets] {
   set_dont_touch $object
 }
 ::net_layers $corridor_layers $chain_nets
-puts "corridor: [llength $chain_cells] repeaters of $repeater_cell on [llength $hops] bit hops, longest span\
-  [format %.1f $longest] um, [llength $chain_nets] nets on $corridor_layers"
+puts "corridor: [llength $chain_cells] repeaters of $repeater_cell on [llength $hops] bit hops\
+  ([join [lmap {spans count} [lsort -stride 2 -integer -index 0 $span_counts] {expr {"$count of $spans spans"}}] {, }]),\
+  longest span [format %.1f $longest] um, [llength $chain_nets] nets on $corridor_layers"
 
 # Hold the long nets between the capture ports and the edge stages to M4 up to M7
 # These stay free for repair, since the port timing at the edges needs hold buffers there.
