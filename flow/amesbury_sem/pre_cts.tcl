@@ -14,3 +14,16 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "pre_cts: $memories memory clock pins on the tree"
+
+# Clock the west capture stage early
+# Its inputs are timed from the port reference register at the mean clock arrival. With the stage at that
+# mean too, the 5% derates on about 330 ps of latency, the hold uncertainty and the hold time left the short
+# path from the port 50 to 70 ps short at FF, which took about five hold buffers a bit. The stage is built
+# 135 ps before the tree's latency at SS; it arrives about 110 ps before the mean at SS and 55 ps at FF,
+# where the ports' paths then meet hold, and keeps about 185 ps of setup at SS from the ports. The middle
+# stage takes the earlier launch in its hold, which stays over 30 ps at FF. The tree builder answers a
+# larger lead by bringing the rest of the tree later, which costs hold elsewhere.
+set capture_lead 135
+set_clock_latency -$capture_lead [get_pins u_capture.u_stage0.*/CLK]
+source $::env(CLOCK_TREE_SETTINGS_TCL)
+puts "pre_cts: [llength [get_pins u_capture.u_stage0.*/CLK]] clock pins of the west capture stage $capture_lead ps early"
