@@ -32,17 +32,17 @@ Buses
      - ``capture_in_*`` to ``capture_out_*``
      - M2-M7
      - ``u_capture.u_stage0`` (576); ``u_capture.u_stage1`` (576); ``u_capture.u_stage2`` (576)
-     - 9269
-     - 145.4
-     - 4.3
+     - 5947
+     - 161.1
+     - 21.2
      - 3
    * - ``request0``
      - 114
      - ``u_ctx0`` to ``u_arbiter``
      - M2-M7
      - ``u_station0`` (89)
-     - 617
-     - 142.1
+     - 542
+     - 136.1
      - 25.2
      - 2
    * - ``response0``
@@ -50,35 +50,35 @@ Buses
      - ``u_router0`` to ``u_ctx0``
      - M2-M7
      - none
-     - 99
-     - 165.4
-     - 28.5
+     - 91
+     - 226.1
+     - 27.5
      - 1
    * - ``command0``
      - 34
      - ``u_cmd`` to ``u_ctx0``
      - M2-M7
      - none
-     - 157
-     - 197.3
-     - 41.4
+     - 142
+     - 244.5
+     - 41.2
      - 1
    * - ``rx0``
      - 148
      - ``rx0_*`` to ``u_ctx0``
-     - M2-M5
+     - M2-M7
      - none
      - 148
-     - 205.1
-     - 53.7
+     - 205.4
+     - 53.8
      - 1
    * - ``tx0``
      - 147
      - ``u_ctx0`` to ``tx0_*``
-     - M2-M7
+     - M2-M5
      - none
      - 147
-     - 157.8
+     - 159.3
      - 37.5
      - 0
    * - ``arm0``
@@ -86,53 +86,53 @@ Buses
      - ``u_station0`` to ``u_wheel0``
      - M2-M7
      - none
-     - 125
-     - 97.0
-     - 30.6
+     - 135
+     - 136.1
+     - 28.4
      - 1
    * - ``request1``
      - 114
      - ``u_ctx1`` to ``u_arbiter``
      - M2-M7
      - ``u_station1`` (89)
-     - 441
-     - 142.1
-     - 12.1
+     - 487
+     - 136.0
+     - 20.6
      - 2
    * - ``response1``
      - 34
      - ``u_router1`` to ``u_ctx1``
      - M2-M7
      - none
-     - 76
-     - 154.2
-     - 20.1
+     - 84
+     - 281.7
+     - 35.2
      - 1
    * - ``command1``
      - 34
      - ``u_cmd`` to ``u_ctx1``
      - M2-M7
      - none
-     - 36
-     - 142.3
-     - 41.4
+     - 60
+     - 253.0
+     - 37.4
      - 1
    * - ``rx1``
      - 148
      - ``rx1_*`` to ``u_ctx1``
-     - M2-M6
+     - M2-M5
      - none
      - 148
-     - 208.1
-     - 51.7
+     - 210.2
+     - 50.8
      - 1
    * - ``tx1``
      - 147
      - ``u_ctx1`` to ``tx1_*``
-     - M2-M7
+     - M2-M5
      - none
      - 147
-     - 160.8
+     - 162.6
      - 37.5
      - 0
    * - ``arm1``
@@ -140,17 +140,17 @@ Buses
      - ``u_station1`` to ``u_wheel1``
      - M2-M7
      - none
-     - 105
-     - 186.4
-     - 12.1
+     - 113
+     - 136.0
+     - 21.0
      - 1
    * - ``request2``
      - 114
      - ``u_ctx2`` to ``u_arbiter``
      - M2-M7
      - ``u_station2`` (89)
-     - 331
-     - 142.1
+     - 305
+     - 136.1
      - 25.2
      - 2
    * - ``response2``
@@ -158,35 +158,35 @@ Buses
      - ``u_router2`` to ``u_ctx2``
      - M2-M7
      - none
-     - 69
-     - 263.7
-     - 23.3
+     - 81
+     - 258.4
+     - 13.8
      - 1
    * - ``command2``
      - 34
      - ``u_cmd`` to ``u_ctx2``
      - M2-M7
      - none
-     - 36
-     - 225.7
-     - 43.8
+     - 47
+     - 282.5
+     - 36.3
      - 1
    * - ``rx2``
      - 148
      - ``rx2_*`` to ``u_ctx2``
-     - M2-M7
+     - M2-M6
      - none
      - 148
-     - 204.3
-     - 51.3
+     - 204.8
+     - 46.8
      - 1
    * - ``tx2``
      - 147
      - ``u_ctx2`` to ``tx2_*``
-     - M2-M5
+     - M2-M6
      - none
      - 147
-     - 157.3
+     - 157.4
      - 37.5
      - 0
    * - ``arm2``
@@ -194,53 +194,53 @@ Buses
      - ``u_station2`` to ``u_wheel2``
      - M2-M7
      - none
-     - 124
-     - 167.8
-     - 16.2
+     - 137
+     - 171.2
+     - 15.8
      - 1
    * - ``request3``
      - 114
      - ``u_ctx3`` to ``u_arbiter``
      - M2-M7
      - ``u_station3`` (89)
-     - 631
-     - 142.1
-     - 12.1
+     - 517
+     - 136.1
+     - 20.1
      - 2
    * - ``response3``
      - 34
      - ``u_router3`` to ``u_ctx3``
      - M2-M7
      - none
-     - 114
-     - 215.1
-     - 11.9
+     - 122
+     - 230.5
+     - 10.8
      - 1
    * - ``command3``
      - 34
      - ``u_cmd`` to ``u_ctx3``
      - M2-M7
      - none
-     - 124
-     - 153.3
-     - 39.6
+     - 96
+     - 171.5
+     - 18.0
      - 1
    * - ``rx3``
      - 148
      - ``rx3_*`` to ``u_ctx3``
-     - M2-M5
+     - M2-M7
      - none
      - 148
-     - 200.4
-     - 49.1
+     - 199.2
+     - 55.2
      - 1
    * - ``tx3``
      - 147
      - ``u_ctx3`` to ``tx3_*``
-     - M2-M5
+     - M2-M6
      - none
      - 147
-     - 153.2
+     - 152.5
      - 37.5
      - 0
    * - ``arm3``
@@ -249,17 +249,17 @@ Buses
      - M2-M7
      - none
      - 126
-     - 152.0
-     - 12.9
+     - 136.1
+     - 20.1
      - 1
    * - ``result``
      - 40
      - ``u_lookup`` to ``u_router0`` ``u_router1`` ``u_router2`` ``u_router3``
      - M2-M7
      - none
-     - 645
-     - 154.2
-     - 14.9
+     - 624
+     - 226.1
+     - 13.8
      - 1
    * - ``apb``
      - 85
@@ -267,26 +267,26 @@ Buses
      - M2-M7
      - none
      - 228
-     - 953.0
-     - 26.0
+     - 981.6
+     - 28.7
      - 1
    * - ``scan``
      - 82
-     - ``scan_in`` to ``u_apb_regs`` ``u_capture`` ``u_ctx0`` ``u_ctx1`` ``u_ctx2`` ``u_ctx3`` ``u_lookup`` ``u_station0`` ``u_station1`` ``u_wheel2``
+     - ``scan_in`` to ``u_apb_regs`` ``u_capture`` ``u_cmd`` ``u_ctx0`` ``u_ctx1`` ``u_ctx2`` ``u_ctx3`` ``u_lookup`` ``u_station0`` ``u_wheel1`` ``u_wheel2``
      - M2-M7
      - none
-     - 231
+     - 245
      - 73.6
-     - 13.0
+     - 22.8
      - 1
    * - ``reset_core``
      - 1
      - ``rst_core_n`` to ``u_ctx0`` ``u_ctx1`` ``u_ctx2`` ``u_ctx3``
      - M2-M7
      - ``u_core_reset`` (1); ``u_core_reset`` (1); ``partition_reset_n`` (4)
-     - 23
-     - 185.1
-     - 16.9
+     - 26
+     - 206.2
+     - 33.4
      - 4
    * - ``reset_apb``
      - 1
@@ -294,8 +294,8 @@ Buses
      - M2-M6
      - ``u_apb_reset`` (1); ``u_apb_reset`` (1)
      - 48
-     - 953.0
-     - 28.7
+     - 981.6
+     - 31.8
      - 3
 
 The columns are read as follows.
@@ -320,19 +320,43 @@ The columns are read as follows.
   straight to the pins, have a latency of 0.
 
 Every bus meets setup and hold. The worst setup slack of any bus is 73.6 ps
-(``scan`` at the slow corner) and the worst hold slack 4.3 ps (``capture`` at
-the fast corner), against 39 ps and 4 ps for the whole flat design.
+(``scan`` at the slow corner) and the worst hold slack 10.8 ps (``response3``
+at the fast corner), against 39 ps and 10 ps for the whole flat design.
 
 Capture corridor
 ----------------
 
 The specification places the three capture stages at the west edge, the middle
 of the die and the east edge, in a corridor of their own on M6 and M4. The
-corridor runs from y = 158 to 186 um, just above the partition row, and a soft
+corridor runs from y = 157 to 191 um, just above the partition row, and a soft
 placement blockage keeps the rest of the logic out of it between the stage
-fences. In the routed top the stages sit at x = 18, 360 and 703 um and
-y = 173 to 174 um (the mean of each stage's 576 registers), so each of the two
-hops between stages spans about 340 um.
+fences. The stage fences and the bus take its lower 30 um. The top 4 um stay
+free for the request buses, which pass there under the lookup ways on their
+way to the arbiter. In the routed top the stages sit at x = 15, 360 and
+705 um and y = 172 um (the mean of each stage's 576 registers), so each of the
+two hops between stages spans about 345 um.
+
+Lanes
+~~~~~
+
+Each bit has a lane of its own, 0.052 um above the last, in the order of its
+ports on the west and east edges. Its three registers are placed on the lane
+and keep the place along the corridor that placement gave them, and its
+repeaters are placed on the lane as well, so that each bit runs straight
+across the die. Where two repeaters of a hop would share a row, they are set
+side by side along it.
+
+The lanes follow from the tracks that the bus finds where it crosses the power
+grid's M5 columns, every 5.4 um. There the stacked vias from the cell rails up
+to M5 cut M4 tracks, and those from M5 up to M8 cut M6 tracks. In run R09 the
+stages' registers lay at the top and bottom of their fences, the bus crowded
+those rows of the 28 um corridor, and global routing ended 1,178 tracks over
+capacity at the columns, with the rows between them half empty. With the VDD
+and VSS columns of a pair side by side, the two columns' stacks also shared one
+routing cell and took a third of its M4 tracks. The corridor is now 34 um
+tall, the bus spreads evenly over 30 um of it, and each VSS column stands
+halfway between two VDD columns. That leaves about a fifth of the derated M4
+and M6 tracks free at every column.
 
 Repeater pitch
 ~~~~~~~~~~~~~~
@@ -356,37 +380,49 @@ of the kit are given below.
      - 11.9
      - 0.176
 
-A span of length L behind a repeater reaches its far end with a transition of
-about sqrt(s² + (2.2 rL (cL/2 + C))²), where s is the repeater's own output
-transition into the span, r and c are the wire values and C is the next input.
-Left whole, a hop of 340 um on M4 has 6.9 kohm and 64 fF, and the wire alone
-gives about 490 ps of transition, half again the kit's limit of 320 ps. The
-router does not lay the wires straight: on the first global routes of the
-corridor, in a trial build of run R07, the median wire was 1.27 times its
-straight length. With that allowance, a span of 170 um on M4 behind a BUFx4
-(about 1.7 kohm at SS) reaches about 260 ps, and that build's global routes
-put 23 inputs over the limit. A span of 113 um reaches about 140 ps, under
-half the limit, for about 145 ps of delay, so the three spans of a hop take
-about 440 ps and leave half of the cycle unused. The fastest spacing on M4,
-about 130 um, lies close to this pitch.
+A span of routed length L behind a repeater reaches its far end with a
+transition of about sqrt(s² + (2.2 rL (cL/2 + C))²), where s is the
+repeater's own output transition into the span, r and c are the wire values
+and C is the next input. The wire term grows with the square of L. On M4 it
+alone reaches the kit's limit of 320 ps at about 275 um. A BUFx12f drives the
+50 fF of such a span with an output transition of about 40 ps at SS (65 ps at
+most in the routed top), which leaves the wire term almost the whole limit,
+about 260 um of M4. The router lays a few wires of the bus up to half as long
+again as the line they follow, so a span may be at most 172 um long in a
+straight line. A hop of up to 344 um then takes two spans and a longer one
+three; the hop's length between the two registers of a bit sets it.
 
-Each bit's hop therefore carries a BUFx4 beside the launching register and two
-more at one and two thirds of the way to the next stage, placed after global
-placement by ``flow/amesbury_sem/corridor.tcl``. The chain's cells and wires
-are kept from later repair, and its wires may use M4 to M6 only. The scan
-connection to the register's neighbour stays on the register's own net, and
-the inverter in front of the next register stays on its own, so that hold
-repair can still reach both. The long nets between the capture ports and the
-edge stages may use M4 to M7 and keep their repair, since the port timing at
-the edges needs hold buffers there.
+Each bit's hop therefore carries a BUFx12f beside the launching register and
+one or two more at the half or at one and two thirds of the way to the next
+stage, placed after global placement by ``flow/amesbury_sem/corridor.tcl``. In
+the routed top 401 of the 1,152 hops have two spans and 751 three. The
+chain's cells and wires are kept from later repair, and its wires may use M4
+to M6 only. The scan connection to the register's neighbour stays on the
+register's own net, and the inverter in front of the next register stays on
+its own, so that hold repair can still reach both. The long nets between the
+capture ports and the edge stages may use M4 to M7 and keep their repair.
+
+The first layout with two spans on every hop put two chain inputs over the
+limit (384 and 345 ps at SS), both behind spans of about 195 um that the router
+laid 1.4 times as long, near the middle of the die.
+
+West stage clock
+~~~~~~~~~~~~~~~~
+
+The capture inputs are timed from the port reference register, at the mean
+clock arrival of the top's registers. The west stage's clock is built about
+120 ps before the tree's own latency at SS (135 ps asked of the tree builder,
+about 55 ps at FF), so that the short paths from the ports meet hold without
+hold buffers. The specification gives the reason and the figures (Clock
+trees).
 
 Measured
 ~~~~~~~~
 
-The bus has 469,200 um of wire, 47% on M4 and 40% on M6. M5 carries 9% and
-M2, M3 and M7 together 4%, mostly the ways into the register pins and the
+The bus has 465,500 um of wire, 44% on M4 and 44% on M6. M5 carries 7% and
+M2, M3 and M7 together 5%, mostly the ways into the register pins and the
 wires at the ports. The middle 80% of the long horizontal wires lie between
-y = 161 and 184 um. The repeaters of the bus lie on its four hops as follows.
+y = 161 and 188 um. The repeaters of the bus lie on its four hops as follows.
 
 .. list-table::
    :header-rows: 1
@@ -395,74 +431,68 @@ y = 161 and 184 um. The repeaters of the bus lie on its four hops as follows.
      - Repeaters
      - Of which
    * - ``capture_in_*`` to ``u_stage0``
-     - 3,384
-     - 576 input buffers, 2,808 hold buffers that the port timing needs
+     - 576
+     - 576 input buffers, no hold buffer
    * - ``u_stage0`` to ``u_stage1``
-     - 2,345
-     - 1,728 in the chains, 576 input inverters, 41 repair buffers
+     - 2,133
+     - 1,546 in the chains, 576 input inverters, 11 repair buffers
    * - ``u_stage1`` to ``u_stage2``
-     - 2,384
-     - 1,728 in the chains, 576 input inverters, 80 repair buffers
+     - 2,085
+     - 1,509 in the chains, 576 input inverters
    * - ``u_stage2`` to ``capture_out_*``
-     - 1,156
-     - 576 output inverters, 576 output buffers, 4 repair buffers
+     - 1,153
+     - 576 output inverters, 577 output buffers
 
-The repair buffers of the two middle hops sit between a stage's input inverter
-and its register, a net that is left free for repair.
+The hold repair after routing sized 252 of the input buffers up to the kit's
+hold buffer cells (HB1xp67 and HB2xp67) where the ports' hold at FF fell just
+short of its 10 ps margin.
 
-The worst setup slack is 145.4 ps, on a port input into the west stage at the
-slow corner, and the worst hold slack 4.3 ps, on a port output of the east
-stage at the fast corner. The hops between the stages were last timed on
-their own in run R07, where their setup slack stayed above 400 ps. The worst
-slew on a chain is 288 ps at the slow corner, at the input of a stage's
-inverter behind a routed span of 151 um, against the limit of 320 ps. It is
-also the worst slew of the top. The output follows the input after exactly
-three cycles, as the specification requires.
+The worst setup slack is 161.1 ps at the slow corner, and the worst hold slack
+21.2 ps, on a port input into the west stage at the fast corner. From the ports
+into the west stage the setup slack at SS is 186.5 ps at worst and 220.9 ps at
+the median. The worst slew on a chain is 209 ps at the slow corner, against the
+limit of 320 ps. The output follows the input after exactly three cycles, as
+the specification requires.
 
 Request band
 ------------
 
 Each partition's request channel rises from its north pins to the station
 above it and runs on to the arbiter ingress at the middle of the die. The
-stations sit at x = 130, 301, 419 and 589 um and y = 191 to 193 um. The middle
-80% of the long horizontal wires of the four channels lie between y = 186 and
-197 um, so the request band sits directly above the capture corridor. Some
-wires of ``request2`` and ``request3`` drop to y = 163 um, inside the
-corridor.
+stations sit at x = 131, 285, 432 and 587 um and y = 200 to 201 um. The middle
+80% of the long horizontal wires of the four channels lie between y = 182 and
+213 um, so the request band sits directly above the capture corridor and uses
+the corridor's free top rows under the lookup ways.
 
 The vertical runs from the partitions' pins to the stations, 456 nets, are
-shorter than the repeater pitch (95 um of routed wire at most), so they carry
-no repeater. They may use M4 to M7 and are kept from repair. The stations'
-other nets of 20 um or more are held to M4 to M7 as well, but keep their
-repair. The runs have 12,100 um of wire on M5 and 5,600 um on M7, besides
-4,900 um on M6, 2,900 um on M4 and 34 um on M2 and M3. Each port's ready comes
-straight from an inverter behind its station's ready register.
+shorter than the longest span of the capture bus (103 um in a straight line at
+most), so they carry no repeater. They may use M4 to M7 and are kept from
+repair. The stations' other nets of 20 um or more are held to M4 to M7 as
+well, but keep their repair. Each port's ready comes straight from an inverter
+behind its station's ready register.
 
-The four channels have 106,200 um of wire, in which the arbiter's ingress
-nets are counted once for each channel that shares them: M4 30%, M6 28% and
-M2 17% for the horizontal runs, and M5 14%, M3 7% and M7 4% for the vertical
+The four channels have 118,900 um of wire, in which the arbiter's ingress
+nets are counted once for each channel that shares them: M6 30%, M4 26% and
+M2 17% for the horizontal runs, and M5 14%, M3 7% and M7 6% for the vertical
 runs. The M3 wire lies mostly on the arbiter's ingress logic and on short nets
 inside the stations, which are left free. The latency is two cycles from the
 partition key register to the ingress register, which are edges 0 and 2 of the
-lookup round trip. The worst setup slack is 142.1 ps, the same on all four
-channels at the slow corner, and the worst hold slack 12.1 ps (``request1``
-and ``request3`` at the fast corner).
+lookup round trip. The worst setup slack is 136.0 ps at the slow corner, and
+the worst hold slack 20.1 ps (``request3`` at the fast corner).
 
 Run
 ---
 
-The figures come from ``make checks-busplan`` on the routed layouts of both
-levels of run R09, the release build of release 1.0 (commit 9dd8b20), with
-the partition's final views and parasitics of the same build; it found 30
-buses matching this table and no difference. R09's layouts equal R08's byte
-for byte, where the table was first measured. The command writes the full
-measurement, with the wire of each bus by layer and the places of its
+The figures come from ``make checks-busplan`` on the routed top of run R10,
+with the partition's final views and parasitics of release 1.0 (run R09); it
+found 30 buses matching this table and no difference. The command writes the
+full measurement, with the wire of each bus by layer and the places of its
 stations, to ``build/checks/busplan/measured.csv``. The capture repeaters by
-hop and the wire of the request runs were counted in the routed top's DEF of
-R08, and the chain slew is from the flow's final timing report of that run.
-The figures that name R07 were not measured again.
+hop were counted in R10's routed netlist, and the chain slews come from a
+timing session on its extracted wires. The figures that name R07 or R09 were
+not measured again.
 
-The two fixed latencies were shown again on the routed netlists of R09 by the
+The two fixed latencies were shown again on the routed netlists of R10 by the
 netlist testbench (``make checks-latency``):
 
 ::

@@ -168,6 +168,23 @@ to 589.1 ps at SS and 336.2 to 340.3 ps at FF, and the clock arrivals at the
 port registers of both levels spread over at most 62.0 ps (SS) and 33.8 ps
 (FF).
 
+The west capture stage is the one set of registers that the tree clocks apart
+from the rest. Its inputs are timed from the port reference register, at the
+mean clock arrival, and its clock arrived at that mean as well. At FF the 5%
+derates on both sides of about 330 ps of latency, the 8 ps of hold
+uncertainty and the register's hold time then left the short path from a port
+50 to 70 ps short of hold, which the repair filled with about five hold buffers
+a bit (2,808 in R09). The top asks the tree builder to bring the stage's 576
+clock pins 135 ps before the tree's latency at SS. In run R10 they arrive
+about 110 ps before the mean of the top's registers at SS and 54 ps before it
+at FF. The capture inputs then meet hold at FF with no hold buffer (at least
+9.7 ps), though the repair after routing sizes about half of their port
+buffers up to the kit's hold buffer cells, and setup at SS from the ports keeps
+at least 186 ps. The middle stage takes the earlier launch in its hold, with
+no hold buffer either. Sign-off holds every other register on a port path to
+5% of the period from the mean, and lists the west stage as clocked apart for
+its port timing.
+
 Resets
 ------
 
@@ -1038,9 +1055,10 @@ Capture bus
 
 The capture bus has exactly three register stages without reset, one at the
 west edge, one at the middle of the die and one at the east edge, so
-``capture_out`` equals ``capture_in`` three cycles earlier. Each stage has about
-400 ps of the period left after the 663 ps port budget at the edges, and a full
-cycle for the 330 um hops between stages.
+``capture_out`` equals ``capture_in`` three cycles earlier. The east stage has
+about 400 ps of the period left after the 663 ps port budget at its edge, and
+the west stage, clocked early (Clock trees), about 190 ps. The 345 um hops
+between stages have a full cycle each.
 
 Size
 ----
