@@ -6,14 +6,14 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 # Load the router's per-net layer command
 source $::env(NET_LAYERS_TCL)
 
-# Planned layers, repeater cell and pitch
-# The pitch cuts each 340 um hop between capture stages into three spans. With the router's detours, the
-# kit's 320 ps slew limit allows about 150 um of M4 behind a repeater, and three spans still leave half of the
-# cycle unused.
+# Planned layers, repeater cell and longest span
+# A span of 172 um, routed half as long again on M4, reaches the kit's 320 ps slew limit behind a BUFx12f
+# (bus plan, Repeater pitch). A hop between capture stages of up to 344 um therefore takes two spans, and a
+# longer one three.
 set corridor_layers M4-M6
 set band_layers M4-M7
-set repeater_cell BUFx4_ASAP7_75t_R
-set pitch 113.0
+set repeater_cell BUFx12f_ASAP7_75t_R
+set pitch 172.0
 set long_net 20.0
 
 namespace eval ::corridor {}
@@ -104,6 +104,48 @@ proc ::corridor::remove {insts} {
   remove_buffers {*}[lmap inst $insts {get_full_name [sta::db_inst_to_sta $inst]}]
 }
 
+# Give each bit a lane of its own across the corridor, in the order of its ports on the west and east edges
+# Placement bunched the stage registers at the top and bottom of their fences, and their wires crowded the
+# tracks left between the power grid's via stacks at every M5 column. Each register moves to its bit's lane
+# and keeps its place along the corridor; detailed placement legalizes it.
+set fence_box [lindex [[$block findRegion capture_stage0] getBoundaries] 0]
+set lane_bottom [expr {[$fence_box yMin] / $dbu}]
+set lane_top [expr {[$fence_box yMax] / $dbu}]
+set bits {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^capture_in_(data|side)(\[[0-9]+\])$} [$bterm getName] -> field index]} {
+    continue
+  }
+  set output [$block findBTerm "capture_out_$field$index"]
+  if {$output eq "NULL"} {
+    error "corridor: no capture_out_$field$index"
+  }
+  set middle 0.0
+  foreach port [list $bterm $output] {
+    set box [$port getBBox]
+    set middle [expr {$middle + ([$box yMin] + [$box yMax]) / 4.0 / $dbu}]
+  }
+  lappend bits [list $middle "${field}_out$index"]
+}
+set lane_pitch [expr {($lane_top - $lane_bottom) / [llength $bits]}]
+set lane 0
+set moved 0
+foreach bit [lsort -real -index 0 $bits] {
+  set y [expr {$lane_bottom + ($lane + 0.5) * $lane_pitch}]
+  foreach stage {0 1 2} {
+    set inst [$block findInst "u_capture.u_stage$stage.[lindex $bit 1]\$_DFF_P_"]
+    if {$inst eq "NULL"} {
+      error "corridor: no register u_capture.u_stage$stage.[lindex $bit 1]"
+    }
+    set height [[$inst getMaster] getHeight]
+    $inst setLocation [lindex [$inst getLocation] 0] [expr {round($y * $dbu - $height / 2.0)}]
+    incr moved
+  }
+  incr lane
+}
+puts "corridor: $moved stage registers on $lane lanes [format %.3f $lane_pitch] um apart,\
+  [format %.1f $lane_bottom]-[format %.1f $lane_top] um"
+
 # Find each bit's path from a capture stage to the next, with the buffers that placement put on it
 # A scan chain may run on into the next stage; its scan input stays on the register's own net.
 set hops {}
@@ -144,6 +186,10 @@ puts "corridor: [llength $hops] bit hops between capture stages, [llength $place
 set chain_cells {}
 set chain_nets {}
 set longest 0.0
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / $dbu}]
+set slot_pitch [expr {[[[ord::get_db] findMaster $repeater_cell] getWidth] / $dbu + 0.108}]
+set row_slots {}
+set span_counts {}
 foreach hop $hops {
   lassign $hop stage inst sink
   set fence [$block findGroup capture_stage$stage]
@@ -153,12 +199,21 @@ foreach hop $hops {
   lassign [::corridor::centre $inst] x0 y0
   lassign [::corridor::centre [$sink getInst]] x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set spans [expr {max(1, round($length / $pitch))}]
+  set spans [expr {max(1, int(ceil($length / $pitch)))}]
   set longest [expr {max($longest, $length / $spans)}]
+  dict incr span_counts $spans
   set load [sta::db_to_sta_pin $sink]
   for {set step [expr {$spans - 1}]} {$step >= 0} {incr step -1} {
     set x [expr {$x0 + ($x1 - $x0) * $step / $spans}]
     set y [expr {$y0 + ($y1 - $y0) * $step / $spans}]
+    # Spread the repeaters that share a row along it, alternately east and west of the hop's point
+    # Left on one spot, legalizing pushed half of them out of the corridor, and their wires with them.
+    if {$step > 0} {
+      set slot "$stage,$spans,$step,[expr {round($y / $row_height)}]"
+      set taken [expr {[dict exists $row_slots $slot] ? [dict get $row_slots $slot] : 0}]
+      dict set row_slots $slot [expr {$taken + 1}]
+      set x [expr {$x + ($taken % 2 ? 1 : -1) * (($taken + 1) / 2) * $slot_pitch}]
+    }
     set buffer [insert_buffer -buffer_cell $repeater_cell -load_pins $load -location [list $x $y] \
       -buffer_name capture_repeater -net_name capture_wire]
     lappend chain_cells $buffer
@@ -174,8 +229,9 @@ foreach object [concat $chain_cells $chain_nets] {
   set_dont_touch $object
 }
 ::net_layers $corridor_layers $chain_nets
-puts "corridor: [llength $chain_cells] repeaters of $repeater_cell on [llength $hops] bit hops, longest span\
-  [format %.1f $longest] um, [llength $chain_nets] nets on $corridor_layers"
+puts "corridor: [llength $chain_cells] repeaters of $repeater_cell on [llength $hops] bit hops\
+  ([join [lmap {spans count} [lsort -stride 2 -integer -index 0 $span_counts] {expr {"$count of $spans spans"}}] {, }]),\
+  longest span [format %.1f $longest] um, [llength $chain_nets] nets on $corridor_layers"
 
 # Hold the long nets between the capture ports and the edge stages to M4 up to M7
 # These stay free for repair, since the port timing at the edges needs hold buffers there.
