@@ -131,9 +131,10 @@ Lines of the flow and of
     PASS  slack        36 of 36 items passed
     figures: period_ns=1.205 setup_slack_ns=0.13656 hold_slack_ns=0.009719
 
-The clocks group of sign-off, run on its own on the first build with a lead of
-120 ps, passed, with the note that 576 listed registers are not held to the
-mean arrival; the other 590 port registers lay within 17.4 ps of it.
+The clocks group of sign-off, run on its own (``--only clocks``, 19 minutes),
+passed with the note that 576 listed registers are not held to the mean
+arrival; the other 590 port registers lie within 20.0 ps of it at SS (limit
+60.25 ps).
 
 From the tree to the final database the top took 4 minutes 55 s at 4 threads
 (``make amesbury_sem-final`` after a change of the tree's hook), detailed
@@ -151,8 +152,8 @@ Open and unchecked
   in R09. ``make checks-hold`` counts hold buffers, not these.
 - Scan links carry 520 hold buffers (479 in R09); the tree's later latency
   adds to their derates.
-- Only ``slack`` and ``electrical`` of sign-off ran on this layout, and
-  ``clocks`` on the first build. DRC, LVS, IR drop, power, the grid checks and
+- Only ``slack``, ``electrical`` and ``clocks`` of sign-off ran on this
+  layout. DRC, LVS, IR drop, power, the grid checks and
   the rest were not run; the grid's VSS columns moved. Of the own checks,
   ``checks-hold``, ``checks-flat``, ``checks-busplan``, ``checks-latency`` and
   ``checks-cells`` ran and pass.
