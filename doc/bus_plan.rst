@@ -32,90 +32,90 @@ Buses
      - ``capture_in_*`` to ``capture_out_*``
      - M2-M7
      - ``u_capture.u_stage0`` (576); ``u_capture.u_stage1`` (576); ``u_capture.u_stage2`` (576)
-     - 5947
-     - 161.1
-     - 21.2
+     - 5950
+     - 170.3
+     - 6.3
      - 3
    * - ``request0``
      - 114
      - ``u_ctx0`` to ``u_arbiter``
      - M2-M7
      - ``u_station0`` (89)
-     - 542
-     - 136.1
-     - 25.2
+     - 627
+     - 168.0
+     - 18.5
      - 2
    * - ``response0``
      - 34
      - ``u_router0`` to ``u_ctx0``
      - M2-M7
      - none
-     - 91
-     - 226.1
-     - 27.5
+     - 82
+     - 261.1
+     - 30.7
      - 1
    * - ``command0``
      - 34
      - ``u_cmd`` to ``u_ctx0``
      - M2-M7
      - none
-     - 142
-     - 244.5
-     - 41.2
+     - 120
+     - 252.7
+     - 43.2
      - 1
    * - ``rx0``
      - 148
      - ``rx0_*`` to ``u_ctx0``
-     - M2-M7
+     - M2-M6
      - none
      - 148
-     - 205.4
-     - 53.8
+     - 252.3
+     - 21.8
      - 1
    * - ``tx0``
      - 147
      - ``u_ctx0`` to ``tx0_*``
-     - M2-M5
+     - M2-M7
      - none
      - 147
-     - 159.3
-     - 37.5
+     - 186.1
+     - 27.9
      - 0
    * - ``arm0``
      - 50
      - ``u_station0`` to ``u_wheel0``
      - M2-M7
      - none
-     - 135
-     - 136.1
-     - 28.4
+     - 149
+     - 175.0
+     - 11.5
      - 1
    * - ``request1``
      - 114
      - ``u_ctx1`` to ``u_arbiter``
      - M2-M7
      - ``u_station1`` (89)
-     - 487
-     - 136.0
-     - 20.6
+     - 430
+     - 168.0
+     - 29.3
      - 2
    * - ``response1``
      - 34
      - ``u_router1`` to ``u_ctx1``
      - M2-M7
      - none
-     - 84
-     - 281.7
-     - 35.2
+     - 94
+     - 317.9
+     - 23.2
      - 1
    * - ``command1``
      - 34
      - ``u_cmd`` to ``u_ctx1``
      - M2-M7
      - none
-     - 60
-     - 253.0
-     - 37.4
+     - 48
+     - 270.8
+     - 40.7
      - 1
    * - ``rx1``
      - 148
@@ -123,53 +123,53 @@ Buses
      - M2-M5
      - none
      - 148
-     - 210.2
-     - 50.8
+     - 251.8
+     - 24.0
      - 1
    * - ``tx1``
      - 147
      - ``u_ctx1`` to ``tx1_*``
-     - M2-M5
+     - M2-M6
      - none
      - 147
-     - 162.6
-     - 37.5
+     - 186.7
+     - 30.1
      - 0
    * - ``arm1``
      - 50
      - ``u_station1`` to ``u_wheel1``
      - M2-M7
      - none
-     - 113
-     - 136.0
-     - 21.0
+     - 129
+     - 237.1
+     - 28.8
      - 1
    * - ``request2``
      - 114
      - ``u_ctx2`` to ``u_arbiter``
      - M2-M7
      - ``u_station2`` (89)
-     - 305
-     - 136.1
-     - 25.2
+     - 218
+     - 168.0
+     - 29.2
      - 2
    * - ``response2``
      - 34
      - ``u_router2`` to ``u_ctx2``
      - M2-M7
      - none
-     - 81
-     - 258.4
-     - 13.8
+     - 80
+     - 303.4
+     - 31.5
      - 1
    * - ``command2``
      - 34
      - ``u_cmd`` to ``u_ctx2``
      - M2-M7
      - none
-     - 47
-     - 282.5
-     - 36.3
+     - 55
+     - 232.6
+     - 40.8
      - 1
    * - ``rx2``
      - 148
@@ -177,125 +177,125 @@ Buses
      - M2-M6
      - none
      - 148
-     - 204.8
-     - 46.8
+     - 247.1
+     - 30.7
      - 1
    * - ``tx2``
      - 147
      - ``u_ctx2`` to ``tx2_*``
-     - M2-M6
+     - M2-M5
      - none
      - 147
-     - 157.4
-     - 37.5
+     - 181.1
+     - 20.8
      - 0
    * - ``arm2``
      - 50
      - ``u_station2`` to ``u_wheel2``
      - M2-M7
      - none
-     - 137
-     - 171.2
-     - 15.8
+     - 142
+     - 178.3
+     - 29.1
      - 1
    * - ``request3``
      - 114
      - ``u_ctx3`` to ``u_arbiter``
      - M2-M7
      - ``u_station3`` (89)
-     - 517
-     - 136.1
-     - 20.1
+     - 529
+     - 168.0
+     - 16.1
      - 2
    * - ``response3``
      - 34
      - ``u_router3`` to ``u_ctx3``
      - M2-M7
      - none
-     - 122
-     - 230.5
-     - 10.8
+     - 97
+     - 293.5
+     - 26.0
      - 1
    * - ``command3``
      - 34
      - ``u_cmd`` to ``u_ctx3``
      - M2-M7
      - none
-     - 96
-     - 171.5
-     - 18.0
+     - 158
+     - 254.8
+     - 42.5
      - 1
    * - ``rx3``
      - 148
      - ``rx3_*`` to ``u_ctx3``
-     - M2-M7
+     - M2-M6
      - none
      - 148
-     - 199.2
-     - 55.2
+     - 247.9
+     - 34.9
      - 1
    * - ``tx3``
      - 147
      - ``u_ctx3`` to ``tx3_*``
-     - M2-M6
+     - M2-M5
      - none
      - 147
-     - 152.5
-     - 37.5
+     - 181.7
+     - 27.0
      - 0
    * - ``arm3``
      - 50
      - ``u_station3`` to ``u_wheel3``
      - M2-M7
      - none
-     - 126
-     - 136.1
-     - 20.1
+     - 138
+     - 186.0
+     - 16.1
      - 1
    * - ``result``
      - 40
      - ``u_lookup`` to ``u_router0`` ``u_router1`` ``u_router2`` ``u_router3``
      - M2-M7
      - none
-     - 624
-     - 226.1
-     - 13.8
+     - 701
+     - 195.9
+     - 10.2
      - 1
    * - ``apb``
      - 85
      - ``apb_*`` to ``u_apb_regs``
      - M2-M7
      - none
-     - 228
-     - 981.6
-     - 28.7
+     - 280
+     - 986.3
+     - 30.9
      - 1
    * - ``scan``
      - 82
-     - ``scan_in`` to ``u_apb_regs`` ``u_capture`` ``u_cmd`` ``u_ctx0`` ``u_ctx1`` ``u_ctx2`` ``u_ctx3`` ``u_lookup`` ``u_station0`` ``u_wheel1`` ``u_wheel2``
+     - ``scan_in`` to ``u_apb_regs`` ``u_capture`` ``u_ctx0`` ``u_ctx1`` ``u_ctx2`` ``u_ctx3`` ``u_lookup`` ``u_station0`` ``u_station2`` ``u_wheel1`` ``u_wheel2``
      - M2-M7
      - none
-     - 245
-     - 73.6
-     - 22.8
+     - 244
+     - 121.9
+     - 6.4
      - 1
    * - ``reset_core``
      - 1
      - ``rst_core_n`` to ``u_ctx0`` ``u_ctx1`` ``u_ctx2`` ``u_ctx3``
      - M2-M7
      - ``u_core_reset`` (1); ``u_core_reset`` (1); ``partition_reset_n`` (4)
-     - 26
-     - 206.2
-     - 33.4
+     - 24
+     - 198.3
+     - 45.1
      - 4
    * - ``reset_apb``
      - 1
      - ``rst_apb_n`` to ``u_apb_regs``
-     - M2-M6
+     - M2-M5 M7
      - ``u_apb_reset`` (1); ``u_apb_reset`` (1)
-     - 48
-     - 981.6
-     - 31.8
+     - 44
+     - 986.3
+     - 32.9
      - 3
 
 The columns are read as follows.
@@ -319,9 +319,9 @@ The columns are read as follows.
   none, so the transmit streams, which leave the partition's output registers
   straight to the pins, have a latency of 0.
 
-Every bus meets setup and hold. The worst setup slack of any bus is 73.6 ps
-(``scan`` at the slow corner) and the worst hold slack 10.8 ps (``response3``
-at the fast corner), against 39 ps and 10 ps for the whole flat design.
+Every bus meets setup and hold. The worst setup slack of any bus is 121.9 ps
+(``scan`` at the slow corner) and the worst hold slack 6.3 ps (``capture`` at
+the fast corner), against 44 ps and 5 ps for the whole flat design.
 
 Capture corridor
 ----------------
@@ -419,10 +419,11 @@ trees).
 Measured
 ~~~~~~~~
 
-The bus has 465,500 um of wire, 44% on M4 and 44% on M6. M5 carries 7% and
+The bus has 461,600 um of wire, 44% on M4 and 45% on M6. M5 carries 6.5% and
 M2, M3 and M7 together 5%, mostly the ways into the register pins and the
 wires at the ports. The middle 80% of the long horizontal wires lie between
-y = 161 and 188 um. The repeaters of the bus lie on its four hops as follows.
+y = 161 and 187 um. The repeaters of the bus lay on its four hops as follows
+in run R10, whose corridor and chains are those of this layout.
 
 .. list-table::
    :header-rows: 1
@@ -443,15 +444,16 @@ y = 161 and 188 um. The repeaters of the bus lie on its four hops as follows.
      - 1,153
      - 576 output inverters, 577 output buffers
 
-The hold repair after routing sized 252 of the input buffers up to the kit's
-hold buffer cells (HB1xp67 and HB2xp67) where the ports' hold at FF fell just
-short of its 10 ps margin.
+In R10 the hold repair after routing also sized 252 of the input buffers up
+to the kit's delay cells HB1xp67 and HB2xp67. That step now keeps the flow's
+cell bar, and in R12 the bus has 5,950 repeaters and no hold buffer.
 
-The worst setup slack is 161.1 ps at the slow corner, and the worst hold slack
-21.2 ps, on a port input into the west stage at the fast corner. From the ports
-into the west stage the setup slack at SS is 186.5 ps at worst and 220.9 ps at
-the median. The worst slew on a chain is 209 ps at the slow corner, against the
-limit of 320 ps. The output follows the input after exactly three cycles, as
+The worst setup slack is 170.3 ps at the slow corner (into
+``capture_out_data[344]``), and the worst hold slack 6.3 ps, on a port input
+into the west stage (``capture_in_data[354]``) at the fast corner. In R10,
+from the ports into the west stage the setup slack at SS was 186.5 ps at worst
+and 220.9 ps at the median, and the worst slew on a chain 209 ps at the slow
+corner, against the limit of 320 ps. The output follows the input after exactly three cycles, as
 the specification requires.
 
 Request band
@@ -459,9 +461,9 @@ Request band
 
 Each partition's request channel rises from its north pins to the station
 above it and runs on to the arbiter ingress at the middle of the die. The
-stations sit at x = 131, 285, 432 and 587 um and y = 200 to 201 um. The middle
-80% of the long horizontal wires of the four channels lie between y = 182 and
-213 um, so the request band sits directly above the capture corridor and uses
+stations sit at x = 131, 284, 431 and 587 um and y = 199 to 201 um. The middle
+80% of the long horizontal wires of the four channels lie between y = 181 and
+208 um, so the request band sits directly above the capture corridor and uses
 the corridor's free top rows under the lookup ways.
 
 The vertical runs from the partitions' pins to the stations, 456 nets, are
@@ -471,28 +473,28 @@ repair. The stations' other nets of 20 um or more are held to M4 to M7 as
 well, but keep their repair. Each port's ready comes straight from an inverter
 behind its station's ready register.
 
-The four channels have 118,900 um of wire, in which the arbiter's ingress
-nets are counted once for each channel that shares them: M6 30%, M4 26% and
-M2 17% for the horizontal runs, and M5 14%, M3 7% and M7 6% for the vertical
+The four channels have 99,000 um of wire, in which the arbiter's ingress
+nets are counted once for each channel that shares them: M6 29%, M4 27% and
+M2 15% for the horizontal runs, and M5 16%, M3 8% and M7 6% for the vertical
 runs. The M3 wire lies mostly on the arbiter's ingress logic and on short nets
 inside the stations, which are left free. The latency is two cycles from the
 partition key register to the ingress register, which are edges 0 and 2 of the
-lookup round trip. The worst setup slack is 136.0 ps at the slow corner, and
-the worst hold slack 20.1 ps (``request3`` at the fast corner).
+lookup round trip. The worst setup slack is 168.0 ps at the slow corner, and
+the worst hold slack 16.1 ps (``request3`` at the fast corner).
 
 Run
 ---
 
-The figures come from ``make checks-busplan`` on the routed top of run R10,
-with the partition's final views and parasitics of release 1.0 (run R09); it
-found 30 buses matching this table and no difference. The command writes the
+The figures come from ``make checks-busplan`` on the routed layouts of run
+R12, both levels of commit 6370e72; it found 30 buses matching this table and
+no difference. The command writes the
 full measurement, with the wire of each bus by layer and the places of its
 stations, to ``build/checks/busplan/measured.csv``. The capture repeaters by
 hop were counted in R10's routed netlist, and the chain slews come from a
 timing session on its extracted wires. The figures that name R07 or R09 were
 not measured again.
 
-The two fixed latencies were shown again on the routed netlists of R10 by the
+The two fixed latencies were shown again on the routed netlists of R12 by the
 netlist testbench (``make checks-latency``):
 
 ::

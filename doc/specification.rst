@@ -1119,6 +1119,60 @@ Lookup relocation takes ``lookup_table`` from 952 to 2,919 cells in the same
 synthesis, 418 of the added cells flops, so the top has 21,508 cells and 6,490
 flops.
 
+The requirements count about 129,000 cells for the whole design: 28,000 in
+each partition and 17,000 in the top's own logic. That is the planned size of
+the logic and its registers. The count grows in three steps, and ``make
+checks-cells`` gives every class of the routed layouts.
+
+- Synthesis maps the RTL with every register kept as written, at the slow
+  corner. The sign-off synthesis gives 34,744 cells for the partition and
+  23,877 for the top, 162,853 for the whole design.
+- The layout flow swaps every flop for a scan flop (no change in count), then
+  adds port buffers, repair buffers on long and loaded nets, the clock tree,
+  the capture bus repeaters and the hold buffers. Taps, fill and decap cells
+  are not counted.
+- Hold repair adds what the clock tree's skew and the port windows ask for at
+  FF (Hold repair above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells in R12
+     - Partition
+     - Top
+     - Whole design
+   * - Synthesized
+     - 34,744
+     - 23,877
+     - 162,853
+   * - Logic and tie cells as placed
+     - 24,311
+     - 17,151
+     - 114,395
+   * - Flops and clock gates
+     - 10,282
+     - 6,950
+     - 48,078
+   * - Clock tree
+     - 447
+     - 560
+     - 2,348
+   * - Port, repair and capture buffers
+     - 2,700
+     - 11,386
+     - 22,186
+   * - Hold buffers
+     - 456
+     - 434
+     - 2,258
+   * - Placed cells
+     - 38,196
+     - 36,481
+     - 189,265
+
+In release 1.0 the design placed 213,592 cells, 26,708 of them hold buffers
+and 9,269 capture bus repeaters.
+
 Floorplan
 ---------
 
