@@ -7,13 +7,14 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 source $::env(NET_LAYERS_TCL)
 
 # Planned layers, repeater cell and longest span
-# A span of 172 um, routed half as long again on M4, reaches the kit's 320 ps slew limit behind a BUFx12f
-# (bus plan, Repeater pitch). A hop between capture stages of up to 344 um therefore takes two spans, and a
-# longer one three.
+# Most of the bus's power is its wires' switching, which the repeaters do not change; a BUFx12f has four
+# times a BUFx4's input and more internal power, and its chains drew 1.5 mW more at TT. A BUFx4 drives a
+# straight 120 um span well inside the kit's 320 ps slew limit (bus plan, Repeater pitch), so a hop between
+# capture stages of up to 360 um takes three spans, and a longer one four.
 set corridor_layers M4-M6
 set band_layers M4-M7
-set repeater_cell BUFx12f_ASAP7_75t_R
-set pitch 172.0
+set repeater_cell BUFx4_ASAP7_75t_R
+set pitch 120.0
 set long_net 20.0
 
 namespace eval ::corridor {}
