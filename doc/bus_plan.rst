@@ -32,36 +32,36 @@ Buses
      - ``capture_in_*`` to ``capture_out_*``
      - M2-M7
      - ``u_capture.u_stage0`` (576); ``u_capture.u_stage1`` (576); ``u_capture.u_stage2`` (576)
-     - 5950
-     - 170.3
-     - 6.3
+     - 6572
+     - 164.2
+     - 13.7
      - 3
    * - ``request0``
      - 114
      - ``u_ctx0`` to ``u_arbiter``
      - M2-M7
      - ``u_station0`` (89)
-     - 627
-     - 168.0
-     - 18.5
+     - 609
+     - 183.8
+     - 11.2
      - 2
    * - ``response0``
      - 34
      - ``u_router0`` to ``u_ctx0``
      - M2-M7
      - none
-     - 82
-     - 261.1
-     - 30.7
+     - 81
+     - 228.7
+     - 41.6
      - 1
    * - ``command0``
      - 34
      - ``u_cmd`` to ``u_ctx0``
      - M2-M7
      - none
-     - 120
-     - 252.7
-     - 43.2
+     - 110
+     - 347.0
+     - 43.7
      - 1
    * - ``rx0``
      - 148
@@ -69,8 +69,8 @@ Buses
      - M2-M6
      - none
      - 148
-     - 252.3
-     - 21.8
+     - 241.1
+     - 21.2
      - 1
    * - ``tx0``
      - 147
@@ -78,98 +78,98 @@ Buses
      - M2-M7
      - none
      - 147
-     - 186.1
-     - 27.9
+     - 174.7
+     - 27.2
      - 0
    * - ``arm0``
      - 50
      - ``u_station0`` to ``u_wheel0``
      - M2-M7
      - none
-     - 149
-     - 175.0
-     - 11.5
+     - 144
+     - 189.1
+     - 25.1
      - 1
    * - ``request1``
      - 114
      - ``u_ctx1`` to ``u_arbiter``
      - M2-M7
      - ``u_station1`` (89)
-     - 430
-     - 168.0
-     - 29.3
+     - 432
+     - 183.8
+     - 11.2
      - 2
    * - ``response1``
      - 34
      - ``u_router1`` to ``u_ctx1``
      - M2-M7
      - none
-     - 94
-     - 317.9
-     - 23.2
+     - 96
+     - 374.5
+     - 31.9
      - 1
    * - ``command1``
      - 34
      - ``u_cmd`` to ``u_ctx1``
      - M2-M7
      - none
-     - 48
-     - 270.8
-     - 40.7
+     - 53
+     - 346.6
+     - 41.1
      - 1
    * - ``rx1``
      - 148
      - ``rx1_*`` to ``u_ctx1``
-     - M2-M5
+     - M2-M6
      - none
      - 148
-     - 251.8
-     - 24.0
+     - 238.6
+     - 36.8
      - 1
    * - ``tx1``
      - 147
      - ``u_ctx1`` to ``tx1_*``
-     - M2-M6
+     - M2-M7
      - none
      - 147
-     - 186.7
-     - 30.1
+     - 172.6
+     - 26.8
      - 0
    * - ``arm1``
      - 50
      - ``u_station1`` to ``u_wheel1``
      - M2-M7
      - none
-     - 129
-     - 237.1
-     - 28.8
+     - 118
+     - 208.2
+     - 32.6
      - 1
    * - ``request2``
      - 114
      - ``u_ctx2`` to ``u_arbiter``
      - M2-M7
      - ``u_station2`` (89)
-     - 218
-     - 168.0
-     - 29.2
+     - 225
+     - 183.8
+     - 11.2
      - 2
    * - ``response2``
      - 34
      - ``u_router2`` to ``u_ctx2``
      - M2-M7
      - none
-     - 80
-     - 303.4
-     - 31.5
+     - 77
+     - 317.9
+     - 33.2
      - 1
    * - ``command2``
      - 34
      - ``u_cmd`` to ``u_ctx2``
      - M2-M7
      - none
-     - 55
-     - 232.6
-     - 40.8
+     - 53
+     - 331.0
+     - 42.5
      - 1
    * - ``rx2``
      - 148
@@ -177,8 +177,8 @@ Buses
      - M2-M6
      - none
      - 148
-     - 247.1
-     - 30.7
+     - 253.8
+     - 21.2
      - 1
    * - ``tx2``
      - 147
@@ -186,8 +186,8 @@ Buses
      - M2-M5
      - none
      - 147
-     - 181.1
-     - 20.8
+     - 188.0
+     - 27.3
      - 0
    * - ``arm2``
      - 50
@@ -195,35 +195,35 @@ Buses
      - M2-M7
      - none
      - 142
-     - 178.3
-     - 29.1
+     - 244.9
+     - 19.8
      - 1
    * - ``request3``
      - 114
      - ``u_ctx3`` to ``u_arbiter``
      - M2-M7
      - ``u_station3`` (89)
-     - 529
-     - 168.0
-     - 16.1
+     - 506
+     - 183.8
+     - 11.2
      - 2
    * - ``response3``
      - 34
      - ``u_router3`` to ``u_ctx3``
      - M2-M7
      - none
-     - 97
-     - 293.5
-     - 26.0
+     - 93
+     - 225.7
+     - 35.6
      - 1
    * - ``command3``
      - 34
      - ``u_cmd`` to ``u_ctx3``
      - M2-M7
      - none
-     - 158
-     - 254.8
-     - 42.5
+     - 160
+     - 293.2
+     - 46.7
      - 1
    * - ``rx3``
      - 148
@@ -231,53 +231,53 @@ Buses
      - M2-M6
      - none
      - 148
-     - 247.9
-     - 34.9
+     - 241.7
+     - 19.2
      - 1
    * - ``tx3``
      - 147
      - ``u_ctx3`` to ``tx3_*``
-     - M2-M5
+     - M2-M7
      - none
      - 147
-     - 181.7
-     - 27.0
+     - 175.9
+     - 25.3
      - 0
    * - ``arm3``
      - 50
      - ``u_station3`` to ``u_wheel3``
      - M2-M7
      - none
-     - 138
-     - 186.0
-     - 16.1
+     - 132
+     - 189.1
+     - 31.8
      - 1
    * - ``result``
      - 40
      - ``u_lookup`` to ``u_router0`` ``u_router1`` ``u_router2`` ``u_router3``
      - M2-M7
      - none
-     - 701
-     - 195.9
-     - 10.2
+     - 699
+     - 216.2
+     - 13.1
      - 1
    * - ``apb``
      - 85
      - ``apb_*`` to ``u_apb_regs``
      - M2-M7
      - none
-     - 280
-     - 986.3
-     - 30.9
+     - 274
+     - 984.8
+     - 30.4
      - 1
    * - ``scan``
      - 82
      - ``scan_in`` to ``u_apb_regs`` ``u_capture`` ``u_ctx0`` ``u_ctx1`` ``u_ctx2`` ``u_ctx3`` ``u_lookup`` ``u_station0`` ``u_station2`` ``u_wheel1`` ``u_wheel2``
      - M2-M7
      - none
-     - 244
-     - 121.9
-     - 6.4
+     - 248
+     - 157.1
+     - 16.7
      - 1
    * - ``reset_core``
      - 1
@@ -285,17 +285,17 @@ Buses
      - M2-M7
      - ``u_core_reset`` (1); ``u_core_reset`` (1); ``partition_reset_n`` (4)
      - 24
-     - 198.3
-     - 45.1
+     - 196.8
+     - 10.3
      - 4
    * - ``reset_apb``
      - 1
      - ``rst_apb_n`` to ``u_apb_regs``
-     - M2-M5 M7
+     - M2-M7
      - ``u_apb_reset`` (1); ``u_apb_reset`` (1)
-     - 44
-     - 986.3
-     - 32.9
+     - 43
+     - 984.8
+     - 33.1
      - 3
 
 The columns are read as follows.
@@ -319,9 +319,10 @@ The columns are read as follows.
   none, so the transmit streams, which leave the partition's output registers
   straight to the pins, have a latency of 0.
 
-Every bus meets setup and hold. The worst setup slack of any bus is 121.9 ps
-(``scan`` at the slow corner) and the worst hold slack 6.3 ps (``capture`` at
-the fast corner), against 44 ps and 5 ps for the whole flat design.
+Every bus meets setup and hold. The worst setup slack of any bus is 157.1 ps
+(``scan`` at the slow corner) and the worst hold slack 10.3 ps
+(``reset_core`` at the fast corner), against 48 ps and 5 ps for the whole flat
+design.
 
 Capture corridor
 ----------------
@@ -384,27 +385,33 @@ A span of routed length L behind a repeater reaches its far end with a
 transition of about sqrt(s² + (2.2 rL (cL/2 + C))²), where s is the
 repeater's own output transition into the span, r and c are the wire values
 and C is the next input. The wire term grows with the square of L. On M4 it
-alone reaches the kit's limit of 320 ps at about 275 um. A BUFx12f drives the
-50 fF of such a span with an output transition of about 40 ps at SS (65 ps at
-most in the routed top), which leaves the wire term almost the whole limit,
-about 260 um of M4. The router lays a few wires of the bus up to half as long
-again as the line they follow, so a span may be at most 172 um long in a
-straight line. A hop of up to 344 um then takes two spans and a longer one
-three; the hop's length between the two registers of a bit sets it.
+alone reaches the kit's limit of 320 ps at about 275 um. The router lays a
+few wires of the bus up to half as long again as the line they follow. A
+BUFx12f, with an output transition of about 40 ps at SS into such a span, could
+drive 172 um in a straight line, two spans a hop (run R10). The repeater is
+chosen by power instead. Most of the bus's power is the switching of its wires,
+which the repeaters do not change, and a BUFx12f has four times the input
+capacitance of a BUFx4 (2.34 against 0.54 fF) and more internal power: its
+chains drew 10.97 mW at TT on the workload, and BUFx4 chains 9.47 mW in
+release 1.0 with more repeaters. A BUFx4 drives a straight 120 um span, 180 um
+as routed at most, with a transition of about 120 ps at SS at the next input,
+well inside the limit. A hop of up to 360 um then takes three spans and a
+longer one four; the hop's length between the two registers of a bit sets
+it.
 
-Each bit's hop therefore carries a BUFx12f beside the launching register and
-one or two more at the half or at one and two thirds of the way to the next
-stage, placed after global placement by ``flow/amesbury_sem/corridor.tcl``. In
-the routed top 401 of the 1,152 hops have two spans and 751 three. The
+Each bit's hop therefore carries a BUFx4 beside the launching register and two
+or three more evenly along the way to the next stage, placed after global
+placement by ``flow/amesbury_sem/corridor.tcl``. In the routed top of R12, 926
+of the 1,152 hops have three spans and 226 four, 3,682 repeaters in all. The
 chain's cells and wires are kept from later repair, and its wires may use M4
 to M6 only. The scan connection to the register's neighbour stays on the
 register's own net, and the inverter in front of the next register stays on
 its own, so that hold repair can still reach both. The long nets between the
 capture ports and the edge stages may use M4 to M7 and keep their repair.
 
-The first layout with two spans on every hop put two chain inputs over the
-limit (384 and 345 ps at SS), both behind spans of about 195 um that the router
-laid 1.4 times as long, near the middle of the die.
+In run R10 a first layout with two BUFx12f spans on every hop put two chain
+inputs over the limit (384 and 345 ps at SS), both behind spans of about
+195 um that the router laid 1.4 times as long, near the middle of the die.
 
 West stage clock
 ~~~~~~~~~~~~~~~~
@@ -419,11 +426,13 @@ trees).
 Measured
 ~~~~~~~~
 
-The bus has 461,600 um of wire, 44% on M4 and 45% on M6. M5 carries 6.5% and
+The bus has 454,200 um of wire, 50% on M4 and 41% on M6. M5 carries 5% and
 M2, M3 and M7 together 5%, mostly the ways into the register pins and the
 wires at the ports. The middle 80% of the long horizontal wires lie between
-y = 161 and 187 um. The repeaters of the bus lay on its four hops as follows
-in run R10, whose corridor and chains are those of this layout.
+y = 161 and 186 um. The bus has 6,572 repeaters: 3,682 in the chains, the
+stages' 1,728 inverters, 576 input and 577 output buffers and 9 repair
+buffers, and no hold buffer. With the BUFx12f chains of run R10 they lay on
+its four hops as follows.
 
 .. list-table::
    :header-rows: 1
@@ -446,11 +455,11 @@ in run R10, whose corridor and chains are those of this layout.
 
 In R10 the hold repair after routing also sized 252 of the input buffers up
 to the kit's delay cells HB1xp67 and HB2xp67. That step now keeps the flow's
-cell bar, and in R12 the bus has 5,950 repeaters and no hold buffer.
+cell bar.
 
-The worst setup slack is 170.3 ps at the slow corner (into
-``capture_out_data[344]``), and the worst hold slack 6.3 ps, on a port input
-into the west stage (``capture_in_data[354]``) at the fast corner. In R10,
+The worst setup slack is 164.2 ps at the slow corner (into
+``capture_out_data[142]``), and the worst hold slack 13.7 ps (at
+``capture_out_data[80]``, fast corner). In R10,
 from the ports into the west stage the setup slack at SS was 186.5 ps at worst
 and 220.9 ps at the median, and the worst slew on a chain 209 ps at the slow
 corner, against the limit of 320 ps. The output follows the input after exactly three cycles, as
@@ -460,9 +469,8 @@ Request band
 ------------
 
 Each partition's request channel rises from its north pins to the station
-above it and runs on to the arbiter ingress at the middle of the die. The
-stations sit at x = 131, 284, 431 and 587 um and y = 199 to 201 um. The middle
-80% of the long horizontal wires of the four channels lie between y = 181 and
+above it and runs on to the arbiter ingress at the middle of the die. The stations sit at x = 131, 284, 431 and 587 um and y = 199 to 201 um. The middle
+80% of the long horizontal wires of the four channels lie between y = 169 and
 208 um, so the request band sits directly above the capture corridor and uses
 the corridor's free top rows under the lookup ways.
 
@@ -473,24 +481,24 @@ repair. The stations' other nets of 20 um or more are held to M4 to M7 as
 well, but keep their repair. Each port's ready comes straight from an inverter
 behind its station's ready register.
 
-The four channels have 99,000 um of wire, in which the arbiter's ingress
-nets are counted once for each channel that shares them: M6 29%, M4 27% and
-M2 15% for the horizontal runs, and M5 16%, M3 8% and M7 6% for the vertical
+The four channels have 98,600 um of wire, in which the arbiter's ingress
+nets are counted once for each channel that shares them: M6 28%, M4 26% and
+M2 16% for the horizontal runs, and M5 16%, M3 9% and M7 5% for the vertical
 runs. The M3 wire lies mostly on the arbiter's ingress logic and on short nets
 inside the stations, which are left free. The latency is two cycles from the
 partition key register to the ingress register, which are edges 0 and 2 of the
-lookup round trip. The worst setup slack is 168.0 ps at the slow corner, and
-the worst hold slack 16.1 ps (``request3`` at the fast corner).
+lookup round trip. The worst setup slack is 183.8 ps at the slow corner, and
+the worst hold slack 11.2 ps at the fast corner.
 
 Run
 ---
 
 The figures come from ``make checks-busplan`` on the routed layouts of run
-R12, both levels of commit 6370e72; it found 30 buses matching this table and
+R12, both levels of commit 28851bf; it found 30 buses matching this table and
 no difference. The command writes the
 full measurement, with the wire of each bus by layer and the places of its
 stations, to ``build/checks/busplan/measured.csv``. The capture repeaters by
-hop were counted in R10's routed netlist, and the chain slews come from a
+hop above were counted in R10's routed netlist, and its chain slews come from a
 timing session on its extracted wires. The figures that name R07 or R09 were
 not measured again.
 

@@ -178,9 +178,7 @@ a bit (2,808 in R09). The top asks the tree builder to bring the stage's 576
 clock pins 135 ps before the tree's latency at SS. In run R10 they arrive
 about 110 ps before the mean of the top's registers at SS and 54 ps before it
 at FF. The capture inputs then meet hold at FF with no hold buffer (at least
-9.7 ps), though the repair after routing sizes about half of their port
-buffers up to the kit's hold buffer cells, and setup at SS from the ports keeps
-at least 186 ps. The middle stage takes the earlier launch in its hold, with
+9.7 ps), and setup at SS from the ports keeps at least 186 ps. The middle stage takes the earlier launch in its hold, with
 no hold buffer either. Sign-off holds every other register on a port path to
 5% of the period from the mean, and lists the west stage as clocked apart for
 its port timing.
@@ -1329,10 +1327,12 @@ The stream inputs come from the top's stream registers, whose clock lies
 within the spread of the port registers of both levels around the
 partition's mean (62.0 ps at SS and 33.8 ps at FF in R08), and whose
 clock-to-output and wire add at least 15 ps at FF and 30 ps at SS. They can
-therefore arrive up to about 19 ps (FF) and 32 ps (SS) before the mean. The
-minimum of -40 ps keeps at least 8 ps beyond that, and ``make
-checks-budgets`` reports the earliest arrival of each input class in all
-four placements. Until release 1.0 the minimum was -50 ps, which cost each
+therefore arrive up to about 19 ps (FF) and 32 ps (SS) before the mean.
+``make checks-budgets`` reports the earliest arrival of each input class in
+all four placements: in run R12 the stream inputs arrived 36.5 ps (SS) and
+20.6 ps (FF) before the mean at the earliest, where the port registers'
+clocks spread over 50.5 ps (SS), so the minimum of -40 ps keeps 3.5 ps at SS
+and 19.4 ps at FF. Until release 1.0 the minimum was -50 ps, which cost each
 receive input about 70 ps of hold delay in the partition.
 
 Power and IR drop

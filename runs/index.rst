@@ -158,18 +158,6 @@ file.
      - 121,856 (47%)
      - 39,088 (213,592 with the partitions)
      - 3,456
-   * - R10
-     - ``amesbury_sem``
-     - 66259a8
-     - final, sign-off ``slack`` and ``electrical`` PASS
-     - +0.137
-     - 0
-     - +0.010 (FF)
-     - 74 tracks
-     - 0
-     - 122,074 (47%)
-     - 35,845 (210,349 with the partitions)
-     - 653
    * - R09
      - ``ctx_engine``
      - 9dd8b20
