@@ -1145,28 +1145,28 @@ checks-cells`` gives every class of the routed layouts.
      - 162,853
    * - Logic and tie cells as placed
      - 24,311
-     - 17,151
-     - 114,395
+     - 17,150
+     - 114,394
    * - Flops and clock gates
      - 10,282
      - 6,950
      - 48,078
    * - Clock tree
      - 447
-     - 560
-     - 2,348
+     - 730
+     - 2,518
    * - Port, repair and capture buffers
      - 2,700
-     - 11,386
-     - 22,186
+     - 11,882
+     - 22,682
    * - Hold buffers
      - 456
-     - 434
-     - 2,258
+     - 412
+     - 2,236
    * - Placed cells
      - 38,196
-     - 36,481
-     - 189,265
+     - 37,124
+     - 189,908
 
 In release 1.0 the design placed 213,592 cells, 26,708 of them hold buffers
 and 9,269 capture bus repeaters.
