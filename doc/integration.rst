@@ -438,6 +438,11 @@ that names it applies.
 
 .. include:: ctx_engine_port_windows.inc
 
+The table is that of the current commit. Release 1.0 allowed the stream
+inputs ``rx_*`` and ``tx_tready`` down to -50 ps; from run R12 on their
+earliest time is -40 ps (Amesbury-SEM specification, section Partition port
+budgets).
+
 In the flat timing of R09 every window holds in all four placements, with a
 worst use of 87.2% at SS (``rx_*`` of ``u_ctx3``, 593 of 680 ps) and 78.9% at
 FF. ``rsp_ready`` uses at most 425 ps of its 520 ps.
