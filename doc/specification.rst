@@ -1123,8 +1123,8 @@ the logic and its registers. The count grows in three steps, and ``make
 checks-cells`` gives every class of the routed layouts.
 
 - Synthesis maps the RTL with every register kept as written, at the slow
-  corner. The sign-off synthesis gives 34,744 cells for the partition and
-  23,877 for the top, 162,853 for the whole design.
+  corner. The sign-off synthesis of R12 gives 34,744 cells for the partition
+  and 24,096 for the top, 163,072 for the whole design.
 - The layout flow swaps every flop for a scan flop (no change in count), then
   adds port buffers, repair buffers on long and loaded nets, the clock tree,
   the capture bus repeaters and the hold buffers. Taps, fill and decap cells
@@ -1141,8 +1141,8 @@ checks-cells`` gives every class of the routed layouts.
      - Whole design
    * - Synthesized
      - 34,744
-     - 23,877
-     - 162,853
+     - 24,096
+     - 163,072
    * - Logic and tie cells as placed
      - 24,311
      - 17,150

@@ -194,6 +194,42 @@ file.
      - 122,074 (47%)
      - 35,845 (210,349 with the partitions)
      - 653
+   * - R11
+     - ``ctx_engine``
+     - e99d351
+     - sign-off (PASS)
+     - +0.042
+     - 0
+     - +0.004 (FF)
+     - 0
+     - 0
+     - 12,409 (51.4%)
+     - 38,196
+     - 456
+   * - R12
+     - ``ctx_engine``
+     - 28851bf
+     - layout and sign-off run of R11 (PASS)
+     - +0.042
+     - 0
+     - +0.004 (FF)
+     - 0
+     - 0
+     - 12,409 (51.4%)
+     - 38,196
+     - 456
+   * - R12
+     - ``amesbury_sem``
+     - 28851bf
+     - sign-off (PASS)
+     - +0.123
+     - 0
+     - +0.009 (FF)
+     - 17 tracks (pending)
+     - 0
+     - 121,702 (47%)
+     - 37,124 (189,908 with the partitions)
+     - 412 (2,236 with the partitions)
 
 Records
 -------
@@ -211,3 +247,5 @@ Records
    r08_closure_signoff
    r09_release
    r10_capture_clock_corridor
+   r11_partition_hold
+   r12_both_levels

@@ -7,19 +7,19 @@ amesbury_sem,bench_timer_expiry_race_first_retry_offset,-29
 amesbury_sem,bench_timer_full_late_ticks,223
 amesbury_sem,bench_timer_move_retry_ticks,19.27
 amesbury_sem,bench_window_mix_interval_cycles,4.09
-amesbury_sem,cell_area_um2,5533.61
+amesbury_sem,cell_area_um2,5380.12
 amesbury_sem,core_area_um2,259148
 amesbury_sem,die_area_um2,259278
 amesbury_sem,excepted_endpoints,344
 amesbury_sem,exceptions,14
-amesbury_sem,hold_slack_ns,0.009745
+amesbury_sem,hold_slack_ns,0.009078
 amesbury_sem,max_delays_ns,1.205
 amesbury_sem,period_ns,1.205
-amesbury_sem,power_mw,230.687
-amesbury_sem,setup_slack_ns,0.135365
-amesbury_sem,synth_cells,23877
+amesbury_sem,power_mw,230.081
+amesbury_sem,setup_slack_ns,0.123344
+amesbury_sem,synth_cells,24096
 amesbury_sem,timed_endpoints,33012
-amesbury_sem,wire_length_um,857983
+amesbury_sem,wire_length_um,882100
 ctx_engine,bench_capture_latency_cycles,3
 ctx_engine,bench_frame_interval_cycles,4
 ctx_engine,cell_area_um2,6689.06

@@ -12,8 +12,7 @@ one timer wheel per port, the arbitration, the APB registers and a three-stage
 
 ![Routed top level](doc/images/amesbury_sem_layout.png)
 
-The picture was drawn from the routed top of run R08, whose DEF equals that
-of release 1.0 (run R09) byte for byte, by
+The picture was drawn from the routed top of run R12 by
 `make amesbury_sem-layout-picture`: the four partitions on the south edge, the
 lookup SRAMs at the middle, a timer wheel above each partition and the capture
 corridor above the row. `doc/images/` also holds the routed partition and both
@@ -21,75 +20,81 @@ placed levels.
 
 ## Status
 
-**Release 1.0** is commit 9dd8b20, built from a clean checkout and signed
-off in run R09 (`runs/r09_release.rst`). Both levels pass the sign-off
-command in their whole runs and with `--release`: `SIGNOFF PASS ctx_engine`
-(27 checks) and `SIGNOFF PASS amesbury_sem` (29 checks, the partition's run
-under `levels`, the top's outline goal met). Every own check passes on the
-release layouts, `make handoff` passes for both levels, and `signoff/pending`
-is empty.
+**Release 1.0** is commit 9dd8b20, built from a clean checkout and signed off
+in run R09 (`runs/r09_release.rst`). Later commits differ from it.
 
-Every figure below comes from run R09 at commit 9dd8b20: `make signoff` (both
-levels from the sources to GDS, the whole sign-off of each, the own checks),
-the `--release` run of each level and `make handoff`, on one build. Its layouts
-equal those of R08 byte for byte. Later commits change only the documents and
-the run record. The recorded sign-off figures of both levels stand in
-`runs/signoff.csv`.
+**Release 1.1** is in preparation: it removes most of the hold repair and
+some of the capture bus's repeaters and power at their causes, with the RTL and
+the testbench unchanged. Its layouts were built and signed off in run R12
+(`runs/r12_both_levels.rst`) from the layout inputs of commit 28851bf, in the
+working build: `SIGNOFF PASS ctx_engine` (27 checks) and `SIGNOFF PASS amesbury_sem` (29 checks, the partition's run under `levels`, the outline goal met), each in
+a whole run with `--record`. The release run from a clean checkout
+(`make -j 2 signoff`, then `make release`) has not been made yet, so no commit
+is release 1.1.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Setup at SS, 5% OCV, 36 ps uncertainty | >= 0 | partition +41.1 ps, top +135.4 ps, flat +39 ps | R09 sign-off, `checks-flat` |
-| Hold at SS and FF | >= 0 | partition +12.0 ps, top +9.7 ps, flat +4 ps (all at FF) | R09 sign-off, `checks-flat` |
-| Frames per port, sustained, all four ports | at most 5.0 cycles | 4.00; 5.00 while lookup entries move | bench `workload`, `reloc_rate` |
-| Capture bus latency | exactly 3 cycles | 3 (RTL and routed netlist) | bench `workload`, `checks-latency` |
-| Lookup round trip, farthest partition | at most 11 cycles | 7 on every partition (routed netlist) | `checks-latency` |
-| Sessions without a refused insert | 4,096 scattered MACs | 4,096 bound and found, none refused (4 moves) | R09 sign-off bench `reloc_fill`, `model/sizing.py` |
-| Restarted client's retry (design review row 18) | within 4 s at a 100 ms tick | 19.3 ticks | bench `timer_move` |
-| Outline of the top | 259,200 to 259,350 um2 | 259,278 um2 | R09 sign-off goal |
-| Partition utilization | 53% | 53.3% routed | R09 sign-off, `checks-figures` |
-| Channels and south strip | at most 12 um | 10.04 um, 8.10 um | `checks-figures` |
-| SLVT share of cells | at most 32% | partition 1.3%, top 1.0% | `checks-figures` |
-| Static IR drop per rail | partition 0.8%, top 1.7%, 2.5% in all | 0.42%; 1.03% VDD, 1.16% VSS; 1.46% VDD and 1.57% VSS in all (estimates) | R09 sign-off, `checks-figures` |
-| Partition port budgets in all four placements | met | met, worst use 87.2% at SS and 78.9% at FF | `checks-budgets` |
-| Bus plan against the routed design | matches | 30 buses match | `checks-busplan` |
-| Scan shift and four-state check | every chain; no unknown control output | 8 and 41 chains, `scan_en` held 8 cycles; none unknown | `checks-scan`, `checks-xcheck` |
-| Partition cells (synthesis) | planned 28,000, ceiling 56,000 | 34,744 | R09 sign-off |
-| Top own cells (synthesis) | planned 17,000, ceiling 34,000 | 23,877 | R09 sign-off |
-| Cells as placed | about 129,000 | 213,592 (hold buffers 26,708) | `checks-cells`, R09 |
-| Coverage, lines and branches | 90% | partition 99.5%, 98.4%; top 98.7%, 98.0% | R09 sign-off `coverage` |
-| Mutants caught | 85%, control 70% | partition 96.7%, 80%; top 93.3%, 90% | R09 sign-off `mutants` |
+| Target | Limit | Release 1.0 (R09, 9dd8b20) | R12 (28851bf) | Source |
+|---|---|---|---|---|
+| Setup at SS, 5% OCV, 36 ps uncertainty | >= 0 | partition +41.1 ps, top +135.4 ps, flat +39 ps | partition +42.1 ps, top +123.3 ps, flat +48 ps | sign-off, `checks-flat` |
+| Hold at FF (and SS) | >= 0 | partition +12.0 ps, top +9.7 ps, flat +4 ps | partition +4.3 ps, top +9.1 ps, flat +5 ps | sign-off, `checks-flat` |
+| Hold buffers, whole design | at most 5,000 (release 1.1) | 26,708 | 2,236 | `checks-hold`, `checks-cells` |
+| Cells as placed, whole design | at most 192,000 (release 1.1); about 129,000 planned | 213,592 | 189,908 | `checks-cells` |
+| Global routing overflow | 0 (release 1.1) | 1,178 tracks | 17 tracks, pending | flow log |
+| Power at TT on the workload | below 230.7 mW (release 1.1) | 230.7 mW | 230.1 mW (estimate); 230.6 mW by `checks-power`, split in the R12 record | sign-off `power`, `checks-power` |
+| Frames per port, sustained, all four ports | at most 5.0 cycles | 4.00; 5.00 while lookup entries move | the same (RTL unchanged) | bench `workload`, `reloc_rate` |
+| Capture bus latency | exactly 3 cycles | 3 | 3 (routed netlist) | bench, `checks-latency` |
+| Lookup round trip, farthest partition | at most 11 cycles | 7 | 7 (routed netlist) | `checks-latency` |
+| Outline of the top | 259,200 to 259,350 um2 | 259,278 um2 | 259,278 um2 | sign-off goal |
+| Partition utilization | 53% | 53.3% | 51.4% | `checks-figures` |
+| Channels and south strip | at most 12 um | 10.04 um, 8.10 um | 10.04 um, 8.10 um | `checks-figures` |
+| SLVT share of cells | at most 32% | partition 1.3%, top 1.0% | partition 0.7%, top 1.0% | `checks-figures` |
+| Partition cells (synthesis) | planned 28,000, ceiling 56,000 | 34,744 | 34,744 | sign-off `size` |
+| Top own cells (synthesis) | planned 17,000, ceiling 34,000 | 23,877 | 24,096 | sign-off `size` |
+| Static IR drop per rail | partition 0.8%, top 1.7%, 2.5% in all | 0.42%; 1.03% VDD, 1.16% VSS | 0.42% VDD, 0.41% VSS; 1.14% VDD, 1.16% VSS; 1.56% VDD and 1.57% VSS in all (estimates) | sign-off, `checks-figures` |
+| Partition port budgets in all four placements | met | worst use 87.2% SS, 78.9% FF | worst use 88.2% SS, 80.6% FF | `checks-budgets` |
+| Bus plan against the routed design | matches | 30 buses match | 30 buses match | `checks-busplan` |
+| Scan shift and four-state check | every chain; no unknown control output | 8 and 41 chains | 8 and 41 chains | `checks-scan`, `checks-xcheck` |
+| Coverage, lines and branches | 90% | partition 99.5%, 98.4%; top 98.7%, 98.0% | partition 99.5%, 98.4%; top 98.7%, 98.0% | sign-off `coverage` |
+| Mutants caught | 85%, control 70% | partition 96.7%, 80%; top 93.3%, 90% | partition 96.7%, 80%; top 93.3%, 90% | sign-off `mutants` |
+
+The recorded sign-off figures of both levels stand in `runs/signoff.csv`.
+
+To build release 1.0 again, check out commit 9dd8b20 and run `make signoff`
+without `-j`: at that commit the own checks' sub-makes can meet on the layout
+stamps under a parallel make. `make release` then runs its `--release` bars.
 
 ## RTL freeze
 
 The outline was frozen with the first full RTL at commit f9538d0, and joins
-the limits; the RTL of R08 (lookup relocation, the timer move, the response
-routers' output buffers) fits the same outline:
+the limits; the RTL has not changed since release 1.0:
 
 | Item | Width | Height | Area |
 |---|---|---|---|
 | die (`amesbury_sem`) | 720.036 um | 360.090 um | 259,278 um2 |
 | partition (`ctx_engine`) | 167.508 um | 148.230 um | 24,830 um2 |
 
-The routed partition's utilization is 53.3% (R09).
-
 ## Open
 
-Nothing is pending for sign-off, and both `--release` runs passed. Open
-against the requirements and listed in the R09 record:
-
-- The design places 213,592 cells where the requirements count about 129,000.
-  The partitions' own hold buffers (5,813 in each copy) were not worked on.
+- Global routing of the top ends 17 tracks over its derated capacity, every
+  edge with free tracks, against the target of 0 for release 1.1; the
+  detailed router routes it without violations. It is listed in
+  `signoff/pending` with its cause and three attempts (R10, R12).
+- The release run of 1.1 from a clean checkout has not been made.
 - Known limits of the function, in the specification: linear set functions
   refuse some strided MAC plans, a moved timer entry that had passed more than
-  four filled slots fires at its old time, and full slots delay deadlines.
-- Global routing of the top ends 1,178 tracks over its derated capacity, all
-  with free tracks; the detailed router routes it without violations.
+  four filled slots fires at its old time, full slots delay deadlines, and
+  start storms hold a port's requests.
 - Sign-off's mutant check leaves four older survivors at the top, among them
-  the server MAC's low word write in `peer_regs`, which no test reaches.
+  the server MAC's low word write in `peer_regs`, which no test reaches. A test
+  needs a change to the locked testbench.
+- The interface gives an insert of a key that is already present the stored
+  context; the RTL returns the request's. Nothing uses it, and a test needs a
+  change to the locked testbench.
 - Timing through the SRAMs, power and IR drop are estimates, since the kit's
   SRAM stand-ins have typical-only timing views and no power data.
+- The stream inputs' window minimum of -40 ps keeps 3.5 ps at SS in R12.
 - The sign-off command's lock check has nothing to compare in a clean clone
-  and reports N/A there; the limits files are those of the lock.
+  and reports N/A there; the limits files, the testbench and the reference
+  model are those of the lock.
 
 ## Build and test
 
@@ -112,7 +117,7 @@ constraints.
 
 `make signoff` builds every level from the sources to GDS, runs the sign-off
 command on each and then the project's own checks (`make checks
-checks-busplan`); `make -j 2 signoff` runs the partition's sign-off beside
+checks-busplan`, with the hold tables of both levels and the power split); `make -j 2 signoff` runs the partition's sign-off beside
 the top's layout. `make release` then runs the sign-off command with
 `--release` at both levels, each into a folder of its own. `make handoff` writes the views for integration into
 `build/handoff/LEVEL/`: for each level the GDS, LEF, Liberty and SPEF at SS, TT
