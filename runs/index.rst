@@ -230,6 +230,30 @@ file.
      - 121,702 (47%)
      - 37,124 (189,908 with the partitions)
      - 412 (2,236 with the partitions)
+   * - R13
+     - ``ctx_engine``
+     - 746d319
+     - release (PASS, ``--release`` PASS)
+     - +0.042
+     - 0
+     - +0.004 (FF)
+     - 0
+     - 0
+     - 12,409 (51.4%)
+     - 38,196
+     - 456
+   * - R13
+     - ``amesbury_sem``
+     - 746d319
+     - release (PASS, ``--release`` PASS)
+     - +0.123
+     - 0
+     - +0.009 (FF)
+     - 17 tracks (pending)
+     - 0
+     - 121,702 (47%)
+     - 37,124 (189,908 with the partitions)
+     - 412 (2,236 with the partitions)
 
 Records
 -------
@@ -249,3 +273,4 @@ Records
    r10_capture_clock_corridor
    r11_partition_hold
    r12_both_levels
+   r13_release
