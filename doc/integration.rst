@@ -9,11 +9,11 @@ inside its outline. You place it, bring its supply to its M9 straps, drive its
 two clocks and two resets, and connect its pins at its edges. The partition's
 own views are shipped too, for a flow that needs the hierarchy.
 
-Every figure below comes from run R09, the release build of release 1.0
-(commit 9dd8b20): both levels built from a clean checkout, the sign-off
+Every figure below comes from run R13, the release build of release 1.1
+(commit 746d319): both levels built from a clean checkout, the sign-off
 reports of both levels, the project's own checks and the hand-off of that
-build (the run record R09). Its layouts equal those of R08 byte for byte, so a
-figure that names R08 in the other documents is the same in R09. A figure
+build (the run record R13). Its layouts equal those of R12 byte for byte, so a
+figure that names R12 in the other documents is the same in R13. A figure
 marked *estimate* rests on the SRAMs' typical-only timing views or on their
 assumed power, since the kit's SRAM stand-ins have no other data.
 
@@ -100,7 +100,7 @@ Pins
 
 Every signal pin is a 24 x 84 nm shape at the outline, at least 96 nm from its
 neighbour (every second track). The vertical edges take their pins on M4, the
-horizontal ones on M5. The table gives the pins of the routed top of R09, from
+horizontal ones on M5. The table gives the pins of the routed top of R13, from
 which its abstract is written.
 
 .. list-table::
@@ -113,22 +113,22 @@ which its abstract is written.
    * - south
      - M5
      - 1,180
-     - port 0 streams 75.2 to 110.3, port 1 252.7 to 287.9, port 2 430.2 to
+     - port 0 streams 75.2 to 110.4, port 1 252.7 to 288.0, port 2 430.2 to
        465.3, port 3 607.7 to 642.5; in each, ``rxN_*`` lie west of ``txN_*``
    * - north
      - M5
      - 172
-     - ``scan_in`` and ``scan_out`` 69.8 to 718.7; APB, ``scan_en``,
-       ``clk_core`` (360.8), ``rst_core_n`` (386.2), ``clk_apb`` (386.3) and
-       ``rst_apb_n`` (387.4) 359.8 to 396.8
+     - ``scan_in`` and ``scan_out`` 69.8 to 711.3; APB, ``scan_en``,
+       ``clk_core`` (362.0), ``rst_core_n`` (318.5), ``clk_apb`` (327.2) and
+       ``rst_apb_n`` (329.6) 318.5 to 363.0
    * - west
      - M4
      - 576
-     - ``capture_in_data``, ``capture_in_side``, 145.2 to 200.4
+     - ``capture_in_data``, ``capture_in_side``, 145.0 to 200.2
    * - east
      - M4
      - 576
-     - ``capture_out_data``, ``capture_out_side``, 145.2 to 200.4
+     - ``capture_out_data``, ``capture_out_side``, 144.0 to 199.2
 
 The partition's abstract has 295 pins on M5 on its south edge (its port's
 streams) and 201 on M5 on its north edge (clock, reset, scan and the channels
@@ -167,7 +167,8 @@ Its grid is built from the cell rails up to two top layers of straps.
      - the standard cells
    * - M5
      - vertical
-     - 0.12 um, a pair every 5.4 um
+     - 0.12 um, one of each rail every 5.4 um, ``VSS`` halfway between two
+       ``VDD``
      - from the rails to the upper grid, and to the SRAMs' M4 rails
    * - M7
      - vertical
@@ -201,7 +202,7 @@ because their drops add: 0.8% for a partition and 1.7% for the top.
 .. list-table::
    :header-rows: 1
 
-   * - Level (R09, estimate)
+   * - Level (R13, estimate)
      - Limit
      - ``VDD``
      - ``VSS``
@@ -211,24 +212,24 @@ because their drops add: 0.8% for a partition and 1.7% for the top.
      - 0.41% (2.86 mV)
    * - ``amesbury_sem``
      - 1.7%
-     - 1.03% (7.23 mV)
-     - 1.16% (8.14 mV)
+     - 1.14% (7.97 mV)
+     - 1.16% (8.13 mV)
    * - both levels
      - 2.5%
-     - 1.46% (10.19 mV)
-     - 1.57% (11.00 mV)
+     - 1.56% (10.93 mV)
+     - 1.57% (10.99 mV)
 
-The drops of each level are figures of its sign-off run of R09, and the row for
+The drops of each level are figures of its sign-off run of R13, and the row for
 both levels is their sum. They are estimates, since the SRAMs' power is assumed
 (5 mW for a 256 x 128, 4 mW for a 2048 x 39, 3 mW for a 256 x 64). Your grid
 above M9, the bumps and the package are not part of them. The levels' shares
 take up the whole 2.5%, so if your own budget for the block counts from the
-supply pins of the chip, your grid may use only what the levels leave: 1.04%
-(7.31 mV) on ``VDD`` and 0.93% (6.50 mV) on ``VSS`` at the R09 figures. That
+supply pins of the chip, your grid may use only what the levels leave: 0.94%
+(6.57 mV) on ``VDD`` and 0.93% (6.51 mV) on ``VSS`` at the R13 figures. That
 share shrinks as the levels' drop grows towards their limits.
 
-The block takes 230.7 mW at TT in the workload test (estimate), the four
-partitions at 40.6 mW each included. That is about 330 mA on each rail.
+The block takes 230.1 mW at TT in the workload test (estimate), the four
+partitions at 40.5 mW each included. That is about 330 mA on each rail.
 
 Clocks
 ------
@@ -244,30 +245,33 @@ Clocks
    * - ``clk_core``
      - 1.205 ns (830.08 MHz)
      - north, M5, x = 360.8 um
-     - 573.0 / 329.7 ps
-     - 12.4 / 12.5 ps (1,163 registers)
+     - 622.2 / 355.9 ps
+     - 22.7 / 13.0 ps (589 registers)
    * - ``clk_apb``
      - 10 ns (100 MHz), asynchronous
      - north, M5, x = 386.3 um
-     - 145.1 / 85.8 ps
-     - 0.5 / 0.7 ps (115 registers)
+     - 164.5 / 89.4 ps
+     - 0.6 / 0.5 ps (115 registers)
 
-The arrivals and spreads are the sign-off figures of R09 (TT: 419.6 ps and
-107.6 ps). The port budgets below count from the mean arrival, so clock your
+The arrivals and spreads are the sign-off figures of R13 (TT: 453.9 ps and
+116.7 ps). The 576 registers of the west capture stage are clocked about
+120 ps before the mean at SS, so that the capture inputs meet hold without
+hold buffers. They are left out of the spread, and the capture inputs are
+still timed from the mean arrival. The port budgets below count from the mean arrival, so clock your
 registers that talk to the block's ports to arrive at that time, or count the
 difference against the budget. Each level builds its own ``clk_core`` tree on
-M5 to a clock-pin slew of 60 ps (34.4 ps worst at TT in R09). The
+M5 to a clock-pin slew of 60 ps (28.4 ps worst at TT in R13). The
 ``.insertion`` files give the mean arrival that the layout tool measures over
-all ``clk_core`` registers when it writes the views (247.6 ps at SS, 179.4 ps
-at TT and 139.8 ps at FF for the partition, and 526.5 ps, 387.7 ps and
-306.1 ps for the top, in R09). They are taken midway between the earliest and
+all ``clk_core`` registers when it writes the views (247.9 ps at SS, 179.6 ps
+at TT and 140.0 ps at FF for the partition, and 574.9 ps, 422.7 ps and
+333.8 ps for the top, in R13). They are taken midway between the earliest and
 latest arrival of each register and over every ``clk_core`` register, so they
 differ from the sign-off means above. The sign-off figure above is the one to plan the chip's clock with.
 
 Inside the top, each partition's registers are aligned with the top's by its
 own delay buffers. The partition alone has a mean register arrival of
-276.6 ps at SS and 149.5 ps at FF from its clock pin, with its port registers
-within 29.6 and 18.4 ps of it (sign-off of R09).
+278.1 ps at SS and 150.3 ps at FF from its clock pin, with its port registers
+within 29.3 and 18.3 ps of it (sign-off of R13).
 
 ``clk_apb`` and ``clk_core`` are asynchronous, and you need no phase relation
 between them. The block crosses between them in one place, the APB bridge. An
@@ -334,7 +338,8 @@ was shifted in.
    * - 0 to 7, 8 to 15, 16 to 23, 24 to 31
      - ``clk_core``
      - ``u_ctx0`` to ``u_ctx3``, 8 chains each
-     - 1,283 on the first bit of each group (inverting), 1,284 on the others
+     - 1,283 on the first bit of each group, 1,284 on the others; the last
+       bit of each group (7, 15, 23, 31) inverting
    * - 32, 33, 35, 36, 38
      - ``clk_core``
      - top
@@ -348,7 +353,7 @@ was shifted in.
      - top
      - 123 (inverting)
 
-The lengths are those that the scan check of R09 traced on the routed netlists,
+The lengths are those that the scan check of R13 traced on the routed netlists,
 and every chain shifted its length in its simulation. Chains never mix clocks.
 Shift runs at 100 MHz, with both clocks at 10 ns and ``scan_en`` high (mode
 ``shift``). Capture runs at speed in the functional mode, with ``scan_en`` low.
@@ -378,27 +383,27 @@ drive the inputs at least as strongly and load the outputs no more.
      - Ports
      - Clock
      - Your share, in and out
-     - Margin inside the block (R09, setup / hold)
+     - Margin inside the block (R13, setup / hold)
    * - south streams
      - ``rxN_*``, ``txN_*``
      - ``clk_core``
      - 482 ps
-     - 153.2 / 37.5 ps
+     - 172.6 / 19.2 ps
    * - capture bus
      - ``capture_in_*``, ``capture_out_*``
      - ``clk_core``
      - 663 ps
-     - 145.4 / 4.3 ps
+     - 164.2 / 13.7 ps
    * - APB
      - ``apb_*``
      - ``clk_apb``
      - 4.5 ns
-     - 953.0 / 26.0 ps
+     - 984.8 / 30.4 ps
    * - scan, at-speed capture
      - ``scan_in[39:0]``, ``scan_out[39:0]``; bit 40
      - ``clk_core``; ``clk_apb``
      - 482 ps; 4 ns
-     - 73.6 / 13.0 ps (all 41 bits)
+     - 157.1 / 16.7 ps (all 41 bits)
    * - scan shift
      - every port
      - both at 10 ns
@@ -411,11 +416,11 @@ drive the inputs at least as strongly and load the outputs no more.
      - bounded to 1.205 ns inside the block
 
 The margins are the worst slack on each interface's paths in the flat timing of
-both levels at SS and FF with extracted parasitics, in run R09 (Amesbury-SEM
+both levels at SS and FF with extracted parasitics, in run R13 (Amesbury-SEM
 bus plan, section Buses). In the top's own sign-off the worst setup slack of an
-input port path is 158.9 ps at SS (``capture_in_data[317]``), and that of an
-output 162.4 ps (``scan_out[36]``, at speed) and 240.0 ps on
-``capture_out_data``.
+input port path is 177.4 ps at SS (``scan_in[3]``, at speed) and 189.5 ps on
+``capture_in_data``, and that of an output 221.2 ps (``scan_out[33]``, at
+speed) and 229.5 ps on ``capture_out_data``.
 
 ``capture_out`` equals ``capture_in`` exactly three ``clk_core`` cycles
 earlier, in every cycle, with no handshake. The three stages sit at the west
@@ -438,14 +443,15 @@ that names it applies.
 
 .. include:: ctx_engine_port_windows.inc
 
-The table is that of the current commit. Release 1.0 allowed the stream
-inputs ``rx_*`` and ``tx_tready`` down to -50 ps; from run R12 on their
-earliest time is -40 ps (Amesbury-SEM specification, section Partition port
-budgets).
+Release 1.0 allowed the stream inputs ``rx_*`` and ``tx_tready`` down to
+-50 ps. In release 1.1 their earliest time is -40 ps (Amesbury-SEM
+specification, section Partition port budgets).
 
-In the flat timing of R09 every window holds in all four placements, with a
-worst use of 87.2% at SS (``rx_*`` of ``u_ctx3``, 593 of 680 ps) and 78.9% at
-FF. ``rsp_ready`` uses at most 425 ps of its 520 ps.
+In the flat timing of R13 every window holds in all four placements, with a
+worst use of 88.2% at SS (in ``u_ctx0``) and 80.6% at FF. The stream inputs
+arrive at the earliest 36.5 ps before the partition's mean clock arrival at
+SS, 3.5 ps inside their window. ``rsp_ready`` uses at most 444.7 ps of its
+520 ps.
 
 What was run
 ------------
@@ -453,26 +459,26 @@ What was run
 .. list-table::
    :header-rows: 1
 
-   * - Run on the release layouts (R09)
+   * - Run on the release layouts (R13)
      - Result
    * - Sign-off of ``ctx_engine`` (function, equivalence, crossings, layout,
        DRC, LVS, IR drop, power, timing in both modes at SS, TT and FF)
      - PASS, 27 checks, in the whole run and with ``--release``; setup
-       +41.1 ps at SS, hold +12.0 ps at FF
+       +42.1 ps at SS, hold +4.3 ps at FF
    * - Sign-off of ``amesbury_sem``, with the partition's views and its run
      - PASS, 29 checks, in the whole run and with ``--release``; setup
-       +135.4 ps at SS, hold +9.7 ps at FF
+       +123.3 ps at SS, hold +9.1 ps at FF
    * - Flat timing of both levels, extracted (own check)
-     - setup +39 ps at SS, hold +20 ps at SS and +4 ps at FF
+     - setup +48 ps at SS, hold +23 ps at SS and +5 ps at FF
    * - Partition port windows in all four placements (own check)
-     - no miss; worst use 87.2% at SS, 78.9% at FF
+     - no miss; worst use 88.2% at SS, 80.6% at FF
    * - Scan shift through every chain, four-state check after reset, lookup
        and capture latency on the routed netlists (own checks)
      - pass: 8 and 41 chains, no unknown control output, 7 and 3 cycles
    * - Bus plan against the routed design (own check)
      - 30 buses match
    * - Cells as placed, by class (own check)
-     - 213,592 in the whole design, 26,708 of them hold buffers
+     - 189,908 in the whole design, 2,236 of them hold buffers
    * - Hand-off views of both levels (``make handoff``)
      - pass: 15 views of the partition and 14 of the top, each present, not
        empty and of its kind
@@ -480,8 +486,8 @@ What was run
 Timing of paths through the SRAMs is an estimate in every run above, and so
 are power and IR drop. DRC passes with markers only of the classes that the
 kit's stock blocks break as well (via arrays under wide straps, select-layer
-width, M4 and M5 spacing), 390,574 at the top and 22,816 in the partition in
-R09. The sign-off deck ran on a sample of each die's windows (541 of 2,701 at
+width, M4 and M5 spacing), 363,450 at the top and 22,816 in the partition in
+R13. The sign-off deck ran on a sample of each die's windows (541 of 2,701 at
 the top, 51 of 255 in the partition), so your DRC run of the chip will show
 these classes in larger numbers.
 

@@ -1,5 +1,154 @@
-Amesbury-SEM release 1.0
-========================
+Amesbury-SEM release notes
+==========================
+
+Release 1.1
+-----------
+
+Release 1.1 has the function, RTL and testbench of release 1.0. It takes back
+most of the repair that the 1.0 layouts carried, at the causes that the 1.0
+reports showed:
+
+- The partition's scan chains are ordered again once the clock tree is
+  built, against the tree's leaves, with each chain's flops kept. Hold is
+  repaired only where it misses, to 5 ps on estimated wires and 4 ps on the
+  extracted ones, and only hold repair may use the kit's delay cells
+  (HB2xp67 to HB4xp67). Buffers that the extracted wires do not need are
+  trimmed after routing. The stream inputs' earliest time is -40 ps instead of
+  -50 ps (Amesbury-SEM specification, section Partition port budgets).
+- The top's west capture stage is clocked about 120 ps before the mean, so
+  that the capture inputs meet hold without hold buffers. Each capture bit has
+  a lane of its own across the corridor, with BUFx4 repeaters on spans of at
+  most 120 um, and each ``VSS`` column of the grid stands halfway between two
+  ``VDD`` columns. The top's own scan chains are ordered against the tree in
+  segments of 48 flops.
+
+The specification explains the hold repair (section Hold repair), the west
+stage (section Clock trees) and the cells that each step adds (section Size).
+The integration notes give the interface figures of release 1.1. Compared
+with 1.0, the pins of the top's north edge and the mean clock arrival have
+moved, and the partition's inverting scan chains are the last of each group
+instead of the first.
+
+Commit and run
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+   * - Commit
+     - 746d319
+   * - Build
+     - run R13 (run record R13): a clean clone with an empty build folder,
+       ``make -j 2 signoff`` (both levels from the sources to GDS, the whole
+       sign-off of each, the own checks), then ``make -j 2 release`` and
+       ``make handoff``
+   * - Sign-off verdict
+     - ``SIGNOFF PASS ctx_engine`` (27 checks) and ``SIGNOFF PASS
+       amesbury_sem`` (29 checks, the partition's run under ``levels``), each
+       in the whole run and in the ``--release`` run
+   * - Layouts
+     - the same as R12's, the DEF files byte for byte
+
+Figures
+~~~~~~~
+
+All figures of release 1.1 are from run R13 and those of 1.0 from run R09.
+Those marked *estimate* rest on the SRAMs' typical-only timing views or on
+their assumed power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 1.1 (R13)
+     - Release 1.0 (R09)
+   * - Setup slack at SS: partition, top, flat
+     - at least 0
+     - +42.1, +123.3, +48 ps
+     - +41.1, +135.4, +39 ps
+   * - Hold slack at FF: partition, top, flat
+     - at least 0, flat at least +4 ps
+     - +4.3, +9.1, +5 ps
+     - +12.0, +9.7, +4 ps
+   * - Hold buffers, whole design
+     - at most 5,000
+     - 2,236 (456 in each partition, 412 at the top)
+     - 26,708
+   * - Cells as placed, whole design
+     - at most 192,000
+     - 189,908 (38,196 in each partition, 37,124 at the top)
+     - 213,592
+   * - Global routing overflow of the top before detailed routing
+     - 0
+     - 17 tracks (59 after the first global route), listed as open
+     - 428 tracks (1,178 after the first global route)
+   * - Power at TT, workload (estimate)
+     - below 230.7 mW
+     - 230.1 mW, partitions at 40.5 mW each
+     - 230.7 mW
+   * - Power split at TT (``make checks-power``, estimate): clock,
+       registers, logic, macros, leakage
+     - none
+     - 17.89, 35.40, 12.56, 161.62, 3.15 mW
+     - 17.04, 35.33, 14.05, 161.61, 3.17 mW
+   * - Static IR drop of both levels, ``VDD`` / ``VSS`` (estimate)
+     - 2.5%
+     - 1.56% / 1.57%
+     - 1.46% / 1.57%
+   * - Partition port windows, four placements, worst use at SS / FF
+     - every window met
+     - 88.2% / 80.6%
+     - 87.2% / 78.9%
+   * - Bus plan against the routed design
+     - matches
+     - 30 buses match
+     - 30 buses match
+   * - Frames per port, capture latency, lookup round trip
+     - at most 5.0 cycles, exactly 3, at most 11
+     - 4.00 cycles, 3, 7
+     - 4.00 cycles, 3, 7
+   * - Coverage, lines and branches, top
+     - 90%
+     - 98.7%, 98.0%
+     - 98.7%, 98.0%
+   * - Mutants caught, partition and top
+     - 85%, control 70%
+     - 96.7% and 93.3%
+     - 96.7% and 93.3%
+   * - Router and DRC violations
+     - none beyond a stock block's classes
+     - 0
+     - 0
+   * - Hand-off views
+     - every view present and of its kind
+     - 15 of the partition and 14 of the top, pass
+     - 15 and 14, pass
+
+Open in release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+- Global routing of the top ends 17 tracks over its derated capacity before
+  detailed routing, every edge with free tracks, against a target of 0. The
+  edges lie along the lookup ways' lower edges and in the corridor's top rows
+  beside the middle capture stage. Three attempts missed 0 (run records R10
+  and R12), and the item stays listed in ``signoff/pending``. The detailed
+  router finished with no violation.
+- The stream inputs arrive at the earliest 36.5 ps before the partition's
+  mean clock arrival at SS, 3.5 ps inside their window of -40 ps.
+- The four older mutant survivors at the top and the answer of an insert of
+  a key already present are as in release 1.0 (below). A test for either
+  needs a change to the testbench, which this release keeps as it was.
+- What was not run in release 1.0 (below) was not run in 1.1 either. The
+  known limits of the function are unchanged.
+
+The tools and their versions are those of release 1.0 (below). The sign-off
+command is version 1.6d in all four R13 reports.
+
+Release 1.0
+-----------
 
 Release 1.0 delivers Amesbury-SEM, the PPPoE and DHCP subscriber session
 emulator of a four-port 100GbE access tester, as a signed-off hard block in
@@ -15,7 +164,7 @@ document (Amesbury-SEM specification, Amesbury-SEM interface) give the design,
 its ports and its registers.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +193,7 @@ The integration notes (Amesbury-SEM integration notes) describe the views and
 what the chip must provide.
 
 Commit and run
---------------
+~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +218,7 @@ Commit and run
      - the same as R08's, the DEF files byte for byte
 
 Figures
--------
+~~~~~~~
 
 All figures are from run R09, the release build. Those marked *estimate* rest
 on the SRAMs' typical-only timing views or on their assumed power.
@@ -186,7 +335,7 @@ Nothing is pending in the sign-off configuration, and both ``--release`` runs
 passed with nothing open.
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 - Timing or power with SRAM views of the slow or fast corner, or with their
   real power, which the kit does not provide. The SRAM stand-ins have no
@@ -207,7 +356,7 @@ What was not run
   lock.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 The limits of the function are those that the specification states
 (Amesbury-SEM specification, section Known limits) at the release commit:
@@ -229,7 +378,7 @@ The limits of the function are those that the specification states
   PPPoE tags and DHCP options are read.
 
 Tool versions
--------------
+~~~~~~~~~~~~~
 
 The versions of the synthesis, layout, simulation and equivalence tools, and
 which tool runs each step, are given in the tool notes (Tools, sections
