@@ -12,34 +12,34 @@ one timer wheel per port, the arbitration, the APB registers and a three-stage
 
 ![Routed top level](doc/images/amesbury_sem_layout.png)
 
-The picture was drawn from the routed top of run R12 by
-`make amesbury_sem-layout-picture`: the four partitions on the south edge, the
+The picture was drawn from the routed top of run R12, which equals that of
+release 1.1, by `make amesbury_sem-layout-picture`: the four partitions on the south edge, the
 lookup SRAMs at the middle, a timer wheel above each partition and the capture
 corridor above the row. `doc/images/` also holds the routed partition and both
 placed levels.
 
 ## Status
 
+**Release 1.1** is commit 746d319, built from a clean checkout and signed off
+in run R13 (`runs/r13_release.rst`): `SIGNOFF PASS ctx_engine` (27 checks) and
+`SIGNOFF PASS amesbury_sem` (29 checks, the partition's run under `levels`, the
+outline goal met), each in its whole run and with `--release`, and every own
+check passed. It removes most of the hold repair and some of the capture bus's
+repeaters and power of release 1.0 at their causes, with the RTL and the
+testbench unchanged. Its layouts equal those of run R12 byte for byte. Later
+commits change only the documents and the run records.
+
 **Release 1.0** is commit 9dd8b20, built from a clean checkout and signed off
-in run R09 (`runs/r09_release.rst`). Later commits differ from it.
+in run R09 (`runs/r09_release.rst`).
 
-**Release 1.1** is in preparation: it removes most of the hold repair and
-some of the capture bus's repeaters and power at their causes, with the RTL and
-the testbench unchanged. Its layouts were built and signed off in run R12
-(`runs/r12_both_levels.rst`) from the layout inputs of commit 28851bf, in the
-working build: `SIGNOFF PASS ctx_engine` (27 checks) and `SIGNOFF PASS amesbury_sem` (29 checks, the partition's run under `levels`, the outline goal met), each in
-a whole run with `--record`. The release run from a clean checkout
-(`make -j 2 signoff`, then `make release`) has not been made yet, so no commit
-is release 1.1.
-
-| Target | Limit | Release 1.0 (R09, 9dd8b20) | R12 (28851bf) | Source |
+| Target | Limit | Release 1.0 (R09, 9dd8b20) | Release 1.1 (R13, 746d319) | Source |
 |---|---|---|---|---|
 | Setup at SS, 5% OCV, 36 ps uncertainty | >= 0 | partition +41.1 ps, top +135.4 ps, flat +39 ps | partition +42.1 ps, top +123.3 ps, flat +48 ps | sign-off, `checks-flat` |
 | Hold at FF (and SS) | >= 0 | partition +12.0 ps, top +9.7 ps, flat +4 ps | partition +4.3 ps, top +9.1 ps, flat +5 ps | sign-off, `checks-flat` |
 | Hold buffers, whole design | at most 5,000 (release 1.1) | 26,708 | 2,236 | `checks-hold`, `checks-cells` |
 | Cells as placed, whole design | at most 192,000 (release 1.1); about 129,000 planned | 213,592 | 189,908 | `checks-cells` |
-| Global routing overflow | 0 (release 1.1) | 1,178 tracks | 17 tracks, pending | flow log |
-| Power at TT on the workload | below 230.7 mW (release 1.1) | 230.7 mW | 230.1 mW (estimate); 230.6 mW by `checks-power`, split in the R12 record | sign-off `power`, `checks-power` |
+| Global routing overflow | 0 (release 1.1) | 1,178 tracks | 17 tracks, open, listed in `signoff/pending` | flow log |
+| Power at TT on the workload | below 230.7 mW (release 1.1) | 230.7 mW | 230.1 mW (estimate); 230.6 mW by `checks-power`, split in the R13 record | sign-off `power`, `checks-power` |
 | Frames per port, sustained, all four ports | at most 5.0 cycles | 4.00; 5.00 while lookup entries move | the same (RTL unchanged) | bench `workload`, `reloc_rate` |
 | Capture bus latency | exactly 3 cycles | 3 | 3 (routed netlist) | bench, `checks-latency` |
 | Lookup round trip, farthest partition | at most 11 cycles | 7 | 7 (routed netlist) | `checks-latency` |
@@ -58,9 +58,11 @@ is release 1.1.
 
 The recorded sign-off figures of both levels stand in `runs/signoff.csv`.
 
-To build release 1.0 again, check out commit 9dd8b20 and run `make signoff`
-without `-j`: at that commit the own checks' sub-makes can meet on the layout
-stamps under a parallel make. `make release` then runs its `--release` bars.
+To build release 1.1 again, check out commit 746d319 and run
+`make -j 2 signoff`, then `make release`. To build release 1.0 again, check out
+commit 9dd8b20 and run `make signoff` without `-j`, since at that commit the
+own checks' sub-makes can meet on the layout stamps under a parallel make.
+`make release` then runs its `--release` bars.
 
 ## RTL freeze
 
@@ -78,7 +80,6 @@ the limits; the RTL has not changed since release 1.0:
   edge with free tracks, against the target of 0 for release 1.1; the
   detailed router routes it without violations. It is listed in
   `signoff/pending` with its cause and three attempts (R10, R12).
-- The release run of 1.1 from a clean checkout has not been made.
 - Known limits of the function, in the specification: linear set functions
   refuse some strided MAC plans, a moved timer entry that had passed more than
   four filled slots fires at its old time, full slots delay deadlines, and
@@ -91,7 +92,7 @@ the limits; the RTL has not changed since release 1.0:
   change to the locked testbench.
 - Timing through the SRAMs, power and IR drop are estimates, since the kit's
   SRAM stand-ins have typical-only timing views and no power data.
-- The stream inputs' window minimum of -40 ps keeps 3.5 ps at SS in R12.
+- The stream inputs' window minimum of -40 ps keeps 3.5 ps at SS in R13.
 - The sign-off command's lock check has nothing to compare in a clean clone
   and reports N/A there; the limits files, the testbench and the reference
   model are those of the lock.
@@ -107,7 +108,7 @@ The test command is
 
     .ci/run
 
-which runs `make ci` on an empty build folder in about 21 minutes: the
+which runs `make ci` on an empty build folder in about 16 minutes: the
 sign-off command's lock, design and bench checks on both levels and its
 coverage and mutant checks at the top, the partition's flow through placement
 with the floorplan check, the equivalence check of the placed partition's
@@ -136,7 +137,8 @@ The testbench alone runs with `tb/run_bench.sh`.
 - `doc/bus_plan.rst`: every top-level bus, measured on the routed design.
 - `doc/integration.rst`: what the chip must provide: outline, pins, power,
   clocks, resets, scan and port budgets.
-- `doc/release_notes.rst`: release 1.0, its commit, run, figures and limits.
+- `doc/release_notes.rst`: releases 1.1 and 1.0, their commits, runs, figures
+  and limits.
 - `doc/design_review.rst`: the review findings, their fixes and tests.
 - `runs/index.rst`: the layout runs and their records.
 - `tools/README.rst`: tool versions and which tool runs each step.
