@@ -51,16 +51,29 @@ case $level in
     boxes=(fakeram_256x128)
     box_libraries=("$library_dir/fakeram_256x128.lib")
     ;;
+  amesbury_sem_eco)
+    # The patched top: its file list names the patched copies of the released sources
+    file_list=$project/build/amesbury_sem_eco/files.f
+    [ -f "$file_list" ] || fail "missing $file_list"
+    mapfile -t sources < "$file_list"
+    top=amesbury_sem
+    sdc=$project/constraints/amesbury_sem.flow.sdc
+    synth_netlist=${EQ_SYNTH_NETLIST:-$project/build/amesbury_sem_eco/synth/amesbury_sem.v}
+    boxes=(fakeram7_2048x39 fakeram_256x64 ctx_engine)
+    box_libraries=("$library_dir/fakeram7_2048x39.lib" "$library_dir/fakeram_256x64.lib"
+                   "$project/build/handoff/ctx_engine/ctx_engine_slow.lib")
+    ;;
   *)
     fail "no equivalence set-up for level '$level'"
     ;;
 esac
+top=${top:-$level}
+sdc=${sdc:-$project/constraints/$level.flow.sdc}
 for file in "${sources[@]}" "${box_libraries[@]}"; do
   [ -f "$file" ] || fail "missing $file"
 done
 
 # Clocks from the flow constraints
-sdc=$project/constraints/$level.flow.sdc
 [ -f "$sdc" ] || fail "missing $sdc"
 clocks=($(sed -n 's/^create_clock.*\[get_ports  *\([A-Za-z_][A-Za-z0-9_]*\) *\].*/\1/p' "$sdc" | sort -u))
 [ ${#clocks[@]} -gt 0 ] || fail "no clock port found in $sdc"
@@ -109,7 +122,7 @@ library_options=(--lib "$library_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib")
 for file in "${box_libraries[@]}"; do
   library_options+=(--lib "$file")
 done
-(cd "$work" && gatesyn ref --top "$level" "${library_options[@]}" "${blackboxes[@]}" "${remove_ports[@]}" \
+(cd "$work" && gatesyn ref --top "$top" "${library_options[@]}" "${blackboxes[@]}" "${remove_ports[@]}" \
   --findings in/ref.findings -o in/ref.v "${sources[@]}") > "$work/ref.log" 2>&1 \
   || { tail -20 "$work/ref.log"; fail "reference not written"; }
 [ -s "$work/in/ref.v" ] && [ -f "$work/in/ref.v.boxes" ] || fail "reference or its box file missing"
@@ -184,8 +197,8 @@ cat > "$work/rtl_synth.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/synth.v', 'in/ref.v.boxes']
-verilog_design1_top: '$level'
-verilog_design2_top: '$level'
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
 liberty_files: $liberty_list
 mode: replace
 golden_x: free
@@ -204,8 +217,8 @@ cat > "$work/synth_netlist.yaml" <<EOF
 input_paths:
   - ['in/synth.v', 'in/ref.v.boxes']
   - ['in/netlist.v', 'in/ref.v.boxes']
-verilog_design1_top: '$level'
-verilog_design2_top: '$level'
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
 liberty_files: $liberty_list
 registers: paired
 golden_x: free

@@ -21,12 +21,21 @@ flow_make = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 flow_steps = $(call flow_make,$(1)) $(addprefix do-,$(2)) > $(PROJECT_DIR)/build/$(1)/$(lastword $(2)).log 2>&1 \
   || { tail -30 $(PROJECT_DIR)/build/$(1)/$(lastword $(2)).log; exit 1; }
 
+# Run a script of the project's in a level's flow set-up: $(call flow_script,LEVEL,SCRIPT,LOG_STEM)
+flow_script = $(call flow_make,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/$(2) RUN_LOG_NAME_STEM=$(3) \
+  > $(PROJECT_DIR)/build/$(1)/$(3).log 2>&1 || { tail -30 $(PROJECT_DIR)/build/$(1)/$(3).log; exit 1; }
+
 # Write a layout step as DEF: $(call write_def,ODB,DEF)
 write_def = LAYOUT_ODB=$(1) LAYOUT_DEF=$(2) $(LAYOUT) -exit -no_init -threads $(THREADS) $(PROJECT_DIR)/flow/common/write_def.tcl > $(2).log 2>&1 \
   || { tail -20 $(2).log; exit 1; }
 
 # Prove a level's placed netlist equal to its RTL: $(call equivalence,LEVEL,ODB_OR_NETLIST,OUT_DIR)
 equivalence = EQ_THREADS=4 tools/eqcheck.sh $(1) $(2) $(3)
+
+# Registers whose next state differs between a routed database and another synthesis of the level, by the
+# equivalence check: $(call differing_registers,LEVEL,ODB,SYNTH_NETLIST,OUT_DIR,LIST)
+differing_registers = EQ_SYNTH_NETLIST=$(3) EQ_THREADS=4 tools/eqcheck.sh $(1) $(2) $(4) > $(4).log 2>&1; \
+  python3 tools/eqcheck_points.py $(4)/synth_netlist.json $(5) || { tail -5 $(4).log; exit 1; }
 
 # ---------------------------------------------------------------- layout scripts
 
