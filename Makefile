@@ -11,7 +11,7 @@ TOP_SIGNOFF_JOBS ?= 4
 
 include $(PROJECT_DIR)/tools/tools.mk
 
-.PHONY: all ci ci-function-ctx_engine ci-function-amesbury_sem ci-layout ci-flow ci-equivalence ci-early synth floorplan place picture check FORCE
+.PHONY: all ci ci-function-ctx_engine ci-function-amesbury_sem ci-function-amesbury_sem_eco ci-layout ci-flow ci-equivalence ci-early synth floorplan place picture check FORCE
 .PHONY: ctx_engine-synth ctx_engine-floorplan ctx_engine-place ctx_engine-picture ctx_engine-check ctx_engine-abstract
 .PHONY: amesbury_sem-synth amesbury_sem-floorplan amesbury_sem-place amesbury_sem-picture amesbury_sem-check
 .PHONY: amesbury_sem-cts amesbury_sem-grt amesbury_sem-route amesbury_sem-final amesbury_sem-gds amesbury_sem-layout-picture
@@ -26,7 +26,7 @@ check: ctx_engine-check amesbury_sem-check
 
 # Checks of every landing, in three parallel streams
 ci:
-	$(MAKE) --no-print-directory -j 3 ci-function-ctx_engine ci-function-amesbury_sem ci-layout
+	$(MAKE) --no-print-directory -j 4 ci-function-ctx_engine ci-function-amesbury_sem ci-function-amesbury_sem_eco ci-layout
 	@echo "ci: all checks passed"
 
 # Bench and design description at both levels; coverage and mutants at the top, which span both levels' RTL
@@ -34,6 +34,11 @@ ci-function-ctx_engine:
 	signoff run signoff/ctx_engine.toml --only lock,design,bench -j 3 --out build/signoff/ci-function-ctx_engine
 ci-function-amesbury_sem:
 	signoff run signoff/amesbury_sem.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function-amesbury_sem
+
+# The ECO's design description, lock and bench on the patched copy of the released sources
+ci-function-amesbury_sem_eco: eco-sources
+	python3 eco/design_json.py --output designs/amesbury_sem_eco.json --check
+	signoff run signoff/amesbury_sem_eco.toml --only lock,design,bench -j 3 --out build/signoff/ci-function-amesbury_sem_eco
 
 # Partition layout, its equivalence, and the constraints of both levels
 ci-layout: ci-flow
@@ -182,8 +187,8 @@ corner_libs = $(foreach vt,L R SL,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # Write one corner's abstract, timing view and parasitics of a level:
-# $(call level_views,LEVEL,CORNER,LIBRARY_CORNER,EXTRA_LIBRARIES)
-level_views = VIEW_CORNER=$(2) VIEW_LIBS="$(call corner_libs,$(3)) $(4)" VIEW_ODB=$(call results,$(1))/6_final.odb \
+# $(call level_views,LEVEL,CORNER,LIBRARY_CORNER,EXTRA_LIBRARIES[,ODB])
+level_views = VIEW_CORNER=$(2) VIEW_LIBS="$(call corner_libs,$(3)) $(4)" VIEW_ODB=$(or $(5),$(call results,$(1))/6_final.odb) \
   VIEW_SDC=build/$(1)/views.sdc VIEW_DIR=build/$(1)/views RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
   $(call layout_script,flow/common/views.tcl,build/$(1)/views/$(2).log)
 
@@ -398,9 +403,15 @@ include $(PROJECT_DIR)/tools/checks.mk
 CHECKS := build/checks
 checks_stage = $(if $(wildcard $(call results,$(1))/6_final.odb),6_final,3_place)
 CTX_STAGE := $(call checks_stage,ctx_engine)
-TOP_STAGE := $(call checks_stage,amesbury_sem)
 CTX_NETLIST := $(CHECKS)/ctx_engine.$(CTX_STAGE).v
-TOP_NETLIST := $(CHECKS)/amesbury_sem.$(TOP_STAGE).v
+
+# The top that the checks read: the ECO'd top of release 1.2, or CHECKS_TOP=amesbury_sem for the released top
+# of 1.1 (its placed database before it is routed)
+CHECKS_TOP ?= amesbury_sem_eco
+CHECKS_TOP_BUILD := build/$(CHECKS_TOP)
+CHECKS_TOP_RESULTS := $(PROJECT_DIR)/$(CHECKS_TOP_BUILD)/orfs/results/asap7/amesbury_sem/base
+TOP_STAGE := $(if $(wildcard $(CHECKS_TOP_RESULTS)/6_final.odb),6_final,3_place)
+TOP_NETLIST := $(CHECKS)/$(CHECKS_TOP).$(TOP_STAGE).v
 CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
 MACRO_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_2048x39.sv tb/models/fakeram_256x64.sv
 CHECKS_CTX_SPEF_slow ?= $(CTX_VIEWS)/ctx_engine_slow.spef
@@ -410,15 +421,15 @@ CHECKS_TOP_SPEF_fast ?= $(CHECKS_TOP_SPEF)
 
 # The routed top's wires, extracted by OpenROAD as sign-off extracts them
 # The router's own extraction reads the top's clock trunks 10 to 18 ps early, which hides hold misses.
-CHECKS_TOP_SPEF := $(CHECKS)/extract/amesbury_sem.spef
-$(CHECKS_TOP_SPEF): $(TOP)/final.def
+CHECKS_TOP_SPEF := $(CHECKS)/extract/$(CHECKS_TOP).spef
+$(CHECKS_TOP_SPEF): $(CHECKS_TOP_BUILD)/final.def
 	@mkdir -p $(@D)
 	TECH_LEF=$(firstword $(KIT_LEFS)) SC_LEF="$(wordlist 2,4,$(KIT_LEFS))" ADDITIONAL_LEFS="$(TOP_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  EXTRACT_DEF=$< EXTRACT_SPEF=$@ openroad -no_init -exit flow/common/extract.tcl > $@.log 2>&1 \
 	  || { tail -5 $@.log; exit 1; }
 
 # A make of the own checks that reads the built layouts and does not enter the layout chain again
-LAYOUT_BUILT := $(CTX)/final.def $(TOP)/final.def
+LAYOUT_BUILT := $(CTX)/final.def $(TOP)/final.def $(ECO)/final.def
 checks_make = $(MAKE) --no-print-directory $(addprefix -o ,$(LAYOUT_BUILT))
 ROUTED_TOP_SPEF = $(if $(filter 6_final6_final,$(CTX_STAGE)$(TOP_STAGE)),$(CHECKS_TOP_SPEF))
 
@@ -430,7 +441,7 @@ checks: checks-scan checks-xcheck checks-latency checks-flat checks-budgets chec
 $(CTX_NETLIST): $(call results,ctx_engine)/$(CTX_STAGE).odb
 	@mkdir -p $(@D)
 	$(call checks_netlist,$<,$(PROJECT_DIR)/$@)
-$(TOP_NETLIST): $(call results,amesbury_sem)/$(TOP_STAGE).odb
+$(TOP_NETLIST): $(CHECKS_TOP_RESULTS)/$(TOP_STAGE).odb
 	@mkdir -p $(@D)
 	$(call checks_netlist,$<,$(PROJECT_DIR)/$@)
 
@@ -440,7 +451,7 @@ $(CELL_MODELS): checks/common/cell_models.py
 # Shift a pattern through every chain of both levels, twice, with scan_en held as the test protocol holds it
 SCAN_PROTOCOL ?=
 checks-scan: $(CTX_NETLIST) $(TOP_NETLIST) $(CELL_MODELS)
-	@echo "checks-scan: partition $(CTX_STAGE), top $(TOP_STAGE)"
+	@echo "checks-scan: partition $(CTX_STAGE), top $(CHECKS_TOP) $(TOP_STAGE)"
 	python3 checks/scan/chains.py --netlist $(CTX_NETLIST) --top ctx_engine --out $(CHECKS)/scan/ctx_engine.args
 	$(call checks_simulate,$(CELL_MODELS) tb/models/fakeram_256x128.sv $(CTX_NETLIST) checks/scan/scan_shift_tb.sv \
 	  --top scan_shift_tb -f $(CHECKS)/scan/ctx_engine.args $(SCAN_PROTOCOL),$(CHECKS)/scan/ctx_engine.log)
@@ -451,7 +462,7 @@ checks-scan: $(CTX_NETLIST) $(TOP_NETLIST) $(CELL_MODELS)
 
 # No control output unknown after reset and the sweeps, on the netlists
 checks-xcheck: $(CTX_NETLIST) $(TOP_NETLIST) $(CELL_MODELS)
-	@echo "checks-xcheck: netlists, partition $(CTX_STAGE), top $(TOP_STAGE)"
+	@echo "checks-xcheck: netlists, partition $(CTX_STAGE), top $(CHECKS_TOP) $(TOP_STAGE)"
 	@mkdir -p $(CHECKS)/netlist_sim
 	$(call checks_simulate,$(CELL_MODELS) $(MACRO_MODELS) $(CTX_NETLIST) $(TOP_NETLIST) checks/netlist_sim/top_netlist_tb.sv \
 	  --top top_netlist_tb +test=xcheck,$(CHECKS)/netlist_sim/xcheck.log)
@@ -459,7 +470,7 @@ checks-xcheck: $(CTX_NETLIST) $(TOP_NETLIST) $(CELL_MODELS)
 
 # Lookup round trip and capture bus latency, on the netlists
 checks-latency: $(CTX_NETLIST) $(TOP_NETLIST) $(CELL_MODELS)
-	@echo "checks-latency: netlists, partition $(CTX_STAGE), top $(TOP_STAGE)"
+	@echo "checks-latency: netlists, partition $(CTX_STAGE), top $(CHECKS_TOP) $(TOP_STAGE)"
 	@mkdir -p $(CHECKS)/netlist_sim
 	$(call checks_simulate,$(CELL_MODELS) $(MACRO_MODELS) $(CTX_NETLIST) $(TOP_NETLIST) checks/netlist_sim/top_netlist_tb.sv \
 	  --top top_netlist_tb +test=latency,$(CHECKS)/netlist_sim/latency.log)
@@ -475,7 +486,7 @@ checks-timer:
 
 # Flat setup and hold of both levels, with parasitics once both are routed
 checks_parasitics = $(if $(filter 6_final6_final,$(CTX_STAGE)$(TOP_STAGE)),$(CHECKS_TOP_SPEF_$(1)) $(CHECKS_CTX_SPEF_$(1)),none)
-flat_session = export FLAT_LOG=$(CHECKS)/timing/$(1)_$(2)_$(3).log FLAT_STAGES="partition $(CTX_STAGE), top $(TOP_STAGE)" FLAT_JUDGE=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_CTX_NETLIST=$(CTX_NETLIST) \
+flat_session = export FLAT_LOG=$(CHECKS)/timing/$(1)_$(2)_$(3).log FLAT_STAGES="partition $(CTX_STAGE), top $(CHECKS_TOP) $(TOP_STAGE)" FLAT_JUDGE=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_CTX_NETLIST=$(CTX_NETLIST) \
   FLAT_SDC=$(or $(FLAT_SDC_OVERRIDE),constraints/amesbury_sem.$(2).sdc) FLAT_BUDGETS=$(or $(FLAT_BUDGETS_OVERRIDE),$(CHECKS)/timing/budgets.tcl) FLAT_KIT=$(PLATFORM_DIR) \
   FLAT_PARASITICS="$(call checks_parasitics,$(3))"; $(call checks_flat,$(CHECKS)/timing/$(1)_$(2)_$(3).log)
 
@@ -484,7 +495,7 @@ $(CHECKS)/timing/budgets.tcl: signoff/ctx_engine.toml checks/timing/budgets.py
 	python3 checks/timing/budgets.py --config $< --mode func --out $@
 
 checks-flat: $(CTX_NETLIST) $(TOP_NETLIST) $(CHECKS)/timing/budgets.tcl $(ROUTED_TOP_SPEF)
-	@echo "checks-flat: partition $(CTX_STAGE), top $(TOP_STAGE)"
+	@echo "checks-flat: partition $(CTX_STAGE), top $(CHECKS_TOP) $(TOP_STAGE)"
 	@failed=0; for mode in func shift; do for corner in slow fast; do \
 	  $(checks_make) checks-flat-session JUDGE=slack MODE=$$mode CORNER=$$corner || failed=1; \
 	done; done; \
@@ -492,7 +503,7 @@ checks-flat: $(CTX_NETLIST) $(TOP_NETLIST) $(CHECKS)/timing/budgets.tcl $(ROUTED
 
 # Partition port budgets, skew and insertion at the port registers, in all four placements
 checks-budgets: $(CTX_NETLIST) $(TOP_NETLIST) $(CHECKS)/timing/budgets.tcl $(ROUTED_TOP_SPEF)
-	@echo "checks-budgets: partition $(CTX_STAGE), top $(TOP_STAGE)"
+	@echo "checks-budgets: partition $(CTX_STAGE), top $(CHECKS_TOP) $(TOP_STAGE)"
 	@failed=0; for corner in slow fast; do \
 	  $(checks_make) checks-flat-session JUDGE=budgets MODE=func CORNER=$$corner || failed=1; \
 	done; \
@@ -500,7 +511,7 @@ checks-budgets: $(CTX_NETLIST) $(TOP_NETLIST) $(CHECKS)/timing/budgets.tcl $(ROU
 
 # Parts of each port class's worst path, from which the partition budgets are derived
 checks-parts: $(CTX_NETLIST) $(TOP_NETLIST) $(CHECKS)/timing/budgets.tcl $(ROUTED_TOP_SPEF)
-	@echo "checks-parts: partition $(CTX_STAGE), top $(TOP_STAGE)"
+	@echo "checks-parts: partition $(CTX_STAGE), top $(CHECKS_TOP) $(TOP_STAGE)"
 	@for corner in slow fast; do \
 	  $(checks_make) checks-flat-session JUDGE=parts MODE=func CORNER=$$corner || exit 1; \
 	  grep "^PARTS" $(CHECKS)/timing/parts_func_$$corner.log; \
@@ -518,16 +529,16 @@ checks-figures:
 	@failed=0; \
 	export FIG_LEVEL=ctx_engine FIG_DEF=$(CTX)/$(CHECKS_FIGURE_DEF).def FIG_LEFS="$(KIT_LEFS) $(CTX_LEFS)"; \
 	  $(call checks_layout,$(CHECKS)/figures/ctx_engine.log) || failed=1; \
-	export FIG_LEVEL=amesbury_sem FIG_DEF=$(TOP)/$(CHECKS_FIGURE_DEF).def FIG_LEFS="$(KIT_LEFS) $(TOP_LEFS)"; \
+	export FIG_LEVEL=amesbury_sem FIG_DEF=$(CHECKS_TOP_BUILD)/$(CHECKS_FIGURE_DEF).def FIG_LEFS="$(KIT_LEFS) $(TOP_LEFS)"; \
 	  $(call checks_layout,$(CHECKS)/figures/amesbury_sem.log) || failed=1; \
-	python3 checks/figures/ir_sum.py --report build/signoff/ctx_engine/report.json build/signoff/amesbury_sem/report.json || failed=1; \
+	python3 checks/figures/ir_sum.py --report build/signoff/ctx_engine/report.json build/signoff/$(CHECKS_TOP)/report.json || failed=1; \
 	if [ $$failed -eq 0 ]; then echo "checks-figures: PASS"; else echo "checks-figures: FAIL"; exit 1; fi
 
 # Instances of both routed levels by class, and of the whole design with its four partitions
 checks-cells:
 	@mkdir -p $(CHECKS)/figures
 	@python3 checks/figures/cell_counts.py --def ctx_engine=$(CTX)/$(CHECKS_FIGURE_DEF).def \
-	  amesbury_sem=$(TOP)/$(CHECKS_FIGURE_DEF).def > $(CHECKS)/figures/cells.log 2>&1; \
+	  amesbury_sem=$(CHECKS_TOP_BUILD)/$(CHECKS_FIGURE_DEF).def > $(CHECKS)/figures/cells.log 2>&1; \
 	  status=$$?; cat $(CHECKS)/figures/cells.log; \
 	  if [ $$status -eq 0 ]; then echo "checks-cells: PASS"; else echo "checks-cells: FAIL"; exit 1; fi
 
@@ -537,12 +548,12 @@ include $(PROJECT_DIR)/tools/busplan.mk
 .PHONY: checks-busplan
 BUSPLAN_PLAN ?= doc/bus_plan.rst
 checks-busplan: $(CTX_NETLIST) $(TOP_NETLIST) $(if $(filter 6_final6_final,$(CTX_STAGE)$(TOP_STAGE)),$(CHECKS_TOP_SPEF))
-	@echo "checks-busplan: partition $(CTX_STAGE), top $(TOP_STAGE), plan $(BUSPLAN_PLAN)"
+	@echo "checks-busplan: partition $(CTX_STAGE), top $(CHECKS_TOP) $(TOP_STAGE), plan $(BUSPLAN_PLAN)"
 	@if [ "$(CTX_STAGE)$(TOP_STAGE)" != "6_final6_final" ]; then echo "checks-busplan: FAIL both levels must be routed"; exit 1; fi
 	@mkdir -p $(CHECKS)/busplan
 	@$(call busplan_measure,slow,$(PROJECT_DIR)/$(TOP_NETLIST),$(PROJECT_DIR)/$(CTX_NETLIST),$(CHECKS_TOP_SPEF_slow),$(PROJECT_DIR)/$(CHECKS_CTX_SPEF_slow))
 	@$(call busplan_measure,fast,$(PROJECT_DIR)/$(TOP_NETLIST),$(PROJECT_DIR)/$(CTX_NETLIST),$(CHECKS_TOP_SPEF_fast),$(PROJECT_DIR)/$(CHECKS_CTX_SPEF_fast))
-	@$(call busplan_layers,$(call results,amesbury_sem)/6_final.odb)
+	@$(call busplan_layers,$(CHECKS_TOP_RESULTS)/6_final.odb)
 	@python3 checks/busplan/busplan.py merge --slow $(CHECKS)/busplan/slow.csv --fast $(CHECKS)/busplan/fast.csv \
 	  --layers $(CHECKS)/busplan/layers.csv --places $(CHECKS)/busplan/places.csv --runs $(CHECKS)/busplan/runs.csv \
 	  --out $(CHECKS)/busplan/measured.csv
@@ -581,8 +592,8 @@ checks-hold-levels: $(CTX_NETLIST) $(TOP_NETLIST) $(CHECKS)/timing/budgets.tcl $
 	  --flat $(CHECKS)/timing/endpoints_$${mode}_fast.csv --label $${mode}_fast || exit 1; done | tee $(CHECKS)/hold/levels.txt
 
 # The top with the partitions' views
-CHECKS_HOLD_ODB ?= $(call results,amesbury_sem)/6_final.odb
-CHECKS_HOLD_DEF ?= $(TOP)/final.def
+CHECKS_HOLD_ODB ?= $(CHECKS_TOP_RESULTS)/6_final.odb
+CHECKS_HOLD_DEF ?= $(CHECKS_TOP_BUILD)/final.def
 CHECKS_HOLD_SPEF ?= $(CHECKS_TOP_SPEF)
 hold_session = HOLD_CORNER=$(1) HOLD_LIBS="$(call corner_libs,$(2)) $(call top_view_libs,$(1))" HOLD_ODB=$(CHECKS_HOLD_ODB) \
   HOLD_PARASITICS=$(CHECKS_HOLD_SPEF) HOLD_SDC=constraints/amesbury_sem.flow.sdc HOLD_INSERTION=$(CTX_VIEWS)/ctx_engine_$(1).insertion \
@@ -600,11 +611,11 @@ checks-hold-amesbury_sem: $(CHECKS_HOLD_ODB) $(CHECKS_HOLD_SPEF)
 # level's routed netlist, recorded in the sign-off folder of that level.
 .PHONY: checks-power
 CHECKS_POWER_CTX_ODB ?= $(call results,ctx_engine)/6_final.odb
-CHECKS_POWER_TOP_ODB ?= $(call results,amesbury_sem)/6_final.odb
+CHECKS_POWER_TOP_ODB ?= $(CHECKS_TOP_RESULTS)/6_final.odb
 CHECKS_POWER_CTX_SPEF ?= $(CTX_VIEWS)/ctx_engine_typical.spef
 CHECKS_POWER_TOP_SPEF ?= $(CHECKS_TOP_SPEF)
 CHECKS_POWER_ACTIVITY_ctx_engine ?= build/signoff/ctx_engine/activity/activity.tcl
-CHECKS_POWER_ACTIVITY_amesbury_sem ?= build/signoff/amesbury_sem/activity/activity.tcl
+CHECKS_POWER_ACTIVITY_amesbury_sem ?= build/signoff/$(CHECKS_TOP)/activity/activity.tcl
 CHECKS_POWER_DIR ?= $(CHECKS)/power
 CHECKS_POWER_LABEL ?=
 power_session = export POWER_LEVEL=$(1) POWER_ODB=$(2) POWER_LIBS="$(3)" POWER_SDC=constraints/$(1).func.sdc \
@@ -618,7 +629,7 @@ checks-power: $(ROUTED_TOP_SPEF)
 	$(call power_session,ctx_engine,$(CHECKS_POWER_CTX_ODB),$(call corner_libs,TT),$(CHECKS_POWER_CTX_SPEF)) || failed=1; \
 	$(call power_session,amesbury_sem,$(CHECKS_POWER_TOP_ODB),$(call corner_libs,TT) $(call top_view_libs,typical),$(CHECKS_POWER_TOP_SPEF)) || failed=1; \
 	python3 checks/power/power.py --partition $(CHECKS_POWER_DIR)/ctx_engine.txt --top $(CHECKS_POWER_DIR)/amesbury_sem.txt \
-	  --limits signoff/ctx_engine.limits.toml signoff/amesbury_sem.limits.toml $(if $(CHECKS_POWER_LABEL),--label $(CHECKS_POWER_LABEL)) \
+	  --limits signoff/ctx_engine.limits.toml signoff/$(CHECKS_TOP).limits.toml $(if $(CHECKS_POWER_LABEL),--label $(CHECKS_POWER_LABEL)) \
 	  > $(CHECKS_POWER_DIR)/table.txt; \
 	status=$$?; cat $(CHECKS_POWER_DIR)/table.txt; [ $$status -eq 0 ] || failed=1; \
 	if [ $$failed -eq 0 ]; then echo "checks-power: PASS"; else echo "checks-power: FAIL"; exit 1; fi
@@ -653,11 +664,12 @@ ctx_engine-vt-swap:
 	@$(call vt_swap_views,fast,FF)
 	@$(call vt_swap_views,typical,TT)
 
+# The released top's swap reads its extraction, from make checks CHECKS_TOP=amesbury_sem
 amesbury_sem-vt-swap:
 	@mkdir -p $(VT_SWAP_DIR)/amesbury_sem
 	@echo "amesbury_sem: threshold swap, then extraction of the swapped layout"
-	@$(call vt_swap_phase,amesbury_sem,setup,$(call corner_libs,SS) $(call top_view_libs,slow),$(CHECKS_TOP_SPEF))
-	@$(call vt_swap_phase,amesbury_sem,hold,$(call corner_libs,FF) $(call top_view_libs,fast),$(CHECKS_TOP_SPEF))
+	@$(call vt_swap_phase,amesbury_sem,setup,$(call corner_libs,SS) $(call top_view_libs,slow),$(CHECKS)/extract/amesbury_sem.spef)
+	@$(call vt_swap_phase,amesbury_sem,hold,$(call corner_libs,FF) $(call top_view_libs,fast),$(CHECKS)/extract/amesbury_sem.spef)
 	$(call write_def,$(PROJECT_DIR)/$(VT_SWAP_DIR)/amesbury_sem/6_final.odb,$(PROJECT_DIR)/$(VT_SWAP_DIR)/amesbury_sem/final.def)
 	TECH_LEF=$(firstword $(KIT_LEFS)) SC_LEF="$(wordlist 2,4,$(KIT_LEFS))" ADDITIONAL_LEFS="$(TOP_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  EXTRACT_DEF=$(VT_SWAP_DIR)/amesbury_sem/final.def EXTRACT_SPEF=$(VT_SWAP_DIR)/amesbury_sem/amesbury_sem.spef \
@@ -682,6 +694,128 @@ vt-swap-checks:
 
 FORCE:
 
+# ---------------------------------------------------------------- amesbury_sem_eco
+
+# Release 1.2: the patches under eco/ on a copy of the released sources, synthesized with the top's own
+# settings, then applied as a functional ECO to the routed top of release 1.1
+ECO := build/amesbury_sem_eco
+ECO_SRC := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHED := $(sort $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(ECO_PATCHES)))
+eco_source = $(if $(filter $(1),$(ECO_PATCHED)),$(ECO_SRC)/$(1),$(1))
+ECO_TOP_RTL := $(foreach file,$(TOP_RTL),$(call eco_source,$(file)))
+
+.PHONY: eco-sources amesbury_sem_eco-synth amesbury_sem_eco-patch amesbury_sem_eco-route amesbury_sem_eco-final amesbury_sem_eco-gds
+$(ECO_SRC)/patched.txt: $(ECO_PATCHES) eco/apply.sh FORCE
+	@eco/apply.sh $(ECO_SRC)
+
+eco-sources: $(ECO_SRC)/patched.txt
+
+$(ECO)/files.f: $(ECO_SRC)/patched.txt FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(addprefix $(PROJECT_DIR)/,$(ECO_TOP_RTL)) > $@.new.$$$$; \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
+
+$(ECO)/synth.hash: $(ECO)/files.f $(CTX)/handoff_views.done FORCE
+	$(call stamp,$(ECO_TOP_RTL) $(ECO)/files.f tools/synth.tcl constraints/amesbury_sem.flow.sdc $(CTX_VIEWS)/ctx_engine_slow.lib)
+
+$(ECO)/synth/amesbury_sem.v: $(ECO)/synth.hash
+	@echo "amesbury_sem_eco: synthesis of the patched RTL, settings as the top's"
+	@mkdir -p $(@D)
+	$(call synthesize,amesbury_sem,$(PROJECT_DIR)/$(ECO)/files.f,$(PROJECT_DIR)/constraints/amesbury_sem.flow.sdc,$(PROJECT_DIR)/$(ECO)/synth,ctx_engine,$(PROJECT_DIR)/$(CTX_VIEWS)/ctx_engine_slow.lib)
+	@grep -h "FLOW-040" $(ECO)/synth/synth.log
+
+amesbury_sem_eco-synth: $(ECO)/synth/amesbury_sem.v
+
+# Registers whose next state differs, the gates that patch them and the gates that only fed them
+ECO_START := $(call results,amesbury_sem)/6_final
+ECO_RESULTS := $(PROJECT_DIR)/$(ECO)/orfs/results/asap7/amesbury_sem/base
+CELL_LIBERTY := $(foreach vt,L R SL,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+  $(foreach group,AO OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_211120.lib.gz) \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz)
+
+$(ECO)/patch.hash: $(ECO)/synth/amesbury_sem.v $(TOP)/final.def FORCE
+	$(call stamp,$(ECO)/synth/amesbury_sem.v $(TOP)/final.def flow/amesbury_sem_eco/functional_patch.py tools/eqcheck.sh tools/eqcheck_points.py $(ECO)/files.f)
+
+$(ECO)/patch.tcl: $(ECO)/patch.hash
+	@echo "amesbury_sem_eco: registers whose next state differs, and their patch"
+	@mkdir -p build/eq
+	$(call differing_registers,amesbury_sem_eco,$(ECO_START).odb,$(PROJECT_DIR)/$(ECO)/synth/amesbury_sem.v,build/eq/amesbury_sem_eco_start,$(ECO)/differing.txt)
+	python3 flow/amesbury_sem_eco/functional_patch.py --old $(ECO_START).v --new $(ECO)/synth/amesbury_sem.v \
+	  --proved $(ECO)/differing.txt \
+	  --liberty $(CELL_LIBERTY) $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+	  $(CTX_VIEWS)/ctx_engine_slow.lib --chunks 400 --width 64 --tcl $@ --report $(ECO)/patch.txt > $(ECO)/patch.log 2>&1 \
+	  || { tail -20 $(ECO)/patch.log; exit 1; }
+	@grep -v "differs:" $(ECO)/patch.log
+
+amesbury_sem_eco-patch: $(ECO)/patch.tcl
+
+# The patch on the routed database: new cells into free sites, their nets routed incrementally, fill
+$(ECO)/route.hash: $(ECO)/patch.tcl FORCE
+	$(call stamp,$(ECO)/patch.tcl $(TOP)/final.def flow/amesbury_sem_eco/config.mk flow/amesbury_sem_eco/eco.tcl flow/common/route_eco.tcl flow/common/extract.tcl tools/timing.tcl)
+
+$(ECO)/route.def: $(ECO)/route.hash
+	@echo "amesbury_sem_eco: patch cells placed and routed on the routed top"
+	@mkdir -p $(ECO_RESULTS)
+	cp $(ECO_START).odb $(ECO_RESULTS)/6_0_start.odb
+	cp $(ECO_START).sdc $(ECO_RESULTS)/6_0_start.sdc
+	cp $(ECO_START).sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(ECO_START).sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(call flow_script,amesbury_sem_eco,flow/amesbury_sem_eco/eco.tcl,6_0_eco)
+	@grep "^eco:" $(ECO)/6_0_eco.log | grep -v "slack"
+	$(call write_def,$(ECO_RESULTS)/6_1_fill.odb,$(PROJECT_DIR)/$@)
+
+amesbury_sem_eco-route: $(ECO)/route.def
+
+# Final database, extraction, reports, GDS and netlist of the ECO'd top, as for the released top
+$(ECO)/final.hash: $(ECO)/route.def FORCE
+	$(call stamp,$(ECO)/route.def flow/amesbury_sem/config.mk flow/amesbury_sem_eco/config.mk flow/amesbury_sem/pre_final.tcl flow/common/final.tcl)
+
+$(ECO)/final.def: $(ECO)/final.hash
+	@echo "amesbury_sem_eco: final database, extraction, reports"
+	$(call flow_steps,amesbury_sem_eco,6_final.sdc 6_report)
+	$(call write_def,$(ECO_RESULTS)/6_final.odb,$(PROJECT_DIR)/$@)
+	python3 flow/amesbury_sem_eco/rerouted_nets.py --start $(TOP)/final.def --final $@ --patch $(ECO)/patch.tcl \
+	  --output $(ECO)/rerouted.txt
+
+amesbury_sem_eco-final: $(ECO)/final.def
+
+$(ECO)/gds.hash: $(ECO)/final.def $(CTX_VIEWS)/ctx_engine.gds FORCE
+	$(call stamp,$(ECO)/final.def $(CTX_VIEWS)/ctx_engine.gds)
+
+$(ECO)/final.gds: $(ECO)/gds.hash
+	@echo "amesbury_sem_eco: GDS merged with the partitions and the kit's cells"
+	$(call flow_steps,amesbury_sem_eco,gds)
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+amesbury_sem_eco-gds: $(ECO)/final.gds
+
+# The ECO'd top's routed netlist proved equal to the patched RTL, through its synthesis
+.PHONY: amesbury_sem_eco-equiv eco-design eco-frozen eco-config
+amesbury_sem_eco-equiv: $(ECO)/final.def
+	$(call equivalence,amesbury_sem_eco,$(ECO_RESULTS)/6_final.odb,build/eq/amesbury_sem_eco)
+
+# The ECO's design description and frozen table, written from the released description and the patch
+eco-design:
+	python3 eco/design_json.py --output designs/amesbury_sem_eco.json
+
+eco-frozen: $(ECO)/patch.tcl
+	python3 eco/frozen_toml.py --patch-report $(ECO)/patch.txt --output signoff/amesbury_sem_eco_frozen.toml
+
+# Both as committed, and the lock
+eco-config: $(ECO_SRC)/patched.txt
+	python3 eco/design_json.py --output designs/amesbury_sem_eco.json --check
+	@if [ -f $(ECO)/patch.txt ]; then \
+	  python3 eco/frozen_toml.py --patch-report $(ECO)/patch.txt --output signoff/amesbury_sem_eco_frozen.toml --check; \
+	else echo "eco-config: no patch report yet, frozen table not compared"; fi
+
+# Whole sign-off of the ECO'd top, which ships in release 1.2, after the partition's own
+.PHONY: amesbury_sem_eco-signoff
+amesbury_sem_eco-signoff: $(ECO)/final.def $(ECO)/final.gds eco-config
+	signoff run signoff/amesbury_sem_eco.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/amesbury_sem_eco
+
+
+
 # ---------------------------------------------------------------- sign-off and hand-off
 
 .PHONY: signoff handoff
@@ -690,29 +824,51 @@ FORCE:
 # comes after the partition's, whose verdict its levels check reads, and the own checks after the top's
 # run, whose drop they add to the partition's; with make -j 2 the partition's run goes on beside the
 # top's layout.
-signoff: ctx_engine-signoff $(TOP)/final.def $(TOP)/final.gds
-	$(MAKE) --no-print-directory amesbury_sem-signoff
+signoff: ctx_engine-signoff $(TOP)/final.def $(TOP)/final.gds $(ECO)/final.def $(ECO)/final.gds
+	$(MAKE) --no-print-directory amesbury_sem_eco-equiv
+	$(MAKE) --no-print-directory amesbury_sem_eco-signoff
 	$(checks_make) -k checks checks-busplan
 
 # The release bars at both levels, each a whole run of its own folder, on the layouts that make signoff
 # built; the top's levels check reads the partition's sign-off run in build/signoff/ctx_engine
-.PHONY: release release-ctx_engine release-amesbury_sem
-release: release-ctx_engine release-amesbury_sem
+.PHONY: release release-ctx_engine release-amesbury_sem release-amesbury_sem_eco
+release: release-ctx_engine release-amesbury_sem_eco
 release-ctx_engine:
 	signoff run signoff/ctx_engine.toml --release -j $(CTX_SIGNOFF_JOBS) --out build/signoff/release-ctx_engine
+release-amesbury_sem_eco:
+	signoff run signoff/amesbury_sem_eco.toml --release -j $(TOP_SIGNOFF_JOBS) --out build/signoff/release-amesbury_sem_eco
+
+# The released top of 1.1, by name
 release-amesbury_sem:
 	signoff run signoff/amesbury_sem.toml --release -j $(TOP_SIGNOFF_JOBS) --out build/signoff/release-amesbury_sem
 
+# The ECO'd top's views, as the released top's
+$(ECO)/views.hash: $(ECO)/final.def $(CTX)/handoff_views.done FORCE
+	$(call stamp,$(ECO)/final.def $(foreach corner,slow fast typical,$(CTX_VIEWS)/ctx_engine_$(corner).lib) constraints/amesbury_sem.flow.sdc flow/common/views.tcl)
+
+$(ECO)/views.done: $(ECO)/views.hash
+	@echo "amesbury_sem_eco: abstract, timing views and parasitics by corner"
+	grep -v "^set_driving_cell" constraints/amesbury_sem.flow.sdc > $(ECO)/views.sdc
+	@mkdir -p $(ECO)/views
+	$(call level_views,amesbury_sem_eco,slow,SS,$(call top_view_libs,slow),$(ECO_RESULTS)/6_final.odb)
+	$(call level_views,amesbury_sem_eco,fast,FF,$(call top_view_libs,fast),$(ECO_RESULTS)/6_final.odb)
+	$(call level_views,amesbury_sem_eco,typical,TT,$(call top_view_libs,typical),$(ECO_RESULTS)/6_final.odb)
+	touch $@
+
+.PHONY: amesbury_sem_eco-views
+amesbury_sem_eco-views: $(ECO)/views.done
+
 # Views of both levels for integration, a folder a level, each checked for every view
-# The partition's folder is the one that the top reads; the top's is collected afresh.
+# The partition's folder is the one that the top reads; the top's is collected afresh from the ECO'd top of
+# release 1.2.
 TOP_HANDOFF := $(HANDOFF)/amesbury_sem
-handoff: ctx_engine-views amesbury_sem-gds amesbury_sem-views
+handoff: ctx_engine-views amesbury_sem_eco-gds amesbury_sem_eco-views
 	@rm -rf $(TOP_HANDOFF)
 	@mkdir -p $(TOP_HANDOFF)
-	cp $(TOP)/final.gds $(TOP_HANDOFF)/amesbury_sem.gds
-	cp $(call results,amesbury_sem)/6_final.v $(TOP_HANDOFF)/amesbury_sem.v
-	cp $(TOP)/views/amesbury_sem.lef $(TOP_HANDOFF)/
-	cp $(foreach corner,slow fast typical,$(addprefix $(TOP)/views/amesbury_sem_$(corner).,lib spef insertion)) $(TOP_HANDOFF)/
+	cp $(ECO)/final.gds $(TOP_HANDOFF)/amesbury_sem.gds
+	cp $(ECO_RESULTS)/6_final.v $(TOP_HANDOFF)/amesbury_sem.v
+	cp $(ECO)/views/amesbury_sem.lef $(TOP_HANDOFF)/
+	cp $(foreach corner,slow fast typical,$(addprefix $(ECO)/views/amesbury_sem_$(corner).,lib spef insertion)) $(TOP_HANDOFF)/
 	cp constraints/amesbury_sem.func.sdc constraints/amesbury_sem.shift.sdc $(TOP_HANDOFF)/
 	python3 flow/handoff/port_windows.py --config signoff/ctx_engine.toml --rst $(CTX)/port_windows.inc
 	@failed=0; \
