@@ -100,12 +100,13 @@ flow's reports.
 
 The four request repeaters of R07 are inverters of the stations that drive
 each port's ready. The hop figures between stages are those of the top's own
-extracted timing. Lines from the reports::
+extracted timing. Global routing reported 455 gcell edges over their adjusted
+capacity by 460 tracks in all, each with free tracks left, and the detailed
+router ended with no violation. Lines from the corridor script and the sign-off
+reports::
 
     corridor: 3456 repeaters of BUFx4_ASAP7_75t_R on 1152 bit hops, longest span 129.7 um, 3456 nets on M4-M6
     corridor: 456 request runs from the partitions' pins, 3 buffers from placement taken out, longest 95.0 um, on M4-M7
-    [INFO GRT-9010] 455 gcell edges exceed the adjusted capacity by 460 tracks; all have free tracks.
-    [INFO DRT-0199]   Number of violations = 0.
     PASS  electrical   13 of 13 items passed
     PASS  slack        36 of 36 items passed
     PASS  power        4 of 4 items passed
