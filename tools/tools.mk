@@ -7,7 +7,7 @@ THREADS ?= 8
 # Synthesize one level: $(call synthesize,TOP,FILELIST,SDC,OUT_DIR[,BLACKBOX,LIBERTY])
 synthesize = SYNTH_THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) $(if $(SYNTH_PARAMETERS),SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)") \
   $(SYNTHESIS) $(PROJECT_DIR)/tools/synth.tcl $(1) $(2) $(3) $(4) $(5) $(6) > $(4)/synth.log 2>&1 \
-  || { tail -20 $(4)/synth.log; exit 1; }
+  || { tail -20 $(4)/synth.log; exit 1; }; grep -h "FLOW-040" $(4)/synth.log
 
 # Run stock flow steps on the layout tool: $(call flow_steps,LEVEL,STEPS)
 flow_make = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -31,6 +31,9 @@ write_def = LAYOUT_ODB=$(1) LAYOUT_DEF=$(2) $(LAYOUT) -exit -no_init -threads $(
 
 # Prove a level's placed netlist equal to its RTL: $(call equivalence,LEVEL,ODB_OR_NETLIST,OUT_DIR)
 equivalence = EQ_THREADS=4 tools/eqcheck.sh $(1) $(2) $(3)
+
+# Scripts of the equivalence steps, for the stamps of the stages that run them
+EQUIVALENCE_SCRIPTS := tools/eqcheck.sh tools/eqcheck_points.py
 
 # Registers whose next state differs between a routed database and another synthesis of the level, by the
 # equivalence check: $(call differing_registers,LEVEL,ODB,SYNTH_NETLIST,OUT_DIR,LIST)
