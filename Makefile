@@ -97,7 +97,6 @@ $(CTX)/synth/ctx_engine.v: $(CTX)/synth.hash
 	@echo "ctx_engine: synthesis"
 	@mkdir -p $(@D)
 	$(call synthesize,ctx_engine,$(PROJECT_DIR)/$(CTX)/files.f,$(PROJECT_DIR)/constraints/ctx_engine.flow.sdc,$(PROJECT_DIR)/$(CTX)/synth)
-	@grep -h "FLOW-040" $(CTX)/synth/synth.log
 
 ctx_engine-synth: $(CTX)/synth/ctx_engine.v
 
@@ -262,7 +261,6 @@ $(TOP)/synth/amesbury_sem.v: $(TOP)/synth.hash
 	@echo "amesbury_sem: synthesis, ctx_engine kept as a macro"
 	@mkdir -p $(@D)
 	$(call synthesize,amesbury_sem,$(PROJECT_DIR)/$(TOP)/files.f,$(PROJECT_DIR)/constraints/amesbury_sem.flow.sdc,$(PROJECT_DIR)/$(TOP)/synth,ctx_engine,$(PROJECT_DIR)/$(CTX_VIEWS)/ctx_engine_slow.lib)
-	@grep -h "FLOW-040" $(TOP)/synth/synth.log
 
 amesbury_sem-synth: $(TOP)/synth/amesbury_sem.v
 
@@ -723,7 +721,6 @@ $(ECO)/synth/amesbury_sem.v: $(ECO)/synth.hash
 	@echo "amesbury_sem_eco: synthesis of the patched RTL, settings as the top's"
 	@mkdir -p $(@D)
 	$(call synthesize,amesbury_sem,$(PROJECT_DIR)/$(ECO)/files.f,$(PROJECT_DIR)/constraints/amesbury_sem.flow.sdc,$(PROJECT_DIR)/$(ECO)/synth,ctx_engine,$(PROJECT_DIR)/$(CTX_VIEWS)/ctx_engine_slow.lib)
-	@grep -h "FLOW-040" $(ECO)/synth/synth.log
 
 amesbury_sem_eco-synth: $(ECO)/synth/amesbury_sem.v
 
@@ -735,7 +732,7 @@ CELL_LIBERTY := $(foreach vt,L R SL,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(v
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz)
 
 $(ECO)/patch.hash: $(ECO)/synth/amesbury_sem.v $(TOP)/final.def FORCE
-	$(call stamp,$(ECO)/synth/amesbury_sem.v $(TOP)/final.def flow/amesbury_sem_eco/functional_patch.py tools/eqcheck.sh tools/eqcheck_points.py $(ECO)/files.f)
+	$(call stamp,$(ECO)/synth/amesbury_sem.v $(TOP)/final.def flow/amesbury_sem_eco/functional_patch.py $(EQUIVALENCE_SCRIPTS) $(ECO)/files.f)
 
 $(ECO)/patch.tcl: $(ECO)/patch.hash
 	@echo "amesbury_sem_eco: registers whose next state differs, and their patch"
@@ -857,6 +854,17 @@ $(ECO)/views.done: $(ECO)/views.hash
 
 .PHONY: amesbury_sem_eco-views
 amesbury_sem_eco-views: $(ECO)/views.done
+
+# Picture of the ECO'd layout
+doc/images/amesbury_sem_eco_layout.png: $(ECO)/final.def flow/common/layout_picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(TOP_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/common/layout_picture.tcl > $(ECO)/layout_picture.log 2>&1 || { tail $(ECO)/layout_picture.log; exit 1; }
+
+# The ECO as one target, from the released top's routed database to the ECO'd views
+.PHONY: amesbury_sem-eco amesbury_sem_eco-layout-picture
+amesbury_sem_eco-layout-picture: doc/images/amesbury_sem_eco_layout.png
+amesbury_sem-eco: amesbury_sem_eco-gds amesbury_sem_eco-views amesbury_sem_eco-layout-picture
 
 # Views of both levels for integration, a folder a level, each checked for every view
 # The partition's folder is the one that the top reads; the top's is collected afresh from the ECO'd top of
