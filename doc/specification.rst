@@ -931,6 +931,12 @@ in ``move_entry``, with ``move_tag`` and the context index of ``move_entry``.
 The counters count it once, in the cycle its result register loads. Cycle D
 loads no result, no count and no write for it. No register counts moves.
 
+An insert whose key is already present gets ``RSP_INSERT_PRESENT`` in D+1,
+writes nothing and counts nowhere. From release 1.2 its ``ctx`` field is the
+stored index of the matching entry, as for a lookup hit, which the results
+word's interface gives. Releases 1.0 and 1.1 return the request's own index
+there. Every other outcome of an insert carries the request's index.
+
 .. list-table::
    :header-rows: 1
 
@@ -1007,7 +1013,9 @@ uses, as an event, so the order does not matter to it.
        ended and then searches the table as the move left it. One relocation
        runs at a time.
    * - An insert of a key already present, with its four places taken
-     - ``RSP_INSERT_PRESENT`` in D+1, no move
+     - ``RSP_INSERT_PRESENT`` in D+1, no move. Its ``ctx`` is the stored index
+       of the matching entry from release 1.2, and the request's index in
+       releases 1.0 and 1.1.
    * - ``rst_core_n`` during a move
      - ``move_state`` returns to ``MOVE_IDLE`` and the insert gets no result.
        The sweep zeroes every entry, including a copy written before its old
