@@ -244,6 +244,7 @@ ctx_engine-signoff: $(CTX)/final.def $(CTX)/final.gds $(CTX)/handoff_views.done
 # ---------------------------------------------------------------- amesbury_sem
 
 TOP := build/amesbury_sem
+ECO := build/amesbury_sem_eco
 # Partition timing views from its hand-off folder
 TOP_VIEWS = $(CTX_VIEWS)/ctx_engine_slow.lib $(CTX_VIEWS)/ctx_engine_fast.lib
 TOP_RTL := rtl/common/sem_pkg.sv $(filter-out rtl/common/sem_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
@@ -696,7 +697,6 @@ FORCE:
 
 # Release 1.2: the patches under eco/ on a copy of the released sources, synthesized with the top's own
 # settings, then applied as a functional ECO to the routed top of release 1.1
-ECO := build/amesbury_sem_eco
 ECO_SRC := build/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_PATCHED := $(sort $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(ECO_PATCHES)))
