@@ -30,7 +30,10 @@ HOLD = re.compile(r"^hold\d+$")
 REPEATER = re.compile(r"^(rebuffer|load_slew|max_length|max_cap|wire|split|fanout|input|output|capture_repeater)\d+$")
 REMAP = re.compile(r"^remap\d+$")
 TAP_NAME = re.compile(r"^(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_")
-FILL_NAME = re.compile(r"^FILLER_")
+FILL_NAME = re.compile(r"^(ECO_)?FILLER_")
+
+# The functional ECO's gates, and the fill it put into the sites they left free
+ECO_GATE = re.compile(r"^eco_cell_\d+$")
 
 # Names written by synthesis: a unit's path, a numbered gate, or a register of the level itself
 SYNTHESIZED = re.compile(r"^(u_\S+|_\d+_|\S+\$_\S+)$")
@@ -110,6 +113,12 @@ def classify(name, master, source):
         if source != "TIMING" or FLOP.match(cell):
             return None
         return ("logic", "gates rebuilt by repair")
+
+    # Gates of the functional ECO, from the patched RTL's synthesis
+    if ECO_GATE.match(name):
+        if FLOP.match(cell) or source == "TIMING":
+            return None
+        return ("logic", "gates of the functional ECO")
 
     # Tie cells split per load by the floorplan step
     if TIE.match(cell):
