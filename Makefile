@@ -38,6 +38,7 @@ ci-function-amesbury_sem:
 # The ECO's design description, lock and bench on the patched copy of the released sources
 ci-function-amesbury_sem_eco: eco-sources
 	python3 eco/design_json.py --output designs/amesbury_sem_eco.json --check
+	SOURCE_OVERLAY=$(ECO_SRC) tb/run_lookup_table_tb.sh
 	signoff run signoff/amesbury_sem_eco.toml --only lock,design,bench -j 3 --out build/signoff/ci-function-amesbury_sem_eco
 
 # Partition layout, its equivalence, and the constraints of both levels

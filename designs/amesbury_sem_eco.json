@@ -71,9 +71,9 @@
   "bench": {
     "top": "amesbury_sem_tb",
     "files": [
-      "model/sem_model_pkg.sv",
+      "build/eco/src/model/sem_model_pkg.sv",
       "tb/sem_peer_pkg.sv",
-      "tb/amesbury_sem_tb.sv"
+      "build/eco/src/tb/amesbury_sem_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -90,11 +90,12 @@
       "+test=one_tick",
       "+test=lookup_race",
       "+test=registers",
-      "+test=reloc_race,reloc_fill,reloc_rate,timer_move,timer_full,timer_expiry_race"
+      "+test=reloc_race,reloc_fill,reloc_rate,timer_move,timer_full,timer_expiry_race",
+      "+test=insert_present"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/sem_model_pkg.sv",
+  "model": "build/eco/src/model/sem_model_pkg.sv",
   "macros": [
     "fakeram7_2048x39",
     "fakeram_256x64",

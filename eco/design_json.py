@@ -47,7 +47,7 @@ def main():
         design['bench']['plusargs'].append(run)
     used = set(design['files']) | set(design['bench']['files']) | {design['model']}
     missing = sorted(path for path in patched if '%s/%s' % (arguments.copy, path) not in used
-                     and path.endswith(('.sv', '.v')))
+                     and path.startswith('rtl/'))
     if missing:
         raise SystemExit('design_json: patched files that the design does not read: %s' % ', '.join(missing))
     text = json.dumps(design, indent=2) + '\n'
