@@ -49,6 +49,9 @@ module amesbury_sem_tb;
   initial cycle = 0;
   always @(posedge clk_core) cycle <= cycle + 1;
 
+  realtime core_rise_time;
+  always @(posedge clk_core) core_rise_time = $realtime;
+
   // Design ports
   logic rst_core_n;
   logic rst_apb_n;
@@ -2734,6 +2737,132 @@ module amesbury_sem_tb;
     check_peer_registers(1);
   endtask
 
+  // Peer register write in the cycle that an OFFER is learned
+  localparam int RACE_CTX = 40;
+  localparam int RACE_WRITE_DELAY = 100;
+  localparam int RACE_LATEST = 127;
+  localparam logic [31:0] RACE_LOW_WORD = 32'h1357_9BDF;
+  int race_phase_ps;
+
+  // Wait for a clk_apb edge at the reference distance after a clk_core edge
+  // Trials that start here see the same clock phases throughout, so an OFFER sent at a given cycle of a trial
+  // is learned at the same cycle relative to the write every time. At the simulated 1.206 ns the phases
+  // repeat every 603 clk_apb cycles, so the wait can take 6 us.
+  task automatic align_clocks();
+    int distance;
+    forever begin
+      @(posedge clk_apb);
+      distance = int'(($realtime - core_rise_time) * 1000.0);
+      if (race_phase_ps < 0) race_phase_ps = distance;
+      if (distance == race_phase_ps) break;
+    end
+  endtask
+
+  // Clear the core, start a DHCP client on port 3 and race one register write against its OFFER
+  task automatic race_trial(int delay, logic [11:0] word, logic [31:0] data, output logic [31:0] server_ip,
+                            output logic [47:0] server_mac);
+    frame_item discover;
+    rx_item offer;
+    logic [31:0] xid;
+    logic [31:0] value;
+    logic [31:0] high;
+    logic [31:0] low;
+    bit error;
+    bit completed;
+    int waited;
+    align_clocks();
+    core_reset(100ns, 0);
+    wait_ready();
+    port_block_check = 0;
+    held_ctx[3] = RACE_CTX;
+    held_frames[3].delete();
+    held_cycles[3].delete();
+    start_client(3, RACE_CTX, client_mac(3, RACE_CTX), CLIENT_START_DHCP);
+    waited = 0;
+    while (held_frames[3].size() == 0) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 5000) begin
+        fail("port 3: no DISCOVER for the race client");
+        return;
+      end
+    end
+    discover = held_frames[3][0];
+    xid = discover.get32(discover.payload_offset() + 32);
+    offer = peers[3].dhcp(RX_DHCP_OFFER, client_mac(3, RACE_CTX), xid, offered_address(3, RACE_CTX), dhcp_t1[3],
+                          dhcp_lease[3], models[3].ticks_per_second, 0);
+
+    // Post the write and send the OFFER
+    fork
+      begin
+        wait_cycles(RACE_WRITE_DELAY);
+        apb_access(1, port_address(3, word), data, value, error, completed);
+        if (error || !completed) fail($sformatf("port 3: write of word %03x failed", word));
+      end
+      begin
+        wait_cycles(delay);
+        send_rx(3, offer);
+      end
+    join
+    wait_cycles(300);
+    port_read(3, REG_SERVER_IP, server_ip);
+    port_read(3, REG_SERVER_MAC_HI, high);
+    port_read(3, REG_SERVER_MAC_LO, low);
+    server_mac = {high[15:0], low};
+    phase($sformatf("OFFER at cycle %0d, write of %08x to word %03x at cycle %0d: SERVER_IP %08x, server MAC %012x", delay,
+                    data, word, RACE_WRITE_DELAY, server_ip, server_mac));
+  endtask
+
+  task automatic test_peer_write_race();
+    logic [31:0] learned_ip;
+    logic [47:0] learned_mac;
+    logic [31:0] address;
+    logic [47:0] mac;
+    int early;
+    int late;
+    int middle;
+    learned_ip = peers[3].server_ip;
+    learned_mac = peers[3].server_mac;
+    race_phase_ps = -1;
+
+    // Find the OFFER time with zero writes of SERVER_IP
+    // A zero write before the learning cycle leaves the register unset, so the OFFER sets it. A zero write in
+    // the learning cycle or after it leaves zero. The latest OFFER that still ends in zero is therefore learned
+    // in the write's own cycle.
+    phase("find the OFFER learned in the cycle of a zero write to SERVER_IP on port 3");
+    early = 0;
+    late = RACE_LATEST;
+    race_trial(early, REG_SERVER_IP, 32'h0, address, mac);
+    if (address != 32'h0) fail($sformatf("SERVER_IP learned from an OFFER at cycle %0d, before the write", early));
+    race_trial(late, REG_SERVER_IP, 32'h0, address, mac);
+    if (address != learned_ip) fail($sformatf("SERVER_IP not learned from an OFFER at cycle %0d, after the write", late));
+    while (late - early > 1) begin
+      middle = (early + late) / 2;
+      race_trial(middle, REG_SERVER_IP, 32'h0, address, mac);
+      if (address == 32'h0) early = middle;
+      else if (address == learned_ip) late = middle;
+      else fail($sformatf("SERVER_IP %08x, expected 0 or %08x", address, learned_ip));
+    end
+    phase($sformatf("an OFFER at cycle %0d is learned in the cycle of the write", early));
+
+    // Write SERVER_MAC_LO in the learning cycle, then one cycle after it
+    // A write takes precedence over learning in the same cycle, so the OFFER sets neither half of the MAC.
+    phase("write SERVER_MAC_LO in the learning cycle: the write takes precedence and SERVER_MAC_HI stays zero");
+    race_trial(early, REG_SERVER_MAC_LO, RACE_LOW_WORD, address, mac);
+    if (mac != {16'h0, RACE_LOW_WORD}) fail($sformatf("server MAC %012x after a write in the learning cycle, expected %012x", mac,
+                                                      {16'h0, RACE_LOW_WORD}));
+    phase("write SERVER_MAC_LO one cycle after the learning cycle: the learned upper half stays");
+    race_trial(early - 1, REG_SERVER_MAC_LO, RACE_LOW_WORD, address, mac);
+    if (mac != {learned_mac[47:32], RACE_LOW_WORD}) fail($sformatf("server MAC %012x after a write behind the learning cycle, expected %012x",
+                                                                   mac, {learned_mac[47:32], RACE_LOW_WORD}));
+
+    // Leave a clean core for the counter check
+    held_ctx[3] = -1;
+    core_reset(100ns, 0);
+    wait_ready();
+    port_block_check = 0;
+  endtask
+
   // Resets alone, together, at minimum length and during a crossing
   task automatic core_reset(realtime length, bit check_access);
     logic [31:0] value;
@@ -3048,6 +3177,11 @@ module amesbury_sem_tb;
         configure(300, 5, 2);
         test_registers();
         test_frame_shapes();
+      end
+      "peer_write_race": begin
+        watchdog_cycles = cycle + 200_000;
+        configure(1000, 8, 3);
+        test_peer_write_race();
       end
       "reloc_fill": begin
         watchdog_cycles = cycle + 1_500_000;
