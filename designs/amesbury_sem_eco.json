@@ -89,7 +89,7 @@
       "+test=stall",
       "+test=one_tick",
       "+test=lookup_race",
-      "+test=registers",
+      "+test=registers,peer_write_race",
       "+test=reloc_race,reloc_fill,reloc_rate,timer_move,timer_full,timer_expiry_race",
       "+test=insert_present"
     ]

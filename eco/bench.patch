@@ -1,6 +1,6 @@
 --- a/model/sem_model_pkg.sv
 +++ b/model/sem_model_pkg.sv
-@@ -216,10 +216,18 @@ package sem_model_pkg;
+@@ -216,10 +216,18 @@
      endfunction
  
      // Insert into the lowest free way, else relocate
@@ -21,7 +21,7 @@
        entry = '{valid: 1'b1, key_type: key_type, port: port, ctx: ctx, signature: key_signature(port, key_type, mac)};
        for (int way = 0; way < 4; way++) begin
          place[way] = set_of(way, port, key_type, mac);
-@@ -431,6 +439,12 @@ package sem_model_pkg;
+@@ -431,6 +439,12 @@
      longint due;
    } deadline_mark_t;
  
@@ -34,7 +34,7 @@
    // Client contexts of one port
    class port_model;
      int port;
-@@ -463,6 +477,7 @@ package sem_model_pkg;
+@@ -463,6 +477,7 @@
  
      int counters[COUNTERS];
      int inserts_sent;
@@ -42,7 +42,7 @@
      int deletes_sent;
      int early_timeouts;
      int late_timeouts;
-@@ -500,6 +515,7 @@ package sem_model_pkg;
+@@ -500,6 +515,7 @@
        latency_cycles = 400;
        for (int i = 0; i < COUNTERS; i++) counters[i] = 0;
        inserts_sent = 0;
@@ -50,7 +50,7 @@
        deletes_sent = 0;
        early_timeouts = 0;
        late_timeouts = 0;
-@@ -754,6 +770,7 @@ package sem_model_pkg;
+@@ -754,6 +770,7 @@
      // Apply a client command
      function void command(logic [1:0] action, int ctx, logic [47:0] mac, longint now_cycle);
        logic [3:0] outcome;
@@ -58,7 +58,7 @@
        logic [4:0] state;
        state = contexts[ctx].state;
        if (action == CLIENT_START_PPPOE || action == CLIENT_START_DHCP) begin
-@@ -764,8 +781,10 @@ package sem_model_pkg;
+@@ -764,8 +781,10 @@
          contexts[ctx].address = '0;
          contexts[ctx].xact = contexts[ctx].xact + 7'd1;
          contexts[ctx].retries = '0;
@@ -72,7 +72,7 @@
          if (outcome == RSP_INSERT_FULL) begin
 --- a/tb/amesbury_sem_tb.sv
 +++ b/tb/amesbury_sem_tb.sv
-@@ -181,6 +181,10 @@ module amesbury_sem_tb;
+@@ -184,6 +184,10 @@
    int capture_checked;
    longint watchdog_cycles;
    int next_ctx [4];
@@ -83,7 +83,7 @@
  
    // Report a failure and stop
    function automatic void fail(string message);
-@@ -308,6 +312,15 @@ module amesbury_sem_tb;
+@@ -311,6 +315,15 @@
      endcase
    endfunction
  
@@ -99,7 +99,7 @@
    // Check a transmitted frame and answer it
    function automatic void handle_tx(int port, frame_item frame);
      logic [3:0] kind;
-@@ -323,6 +336,7 @@ module amesbury_sem_tb;
+@@ -326,6 +339,7 @@
        return;
      end
      ctx = ctx_of_key[port][{key_type, source}];
@@ -107,7 +107,7 @@
      seen_kind[port][ctx][kind]++;
      kind_cycle[port][ctx][kind] = tx_start_cycle[port];
  
-@@ -468,6 +482,86 @@ module amesbury_sem_tb;
+@@ -471,6 +485,86 @@
      end
    endtask
  
@@ -194,7 +194,7 @@
    // APB master
    // Callers queue their accesses for one process that drives the bus, so the access sequence exists
    // once in the built bench.
-@@ -2454,6 +2548,174 @@ module amesbury_sem_tb;
+@@ -2457,6 +2551,174 @@
      for (int ctx = 400; ctx < 424; ctx++) if (models[ctx % 4].contexts[ctx].state != ST_PPP_UP) fail("burst session not up");
    endtask
  
@@ -369,7 +369,7 @@
    // Client MACs with the group bit and high bits set
    function automatic logic [47:0] shaped_mac(int ctx);
      return 48'hA5_5A_C3_3C_96_00 | 48'(ctx);
-@@ -2908,6 +3170,10 @@ module amesbury_sem_tb;
+@@ -3037,6 +3299,10 @@
      capture_cycles = 0;
      capture_checked = 0;
      capture_latency = -1;
@@ -380,7 +380,7 @@
      for (int i = 0; i < 8; i++) capture_history[i] = '0;
      for (int port = 0; port < 4; port++) begin
        rx_current[port] = null;
-@@ -2954,6 +3220,7 @@ module amesbury_sem_tb;
+@@ -3083,6 +3349,7 @@
        dhcp_lease[port] = 6000;
        peers[port] = new(port);
        for (int ctx = 0; ctx < 1024; ctx++) begin
@@ -388,7 +388,7 @@
          nak_request[port][ctx] = 0;
          stray_replies[port][ctx] = 0;
          lcp_ack_first[port][ctx] = (ctx % 2 == 0);
-@@ -2987,6 +3254,9 @@ module amesbury_sem_tb;
+@@ -3116,6 +3383,9 @@
        if (late >= 0) fail(models[port].last_error);
      end
      check_counters();
@@ -398,7 +398,7 @@
      if (capture_checked < 100) fail("capture bus checked too rarely");
      phase($sformatf("%0d cycles, %0d capture cycles checked, %0d answers withheld", cycle, capture_checked, answers_dropped));
    endtask
-@@ -3074,6 +3344,11 @@ module amesbury_sem_tb;
+@@ -3208,6 +3478,11 @@
          configure(400000, 40, 1);
          test_timer_full();
        end
@@ -412,7 +412,7 @@
          configure(128, 2, 1);
 --- a/tb/lookup_table_tb.sv
 +++ b/tb/lookup_table_tb.sv
-@@ -85,6 +85,7 @@ module lookup_table_tb;
+@@ -85,6 +85,7 @@
    key_t present [$];
    key_t by_entry [logic [27:0]];
    int errors;
@@ -420,7 +420,7 @@
    int taken;
    int results;
    int one_moves;
-@@ -100,6 +101,15 @@ module lookup_table_tb;
+@@ -100,6 +101,15 @@
    logic [3:0] last_state;
    logic [47:0] current_mac;
    int gap_left;
@@ -436,7 +436,7 @@
  
    initial begin
      clk = 1'b0;
-@@ -111,7 +121,7 @@ module lookup_table_tb;
+@@ -111,7 +121,7 @@
    function automatic void fail(string text);
      errors++;
      $display("ERROR cycle %0d: %s", cycle, text);
@@ -445,7 +445,7 @@
        $display("LOOKUP TABLE TB FAIL (%0d errors)", errors);
        $finish;
      end
-@@ -126,10 +136,27 @@ module lookup_table_tb;
+@@ -126,10 +136,27 @@
      endcase
    endfunction
  
@@ -474,7 +474,7 @@
      int once;
      int twice;
      int trip;
-@@ -139,10 +166,19 @@ module lookup_table_tb;
+@@ -139,10 +166,19 @@
      ctx = request.ctx;
      case (request.op)
        OP_INSERT: begin
@@ -495,7 +495,7 @@
          if (kind == RSP_INSERT_DONE) begin
            present.push_back('{request.port, request.key_type, request.mac});
            by_entry[{request.port, request.key_type, key_signature(request.port, request.key_type, request.mac)}]
-@@ -176,9 +212,18 @@ module lookup_table_tb;
+@@ -176,9 +212,18 @@
        ingress_valid <= 1'b0;
        gap_left = 0;
      end else begin
@@ -515,7 +515,7 @@
          taken++;
          if (dut.move_state != MOVE_IDLE) fail("ingress taken during a move");
        end
-@@ -216,6 +261,7 @@ module lookup_table_tb;
+@@ -216,6 +261,7 @@
      logic [23:0] signature;
      signature = key_signature(request.port, request.key_type, request.mac);
      ingress_valid <= 1'b1;
@@ -523,7 +523,7 @@
      ingress_op <= request.op;
      ingress_port <= request.port;
      ingress_tag <= tag;
-@@ -240,7 +286,11 @@ module lookup_table_tb;
+@@ -240,7 +286,11 @@
            if (!expected[port][tag].valid) begin
              fail($sformatf("unexpected result %08x on port %0d", result_data, port));
            end else begin
@@ -536,7 +536,7 @@
                fail($sformatf("port %0d tag %0d result %08x, model %08x", port, tag, result_data, expected[port][tag].word));
              end
              if (cycle != expected[port][tag].due) begin
-@@ -417,6 +467,151 @@ module lookup_table_tb;
+@@ -417,6 +467,151 @@
      end
    endtask
  
@@ -688,7 +688,7 @@
    // Change the reset between clock edges, as the reset synchronizer would
    task automatic restart();
      @(negedge clk);
-@@ -466,17 +661,23 @@ module lookup_table_tb;
+@@ -466,17 +661,23 @@
      int seed;
      seed = 1;
      void'($value$plusargs("seed=%d", seed));
@@ -712,7 +712,7 @@
      $display("fill the table to refusals with racing lookups and deletes");
      while (model.insert_full < 60) traffic(500, 60, 3);
      drain();
-@@ -501,6 +702,8 @@ module lookup_table_tb;
+@@ -501,6 +702,8 @@
      check_counters("idle lookup");
  
      if (waited_lookups == 0 || race_lookups == 0) fail("no lookup met a move");
