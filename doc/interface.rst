@@ -418,7 +418,8 @@ or OFFER, and a PADR or REQUEST built from that frame already uses it. A write
 over APB sets it to the written value, and ``rst_core_n`` clears it. A peer
 register written as zero counts as unset. ``SERVER_IP`` and the server MAC
 learn apart, each while it is zero, so writing only one of them as zero learns
-only that one again.
+only that one again. A write in the same ``clk_core`` cycle as the learning
+takes precedence, and the frame then sets neither half of the register.
 
 Client commands
 ~~~~~~~~~~~~~~~
