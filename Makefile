@@ -750,7 +750,7 @@ amesbury_sem_eco-patch: $(ECO)/patch.tcl
 
 # The patch on the routed database: new cells into free sites, their nets routed incrementally, fill
 $(ECO)/route.hash: $(ECO)/patch.tcl FORCE
-	$(call stamp,$(ECO)/patch.tcl $(TOP)/final.def flow/amesbury_sem_eco/config.mk flow/amesbury_sem_eco/eco.tcl flow/common/route_eco.tcl flow/common/extract.tcl tools/timing.tcl)
+	$(call stamp,$(ECO)/patch.tcl $(TOP)/final.def flow/amesbury_sem_eco/config.mk flow/amesbury_sem_eco/eco.tcl flow/amesbury_sem_eco/changed_slack.tcl flow/amesbury_sem_eco/start_slack.tcl flow/common/route_eco.tcl flow/common/extract.tcl tools/timing.tcl)
 
 $(ECO)/route.def: $(ECO)/route.hash
 	@echo "amesbury_sem_eco: patch cells placed and routed on the routed top"
@@ -760,7 +760,8 @@ $(ECO)/route.def: $(ECO)/route.hash
 	cp $(ECO_START).sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(ECO_START).sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(call flow_script,amesbury_sem_eco,flow/amesbury_sem_eco/eco.tcl,6_0_eco)
-	@grep "^eco:" $(ECO)/6_0_eco.log | grep -v "slack"
+	$(call flow_script,amesbury_sem_eco,flow/amesbury_sem_eco/start_slack.tcl,6_0_start_slack)
+	@grep -h "^eco: .*worst\|^eco: [0-9]" $(ECO)/6_0_eco.log $(ECO)/6_0_start_slack.log
 	$(call write_def,$(ECO_RESULTS)/6_1_fill.odb,$(PROJECT_DIR)/$@)
 
 amesbury_sem_eco-route: $(ECO)/route.def

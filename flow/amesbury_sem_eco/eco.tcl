@@ -6,32 +6,13 @@ load_design 6_0_start.odb 6_0_start.sdc
 source $::env(TIMING_SETTINGS_TCL)
 set_propagated_clock [all_clocks]
 source $::env(ECO_PATCH_TCL)
+source $::env(FLOW_DIR)/amesbury_sem_eco/changed_slack.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set places [::route_eco::places]
 set start_count [llength [$block getInsts]]
 puts "eco: [llength $eco_changed_registers] registers change, $start_count cells at the start"
-
-# Report the changed registers' slack at SS and FF
-proc eco_slack {when} {
-  set worst {}
-  foreach register $::eco_changed_registers {
-    set pin [get_pins "[string map {\\ {}} $register]/D"]
-    foreach {scene kind} {slow max fast min} {
-      set slack [get_property [find_timing_paths -to $pin -path_delay $kind -scenes $scene] slack]
-      puts "eco: $when $register $scene $kind slack [format %.1f $slack] ps"
-      if {![dict exists $worst $scene] || $slack < [dict get $worst $scene]} {
-        dict set worst $scene $slack
-      }
-    }
-  }
-  puts "eco: $when worst slack of the changed registers: setup [format %.1f [dict get $worst slow]] ps at SS,\
-    hold [format %.1f [dict get $worst fast]] ps at FF"
-  return $worst
-}
-::route_eco::extract $::env(RESULTS_DIR)/6_0_start.spef
-eco_slack before
 
 # Keep every cell of the start where it is
 set statuses {}
