@@ -33,8 +33,8 @@ Buses
      - M2-M7
      - ``u_capture.u_stage0`` (576); ``u_capture.u_stage1`` (576); ``u_capture.u_stage2`` (576)
      - 6572
-     - 164.2
-     - 13.7
+     - 176.5
+     - 13.4
      - 3
    * - ``request0``
      - 114
@@ -42,8 +42,8 @@ Buses
      - M2-M7
      - ``u_station0`` (89)
      - 609
-     - 183.8
-     - 11.2
+     - 184.0
+     - 10.7
      - 2
    * - ``response0``
      - 34
@@ -60,7 +60,7 @@ Buses
      - M2-M7
      - none
      - 110
-     - 347.0
+     - 346.2
      - 43.7
      - 1
    * - ``rx0``
@@ -69,8 +69,8 @@ Buses
      - M2-M6
      - none
      - 148
-     - 241.1
-     - 21.2
+     - 244.9
+     - 20.9
      - 1
    * - ``tx0``
      - 147
@@ -78,8 +78,8 @@ Buses
      - M2-M7
      - none
      - 147
-     - 174.7
-     - 27.2
+     - 178.5
+     - 26.9
      - 0
    * - ``arm0``
      - 50
@@ -87,7 +87,7 @@ Buses
      - M2-M7
      - none
      - 144
-     - 189.1
+     - 188.0
      - 25.1
      - 1
    * - ``request1``
@@ -96,8 +96,8 @@ Buses
      - M2-M7
      - ``u_station1`` (89)
      - 432
-     - 183.8
-     - 11.2
+     - 184.0
+     - 10.7
      - 2
    * - ``response1``
      - 34
@@ -105,7 +105,7 @@ Buses
      - M2-M7
      - none
      - 96
-     - 374.5
+     - 374.4
      - 31.9
      - 1
    * - ``command1``
@@ -114,7 +114,7 @@ Buses
      - M2-M7
      - none
      - 53
-     - 346.6
+     - 345.9
      - 41.1
      - 1
    * - ``rx1``
@@ -123,8 +123,8 @@ Buses
      - M2-M6
      - none
      - 148
-     - 238.6
-     - 36.8
+     - 242.5
+     - 32.3
      - 1
    * - ``tx1``
      - 147
@@ -132,8 +132,8 @@ Buses
      - M2-M7
      - none
      - 147
-     - 172.6
-     - 26.8
+     - 176.4
+     - 22.4
      - 0
    * - ``arm1``
      - 50
@@ -141,7 +141,7 @@ Buses
      - M2-M7
      - none
      - 118
-     - 208.2
+     - 207.9
      - 32.6
      - 1
    * - ``request2``
@@ -150,8 +150,8 @@ Buses
      - M2-M7
      - ``u_station2`` (89)
      - 225
-     - 183.8
-     - 11.2
+     - 184.0
+     - 10.7
      - 2
    * - ``response2``
      - 34
@@ -168,7 +168,7 @@ Buses
      - M2-M7
      - none
      - 53
-     - 331.0
+     - 330.3
      - 42.5
      - 1
    * - ``rx2``
@@ -177,8 +177,8 @@ Buses
      - M2-M6
      - none
      - 148
-     - 253.8
-     - 21.2
+     - 257.6
+     - 20.9
      - 1
    * - ``tx2``
      - 147
@@ -186,8 +186,8 @@ Buses
      - M2-M5
      - none
      - 147
-     - 188.0
-     - 27.3
+     - 191.8
+     - 27.0
      - 0
    * - ``arm2``
      - 50
@@ -195,8 +195,8 @@ Buses
      - M2-M7
      - none
      - 142
-     - 244.9
-     - 19.8
+     - 245.0
+     - 19.4
      - 1
    * - ``request3``
      - 114
@@ -204,8 +204,8 @@ Buses
      - M2-M7
      - ``u_station3`` (89)
      - 506
-     - 183.8
-     - 11.2
+     - 184.0
+     - 10.7
      - 2
    * - ``response3``
      - 34
@@ -222,7 +222,7 @@ Buses
      - M2-M7
      - none
      - 160
-     - 293.2
+     - 294.0
      - 46.7
      - 1
    * - ``rx3``
@@ -231,8 +231,8 @@ Buses
      - M2-M6
      - none
      - 148
-     - 241.7
-     - 19.2
+     - 245.6
+     - 18.9
      - 1
    * - ``tx3``
      - 147
@@ -240,8 +240,8 @@ Buses
      - M2-M7
      - none
      - 147
-     - 175.9
-     - 25.3
+     - 179.8
+     - 25.0
      - 0
    * - ``arm3``
      - 50
@@ -249,7 +249,7 @@ Buses
      - M2-M7
      - none
      - 132
-     - 189.1
+     - 188.0
      - 31.8
      - 1
    * - ``result``
@@ -258,8 +258,8 @@ Buses
      - M2-M7
      - none
      - 699
-     - 216.2
-     - 13.1
+     - 215.8
+     - 12.9
      - 1
    * - ``apb``
      - 85
@@ -276,8 +276,8 @@ Buses
      - M2-M7
      - none
      - 248
-     - 157.1
-     - 16.7
+     - 159.5
+     - 16.4
      - 1
    * - ``reset_core``
      - 1
@@ -285,7 +285,7 @@ Buses
      - M2-M7
      - ``u_core_reset`` (1); ``u_core_reset`` (1); ``partition_reset_n`` (4)
      - 24
-     - 196.8
+     - 196.1
      - 10.3
      - 4
    * - ``reset_apb``
@@ -319,7 +319,7 @@ The columns are read as follows.
   none, so the transmit streams, which leave the partition's output registers
   straight to the pins, have a latency of 0.
 
-Every bus meets setup and hold. The worst setup slack of any bus is 157.1 ps
+Every bus meets setup and hold. The worst setup slack of any bus is 159.5 ps
 (``scan`` at the slow corner) and the worst hold slack 10.3 ps
 (``reset_core`` at the fast corner), against 48 ps and 5 ps for the whole flat
 design.
@@ -457,8 +457,8 @@ In R10 the hold repair after routing also sized 252 of the input buffers up
 to the kit's delay cells HB1xp67 and HB2xp67. That step now keeps the flow's
 cell bar.
 
-The worst setup slack is 164.2 ps at the slow corner (into
-``capture_out_data[142]``), and the worst hold slack 13.7 ps (at
+The worst setup slack is 176.5 ps at the slow corner (from
+``capture_in_data[457]``), and the worst hold slack 13.4 ps (at
 ``capture_out_data[80]``, fast corner). In R10,
 from the ports into the west stage the setup slack at SS was 186.5 ps at worst
 and 220.9 ps at the median, and the worst slew on a chain 209 ps at the slow
@@ -487,22 +487,26 @@ M2 16% for the horizontal runs, and M5 16%, M3 9% and M7 5% for the vertical
 runs. The M3 wire lies mostly on the arbiter's ingress logic and on short nets
 inside the stations, which are left free. The latency is two cycles from the
 partition key register to the ingress register, which are edges 0 and 2 of the
-lookup round trip. The worst setup slack is 183.8 ps at the slow corner, and
-the worst hold slack 11.2 ps at the fast corner.
+lookup round trip. The worst setup slack is 184.0 ps at the slow corner, and
+the worst hold slack 10.7 ps at the fast corner.
 
 Run
 ---
 
-The figures come from ``make checks-busplan`` on the routed layouts of run
-R12, both levels of commit 28851bf; it found 30 buses matching this table and
-no difference. The command writes the
+The figures come from ``make checks-busplan`` on the routed partition of run
+R12 and the ECO'd top of run R14 (release 1.2), which changes only the logic
+of the lookup table's result register. Against the R12 top, the buses timed
+at the top's ports (capture, streams, scan) read 0.3 to 12.3 ps more setup
+slack and up to 4.5 ps less hold slack, and the others differ by under 1 ps;
+the mean clock arrival of the port registers moved by 0.2 ps, and the cause of
+the change at the ports was not traced. The command writes the
 full measurement, with the wire of each bus by layer and the places of its
 stations, to ``build/checks/busplan/measured.csv``. The capture repeaters by
 hop above were counted in R10's routed netlist, and its chain slews come from a
 timing session on its extracted wires. The figures that name R07 or R09 were
 not measured again.
 
-The two fixed latencies were shown again on the routed netlists of R12 by the
+The two fixed latencies were shown again on the routed netlists of R14 by the
 netlist testbench (``make checks-latency``):
 
 ::
