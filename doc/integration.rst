@@ -9,13 +9,32 @@ inside its outline. You place it, bring its supply to its M9 straps, drive its
 two clocks and two resets, and connect its pins at its edges. The partition's
 own views are shipped too, for a flow that needs the hierarchy.
 
-Every figure below comes from run R13, the release build of release 1.1
-(commit 746d319): both levels built from a clean checkout, the sign-off
-reports of both levels, the project's own checks and the hand-off of that
-build (the run record R13). Its layouts equal those of R12 byte for byte, so a
+Release 1.2 ships the top after a functional ECO of the lookup table (below),
+which keeps the pins, the outline and the clock tree of release 1.1. The
+figures of pins, clocks, power and scan below come from run R13, the release
+build of release 1.1 (commit 746d319): both levels built from a clean
+checkout, the sign-off reports of both levels, the project's own checks and
+the hand-off of that build (the run record R13). The port timing margins come
+from run R14, the ECO'd top. Its layouts equal those of R12 byte for byte, so a
 figure that names R12 in the other documents is the same in R13. A figure
 marked *estimate* rests on the SRAMs' typical-only timing views or on their
 assumed power, since the kit's SRAM stand-ins have no other data.
+
+Release 1.2
+-----------
+
+Only the results word between the lookup table and the partitions changed.
+An insert whose key is already present returns the stored index of the
+matching entry in ``ctx`` (bits 23:14), where releases 1.0 and 1.1 returned
+the request's index (Amesbury-SEM interface, section Response word). The
+partition of release 1.1 uses only the set-full outcome of an insert, so no
+frame and no register changes. If you verify a later partition revision
+against the results word, take the stored index for that outcome.
+
+Nothing changed at the pins. Sign-off's frozen check of the ECO'd top against
+the routed top of release 1.1 finds no change of ports, pin shapes, pin order,
+outline or clock tree, and moves no cell of the start. The partition's views
+are those of release 1.1.
 
 Hand-off views
 --------------
@@ -383,17 +402,17 @@ drive the inputs at least as strongly and load the outputs no more.
      - Ports
      - Clock
      - Your share, in and out
-     - Margin inside the block (R13, setup / hold)
+     - Margin inside the block (R14, setup / hold)
    * - south streams
      - ``rxN_*``, ``txN_*``
      - ``clk_core``
      - 482 ps
-     - 172.6 / 19.2 ps
+     - 176.4 / 18.9 ps
    * - capture bus
      - ``capture_in_*``, ``capture_out_*``
      - ``clk_core``
      - 663 ps
-     - 164.2 / 13.7 ps
+     - 176.5 / 13.4 ps
    * - APB
      - ``apb_*``
      - ``clk_apb``
@@ -403,7 +422,7 @@ drive the inputs at least as strongly and load the outputs no more.
      - ``scan_in[39:0]``, ``scan_out[39:0]``; bit 40
      - ``clk_core``; ``clk_apb``
      - 482 ps; 4 ns
-     - 157.1 / 16.7 ps (all 41 bits)
+     - 159.5 / 16.4 ps (all 41 bits)
    * - scan shift
      - every port
      - both at 10 ns
@@ -447,11 +466,11 @@ Release 1.0 allowed the stream inputs ``rx_*`` and ``tx_tready`` down to
 -50 ps. In release 1.1 their earliest time is -40 ps (Amesbury-SEM
 specification, section Partition port budgets).
 
-In the flat timing of R13 every window holds in all four placements, with a
-worst use of 88.2% at SS (in ``u_ctx0``) and 80.6% at FF. The stream inputs
-arrive at the earliest 36.5 ps before the partition's mean clock arrival at
-SS, 3.5 ps inside their window. ``rsp_ready`` uses at most 444.7 ps of its
-520 ps.
+In the flat timing of R14 every window holds in all four placements, with a
+worst use of 87.8% at SS (in ``u_ctx0``) and 80.6% at FF. The stream inputs
+arrive at the earliest 32.6 ps before the partition's mean clock arrival at
+SS, 7.4 ps inside their window (36.5 ps and 3.5 ps in R13). In R13
+``rsp_ready`` used at most 444.7 ps of its 520 ps.
 
 What was run
 ------------

@@ -1,6 +1,118 @@
 Amesbury-SEM release notes
 ==========================
 
+Release 1.2
+-----------
+
+Release 1.2 corrects one fault of release 1.1 as a functional ECO on its
+routed top. An insert whose key is already present now returns the stored
+index of the matching entry in the results word's ``ctx`` field (bits 23:14),
+as the interface gives it, where releases 1.0 and 1.1 returned the request's
+own index (Amesbury-SEM specification, section Results and counters). The
+partition uses only the set-full outcome of an insert, so no frame changes.
+
+The fix is one line of the lookup table (``eco/rtl.patch``), applied to a copy
+of the released sources under ``build/eco/src``; ``rtl/`` stays as released.
+The partition and every base layer of the top are those of release 1.1. On
+the routed top, 37 cells replace 44 in the lookup table's result logic, no
+other cell moves, and 150 nets have new or changed wires. ``make
+amesbury_sem-eco`` makes the change from release 1.1's routed database, and
+the sign-off configuration ``signoff/amesbury_sem_eco.toml`` signs off the
+ECO'd top, which is the top that ships. The pins, the outline, the clock tree
+and the port timing are unchanged (integration notes, section Release 1.2).
+
+The testbench gains two runs. ``insert_present`` (part of the ECO's
+``eco/bench.patch``, with the reference model's stored index) checks every
+insert outcome at each partition's response input, and ``peer_write_race``
+kills sign-off's mutant of the server MAC register at the cycle where a write
+and the learning from an OFFER meet.
+
+Commit and run
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+   * - Commit
+     - not yet fixed: the release build from a clean checkout has not been
+       run
+   * - Build
+     - run R14 in the working build: the ECO and a whole sign-off run of the
+       ECO'd top (run record R14)
+   * - Sign-off verdict
+     - ``SIGNOFF PASS amesbury_sem_eco`` in R14, the partition's R12 run
+       under ``levels``
+   * - Layouts
+     - the partition's as in release 1.1; the ECO'd top's DEF has sha256
+       3cedd2c6
+
+Figures
+~~~~~~~
+
+Figures of release 1.2 are from run R14 and those of 1.1 from run R13.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.2 (R14)
+     - Release 1.1 (R13)
+   * - Cells moved, of the released top
+     - 0
+     - 0
+     - none
+   * - Cells added and removed
+     - at most 100
+     - 37 and 44, 81
+     - none
+   * - Nets rerouted, as sign-off counts them
+     - recorded
+     - 194 (37 new, 73 reused, 35 with a load removed, 5 moved by the router,
+       44 removed)
+     - none
+   * - Setup slack at SS: top, flat
+     - at least 0
+     - +91.2, +48 ps
+     - +123.3, +48 ps
+   * - Hold slack at FF: top, flat
+     - at least 0, flat at least +4 ps
+     - +7.6, +5 ps
+     - +9.1, +5 ps
+   * - Global routing overflow of the top
+     - at most 17 tracks, listed
+     - 17 tracks, as in 1.1; the ECO's route added none
+     - 17 tracks
+   * - Power at TT, workload (estimate)
+     - none
+     - 230.1 mW
+     - 230.1 mW
+   * - Cells as placed, whole design
+     - at most 192,000
+     - 189,901
+     - 189,908
+   * - Mutants caught at the top, all and control
+     - 85%, 70%
+     - see run record R14
+     - 93.3%, 90%
+
+Open in release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+- The release build of 1.2 from a clean checkout (``make -j 2 signoff``,
+  ``make release``, ``make handoff``) has not been run, so release 1.2 has
+  no fixed commit yet.
+- The ten changed registers are now the top's worst setup (+91.2 ps) and hold
+  (+7.6 ps) endpoints at sign-off. Sizing the patch's select drivers up did
+  not fit the free sites.
+- Global routing of the top still ends 17 tracks over its derated capacity, as
+  in release 1.1, and stays listed in ``signoff/pending``.
+- Sign-off's mutant check leaves three survivors at the released top that no
+  input sequence within the specification can tell from the design (run record
+  R14 gives the reasons).
+
 Release 1.1
 -----------
 

@@ -10,15 +10,39 @@ the south edge under a top level (`amesbury_sem`) that holds the lookup table,
 one timer wheel per port, the arbitration, the APB registers and a three-stage
 576-bit capture bus for the traffic generator.
 
-![Routed top level](doc/images/amesbury_sem_layout.png)
+![Routed top level after the ECO of release 1.2](doc/images/amesbury_sem_eco_layout.png)
 
-The picture was drawn from the routed top of run R12, which equals that of
-release 1.1, by `make amesbury_sem-layout-picture`: the four partitions on the south edge, the
+The picture was drawn from the ECO'd top of run R14 by
+`make amesbury_sem_eco-layout-picture`: the four partitions on the south edge, the
 lookup SRAMs at the middle, a timer wheel above each partition and the capture
-corridor above the row. `doc/images/` also holds the routed partition and both
-placed levels.
+corridor above the row. At this scale it is the routed top of release 1.1
+(`doc/images/amesbury_sem_layout.png`, run R12), since the ECO changes 81
+cells of the lookup table. `doc/images/` also holds the routed partition and
+both placed levels.
 
 ## Status
+
+**Release 1.2** is in preparation. It corrects the answer of an insert whose
+key is already present, which now returns the stored index of the matching
+entry in the results word's `ctx` field, as a functional ECO on the routed top
+of release 1.1 (`runs/r14_eco.rst`). The patch (`eco/`) is applied by make to
+a copy of the released sources, and `make amesbury_sem-eco` changes 81 cells
+of the routed top, with no other cell moved, the partition and every base
+layer as released. In run R14, on the working build: `SIGNOFF PASS
+amesbury_sem_eco`, the ECO'd netlist proved equal to the patched RTL, and
+every own check passed on the ECO'd layouts. Its release build from a clean
+checkout has not been run, so 1.2 has no fixed commit yet.
+
+| ECO target | Target | Release 1.2 (R14) | Source |
+|---|---|---|---|
+| Cells of the released top moved | 0 | 0 | sign-off `frozen`, `goals` |
+| Cells added and removed | at most 100 | 37 + 44 = 81 | sign-off `frozen`, `goals` |
+| Nets rerouted | recorded, by cause | 194: 37 new, 73 reused as patch inputs, 35 with a load removed, 5 moved by the router, 44 removed | sign-off `frozen`, `rerouted_nets.py` |
+| Detailed-routing violations | 0 | 0 | ECO log |
+| Global routing overflow | at most 17 tracks (1.1) | 17, the ECO's route added none | ECO log |
+| Setup at SS, top and flat | >= 0 | +91.2 ps, +48 ps | sign-off, `checks-flat` |
+| Hold at FF, top and flat | >= 0, flat no worse than +4 ps | +7.6 ps, +5 ps | sign-off, `checks-flat` |
+| Equivalence of the ECO'd netlist to the patched RTL | proved | proved | `make amesbury_sem_eco-equiv` |
 
 **Release 1.1** is commit 746d319, built from a clean checkout and signed off
 in run R13 (`runs/r13_release.rst`): `SIGNOFF PASS ctx_engine` (27 checks) and
@@ -58,8 +82,13 @@ in run R09 (`runs/r09_release.rst`).
 
 The recorded sign-off figures of both levels stand in `runs/signoff.csv`.
 
-To build release 1.1 again, check out commit 746d319 and run
-`make -j 2 signoff`, then `make release`. To build release 1.0 again, check out
+To build release 1.2 from this branch, run `make -j 2 signoff`, then `make
+release` and `make handoff`: it builds the partition, the released top and
+the ECO'd top, signs off the partition and the ECO'd top, runs the own checks
+on the ECO'd layouts and writes the ECO'd top's views. The released top's own
+sign-off stays runnable as `make amesbury_sem-signoff` and
+`make release-amesbury_sem`. To build release 1.1 again, check out commit
+746d319 and run `make -j 2 signoff`, then `make release`. To build release 1.0 again, check out
 commit 9dd8b20 and run `make signoff` without `-j`, since at that commit the
 own checks' sub-makes can meet on the layout stamps under a parallel make.
 `make release` then runs its `--release` bars.
@@ -67,7 +96,8 @@ own checks' sub-makes can meet on the layout stamps under a parallel make.
 ## RTL freeze
 
 The outline was frozen with the first full RTL at commit f9538d0, and joins
-the limits; the RTL has not changed since release 1.0:
+the limits. The RTL in `rtl/` has not changed since release 1.0; release
+1.2's change is a patch under `eco/`:
 
 | Item | Width | Height | Area |
 |---|---|---|---|
@@ -84,18 +114,24 @@ the limits; the RTL has not changed since release 1.0:
   refuse some strided MAC plans, a moved timer entry that had passed more than
   four filled slots fires at its old time, full slots delay deadlines, and
   start storms hold a port's requests.
-- Sign-off's mutant check leaves four older survivors at the top, among them
-  the server MAC's low word write in `peer_regs`, which no test reaches. A test
-  needs a change to the locked testbench.
-- The interface gives an insert of a key that is already present the stored
-  context; the RTL returns the request's. Nothing uses it, and a test needs a
-  change to the locked testbench.
+- Release 1.2's build from a clean checkout (`make -j 2 signoff`, `make
+  release`, `make handoff`) has not been run; the R14 figures come from the
+  working build.
+- The ECO's ten result registers are the top's worst setup (+91.2 ps) and
+  hold (+7.6 ps) endpoints at sign-off, against +123.3 ps and +9.1 ps in
+  release 1.1. Sizing the patch's select drivers up found no free sites.
+- Sign-off's mutant check leaves three survivors at the top (a command word
+  address bit that the top never sets, the APB request synchronizer's reset
+  value, a counter's upper bit) that no input sequence within the
+  specification tells from the design; `runs/r14_eco.rst` gives the reasons.
+  The fourth, the server MAC's write in `peer_regs`, is killed by the run
+  `peer_write_race`.
 - Timing through the SRAMs, power and IR drop are estimates, since the kit's
   SRAM stand-ins have typical-only timing views and no power data.
-- The stream inputs' window minimum of -40 ps keeps 3.5 ps at SS in R13.
+- The stream inputs' window minimum of -40 ps keeps 3.5 ps at SS in R13 and
+  7.4 ps in R14.
 - The sign-off command's lock check has nothing to compare in a clean clone
-  and reports N/A there; the limits files, the testbench and the reference
-  model are those of the lock.
+  and reports N/A there; the limits files and the RTL are those of the lock.
 
 ## Build and test
 
