@@ -90,8 +90,7 @@
       "+test=one_tick",
       "+test=lookup_race",
       "+test=registers,peer_write_race",
-      "+test=reloc_race,reloc_fill,reloc_rate,timer_move,timer_full,timer_expiry_race",
-      "+test=insert_present"
+      "+test=reloc_race,reloc_fill,reloc_rate,timer_move,timer_full,timer_expiry_race"
     ]
   },
   "spec": "doc/specification.rst",

@@ -107,7 +107,7 @@
      seen_kind[port][ctx][kind]++;
      kind_cycle[port][ctx][kind] = tx_start_cycle[port];
  
-@@ -471,6 +485,86 @@
+@@ -471,6 +485,95 @@
      end
    endtask
  
@@ -132,7 +132,11 @@
 +    end
 +  endfunction
 +
++`ifdef SEM_PROBES
 +  // Sample the response into each partition before the edge that transfers it
++  // The probes reach inside the design, which sign-off's bench may not do, so they are built only where
++  // SEM_PROBES is defined (tb/run_bench.sh). The response word is seen nowhere else: the partition uses only
++  // the set-full outcome of an insert.
 +  always @(negedge clk_core) begin
 +    if (reset_acted && !core_in_reset) begin
 +      if (dut.u_ctx0.rsp_valid === 1'b1 && dut.u_ctx0.rsp_ready === 1'b1) check_insert_result(0, dut.u_ctx0.rsp_data);
@@ -141,6 +145,8 @@
 +      if (dut.u_ctx3.rsp_valid === 1'b1 && dut.u_ctx3.rsp_ready === 1'b1) check_insert_result(3, dut.u_ctx3.rsp_data);
 +    end
 +  end
++
++`endif
 +
 +  // Watch the table's ingress for two keys: when a lookup and an insert of each are taken, and when an insert
 +  // first arrives and whether a move ran then
@@ -166,6 +172,7 @@
 +    watch_inserts[index] = 0;
 +  endfunction
 +
++`ifdef SEM_PROBES
 +  always @(negedge clk_core) begin
 +    bit moving;
 +    moving = dut.u_lookup.move_state != MOVE_IDLE;
@@ -191,10 +198,12 @@
 +    end
 +  end
 +
++`endif
++
    // APB master
    // Callers queue their accesses for one process that drives the bus, so the access sequence exists
    // once in the built bench.
-@@ -2457,6 +2551,174 @@
+@@ -2457,6 +2560,177 @@
      for (int ctx = 400; ctx < 424; ctx++) if (models[ctx % 4].contexts[ctx].state != ST_PPP_UP) fail("burst session not up");
    endtask
  
@@ -322,6 +331,9 @@
 +    bit met;
 +    int moves;
 +
++`ifndef SEM_PROBES
++    fail("insert_present checks the partitions' response inputs, which this build has no probes for (SEM_PROBES)");
++`endif
 +    phase("one key per port, then a second client with the key on every port");
 +    checked = present_results_checked;
 +    for (int port = 0; port < 4; port++) begin
@@ -369,7 +381,7 @@
    // Client MACs with the group bit and high bits set
    function automatic logic [47:0] shaped_mac(int ctx);
      return 48'hA5_5A_C3_3C_96_00 | 48'(ctx);
-@@ -3037,6 +3299,10 @@
+@@ -3037,6 +3311,10 @@
      capture_cycles = 0;
      capture_checked = 0;
      capture_latency = -1;
@@ -380,7 +392,7 @@
      for (int i = 0; i < 8; i++) capture_history[i] = '0;
      for (int port = 0; port < 4; port++) begin
        rx_current[port] = null;
-@@ -3083,6 +3349,7 @@
+@@ -3083,6 +3361,7 @@
        dhcp_lease[port] = 6000;
        peers[port] = new(port);
        for (int ctx = 0; ctx < 1024; ctx++) begin
@@ -388,17 +400,19 @@
          nak_request[port][ctx] = 0;
          stray_replies[port][ctx] = 0;
          lcp_ack_first[port][ctx] = (ctx % 2 == 0);
-@@ -3116,6 +3383,9 @@
+@@ -3116,6 +3395,11 @@
        if (late >= 0) fail(models[port].last_error);
      end
      check_counters();
 +    for (int port = 0; port < 4; port++) begin
++`ifdef SEM_PROBES
 +      if (models[port].insert_results.size() != 0) fail($sformatf("port %0d: %0d insert outcomes never arrived", port, models[port].insert_results.size()));
++`endif
 +    end
      if (capture_checked < 100) fail("capture bus checked too rarely");
      phase($sformatf("%0d cycles, %0d capture cycles checked, %0d answers withheld", cycle, capture_checked, answers_dropped));
    endtask
-@@ -3208,6 +3478,11 @@
+@@ -3208,6 +3492,11 @@
          configure(400000, 40, 1);
          test_timer_full();
        end

@@ -1,2 +1,1 @@
-# Bench runs of the ECO, added to the released design description
-+test=insert_present
+# Bench runs of the ECO that sign-off runs, added to the released design description (one a line)

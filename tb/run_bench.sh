@@ -45,7 +45,8 @@ printf '%s\n' "${files[@]}" > build/bench/files.f
 # Build once
 echo "building the testbench"
 start=$(date +%s)
-if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+# Build with the probes of the design's inner buses, which sign-off's build of the bench leaves out
+if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps +define+SEM_PROBES \
      --top-module amesbury_sem_tb -Mdir "$build" -o amesbury_sem_tb "${files[@]}" > "$build/build.log" 2>&1; then
   tail -30 "$build/build.log"
   echo "0 passed, ${#runs[@]} failed"
