@@ -38,7 +38,7 @@ ci-function-amesbury_sem:
 # The ECO's design description, lock and bench on the patched copy of the released sources
 ci-function-amesbury_sem_eco: eco-sources
 	python3 eco/design_json.py --output designs/amesbury_sem_eco.json --check
-	SOURCE_OVERLAY=$(ECO_SRC) tb/run_lookup_table_tb.sh
+	$(MAKE) --no-print-directory checks-eco-bench
 	signoff run signoff/amesbury_sem_eco.toml --only lock,design,bench -j 3 --out build/signoff/ci-function-amesbury_sem_eco
 
 # Partition layout, its equivalence, and the constraints of both levels
@@ -246,6 +246,7 @@ ctx_engine-signoff: $(CTX)/final.def $(CTX)/final.gds $(CTX)/handoff_views.done
 
 TOP := build/amesbury_sem
 ECO := build/amesbury_sem_eco
+ECO_SRC := build/eco/src
 # Partition timing views from its hand-off folder
 TOP_VIEWS = $(CTX_VIEWS)/ctx_engine_slow.lib $(CTX_VIEWS)/ctx_engine_fast.lib
 TOP_RTL := rtl/common/sem_pkg.sv $(filter-out rtl/common/sem_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
@@ -398,7 +399,7 @@ amesbury_sem-signoff: $(TOP)/final.def $(TOP)/final.gds
 # Own checks of what sign-off does not measure, on the routed databases once they exist, else the placed ones
 include $(PROJECT_DIR)/tools/checks.mk
 
-.PHONY: checks checks-scan checks-xcheck checks-latency checks-flat checks-budgets checks-figures checks-cells
+.PHONY: checks checks-scan checks-xcheck checks-latency checks-flat checks-budgets checks-figures checks-cells checks-eco-bench
 
 CHECKS := build/checks
 checks_stage = $(if $(wildcard $(call results,$(1))/6_final.odb),6_final,3_place)
@@ -434,7 +435,7 @@ checks_make = $(MAKE) --no-print-directory $(addprefix -o ,$(LAYOUT_BUILT))
 ROUTED_TOP_SPEF = $(if $(filter 6_final6_final,$(CTX_STAGE)$(TOP_STAGE)),$(CHECKS_TOP_SPEF))
 
 checks: checks-scan checks-xcheck checks-latency checks-flat checks-budgets checks-figures checks-cells checks-timer \
-  checks-hold checks-hold-levels checks-power
+  checks-hold checks-hold-levels checks-power checks-eco-bench
 	@echo "checks: all passed"
 
 # Netlist of a level's database
@@ -475,6 +476,21 @@ checks-latency: $(CTX_NETLIST) $(TOP_NETLIST) $(CELL_MODELS)
 	$(call checks_simulate,$(CELL_MODELS) $(MACRO_MODELS) $(CTX_NETLIST) $(TOP_NETLIST) checks/netlist_sim/top_netlist_tb.sv \
 	  --top top_netlist_tb +test=latency,$(CHECKS)/netlist_sim/latency.log)
 	@grep -q "latency: PASS" $(CHECKS)/netlist_sim/latency.log && echo "checks-latency: PASS"
+
+# The ECO's own tests: both benches pass on the patched copy, and insert_present fails with the released RTL
+# under the patched bench, on the first present-key insert
+ECO_ON_RELEASED := build/eco/bench_on_released
+.PHONY: checks-eco-bench
+checks-eco-bench: $(ECO_SRC)/patched.txt
+	SOURCE_OVERLAY=$(ECO_SRC) tb/run_lookup_table_tb.sh
+	SOURCE_OVERLAY=$(ECO_SRC) tb/run_bench.sh insert_present
+	@rm -rf $(ECO_ON_RELEASED) && mkdir -p $(ECO_ON_RELEASED) && cp -r $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_ON_RELEASED)/
+	@if SOURCE_OVERLAY=$(ECO_ON_RELEASED) tb/run_bench.sh insert_present > $(ECO_ON_RELEASED).log 2>&1; then \
+	  echo "checks-eco-bench: FAIL insert_present passes on the released RTL"; exit 1; fi
+	@if ! grep -q "^FAIL insert_present .*BENCH FAIL: insert_present: port 0: insert of a present key returns ctx" $(ECO_ON_RELEASED).log; then \
+	  tail -3 $(ECO_ON_RELEASED).log; echo "checks-eco-bench: FAIL insert_present fails on the released RTL for another reason"; exit 1; fi
+	@grep -h "^FAIL insert_present" $(ECO_ON_RELEASED).log
+	@echo "checks-eco-bench: PASS, the patched copy passes both benches and the released RTL fails insert_present"
 
 # Timer wheel model: one entry per context, moves that cannot fire twice, deadlines within a tick
 TIMER_MODEL ?= model/sem_model_pkg.sv
@@ -698,7 +714,6 @@ FORCE:
 
 # Release 1.2: the patches under eco/ on a copy of the released sources, synthesized with the top's own
 # settings, then applied as a functional ECO to the routed top of release 1.1
-ECO_SRC := build/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_PATCHED := $(sort $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(ECO_PATCHES)))
 eco_source = $(if $(filter $(1),$(ECO_PATCHED)),$(ECO_SRC)/$(1),$(1))
