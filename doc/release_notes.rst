@@ -95,7 +95,7 @@ Figures of release 1.2 are from run R14 and those of 1.1 from run R13.
      - 189,908
    * - Mutants caught at the top, all and control
      - 85%, 70%
-     - see run record R14
+     - 93.3%, 95%
      - 93.3%, 90%
 
 Open in release 1.2
@@ -109,9 +109,13 @@ Open in release 1.2
   not fit the free sites.
 - Global routing of the top still ends 17 tracks over its derated capacity, as
   in release 1.1, and stays listed in ``signoff/pending``.
-- Sign-off's mutant check leaves three survivors at the released top that no
-  input sequence within the specification can tell from the design (run record
-  R14 gives the reasons).
+- Sign-off's mutant check leaves three survivors at the top that no input
+  sequence within the specification can tell from the design (run record R14
+  gives the reasons).
+- Sign-off's bench does not reach the present-key branch of the patched
+  outcome, since the only check of its answer reads the partitions' response
+  inputs, which sign-off's bench may not do; ``make checks-eco-bench`` runs
+  that test.
 
 Release 1.1
 -----------

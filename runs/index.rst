@@ -254,6 +254,18 @@ file.
      - 121,702 (47%)
      - 37,124 (189,908 with the partitions)
      - 412 (2,236 with the partitions)
+   * - R14
+     - ``amesbury_sem_eco``
+     - 1ff2d13
+     - functional ECO of R13's routed top, whole sign-off (PASS)
+     - +0.091
+     - 0
+     - +0.008 (FF)
+     - 17 tracks (pending; the ECO added none)
+     - 0
+     - 121,702 (47%)
+     - 37,117 (189,901 with the partitions)
+     - 410 (2,234 with the partitions)
 
 Records
 -------
@@ -274,3 +286,4 @@ Records
    r11_partition_hold
    r12_both_levels
    r13_release
+   r14_eco

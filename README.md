@@ -80,7 +80,8 @@ in run R09 (`runs/r09_release.rst`).
 | Coverage, lines and branches | 90% | partition 99.5%, 98.4%; top 98.7%, 98.0% | partition 99.5%, 98.4%; top 98.7%, 98.0% | sign-off `coverage` |
 | Mutants caught | 85%, control 70% | partition 96.7%, 80%; top 93.3%, 90% | partition 96.7%, 80%; top 93.3%, 90% | sign-off `mutants` |
 
-The recorded sign-off figures of both levels stand in `runs/signoff.csv`.
+The recorded sign-off figures of both levels and of the ECO'd top stand in
+`runs/signoff.csv`.
 
 To build release 1.2 from this branch, run `make -j 2 signoff`, then `make
 release` and `make handoff`: it builds the partition, the released top and
@@ -106,6 +107,10 @@ the limits. The RTL in `rtl/` has not changed since release 1.0; release
 
 ## Open
 
+- Sign-off's bench of the ECO'd top does not reach its present-key branch:
+  the answer is seen only at the partitions' response inputs, which sign-off's
+  bench may not read, so `insert_present` runs in `make checks-eco-bench` and
+  CI instead.
 - Global routing of the top ends 17 tracks over its derated capacity, every
   edge with free tracks, against the target of 0 for release 1.1; the
   detailed router routes it without violations. It is listed in
@@ -144,19 +149,29 @@ The test command is
 
     .ci/run
 
-which runs `make ci` on an empty build folder in about 16 minutes: the
+which runs `make ci` on an empty build folder in about 19 minutes: the
 sign-off command's lock, design and bench checks on both levels and its
-coverage and mutant checks at the top, the partition's flow through placement
-with the floorplan check, the equivalence check of the placed partition's
-netlist against its RTL, the partition's routing and views that the top's
-synthesis reads, and the sign-off command's early checks of both levels'
-constraints.
+coverage and mutant checks at the top, the same lock, design and bench checks
+of the ECO's configuration on the patched copy of the sources, the ECO's own
+benches (`make checks-eco-bench`: the lookup table's unit bench and
+`insert_present` on the patched copy, and `insert_present` failing with the
+released RTL), the partition's flow through placement with the floorplan
+check, the equivalence check of the placed partition's netlist against its
+RTL, the partition's routing and views that the top's synthesis reads, and
+the sign-off command's early checks of both levels' constraints. CI leaves out
+the ECO itself, its equivalence check and its sign-off, because they need the
+routed top of release 1.1, about two hours of layout and sign-off; `make
+signoff` runs them.
 
-`make signoff` builds every level from the sources to GDS, runs the sign-off
-command on each and then the project's own checks (`make checks
-checks-busplan`, with the hold tables of both levels and the power split); `make -j 2 signoff` runs the partition's sign-off beside
-the top's layout. `make release` then runs the sign-off command with
-`--release` at both levels, each into a folder of its own. `make handoff` writes the views for integration into
+`make signoff` builds every level from the sources to GDS, the released top
+and from it the ECO'd top (`make amesbury_sem-eco`), proves the ECO'd netlist
+equal to the patched RTL, runs the sign-off command on the partition and on
+the ECO'd top, and then the project's own checks on the ECO'd layouts (`make
+checks checks-busplan`, with the hold tables of both levels and the power
+split; `CHECKS_TOP=amesbury_sem` points them at the released top); `make -j 2
+signoff` runs the partition's sign-off beside the top's layout. `make release`
+then runs the sign-off command with `--release` on the partition and the
+ECO'd top, each into a folder of its own. `make handoff` writes the views for integration into
 `build/handoff/LEVEL/`: for each level the GDS, LEF, Liberty and SPEF at SS, TT
 and FF (each corner written in a session of its own), routed netlist, SDC by
 mode and clock insertion, with the partition's port windows, and fails on a
@@ -164,7 +179,10 @@ view that is missing, empty or malformed. The top's flow, sign-off and own
 checks read the partition's views from `build/handoff/ctx_engine/`. Stages can
 be run alone, such as `make ctx_engine-place` or `make amesbury_sem-route`.
 Results go to `build/`, which can be a link to a folder outside the checkout.
-The testbench alone runs with `tb/run_bench.sh`.
+The testbench alone runs with `tb/run_bench.sh`, which also builds the probes
+of the design's inner buses that sign-off's bench leaves out
+(`SEM_PROBES`); `SOURCE_OVERLAY=build/eco/src` runs it on the patched copy
+(`make eco-sources`).
 
 ## Documents
 
