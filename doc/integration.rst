@@ -502,6 +502,28 @@ What was run
      - pass: 15 views of the partition and 14 of the top, each present, not
        empty and of its kind
 
+The ECO'd top of release 1.2 was run in R14, on the same partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run on the ECO'd top (R14)
+     - Result
+   * - Sign-off of ``amesbury_sem_eco``, with the partition's views and its run
+     - PASS, 30 checks; setup +91.2 ps at SS, hold +7.6 ps at FF; frozen
+       against release 1.1's routed top: no change of ports, pins, pin order,
+       outline or clock tree, no cell moved
+   * - Equivalence of the ECO'd routed netlist to the patched RTL
+     - proved
+   * - Own checks on the ECO'd layouts (flat timing, port windows, scan,
+       four-state check, latency, bus plan, cells, IR drop, power)
+     - pass; flat setup +48 ps at SS, hold +5 ps at FF; worst window use 87.8%
+       at SS, 80.6% at FF
+   * - Hand-off views (``make handoff``)
+     - pass: 15 views of the partition and 14 of the ECO'd top
+
+The release build of 1.2 from a clean checkout has not been run yet.
+
 Timing of paths through the SRAMs is an estimate in every run above, and so
 are power and IR drop. DRC passes with markers only of the classes that the
 kit's stock blocks break as well (via arrays under wide straps, select-layer
