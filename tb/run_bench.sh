@@ -20,25 +20,10 @@ done
 files+=(tb/models/*.sv model/sem_model_pkg.sv tb/sem_peer_pkg.sv tb/amesbury_sem_tb.sv)
 
 # Take each source that the overlay holds from there
-if [ -n "${SOURCE_OVERLAY:-}" ]; then
-  if [ ! -d "$SOURCE_OVERLAY" ]; then
-    echo "source overlay $SOURCE_OVERLAY is not a folder"
-    echo "0 passed, ${#runs[@]} failed"
-    exit 1
-  fi
-  overlaid=0
-  for index in "${!files[@]}"; do
-    if [ -f "$SOURCE_OVERLAY/${files[$index]}" ]; then
-      files[$index]="$SOURCE_OVERLAY/${files[$index]}"
-      echo "reading ${files[$index]}"
-      overlaid=$((overlaid + 1))
-    fi
-  done
-  if [ $overlaid -eq 0 ]; then
-    echo "source overlay $SOURCE_OVERLAY holds none of the sources"
-    echo "0 passed, ${#runs[@]} failed"
-    exit 1
-  fi
+source tb/source_overlay.sh
+if ! overlay_sources; then
+  echo "0 passed, ${#runs[@]} failed"
+  exit 1
 fi
 printf '%s\n' "${files[@]}" > build/bench/files.f
 

@@ -16,23 +16,9 @@ files=(rtl/common/sem_pkg.sv rtl/common/clock_gate.sv rtl/common/sram_2048x39.sv
        model/sem_model_pkg.sv tb/lookup_table_tb.sv)
 
 # Take each source that the overlay holds from there
-if [ -n "${SOURCE_OVERLAY:-}" ]; then
-  if [ ! -d "$SOURCE_OVERLAY" ]; then
-    echo "source overlay $SOURCE_OVERLAY is not a folder"
-    exit 1
-  fi
-  overlaid=0
-  for index in "${!files[@]}"; do
-    if [ -f "$SOURCE_OVERLAY/${files[$index]}" ]; then
-      files[$index]="$SOURCE_OVERLAY/${files[$index]}"
-      echo "reading ${files[$index]}"
-      overlaid=$((overlaid + 1))
-    fi
-  done
-  if [ $overlaid -eq 0 ]; then
-    echo "source overlay $SOURCE_OVERLAY holds none of the sources"
-    exit 1
-  fi
+source tb/source_overlay.sh
+if ! overlay_sources; then
+  exit 1
 fi
 
 echo "building the lookup table testbench"
