@@ -28,7 +28,7 @@ entry in the results word's `ctx` field, as a functional ECO on the routed top
 of release 1.1 (`runs/r14_eco.rst`). The patch (`eco/`) is applied by make to
 a copy of the released sources, and `make amesbury_sem-eco` changes 81 cells
 of the routed top, with no other cell moved, the partition and every base
-layer as released. In run R14, on the working build: `SIGNOFF PASS
+layer as released. In run R14 (commit 1ff2d13, on the working build): `SIGNOFF PASS
 amesbury_sem_eco`, the ECO'd netlist proved equal to the patched RTL, and
 every own check passed on the ECO'd layouts. Its release build from a clean
 checkout has not been run, so 1.2 has no fixed commit yet.
