@@ -602,8 +602,9 @@ Response word
      - ``tag``
      - bits 27:26 zero
    * - 23:14
-     - ``ctx``: the stored index of a hit or present entry, else the request's
-       (releases 1.0 and 1.1 give the request's index for a present entry)
+     - ``ctx``: the stored index of a hit or present entry, zero for a lookup
+       miss, else the request's (releases 1.0 and 1.1 give the request's index
+       for a present entry)
      - bits 25:16 ``ctx`` of a timer event
    * - 13:0
      - zero
