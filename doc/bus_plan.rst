@@ -497,9 +497,18 @@ The figures come from ``make checks-busplan`` on the routed partition of run
 R12 and the ECO'd top of run R14 (release 1.2), which changes only the logic
 of the lookup table's result register. Against the R12 top, the buses timed
 at the top's ports (capture, streams, scan) read 0.3 to 12.3 ps more setup
-slack and up to 4.5 ps less hold slack, and the others differ by under 1 ps;
-the mean clock arrival of the port registers moved by 0.2 ps, and the cause of
-the change at the ports was not traced. The command writes the
+slack and up to 4.5 ps less hold slack, and the others differ by under 1 ps.
+No port path changed: every cell and wire delay on them is equal in both tops.
+The port delays are set against the mean clock arrival by naming the one
+register whose arrival lies closest to the mean as the reference pin, and
+dozens of registers lie within a few femtoseconds of it. The ECO's wires
+changed the coupling of 83 clock nets by at most 0.36 fF, which moved the mean
+by 0.05 ps and picked another reference register (at SS a lookup router's
+buffer in place of a partition's window entry). Each port path then shares a
+different part of the clock tree with the reference, so its common-path
+credit changes: on the capture outputs it rose from 17.7 to 59.8 ps, and on
+``rx1_tready`` at FF it fell from 19.8 to 15.7 ps. The launch side of the
+inputs moved by 3.8 ps. The command writes the
 full measurement, with the wire of each bus by layer and the places of its
 stations, to ``build/checks/busplan/measured.csv``. The capture repeaters by
 hop above were counted in R10's routed netlist, and its chain slews come from a
