@@ -508,7 +508,16 @@ buffer in place of a partition's window entry). Each port path then shares a
 different part of the clock tree with the reference, so its common-path
 credit changes: on the capture outputs it rose from 17.7 to 59.8 ps, and on
 ``rx1_tready`` at FF it fell from 19.8 to 15.7 ps. The launch side of the
-inputs moved by 3.8 ps. The command writes the
+inputs moved by 3.8 ps.
+
+That credit is given only on the outputs, and the chip's receiving registers
+do not share this tree, so it can be optimistic by up to 70 ps at SS and 41
+ps at FF. Timed again without it on the routed tops of R12 and R14 (the
+timer's common-path credit turned off, the bus check's netlists, parasitics
+and constraints), no port is missed. The worst output setup slack at SS is
+138.2 ps (scan outputs, R12) and the worst output hold slack at FF is 2.7 ps
+on the capture outputs (R14; 3.0 ps in R12), with 6.6 ps on the transmit
+outputs. The inputs get no credit and read the same either way. The command writes the
 full measurement, with the wire of each bus by layer and the places of its
 stations, to ``build/checks/busplan/measured.csv``. The capture repeaters by
 hop above were counted in R10's routed netlist, and its chain slews come from a
