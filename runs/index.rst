@@ -266,6 +266,30 @@ file.
      - 121,702 (47%)
      - 37,117 (189,901 with the partitions)
      - 410 (2,234 with the partitions)
+   * - R15
+     - ``ctx_engine``
+     - 22e3666
+     - release 1.2 (PASS, ``--release`` PASS)
+     - +0.042
+     - 0
+     - +0.004 (FF)
+     - 0
+     - 0
+     - 12,409 (51.4%)
+     - 38,196
+     - 456
+   * - R15
+     - ``amesbury_sem_eco``
+     - 22e3666
+     - release 1.2 (PASS, ``--release`` PASS)
+     - +0.091
+     - 0
+     - +0.008 (FF)
+     - 17 tracks (pending; the ECO added none)
+     - 0
+     - 121,702 (47%)
+     - 37,117 (189,901 with the partitions)
+     - 410 (2,234 with the partitions)
 
 Records
 -------
@@ -287,3 +311,4 @@ Records
    r12_both_levels
    r13_release
    r14_eco
+   r15_release
