@@ -15,8 +15,11 @@ figures of pins, clocks, power and scan below come from run R13, the release
 build of release 1.1 (commit 746d319): both levels built from a clean
 checkout, the sign-off reports of both levels, the project's own checks and
 the hand-off of that build (the run record R13). The port timing margins come
-from run R14, the ECO'd top. Its layouts equal those of R12 byte for byte, so a
-figure that names R12 in the other documents is the same in R13. A figure
+from run R14, the ECO'd top. R13's layouts equal those of R12 byte for byte, so
+a figure that names R12 in the other documents is the same in R13. Release 1.2
+itself was built from a clean checkout in run R15 (commit 22e3666), whose
+partition and released top equal R13's and whose ECO'd top equals R14's, so
+these figures stand for it. A figure
 marked *estimate* rests on the SRAMs' typical-only timing views or on their
 assumed power, since the kit's SRAM stand-ins have no other data.
 
@@ -282,8 +285,9 @@ difference against the budget. Each level builds its own ``clk_core`` tree on
 M5 to a clock-pin slew of 60 ps (28.4 ps worst at TT in R13). The
 ``.insertion`` files give the mean arrival that the layout tool measures over
 all ``clk_core`` registers when it writes the views (247.9 ps at SS, 179.6 ps
-at TT and 140.0 ps at FF for the partition, and 574.9 ps, 422.7 ps and
-333.8 ps for the top, in R13). They are taken midway between the earliest and
+at TT and 140.0 ps at FF for the partition, and 575.0 ps, 422.8 ps and
+333.9 ps for the ECO'd top of release 1.2, in R15, each 0.1 ps later than
+release 1.1's in R13). They are taken midway between the earliest and
 latest arrival of each register and over every ``clk_core`` register, so they
 differ from the sign-off means above. The sign-off figure above is the one to plan the chip's clock with.
 
@@ -435,8 +439,16 @@ drive the inputs at least as strongly and load the outputs no more.
      - bounded to 1.205 ns inside the block
 
 The margins are the worst slack on each interface's paths in the flat timing of
-both levels at SS and FF with extracted parasitics, in run R13 (Amesbury-SEM
-bus plan, section Buses). In the top's own sign-off the worst setup slack of an
+both levels at SS and FF with extracted parasitics, in run R14 (Amesbury-SEM
+bus plan, section Buses). Each port delay counts from the register whose clock
+arrival lies closest to the mean, and the margins of the outputs include the
+timer's common-path credit between that register's clock path and the port
+register's, up to 60 ps at SS and 41 ps at FF. Your receiving registers do
+not share that path. Without the credit the output margins in R14 are 150.4 /
+2.7 ps on ``capture_out``, 271.2 / 6.6 ps on the transmit streams, 355.7 /
+16.6 ps on ``rxN_tready`` and 141.8 / 16.4 ps on the scan outputs. The
+capture outputs then keep only 2.7 ps of hold at FF inside the block, so time
+their hold at the chip with your own clock tree. The inputs get no credit. In the top's own sign-off the worst setup slack of an
 input port path is 177.4 ps at SS (``scan_in[3]``, at speed) and 189.5 ps on
 ``capture_in_data``, and that of an output 221.2 ps (``scan_out[33]``, at
 speed) and 229.5 ps on ``capture_out_data``.
@@ -502,15 +514,20 @@ What was run
      - pass: 15 views of the partition and 14 of the top, each present, not
        empty and of its kind
 
-The ECO'd top of release 1.2 was run in R14, on the same partition:
+The ECO'd top of release 1.2 was first run in R14, on the same partition,
+and then built again with the partition from a clean checkout in R15, the
+release build, with the same layouts and figures:
 
 .. list-table::
    :header-rows: 1
 
-   * - Run on the ECO'd top (R14)
+   * - Run on the ECO'd top (R15)
      - Result
+   * - Sign-off of ``ctx_engine``
+     - PASS, 27 checks, in the whole run and with ``--release``
    * - Sign-off of ``amesbury_sem_eco``, with the partition's views and its run
-     - PASS, 30 checks; setup +91.2 ps at SS, hold +7.6 ps at FF; frozen
+     - PASS, 30 checks, in the whole run and with ``--release``; setup
+       +91.2 ps at SS, hold +7.6 ps at FF; frozen
        against release 1.1's routed top: no change of ports, pins, pin order,
        outline or clock tree, no cell moved
    * - Equivalence of the ECO'd routed netlist to the patched RTL
@@ -522,13 +539,12 @@ The ECO'd top of release 1.2 was run in R14, on the same partition:
    * - Hand-off views (``make handoff``)
      - pass: 15 views of the partition and 14 of the ECO'd top
 
-The release build of 1.2 from a clean checkout has not been run yet.
-
 Timing of paths through the SRAMs is an estimate in every run above, and so
 are power and IR drop. DRC passes with markers only of the classes that the
 kit's stock blocks break as well (via arrays under wide straps, select-layer
 width, M4 and M5 spacing), 363,450 at the top and 22,816 in the partition in
-R13. The sign-off deck ran on a sample of each die's windows (541 of 2,701 at
+R13, and 365,577 on the ECO'd top in R15, whose sample covers every cell that
+the ECO added. The sign-off deck ran on a sample of each die's windows (541 of 2,701 at
 the top, 51 of 255 in the partition), so your DRC run of the chip will show
 these classes in larger numbers.
 

@@ -36,29 +36,31 @@ Commit and run
    * - Item
      - Release 1.2
    * - Commit
-     - not yet fixed: the release build from a clean checkout has not been
-       run
+     - 22e3666; later commits change only the documents and the run records
    * - Build
-     - run R14 in the working build: the ECO and a whole sign-off run of the
-       ECO'd top (run record R14)
-   * - Sign-off verdict
-     - ``SIGNOFF PASS amesbury_sem_eco`` in R14, the partition's R12 run
-       under ``levels``
+     - run R15, from a clean checkout with an empty build folder: ``make -j 2
+       signoff``, ``make release`` and ``make handoff`` (run record R15); the
+       ECO itself is recorded in run R14
+   * - Sign-off verdicts
+     - ``SIGNOFF PASS ctx_engine`` and ``SIGNOFF PASS amesbury_sem_eco``, each
+       in its whole run and with ``--release``
    * - Layouts
-     - the partition's as in release 1.1; the ECO'd top's DEF has sha256
-       3cedd2c6
+     - the partition's and the released top's DEFs equal release 1.1's
+       (sha256 6a37d7f2 and 5f81d68a); the ECO'd top's DEF has sha256
+       3cedd2c6, as in R14
 
 Figures
 ~~~~~~~
 
-Figures of release 1.2 are from run R14 and those of 1.1 from run R13.
+Figures of release 1.2 are from run R15 (the ECO's own from R14, on the same
+layout) and those of 1.1 from run R13.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Target
-     - Release 1.2 (R14)
+     - Release 1.2 (R15)
      - Release 1.1 (R13)
    * - Cells moved, of the released top
      - 0
@@ -101,9 +103,6 @@ Figures of release 1.2 are from run R14 and those of 1.1 from run R13.
 Open in release 1.2
 ~~~~~~~~~~~~~~~~~~~
 
-- The release build of 1.2 from a clean checkout (``make -j 2 signoff``,
-  ``make release``, ``make handoff``) has not been run, so release 1.2 has
-  no fixed commit yet.
 - The ten changed registers are now the top's worst setup (+91.2 ps) and hold
   (+7.6 ps) endpoints at sign-off. Sizing the patch's select drivers up did
   not fit the free sites.
@@ -116,6 +115,11 @@ Open in release 1.2
   outcome, since the only check of its answer reads the partitions' response
   inputs, which sign-off's bench may not do; ``make checks-eco-bench`` runs
   that test.
+- The output ports' margins include the timer's common-path credit with the
+  register that stands for the mean clock arrival. Without it the capture
+  outputs keep 2.7 ps of hold at FF inside the block (Amesbury-SEM
+  integration notes, section Port timing). This holds for releases 1.0 and
+  1.1 as well.
 
 Release 1.1
 -----------

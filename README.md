@@ -22,18 +22,23 @@ both placed levels.
 
 ## Status
 
-**Release 1.2** is in preparation. It corrects the answer of an insert whose
-key is already present, which now returns the stored index of the matching
-entry in the results word's `ctx` field, as a functional ECO on the routed top
-of release 1.1 (`runs/r14_eco.rst`). The patch (`eco/`) is applied by make to
-a copy of the released sources, and `make amesbury_sem-eco` changes 81 cells
-of the routed top, with no other cell moved, the partition and every base
-layer as released. In run R14 (commit 1ff2d13, on the working build): `SIGNOFF PASS
-amesbury_sem_eco`, the ECO'd netlist proved equal to the patched RTL, and
-every own check passed on the ECO'd layouts. Its release build from a clean
-checkout has not been run, so 1.2 has no fixed commit yet.
+**Release 1.2** is commit 22e3666, built from a clean checkout and signed off
+in run R15 (`runs/r15_release.rst`): `SIGNOFF PASS ctx_engine` (27 checks) and
+`SIGNOFF PASS amesbury_sem_eco` (30 checks, the partition's run under
+`levels`), each in its whole run and with `--release`, the ECO'd netlist
+proved equal to the patched RTL, and every own check passed on the ECO'd
+layouts. It corrects the answer of an insert whose key is already present,
+which now returns the stored index of the matching entry in the results
+word's `ctx` field, as a functional ECO on the routed top of release 1.1
+(`runs/r14_eco.rst`). The patch (`eco/`) is applied by make to a copy of the
+released sources, and `make amesbury_sem-eco` changes 81 cells of the routed
+top, with no other cell moved, the partition and every base layer as
+released. The partition's and the released top's DEFs equal those of
+release 1.1 (R13) byte for byte, and the ECO'd top's equals R14's, so the
+figures below are R14's, taken again in R15. Later commits change only the
+documents and the run records.
 
-| ECO target | Target | Release 1.2 (R14) | Source |
+| ECO target | Target | Release 1.2 (R15, 22e3666) | Source |
 |---|---|---|---|
 | Cells of the released top moved | 0 | 0 | sign-off `frozen`, `goals` |
 | Cells added and removed | at most 100 | 37 + 44 = 81 | sign-off `frozen`, `goals` |
@@ -56,35 +61,35 @@ commits change only the documents and the run records.
 **Release 1.0** is commit 9dd8b20, built from a clean checkout and signed off
 in run R09 (`runs/r09_release.rst`).
 
-| Target | Limit | Release 1.0 (R09, 9dd8b20) | Release 1.1 (R13, 746d319) | Source |
-|---|---|---|---|---|
-| Setup at SS, 5% OCV, 36 ps uncertainty | >= 0 | partition +41.1 ps, top +135.4 ps, flat +39 ps | partition +42.1 ps, top +123.3 ps, flat +48 ps | sign-off, `checks-flat` |
-| Hold at FF (and SS) | >= 0 | partition +12.0 ps, top +9.7 ps, flat +4 ps | partition +4.3 ps, top +9.1 ps, flat +5 ps | sign-off, `checks-flat` |
-| Hold buffers, whole design | at most 5,000 (release 1.1) | 26,708 | 2,236 | `checks-hold`, `checks-cells` |
-| Cells as placed, whole design | at most 192,000 (release 1.1); about 129,000 planned | 213,592 | 189,908 | `checks-cells` |
-| Global routing overflow | 0 (release 1.1) | 1,178 tracks | 17 tracks, open, listed in `signoff/pending` | flow log |
-| Power at TT on the workload | below 230.7 mW (release 1.1) | 230.7 mW | 230.1 mW (estimate); 230.6 mW by `checks-power`, split in the R13 record | sign-off `power`, `checks-power` |
-| Frames per port, sustained, all four ports | at most 5.0 cycles | 4.00; 5.00 while lookup entries move | the same (RTL unchanged) | bench `workload`, `reloc_rate` |
-| Capture bus latency | exactly 3 cycles | 3 | 3 (routed netlist) | bench, `checks-latency` |
-| Lookup round trip, farthest partition | at most 11 cycles | 7 | 7 (routed netlist) | `checks-latency` |
-| Outline of the top | 259,200 to 259,350 um2 | 259,278 um2 | 259,278 um2 | sign-off goal |
-| Partition utilization | 53% | 53.3% | 51.4% | `checks-figures` |
-| Channels and south strip | at most 12 um | 10.04 um, 8.10 um | 10.04 um, 8.10 um | `checks-figures` |
-| SLVT share of cells | at most 32% | partition 1.3%, top 1.0% | partition 0.7%, top 1.0% | `checks-figures` |
-| Partition cells (synthesis) | planned 28,000, ceiling 56,000 | 34,744 | 34,744 | sign-off `size` |
-| Top own cells (synthesis) | planned 17,000, ceiling 34,000 | 23,877 | 24,096 | sign-off `size` |
-| Static IR drop per rail | partition 0.8%, top 1.7%, 2.5% in all | 0.42%; 1.03% VDD, 1.16% VSS | 0.42% VDD, 0.41% VSS; 1.14% VDD, 1.16% VSS; 1.56% VDD and 1.57% VSS in all (estimates) | sign-off, `checks-figures` |
-| Partition port budgets in all four placements | met | worst use 87.2% SS, 78.9% FF | worst use 88.2% SS, 80.6% FF | `checks-budgets` |
-| Bus plan against the routed design | matches | 30 buses match | 30 buses match | `checks-busplan` |
-| Scan shift and four-state check | every chain; no unknown control output | 8 and 41 chains | 8 and 41 chains | `checks-scan`, `checks-xcheck` |
-| Coverage, lines and branches | 90% | partition 99.5%, 98.4%; top 98.7%, 98.0% | partition 99.5%, 98.4%; top 98.7%, 98.0% | sign-off `coverage` |
-| Mutants caught | 85%, control 70% | partition 96.7%, 80%; top 93.3%, 90% | partition 96.7%, 80%; top 93.3%, 90% | sign-off `mutants` |
+| Target | Limit | Release 1.0 (R09, 9dd8b20) | Release 1.1 (R13, 746d319) | Release 1.2 (R15, 22e3666) | Source |
+|---|---|---|---|---|---|
+| Setup at SS, 5% OCV, 36 ps uncertainty | >= 0 | partition +41.1 ps, top +135.4 ps, flat +39 ps | partition +42.1 ps, top +123.3 ps, flat +48 ps | partition +42.1 ps, top +91.2 ps, flat +48 ps | sign-off, `checks-flat` |
+| Hold at FF (and SS) | >= 0 | partition +12.0 ps, top +9.7 ps, flat +4 ps | partition +4.3 ps, top +9.1 ps, flat +5 ps | partition +4.3 ps, top +7.6 ps, flat +5 ps | sign-off, `checks-flat` |
+| Hold buffers, whole design | at most 5,000 (release 1.1) | 26,708 | 2,236 | 2,234 | `checks-hold`, `checks-cells` |
+| Cells as placed, whole design | at most 192,000 (release 1.1); about 129,000 planned | 213,592 | 189,908 | 189,901 | `checks-cells` |
+| Global routing overflow | 0 (release 1.1) | 1,178 tracks | 17 tracks, open, listed in `signoff/pending` | 17 tracks, the ECO's route added none; open, listed | flow log |
+| Power at TT on the workload | below 230.7 mW (release 1.1) | 230.7 mW | 230.1 mW (estimate); 230.6 mW by `checks-power`, split in the R13 record | 230.1 mW (estimate); 230.6 mW by `checks-power` | sign-off `power`, `checks-power` |
+| Frames per port, sustained, all four ports | at most 5.0 cycles | 4.00; 5.00 while lookup entries move | the same (RTL unchanged) | the same (the fix changes only the results word's `ctx`) | bench `workload`, `reloc_rate` |
+| Capture bus latency | exactly 3 cycles | 3 | 3 (routed netlist) | 3 (routed netlist) | bench, `checks-latency` |
+| Lookup round trip, farthest partition | at most 11 cycles | 7 | 7 (routed netlist) | 7 (routed netlist) | `checks-latency` |
+| Outline of the top | 259,200 to 259,350 um2 | 259,278 um2 | 259,278 um2 | 259,278 um2 | sign-off goal |
+| Partition utilization | 53% | 53.3% | 51.4% | 51.4% | `checks-figures` |
+| Channels and south strip | at most 12 um | 10.04 um, 8.10 um | 10.04 um, 8.10 um | 10.04 um, 8.10 um | `checks-figures` |
+| SLVT share of cells | at most 32% | partition 1.3%, top 1.0% | partition 0.7%, top 1.0% | partition 0.7%, top 1.0% | `checks-figures` |
+| Partition cells (synthesis) | planned 28,000, ceiling 56,000 | 34,744 | 34,744 | 34,744 | sign-off `size` |
+| Top own cells (synthesis) | planned 17,000, ceiling 34,000 | 23,877 | 24,096 | 23,828 (patched synthesis) | sign-off `size` |
+| Static IR drop per rail | partition 0.8%, top 1.7%, 2.5% in all | 0.42%; 1.03% VDD, 1.16% VSS | 0.42% VDD, 0.41% VSS; 1.14% VDD, 1.16% VSS; 1.56% VDD and 1.57% VSS in all (estimates) | as in 1.1 | sign-off, `checks-figures` |
+| Partition port budgets in all four placements | met | worst use 87.2% SS, 78.9% FF | worst use 88.2% SS, 80.6% FF | worst use 87.8% SS, 80.6% FF | `checks-budgets` |
+| Bus plan against the routed design | matches | 30 buses match | 30 buses match | 30 buses match | `checks-busplan` |
+| Scan shift and four-state check | every chain; no unknown control output | 8 and 41 chains | 8 and 41 chains | 8 and 41 chains | `checks-scan`, `checks-xcheck` |
+| Coverage, lines and branches | 90% | partition 99.5%, 98.4%; top 98.7%, 98.0% | partition 99.5%, 98.4%; top 98.7%, 98.0% | partition 99.5%, 98.4%; top 98.6%, 98.0% | sign-off `coverage` |
+| Mutants caught | 85%, control 70% | partition 96.7%, 80%; top 93.3%, 90% | partition 96.7%, 80%; top 93.3%, 90% | partition 96.7%, 80%; top 93.3%, 95% | sign-off `mutants` |
 
 The recorded sign-off figures of both levels and of the ECO'd top stand in
 `runs/signoff.csv`.
 
-To build release 1.2 from this branch, run `make -j 2 signoff`, then `make
-release` and `make handoff`: it builds the partition, the released top and
+To build release 1.2 again, check out commit 22e3666 (or this branch) and
+run `make -j 2 signoff`, then `make release` and `make handoff`: it builds the partition, the released top and
 the ECO'd top, signs off the partition and the ECO'd top, runs the own checks
 on the ECO'd layouts and writes the ECO'd top's views. The released top's own
 sign-off stays runnable as `make amesbury_sem-signoff` and
@@ -119,9 +124,11 @@ the limits. The RTL in `rtl/` has not changed since release 1.0; release
   refuse some strided MAC plans, a moved timer entry that had passed more than
   four filled slots fires at its old time, full slots delay deadlines, and
   start storms hold a port's requests.
-- Release 1.2's build from a clean checkout (`make -j 2 signoff`, `make
-  release`, `make handoff`) has not been run; the R14 figures come from the
-  working build.
+- The output ports' margins include the timer's common-path credit between
+  the port register and the register that stands for the mean clock arrival,
+  which a chip's receiving registers do not share. Without it no port misses,
+  but the capture outputs keep only 2.7 ps of hold at FF (`doc/bus_plan.rst`,
+  section Run; the integration notes give every interface).
 - The ECO's ten result registers are the top's worst setup (+91.2 ps) and
   hold (+7.6 ps) endpoints at sign-off, against +123.3 ps and +9.1 ps in
   release 1.1. Sizing the patch's select drivers up found no free sites.
