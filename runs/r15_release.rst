@@ -211,8 +211,10 @@ Test command
 
 ``.ci/run`` on a clean clone of 56d1d30, with an empty ``HOME`` and
 ``CI=true``, ended with exit 0 in 1,092 s (``ci: all checks passed``), beside
-this build's partition sign-off. Between 22e3666 and 56d1d30 only the
-interface and the bus plan changed, both documents.
+this build's partition sign-off, and on a clean clone of 7e15cd2, which adds
+this record and the documents' release figures, in 1,076 s with the same
+result. Between 22e3666 and 7e15cd2 only documents and run records
+changed.
 
 Open
 ----
