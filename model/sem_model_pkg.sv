@@ -216,10 +216,18 @@ package sem_model_pkg;
     endfunction
 
     // Insert into the lowest free way, else relocate
-    function logic [3:0] insert(logic [1:0] port, logic [1:0] key_type, logic [47:0] mac, logic [9:0] ctx);
+    // The result carries the stored index of a present key, else the request's.
+    function logic [3:0] insert(logic [1:0] port, logic [1:0] key_type, logic [47:0] mac, logic [9:0] ctx,
+                                output logic [9:0] result_ctx);
       logic [3:0][10:0] place;
       lookup_entry_t entry;
-      if (find_way(port, key_type, mac) >= 0) return RSP_INSERT_PRESENT;
+      int found;
+      result_ctx = ctx;
+      found = find_way(port, key_type, mac);
+      if (found >= 0) begin
+        result_ctx = way_entry[found][set_of(found, port, key_type, mac)].ctx;
+        return RSP_INSERT_PRESENT;
+      end
       entry = '{valid: 1'b1, key_type: key_type, port: port, ctx: ctx, signature: key_signature(port, key_type, mac)};
       for (int way = 0; way < 4; way++) begin
         place[way] = set_of(way, port, key_type, mac);
@@ -431,6 +439,12 @@ package sem_model_pkg;
     longint due;
   } deadline_mark_t;
 
+  // Outcome of an insert as the response word gives it
+  typedef struct {
+    logic [3:0] kind;
+    logic [9:0] ctx;
+  } insert_result_t;
+
   // Client contexts of one port
   class port_model;
     int port;
@@ -463,6 +477,7 @@ package sem_model_pkg;
 
     int counters[COUNTERS];
     int inserts_sent;
+    insert_result_t insert_results[$];
     int deletes_sent;
     int early_timeouts;
     int late_timeouts;
@@ -500,6 +515,7 @@ package sem_model_pkg;
       latency_cycles = 400;
       for (int i = 0; i < COUNTERS; i++) counters[i] = 0;
       inserts_sent = 0;
+      insert_results.delete();
       deletes_sent = 0;
       early_timeouts = 0;
       late_timeouts = 0;
@@ -754,6 +770,7 @@ package sem_model_pkg;
     // Apply a client command
     function void command(logic [1:0] action, int ctx, logic [47:0] mac, longint now_cycle);
       logic [3:0] outcome;
+      logic [9:0] outcome_ctx;
       logic [4:0] state;
       state = contexts[ctx].state;
       if (action == CLIENT_START_PPPOE || action == CLIENT_START_DHCP) begin
@@ -764,8 +781,10 @@ package sem_model_pkg;
         contexts[ctx].address = '0;
         contexts[ctx].xact = contexts[ctx].xact + 7'd1;
         contexts[ctx].retries = '0;
-        outcome = table_model.insert(port[1:0], (action == CLIENT_START_PPPOE) ? KEY_PPPOE : KEY_DHCP, mac, ctx[9:0]);
+        outcome = table_model.insert(port[1:0], (action == CLIENT_START_PPPOE) ? KEY_PPPOE : KEY_DHCP, mac, ctx[9:0],
+                                     outcome_ctx);
         inserts_sent++;
+        insert_results.push_back('{outcome, outcome_ctx});
         send_kind(ctx, (action == CLIENT_START_PPPOE) ? TX_PADI : TX_DHCP_DISCOVER);
         arm(ctx, retry_ticks, now_cycle);
         if (outcome == RSP_INSERT_FULL) begin

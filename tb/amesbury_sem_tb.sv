@@ -184,6 +184,10 @@ module amesbury_sem_tb;
   int capture_checked;
   longint watchdog_cycles;
   int next_ctx [4];
+  bit shares_key [4][1024];
+  int insert_results_checked;
+  int present_results_checked;
+  int moves_started;
 
   // Report a failure and stop
   function automatic void fail(string message);
@@ -311,6 +315,15 @@ module amesbury_sem_tb;
     endcase
   endfunction
 
+  // Find the context that expects a frame among those started with one key, which send from the same MAC
+  function automatic int sharer_of(int port, int ctx, frame_item frame);
+    for (int other = 0; other < 1024; other++) begin
+      if (shares_key[port][other] && models[port].contexts[other].mac == models[port].contexts[ctx].mac
+          && models[port].expected[other].size() > 0 && models[port].expected[other][0].compare(frame) < 0) return other;
+    end
+    return ctx;
+  endfunction
+
   // Check a transmitted frame and answer it
   function automatic void handle_tx(int port, frame_item frame);
     logic [3:0] kind;
@@ -326,6 +339,7 @@ module amesbury_sem_tb;
       return;
     end
     ctx = ctx_of_key[port][{key_type, source}];
+    if (shares_key[port][ctx]) ctx = sharer_of(port, ctx, frame);
     seen_kind[port][ctx][kind]++;
     kind_cycle[port][ctx][kind] = tx_start_cycle[port];
 
@@ -470,6 +484,95 @@ module amesbury_sem_tb;
       if (cycle > watchdog_cycles) fail($sformatf("watchdog: run exceeded %0d cycles", watchdog_cycles));
     end
   endtask
+
+  // Check each insert outcome that reaches a partition against the model, in the order of the port's inserts
+  function automatic void check_insert_result(int port, logic [31:0] word);
+    insert_result_t wanted;
+    if (!(word[31:28] inside {RSP_INSERT_DONE, RSP_INSERT_PRESENT, RSP_INSERT_FULL})) return;
+    if (models[port].insert_results.size() == 0) begin
+      fail($sformatf("port %0d: insert outcome %0d with ctx %0d, and no insert outstanding", port, word[31:28], word[23:14]));
+      return;
+    end
+    wanted = models[port].insert_results.pop_front();
+    insert_results_checked++;
+    if (wanted.kind == RSP_INSERT_PRESENT) present_results_checked++;
+    if (word[31:28] != wanted.kind) begin
+      fail($sformatf("port %0d: insert outcome %0d with ctx %0d, model %0d with ctx %0d", port, word[31:28], word[23:14],
+                     wanted.kind, wanted.ctx));
+    end else if (word[23:14] != wanted.ctx && wanted.kind == RSP_INSERT_PRESENT) begin
+      fail($sformatf("port %0d: insert of a present key returns ctx %0d, stored index %0d", port, word[23:14], wanted.ctx));
+    end else if (word[23:14] != wanted.ctx) begin
+      fail($sformatf("port %0d: insert outcome %0d returns ctx %0d, request's %0d", port, word[31:28], word[23:14], wanted.ctx));
+    end
+  endfunction
+
+`ifdef SEM_PROBES
+  // Sample the response into each partition before the edge that transfers it
+  // The probes reach inside the design, which sign-off's bench may not do, so they are built only where
+  // SEM_PROBES is defined (tb/run_bench.sh). The response word is seen nowhere else: the partition uses only
+  // the set-full outcome of an insert.
+  always @(negedge clk_core) begin
+    if (reset_acted && !core_in_reset) begin
+      if (dut.u_ctx0.rsp_valid === 1'b1 && dut.u_ctx0.rsp_ready === 1'b1) check_insert_result(0, dut.u_ctx0.rsp_data);
+      if (dut.u_ctx1.rsp_valid === 1'b1 && dut.u_ctx1.rsp_ready === 1'b1) check_insert_result(1, dut.u_ctx1.rsp_data);
+      if (dut.u_ctx2.rsp_valid === 1'b1 && dut.u_ctx2.rsp_ready === 1'b1) check_insert_result(2, dut.u_ctx2.rsp_data);
+      if (dut.u_ctx3.rsp_valid === 1'b1 && dut.u_ctx3.rsp_ready === 1'b1) check_insert_result(3, dut.u_ctx3.rsp_data);
+    end
+  end
+
+`endif
+
+  // Watch the table's ingress for two keys: when a lookup and an insert of each are taken, and when an insert
+  // first arrives and whether a move ran then
+  bit watch_on [2];
+  logic [1:0] watch_port [2];
+  logic [23:0] watch_signature [2];
+  logic [10:0] watch_set [2];
+  longint watch_lookup_cycle [2];
+  longint watch_insert_cycle [2];
+  longint watch_arrival_cycle [2];
+  bit watch_arrived_in_move [2];
+  int watch_inserts [2];
+
+  function automatic void watch(int index, int port, logic [47:0] mac);
+    watch_on[index] = 1;
+    watch_port[index] = port[1:0];
+    watch_signature[index] = key_signature(port[1:0], KEY_PPPOE, mac);
+    watch_set[index] = table_model.set_of(0, port[1:0], KEY_PPPOE, mac);
+    watch_lookup_cycle[index] = -1;
+    watch_insert_cycle[index] = -1;
+    watch_arrival_cycle[index] = -1;
+    watch_arrived_in_move[index] = 0;
+    watch_inserts[index] = 0;
+  endfunction
+
+`ifdef SEM_PROBES
+  always @(negedge clk_core) begin
+    bit moving;
+    moving = dut.u_lookup.move_state != MOVE_IDLE;
+    if (reset_acted && !core_in_reset && dut.u_lookup.start_move === 1'b1) moves_started++;
+    for (int index = 0; index < 2; index++) begin
+      if (watch_on[index] && dut.ingress_valid === 1'b1 && dut.ingress_port == watch_port[index]
+          && dut.ingress_key_type == KEY_PPPOE && dut.ingress_signature == watch_signature[index]
+          && dut.ingress_sets[0] == watch_set[index]) begin
+        if (dut.ingress_op == REQ_INSERT[1:0]) begin
+          if (watch_arrival_cycle[index] < 0) begin
+            watch_arrival_cycle[index] = cycle;
+            watch_arrived_in_move[index] = moving;
+          end
+        end
+        if (dut.ingress_take === 1'b1) begin
+          if (dut.ingress_op == REQ_LOOKUP[1:0]) watch_lookup_cycle[index] = cycle;
+          if (dut.ingress_op == REQ_INSERT[1:0]) begin
+            watch_insert_cycle[index] = cycle;
+            watch_inserts[index]++;
+          end
+        end
+      end
+    end
+  end
+
+`endif
 
   // APB master
   // Callers queue their accesses for one process that drives the bus, so the access sequence exists
@@ -2457,6 +2560,177 @@ module amesbury_sem_tb;
     for (int ctx = 400; ctx < 424; ctx++) if (models[ctx % 4].contexts[ctx].state != ST_PPP_UP) fail("burst session not up");
   endtask
 
+  // Start a silent client with the key of a running one, which shares its frames' source MAC
+  task automatic start_sharer(int port, logic [47:0] mac, output int ctx, input bit write_mac = 1);
+    ctx = take_ctx(port);
+    shares_key[port][ctx_of_key[port][{KEY_PPPOE, mac}]] = 1;
+    shares_key[port][ctx] = 1;
+    drop_answer[port][ctx][TX_PADI] = 1000;
+    if (write_mac) start_client(port, ctx, mac, CLIENT_START_PPPOE);
+    else client_command(port, ctx, mac, CLIENT_START_PPPOE);
+  endtask
+
+  // Start a present key so that its insert reaches the table in the cycle after a frame's lookup of the key
+  // Each try moves the frame by the distance it missed, as the command lands within a cycle of the same
+  // point after an APB clock edge.
+  task automatic insert_after_lookup(int port, logic [47:0] mac);
+    int owner;
+    int ctx;
+    int lead;
+    int offset;
+    int waited;
+    rx_item item;
+    owner = ctx_of_key[port][{KEY_PPPOE, mac}];
+    lead = 60;
+    for (int attempt = 0; attempt < 12; attempt++) begin
+      write_client_mac(port, mac);
+      watch(0, port, mac);
+      item = peers[port].echo_request(mac, session_of(port, owner));
+      @(negedge clk_apb);
+      fork
+        begin
+          repeat (6) @(negedge clk_apb);
+          start_sharer(port, mac, ctx, 0);
+        end
+        begin
+          wait_cycles(lead);
+          send_rx(port, item);
+        end
+      join
+      waited = 0;
+      while ((watch_inserts[0] == 0 || watch_lookup_cycle[0] < 0) && waited < 4000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      wait_quiet(20000, "insert after a lookup", 32);
+      if (watch_inserts[0] != 1 || watch_lookup_cycle[0] < 0) begin
+        fail($sformatf("port %0d: the table took %0d inserts and a lookup at %0d", port, watch_inserts[0], watch_lookup_cycle[0]));
+        return;
+      end
+      offset = int'(watch_insert_cycle[0] - watch_lookup_cycle[0]);
+      phase($sformatf("port %0d: frame %0d cycles after the APB edge, insert %0d cycles after the lookup", port, lead, offset));
+      if (offset == 1) return;
+      lead += offset - 1;
+      if (lead < 0) lead = 0;
+    end
+    fail($sformatf("port %0d: no insert of a present key reached the table in the cycle after its lookup", port));
+  endtask
+
+  // Hold a present key's start in its partition behind a held transmit stream, and let it go so that its insert
+  // arrives while another port's insert moves an entry
+  // Starts of the key go in until one stays in the partition: its frame finds no room, so it waits there.
+  task automatic insert_during_move(inout move_set_t set, input int port, input logic [47:0] mac, input int release_delay,
+                                    output int arrival, output bit met);
+    logic [47:0] key;
+    int key_ctx;
+    int ctx;
+    bit held;
+    int once;
+    if (!table_model.way_entry[0][set.place[0]].valid) one_move_occupant(set, 0);
+    wait_quiet(20000, "occupant", 32);
+    tx_hold[port] = 1;
+    held = 0;
+    for (int start = 0; start < 12 && !held; start++) begin
+      watch(0, port, mac);
+      start_sharer(port, mac, ctx);
+      wait_cycles(100);
+      held = watch_inserts[0] == 0;
+    end
+    met = 0;
+    arrival = 0;
+    if (!held) begin
+      fail($sformatf("port %0d: no start waited in the partition behind the held stream", port));
+      tx_hold[port] = 0;
+      return;
+    end
+    watch(0, port, mac);
+
+    // Start the key that needs a move, and let the held start go the chosen delay after the command is posted
+    key = next_key(set);
+    key_ctx = take_ctx(set.key_port);
+    drop_answer[set.key_port][key_ctx][TX_PADI] = 1000;
+    write_client_mac(set.key_port, key);
+    watch(1, set.key_port, key);
+    once = table_model.moved_once;
+    fork
+      client_command(set.key_port, key_ctx, key, CLIENT_START_PPPOE);
+      begin
+        wait_cycles(release_delay);
+        tx_hold[port] = 0;
+      end
+    join
+    wait_quiet(20000, "insert during a move", 32);
+    if (table_model.moved_once != once + 1) fail("construction: the insert moved no entry");
+    if (watch_inserts[0] != 1 || watch_inserts[1] != 1) begin
+      fail($sformatf("the table took %0d inserts of the present key and %0d of the new key", watch_inserts[0], watch_inserts[1]));
+    end
+    arrival = int'(watch_arrival_cycle[0] - watch_insert_cycle[1]);
+    met = watch_arrived_in_move[0];
+    phase($sformatf("port %0d's present key released %0d cycles after the command, arrived %0d cycles after the moving insert, %s",
+                    port, release_delay, arrival, met ? string'("during its move") : string'("outside its move")));
+    stop_client(set.key_port, key_ctx);
+    wait_quiet(20000, "stop", 32);
+  endtask
+
+  // Inserts of keys already present, each checked at the partition's response input against the stored index
+  task automatic test_insert_present();
+    logic [47:0] owned [4];
+    logic [47:0] group [4];
+    move_set_t set;
+    int checked;
+    int ctx;
+    int delay;
+    int arrival;
+    bit met;
+    int moves;
+
+`ifndef SEM_PROBES
+    fail("insert_present checks the partitions' response inputs, which this build has no probes for (SEM_PROBES)");
+`endif
+    phase("one key per port, then a second client with the key on every port");
+    checked = present_results_checked;
+    for (int port = 0; port < 4; port++) begin
+      owned[port] = free_base(port, 0);
+      place_key(port, take_ctx(port), owned[port], 0, SILENT);
+    end
+    wait_quiet(20000, "owners", 32);
+    for (int port = 0; port < 4; port++) start_sharer(port, owned[port], ctx);
+    wait_quiet(20000, "present keys", 32);
+    if (present_results_checked - checked != 4) fail($sformatf("%0d of 4 present-key outcomes checked", present_results_checked - checked));
+
+    phase("present keys whose four places are taken, the hit in each way, on every port");
+    checked = present_results_checked;
+    moves = moves_started;
+    for (int port = 0; port < 4; port++) begin
+      group[port] = free_base(port, 3);
+      for (int way = 0; way < 4; way++) place_key(port, take_ctx(port), (way == 0) ? group[port] : twin_mac(group[port], way), way, SILENT);
+      if (table_model.would_fit(port[1:0], KEY_PPPOE, group[port])) fail("construction: a place of the key is free");
+    end
+    wait_quiet(20000, "full places", 32);
+    for (int port = 0; port < 4; port++) begin
+      for (int way = 0; way < 4; way++) start_sharer(port, (way == 0) ? group[port] : twin_mac(group[port], way), ctx);
+    end
+    wait_quiet(20000, "present keys in full places", 32);
+    if (present_results_checked - checked != 16) fail($sformatf("%0d of 16 present-key outcomes checked", present_results_checked - checked));
+    if (moves_started != moves) fail($sformatf("%0d moves started for keys that were present", moves_started - moves));
+
+    phase("present keys inserted in the cycle after a lookup of the key, on every port");
+    for (int port = 0; port < 4; port++) insert_after_lookup(port, owned[port]);
+
+    // Aim the arrival at the fifth cycle after the moving insert, within the move's first reads
+    phase("a present key of port 2 released to arrive while an insert of port 0 moves an entry");
+    new_set(set, 0, 0, 0);
+    delay = 40;
+    met = 0;
+    for (int attempt = 0; attempt < 8 && !met; attempt++) begin
+      insert_during_move(set, 2, owned[2], delay, arrival, met);
+      delay += 5 - arrival;
+      if (delay < 0) delay = 0;
+    end
+    if (!met) fail("no present-key insert arrived while a move ran");
+    phase($sformatf("%0d insert outcomes checked, %0d of them of present keys", insert_results_checked, present_results_checked));
+  endtask
+
   // Client MACs with the group bit and high bits set
   function automatic logic [47:0] shaped_mac(int ctx);
     return 48'hA5_5A_C3_3C_96_00 | 48'(ctx);
@@ -3037,6 +3311,10 @@ module amesbury_sem_tb;
     capture_cycles = 0;
     capture_checked = 0;
     capture_latency = -1;
+    insert_results_checked = 0;
+    present_results_checked = 0;
+    moves_started = 0;
+    for (int index = 0; index < 2; index++) watch_on[index] = 0;
     for (int i = 0; i < 8; i++) capture_history[i] = '0;
     for (int port = 0; port < 4; port++) begin
       rx_current[port] = null;
@@ -3083,6 +3361,7 @@ module amesbury_sem_tb;
       dhcp_lease[port] = 6000;
       peers[port] = new(port);
       for (int ctx = 0; ctx < 1024; ctx++) begin
+        shares_key[port][ctx] = 0;
         nak_request[port][ctx] = 0;
         stray_replies[port][ctx] = 0;
         lcp_ack_first[port][ctx] = (ctx % 2 == 0);
@@ -3116,6 +3395,11 @@ module amesbury_sem_tb;
       if (late >= 0) fail(models[port].last_error);
     end
     check_counters();
+    for (int port = 0; port < 4; port++) begin
+`ifdef SEM_PROBES
+      if (models[port].insert_results.size() != 0) fail($sformatf("port %0d: %0d insert outcomes never arrived", port, models[port].insert_results.size()));
+`endif
+    end
     if (capture_checked < 100) fail("capture bus checked too rarely");
     phase($sformatf("%0d cycles, %0d capture cycles checked, %0d answers withheld", cycle, capture_checked, answers_dropped));
   endtask
@@ -3207,6 +3491,11 @@ module amesbury_sem_tb;
         watchdog_cycles = cycle + 900_000;
         configure(400000, 40, 1);
         test_timer_full();
+      end
+      "insert_present": begin
+        watchdog_cycles = cycle + 400_000;
+        configure(60000, 255, 3);
+        test_insert_present();
       end
       "timer_expiry_race": begin
         watchdog_cycles = cycle + 600_000;

@@ -85,6 +85,7 @@ module lookup_table_tb;
   key_t present [$];
   key_t by_entry [logic [27:0]];
   int errors;
+  bit keep_going;
   int taken;
   int results;
   int one_moves;
@@ -100,6 +101,15 @@ module lookup_table_tb;
   logic [3:0] last_state;
   logic [47:0] current_mac;
   int gap_left;
+  bit ingress_new;
+  bit arrived_in_move;
+  longint last_take_cycle;
+  logic [1:0] last_take_op;
+  logic [51:0] last_take_key;
+  int present_results;
+  int present_other_ctx;
+  int present_after_lookup;
+  int present_in_move;
 
   initial begin
     clk = 1'b0;
@@ -111,7 +121,7 @@ module lookup_table_tb;
   function automatic void fail(string text);
     errors++;
     $display("ERROR cycle %0d: %s", cycle, text);
-    if (errors > 20) begin
+    if (errors > 20 && !keep_going) begin
       $display("LOOKUP TABLE TB FAIL (%0d errors)", errors);
       $finish;
     end
@@ -126,10 +136,27 @@ module lookup_table_tb;
     endcase
   endfunction
 
+  // Read the index stored for a key in the lowest way that holds it
+  function automatic bit stored_ctx(request_t request, output logic [9:0] ctx);
+    lookup_entry_t entry;
+    logic [23:0] signature;
+    signature = key_signature(request.port, request.key_type, request.mac);
+    for (int way = 0; way < 4; way++) begin
+      entry = memory_word(way, way_set(way, request.mac[10:0], signature));
+      if (entry.valid && entry.port == request.port && entry.key_type == request.key_type && entry.signature == signature) begin
+        ctx = entry.ctx;
+        return 1;
+      end
+    end
+    ctx = '0;
+    return 0;
+  endfunction
+
   // Apply a taken request to the model and expect its result
-  function automatic void expect_result(request_t request, logic [3:0] tag);
+  function automatic void expect_result(request_t request, logic [3:0] tag, bit in_move, bit after_lookup);
     logic [3:0] kind;
     logic [9:0] ctx;
+    logic [9:0] memory_ctx;
     int once;
     int twice;
     int trip;
@@ -139,10 +166,19 @@ module lookup_table_tb;
     ctx = request.ctx;
     case (request.op)
       OP_INSERT: begin
-        kind = model.insert(request.port, request.key_type, request.mac, request.ctx);
+        kind = model.insert(request.port, request.key_type, request.mac, request.ctx, ctx);
         if (model.moved_once != once) trip = ONE_MOVE_TRIP;
         if (model.moved_twice != twice) trip = TWO_MOVE_TRIP;
         if (kind == RSP_INSERT_FULL) trip = REFUSED_TRIP;
+        if (kind == RSP_INSERT_PRESENT) begin
+          present_results++;
+          if (ctx != request.ctx) present_other_ctx++;
+          if (after_lookup) present_after_lookup++;
+          if (in_move) present_in_move++;
+          if (!stored_ctx(request, memory_ctx) || memory_ctx != ctx) begin
+            fail($sformatf("port %0d key %012x: model stores index %0d, the table %0d", request.port, request.mac, ctx, memory_ctx));
+          end
+        end
         if (kind == RSP_INSERT_DONE) begin
           present.push_back('{request.port, request.key_type, request.mac});
           by_entry[{request.port, request.key_type, key_signature(request.port, request.key_type, request.mac)}]
@@ -176,9 +212,18 @@ module lookup_table_tb;
       ingress_valid <= 1'b0;
       gap_left = 0;
     end else begin
+      // Note whether the word arrived during a move and whether a lookup of its key went just ahead
+      if (ingress_valid && ingress_new) begin
+        arrived_in_move = (dut.move_state != MOVE_IDLE);
+        ingress_new = 0;
+      end
       if (ingress_valid && ingress_take) begin
         request = '{ingress_op, ingress_port, ingress_key_type, current_mac, ingress_ctx, 0};
-        expect_result(request, ingress_tag);
+        expect_result(request, ingress_tag, arrived_in_move, last_take_cycle == cycle - 1 && last_take_op == OP_LOOKUP
+                      && last_take_key == {ingress_port, ingress_key_type, current_mac});
+        last_take_cycle = cycle;
+        last_take_op = ingress_op;
+        last_take_key = {ingress_port, ingress_key_type, current_mac};
         taken++;
         if (dut.move_state != MOVE_IDLE) fail("ingress taken during a move");
       end
@@ -216,6 +261,7 @@ module lookup_table_tb;
     logic [23:0] signature;
     signature = key_signature(request.port, request.key_type, request.mac);
     ingress_valid <= 1'b1;
+    ingress_new = 1;
     ingress_op <= request.op;
     ingress_port <= request.port;
     ingress_tag <= tag;
@@ -240,7 +286,11 @@ module lookup_table_tb;
           if (!expected[port][tag].valid) begin
             fail($sformatf("unexpected result %08x on port %0d", result_data, port));
           end else begin
-            if (result_data != expected[port][tag].word) begin
+            if (result_data[31:28] == RSP_INSERT_PRESENT && expected[port][tag].word[31:28] == RSP_INSERT_PRESENT
+                && result_data[23:14] != expected[port][tag].word[23:14]) begin
+              fail($sformatf("port %0d tag %0d: insert of a present key returns ctx %0d, stored index %0d", port, tag,
+                             result_data[23:14], expected[port][tag].word[23:14]));
+            end else if (result_data != expected[port][tag].word) begin
               fail($sformatf("port %0d tag %0d result %08x, model %08x", port, tag, result_data, expected[port][tag].word));
             end
             if (cycle != expected[port][tag].due) begin
@@ -417,6 +467,151 @@ module lookup_table_tb;
     end
   endtask
 
+  // Twins: a signature change repeated every six bits moves no place, so a twin shares all four
+  function automatic key_t twin(key_t key, int index);
+    logic [23:0] pattern;
+    pattern = '0;
+    for (int position = 0; position < 6; position++) if (index[position]) pattern |= 24'h041041 << position;
+    key.mac = key.mac ^ (48'(pattern) << 11) ^ 48'(way_set(0, 11'h0, pattern));
+    return key;
+  endfunction
+
+  function automatic logic [10:0] place(key_t key, int way);
+    return model.set_of(way, key.port, key.key_type, key.mac);
+  endfunction
+
+  function automatic bit place_free(key_t key, int way);
+    return !model.way_entry[way][place(key, way)].valid;
+  endfunction
+
+  // Random PPPoE key of a port with four free places
+  function automatic key_t free_key(logic [1:0] port);
+    key_t key;
+    bit usable;
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      key = '{port, KEY_PPPOE, {16'($urandom()), 32'($urandom())}};
+      usable = 1;
+      for (int way = 0; way < 4; way++) if (!place_free(key, way)) usable = 0;
+      if (usable) return key;
+    end
+    fail("no key with four free places");
+    return key;
+  endfunction
+
+  // Random PPPoE key of a port whose place in one way is a given set
+  function automatic key_t key_at(logic [1:0] port, int way, logic [10:0] set);
+    key_t key;
+    key = '{port, KEY_PPPOE, {16'($urandom()), 32'($urandom())}};
+    key.mac[10:0] = set ^ way_set(way, 11'h0, key_signature(port, KEY_PPPOE, key.mac));
+    return key;
+  endfunction
+
+  // Index stored for a key in the model, and another index for a new request
+  function automatic logic [9:0] model_ctx(key_t key);
+    int way;
+    way = model.find_way(key.port, key.key_type, key.mac);
+    if (way < 0) return '0;
+    return model.way_entry[way][place(key, way)].ctx;
+  endfunction
+
+  function automatic logic [9:0] other_ctx(key_t key);
+    return model_ctx(key) ^ 10'($urandom_range(1, 1023));
+  endfunction
+
+  function automatic request_t request_of(logic [1:0] op, key_t key, logic [9:0] ctx, int gap);
+    return '{op, key.port, key.key_type, key.mac, ctx, gap};
+  endfunction
+
+  // Insert a key and check the way it went to
+  task automatic place_key(key_t key, int way);
+    pending.push_back(request_of(OP_INSERT, key, 10'($urandom()), 0));
+    drain();
+    if (model.find_way(key.port, key.key_type, key.mac) != way) begin
+      fail($sformatf("construction: port %0d key %012x is not in way %0d", key.port, key.mac, way));
+    end
+  endtask
+
+  // Fill the four places of a free key: an occupant of another port in way 0, whose other places are free,
+  // and three twins in ways 1 to 3, so that inserting the key moves the occupant
+  task automatic move_set(logic [1:0] port, output key_t base, output key_t twins [3]);
+    key_t occupant;
+    bit usable;
+    base = free_key(port);
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      occupant = key_at(port + 2'd1, 0, place(base, 0));
+      usable = 1;
+      for (int way = 0; way < 4; way++) if (!place_free(occupant, way)) usable = 0;
+      for (int way = 1; way < 4; way++) if (place(occupant, way) == place(base, way)) usable = 0;
+      if (usable) break;
+    end
+    if (!usable) fail("construction: no occupant with three free places");
+    place_key(occupant, 0);
+    for (int way = 1; way < 4; way++) begin
+      twins[way - 1] = twin(base, way);
+      place_key(twins[way - 1], way);
+    end
+  endtask
+
+  // Inserts of present keys, each with another index than the stored one
+  task automatic present_key_inserts();
+    key_t lone [4];
+    key_t group [4][4];
+    key_t base;
+    key_t twins [3];
+    key_t key;
+    int once;
+    int in_move;
+    int results;
+
+    $display("present keys from each port, alone and with their four places taken");
+    for (int port = 0; port < 4; port++) begin
+      lone[port] = free_key(port[1:0]);
+      place_key(lone[port], 0);
+      group[port][0] = free_key(port[1:0]);
+      for (int way = 0; way < 4; way++) place_key(way == 0 ? group[port][0] : twin(group[port][0], way), way);
+      for (int way = 1; way < 4; way++) group[port][way] = twin(group[port][0], way);
+    end
+    results = present_results;
+    for (int port = 0; port < 4; port++) begin
+      pending.push_back(request_of(OP_INSERT, lone[port], other_ctx(lone[port]), 0));
+      for (int way = 0; way < 4; way++) begin
+        if (model.would_fit(group[port][way].port, group[port][way].key_type, group[port][way].mac)) fail("construction: a place is free");
+        pending.push_back(request_of(OP_INSERT, group[port][way], other_ctx(group[port][way]), 0));
+      end
+    end
+    drain();
+    $display("  %0d present-key results, %0d errors", present_results - results, errors);
+    if (present_results - results != 20) fail($sformatf("%0d of 20 inserts found their key present", present_results - results));
+
+    $display("present keys inserted in the cycle after a lookup of the key");
+    results = present_after_lookup;
+    for (int port = 0; port < 4; port++) begin
+      key = (port % 2 == 0) ? lone[port] : group[port][3];
+      pending.push_back(request_of(OP_LOOKUP, key, '0, 0));
+      pending.push_back(request_of(OP_INSERT, key, other_ctx(key), 0));
+      drain();
+    end
+    $display("  %0d inserts right after the lookup, %0d errors", present_after_lookup - results, errors);
+    if (present_after_lookup - results != 4) fail($sformatf("%0d of 4 inserts came in the cycle after the lookup", present_after_lookup - results));
+
+    // Send the present key 0 to 13 cycles behind an insert that moves an entry
+    $display("present keys inserted while another insert's move runs");
+    in_move = present_in_move;
+    for (int gap = 0; gap < 14; gap++) begin
+      move_set(2'(gap % 4), base, twins);
+      key = (gap % 2 == 0) ? twins[1] : lone[(gap + 2) % 4];
+      once = model.moved_once;
+      pending.push_back(request_of(OP_INSERT, base, 10'($urandom()), gap));
+      pending.push_back(request_of(OP_INSERT, key, other_ctx(key), 0));
+      drain();
+      if (model.moved_once != once + 1) fail("construction: the insert moved no entry");
+    end
+    $display("  %0d present-key inserts arrived during a move, %0d errors", present_in_move - in_move, errors);
+    if (present_in_move - in_move < 5) fail($sformatf("only %0d present-key inserts arrived during a move", present_in_move - in_move));
+    compare_table("present keys");
+    check_counters("present keys");
+  endtask
+
   // Change the reset between clock edges, as the reset synchronizer would
   task automatic restart();
     @(negedge clk);
@@ -466,15 +661,21 @@ module lookup_table_tb;
     int seed;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    keep_going = $test$plusargs("keep_going");
     void'($urandom(seed));
     model = new();
     cycle = 0;
     errors = 0;
     outstanding = 0;
     ingress_valid = 1'b0;
+    ingress_new = 0;
+    last_take_cycle = -1;
     rst_n = 1'b0;
     $display("lookup table testbench, seed %0d", seed);
     wait_cycles(4);
+    restart();
+
+    present_key_inserts();
     restart();
 
     $display("fill the table to refusals with racing lookups and deletes");
@@ -501,6 +702,8 @@ module lookup_table_tb;
     check_counters("idle lookup");
 
     if (waited_lookups == 0 || race_lookups == 0) fail("no lookup met a move");
+    $display("%0d present-key results, %0d with another index than the request's", present_results, present_other_ctx);
+    if (present_other_ctx == 0) fail("no insert of a present key had another index than the stored one");
     $display("%0d lookups waited for a move, %0d requests raced an insert, longest ingress wait %0d cycles",
              waited_lookups, race_lookups, longest_wait);
     if (errors == 0) $display("LOOKUP TABLE TB PASS");
