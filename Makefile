@@ -5,13 +5,31 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export PROJECT_DIR FLOW_HOME
 
+# Speed grades by their clk_core period in ps
+# Each level is laid out once, at 900 MHz, and signed off at both grades. The constraints take the period
+# from CLK_CORE_PERIOD: the flow's stages get FLOW_PERIOD, the own checks the period of GRADE.
+FLOW_PERIOD := 1111
+PERIOD_830 := 1205
+PERIOD_900 := 1111
+GRADES := 830 900
+GRADE ?= 900
+ifeq ($(PERIOD_$(GRADE)),)
+$(error GRADE must be one of $(GRADES), not '$(GRADE)')
+endif
+export CLK_CORE_PERIOD := $(PERIOD_$(GRADE))
+export FLOW_PERIOD
+
+# Configurations of each grade: sign-off's name for each level
+config_830 = $(1)
+config_900 = $(1)_900
+
 # Parallel jobs of the sign-off command at each level
 CTX_SIGNOFF_JOBS ?= 4
 TOP_SIGNOFF_JOBS ?= 4
 
 include $(PROJECT_DIR)/tools/tools.mk
 
-.PHONY: all ci ci-function-ctx_engine ci-function-amesbury_sem ci-function-amesbury_sem_eco ci-layout ci-flow ci-equivalence ci-early synth floorplan place picture check FORCE
+.PHONY: all ci ci-function-ctx_engine ci-function-amesbury_sem ci-function-900 ci-layout ci-flow ci-equivalence ci-early synth floorplan place picture check FORCE
 .PHONY: ctx_engine-synth ctx_engine-floorplan ctx_engine-place ctx_engine-picture ctx_engine-check ctx_engine-abstract
 .PHONY: amesbury_sem-synth amesbury_sem-floorplan amesbury_sem-place amesbury_sem-picture amesbury_sem-check
 .PHONY: amesbury_sem-cts amesbury_sem-grt amesbury_sem-route amesbury_sem-final amesbury_sem-gds amesbury_sem-layout-picture
@@ -26,7 +44,7 @@ check: ctx_engine-check amesbury_sem-check
 
 # Checks of every landing, in three parallel streams
 ci:
-	$(MAKE) --no-print-directory -j 4 ci-function-ctx_engine ci-function-amesbury_sem ci-function-amesbury_sem_eco ci-layout
+	$(MAKE) --no-print-directory -j 4 ci-function-ctx_engine ci-function-amesbury_sem ci-function-900 ci-layout
 	@echo "ci: all checks passed"
 
 # Bench and design description at both levels; coverage and mutants at the top, which span both levels' RTL
@@ -35,11 +53,19 @@ ci-function-ctx_engine:
 ci-function-amesbury_sem:
 	signoff run signoff/amesbury_sem.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function-amesbury_sem
 
-# The ECO's design description, lock and bench on the patched copy of the released sources
-ci-function-amesbury_sem_eco: eco-sources
-	python3 eco/design_json.py --output designs/amesbury_sem_eco.json --check
-	$(MAKE) --no-print-directory checks-eco-bench
-	signoff run signoff/amesbury_sem_eco.toml --only lock,design,bench -j 3 --out build/signoff/ci-function-amesbury_sem_eco
+# The 900 MHz design descriptions as generated, then lock, design and bench of both levels at 900 MHz
+ci-function-900: designs-check
+	signoff run signoff/ctx_engine_900.toml --only lock,design,bench -j 3 --out build/signoff/ci-function-ctx_engine_900
+	signoff run signoff/amesbury_sem_900.toml --only lock,design,bench -j 3 --out build/signoff/ci-function-amesbury_sem_900
+
+# Design descriptions of the 900 MHz grade, written from those at 830.08 MHz
+.PHONY: designs designs-check
+designs:
+	python3 designs/speed_grade.py --base designs/ctx_engine.json --period-ns 1.111 --output designs/ctx_engine_900.json
+	python3 designs/speed_grade.py --base designs/amesbury_sem.json --period-ns 1.111 --output designs/amesbury_sem_900.json
+designs-check:
+	python3 designs/speed_grade.py --base designs/ctx_engine.json --period-ns 1.111 --output designs/ctx_engine_900.json --check
+	python3 designs/speed_grade.py --base designs/amesbury_sem.json --period-ns 1.111 --output designs/amesbury_sem_900.json --check
 
 # Partition layout, its equivalence, and the constraints of both levels
 ci-layout: ci-flow
@@ -52,9 +78,11 @@ ci-flow: ctx_engine-place ctx_engine-check
 ci-equivalence: ctx_engine-place
 	$(call equivalence,ctx_engine,$(call results,ctx_engine)/3_place.odb,build/eq/ctx_engine)
 
-# Constraints and taps of the placed partition, and of the synthesized top
+# Constraints and taps of the placed partition, and of the synthesized top, at both grades
 ci-early: ctx_engine-place amesbury_sem-synth
+	signoff run signoff/ctx_engine_900.toml --early build/ctx_engine/place.def -j 4 --out build/signoff/ci-early-ctx_engine_900
 	signoff run signoff/ctx_engine.toml --early build/ctx_engine/place.def -j 4 --out build/signoff/ci-early-ctx_engine
+	signoff run signoff/amesbury_sem_900.toml --early build/amesbury_sem/synth/amesbury_sem.v -j 4 --out build/signoff/ci-early-amesbury_sem_900
 	signoff run signoff/amesbury_sem.toml --early build/amesbury_sem/synth/amesbury_sem.v -j 4 --out build/signoff/ci-early-amesbury_sem
 
 # Redo a stage only when the content of its inputs changes
@@ -188,7 +216,7 @@ corner_libs = $(foreach vt,L R SL,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)
 
 # Write one corner's abstract, timing view and parasitics of a level:
 # $(call level_views,LEVEL,CORNER,LIBRARY_CORNER,EXTRA_LIBRARIES[,ODB])
-level_views = VIEW_CORNER=$(2) VIEW_LIBS="$(call corner_libs,$(3)) $(4)" VIEW_ODB=$(or $(5),$(call results,$(1))/6_final.odb) \
+level_views = CLK_CORE_PERIOD=$(FLOW_PERIOD) VIEW_CORNER=$(2) VIEW_LIBS="$(call corner_libs,$(3)) $(4)" VIEW_ODB=$(or $(5),$(call results,$(1))/6_final.odb) \
   VIEW_SDC=build/$(1)/views.sdc VIEW_DIR=build/$(1)/views RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
   $(call layout_script,flow/common/views.tcl,build/$(1)/views/$(2).log)
 
@@ -218,16 +246,24 @@ $(CTX_VIEWS)/ctx_engine.v: $(CTX)/final.def
 	@mkdir -p $(@D)
 	cp $(CTX)/final.v $@
 
-$(addprefix $(CTX_VIEWS)/,ctx_engine.func.sdc ctx_engine.shift.sdc): $(CTX_VIEWS)/%: constraints/%
-	@mkdir -p $(@D)
-	cp $< $@
+# Constraints of a grade for integration, with the period written in: $(call grade_sdc,SOURCE,GRADE,TARGET)
+grade_sdc = sed 's/^set clk_core_period .*/set clk_core_period $(PERIOD_$(2))/' $(1) > $(3); \
+  grep -q "^set clk_core_period $(PERIOD_$(2))$$" $(3) || { echo "FAIL: no period line in $(1)"; exit 1; }
 
-$(CTX_VIEWS)/ctx_engine.port_windows.csv: signoff/ctx_engine.toml signoff/ctx_engine.limits.toml flow/handoff/port_windows.py
+CTX_GRADE_VIEWS := $(foreach grade,$(GRADES),$(foreach mode,func shift,$(CTX_VIEWS)/ctx_engine_$(grade).$(mode).sdc) \
+  $(CTX_VIEWS)/ctx_engine_$(grade).port_windows.csv)
+$(CTX_VIEWS)/ctx_engine_%.func.sdc: constraints/ctx_engine.func.sdc
 	@mkdir -p $(@D)
-	python3 flow/handoff/port_windows.py --config signoff/ctx_engine.toml --csv $@
+	$(call grade_sdc,$<,$*,$@)
+$(CTX_VIEWS)/ctx_engine_%.shift.sdc: constraints/ctx_engine.shift.sdc
+	@mkdir -p $(@D)
+	$(call grade_sdc,$<,$*,$@)
+$(CTX_VIEWS)/ctx_engine_%.port_windows.csv: signoff/ctx_engine_common.toml signoff/ctx_engine.limits.toml \
+  signoff/ctx_engine_900.limits.toml flow/handoff/port_windows.py
+	@mkdir -p $(@D)
+	python3 flow/handoff/port_windows.py --config signoff/$(call config_$*,ctx_engine).toml --csv $@
 
-CTX_HANDOFF := $(CTX)/handoff_views.done $(addprefix $(CTX_VIEWS)/,ctx_engine.gds ctx_engine.v \
-  ctx_engine.func.sdc ctx_engine.shift.sdc ctx_engine.port_windows.csv)
+CTX_HANDOFF := $(CTX)/handoff_views.done $(addprefix $(CTX_VIEWS)/,ctx_engine.gds ctx_engine.v) $(CTX_GRADE_VIEWS)
 ctx_engine-views: $(CTX_HANDOFF)
 
 # Picture of the routed layout
@@ -245,8 +281,6 @@ ctx_engine-signoff: $(CTX)/final.def $(CTX)/final.gds $(CTX)/handoff_views.done
 # ---------------------------------------------------------------- amesbury_sem
 
 TOP := build/amesbury_sem
-ECO := build/amesbury_sem_eco
-ECO_SRC := build/eco/src
 # Partition timing views from its hand-off folder
 TOP_VIEWS = $(CTX_VIEWS)/ctx_engine_slow.lib $(CTX_VIEWS)/ctx_engine_fast.lib
 TOP_RTL := rtl/common/sem_pkg.sv $(filter-out rtl/common/sem_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
@@ -390,6 +424,11 @@ $(TOP)/bumps.toml: $(TOP)/final.def flow/amesbury_sem/bumps.tcl
 
 amesbury_sem-bumps: $(TOP)/bumps.toml
 
+# The routed top's netlist proved equal to its RTL, through its synthesis
+.PHONY: amesbury_sem-equiv
+amesbury_sem-equiv: $(TOP)/final.def
+	$(call equivalence,amesbury_sem,$(call results,amesbury_sem)/6_final.odb,build/eq/amesbury_sem)
+
 # Whole sign-off of the top, after the partition's own
 amesbury_sem-signoff: $(TOP)/final.def $(TOP)/final.gds
 	signoff run signoff/amesbury_sem.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/amesbury_sem
@@ -399,16 +438,17 @@ amesbury_sem-signoff: $(TOP)/final.def $(TOP)/final.gds
 # Own checks of what sign-off does not measure, on the routed databases once they exist, else the placed ones
 include $(PROJECT_DIR)/tools/checks.mk
 
-.PHONY: checks checks-scan checks-xcheck checks-latency checks-flat checks-budgets checks-figures checks-cells checks-eco-bench
+.PHONY: checks checks-scan checks-xcheck checks-latency checks-flat checks-budgets checks-figures checks-cells checks-bench
 
 CHECKS := build/checks
+# Results of the checks that time a grade
+CHECKS_GRADE := $(CHECKS)/grade_$(GRADE)
 checks_stage = $(if $(wildcard $(call results,$(1))/6_final.odb),6_final,3_place)
 CTX_STAGE := $(call checks_stage,ctx_engine)
 CTX_NETLIST := $(CHECKS)/ctx_engine.$(CTX_STAGE).v
 
-# The top that the checks read: the ECO'd top of release 1.2, or CHECKS_TOP=amesbury_sem for the released top
-# of 1.1 (its placed database before it is routed)
-CHECKS_TOP ?= amesbury_sem_eco
+# The top that the checks read (its placed database before it is routed)
+CHECKS_TOP ?= amesbury_sem
 CHECKS_TOP_BUILD := build/$(CHECKS_TOP)
 CHECKS_TOP_RESULTS := $(PROJECT_DIR)/$(CHECKS_TOP_BUILD)/orfs/results/asap7/amesbury_sem/base
 TOP_STAGE := $(if $(wildcard $(CHECKS_TOP_RESULTS)/6_final.odb),6_final,3_place)
@@ -430,13 +470,18 @@ $(CHECKS_TOP_SPEF): $(CHECKS_TOP_BUILD)/final.def
 	  || { tail -5 $@.log; exit 1; }
 
 # A make of the own checks that reads the built layouts and does not enter the layout chain again
-LAYOUT_BUILT := $(CTX)/final.def $(TOP)/final.def $(ECO)/final.def
+LAYOUT_BUILT := $(CTX)/final.def $(TOP)/final.def
 checks_make = $(MAKE) --no-print-directory $(addprefix -o ,$(LAYOUT_BUILT))
 ROUTED_TOP_SPEF = $(if $(filter 6_final6_final,$(CTX_STAGE)$(TOP_STAGE)),$(CHECKS_TOP_SPEF))
 
-checks: checks-scan checks-xcheck checks-latency checks-flat checks-budgets checks-figures checks-cells checks-timer \
-  checks-hold checks-hold-levels checks-power checks-eco-bench
-	@echo "checks: all passed"
+checks: checks-scan checks-xcheck checks-latency checks-cells checks-timer checks-bench
+	@failed=0; for grade in $(GRADES); do $(checks_make) -k checks-grade GRADE=$$grade || failed=1; done; \
+	if [ $$failed -eq 0 ]; then echo "checks: all passed"; else echo "checks: FAIL"; exit 1; fi
+
+# The checks that time one grade (GRADE), with results under $(CHECKS)/grade_GRADE
+.PHONY: checks-grade
+checks-grade: checks-flat checks-budgets checks-figures checks-hold checks-hold-levels checks-power checks-busplan
+	@echo "checks-grade: grade $(GRADE) (clk_core $(CLK_CORE_PERIOD) ps) passed"
 
 # Netlist of a level's database
 $(CTX_NETLIST): $(call results,ctx_engine)/$(CTX_STAGE).odb
@@ -477,20 +522,12 @@ checks-latency: $(CTX_NETLIST) $(TOP_NETLIST) $(CELL_MODELS)
 	  --top top_netlist_tb +test=latency,$(CHECKS)/netlist_sim/latency.log)
 	@grep -q "latency: PASS" $(CHECKS)/netlist_sim/latency.log && echo "checks-latency: PASS"
 
-# The ECO's own tests: both benches pass on the patched copy, and insert_present fails with the released RTL
-# under the patched bench, on the first present-key insert
-ECO_ON_RELEASED := build/eco/bench_on_released
-.PHONY: checks-eco-bench
-checks-eco-bench: $(ECO_SRC)/patched.txt
-	SOURCE_OVERLAY=$(ECO_SRC) tb/run_lookup_table_tb.sh
-	SOURCE_OVERLAY=$(ECO_SRC) tb/run_bench.sh insert_present
-	@rm -rf $(ECO_ON_RELEASED) && mkdir -p $(ECO_ON_RELEASED) && cp -r $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_ON_RELEASED)/
-	@if SOURCE_OVERLAY=$(ECO_ON_RELEASED) tb/run_bench.sh insert_present > $(ECO_ON_RELEASED).log 2>&1; then \
-	  echo "checks-eco-bench: FAIL insert_present passes on the released RTL"; exit 1; fi
-	@if ! grep -q "^FAIL insert_present .*BENCH FAIL: insert_present: port 0: insert of a present key returns ctx" $(ECO_ON_RELEASED).log; then \
-	  tail -3 $(ECO_ON_RELEASED).log; echo "checks-eco-bench: FAIL insert_present fails on the released RTL for another reason"; exit 1; fi
-	@grep -h "^FAIL insert_present" $(ECO_ON_RELEASED).log
-	@echo "checks-eco-bench: PASS, the patched copy passes both benches and the released RTL fails insert_present"
+# Both benches with the probes of the inner buses, which sign-off's build of the bench leaves out
+.PHONY: checks-bench
+checks-bench:
+	tb/run_lookup_table_tb.sh
+	tb/run_bench.sh
+	@echo "checks-bench: PASS"
 
 # Timer wheel model: one entry per context, moves that cannot fire twice, deadlines within a tick
 TIMER_MODEL ?= model/sem_model_pkg.sv
@@ -502,15 +539,15 @@ checks-timer:
 
 # Flat setup and hold of both levels, with parasitics once both are routed
 checks_parasitics = $(if $(filter 6_final6_final,$(CTX_STAGE)$(TOP_STAGE)),$(CHECKS_TOP_SPEF_$(1)) $(CHECKS_CTX_SPEF_$(1)),none)
-flat_session = export FLAT_LOG=$(CHECKS)/timing/$(1)_$(2)_$(3).log FLAT_STAGES="partition $(CTX_STAGE), top $(CHECKS_TOP) $(TOP_STAGE)" FLAT_JUDGE=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_CTX_NETLIST=$(CTX_NETLIST) \
-  FLAT_SDC=$(or $(FLAT_SDC_OVERRIDE),constraints/amesbury_sem.$(2).sdc) FLAT_BUDGETS=$(or $(FLAT_BUDGETS_OVERRIDE),$(CHECKS)/timing/budgets.tcl) FLAT_KIT=$(PLATFORM_DIR) \
-  FLAT_PARASITICS="$(call checks_parasitics,$(3))"; $(call checks_flat,$(CHECKS)/timing/$(1)_$(2)_$(3).log)
+flat_session = export FLAT_LOG=$(CHECKS_GRADE)/timing/$(1)_$(2)_$(3).log FLAT_STAGES="partition $(CTX_STAGE), top $(CHECKS_TOP) $(TOP_STAGE)" FLAT_JUDGE=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_CTX_NETLIST=$(CTX_NETLIST) \
+  FLAT_SDC=$(or $(FLAT_SDC_OVERRIDE),constraints/amesbury_sem.$(2).sdc) FLAT_BUDGETS=$(or $(FLAT_BUDGETS_OVERRIDE),$(CHECKS_GRADE)/timing/budgets.tcl) FLAT_KIT=$(PLATFORM_DIR) \
+  FLAT_PARASITICS="$(call checks_parasitics,$(3))"; $(call checks_flat,$(CHECKS_GRADE)/timing/$(1)_$(2)_$(3).log)
 
-$(CHECKS)/timing/budgets.tcl: signoff/ctx_engine.toml checks/timing/budgets.py
+$(CHECKS_GRADE)/timing/budgets.tcl: signoff/ctx_engine.toml signoff/ctx_engine_common.toml checks/timing/budgets.py
 	@mkdir -p $(@D)
 	python3 checks/timing/budgets.py --config $< --mode func --out $@
 
-checks-flat: $(CTX_NETLIST) $(TOP_NETLIST) $(CHECKS)/timing/budgets.tcl $(ROUTED_TOP_SPEF)
+checks-flat: $(CTX_NETLIST) $(TOP_NETLIST) $(CHECKS_GRADE)/timing/budgets.tcl $(ROUTED_TOP_SPEF)
 	@echo "checks-flat: partition $(CTX_STAGE), top $(CHECKS_TOP) $(TOP_STAGE)"
 	@failed=0; for mode in func shift; do for corner in slow fast; do \
 	  $(checks_make) checks-flat-session JUDGE=slack MODE=$$mode CORNER=$$corner || failed=1; \
@@ -518,7 +555,7 @@ checks-flat: $(CTX_NETLIST) $(TOP_NETLIST) $(CHECKS)/timing/budgets.tcl $(ROUTED
 	if [ $$failed -eq 0 ]; then echo "checks-flat: PASS"; else echo "checks-flat: FAIL"; exit 1; fi
 
 # Partition port budgets, skew and insertion at the port registers, in all four placements
-checks-budgets: $(CTX_NETLIST) $(TOP_NETLIST) $(CHECKS)/timing/budgets.tcl $(ROUTED_TOP_SPEF)
+checks-budgets: $(CTX_NETLIST) $(TOP_NETLIST) $(CHECKS_GRADE)/timing/budgets.tcl $(ROUTED_TOP_SPEF)
 	@echo "checks-budgets: partition $(CTX_STAGE), top $(CHECKS_TOP) $(TOP_STAGE)"
 	@failed=0; for corner in slow fast; do \
 	  $(checks_make) checks-flat-session JUDGE=budgets MODE=func CORNER=$$corner || failed=1; \
@@ -526,16 +563,16 @@ checks-budgets: $(CTX_NETLIST) $(TOP_NETLIST) $(CHECKS)/timing/budgets.tcl $(ROU
 	if [ $$failed -eq 0 ]; then echo "checks-budgets: PASS"; else echo "checks-budgets: FAIL"; exit 1; fi
 
 # Parts of each port class's worst path, from which the partition budgets are derived
-checks-parts: $(CTX_NETLIST) $(TOP_NETLIST) $(CHECKS)/timing/budgets.tcl $(ROUTED_TOP_SPEF)
+checks-parts: $(CTX_NETLIST) $(TOP_NETLIST) $(CHECKS_GRADE)/timing/budgets.tcl $(ROUTED_TOP_SPEF)
 	@echo "checks-parts: partition $(CTX_STAGE), top $(CHECKS_TOP) $(TOP_STAGE)"
 	@for corner in slow fast; do \
 	  $(checks_make) checks-flat-session JUDGE=parts MODE=func CORNER=$$corner || exit 1; \
-	  grep "^PARTS" $(CHECKS)/timing/parts_func_$$corner.log; \
+	  grep "^PARTS" $(CHECKS_GRADE)/timing/parts_func_$$corner.log; \
 	done
 
 .PHONY: checks-flat-session
-checks-flat-session: $(CTX_NETLIST) $(TOP_NETLIST) $(CHECKS)/timing/budgets.tcl $(ROUTED_TOP_SPEF)
-	@mkdir -p $(CHECKS)/timing
+checks-flat-session: $(CTX_NETLIST) $(TOP_NETLIST) $(CHECKS_GRADE)/timing/budgets.tcl $(ROUTED_TOP_SPEF)
+	@mkdir -p $(CHECKS_GRADE)/timing
 	@$(call flat_session,$(JUDGE),$(MODE),$(CORNER))
 
 # Utilization, channels, SLVT share and the drop of both levels, from the routed layouts
@@ -547,7 +584,8 @@ checks-figures:
 	  $(call checks_layout,$(CHECKS)/figures/ctx_engine.log) || failed=1; \
 	export FIG_LEVEL=amesbury_sem FIG_DEF=$(CHECKS_TOP_BUILD)/$(CHECKS_FIGURE_DEF).def FIG_LEFS="$(KIT_LEFS) $(TOP_LEFS)"; \
 	  $(call checks_layout,$(CHECKS)/figures/amesbury_sem.log) || failed=1; \
-	python3 checks/figures/ir_sum.py --report build/signoff/ctx_engine/report.json build/signoff/$(CHECKS_TOP)/report.json || failed=1; \
+	python3 checks/figures/ir_sum.py --report build/signoff/$(call config_$(GRADE),ctx_engine)/report.json \
+	  build/signoff/$(call config_$(GRADE),$(CHECKS_TOP))/report.json || failed=1; \
 	if [ $$failed -eq 0 ]; then echo "checks-figures: PASS"; else echo "checks-figures: FAIL"; exit 1; fi
 
 # Instances of both routed levels by class, and of the whole design with its four partitions
@@ -566,14 +604,14 @@ BUSPLAN_PLAN ?= doc/bus_plan.rst
 checks-busplan: $(CTX_NETLIST) $(TOP_NETLIST) $(if $(filter 6_final6_final,$(CTX_STAGE)$(TOP_STAGE)),$(CHECKS_TOP_SPEF))
 	@echo "checks-busplan: partition $(CTX_STAGE), top $(CHECKS_TOP) $(TOP_STAGE), plan $(BUSPLAN_PLAN)"
 	@if [ "$(CTX_STAGE)$(TOP_STAGE)" != "6_final6_final" ]; then echo "checks-busplan: FAIL both levels must be routed"; exit 1; fi
-	@mkdir -p $(CHECKS)/busplan
+	@mkdir -p $(CHECKS_GRADE)/busplan
 	@$(call busplan_measure,slow,$(PROJECT_DIR)/$(TOP_NETLIST),$(PROJECT_DIR)/$(CTX_NETLIST),$(CHECKS_TOP_SPEF_slow),$(PROJECT_DIR)/$(CHECKS_CTX_SPEF_slow))
 	@$(call busplan_measure,fast,$(PROJECT_DIR)/$(TOP_NETLIST),$(PROJECT_DIR)/$(CTX_NETLIST),$(CHECKS_TOP_SPEF_fast),$(PROJECT_DIR)/$(CHECKS_CTX_SPEF_fast))
 	@$(call busplan_layers,$(CHECKS_TOP_RESULTS)/6_final.odb)
-	@python3 checks/busplan/busplan.py merge --slow $(CHECKS)/busplan/slow.csv --fast $(CHECKS)/busplan/fast.csv \
-	  --layers $(CHECKS)/busplan/layers.csv --places $(CHECKS)/busplan/places.csv --runs $(CHECKS)/busplan/runs.csv \
-	  --out $(CHECKS)/busplan/measured.csv
-	@python3 checks/busplan/busplan.py compare --plan $(BUSPLAN_PLAN) --measured $(CHECKS)/busplan/measured.csv
+	@python3 checks/busplan/busplan.py merge --slow $(CHECKS_GRADE)/busplan/slow.csv --fast $(CHECKS_GRADE)/busplan/fast.csv \
+	  --layers $(CHECKS_GRADE)/busplan/layers.csv --places $(CHECKS_GRADE)/busplan/places.csv --runs $(CHECKS_GRADE)/busplan/runs.csv \
+	  --out $(CHECKS_GRADE)/busplan/measured.csv
+	@python3 checks/busplan/busplan.py compare --plan $(BUSPLAN_PLAN) --measured $(CHECKS_GRADE)/busplan/measured.csv
 
 # Hold buffers of both routed levels by path class, on their extracted wires at FF and SS
 .PHONY: checks-hold checks-hold-ctx_engine checks-hold-amesbury_sem
@@ -583,29 +621,29 @@ checks-hold: checks-hold-ctx_engine checks-hold-amesbury_sem
 CHECKS_HOLD_CTX_ODB ?= $(call results,ctx_engine)/6_final.odb
 hold_ctx_session = HOLD_LEVEL=ctx_engine HOLD_CORNER=$(1) HOLD_LIBS="$(call corner_libs,$(2))" HOLD_ODB=$(CHECKS_HOLD_CTX_ODB) \
   HOLD_PARASITICS=$(CHECKS_CTX_SPEF_$(1)) HOLD_SDC=constraints/ctx_engine.flow.sdc \
-  HOLD_PLATFORM=$(PLATFORM_DIR) HOLD_CSV=$(CHECKS)/hold/ctx_engine_$(1).csv \
-  $(call layout_script,checks/timing/hold_buffers.tcl,$(CHECKS)/hold/ctx_engine_$(1).log)
+  HOLD_PLATFORM=$(PLATFORM_DIR) HOLD_CSV=$(CHECKS_GRADE)/hold/ctx_engine_$(1).csv \
+  $(call layout_script,checks/timing/hold_buffers.tcl,$(CHECKS_GRADE)/hold/ctx_engine_$(1).log)
 checks-hold-ctx_engine: $(CHECKS_HOLD_CTX_ODB) $(CHECKS_CTX_SPEF_fast) $(CHECKS_CTX_SPEF_slow)
-	@mkdir -p $(CHECKS)/hold
+	@mkdir -p $(CHECKS_GRADE)/hold
 	@echo "checks-hold-ctx_engine: $(CHECKS_HOLD_CTX_ODB), wires of the partition's views"
 	$(call hold_ctx_session,fast,FF)
 	$(call hold_ctx_session,slow,SS)
-	@grep -h "^FIGURE" $(CHECKS)/hold/ctx_engine_fast.log $(CHECKS)/hold/ctx_engine_slow.log
-	python3 checks/timing/hold_buffers.py --level ctx_engine --fast $(CHECKS)/hold/ctx_engine_fast.csv \
-	  --slow $(CHECKS)/hold/ctx_engine_slow.csv | tee $(CHECKS)/hold/ctx_engine_table.txt
+	@grep -h "^FIGURE" $(CHECKS_GRADE)/hold/ctx_engine_fast.log $(CHECKS_GRADE)/hold/ctx_engine_slow.log
+	python3 checks/timing/hold_buffers.py --level ctx_engine --fast $(CHECKS_GRADE)/hold/ctx_engine_fast.csv \
+	  --slow $(CHECKS_GRADE)/hold/ctx_engine_slow.csv | tee $(CHECKS_GRADE)/hold/ctx_engine_table.txt
 
 # Hold at the partition's endpoints alone and in flat timing, at FF in both modes, by path class
 .PHONY: checks-hold-levels
 alone_session = ALONE_NETLIST=$(CTX_NETLIST) ALONE_SDC=constraints/ctx_engine.$(1).sdc ALONE_LIBS="$(call corner_libs,FF)" \
-  ALONE_SPEF=$(CHECKS_CTX_SPEF_fast) ALONE_CSV=$(CHECKS)/hold/alone_$(1)_fast.csv \
-  $(call layout_script,checks/timing/alone.tcl,$(CHECKS)/hold/alone_$(1)_fast.log)
-checks-hold-levels: $(CTX_NETLIST) $(TOP_NETLIST) $(CHECKS)/timing/budgets.tcl $(ROUTED_TOP_SPEF)
-	@mkdir -p $(CHECKS)/hold
+  ALONE_SPEF=$(CHECKS_CTX_SPEF_fast) ALONE_CSV=$(CHECKS_GRADE)/hold/alone_$(1)_fast.csv \
+  $(call layout_script,checks/timing/alone.tcl,$(CHECKS_GRADE)/hold/alone_$(1)_fast.log)
+checks-hold-levels: $(CTX_NETLIST) $(TOP_NETLIST) $(CHECKS_GRADE)/timing/budgets.tcl $(ROUTED_TOP_SPEF)
+	@mkdir -p $(CHECKS_GRADE)/hold
 	@for mode in func shift; do $(checks_make) checks-flat-session JUDGE=endpoints MODE=$$mode CORNER=fast || exit 1; done
 	$(call alone_session,func)
 	$(call alone_session,shift)
-	@for mode in func shift; do python3 checks/timing/hold_levels.py --alone $(CHECKS)/hold/alone_$${mode}_fast.csv \
-	  --flat $(CHECKS)/timing/endpoints_$${mode}_fast.csv --label $${mode}_fast || exit 1; done | tee $(CHECKS)/hold/levels.txt
+	@for mode in func shift; do python3 checks/timing/hold_levels.py --alone $(CHECKS_GRADE)/hold/alone_$${mode}_fast.csv \
+	  --flat $(CHECKS_GRADE)/timing/endpoints_$${mode}_fast.csv --label $${mode}_fast || exit 1; done | tee $(CHECKS_GRADE)/hold/levels.txt
 
 # The top with the partitions' views
 CHECKS_HOLD_ODB ?= $(CHECKS_TOP_RESULTS)/6_final.odb
@@ -613,14 +651,14 @@ CHECKS_HOLD_DEF ?= $(CHECKS_TOP_BUILD)/final.def
 CHECKS_HOLD_SPEF ?= $(CHECKS_TOP_SPEF)
 hold_session = HOLD_CORNER=$(1) HOLD_LIBS="$(call corner_libs,$(2)) $(call top_view_libs,$(1))" HOLD_ODB=$(CHECKS_HOLD_ODB) \
   HOLD_PARASITICS=$(CHECKS_HOLD_SPEF) HOLD_SDC=constraints/amesbury_sem.flow.sdc HOLD_INSERTION=$(CTX_VIEWS)/ctx_engine_$(1).insertion \
-  HOLD_PLATFORM=$(PLATFORM_DIR) HOLD_CSV=$(CHECKS)/hold/$(1).csv $(call layout_script,checks/timing/hold_buffers.tcl,$(CHECKS)/hold/$(1).log)
+  HOLD_PLATFORM=$(PLATFORM_DIR) HOLD_CSV=$(CHECKS_GRADE)/hold/$(1).csv $(call layout_script,checks/timing/hold_buffers.tcl,$(CHECKS_GRADE)/hold/$(1).log)
 checks-hold-amesbury_sem: $(CHECKS_HOLD_ODB) $(CHECKS_HOLD_SPEF)
-	@mkdir -p $(CHECKS)/hold
+	@mkdir -p $(CHECKS_GRADE)/hold
 	@echo "checks-hold-amesbury_sem: $(CHECKS_HOLD_ODB), wires of $(CHECKS_HOLD_DEF) extracted as sign-off extracts them"
 	$(call hold_session,fast,FF)
 	$(call hold_session,slow,SS)
-	@grep -h "^FIGURE" $(CHECKS)/hold/fast.log $(CHECKS)/hold/slow.log
-	python3 checks/timing/hold_buffers.py --fast $(CHECKS)/hold/fast.csv --slow $(CHECKS)/hold/slow.csv | tee $(CHECKS)/hold/table.txt
+	@grep -h "^FIGURE" $(CHECKS_GRADE)/hold/fast.log $(CHECKS_GRADE)/hold/slow.log
+	python3 checks/timing/hold_buffers.py --fast $(CHECKS_GRADE)/hold/fast.csv --slow $(CHECKS_GRADE)/hold/slow.csv | tee $(CHECKS_GRADE)/hold/table.txt
 
 # Power of both routed levels at TT on the workload's activity, by group, with clock gating and thresholds
 # The activity is the one that sign-off's power check annotates: its gate-level run of the workload on each
@@ -630,9 +668,9 @@ CHECKS_POWER_CTX_ODB ?= $(call results,ctx_engine)/6_final.odb
 CHECKS_POWER_TOP_ODB ?= $(CHECKS_TOP_RESULTS)/6_final.odb
 CHECKS_POWER_CTX_SPEF ?= $(CTX_VIEWS)/ctx_engine_typical.spef
 CHECKS_POWER_TOP_SPEF ?= $(CHECKS_TOP_SPEF)
-CHECKS_POWER_ACTIVITY_ctx_engine ?= build/signoff/ctx_engine/activity/activity.tcl
-CHECKS_POWER_ACTIVITY_amesbury_sem ?= build/signoff/$(CHECKS_TOP)/activity/activity.tcl
-CHECKS_POWER_DIR ?= $(CHECKS)/power
+CHECKS_POWER_ACTIVITY_ctx_engine ?= build/signoff/$(call config_$(GRADE),ctx_engine)/activity/activity.tcl
+CHECKS_POWER_ACTIVITY_amesbury_sem ?= build/signoff/$(call config_$(GRADE),$(CHECKS_TOP))/activity/activity.tcl
+CHECKS_POWER_DIR ?= $(CHECKS_GRADE)/power
 CHECKS_POWER_LABEL ?=
 power_session = export POWER_LEVEL=$(1) POWER_ODB=$(2) POWER_LIBS="$(3)" POWER_SDC=constraints/$(1).func.sdc \
   POWER_SPEF=$(4) POWER_ACTIVITY=$(CHECKS_POWER_ACTIVITY_$(1)) POWER_REPORT=$(CHECKS_POWER_DIR)/$(1).txt; \
@@ -645,7 +683,7 @@ checks-power: $(ROUTED_TOP_SPEF)
 	$(call power_session,ctx_engine,$(CHECKS_POWER_CTX_ODB),$(call corner_libs,TT),$(CHECKS_POWER_CTX_SPEF)) || failed=1; \
 	$(call power_session,amesbury_sem,$(CHECKS_POWER_TOP_ODB),$(call corner_libs,TT) $(call top_view_libs,typical),$(CHECKS_POWER_TOP_SPEF)) || failed=1; \
 	python3 checks/power/power.py --partition $(CHECKS_POWER_DIR)/ctx_engine.txt --top $(CHECKS_POWER_DIR)/amesbury_sem.txt \
-	  --limits signoff/ctx_engine.limits.toml signoff/$(CHECKS_TOP).limits.toml $(if $(CHECKS_POWER_LABEL),--label $(CHECKS_POWER_LABEL)) \
+	  --limits signoff/$(call config_$(GRADE),ctx_engine).limits.toml signoff/$(call config_$(GRADE),$(CHECKS_TOP)).limits.toml $(if $(CHECKS_POWER_LABEL),--label $(CHECKS_POWER_LABEL)) \
 	  > $(CHECKS_POWER_DIR)/table.txt; \
 	status=$$?; cat $(CHECKS_POWER_DIR)/table.txt; [ $$status -eq 0 ] || failed=1; \
 	if [ $$failed -eq 0 ]; then echo "checks-power: PASS"; else echo "checks-power: FAIL"; exit 1; fi
@@ -710,196 +748,59 @@ vt-swap-checks:
 
 FORCE:
 
-# ---------------------------------------------------------------- amesbury_sem_eco
-
-# Release 1.2: the patches under eco/ on a copy of the released sources, synthesized with the top's own
-# settings, then applied as a functional ECO to the routed top of release 1.1
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_PATCHED := $(sort $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(ECO_PATCHES)))
-eco_source = $(if $(filter $(1),$(ECO_PATCHED)),$(ECO_SRC)/$(1),$(1))
-ECO_TOP_RTL := $(foreach file,$(TOP_RTL),$(call eco_source,$(file)))
-
-.PHONY: eco-sources amesbury_sem_eco-synth amesbury_sem_eco-patch amesbury_sem_eco-route amesbury_sem_eco-final amesbury_sem_eco-gds
-$(ECO_SRC)/patched.txt: $(ECO_PATCHES) eco/apply.sh FORCE
-	@eco/apply.sh $(ECO_SRC)
-
-eco-sources: $(ECO_SRC)/patched.txt
-
-$(ECO)/files.f: $(ECO_SRC)/patched.txt FORCE
-	@mkdir -p $(@D)
-	@printf '%s\n' $(addprefix $(PROJECT_DIR)/,$(ECO_TOP_RTL)) > $@.new.$$$$; \
-	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
-
-$(ECO)/synth.hash: $(ECO)/files.f $(CTX)/handoff_views.done FORCE
-	$(call stamp,$(ECO_TOP_RTL) $(ECO)/files.f tools/synth.tcl constraints/amesbury_sem.flow.sdc $(CTX_VIEWS)/ctx_engine_slow.lib)
-
-$(ECO)/synth/amesbury_sem.v: $(ECO)/synth.hash
-	@echo "amesbury_sem_eco: synthesis of the patched RTL, settings as the top's"
-	@mkdir -p $(@D)
-	$(call synthesize,amesbury_sem,$(PROJECT_DIR)/$(ECO)/files.f,$(PROJECT_DIR)/constraints/amesbury_sem.flow.sdc,$(PROJECT_DIR)/$(ECO)/synth,ctx_engine,$(PROJECT_DIR)/$(CTX_VIEWS)/ctx_engine_slow.lib)
-
-amesbury_sem_eco-synth: $(ECO)/synth/amesbury_sem.v
-
-# Registers whose next state differs, the gates that patch them and the gates that only fed them
-ECO_START := $(call results,amesbury_sem)/6_final
-ECO_RESULTS := $(PROJECT_DIR)/$(ECO)/orfs/results/asap7/amesbury_sem/base
-CELL_LIBERTY := $(foreach vt,L R SL,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
-  $(foreach group,AO OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_211120.lib.gz) \
-  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz)
-
-$(ECO)/patch.hash: $(ECO)/synth/amesbury_sem.v $(TOP)/final.def FORCE
-	$(call stamp,$(ECO)/synth/amesbury_sem.v $(TOP)/final.def flow/amesbury_sem_eco/functional_patch.py $(EQUIVALENCE_SCRIPTS) $(ECO)/files.f)
-
-$(ECO)/patch.tcl: $(ECO)/patch.hash
-	@echo "amesbury_sem_eco: registers whose next state differs, and their patch"
-	@mkdir -p build/eq
-	$(call differing_registers,amesbury_sem_eco,$(ECO_START).odb,$(PROJECT_DIR)/$(ECO)/synth/amesbury_sem.v,build/eq/amesbury_sem_eco_start,$(ECO)/differing.txt)
-	python3 flow/amesbury_sem_eco/functional_patch.py --old $(ECO_START).v --new $(ECO)/synth/amesbury_sem.v \
-	  --proved $(ECO)/differing.txt \
-	  --liberty $(CELL_LIBERTY) $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
-	  $(CTX_VIEWS)/ctx_engine_slow.lib --chunks 400 --width 64 --tcl $@ --report $(ECO)/patch.txt > $(ECO)/patch.log 2>&1 \
-	  || { tail -20 $(ECO)/patch.log; exit 1; }
-	@grep -v "differs:" $(ECO)/patch.log
-
-amesbury_sem_eco-patch: $(ECO)/patch.tcl
-
-# The patch on the routed database: new cells into free sites, their nets routed incrementally, fill
-$(ECO)/route.hash: $(ECO)/patch.tcl FORCE
-	$(call stamp,$(ECO)/patch.tcl $(TOP)/final.def flow/amesbury_sem_eco/config.mk flow/amesbury_sem_eco/eco.tcl flow/amesbury_sem_eco/changed_slack.tcl flow/amesbury_sem_eco/start_slack.tcl flow/common/route_eco.tcl flow/common/extract.tcl tools/timing.tcl)
-
-$(ECO)/route.def: $(ECO)/route.hash
-	@echo "amesbury_sem_eco: patch cells placed and routed on the routed top"
-	@mkdir -p $(ECO_RESULTS)
-	cp $(ECO_START).odb $(ECO_RESULTS)/6_0_start.odb
-	cp $(ECO_START).sdc $(ECO_RESULTS)/6_0_start.sdc
-	cp $(ECO_START).sdc $(ECO_RESULTS)/5_route.sdc
-	cp $(ECO_START).sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(call flow_script,amesbury_sem_eco,flow/amesbury_sem_eco/eco.tcl,6_0_eco)
-	$(call flow_script,amesbury_sem_eco,flow/amesbury_sem_eco/start_slack.tcl,6_0_start_slack)
-	@grep -h "^eco: .*worst\|^eco: [0-9]" $(ECO)/6_0_eco.log $(ECO)/6_0_start_slack.log
-	$(call write_def,$(ECO_RESULTS)/6_1_fill.odb,$(PROJECT_DIR)/$@)
-
-amesbury_sem_eco-route: $(ECO)/route.def
-
-# Final database, extraction, reports, GDS and netlist of the ECO'd top, as for the released top
-$(ECO)/final.hash: $(ECO)/route.def FORCE
-	$(call stamp,$(ECO)/route.def flow/amesbury_sem/config.mk flow/amesbury_sem_eco/config.mk flow/amesbury_sem/pre_final.tcl flow/common/final.tcl)
-
-$(ECO)/final.def: $(ECO)/final.hash
-	@echo "amesbury_sem_eco: final database, extraction, reports"
-	$(call flow_steps,amesbury_sem_eco,6_final.sdc 6_report)
-	$(call write_def,$(ECO_RESULTS)/6_final.odb,$(PROJECT_DIR)/$@)
-	python3 flow/amesbury_sem_eco/rerouted_nets.py --start $(TOP)/final.def --final $@ --patch $(ECO)/patch.tcl \
-	  --output $(ECO)/rerouted.txt
-
-amesbury_sem_eco-final: $(ECO)/final.def
-
-$(ECO)/gds.hash: $(ECO)/final.def $(CTX_VIEWS)/ctx_engine.gds FORCE
-	$(call stamp,$(ECO)/final.def $(CTX_VIEWS)/ctx_engine.gds)
-
-$(ECO)/final.gds: $(ECO)/gds.hash
-	@echo "amesbury_sem_eco: GDS merged with the partitions and the kit's cells"
-	$(call flow_steps,amesbury_sem_eco,gds)
-	cp $(ECO_RESULTS)/6_final.gds $@
-
-amesbury_sem_eco-gds: $(ECO)/final.gds
-
-# The ECO'd top's routed netlist proved equal to the patched RTL, through its synthesis
-.PHONY: amesbury_sem_eco-equiv eco-design eco-frozen eco-config
-amesbury_sem_eco-equiv: $(ECO)/final.def
-	$(call equivalence,amesbury_sem_eco,$(ECO_RESULTS)/6_final.odb,build/eq/amesbury_sem_eco)
-
-# The ECO's design description and frozen table, written from the released description and the patch
-eco-design:
-	python3 eco/design_json.py --output designs/amesbury_sem_eco.json
-
-eco-frozen: $(ECO)/patch.tcl
-	python3 eco/frozen_toml.py --patch-report $(ECO)/patch.txt --output signoff/amesbury_sem_eco_frozen.toml
-
-# Both as committed, and the lock
-eco-config: $(ECO_SRC)/patched.txt
-	python3 eco/design_json.py --output designs/amesbury_sem_eco.json --check
-	@if [ -f $(ECO)/patch.txt ]; then \
-	  python3 eco/frozen_toml.py --patch-report $(ECO)/patch.txt --output signoff/amesbury_sem_eco_frozen.toml --check; \
-	else echo "eco-config: no patch report yet, frozen table not compared"; fi
-
-# Whole sign-off of the ECO'd top, which ships in release 1.2, after the partition's own
-.PHONY: amesbury_sem_eco-signoff
-amesbury_sem_eco-signoff: $(ECO)/final.def $(ECO)/final.gds eco-config
-	signoff run signoff/amesbury_sem_eco.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/amesbury_sem_eco
-
-
-
 # ---------------------------------------------------------------- sign-off and hand-off
 
 .PHONY: signoff handoff
 
-# Every level from the sources to GDS, the sign-off command on each, then the own checks. The top's run
-# comes after the partition's, whose verdict its levels check reads, and the own checks after the top's
-# run, whose drop they add to the partition's; with make -j 2 the partition's run goes on beside the
-# top's layout.
-signoff: ctx_engine-signoff $(TOP)/final.def $(TOP)/final.gds $(ECO)/final.def $(ECO)/final.gds
-	$(MAKE) --no-print-directory amesbury_sem_eco-equiv
-	$(MAKE) --no-print-directory amesbury_sem_eco-signoff
-	$(checks_make) -k checks checks-busplan
+# Sign-off of each level at 900 MHz, after the same level's run at 830.08 MHz
+.PHONY: ctx_engine_900-signoff amesbury_sem_900-signoff
+ctx_engine_900-signoff: $(CTX)/final.def $(CTX)/final.gds $(CTX)/handoff_views.done
+	signoff run signoff/ctx_engine_900.toml -j $(CTX_SIGNOFF_JOBS) --out build/signoff/ctx_engine_900
+amesbury_sem_900-signoff: $(TOP)/final.def $(TOP)/final.gds
+	signoff run signoff/amesbury_sem_900.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/amesbury_sem_900
 
-# The release bars at both levels, each a whole run of its own folder, on the layouts that make signoff
-# built; the top's levels check reads the partition's sign-off run in build/signoff/ctx_engine
-.PHONY: release release-ctx_engine release-amesbury_sem release-amesbury_sem_eco
-release: release-ctx_engine release-amesbury_sem_eco
-release-ctx_engine:
-	signoff run signoff/ctx_engine.toml --release -j $(CTX_SIGNOFF_JOBS) --out build/signoff/release-ctx_engine
-release-amesbury_sem_eco:
-	signoff run signoff/amesbury_sem_eco.toml --release -j $(TOP_SIGNOFF_JOBS) --out build/signoff/release-amesbury_sem_eco
+# Every level from the sources to GDS, the sign-off command on each at both grades, then the own checks. A
+# top's run comes after the partition's run of its grade, whose verdict its levels check reads, and the own
+# checks after the tops' runs, whose drop they add to the partition's; with make -j 2 the partition's runs
+# go on beside the top's layout. The two top runs go one after the other, since each takes much of the
+# machine's memory.
+signoff: $(CTX)/final.def $(CTX)/final.gds $(TOP)/final.def $(TOP)/final.gds
+	$(MAKE) --no-print-directory amesbury_sem-equiv
+	$(MAKE) --no-print-directory ctx_engine-signoff
+	$(MAKE) --no-print-directory ctx_engine_900-signoff
+	$(MAKE) --no-print-directory amesbury_sem-signoff
+	$(MAKE) --no-print-directory amesbury_sem_900-signoff
+	$(checks_make) -k checks
 
-# The released top of 1.1, by name
-release-amesbury_sem:
+# The release bars of both levels at both grades, each a whole run of its own folder, on the layouts that
+# make signoff built; a top's levels check reads the partition's sign-off run of its grade
+.PHONY: release $(foreach level,ctx_engine amesbury_sem,$(foreach grade,$(GRADES),release-$(call config_$(grade),$(level))))
+release: release-ctx_engine release-ctx_engine_900 release-amesbury_sem release-amesbury_sem_900
+release-ctx_engine release-ctx_engine_900: release-%:
+	signoff run signoff/$*.toml --release -j $(CTX_SIGNOFF_JOBS) --out build/signoff/release-$*
+release-amesbury_sem: release-ctx_engine release-ctx_engine_900
 	signoff run signoff/amesbury_sem.toml --release -j $(TOP_SIGNOFF_JOBS) --out build/signoff/release-amesbury_sem
-
-# The ECO'd top's views, as the released top's
-$(ECO)/views.hash: $(ECO)/final.def $(CTX)/handoff_views.done FORCE
-	$(call stamp,$(ECO)/final.def $(foreach corner,slow fast typical,$(CTX_VIEWS)/ctx_engine_$(corner).lib) constraints/amesbury_sem.flow.sdc flow/common/views.tcl)
-
-$(ECO)/views.done: $(ECO)/views.hash
-	@echo "amesbury_sem_eco: abstract, timing views and parasitics by corner"
-	grep -v "^set_driving_cell" constraints/amesbury_sem.flow.sdc > $(ECO)/views.sdc
-	@mkdir -p $(ECO)/views
-	$(call level_views,amesbury_sem_eco,slow,SS,$(call top_view_libs,slow),$(ECO_RESULTS)/6_final.odb)
-	$(call level_views,amesbury_sem_eco,fast,FF,$(call top_view_libs,fast),$(ECO_RESULTS)/6_final.odb)
-	$(call level_views,amesbury_sem_eco,typical,TT,$(call top_view_libs,typical),$(ECO_RESULTS)/6_final.odb)
-	touch $@
-
-.PHONY: amesbury_sem_eco-views
-amesbury_sem_eco-views: $(ECO)/views.done
-
-# Picture of the ECO'd layout
-doc/images/amesbury_sem_eco_layout.png: $(ECO)/final.def flow/common/layout_picture.tcl
-	@mkdir -p $(@D)
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(TOP_LEFS)" QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/common/layout_picture.tcl > $(ECO)/layout_picture.log 2>&1 || { tail $(ECO)/layout_picture.log; exit 1; }
-
-# The ECO as one target, from the released top's routed database to the ECO'd views
-.PHONY: amesbury_sem-eco amesbury_sem_eco-layout-picture
-amesbury_sem_eco-layout-picture: doc/images/amesbury_sem_eco_layout.png
-amesbury_sem-eco: amesbury_sem_eco-gds amesbury_sem_eco-views amesbury_sem_eco-layout-picture
+release-amesbury_sem_900: release-amesbury_sem
+	signoff run signoff/amesbury_sem_900.toml --release -j $(TOP_SIGNOFF_JOBS) --out build/signoff/release-amesbury_sem_900
 
 # Views of both levels for integration, a folder a level, each checked for every view
-# The partition's folder is the one that the top reads; the top's is collected afresh from the ECO'd top of
-# release 1.2.
+# The partition's folder is the one that the top reads. Layout, abstract, timing views and parasitics are
+# one set for both grades; constraints and port windows come once a grade.
 TOP_HANDOFF := $(HANDOFF)/amesbury_sem
-handoff: ctx_engine-views amesbury_sem_eco-gds amesbury_sem_eco-views
+handoff: ctx_engine-views amesbury_sem-gds amesbury_sem-views
 	@rm -rf $(TOP_HANDOFF)
 	@mkdir -p $(TOP_HANDOFF)
-	cp $(ECO)/final.gds $(TOP_HANDOFF)/amesbury_sem.gds
-	cp $(ECO_RESULTS)/6_final.v $(TOP_HANDOFF)/amesbury_sem.v
-	cp $(ECO)/views/amesbury_sem.lef $(TOP_HANDOFF)/
-	cp $(foreach corner,slow fast typical,$(addprefix $(ECO)/views/amesbury_sem_$(corner).,lib spef insertion)) $(TOP_HANDOFF)/
-	cp constraints/amesbury_sem.func.sdc constraints/amesbury_sem.shift.sdc $(TOP_HANDOFF)/
-	python3 flow/handoff/port_windows.py --config signoff/ctx_engine.toml --rst $(CTX)/port_windows.inc
+	cp $(TOP)/final.gds $(TOP_HANDOFF)/amesbury_sem.gds
+	cp $(call results,amesbury_sem)/6_final.v $(TOP_HANDOFF)/amesbury_sem.v
+	cp $(TOP)/views/amesbury_sem.lef $(TOP_HANDOFF)/
+	cp $(foreach corner,slow fast typical,$(addprefix $(TOP)/views/amesbury_sem_$(corner).,lib spef insertion)) $(TOP_HANDOFF)/
+	$(foreach grade,$(GRADES),$(foreach mode,func shift,\
+	  $(call grade_sdc,constraints/amesbury_sem.$(mode).sdc,$(grade),$(TOP_HANDOFF)/amesbury_sem_$(grade).$(mode).sdc);))
+	python3 flow/handoff/port_windows.py --config signoff/ctx_engine_900.toml --rst $(CTX)/port_windows.inc
 	@failed=0; \
 	if ! cmp -s $(CTX)/port_windows.inc doc/ctx_engine_port_windows.inc; then \
-	  echo "handoff: FAIL doc/ctx_engine_port_windows.inc differs from the windows of signoff/ctx_engine.toml; copy $(CTX)/port_windows.inc over it"; failed=1; \
+	  echo "handoff: FAIL doc/ctx_engine_port_windows.inc differs from the windows of signoff/ctx_engine_900.toml; copy $(CTX)/port_windows.inc over it"; failed=1; \
 	fi; \
-	python3 checks/handoff/views.py --level ctx_engine --dir $(CTX_VIEWS) --windows || failed=1; \
-	python3 checks/handoff/views.py --level amesbury_sem --dir $(TOP_HANDOFF) --merged ctx_engine || failed=1; \
+	python3 checks/handoff/views.py --level ctx_engine --dir $(CTX_VIEWS) --windows --grades $(foreach grade,$(GRADES),$(grade)=$(PERIOD_$(grade))) || failed=1; \
+	python3 checks/handoff/views.py --level amesbury_sem --dir $(TOP_HANDOFF) --merged ctx_engine --grades $(foreach grade,$(GRADES),$(grade)=$(PERIOD_$(grade))) || failed=1; \
 	if [ $$failed -eq 0 ]; then echo "handoff: PASS, views in $(HANDOFF)"; else echo "handoff: FAIL"; exit 1; fi

@@ -1,7 +1,9 @@
 # Amesbury-SEM top, functional mode
 
 # Clocks
-create_clock -name clk_core -period 1205 [get_ports clk_core]
+# The speed grade sets the period: CLK_CORE_PERIOD in ps, 1111 (900 MHz) when it is not set.
+set clk_core_period [expr {[info exists ::env(CLK_CORE_PERIOD)] ? $::env(CLK_CORE_PERIOD) : 1111}]
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
 create_clock -name clk_apb -period 10000 [get_ports clk_apb]
 set_clock_uncertainty -setup 36 [get_clocks {clk_core clk_apb}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_apb}]
@@ -21,30 +23,46 @@ set_load 5 [all_outputs]
 set_load 10 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk_core]
-set apb_outside [at_mean_arrival clk_apb]
+
+# Count port delays from the mean clock arrival at the registers, as a number
+# With one corner loaded that corner's mean serves both sides. The flow loads slow and fast, so there the
+# slow mean sets the latest times and the fast one the earliest.
+proc mean_arrival {clock side} {
+  if {[catch {mean_clock_arrival $clock} mean]} {
+    set mean [mean_clock_arrival $clock [expr {$side eq "max" ? "slow" : "fast"}]]
+  }
+  return $mean
+}
+set core_late [mean_arrival clk_core max]
+set core_early [mean_arrival clk_core min]
+set apb_late [mean_arrival clk_apb max]
+set apb_early [mean_arrival clk_apb min]
+# Port windows in whole ps: streams and core scan ports 40% of the period, capture bus 55%
+set stream_window [expr {int(ceil(0.40 * $clk_core_period))}]
+set capture_window [expr {int(ceil(0.55 * $clk_core_period))}]
+
 
 # Receive and transmit streams, south edge
 set stream_inputs [get_ports {rx*_tdata* rx*_tkeep* rx*_tlast rx*_tuser rx*_tvalid tx*_tready}]
-set_input_delay {*}$core_outside -max 482 $stream_inputs
-set_input_delay {*}$core_outside -min 0 $stream_inputs
+set_input_delay -clock clk_core -max [expr {$core_late + $stream_window}] $stream_inputs
+set_input_delay -clock clk_core -min $core_early $stream_inputs
 set stream_outputs [get_ports {tx*_tdata* tx*_tkeep* tx*_tlast tx*_tvalid rx*_tready}]
-set_output_delay {*}$core_outside -max 482 $stream_outputs
-set_output_delay {*}$core_outside -min 0 $stream_outputs
+set_output_delay -clock clk_core -max [expr {$core_late + $stream_window}] $stream_outputs
+set_output_delay -clock clk_core -min $core_early $stream_outputs
 
 # Capture bus, west to east
-set_input_delay {*}$core_outside -max 663 [get_ports capture_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports capture_in*]
-set_output_delay {*}$core_outside -max 663 [get_ports capture_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports capture_out*]
+set_input_delay -clock clk_core -max [expr {$core_late + $capture_window}] [get_ports capture_in*]
+set_input_delay -clock clk_core -min $core_early [get_ports capture_in*]
+set_output_delay -clock clk_core -max [expr {$core_late + $capture_window}] [get_ports capture_out*]
+set_output_delay -clock clk_core -min $core_early [get_ports capture_out*]
 
 # APB, north edge
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set_input_delay {*}$apb_outside -max 4500 $apb_inputs
-set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_input_delay -clock clk_apb -max [expr {$apb_late + 4500}] $apb_inputs
+set_input_delay -clock clk_apb -min $apb_early $apb_inputs
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
-set_output_delay {*}$apb_outside -max 4500 $apb_outputs
-set_output_delay {*}$apb_outside -min 0 $apb_outputs
+set_output_delay -clock clk_apb -max [expr {$apb_late + 4500}] $apb_outputs
+set_output_delay -clock clk_apb -min $apb_early $apb_outputs
 
 # Scan ports, bits 0 to 39 on clk_core chains
 set core_scan_inputs {}
@@ -53,24 +71,24 @@ for {set bit 0} {$bit < 40} {incr bit} {
   lappend core_scan_inputs [get_ports "scan_in\[$bit\]"]
   lappend core_scan_outputs [get_ports "scan_out\[$bit\]"]
 }
-set_input_delay {*}$core_outside -max 482 $core_scan_inputs
-set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 482 $core_scan_outputs
-set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay -clock clk_core -max [expr {$core_late + $stream_window}] $core_scan_inputs
+set_input_delay -clock clk_core -min $core_early $core_scan_inputs
+set_output_delay -clock clk_core -max [expr {$core_late + $stream_window}] $core_scan_outputs
+set_output_delay -clock clk_core -min $core_early $core_scan_outputs
 
 # Scan port bit 40 on the clk_apb chain
-set_input_delay {*}$apb_outside -max 4000 [get_ports {scan_in[40]}]
-set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[40]}]
-set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[40]}]
-set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[40]}]
+set_input_delay -clock clk_apb -max [expr {$apb_late + 4000}] [get_ports {scan_in[40]}]
+set_input_delay -clock clk_apb -min $apb_early [get_ports {scan_in[40]}]
+set_output_delay -clock clk_apb -max [expr {$apb_late + 4000}] [get_ports {scan_out[40]}]
+set_output_delay -clock clk_apb -min $apb_early [get_ports {scan_out[40]}]
 
 # Crossings between clk_apb and clk_core
 # Bound the APB-to-core handshake and synchronizer paths to one clk_core period instead of cutting them, so a long wire between the domains still fails.
-set_max_delay 1205 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core]
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core]
 # Skip hold from clk_apb to clk_core, which has no meaning between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]
 # Bound the core-to-APB return paths alike.
-set_max_delay 1205 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
 # Skip hold from clk_core to clk_apb for the same reason.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]
 
@@ -79,6 +97,6 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]
 set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_input_delay -clock clk_apb 0 [get_ports rst_apb_n]
 # Bound the raw resets into their synchronizers' first stage to one clk_core period, since they arrive with no clock.
-set_max_delay 1205 -ignore_clock_latency -from [get_ports {rst_core_n rst_apb_n}]
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_apb_n}]
 # Skip hold on the raw resets, which the two-stage synchronizers absorb.
 set_false_path -hold -from [get_ports {rst_core_n rst_apb_n}]

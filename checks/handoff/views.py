@@ -139,10 +139,12 @@ def check_verilog(path, level):
     return None
 
 
-def check_sdc(path, mode):
+def check_sdc(path, mode, period):
     text = open(path, encoding="latin-1").read()
     if "create_clock" not in text:
         return "no create_clock"
+    if f"\nset clk_core_period {period}\n" not in text:
+        return f"clk_core's period is not set to {period} ps"
     scan_en = {"func": 0, "shift": 1}[mode]
     if f"set_case_analysis {scan_en} [get_ports scan_en]" not in text:
         return f"scan_en is not held at {scan_en}"
@@ -171,6 +173,8 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--dir", required=True)
     parser.add_argument("--windows", action="store_true", help="the level ships its port windows")
+    parser.add_argument("--grades", nargs="+", required=True, metavar="GRADE=PERIOD",
+                        help="speed grades and their clk_core period in ps, one set of constraints each")
     parser.add_argument("--merged", nargs="*", default=[], help="cells that the GDS must hold with geometry")
     args = parser.parse_args()
     level = args.level
@@ -183,10 +187,12 @@ def main():
         views += [(f"{level}_{corner}.lib", lambda path, corner=corner: check_lib(path, level, corner)),
                   (f"{level}_{corner}.spef", lambda path: check_spef(path, level)),
                   (f"{level}_{corner}.insertion", check_insertion)]
-    for mode in MODES:
-        views.append((f"{level}.{mode}.sdc", lambda path, mode=mode: check_sdc(path, mode)))
-    if args.windows:
-        views.append((f"{level}.port_windows.csv", check_windows))
+    for grade, period in (entry.split("=", 1) for entry in args.grades):
+        for mode in MODES:
+            views.append((f"{level}_{grade}.{mode}.sdc",
+                          lambda path, mode=mode, period=period: check_sdc(path, mode, period)))
+        if args.windows:
+            views.append((f"{level}_{grade}.port_windows.csv", check_windows))
 
     # Check each one, and name every one that is missing, empty or malformed
     failed = []

@@ -2,8 +2,11 @@
 # Partition port budgets as a Tcl list
 
 import argparse
+import os
 import sys
 import tomllib
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 
 def main():
@@ -13,14 +16,18 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    # Read the partition's configuration
+    # Read the partition's configuration and the files it includes
     try:
         with open(args.config, "rb") as handle:
             config = tomllib.load(handle)
+        entries = list(config.get("timing", {}).get("port", []))
+        includes = config.get("include", [])
+        for path in [includes] if isinstance(includes, str) else includes:
+            with open(os.path.join(ROOT, path), "rb") as handle:
+                entries += tomllib.load(handle).get("timing", {}).get("port", [])
     except (OSError, tomllib.TOMLDecodeError) as error:
-        print(f"budgets: FAIL cannot read {args.config}: {error}")
+        print(f"budgets: FAIL cannot read {args.config} or its includes: {error}")
         return 1
-    entries = config.get("timing", {}).get("port", [])
 
     # Keep the entries of the mode that give a window, in their order
     rules = []

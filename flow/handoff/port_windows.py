@@ -42,7 +42,11 @@ def periods_by_mode(config, clock):
 def windows(config, periods):
     """One row a window: ports, mode, direction, earliest and latest in ps, the share of the period if given so."""
     rows = []
-    for entry in config.get("timing", {}).get("port", []):
+    entries = list(config.get("timing", {}).get("port", []))
+    includes = config.get("include", [])
+    for path in [includes] if isinstance(includes, str) else includes:
+        entries += load(os.path.join(ROOT, path)).get("timing", {}).get("port", [])
+    for entry in entries:
         names = entry.get("name", [])
         names = [names] if isinstance(names, str) else names
         for mode in entry.get("modes", sorted(periods)):

@@ -1,13 +1,9 @@
 {
-  "top": "amesbury_sem",
+  "top": "ctx_engine",
   "files": [
     "rtl/common/sem_pkg.sv",
     "rtl/common/sram_256x128.sv",
     "rtl/common/clock_gate.sv",
-    "rtl/common/sram_2048x39.sv",
-    "rtl/common/sram_256x64.sv",
-    "rtl/common/sync_bit.sv",
-    "rtl/common/reset_sync.sv",
     "rtl/ctx_engine/cmd_decode.sv",
     "rtl/ctx_engine/ctx_engine.sv",
     "rtl/ctx_engine/ctx_fifo.sv",
@@ -28,32 +24,14 @@
     "rtl/ctx_engine/tx_builder.sv",
     "rtl/ctx_engine/tx_frame_header.sv",
     "rtl/ctx_engine/tx_output_buffer.sv",
-    "rtl/ctx_engine/window_table.sv",
-    "rtl/top/amesbury_sem.sv",
-    "rtl/top/apb_bridge.sv",
-    "rtl/top/apb_regs.sv",
-    "rtl/top/capture_pipe.sv",
-    "rtl/top/capture_stage.sv",
-    "rtl/top/cmd_router.sv",
-    "rtl/top/lookup_counter.sv",
-    "build/eco/src/rtl/top/lookup_table.sv",
-    "rtl/top/req_arbiter.sv",
-    "rtl/top/req_station.sv",
-    "rtl/top/rsp_router.sv",
-    "rtl/top/tick_gen.sv",
-    "rtl/top/timer_wheel.sv"
+    "rtl/ctx_engine/window_table.sv"
   ],
   "inc": [],
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 1.205,
-      "target_ns": 1.205
-    },
-    {
-      "port": "clk_apb",
-      "period_ns": 10.0,
-      "target_ns": 10.0
+      "period_ns": 1.111,
+      "target_ns": 1.111
     }
   ],
   "reset": {
@@ -61,26 +39,36 @@
     "active": "low",
     "sync": true
   },
-  "more_resets": [
-    {
-      "port": "rst_apb_n",
-      "active": "low",
-      "sync": true
-    }
-  ],
   "bench": {
     "top": "amesbury_sem_tb",
     "files": [
-      "build/eco/src/model/sem_model_pkg.sv",
+      "rtl/common/sram_2048x39.sv",
+      "rtl/common/sram_256x64.sv",
+      "rtl/common/sync_bit.sv",
+      "rtl/common/reset_sync.sv",
+      "rtl/top/amesbury_sem.sv",
+      "rtl/top/apb_bridge.sv",
+      "rtl/top/apb_regs.sv",
+      "rtl/top/capture_pipe.sv",
+      "rtl/top/capture_stage.sv",
+      "rtl/top/cmd_router.sv",
+      "rtl/top/lookup_counter.sv",
+      "rtl/top/lookup_table.sv",
+      "rtl/top/req_arbiter.sv",
+      "rtl/top/req_station.sv",
+      "rtl/top/rsp_router.sv",
+      "rtl/top/tick_gen.sv",
+      "rtl/top/timer_wheel.sv",
+      "model/sem_model_pkg.sv",
       "tb/sem_peer_pkg.sv",
-      "build/eco/src/tb/amesbury_sem_tb.sv"
+      "tb/amesbury_sem_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
+    "instance": "dut.u_ctx0",
     "plusargs": [
       "+test=workload",
-      "+test=window_mix",
       "+test=resets",
       "+test=peers",
       "+test=deadlines",
@@ -89,23 +77,19 @@
       "+test=stall",
       "+test=one_tick",
       "+test=lookup_race",
-      "+test=registers,peer_write_race",
-      "+test=reloc_race,reloc_fill,reloc_rate,timer_move,timer_full,timer_expiry_race"
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/src/model/sem_model_pkg.sv",
+  "model": "model/sem_model_pkg.sv",
   "macros": [
-    "fakeram7_2048x39",
-    "fakeram_256x64",
-    "fakeram_256x128",
-    "ctx_engine"
+    "fakeram_256x128"
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/amesbury_sem/config.mk",
+    "config": "flow/ctx_engine/config.mk",
     "sdc": [
-      "constraints/amesbury_sem.flow.sdc"
+      "constraints/ctx_engine.flow.sdc"
     ]
   },
   "goal": {
