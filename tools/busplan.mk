@@ -1,6 +1,6 @@
 # Tool commands of the bus plan check
 
-BUSPLAN_DIR := $(PROJECT_DIR)/build/checks/busplan
+BUSPLAN_DIR = $(PROJECT_DIR)/$(CHECKS_GRADE)/busplan
 
 # Trace the buses and time them flat at one corner: $(call busplan_measure,CORNER,TOP_NETLIST,CTX_NETLIST,TOP_SPEF,CTX_SPEF)
 busplan_measure = ( BUS_CORNER=$(1) BUS_TOP_NETLIST=$(2) BUS_CTX_NETLIST=$(3) BUS_TOP_SPEF=$(4) BUS_CTX_SPEF=$(5) \

@@ -51,14 +51,11 @@ case $level in
     boxes=(fakeram_256x128)
     box_libraries=("$library_dir/fakeram_256x128.lib")
     ;;
-  amesbury_sem_eco)
-    # The patched top: its file list names the patched copies of the released sources
-    file_list=$project/build/amesbury_sem_eco/files.f
+  amesbury_sem)
+    # The top with the partitions and memories as boxes, from the file list of its synthesis
+    file_list=$project/build/amesbury_sem/files.f
     [ -f "$file_list" ] || fail "missing $file_list"
     mapfile -t sources < "$file_list"
-    top=amesbury_sem
-    sdc=$project/constraints/amesbury_sem.flow.sdc
-    synth_netlist=${EQ_SYNTH_NETLIST:-$project/build/amesbury_sem_eco/synth/amesbury_sem.v}
     boxes=(fakeram7_2048x39 fakeram_256x64 ctx_engine)
     box_libraries=("$library_dir/fakeram7_2048x39.lib" "$library_dir/fakeram_256x64.lib"
                    "$project/build/handoff/ctx_engine/ctx_engine_slow.lib")
