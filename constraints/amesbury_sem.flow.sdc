@@ -24,6 +24,8 @@ source /opt/signoff/sdc.tcl
 # Count port delays from the mean clock arrival at the registers, as a number
 # With one corner loaded that corner's mean serves both sides. The flow loads slow and fast, so there the
 # slow mean sets the latest times and the fast one the earliest.
+# An input delay is the mean plus the window. An output delay is the window less the mean, because the
+# required time at an output counts from the ideal clock edge.
 proc mean_arrival {clock side} {
   if {[catch {mean_clock_arrival $clock} mean]} {
     set mean [mean_clock_arrival $clock [expr {$side eq "max" ? "slow" : "fast"}]]
@@ -44,22 +46,22 @@ set stream_inputs [get_ports {rx*_tdata* rx*_tkeep* rx*_tlast rx*_tuser rx*_tval
 set_input_delay -clock clk_core -max [expr {$core_late + $stream_window}] $stream_inputs
 set_input_delay -clock clk_core -min $core_early $stream_inputs
 set stream_outputs [get_ports {tx*_tdata* tx*_tkeep* tx*_tlast tx*_tvalid rx*_tready}]
-set_output_delay -clock clk_core -max [expr {$core_late + $stream_window}] $stream_outputs
-set_output_delay -clock clk_core -min $core_early $stream_outputs
+set_output_delay -clock clk_core -max [expr {$stream_window - $core_late}] $stream_outputs
+set_output_delay -clock clk_core -min [expr {-$core_early}] $stream_outputs
 
 # Capture bus, west to east
 set_input_delay -clock clk_core -max [expr {$core_late + $capture_window}] [get_ports capture_in*]
 set_input_delay -clock clk_core -min $core_early [get_ports capture_in*]
-set_output_delay -clock clk_core -max [expr {$core_late + $capture_window}] [get_ports capture_out*]
-set_output_delay -clock clk_core -min $core_early [get_ports capture_out*]
+set_output_delay -clock clk_core -max [expr {$capture_window - $core_late}] [get_ports capture_out*]
+set_output_delay -clock clk_core -min [expr {-$core_early}] [get_ports capture_out*]
 
 # APB, north edge
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set_input_delay -clock clk_apb -max [expr {$apb_late + 4500}] $apb_inputs
 set_input_delay -clock clk_apb -min $apb_early $apb_inputs
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
-set_output_delay -clock clk_apb -max [expr {$apb_late + 4500}] $apb_outputs
-set_output_delay -clock clk_apb -min $apb_early $apb_outputs
+set_output_delay -clock clk_apb -max [expr {4500 - $apb_late}] $apb_outputs
+set_output_delay -clock clk_apb -min [expr {-$apb_early}] $apb_outputs
 
 # Scan ports, bits 0 to 39 on clk_core chains
 # Leave scan_en free here, so that shift paths get hold repair.
@@ -79,14 +81,14 @@ for {set bit 0} {$bit < 40} {incr bit} {
 }
 set_input_delay -clock clk_core -max [expr {$core_late + $stream_window}] $core_scan_inputs
 set_input_delay -clock clk_core -min $core_early $core_scan_inputs
-set_output_delay -clock clk_core -max [expr {$core_late + $stream_window}] $core_scan_outputs
-set_output_delay -clock clk_core -min $core_early $core_scan_outputs
+set_output_delay -clock clk_core -max [expr {$stream_window - $core_late}] $core_scan_outputs
+set_output_delay -clock clk_core -min [expr {-$core_early}] $core_scan_outputs
 
 # Scan port bit 40 on the clk_apb chain
 set_input_delay -clock clk_apb -max [expr {$apb_late + 4000}] [get_ports {scan_in[40]}]
 set_input_delay -clock clk_apb -min $apb_early [get_ports {scan_in[40]}]
-set_output_delay -clock clk_apb -max [expr {$apb_late + 4000}] [get_ports {scan_out[40]}]
-set_output_delay -clock clk_apb -min $apb_early [get_ports {scan_out[40]}]
+set_output_delay -clock clk_apb -max [expr {4000 - $apb_late}] [get_ports {scan_out[40]}]
+set_output_delay -clock clk_apb -min [expr {-$apb_early}] [get_ports {scan_out[40]}]
 
 # Crossings between clk_apb and clk_core
 # Bound the APB-to-core handshake and synchronizer paths to one clk_core period instead of cutting them, so a long wire between the domains still fails.

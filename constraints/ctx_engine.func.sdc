@@ -25,6 +25,8 @@ source /opt/signoff/sdc.tcl
 # Count port delays from the mean clock arrival at the registers, as a number
 # With one corner loaded that corner's mean serves both sides. The flow loads slow and fast, so there the
 # slow mean sets the latest times and the fast one the earliest.
+# An input delay is the mean plus the window. An output delay is the window less the mean, because the
+# required time at an output counts from the ideal clock edge.
 proc mean_arrival {clock side} {
   if {[catch {mean_clock_arrival $clock} mean]} {
     set mean [mean_clock_arrival $clock [expr {$side eq "max" ? "slow" : "fast"}]]
@@ -42,38 +44,38 @@ set_input_delay -clock clk_core -min $early [get_ports rst_core_n]
 set rx_inputs [get_ports {rx_tdata* rx_tkeep* rx_tlast rx_tuser rx_tvalid}]
 set_input_delay -clock clk_core -max [expr {$late + 680}] $rx_inputs
 set_input_delay -clock clk_core -min [expr {$early - 40}] $rx_inputs
-set_output_delay -clock clk_core -max [expr {$late + 680}] [get_ports rx_tready]
-set_output_delay -clock clk_core -min [expr {$early - 30}] [get_ports rx_tready]
+set_output_delay -clock clk_core -max [expr {680 - $late}] [get_ports rx_tready]
+set_output_delay -clock clk_core -min [expr {-30 - $early}] [get_ports rx_tready]
 
 # Transmit stream, south edge
 set tx_outputs [get_ports {tx_tdata* tx_tkeep* tx_tlast tx_tvalid}]
-set_output_delay -clock clk_core -max [expr {$late + 680}] $tx_outputs
-set_output_delay -clock clk_core -min [expr {$early - 30}] $tx_outputs
+set_output_delay -clock clk_core -max [expr {680 - $late}] $tx_outputs
+set_output_delay -clock clk_core -min [expr {-30 - $early}] $tx_outputs
 set_input_delay -clock clk_core -max [expr {$late + 680}] [get_ports tx_tready]
 set_input_delay -clock clk_core -min [expr {$early - 40}] [get_ports tx_tready]
 
 # Request channel to the top station
 set request_outputs [get_ports {req_valid req_data*}]
-set_output_delay -clock clk_core -max [expr {$late + 650}] $request_outputs
-set_output_delay -clock clk_core -min [expr {$early - 30}] $request_outputs
+set_output_delay -clock clk_core -max [expr {650 - $late}] $request_outputs
+set_output_delay -clock clk_core -min [expr {-30 - $early}] $request_outputs
 set_input_delay -clock clk_core -max [expr {$late + 400}] [get_ports req_ready]
 set_input_delay -clock clk_core -min $early [get_ports req_ready]
 
 # Response channel from the router above the partition
 set_input_delay -clock clk_core -max [expr {$late + 400}] [get_ports {rsp_valid rsp_data*}]
 set_input_delay -clock clk_core -min $early [get_ports {rsp_valid rsp_data*}]
-set_output_delay -clock clk_core -max [expr {$late + 520}] [get_ports rsp_ready]
-set_output_delay -clock clk_core -min [expr {$early - 30}] [get_ports rsp_ready]
+set_output_delay -clock clk_core -max [expr {520 - $late}] [get_ports rsp_ready]
+set_output_delay -clock clk_core -min [expr {-30 - $early}] [get_ports rsp_ready]
 
 # Command channel from the command router, up to 450 um away
 set_input_delay -clock clk_core -max [expr {$late + 780}] [get_ports {cmd_valid cmd_data*}]
 set_input_delay -clock clk_core -min $early [get_ports {cmd_valid cmd_data*}]
-set_output_delay -clock clk_core -max [expr {$late + 700}] [get_ports cmd_ready]
-set_output_delay -clock clk_core -min [expr {$early - 30}] [get_ports cmd_ready]
+set_output_delay -clock clk_core -max [expr {700 - $late}] [get_ports cmd_ready]
+set_output_delay -clock clk_core -min [expr {-30 - $early}] [get_ports cmd_ready]
 
 # Scan ports, 76% of the period
 set scan_window [expr {int(ceil(0.76 * $clk_core_period))}]
 set_input_delay -clock clk_core -max [expr {$late + $scan_window}] [get_ports scan_in*]
 set_input_delay -clock clk_core -min $early [get_ports scan_in*]
-set_output_delay -clock clk_core -max [expr {$late + $scan_window}] [get_ports scan_out*]
-set_output_delay -clock clk_core -min $early [get_ports scan_out*]
+set_output_delay -clock clk_core -max [expr {$scan_window - $late}] [get_ports scan_out*]
+set_output_delay -clock clk_core -min [expr {-$early}] [get_ports scan_out*]
