@@ -21,52 +21,44 @@ set_load 10 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 source /opt/signoff/sdc.tcl
 
-# Count port delays from the mean clock arrival at the registers, as a number
-# With one corner loaded that corner's mean serves both sides. The flow loads slow and fast, so there the
-# slow mean sets the latest times and the fast one the earliest.
-# An input delay is the mean plus the window. An output delay is the window less the mean, because the
-# required time at an output counts from the ideal clock edge.
-proc mean_arrival {clock side} {
-  if {[catch {mean_clock_arrival $clock} mean]} {
-    set mean [mean_clock_arrival $clock [expr {$side eq "max" ? "slow" : "fast"}]]
-  }
-  return $mean
-}
-set core_late [mean_arrival clk_core max]
-set core_early [mean_arrival clk_core min]
-set apb_late [mean_arrival clk_apb max]
-set apb_early [mean_arrival clk_apb min]
+# Count port delays from the register nearest the mean clock arrival
+# Sign-off counts them from the mean as a number, one corner at a time. The flow times slow and fast in one
+# session, where a number would time the slow corner's hold against the fast corner's mean, so here they
+# count from the register that lies nearest the mean at every corner. The earliest times are 10 ps
+# stricter to cover the common-path credit that this register shares with the port registers.
+set core_outside [at_mean_arrival clk_core]
+set apb_outside [at_mean_arrival clk_apb]
+set credit 10
 # Port windows in whole ps: streams and core scan ports 40% of the period, capture bus 55%
 set stream_window [expr {int(ceil(0.40 * $clk_core_period))}]
 set capture_window [expr {int(ceil(0.55 * $clk_core_period))}]
 
-
 # Receive and transmit streams, south edge
 set stream_inputs [get_ports {rx*_tdata* rx*_tkeep* rx*_tlast rx*_tuser rx*_tvalid tx*_tready}]
-set_input_delay -clock clk_core -max [expr {$core_late + $stream_window}] $stream_inputs
-set_input_delay -clock clk_core -min $core_early $stream_inputs
+set_input_delay {*}$core_outside -max $stream_window $stream_inputs
+set_input_delay {*}$core_outside -min -$credit $stream_inputs
 set stream_outputs [get_ports {tx*_tdata* tx*_tkeep* tx*_tlast tx*_tvalid rx*_tready}]
-set_output_delay -clock clk_core -max [expr {$stream_window - $core_late}] $stream_outputs
-set_output_delay -clock clk_core -min [expr {-$core_early}] $stream_outputs
+set_output_delay {*}$core_outside -max $stream_window $stream_outputs
+set_output_delay {*}$core_outside -min -$credit $stream_outputs
 
 # Capture bus, west to east
-set_input_delay -clock clk_core -max [expr {$core_late + $capture_window}] [get_ports capture_in*]
-set_input_delay -clock clk_core -min $core_early [get_ports capture_in*]
-set_output_delay -clock clk_core -max [expr {$capture_window - $core_late}] [get_ports capture_out*]
-set_output_delay -clock clk_core -min [expr {-$core_early}] [get_ports capture_out*]
+set_input_delay {*}$core_outside -max $capture_window [get_ports capture_in*]
+set_input_delay {*}$core_outside -min -$credit [get_ports capture_in*]
+set_output_delay {*}$core_outside -max $capture_window [get_ports capture_out*]
+set_output_delay {*}$core_outside -min -$credit [get_ports capture_out*]
 
 # APB, north edge
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set_input_delay -clock clk_apb -max [expr {$apb_late + 4500}] $apb_inputs
-set_input_delay -clock clk_apb -min $apb_early $apb_inputs
+set_input_delay {*}$apb_outside -max 4500 $apb_inputs
+set_input_delay {*}$apb_outside -min -$credit $apb_inputs
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
-set_output_delay -clock clk_apb -max [expr {4500 - $apb_late}] $apb_outputs
-set_output_delay -clock clk_apb -min [expr {-$apb_early}] $apb_outputs
+set_output_delay {*}$apb_outside -max 4500 $apb_outputs
+set_output_delay {*}$apb_outside -min -$credit $apb_outputs
 
 # Scan ports, bits 0 to 39 on clk_core chains
 # Leave scan_en free here, so that shift paths get hold repair.
-set_input_delay -clock clk_core -max [expr {$core_late + $stream_window}] [get_ports scan_en]
-set_input_delay -clock clk_core -min $core_early [get_ports scan_en]
+set_input_delay {*}$core_outside -max $stream_window [get_ports scan_en]
+set_input_delay {*}$core_outside -min -$credit [get_ports scan_en]
 # Give scan_en eight cycles, since it only changes around shift at 10 ns; its hold stays at the launch edge.
 set_multicycle_path -setup 8 -from [get_ports scan_en]
 # Move scan_en's hold check back to the launch edge to match.
@@ -79,16 +71,16 @@ for {set bit 0} {$bit < 40} {incr bit} {
   lappend core_scan_inputs [get_ports "scan_in\[$bit\]"]
   lappend core_scan_outputs [get_ports "scan_out\[$bit\]"]
 }
-set_input_delay -clock clk_core -max [expr {$core_late + $stream_window}] $core_scan_inputs
-set_input_delay -clock clk_core -min $core_early $core_scan_inputs
-set_output_delay -clock clk_core -max [expr {$stream_window - $core_late}] $core_scan_outputs
-set_output_delay -clock clk_core -min [expr {-$core_early}] $core_scan_outputs
+set_input_delay {*}$core_outside -max $stream_window $core_scan_inputs
+set_input_delay {*}$core_outside -min -$credit $core_scan_inputs
+set_output_delay {*}$core_outside -max $stream_window $core_scan_outputs
+set_output_delay {*}$core_outside -min -$credit $core_scan_outputs
 
 # Scan port bit 40 on the clk_apb chain
-set_input_delay -clock clk_apb -max [expr {$apb_late + 4000}] [get_ports {scan_in[40]}]
-set_input_delay -clock clk_apb -min $apb_early [get_ports {scan_in[40]}]
-set_output_delay -clock clk_apb -max [expr {4000 - $apb_late}] [get_ports {scan_out[40]}]
-set_output_delay -clock clk_apb -min [expr {-$apb_early}] [get_ports {scan_out[40]}]
+set_input_delay {*}$apb_outside -max 4000 [get_ports {scan_in[40]}]
+set_input_delay {*}$apb_outside -min -$credit [get_ports {scan_in[40]}]
+set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[40]}]
+set_output_delay {*}$apb_outside -min -$credit [get_ports {scan_out[40]}]
 
 # Crossings between clk_apb and clk_core
 # Bound the APB-to-core handshake and synchronizer paths to one clk_core period instead of cutting them, so a long wire between the domains still fails.
