@@ -22,3 +22,7 @@ checks_layout = ( openroad -no_init -exit $(PROJECT_DIR)/checks/figures/layout_f
 # Power of one level on the workload's activity: $(call checks_power,LOG) with POWER_* set
 checks_power = ( $(LAYOUT) -exit -no_init -threads $(CHECKS_THREADS) $(PROJECT_DIR)/checks/power/power.tcl > $(1) 2>&1; \
   status=$$?; grep -E '^(power: |Error)' $(1); exit $$status )
+
+# Time one routed level alone for the speed grade tables: $(call checks_grade,LOG) with GRADE_* set
+checks_grade = ( $(LAYOUT) -exit -no_init -threads $(CHECKS_THREADS) $(PROJECT_DIR)/checks/timing/grade_level.tcl > $(1) 2>&1; \
+  status=$$?; grep -E '^(grade: |Error)' $(1); exit $$status )
