@@ -438,7 +438,7 @@ amesbury_sem-signoff: $(TOP)/final.def $(TOP)/final.gds
 # Own checks of what sign-off does not measure, on the routed databases once they exist, else the placed ones
 include $(PROJECT_DIR)/tools/checks.mk
 
-.PHONY: checks checks-scan checks-xcheck checks-latency checks-flat checks-budgets checks-figures checks-cells checks-bench
+.PHONY: checks checks-scan checks-xcheck checks-latency checks-flat checks-budgets checks-figures checks-cells checks-bench checks-grade-tables
 
 CHECKS := build/checks
 # Results of the checks that time a grade
@@ -574,6 +574,56 @@ checks-parts: $(CTX_NETLIST) $(TOP_NETLIST) $(CHECKS_GRADE)/timing/budgets.tcl $
 checks-flat-session: $(CTX_NETLIST) $(TOP_NETLIST) $(CHECKS_GRADE)/timing/budgets.tcl $(ROUTED_TOP_SPEF)
 	@mkdir -p $(CHECKS_GRADE)/timing
 	@$(call flat_session,$(JUDGE),$(MODE),$(CORNER))
+
+# Speed grade tables: the worst path of each class of the partition alone, the top alone and flat, at SS
+# (setup) and FF (hold) for each period in TABLE_PERIODS, in both modes
+GRADE_TABLES := $(CHECKS)/grade_tables
+TABLE_PERIODS ?= $(PERIOD_830) $(PERIOD_900)
+TABLE_COUNT ?= 2000
+GRADE_CLASSES := checks/timing/grade_classes.tsv
+grade_side = $(if $(filter FF,$(1)),min,max)
+grade_view = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
+grade_common = export CLK_CORE_PERIOD=$(PERIOD) GRADE_MODE=$(MODE) GRADE_CORNER=$(CORNER) GRADE_SIDE=$(call grade_side,$(CORNER)) \
+  GRADE_COUNT=$(TABLE_COUNT) GRADE_CLASSES=$(GRADE_CLASSES) GRADE_KIT=$(PLATFORM_DIR) GRADE_OUT=$(GRADE_TABLES)/$(1)_$(PERIOD)_$(CORNER)_$(MODE)
+LEVELS ?= ctx top flat
+
+.PHONY: checks-grade-tables checks-grade-session
+checks-grade-tables: $(CTX_NETLIST) $(TOP_NETLIST) $(CHECKS_GRADE)/timing/budgets.tcl $(ROUTED_TOP_SPEF)
+	@echo "checks-grade-tables: partition $(CTX_STAGE), top $(CHECKS_TOP) $(TOP_STAGE), periods $(TABLE_PERIODS)"
+	@mkdir -p $(GRADE_TABLES)
+	@failed=0; for period in $(TABLE_PERIODS); do for corner in SS FF; do for mode in func shift; do \
+	  $(checks_make) checks-grade-session PERIOD=$$period CORNER=$$corner MODE=$$mode || failed=1; \
+	done; done; done; \
+	$(checks_make) checks-grade-session PERIOD=$(firstword $(TABLE_PERIODS)) CORNER=TT MODE=func LEVELS=top || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "checks-grade-tables: FAIL"; exit 1; fi
+	python3 checks/timing/grade_table.py --grade-dir $(GRADE_TABLES) --classes $(GRADE_CLASSES) --periods $(TABLE_PERIODS) --out $(GRADE_TABLES)/table.txt
+	python3 checks/timing/grade_rst.py --main $(GRADE_TABLES)/table.json --periods $(TABLE_PERIODS) --out $(GRADE_TABLES)/tables.rst
+	python3 checks/timing/grade_clock.py $(foreach corner,SS TT FF,$(GRADE_TABLES)/top_$(firstword $(TABLE_PERIODS))_$(corner)_func) \
+	  --out $(GRADE_TABLES)/clock.txt
+	@echo "checks-grade-tables: PASS, tables in $(GRADE_TABLES)"
+
+# One period, corner and mode of each level in LEVELS, one session at a time
+checks-grade-session: $(CTX_NETLIST) $(TOP_NETLIST) $(CHECKS_GRADE)/timing/budgets.tcl $(ROUTED_TOP_SPEF)
+	@mkdir -p $(GRADE_TABLES)
+	@failed=0; \
+	if echo " $(LEVELS) " | grep -q " ctx "; then \
+	  $(call grade_common,ctx) GRADE_LEVEL=ctx GRADE_LEFS="$(KIT_LEFS) $(CTX_LEFS)" GRADE_DEF=$(CTX)/final.def \
+	    GRADE_MACROS=fakeram_256x128 GRADE_SPEF=$(CTX_VIEWS)/ctx_engine_$(call grade_view,$(CORNER)).spef \
+	    GRADE_SDC=constraints/ctx_engine.$(MODE).sdc; \
+	  $(call checks_grade,$(GRADE_TABLES)/ctx_$(PERIOD)_$(CORNER)_$(MODE).log) || failed=1; \
+	fi; \
+	if echo " $(LEVELS) " | grep -q " top "; then \
+	  $(call grade_common,top) GRADE_LEVEL=top GRADE_LEFS="$(KIT_LEFS) $(TOP_LEFS)" GRADE_DEF=$(CHECKS_TOP_BUILD)/final.def \
+	    GRADE_MACROS="fakeram7_2048x39 fakeram_256x64" GRADE_VIEWS=$(CTX_VIEWS)/ctx_engine_$(call grade_view,$(CORNER)).lib \
+	    GRADE_SPEF=$(CHECKS_TOP_SPEF) GRADE_SDC=constraints/amesbury_sem.$(MODE).sdc; \
+	  $(call checks_grade,$(GRADE_TABLES)/top_$(PERIOD)_$(CORNER)_$(MODE).log) || failed=1; \
+	fi; \
+	if echo " $(LEVELS) " | grep -q " flat "; then \
+	  mkdir -p $(CHECKS_GRADE)/timing; $(call grade_common,flat); \
+	  $(call flat_session,grade,$(MODE),$(if $(filter SS,$(CORNER)),slow,fast)) || failed=1; \
+	  mv $(CHECKS_GRADE)/timing/grade_$(MODE)_$(if $(filter SS,$(CORNER)),slow,fast).log $(GRADE_TABLES)/flat_$(PERIOD)_$(CORNER)_$(MODE).log; \
+	fi; \
+	exit $$failed
 
 # Utilization, channels, SLVT share and the drop of both levels, from the routed layouts
 CHECKS_FIGURE_DEF ?= final

@@ -105,6 +105,22 @@ puts "FIGURE flat_setup_slack_ns_${mode}_${corner} $setup_ns"
 puts "FIGURE flat_hold_slack_ns_${mode}_${corner} $hold_ns"
 say "$mode $corner: worst setup slack $setup_ns ns, worst hold slack $hold_ns ns"
 
+# Worst paths by class for the speed grade tables
+if {$judge eq "grade"} {
+  source [file join [file dirname [info script]] grade_paths.tcl]
+  foreach name {GRADE_CLASSES GRADE_OUT GRADE_SIDE GRADE_COUNT} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+      stop "$name is not set"
+    }
+  }
+  file mkdir $::env(GRADE_OUT)
+  grade_write_summary $::env(GRADE_OUT)/summary.txt
+  grade_write_worst $::env(GRADE_OUT) $::env(GRADE_SIDE) $::env(GRADE_COUNT)
+  set classes [grade_classes $::env(GRADE_CLASSES) flat $mode {u_ctx[0-3]/}]
+  say "$mode $corner: [grade_write_classes $::env(GRADE_OUT) $classes $::env(GRADE_SIDE)] classes written to $::env(GRADE_OUT)"
+  exit 0
+}
+
 # Judge slack, or go on to the partition budgets of the functional mode
 if {$judge eq "slack"} {
   if {$setup < 0 || $hold < 0} {
