@@ -290,6 +290,30 @@ file.
      - 121,702 (47%)
      - 37,117 (189,901 with the partitions)
      - 410 (2,234 with the partitions)
+   * - R16
+     - ``ctx_engine``
+     - c0e6613
+     - release 1.2's layout timed at 1,111 ps (measurement, no layout run)
+     - -0.046
+     - -0.210
+     - +0.005 (FF)
+     - 0
+     - 0
+     - 12,409 (51.4%)
+     - 38,196
+     - 456
+   * - R16
+     - ``amesbury_sem_eco``
+     - c0e6613
+     - release 1.2's layout timed at 1,111 ps (measurement, no layout run)
+     - -0.003
+     - -0.003
+     - +0.007 (FF)
+     - 17 tracks (pending)
+     - 0
+     - 121,702 (47%)
+     - 37,117 (189,901 with the partitions)
+     - 410 (2,234 with the partitions)
 
 Records
 -------
@@ -312,3 +336,4 @@ Records
    r13_release
    r14_eco
    r15_release
+   r16_measure_900
