@@ -5,7 +5,7 @@ LAYOUT := /usr/local/bin/laypnr
 THREADS ?= 8
 
 # Synthesize one level: $(call synthesize,TOP,FILELIST,SDC,OUT_DIR[,BLACKBOX,LIBERTY])
-synthesize = CLK_CORE_PERIOD=$(FLOW_PERIOD) SYNTH_THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) $(if $(SYNTH_PARAMETERS),SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)") \
+synthesize = CLK_CORE_PERIOD=$(or $(SYNTH_PERIOD),$(FLOW_PERIOD)) SYNTH_THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) $(if $(SYNTH_PARAMETERS),SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)") \
   $(SYNTHESIS) $(PROJECT_DIR)/tools/synth.tcl $(1) $(2) $(3) $(4) $(5) $(6) > $(4)/synth.log 2>&1 \
   || { tail -20 $(4)/synth.log; exit 1; }; grep -h "FLOW-040" $(4)/synth.log
 
