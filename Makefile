@@ -88,7 +88,7 @@ ci-early: ctx_engine-place amesbury_sem-synth
 # Redo a stage only when the content of its inputs changes
 # Each recipe writes a temporary file of its own (named by its shell's process), so that two makes that
 # reach the same stamp at once do not take each other's file.
-stamp = @mkdir -p $(@D); sha256sum $(1) | sha256sum > $@.new.$$$$; \
+stamp = @mkdir -p $(@D); { sha256sum $(1); echo "periods $(FLOW_PERIOD) $(SYNTH_PERIOD)"; } | sha256sum > $@.new.$$$$; \
   if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "$@: inputs changed"; fi
 
 # Results of the stock flow for a level
@@ -294,6 +294,10 @@ $(TOP)/files.f: FORCE
 $(TOP)/synth.hash: $(TOP)/files.f $(CTX)/handoff_views.done FORCE
 	$(call stamp,$(TOP_RTL) $(TOP)/files.f tools/synth.tcl constraints/amesbury_sem.flow.sdc $(CTX_VIEWS)/ctx_engine_slow.lib)
 
+# Synthesize the top at the 830.08 MHz period
+# At 1,111 ps synthesis maps about 390 more cells (24,718 against 24,331) for paths that the layout meets
+# with over 100 ps to spare, and the placed cells of the whole design have a ceiling.
+$(TOP)/synth.hash $(TOP)/synth/amesbury_sem.v: private SYNTH_PERIOD := $(PERIOD_830)
 $(TOP)/synth/amesbury_sem.v: $(TOP)/synth.hash
 	@echo "amesbury_sem: synthesis, ctx_engine kept as a macro"
 	@mkdir -p $(@D)

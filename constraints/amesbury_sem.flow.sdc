@@ -24,11 +24,12 @@ source /opt/signoff/sdc.tcl
 # Count port delays from the register nearest the mean clock arrival
 # Sign-off counts them from the mean as a number, one corner at a time. The flow times slow and fast in one
 # session, where a number would time the slow corner's hold against the fast corner's mean, so here they
-# count from the register that lies nearest the mean at every corner. The earliest times are 10 ps
-# stricter to cover the common-path credit that this register shares with the port registers.
+# count from the register that lies nearest the mean at every corner. The early derate on that register's
+# latency makes the earliest times stricter than sign-off's number by more than the common-path credit
+# that it shares with the port registers: with 10 ps added to them, the partition's inputs kept at least
+# 24.4 ps of hold at FF in sign-off against the flow's target of 15 ps.
 set core_outside [at_mean_arrival clk_core]
 set apb_outside [at_mean_arrival clk_apb]
-set credit 10
 # Port windows in whole ps: streams and core scan ports 40% of the period, capture bus 55%
 set stream_window [expr {int(ceil(0.40 * $clk_core_period))}]
 set capture_window [expr {int(ceil(0.55 * $clk_core_period))}]
@@ -36,29 +37,29 @@ set capture_window [expr {int(ceil(0.55 * $clk_core_period))}]
 # Receive and transmit streams, south edge
 set stream_inputs [get_ports {rx*_tdata* rx*_tkeep* rx*_tlast rx*_tuser rx*_tvalid tx*_tready}]
 set_input_delay {*}$core_outside -max $stream_window $stream_inputs
-set_input_delay {*}$core_outside -min -$credit $stream_inputs
+set_input_delay {*}$core_outside -min 0 $stream_inputs
 set stream_outputs [get_ports {tx*_tdata* tx*_tkeep* tx*_tlast tx*_tvalid rx*_tready}]
 set_output_delay {*}$core_outside -max $stream_window $stream_outputs
-set_output_delay {*}$core_outside -min -$credit $stream_outputs
+set_output_delay {*}$core_outside -min 0 $stream_outputs
 
 # Capture bus, west to east
 set_input_delay {*}$core_outside -max $capture_window [get_ports capture_in*]
-set_input_delay {*}$core_outside -min -$credit [get_ports capture_in*]
+set_input_delay {*}$core_outside -min 0 [get_ports capture_in*]
 set_output_delay {*}$core_outside -max $capture_window [get_ports capture_out*]
-set_output_delay {*}$core_outside -min -$credit [get_ports capture_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports capture_out*]
 
 # APB, north edge
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set_input_delay {*}$apb_outside -max 4500 $apb_inputs
-set_input_delay {*}$apb_outside -min -$credit $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$apb_outside -max 4500 $apb_outputs
-set_output_delay {*}$apb_outside -min -$credit $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Scan ports, bits 0 to 39 on clk_core chains
 # Leave scan_en free here, so that shift paths get hold repair.
 set_input_delay {*}$core_outside -max $stream_window [get_ports scan_en]
-set_input_delay {*}$core_outside -min -$credit [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 # Give scan_en eight cycles, since it only changes around shift at 10 ns; its hold stays at the launch edge.
 set_multicycle_path -setup 8 -from [get_ports scan_en]
 # Move scan_en's hold check back to the launch edge to match.
@@ -72,15 +73,15 @@ for {set bit 0} {$bit < 40} {incr bit} {
   lappend core_scan_outputs [get_ports "scan_out\[$bit\]"]
 }
 set_input_delay {*}$core_outside -max $stream_window $core_scan_inputs
-set_input_delay {*}$core_outside -min -$credit $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max $stream_window $core_scan_outputs
-set_output_delay {*}$core_outside -min -$credit $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 
 # Scan port bit 40 on the clk_apb chain
 set_input_delay {*}$apb_outside -max 4000 [get_ports {scan_in[40]}]
-set_input_delay {*}$apb_outside -min -$credit [get_ports {scan_in[40]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[40]}]
 set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[40]}]
-set_output_delay {*}$apb_outside -min -$credit [get_ports {scan_out[40]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[40]}]
 
 # Crossings between clk_apb and clk_core
 # Bound the APB-to-core handshake and synchronizer paths to one clk_core period instead of cutting them, so a long wire between the domains still fails.
