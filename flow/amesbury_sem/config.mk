@@ -54,13 +54,12 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 
-# Clock tree: tree wires priced on M5, partitions balanced by their insertion delay, the west capture stage
-# built early
+# Clock tree: tree wires priced on M5, partitions balanced by their insertion delay, the west capture stage on
+# a branch of its own
 # Setup repair runs after the tree in POST_CTS_TCL, once the SDC has set the port budgets against the tree.
 export TOP_SDC = $(PROJECT_DIR)/constraints/amesbury_sem.flow.sdc
 export PARTITION_INSERTION = $(PARTITION)/ctx_engine_slow.insertion
 export PRE_CTS_TCL = $(FLOW_DIR)/amesbury_sem/pre_cts.tcl
-export CLOCK_TREE_SETTINGS_TCL = $(PROJECT_DIR)/tools/clock_tree.tcl
 export SCAN_REORDER_SEGMENT = 48
 export POST_CTS_TCL = $(FLOW_DIR)/amesbury_sem/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

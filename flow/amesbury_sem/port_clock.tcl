@@ -6,9 +6,9 @@
 
 namespace eval ::port_clock {}
 
-# Midway between early and late clk_core arrival at a pin, at SS
-proc ::port_clock::mid {pin} {
-  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+# Midway between early and late clk_core arrival at a pin, at SS unless another scene is named
+proc ::port_clock::mid {pin {scene slow}} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
   if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     error "port_clock: no clk_core arrival at [get_full_name $pin]"
   }
@@ -57,4 +57,13 @@ proc ::port_clock::partition {partition} {
   set insertion [string trim [read $handle]]
   close $handle
   return [expr {[::port_clock::mid [get_pins $partition/clk_core]] + $insertion}]
+}
+
+# Mean midway clk_core arrival of a list of pins
+proc ::port_clock::mean {pins {scene slow}} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [::port_clock::mid $pin $scene]}]
+  }
+  return [expr {$sum / [llength $pins]}]
 }

@@ -15,15 +15,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "pre_cts: $memories memory clock pins on the tree"
 
-# Clock the west capture stage early
-# Its inputs are timed from the port reference register at the mean clock arrival. With the stage at that
-# mean too, the 5% derates on about 330 ps of latency, the hold uncertainty and the hold time left the short
-# path from the port 50 to 70 ps short at FF, which took about five hold buffers a bit. The stage is built
-# 135 ps before the tree's latency at SS; it arrives about 110 ps before the mean at SS and 55 ps at FF,
-# where the ports' paths then meet hold, and keeps about 185 ps of setup at SS from the ports. The middle
-# stage takes the earlier launch in its hold, which stays over 30 ps at FF. The tree builder answers a
-# larger lead by bringing the rest of the tree later, which costs hold elsewhere.
-set capture_lead 135
-set_clock_latency -$capture_lead [get_pins u_capture.u_stage0.*/CLK]
-source $::env(CLOCK_TREE_SETTINGS_TCL)
-puts "pre_cts: [llength [get_pins u_capture.u_stage0.*/CLK]] clock pins of the west capture stage $capture_lead ps early"
+# Take the west capture stage's clock pins off the clock net
+# The stage's inputs count their earliest times from the register nearest the mean clock arrival, so clocked
+# at the mean the stage misses hold from the ports at FF by about 55 ps. Built by the tree builder as skew from
+# a latency on its pins, the lead brought the rest of the tree about 50 ps later at SS, and the tree had 728
+# cells against 394 (run R18). The pins go on a branch of their own once the tree is built (post_cts.tcl).
+set ::capture_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match "u_capture.u_stage0.*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend ::capture_clock_pins [$inst getName]
+    [$inst findITerm CLK] disconnect
+  }
+}
+puts "pre_cts: [llength $::capture_clock_pins] clock pins of the west capture stage taken off the tree"
