@@ -63,7 +63,9 @@ export PRE_CTS_TCL = $(FLOW_DIR)/amesbury_sem/pre_cts.tcl
 export SCAN_REORDER_SEGMENT = 48
 export POST_CTS_TCL = $(FLOW_DIR)/amesbury_sem/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -max_skew 30
+# The tree's leaves aim at 60 ps of slew at SS, about 50 ps at TT against sign-off's 60 ps. At the libraries'
+# pace of 37.5 ps the tree drew 13% more power, and its mean insertion at SS was 20 ps later.
+export CTS_ARGS = -max_skew 30 -max_slew 60
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 5
 
