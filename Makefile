@@ -344,7 +344,7 @@ amesbury_sem-check: $(TOP)/place.def
 	  openroad -no_init -exit flow/common/check_floorplan.tcl
 
 $(TOP)/cts.hash: $(TOP)/place.def FORCE
-	$(call stamp,$(TOP)/place.def $(TOP_VIEWS) $(CTX_VIEWS)/ctx_engine_slow.insertion constraints/amesbury_sem.flow.sdc flow/amesbury_sem/config.mk flow/amesbury_sem/pre_cts.tcl flow/amesbury_sem/post_cts.tcl flow/amesbury_sem/port_clock.tcl flow/common/scan_reorder.tcl tools/clock_tree.tcl tools/timing.tcl)
+	$(call stamp,$(TOP)/place.def $(TOP_VIEWS) $(CTX_VIEWS)/ctx_engine_slow.insertion constraints/amesbury_sem.flow.sdc flow/amesbury_sem/config.mk flow/amesbury_sem/pre_cts.tcl flow/amesbury_sem/post_cts.tcl flow/amesbury_sem/port_clock.tcl flow/common/scan_reorder.tcl tools/timing.tcl)
 
 $(TOP)/cts.def: $(TOP)/cts.hash
 	@echo "amesbury_sem: clock tree, memories on the register tree, repair"

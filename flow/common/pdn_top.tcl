@@ -22,10 +22,13 @@ add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 2
 add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.325 -pitch 6.25 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# The stacks from the M5 columns to M8 take at most six rows of cuts: with a whole M8 strap's 25 the M6 landing
-# stood 1.93 um tall, over the deck's 0.64 um (M6.W.2), and the V6 and V7 arrays (25 and 26 rows) did not line
-# up, which left the outer V7 cuts without their M7 enclosure (V7.M7.EN.1).
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
+# The stacks from the M5 columns to M8 take two rows of cuts. With a whole M8 strap's 25 the M6 landing stood
+# 1.93 um tall, over the deck's 0.64 um (M6.W.2), and the V6 and V7 arrays did not line up (V7.M7.EN.1). With
+# six rows each stack's 0.44 um landing blocked about seven of a routing cell's nine M6 tracks, at every M8
+# strap across the die. Over the lookup ways, where M6 is the only free horizontal layer, those cells kept one
+# or two tracks, and 23 of the top's 57 overflowed tracks lay there (run R17). The 0.13 um landing of two rows
+# blocks about three.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Partitions: M7 straps over them join their M6 supply pins to the M8 mesh
