@@ -143,7 +143,7 @@ $(CTX)/floorplan.def: $(CTX)/floorplan.hash
 ctx_engine-floorplan: $(CTX)/floorplan.def
 
 $(CTX)/place.hash: $(CTX)/floorplan.def FORCE
-	$(call stamp,$(CTX)/floorplan.def constraints/ctx_engine.flow.sdc flow/ctx_engine/config.mk flow/ctx_engine/pins.tcl flow/common/scan_stitch.tcl)
+	$(call stamp,$(CTX)/floorplan.def constraints/ctx_engine.flow.sdc flow/ctx_engine/config.mk flow/ctx_engine/pins.tcl flow/ctx_engine/pin_places.tcl flow/common/scan_stitch.tcl)
 
 $(CTX)/place.def: $(CTX)/place.hash
 	@echo "ctx_engine: global placement, scan stitch, pins, repair, detailed placement"
@@ -322,7 +322,7 @@ $(TOP)/floorplan.def: $(TOP)/floorplan.hash
 amesbury_sem-floorplan: $(TOP)/floorplan.def
 
 $(TOP)/place.hash: $(TOP)/floorplan.def FORCE
-	$(call stamp,$(TOP)/floorplan.def constraints/amesbury_sem.flow.sdc flow/amesbury_sem/config.mk flow/amesbury_sem/pins.tcl flow/amesbury_sem/corridor.tcl tools/net_layers.tcl flow/common/scan_stitch.tcl)
+	$(call stamp,$(TOP)/floorplan.def constraints/amesbury_sem.flow.sdc flow/amesbury_sem/config.mk flow/amesbury_sem/pins.tcl flow/amesbury_sem/pin_places.tcl flow/amesbury_sem/corridor.tcl tools/net_layers.tcl flow/common/scan_stitch.tcl)
 
 $(TOP)/place.def: $(TOP)/place.hash
 	@echo "amesbury_sem: global placement, scan stitch, pins, repair, detailed placement"
@@ -858,3 +858,12 @@ handoff: ctx_engine-views amesbury_sem-gds amesbury_sem-views
 	python3 checks/handoff/views.py --level ctx_engine --dir $(CTX_VIEWS) --windows --grades $(foreach grade,$(GRADES),$(grade)=$(PERIOD_$(grade))) || failed=1; \
 	python3 checks/handoff/views.py --level amesbury_sem --dir $(TOP_HANDOFF) --merged ctx_engine --grades $(foreach grade,$(GRADES),$(grade)=$(PERIOD_$(grade))) || failed=1; \
 	if [ $$failed -eq 0 ]; then echo "handoff: PASS, views in $(HANDOFF)"; else echo "handoff: FAIL"; exit 1; fi
+
+# Pins of both levels' abstracts against an earlier release's hand-off folder (REFERENCE_HANDOFF)
+.PHONY: handoff-pins
+handoff-pins:
+	@test -n "$(REFERENCE_HANDOFF)" || { echo "handoff-pins: FAIL set REFERENCE_HANDOFF to an earlier hand-off folder"; exit 1; }
+	@failed=0; for level in ctx_engine amesbury_sem; do \
+	  python3 checks/handoff/lef_pins.py $(REFERENCE_HANDOFF)/$$level/$$level.lef $(HANDOFF)/$$level/$$level.lef || failed=1; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "handoff-pins: PASS"; else echo "handoff-pins: FAIL"; exit 1; fi
