@@ -1233,20 +1233,30 @@ Partition port budgets
 
 Every budget is a window of arrival at the partition's pins, counted from the
 mean clock arrival at the partition's registers, and holds in all four
-placements. For an input the window's maximum is the latest time the top
-delivers the signal; for an output it is the part of the cycle that the top
-takes from the pin to its own register or port. The partition gets the rest of
-the 1,205 ps period, less the 36 ps setup uncertainty. Each of its port paths
-is one register and a buffer, so every window leaves it more than twice what
-it needs.
+placements at both speed grades. For an input the window's maximum is the
+latest time the top delivers the signal, and for an output it is the part of
+the cycle that the top takes from the pin to its own register or port. The
+partition gets the rest of the period, less the 36 ps setup uncertainty. One
+set of windows serves both grades, because the partition is laid out once, so
+each maximum must cover the top's share at 830.08 MHz and leave the partition
+enough at 900 MHz (1,111 ps). Each of its port paths is one register and a
+buffer, which needs about 150 ps at SS.
+
+The sign-off constraints count every port delay from the mean clock arrival as
+a number (``mean_clock_arrival``), at each corner on its own. An input delay is
+the mean plus the window, and an output delay is the window less the mean,
+because an output's required time counts from the clock's ideal edge. No
+register's latency enters a port delay, so no common-path credit and no derate
+on a reference register's latency apply to it.
 
 Each maximum is the top's share by plan, at SS, plus a margin. The shares are
 built from these parts:
 
-- Streams: the 482 ps port budget of the top, 30 ps for the 5% derates on the
-  latency of the register that the top's port budgets count from, and 30 ps
-  for the spread of the top's port registers about the partition's mean
-  (the partitions' clock pins are delayed to that mean).
+- Streams: the top's port budget of 40% of the period (482 ps at 830.08 MHz,
+  445 ps at 900 MHz), and 30 ps for the spread of the top's port registers
+  about the partition's mean (the partitions' clock pins are delayed to that
+  mean). Until release 1.2 the budgets counted from a reference register and
+  carried another 30 ps for the 5% derates on its latency.
 - A launch from a top register: 200 ps for its clock arrival after the
   partition's mean and its clock-to-output. The command router's registers,
   behind a clock gate near the middle of the die, are the latest.
@@ -1263,64 +1273,78 @@ built from these parts:
   need none, because the partition's clock-to-output covers the clock
   alignment at FF (Clock trees).
 
+Only the streams' shares follow the period. The windows are those of
+release 1.2, which leave the partition at least 295 ps at 900 MHz.
+
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Top's share by plan (SS)
+     - Top's share at 830.08 MHz (SS)
+     - Top's share at 900 MHz (SS)
      - Window
-     - Margin
-     - Use in run R08 (SS, worst of four)
+     - Margin at 830.08 / 900 MHz
+     - Partition's rest at 900 MHz
    * - ``rx_*``, ``tx_tready`` in
-     - 482 + 30 + 30 + 60 = 602 ps
+     - 482 + 30 + 60 = 572 ps
+     - 445 + 30 + 60 = 535 ps
      - -40 to 680 ps
-     - 78 ps
-     - 593 ps
+     - 108 / 145 ps
+     - 395 ps
    * - ``rx_tready``, ``tx_*`` out
-     - 482 + 30 + 30 + 70 = 612 ps
-     - -40 to 680 ps
-     - 68 ps
-     - 585 ps
+     - 482 + 30 + 70 = 582 ps
+     - 445 + 30 + 70 = 545 ps
+     - -30 to 680 ps
+     - 98 / 135 ps
+     - 395 ps
    * - ``req_valid``, ``req_data`` out
      - 360 + 150 + 70 = 580 ps
+     - 580 ps
      - -30 to 650 ps
      - 70 ps
-     - 505 ps
+     - 425 ps
    * - ``req_ready`` in
      - 200 + 110 + 50 = 360 ps
+     - 360 ps
      - 0 to 400 ps
      - 40 ps
-     - 258 ps
+     - 675 ps
    * - ``rsp_valid``, ``rsp_data``, ``rst_core_n`` in
      - 200 + 60 + 100 = 360 ps
+     - 360 ps
      - 0 to 400 ps
      - 40 ps
-     - 286 ps
+     - 675 ps
    * - ``rsp_ready`` out
      - 300 + 100 + 70 = 470 ps
+     - 470 ps
      - -30 to 520 ps
      - 50 ps
-     - 425 ps
+     - 555 ps
    * - ``cmd_valid``, ``cmd_data`` in
      - 200 + 70 + 450 = 720 ps
+     - 720 ps
      - 0 to 780 ps
      - 60 ps
-     - 597 ps
+     - 295 ps
    * - ``cmd_ready`` out
      - 120 + 450 + 70 = 640 ps
+     - 640 ps
      - -30 to 700 ps
      - 60 ps
-     - 564 ps
+     - 375 ps
    * - ``scan_in``, ``scan_out``
+     - the top's scan links
      - the top's scan links
      - 76% of the period in ``func``, 50% in ``shift``
      - 
-     - at most 87.2% of the window
+     - 231 ps
 
-In run R08 no window is missed at SS or FF; the worst use is 87.2% of a
-window at SS and 78.9% at FF. In run R06, before the response router took
-``rsp_ready`` into its output buffer, ``rsp_ready`` used 763.8 ps behind
-about 650 ps of the router's ready logic and six hold buffers.
+The flow times both corners in one session, where a number would time the
+slow corner's hold against the fast corner's mean. Its own constraints
+therefore count the port delays from the register nearest the mean at every
+corner (``at_mean_arrival``), whose early derate makes the earliest times a
+few picoseconds stricter than sign-off's.
 
 ``make checks-parts`` splits the worst flat path of each class into these
 parts, and ``make checks-budgets`` checks every window in all four placements

@@ -314,6 +314,54 @@ file.
      - 121,702 (47%)
      - 37,117 (189,901 with the partitions)
      - 410 (2,234 with the partitions)
+   * - R17c
+     - ``ctx_engine``
+     - daedc96
+     - final, timed at 1,111 ps (sign-off ``--only slack,clocks``)
+     - +0.030
+     - 0
+     - +0.004 (FF)
+     - 0
+     - 0
+     - not measured
+     - 38,511
+     - 637
+   * - R17c
+     - ``amesbury_sem``
+     - daedc96
+     - final, timed at 1,111 ps (sign-off ``--only slack,clocks``)
+     - +0.128
+     - 0
+     - +0.010 (FF)
+     - 1,013 tracks
+     - 0
+     - not measured
+     - 39,024 (193,068 with the partitions, over the ceiling)
+     - 445 (2,993 with the partitions)
+   * - R17d
+     - ``ctx_engine``
+     - 95e7881
+     - final, timed at 1,111 ps (sign-off ``--only slack``)
+     - +0.015
+     - 0
+     - +0.004 (FF)
+     - 0
+     - 0
+     - 12,396 (51%)
+     - 38,429
+     - 436
+   * - R17d
+     - ``amesbury_sem``
+     - 95e7881
+     - final, timed at 1,111 ps (sign-off ``--only slack``)
+     - +0.080
+     - 0
+     - +0.010 (FF)
+     - 57 tracks
+     - 0
+     - 121,631 (47%)
+     - 36,578 (190,294 with the partitions)
+     - 132 (1,876 with the partitions)
 
 Records
 -------
@@ -337,3 +385,4 @@ Records
    r14_eco
    r15_release
    r16_measure_900
+   r17_layout_900
