@@ -10,17 +10,41 @@ the south edge under a top level (`amesbury_sem`) that holds the lookup table,
 one timer wheel per port, the arbitration, the APB registers and a three-stage
 576-bit capture bus for the traffic generator.
 
-![Routed top level after the ECO of release 1.2](doc/images/amesbury_sem_eco_layout.png)
+![Routed top level of run R20](doc/images/amesbury_sem_layout.png)
 
-The picture was drawn from the ECO'd top of run R14 by
-`make amesbury_sem_eco-layout-picture`: the four partitions on the south edge, the
+The picture was drawn from the routed top of run R20 by
+`make amesbury_sem-layout-picture`: the four partitions on the south edge, the
 lookup SRAMs at the middle, a timer wheel above each partition and the capture
-corridor above the row. At this scale it is the routed top of release 1.1
-(`doc/images/amesbury_sem_layout.png`, run R12), since the ECO changes 81
-cells of the lookup table. `doc/images/` also holds the routed partition and
-both placed levels.
+corridor above the row. `doc/images/` also holds the routed partition, both
+placed levels and release 1.2's ECO'd top (`amesbury_sem_eco_layout.png`,
+run R14).
 
 ## Status
+
+**Release 1.3** is in progress on main: a 900 MHz speed grade (1,111 ps) of
+both levels on one layout, which must also stay signed off at the
+requirements' 830.08 MHz (1,205 ps), with release 1.2's fix in the RTL. Each
+level is laid out once at 1,111 ps, and four sign-off configurations judge
+that one layout: `ctx_engine` and `amesbury_sem` at 830.08 MHz,
+`ctx_engine_900` and `amesbury_sem_900` at 900 MHz. No release run of 1.3 has
+been made yet, so the figures below are those of the development runs named
+beside them, in the working build, and none of them is signed off.
+
+| Release 1.3 target | Limit | Development runs | Source |
+|---|---|---|---|
+| Setup at 1,111 ps, SS | >= 0 | R17d: partition +15.3 ps, top +79.9 ps | sign-off `--only slack` |
+| Hold at FF | >= 0, flat no worse than +4 ps | R17d: partition +4.2 ps, top +10.2 ps | sign-off `--only slack` |
+| Placed cells, whole design | at most 192,000 | R17d: 190,294 | `checks-cells` |
+| Hold buffers, whole design | at most 5,000 | R17d: 1,876 | `checks-cells` |
+| Global routing overflow | 0, never above 17 tracks | R17d: 57 tracks; 27 with the power grid's two-row stacks (R17, attempts) | flow log |
+| Top clock tree | at most 454 cells, 3.09 mW at TT at 830.08 MHz, mean insertion at SS no later than 526.5 ps | R18 (on its own build) | run record R18 |
+| Pins, pin order, outline | as release 1.2 | placed from release 1.2's DEFs from d4bc363 on | `make handoff-pins` |
+
+Release 1.2's ECO stage has left main: the fix is in `rtl/`, and
+`runs/r16_measure_900.rst` times release 1.2's layouts at 1,111 ps. The
+partition's port windows are one set for both grades (specification, section
+Partition port budgets), and the sign-off constraints count port delays from
+the mean clock arrival as a number.
 
 **Release 1.2** is commit 22e3666, built from a clean checkout and signed off
 in run R15 (`runs/r15_release.rst`): `SIGNOFF PASS ctx_engine` (27 checks) and
@@ -88,22 +112,23 @@ in run R09 (`runs/r09_release.rst`).
 The recorded sign-off figures of both levels and of the ECO'd top stand in
 `runs/signoff.csv`.
 
-To build release 1.2 again, check out commit 22e3666 (or this branch) and
-run `make -j 2 signoff`, then `make release` and `make handoff`: it builds the partition, the released top and
-the ECO'd top, signs off the partition and the ECO'd top, runs the own checks
-on the ECO'd layouts and writes the ECO'd top's views. The released top's own
-sign-off stays runnable as `make amesbury_sem-signoff` and
-`make release-amesbury_sem`. To build release 1.1 again, check out commit
-746d319 and run `make -j 2 signoff`, then `make release`. To build release 1.0 again, check out
-commit 9dd8b20 and run `make signoff` without `-j`, since at that commit the
-own checks' sub-makes can meet on the layout stamps under a parallel make.
-`make release` then runs its `--release` bars.
+To build release 1.2 again, check out commit 22e3666 and run `make -j 2
+signoff`, then `make release` and `make handoff`: at that commit make builds
+the partition, the released top and from it the ECO'd top (`make
+amesbury_sem-eco`), signs off the partition and the ECO'd top, runs the own
+checks on the ECO'd layouts and writes the ECO'd top's views. To build
+release 1.1 again, check out commit 746d319 and run `make -j 2 signoff`, then
+`make release`. To build release 1.0 again, check out commit 9dd8b20 and run
+`make signoff` without `-j`, since at that commit the own checks' sub-makes
+can meet on the layout stamps under a parallel make. `make release` then runs
+its `--release` bars.
 
 ## RTL freeze
 
 The outline was frozen with the first full RTL at commit f9538d0, and joins
-the limits. The RTL in `rtl/` has not changed since release 1.0; release
-1.2's change is a patch under `eco/`:
+the limits. The RTL in `rtl/` is that of release 1.0 with release 1.2's fix
+of the lookup table (commit 0435078), and the outline and the pins stay as
+released:
 
 | Item | Width | Height | Area |
 |---|---|---|---|
@@ -112,38 +137,27 @@ the limits. The RTL in `rtl/` has not changed since release 1.0; release
 
 ## Open
 
-- Sign-off's bench of the ECO'd top does not reach its present-key branch:
-  the answer is seen only at the partitions' response inputs, which sign-off's
-  bench may not read, so `insert_present` runs in `make checks-eco-bench` and
-  CI instead.
-- Global routing of the top ends 17 tracks over its derated capacity, every
-  edge with free tracks, against the target of 0 for release 1.1; the
-  detailed router routes it without violations. It is listed in
-  `signoff/pending` with its cause and three attempts (R10, R12).
+- Release 1.3 has no release run yet: `make -j 2 signoff`, `make release`
+  and `make handoff` from a clean checkout, with all four configurations.
+  Its release notes and the integration notes' figures of both grades wait
+  for that run; the integration notes still give release 1.2's.
+- Global routing of the top ends over its derated capacity at 1,111 ps
+  (57 tracks in R17d, 27 at global route with the grid's two-row stacks),
+  above release 1.1's 17 tracks, every edge with free tracks; the detailed
+  router ends without violations. Three attempts are recorded in R17.
 - Known limits of the function, in the specification: linear set functions
   refuse some strided MAC plans, a moved timer entry that had passed more than
   four filled slots fires at its old time, full slots delay deadlines, and
   start storms hold a port's requests.
-- The output ports' margins include the timer's common-path credit between
-  the port register and the register that stands for the mean clock arrival,
-  which a chip's receiving registers do not share. Without it no port misses,
-  but the capture outputs keep only 2.7 ps of hold at FF (`doc/bus_plan.rst`,
-  section Run; the integration notes give every interface).
-- The ECO's ten result registers are the top's worst setup (+91.2 ps) and
-  hold (+7.6 ps) endpoints at sign-off, against +123.3 ps and +9.1 ps in
-  release 1.1. Sizing the patch's select drivers up found no free sites.
 - Sign-off's mutant check leaves three survivors at the top (a command word
   address bit that the top never sets, the APB request synchronizer's reset
   value, a counter's upper bit) that no input sequence within the
   specification tells from the design; `runs/r14_eco.rst` gives the reasons.
-  The fourth, the server MAC's write in `peer_regs`, is killed by the run
-  `peer_write_race`.
 - Timing through the SRAMs, power and IR drop are estimates, since the kit's
   SRAM stand-ins have typical-only timing views and no power data.
-- The stream inputs' window minimum of -40 ps keeps 3.5 ps at SS in R13 and
-  7.4 ps in R14.
 - The sign-off command's lock check has nothing to compare in a clean clone
-  and reports N/A there; the limits files and the RTL are those of the lock.
+  and reports N/A there; the limits files, the testbench and the reference
+  model are those of the lock.
 
 ## Build and test
 
@@ -156,40 +170,38 @@ The test command is
 
     .ci/run
 
-which runs `make ci` on an empty build folder in about 19 minutes: the
-sign-off command's lock, design and bench checks on both levels and its
-coverage and mutant checks at the top, the same lock, design and bench checks
-of the ECO's configuration on the patched copy of the sources, the ECO's own
-benches (`make checks-eco-bench`: the lookup table's unit bench and
-`insert_present` on the patched copy, and `insert_present` failing with the
-released RTL), the partition's flow through placement with the floorplan
-check, the equivalence check of the placed partition's netlist against its
-RTL, the partition's routing and views that the top's synthesis reads, and
-the sign-off command's early checks of both levels' constraints. CI leaves out
-the ECO itself, its equivalence check and its sign-off, because they need the
-routed top of release 1.1, about two hours of layout and sign-off; `make
-signoff` runs them.
+which runs `make ci` on an empty build folder: the sign-off command's lock,
+design and bench checks of all four configurations and its coverage and
+mutant checks at the top at 830.08 MHz, the check that the 900 MHz design
+descriptions follow from the 830.08 MHz ones (`make designs-check`), the
+partition's flow through placement at 1,111 ps with the floorplan check, the
+equivalence check of the placed partition's netlist against its RTL, the
+partition's routing and views that the top's synthesis reads, and the
+sign-off command's early checks of both levels' constraints at both grades.
+CI leaves out the top's layout, the own checks and every whole sign-off run,
+because they take hours; `make signoff` runs them.
 
-`make signoff` builds every level from the sources to GDS, the released top
-and from it the ECO'd top (`make amesbury_sem-eco`), proves the ECO'd netlist
-equal to the patched RTL, runs the sign-off command on the partition and on
-the ECO'd top, and then the project's own checks on the ECO'd layouts (`make
-checks checks-busplan`, with the hold tables of both levels and the power
-split; `CHECKS_TOP=amesbury_sem` points them at the released top); `make -j 2
-signoff` runs the partition's sign-off beside the top's layout. `make release`
-then runs the sign-off command with `--release` on the partition and the
-ECO'd top, each into a folder of its own. `make handoff` writes the views for integration into
-`build/handoff/LEVEL/`: for each level the GDS, LEF, Liberty and SPEF at SS, TT
-and FF (each corner written in a session of its own), routed netlist, SDC by
-mode and clock insertion, with the partition's port windows, and fails on a
-view that is missing, empty or malformed. The top's flow, sign-off and own
-checks read the partition's views from `build/handoff/ctx_engine/`. Stages can
-be run alone, such as `make ctx_engine-place` or `make amesbury_sem-route`.
-Results go to `build/`, which can be a link to a folder outside the checkout.
-The testbench alone runs with `tb/run_bench.sh`, which also builds the probes
-of the design's inner buses that sign-off's bench leaves out
-(`SEM_PROBES`); `SOURCE_OVERLAY=build/eco/src` runs it on the patched copy
-(`make eco-sources`).
+`make signoff` builds each level once from the sources to GDS at 1,111 ps,
+proves the top's netlist equal to its RTL, runs the sign-off command on the
+partition and the top at both grades (`ctx_engine`, `ctx_engine_900`,
+`amesbury_sem`, `amesbury_sem_900`, each top's `levels` naming its grade's
+partition run), and then the project's own checks at both grades (`make
+checks`, results under `build/checks/grade_830` and `build/checks/grade_900`);
+`make -j 2 signoff` runs the partition's sign-offs beside the top's layout.
+`make release` then runs the sign-off command with `--release` on all four
+configurations, each into a folder of its own. `make handoff` writes the views
+for integration into `build/handoff/LEVEL/`: for each level the GDS, LEF,
+Liberty and SPEF at SS, TT and FF (each corner written in a session of its
+own), routed netlist and clock insertion once, and the SDC by mode and the
+partition's port windows once for each grade, and fails on a view that is
+missing, empty or malformed. `make handoff-pins REFERENCE_HANDOFF=DIR`
+compares both abstracts' pins with an earlier hand-off folder. The top's flow,
+sign-off and own checks read the partition's views from
+`build/handoff/ctx_engine/`. Stages can be run alone, such as `make
+ctx_engine-place` or `make amesbury_sem-route`. Results go to `build/`, which
+can be a link to a folder outside the checkout. The testbench alone runs with
+`tb/run_bench.sh`, which also builds the probes of the design's inner buses
+that sign-off's bench leaves out (`SEM_PROBES`).
 
 ## Documents
 
@@ -198,8 +210,8 @@ of the design's inner buses that sign-off's bench leaves out
 - `doc/bus_plan.rst`: every top-level bus, measured on the routed design.
 - `doc/integration.rst`: what the chip must provide: outline, pins, power,
   clocks, resets, scan and port budgets.
-- `doc/release_notes.rst`: releases 1.1 and 1.0, their commits, runs, figures
-  and limits.
+- `doc/release_notes.rst`: releases 1.2, 1.1 and 1.0, their commits, runs,
+  figures and limits.
 - `doc/design_review.rst`: the review findings, their fixes and tests.
 - `runs/index.rst`: the layout runs and their records.
 - `tools/README.rst`: tool versions and which tool runs each step.
