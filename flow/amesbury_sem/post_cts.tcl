@@ -39,9 +39,10 @@ proc ::capture_centre {flops} {
   return [list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]]
 }
 
-# Aim the stage 75 ps before the rest of the tree at FF
-# Routed and extracted, the stage then arrives about 85 ps before the mean at FF and 100 ps at SS. Its inputs
-# keep about 30 ps of hold from the ports at FF, and the middle stage about 30 ps from it.
+# Aim the stage 60 ps before the rest of the tree at FF
+# With a 75 ps aim the stage arrived about 85 ps before the mean at FF once routed, and its inputs kept about
+# 30 ps of hold from the ports there (run R18). Behind the partition pins of release 1.2 the rest of the tree
+# came 15 ps earlier, and the branch from the root, which has no shorter way, reached only 60 ps (run R20).
 set rest {}
 foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
@@ -50,7 +51,7 @@ foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
   }
 }
 set rest_fast [::port_clock::mean $rest fast]
-set aim [expr {$rest_fast - 75.0}]
+set aim [expr {$rest_fast - 60.0}]
 puts "post_cts: [llength $rest] registers of the tree at [format %.1f $rest_fast] ps at FF, west capture stage aimed at\
   [format %.1f $aim] ps"
 
