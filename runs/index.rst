@@ -362,6 +362,42 @@ file.
      - 121,631 (47%)
      - 36,578 (190,294 with the partitions)
      - 132 (1,876 with the partitions)
+   * - R18
+     - ``amesbury_sem``
+     - 98ffc56
+     - final, timed at 1,111 ps (sign-off ``--only clocks,slack``), on R17b's partition
+     - +0.124
+     - 0
+     - +0.010 (FF)
+     - not recorded (first route 759 tracks)
+     - 0
+     - not measured
+     - not measured
+     - 125
+   * - R20
+     - ``ctx_engine``
+     - d4bc363
+     - final, flow's figures after routing at 1,111 ps
+     - +0.013
+     - 0
+     - +0.004 (FF)
+     - 0
+     - 0
+     - not measured
+     - 38,348
+     - 495
+   * - R20
+     - ``amesbury_sem``
+     - 053b547
+     - final, flow's figures after routing at 1,111 ps
+     - +0.058
+     - 0
+     - +0.010 (FF)
+     - 469 tracks (pending)
+     - 0
+     - 121,423 (47%) after the tree
+     - 36,699 (190,091 with the partitions)
+     - 133 (2,113 with the partitions)
 
 Records
 -------
@@ -386,3 +422,5 @@ Records
    r15_release
    r16_measure_900
    r17_layout_900
+   r18_clock_branch
+   r20_layout_pins

@@ -322,7 +322,7 @@ its extraction it reads 4.45 mW against the 3.92 mW on the workload.
 Sign-off
 --------
 
-The top built again from its floorplan at commit a993264 gave a final DEF
+The top built again from its floorplan at commit 98ffc56 (the same flow) gave a final DEF
 equal to attempt 10's byte for byte (SHA-256 1ff542b6...5be2b).
 ``signoff run signoff/amesbury_sem_900.toml --only clocks,slack`` on it
 passed::
@@ -357,3 +357,10 @@ Open and unchecked
   overflow was not looked into.
 - The documents that describe the west stage's clock (the specification and
   the bus plan) still give the lead of 135 ps asked of the tree builder.
+
+Later change
+------------
+
+Behind the partition pins of release 1.2 the branch could not reach a 75 ps
+lead, so from 053b547 it aims at 60 ps (run R20). R18's pins were placed
+anew, as in R17, and its figures are those of that layout.

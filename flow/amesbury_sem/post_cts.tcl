@@ -40,7 +40,7 @@ proc ::capture_centre {flops} {
 }
 
 # Aim the stage 60 ps before the rest of the tree at FF
-# With a 75 ps aim the stage arrived about 85 ps before the mean at FF once routed, and its inputs kept about
+# With a 75 ps aim the stage arrived about 80 ps before the mean at FF once routed, and its inputs kept about
 # 30 ps of hold from the ports there (run R18). Behind the partition pins of release 1.2 the rest of the tree
 # came 15 ps earlier, and the branch from the root, which has no shorter way, reached only 60 ps (run R20).
 set rest {}

@@ -1,0 +1,101 @@
+R20: both levels at 1,111 ps with release 1.2's pins and the top's new tree
+==========================================================================
+
+R17d met 1,111 ps at both levels, but comparing its abstracts with release
+1.2's showed that the pin placer had moved the partition's pins: 483 of its
+498 pins had other shapes (``clk_core`` 3.9 um west), since the pins were
+placed anew inside the same regions whenever the layout changed. The chip's
+floorplan and the top's own pins were made with release 1.2's places, so from
+d4bc363 both levels place every signal pin from files that
+``flow/common/pin_places.py`` wrote from release 1.2's routed DEFs (sha256
+6a37d7f2 and 5f81d68a). The pin placer then has nothing left to place.
+
+This run also brings the top's clock tree of run R18 (the west capture
+stage on a branch of its own) and the power grid's two-row stacks of R17.
+A build in the working folder (R19) was stopped in its placement when the
+pins were found to have moved, and gave no figures. R20 was then built in a
+checkout of d4bc363 with an empty build folder, at 8 threads:
+``make THREADS=8 amesbury_sem-final``.
+
+The tree stage stopped on its own guard the first time::
+
+    post_cts: 6243 registers of the tree at 302.7 ps at FF, west capture stage aimed at 227.7 ps
+    post_cts: 576 flops of the west capture stage on 16 leaves, fed from clknet_0_clk_core through 4 repeaters over 465.7 um, at 242.5 ps at FF
+    Error: cts.tcl, 90 post_cts: the west capture stage arrives 14.8 ps after its aim at FF
+
+Behind release 1.2's partition pins the rest of the tree came earlier than in
+R18, and the branch from the root has no shorter way, so it reached a lead of
+60 ps at FF where R18 had aimed at 75 ps. The aim is 60 ps from 053b547, and
+the top's stages were run again from the tree on.
+
+Pins
+----
+
+``python3 checks/handoff/lef_pins.py`` against release 1.2's abstracts
+(rebuilt from c0e6613 in R16; the top's written from its routed database by
+``write_abstract_lef``, as the views are)::
+
+    lef_pins: ctx_engine: 498 pins, 167.508 x 148.23 um; reference ctx_engine: 498 pins
+    lef_pins: PASS 498 pins, 550 shapes, outline and pin order equal
+
+Figures
+-------
+
+From the flow's reports and ``checks/figures/cell_counts.py`` on the final
+DEFs. The mean clock arrivals are those that the views write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - R17d
+     - R20
+     - Target
+   * - Partition setup / hold after routing (flow)
+     - +5.6 / +4.2 ps
+     - +13.3 / +4.1 ps
+     - >= 0
+   * - Top setup / hold after routing (flow)
+     - +68.2 / +9.7 ps
+     - +58.0 / +10.0 ps
+     - >= 0
+   * - Partition placed cells, hold buffers
+     - 38,429, 436
+     - 38,348, 495
+     - 
+   * - Top placed cells, hold buffers
+     - 36,578, 132
+     - 36,699, 133
+     - 
+   * - Whole design placed cells, hold buffers
+     - 190,294, 1,876
+     - 190,091, 2,113
+     - at most 192,000 and 5,000
+   * - Top clock tree cells
+     - 522
+     - 455
+     - at most 454
+   * - West capture stage before the rest of the tree (FF, estimated)
+     - built as skew
+     - 60.2 ps
+     - 
+   * - Partition mean clock arrival SS / TT / FF
+     - 
+     - 237.9 / 171.9 / 133.8 ps
+     - 
+   * - Global routing overflow
+     - 57 tracks
+     - 469 tracks on 469 edges, all with free tracks
+     - 0, at most 17
+   * - Detailed routing violations
+     - 0
+     - 0
+     - 0
+
+The overflow lies almost all on M4 and M6 in the capture corridor, on the
+capture bus's lanes, all along the corridor. A run of the top alone from its
+floorplan to global route at 4 threads with R20's partition and pins and the
+tree of 95e7881 ended with 228 tracks, against 27 in R17's attempt with the
+same grid and the pins placed anew. The pins of release 1.2 therefore account
+for most of the rise, and the branch for the rest; release 1.2 itself routed
+these pins with 17 tracks. The overflow stays open in ``signoff/pending``.
