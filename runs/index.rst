@@ -365,7 +365,7 @@ file.
    * - R18
      - ``amesbury_sem``
      - 98ffc56
-     - final, timed at 1,111 ps (sign-off ``--only clocks,slack``), on R17b's partition
+     - final, timed at 1,111 ps (sign-off ``--only clocks,slack``), on R17c's partition
      - +0.124
      - 0
      - +0.010 (FF)
