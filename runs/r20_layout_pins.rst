@@ -37,6 +37,10 @@ Pins
 
     lef_pins: ctx_engine: 498 pins, 167.508 x 148.23 um; reference ctx_engine: 498 pins
     lef_pins: PASS 498 pins, 550 shapes, outline and pin order equal
+    lef_pins: amesbury_sem: 2506 pins, 720.036 x 360.09 um; reference amesbury_sem: 2506 pins
+    lef_pins: PASS 2506 pins, 8249 shapes, outline and pin order equal
+
+The top's abstract was written by ``make amesbury_sem-views``.
 
 Figures
 -------
@@ -83,6 +87,10 @@ DEFs. The mean clock arrivals are those that the views write.
      - 
      - 237.9 / 171.9 / 133.8 ps
      - 
+   * - Top mean clock arrival SS / TT / FF
+     - 
+     - 487.2 / 358.0 / 282.6 ps
+     - SS no later than 526.5 ps
    * - Global routing overflow
      - 57 tracks
      - 469 tracks on 469 edges, all with free tracks
