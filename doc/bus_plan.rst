@@ -416,12 +416,11 @@ inputs over the limit (384 and 345 ps at SS), both behind spans of about
 West stage clock
 ~~~~~~~~~~~~~~~~
 
-The capture inputs are timed from the port reference register, at the mean
-clock arrival of the top's registers. The west stage's clock is built about
-120 ps before the tree's own latency at SS (135 ps asked of the tree builder,
-about 55 ps at FF), so that the short paths from the ports meet hold without
-hold buffers. The specification gives the reason and the figures (Clock
-trees).
+The capture inputs are timed from the mean clock arrival of the top's
+registers. The west stage is clocked by a branch of its own from the tree's
+root, aimed 60 ps before the rest of the tree at FF, so that the short paths
+from the ports meet hold without hold buffers. The specification gives the
+reason and the figures (Clock trees).
 
 Measured
 ~~~~~~~~

@@ -169,19 +169,23 @@ port registers of both levels spread over at most 62.0 ps (SS) and 33.8 ps
 (FF).
 
 The west capture stage is the one set of registers that the tree clocks apart
-from the rest. Its inputs are timed from the port reference register, at the
-mean clock arrival, and its clock arrived at that mean as well. At FF the 5%
-derates on both sides of about 330 ps of latency, the 8 ps of hold
-uncertainty and the register's hold time then left the short path from a port
-50 to 70 ps short of hold, which the repair filled with about five hold buffers
-a bit (2,808 in R09). The top asks the tree builder to bring the stage's 576
-clock pins 135 ps before the tree's latency at SS. In run R10 they arrive
-about 110 ps before the mean of the top's registers at SS and 54 ps before it
-at FF. The capture inputs then meet hold at FF with no hold buffer (at least
-9.7 ps), and setup at SS from the ports keeps at least 186 ps. The middle stage takes the earlier launch in its hold, with
-no hold buffer either. Sign-off holds every other register on a port path to
-5% of the period from the mean, and lists the west stage as clocked apart for
-its port timing.
+from the rest. Its inputs are timed from the mean clock arrival, and clocked
+at that mean the stage would miss hold from its ports at FF by about 55 ps
+(the 5% derates on about 330 ps of latency, the 8 ps of hold uncertainty and
+the register's hold time), which took about five hold buffers a bit in
+release 1.0 (2,808 in R09). Until release 1.2 the tree builder built the
+lead as skew from a latency on the stage's clock pins, and answered it by
+bringing the rest of the tree about 50 ps later (730 cells, 575.0 ps at SS).
+From release 1.3 the stage's 576 clock pins are taken off the clock net before
+the tree, and a branch of their own is built after it: a buffer beside the
+root buffer, repeaters at most 100 um apart, a driver at the stage's centre
+and 16 leaves of 36 flops, aimed 60 ps before the rest of the tree at FF. In
+run R18, with a 75 ps aim, the top's tree has 349 cells and its mean
+insertion is 504.3 ps at SS,
+the capture inputs keep 31.8 ps of hold at FF with no hold buffer and 159.3 ps
+of setup at SS, and the middle stage keeps 36.8 ps of hold from the west
+stage. Sign-off holds every other register on a port path to 5% of the period
+from the mean, and lists the west stage as clocked apart for its port timing.
 
 Hold repair
 -----------
