@@ -32,13 +32,16 @@ beside them, in the working build, and none of them is signed off.
 
 | Release 1.3 target | Limit | Development runs | Source |
 |---|---|---|---|
-| Setup at 1,111 ps, SS | >= 0 | R17d: partition +15.3 ps, top +79.9 ps | sign-off `--only slack` |
-| Hold at FF | >= 0, flat no worse than +4 ps | R17d: partition +4.2 ps, top +10.2 ps | sign-off `--only slack` |
-| Placed cells, whole design | at most 192,000 | R17d: 190,294 | `checks-cells` |
-| Hold buffers, whole design | at most 5,000 | R17d: 1,876 | `checks-cells` |
-| Global routing overflow | 0, never above 17 tracks | R17d: 57 tracks; 27 with the power grid's two-row stacks (R17, attempts) | flow log |
-| Top clock tree | at most 454 cells, 3.09 mW at TT at 830.08 MHz, mean insertion at SS no later than 526.5 ps | R18 (on its own build) | run record R18 |
-| Pins, pin order, outline | as release 1.2 | placed from release 1.2's DEFs from d4bc363 on | `make handoff-pins` |
+| Setup at 1,111 ps, SS | >= 0 | R17d sign-off: partition +15.3 ps, top +79.9 ps; R20 flow: partition +13.3 ps, top +58.0 ps | sign-off `--only slack`, flow log |
+| Hold at FF | >= 0, flat no worse than +4 ps | R17d sign-off: partition +4.2 ps, top +10.2 ps; R20 flow: +4.1 ps, +10.0 ps | sign-off `--only slack`, flow log |
+| Placed cells, whole design | at most 192,000 | R20: 190,091 | `checks-cells` |
+| Hold buffers, whole design | at most 5,000 | R20: 2,113 | `checks-cells` |
+| Global routing overflow | 0, never above 17 tracks | R20: 469 tracks, open (`signoff/pending`) | flow log |
+| Top clock tree cells | at most 454 | R18: 349; R20: 455, one over | `checks-cells` |
+| Top clock tree power, TT, 830.08 MHz | at most 3.09 mW | R18: 2.67 mW; R20 not measured | `checks/power/power.tcl` |
+| Top mean clock insertion at SS | no later than 526.5 ps | R18: 504.3 ps; R20: 487.2 ps | views |
+| Pins, pin order, outline | as release 1.2 | R20: both abstracts equal release 1.2's | `make handoff-pins` |
+| Test command | passes, about 20 minutes | `.ci/run` on a clean clone of 053b547: passed in 38 min beside three sign-off runs | CI |
 
 Release 1.2's ECO stage has left main: the fix is in `rtl/`, and
 `runs/r16_measure_900.rst` times release 1.2's layouts at 1,111 ps. The
