@@ -128,3 +128,30 @@ Test command
 ``CI=true``, ended with ``ci: all checks passed`` in 37 min 59 s, while
 three sign-off runs of R20 and the top's views ran beside it on the same
 cores. It was not timed alone.
+
+Sign-off
+--------
+
+Whole runs of ``ctx_engine``, ``ctx_engine_900`` (``make -j 2
+ctx_engine-signoff ctx_engine_900-signoff CTX_SIGNOFF_JOBS=3``) and
+``amesbury_sem_900`` (``make amesbury_sem_900-signoff``) were started on
+R20's layouts in its checkout. The worst slacks that their timing checks
+read, from each run's ``timing/func/CORNER/sta.tsv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Setup at SS
+     - Hold at FF
+   * - ``ctx_engine`` (1,205 ps)
+     - +65.3 ps (``scan_out[7]``)
+     - +4.2 ps (a scan link in the context window)
+   * - ``ctx_engine_900`` (1,111 ps)
+     - +42.3 ps (``scan_out[7]``)
+     - +4.2 ps (the same)
+   * - ``amesbury_sem_900`` (1,111 ps)
+     - +61.1 ps (a timer wheel's slot address)
+     - +9.6 ps (a timer wheel's slot data)
+
+The ``amesbury_sem`` configuration (830.08 MHz) was not run on R20.
