@@ -143,7 +143,11 @@ released:
 - Release 1.3 has no release run yet: `make -j 2 signoff`, `make release`
   and `make handoff` from a clean checkout, with all four configurations.
   Its release notes and the integration notes' figures of both grades wait
-  for that run; the integration notes still give release 1.2's.
+  for that run; the integration notes still give release 1.2's. On R20 only
+  part of the sign-off and of the own checks has run (`runs/r20_layout_pins.rst`),
+  and `doc/bus_plan.rst` still gives release 1.2's routed buses.
+- R20's top clock tree has 455 cells, one over release 1.0's 454 (R18, with
+  the pins placed anew, had 349); its clock power was not measured.
 - Global routing of the top ends over its derated capacity at 1,111 ps
   (57 tracks in R17d, 27 at global route with the grid's two-row stacks),
   above release 1.1's 17 tracks, every edge with free tracks; the detailed
