@@ -155,3 +155,16 @@ read, from each run's ``timing/func/CORNER/sta.tsv``:
      - +9.6 ps (a timer wheel's slot data)
 
 The ``amesbury_sem`` configuration (830.08 MHz) was not run on R20.
+
+At 12:50, when this record was written, no check of the three runs had
+failed. Passed so far in each partition run (``ctx_engine`` and
+``ctx_engine_900``): lock, design, bench, coverage, size, equiv, rtl,
+structure, crossings, placement, macros, grid, routing, power, ir, corners,
+parasitics, slack, clocks, electrical, sdc, constrained, exceptions, and drc
+in one of the two (antenna, frozen and rebuilt are N/A). Still running or not
+reached: gatesim, mutants, drc of the other run, goals, levels, faults and
+record. In ``amesbury_sem_900``: lock, size, structure, design, equiv,
+placement, rtl, crossings, grid, parasitics, electrical, slack, corners, lvs,
+bench, coverage, macros, exceptions, clocks, constrained, sdc, gatesim and
+routing passed; mutants, power, ir, drc, levels, goals, faults and record had
+not ended. None of the runs has a verdict, so R20 is not signed off.
