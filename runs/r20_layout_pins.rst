@@ -159,7 +159,7 @@ The ``amesbury_sem`` configuration (830.08 MHz) was not run on R20.
 At 12:50, when this record was written, no check of the three runs had
 failed. Passed so far in each partition run (``ctx_engine`` and
 ``ctx_engine_900``): lock, design, bench, coverage, size, equiv, rtl,
-structure, crossings, placement, macros, grid, routing, power, ir, corners,
+structure, crossings, placement, macros, grid, routing, lvs, power, ir, corners,
 parasitics, slack, clocks, electrical, sdc, constrained, exceptions, and drc
 in one of the two (antenna, frozen and rebuilt are N/A). Still running or not
 reached: gatesim, mutants, drc of the other run, goals, levels, faults and
