@@ -92,7 +92,8 @@ First review
        are not reached by the bench and stay uncovered.
    * - 12. A window of 4 to 6 entries cannot sustain one frame per 5 cycles.
      - low
-     - ``WINDOW_DEPTH`` is chosen within 8 to 12.
+     - ``WINDOW_DEPTH`` is 8, within the 4 to 12 that the specification
+       allows.
      - ``workload`` at the chosen depth; ``model/sizing.py``
 
 Second review

@@ -167,7 +167,8 @@ PPPoE session frames carry code 0x00 and the session ID. The own Magic-Number is
 ``{16'h5E5E, 6'b0, context}``. The DHCP frames carry TTL 64, a correct IPv4 header
 checksum, UDP checksum 0, ``xid = {transaction counter[6:0], context[9:0], 15'b0}``,
 and a BOOTP message padded to 300 bytes. A DHCP reply whose ``xid`` differs from
-the client's current one is dropped. When LCP opens on the emulator's own
+the client's current one is ignored and counted in ``STALE_EVENTS``.
+When LCP opens on the emulator's own
 Configure-Ack, the Configure-Ack and the first IPCP Configure-Request leave back
 to back.
 
@@ -207,12 +208,13 @@ The APB port is an APB3 slave on ``clk_apb`` with a 16-bit byte address.
      - APB control
    * - ``apb_paddr[15:0]``, ``apb_pwdata[31:0]``
      - in
-     - byte address (bits 1:0 ignored) and write data
+     - byte address and write data. An access with address bit 1 or 0 set
+       ends with ``apb_pslverr`` and has no effect.
    * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
      - out
      - read data, completion and error
 
-Only ``SCRATCH`` lives on ``clk_apb``. Every other register is on ``clk_core``,
+``ID`` and ``SCRATCH`` live on ``clk_apb``. Every other register is on ``clk_core``,
 and the access crosses over a request and acknowledge handshake, so it takes
 several ``clk_apb`` cycles. An access completes with ``apb_pslverr`` set, and has
 no effect, when its address is unmapped or when the ``clk_core`` logic behind it
@@ -411,7 +413,8 @@ saturate, and are cleared by ``rst_core_n`` only.
      - ``STALE_EVENTS``
      - RO
      - 0
-     - timer events for clients with no outstanding timer entry
+     - timer events for clients with no outstanding timer entry, and DHCP
+       replies with another transaction's ``xid``
 
 A peer register is learned only while it is zero, from the first accepted PADO
 or OFFER, and a PADR or REQUEST built from that frame already uses it. A write
@@ -460,6 +463,9 @@ request also sets a deadline of ``CURRENT_TICK`` + ``RETRY.INTERVAL``.
    * - LCP ack received
      - LCP Configure-Request
      - send Configure-Ack and IPCP Configure-Request; IPCP request sent
+   * - LCP ack sent
+     - LCP Configure-Request
+     - send Configure-Ack; LCP ack sent
    * - LCP ack sent
      - LCP Configure-Ack
      - send IPCP Configure-Request; IPCP request sent

@@ -386,8 +386,9 @@ first beat of the first frame to that of the last.
      - 34,902
 
 From depth 5 up, the receive port sets the rate, since it delivers at most one
-minimum-size frame every 4 cycles. Depth 4 falls behind the requirement at 5.07
-cycles, and the run fails there. Each entry costs about 420 cells in the
+minimum-size frame every 4 cycles. At depth 4 the requirements allow one frame
+every 7 cycles, and the run measured 5.07, although its own check of 5 cycles
+fails there. Each entry costs about 420 cells in the
 window. Outside it, synthesis varies by a few hundred cells between builds, so
 depth 5 comes out above depth 6. The workload run, with echo requests to random contexts and without
 commands or timers, measured 4.00 cycles per frame on every port at depth 8.
