@@ -334,8 +334,7 @@ alone or together (34 ``clk_core`` cycles and 4 ``clk_apb`` cycles).
      - An access may start in the first ``clk_apb`` cycle after the release.
        The slave holds ``apb_pready`` low until its reset has passed the
        synchronizer, and an access to a ``clk_core`` register waits three
-       cycles more for the handshake to settle. Check ``apb_pslverr`` on that
-       access and repeat it if set.
+       cycles more for the handshake to settle and is then served normally.
 
 No port accepts a transfer while the logic behind it is in reset or in its
 memory sweep. The capture bus has no reset and passes data through during

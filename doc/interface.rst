@@ -37,6 +37,7 @@ clears its memories. The lookup table takes 2,048 ``clk_core`` cycles and the
 contexts and timer wheels take 256. Until then ``rxN_tready`` stays low and APB
 accesses to ``clk_core`` logic end with ``apb_pslverr``. Read ``STATUS`` to see
 when the sweep is done.
+The rest of a received frame that the reset cut is taken as a frame of its own.
 
 Port streams
 ------------
@@ -86,6 +87,7 @@ frames below and drops all others, counting them in ``RX_DROPPED``. A frame is
 also dropped when ``tuser`` is set in its last beat, when it is too short for its
 headers, when its IPv4 header checksum is wrong, or when its AC-Cookie is longer
 than 8 bytes.
+The UDP checksum is not checked.
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +112,8 @@ Tags and options may appear in any order. The receiver reads the first 64 bytes
 of the tag or option area and ignores what follows. A PPPoE frame belongs to the
 client whose MAC is the destination address, and a DHCP frame to the client whose
 MAC is in ``chaddr``. The renewal time is T1 from option 58, or half the lease
-time from option 51, or 32,767 ticks when neither is present. It is converted to
+time from option 51, rounded down to whole seconds, or 32,767 ticks when
+neither is present. It is converted to
 ticks with ``TICKS_PER_SECOND`` and saturates at 32,767 ticks.
 
 Transmitted frames
@@ -220,8 +223,8 @@ several ``clk_apb`` cycles. An access completes with ``apb_pslverr`` set, and ha
 no effect, when its address is unmapped or when the ``clk_core`` logic behind it
 is in reset or in its memory sweep. If ``rst_apb_n`` is asserted during an access,
 the access is abandoned. A write may or may not have taken effect, read data
-that arrives late is discarded, and the next access after the reset is not
-affected.
+that arrives late is discarded, and the first access after the reset waits for
+the crossing to settle and is then served normally.
 
 Address map
 ~~~~~~~~~~~
@@ -239,6 +242,11 @@ Address map
      - ports 1, 2 and 3, likewise
    * - others
      - unmapped, ``apb_pslverr``
+
+In the top block a word that names no register is unmapped, and in a port block
+it reads as zero and ignores writes. Bits outside a field read as zero, and
+writes to them are ignored. A write to an RO register is ignored, without
+``apb_pslverr``.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -260,12 +268,16 @@ Top registers
      - ``TICK_CYCLES``
      - RW
      - 1000
-     - ``clk_core`` cycles per timer tick
+     - bits 31:0, ``clk_core`` cycles per timer tick. At least 4, since a
+       wheel takes 4 cycles for a tick that fires no timer event. Ticks that
+       come faster wait, and whole turns of the count are lost once more than
+       65,535 wait.
    * - 0x0008
      - ``STATUS``
      - RO
      - 0
-     - bit 0 lookup sweep done, bits 4:1 wheel sweeps done, bits 8:5 partitions ready
+     - bit 0 lookup sweep done, bits 4:1 wheel sweeps done, bits 8:5 partitions ready.
+       Ends with ``apb_pslverr`` until the lookup and wheel sweeps are done.
    * - 0x0010
      - ``LOOKUPS``
      - RO
@@ -312,7 +324,8 @@ saturate, and are cleared by ``rst_core_n`` only.
      - ``CONTROL``
      - RW
      - 1
-     - bit 0 receive enable; while it is 0, ``rxN_tready`` stays low
+     - bit 0 receive enable. ``rxN_tready`` is low by the end of a write of 0
+       and stays low while the bit is 0. A frame in progress waits.
    * - 0x001
      - ``CLIENT_MAC_HI``
      - RW
@@ -363,12 +376,12 @@ saturate, and are cleared by ``rst_core_n`` only.
      - ``CURRENT_TICK``
      - RO
      - 0
-     - the tick count last received from the timer wheel
+     - the count of the last timer event or tick word received
    * - 0x010
      - ``RX_FRAMES``
      - RO
      - 0
-     - frames received
+     - frames received, dropped ones included
    * - 0x011
      - ``RX_DROPPED``
      - RO
@@ -423,6 +436,9 @@ register written as zero counts as unset. ``SERVER_IP`` and the server MAC
 learn apart, each while it is zero, so writing only one of them as zero learns
 only that one again. A write in the same ``clk_core`` cycle as the learning
 takes precedence, and the frame then sets neither half of the register.
+In the cycles next to it the order is free, and the PADR or REQUEST carries the
+value that the register holds when it is built, or the learned one while it is
+zero.
 
 Client commands
 ~~~~~~~~~~~~~~~
@@ -430,8 +446,11 @@ Client commands
 Write ``CLIENT_MAC_HI`` and ``CLIENT_MAC_LO``, then ``CLIENT_CMD``. A start on a
 client that is idle or failed sets up its context, inserts its key into the
 lookup table and sends PADI or DISCOVER. A start on any other client is ignored.
-A stop sends PADT for a PPPoE client with a session, or RELEASE for a bound DHCP
-client, removes the key and makes the client idle. A command and a received
+A start steps the transaction counter, which the sweep clears.
+A stop sends PADT for a PPPoE client with a session, or RELEASE for a DHCP
+client in bound or renewing, removes the key and makes the client idle.
+A stop of an idle client is ignored, and a failed client becomes idle without a
+delete request. A command and a received
 frame for one client are applied in the order in which they reach the context
 pipeline, and each sees the other's result.
 
@@ -441,6 +460,9 @@ Client behaviour
 A client is one context, 0 to 1,023 on each port. Its state changes as below; a
 frame or event not listed for a state is ignored. Every step that sends a
 request also sets a deadline of ``CURRENT_TICK`` + ``RETRY.INTERVAL``.
+The waiting states are PADI sent to IPCP ack sent, selecting, requesting and
+renewing. A retry counts one in the context's retries, and any other request
+that sets a deadline clears them.
 
 .. list-table::
    :header-rows: 1
@@ -487,7 +509,7 @@ request also sets a deadline of ``CURRENT_TICK`` + ``RETRY.INTERVAL``.
    * - LCP open or PPP up
      - LCP Echo-Request
      - send Echo-Reply
-   * - any PPPoE state after PADR sent
+   * - LCP request sent to PPP up
      - LCP Terminate-Request
      - send Terminate-Ack, remove the key; idle
    * - any PPPoE state
@@ -507,7 +529,8 @@ request also sets a deadline of ``CURRENT_TICK`` + ``RETRY.INTERVAL``.
      - new transaction, send the renewal REQUEST; renewing
    * - any waiting state
      - deadline, retries left
-     - send the last request again (a PADR timeout restarts from PADI)
+     - send the last request again and keep the state, except that a PADR
+       timeout restarts from PADI
    * - any waiting state
      - deadline, no retries left
      - remove the key; failed

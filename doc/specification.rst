@@ -441,8 +441,9 @@ Each port has a wheel of 256 slots, and each slot holds up to five context
 indices. The tick generator counts ``TICK_CYCLES`` cycles per tick. At every tick
 each wheel reads the slot of the new tick count, sends a timer event with the
 tick count for each index in it, clears the slot, and sends the tick count to
-its partition. The partition computes every deadline from the last tick count
-it received, so a client started after a long idle time gets a correct deadline.
+its partition. The partition computes every deadline from the count of the last
+timer event or tick word it received, so a client started after a long idle
+time gets a correct deadline.
 
 A context has at most one outstanding wheel entry, recorded in its ``armed``
 bit, and the wheel finds that entry from the context's stored deadline. An arm
