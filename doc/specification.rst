@@ -386,8 +386,9 @@ first beat of the first frame to that of the last.
      - 34,902
 
 From depth 5 up, the receive port sets the rate, since it delivers at most one
-minimum-size frame every 4 cycles. Depth 4 falls behind the requirement at 5.07
-cycles, and the run fails there. Each entry costs about 420 cells in the
+minimum-size frame every 4 cycles. At depth 4 the requirements allow one frame
+every 7 cycles, and the run measured 5.07, although its own check of 5 cycles
+fails there. Each entry costs about 420 cells in the
 window. Outside it, synthesis varies by a few hundred cells between builds, so
 depth 5 comes out above depth 6. The workload run, with echo requests to random contexts and without
 commands or timers, measured 4.00 cycles per frame on every port at depth 8.
@@ -440,8 +441,9 @@ Each port has a wheel of 256 slots, and each slot holds up to five context
 indices. The tick generator counts ``TICK_CYCLES`` cycles per tick. At every tick
 each wheel reads the slot of the new tick count, sends a timer event with the
 tick count for each index in it, clears the slot, and sends the tick count to
-its partition. The partition computes every deadline from the last tick count
-it received, so a client started after a long idle time gets a correct deadline.
+its partition. The partition computes every deadline from the count of the last
+timer event or tick word it received, so a client started after a long idle
+time gets a correct deadline.
 
 A context has at most one outstanding wheel entry, recorded in its ``armed``
 bit, and the wheel finds that entry from the context's stored deadline. An arm
