@@ -245,10 +245,12 @@ package sem_model_pkg;
       return RSP_INSERT_FULL;
     endfunction
 
-    function logic [3:0] remove(logic [1:0] port, logic [1:0] key_type, logic [47:0] mac);
+    // Delete the key if its entry holds the context, or any context when none is given
+    function logic [3:0] remove(logic [1:0] port, logic [1:0] key_type, logic [47:0] mac, int ctx = -1);
       int way;
       way = find_way(port, key_type, mac);
       if (way < 0) return RSP_DELETE_MISS;
+      if (ctx >= 0 && way_entry[way][set_of(way, port, key_type, mac)].ctx != ctx[9:0]) return RSP_DELETE_MISS;
       way_entry[way][set_of(way, port, key_type, mac)].valid = 1'b0;
       deletes++;
       return RSP_DELETE_DONE;
@@ -763,7 +765,7 @@ package sem_model_pkg;
     function void remove_key(int ctx);
       logic [1:0] key_type;
       key_type = is_dhcp_state(contexts[ctx].state) ? KEY_DHCP : KEY_PPPOE;
-      void'(table_model.remove(port[1:0], key_type, contexts[ctx].mac));
+      void'(table_model.remove(port[1:0], key_type, contexts[ctx].mac, ctx));
       deletes_sent++;
     endfunction
 
@@ -787,7 +789,8 @@ package sem_model_pkg;
         insert_results.push_back('{outcome, outcome_ctx});
         send_kind(ctx, (action == CLIENT_START_PPPOE) ? TX_PADI : TX_DHCP_DISCOVER);
         arm(ctx, retry_ticks, now_cycle);
-        if (outcome == RSP_INSERT_FULL) begin
+        // Fail on a full set, and on a key that another context holds
+        if (outcome == RSP_INSERT_FULL || (outcome == RSP_INSERT_PRESENT && outcome_ctx != ctx[9:0])) begin
           contexts[ctx].state = ST_FAILED;
           counters[CNT_INSERT_FAILED]++;
         end
@@ -879,7 +882,9 @@ package sem_model_pkg;
         RX_IPCP_CONF_NAK: begin
           if (state == ST_IPCP_REQ_SENT || state == ST_IPCP_ACK_SENT) begin
             contexts[ctx].address = desc.address;
+            contexts[ctx].retries = '0;
             send_kind(ctx, TX_IPCP_CONF_REQ);
+            arm(ctx, retry_ticks, now_cycle);
           end
         end
         RX_IPCP_CONF_ACK: begin
