@@ -70,9 +70,9 @@
     "plusargs": [
       "+test=workload",
       "+test=resets",
-      "+test=peers",
+      "+test=peers,renewal_saturated,ipcp_nak_deadline,stop_alias,insert_present_other",
       "+test=deadlines",
-      "+test=two_ports",
+      "+test=two_ports,apb_held_port,apb_reset_access,core_reset_access,retry_after_hold",
       "+test=capacity",
       "+test=stall",
       "+test=one_tick",

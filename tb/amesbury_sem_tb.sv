@@ -3301,6 +3301,556 @@ module amesbury_sem_tb;
     wait_quiet(40000, "crossing resets");
   endtask
 
+  // Register accesses that must end within 1 us, and a transmitter held while clients start
+  localparam realtime APB_ACCESS_LIMIT = 1us;
+  localparam realtime APB_SETTLE_LIMIT = 2us;
+
+  int held_refused;
+  realtime held_refused_length;
+  logic [31:0] held_mac_low;
+  int held_started [$];
+  string held_waiting;
+
+  // Post an access and wait for its end at most the limit
+  // An access that has not ended by then stays on the bus, for the caller to end by a reset or to report.
+  task automatic timed_access(input bit write, input logic [15:0] address, input logic [31:0] data, input realtime limit,
+                              output logic [31:0] read_data, output bit error, output bit ended);
+    int ticket;
+    realtime posted;
+    ticket = apb_posted;
+    apb_requests.push_back('{write, address, data, 0, 0});
+    apb_posted++;
+    -> apb_posting;
+    posted = $realtime;
+    while (apb_served <= ticket && $realtime - posted < limit) @(negedge clk_apb);
+    ended = apb_served > ticket && apb_completed[ticket % 16];
+    read_data = ended ? apb_read_data[ticket % 16] : '0;
+    error = ended && apb_error[ticket % 16];
+  endtask
+
+  // Access a register that must answer within the limit and without pslverr
+  task automatic bounded_access(input bit write, input logic [15:0] address, input logic [31:0] data, input realtime limit,
+                                input string name, output logic [31:0] read_data);
+    bit error;
+    bit ended;
+    timed_access(write, address, data, limit, read_data, error, ended);
+    if (!ended) fail($sformatf("%s did not end within %0d ns", name, int'(limit / 1ns)));
+    else if (error) fail($sformatf("%s ended with apb_pslverr", name));
+  endtask
+
+  // Access port 1, port 3, the top and SCRATCH between two starts
+  task automatic other_accesses(int step);
+    logic [31:0] value;
+    bounded_access(0, port_address(1, REG_RETRY), '0, APB_ACCESS_LIMIT, "port 1 RETRY read", value);
+    if (value != {21'h0, 3'(models[1].max_retries), models[1].retry_ticks}) fail($sformatf("port 1 RETRY reads %08x", value));
+    bounded_access(0, ADDR_STATUS, '0, APB_ACCESS_LIMIT, "STATUS read", value);
+    if (value != STATUS_READY) fail($sformatf("STATUS reads %08x", value));
+    bounded_access(1, ADDR_SCRATCH, 32'h5C00_0000 + 32'(step), APB_ACCESS_LIMIT, "SCRATCH write", value);
+    bounded_access(0, ADDR_SCRATCH, '0, APB_ACCESS_LIMIT, "SCRATCH read", value);
+    if (value != 32'h5C00_0000 + 32'(step)) fail($sformatf("SCRATCH reads %08x", value));
+    bounded_access(0, port_address(3, REG_CURRENT_TICK), '0, APB_ACCESS_LIMIT, "port 3 CURRENT_TICK read", value);
+  endtask
+
+  // Start clients on port 0 while tx0_tready is held, until an access to port 0 still waits at the limit
+  // A refused access must have had no effect, so only the starts that ended without pslverr go to the model.
+  // Without go_on the starts end at the first refusal too.
+  task automatic held_starts(int first, int count, bit go_on, bit between, output bit waiting);
+    logic [47:0] mac;
+    logic [31:0] value;
+    bit error;
+    bit ended;
+    longint posted;
+    realtime began;
+    int outcomes;
+    waiting = 0;
+    for (int ctx = first; ctx < first + count; ctx++) begin
+      mac = client_mac(0, ctx);
+      began = $realtime;
+      timed_access(1, port_address(0, REG_CLIENT_MAC_LO), mac[31:0], APB_ACCESS_LIMIT, value, error, ended);
+      if (!ended) begin
+        waiting = 1;
+        held_waiting = $sformatf("CLIENT_MAC_LO write for client %0d", ctx);
+        break;
+      end
+      if (error) begin
+        held_refused++;
+        held_refused_length = $realtime - began;
+        phase($sformatf("port 0 refused the CLIENT_MAC_LO write for client %0d after %0d ns", ctx, int'(held_refused_length / 1ns)));
+        if (!go_on) break;
+      end else begin
+        held_mac_low = mac[31:0];
+        posted = cycle;
+        began = $realtime;
+
+        // Expect the insert outcome before the write ends, and take it back if the start is refused
+        if (!table_model.would_fit(2'd0, KEY_PPPOE, mac)) fail("construction: a held start's key has no free place");
+        models[0].insert_results.push_back('{RSP_INSERT_DONE, 10'(ctx)});
+        outcomes = models[0].insert_results.size();
+        timed_access(1, port_address(0, REG_CLIENT_CMD), {CLIENT_START_PPPOE, 20'h0, 10'(ctx)}, APB_ACCESS_LIMIT, value, error,
+                     ended);
+        if (!ended) begin
+          waiting = 1;
+          held_waiting = $sformatf("CLIENT_CMD write starting client %0d", ctx);
+          break;
+        end
+        if (error) begin
+          if (models[0].insert_results.size() == outcomes) void'(models[0].insert_results.pop_back());
+          held_refused++;
+          held_refused_length = $realtime - began;
+          phase($sformatf("port 0 refused the start of client %0d after %0d ns", ctx, int'(held_refused_length / 1ns)));
+          if (!go_on) break;
+        end else begin
+          ctx_of_key[0][{KEY_PPPOE, mac}] = ctx;
+          models[0].command(CLIENT_START_PPPOE, ctx, mac, posted);
+          void'(models[0].insert_results.pop_back());
+          models[0].confirm_arm(ctx, models[0].arm_serial[ctx], cycle);
+          held_started.push_back(ctx);
+        end
+      end
+      if (between) other_accesses(ctx);
+    end
+  endtask
+
+  // Set up port 0 for starts under a held transmitter
+  task automatic hold_port0();
+    held_refused = 0;
+    held_refused_length = 0;
+    held_started.delete();
+    held_mac_low = 32'h0;
+    held_waiting = "";
+    port_write(0, REG_CLIENT_MAC_HI, {16'h0, 16'h0200});
+    mac_hi_cache[0] = 16'h0200;
+    port_write(0, REG_CLIENT_MAC_LO, 32'h0);
+    tx_hold[0] = 1;
+  endtask
+
+  // Release tx0_tready and wait for the accepted clients to come up
+  task automatic release_port0(int skip);
+    logic [31:0] value;
+    phase("release tx0_tready");
+    tx_hold[0] = 0;
+    wait_quiet(40000, "release");
+    port_read(0, REG_CLIENT_MAC_LO, value);
+    if (value != held_mac_low) fail($sformatf("port 0 CLIENT_MAC_LO reads %08x, the last write that ended without pslverr was %08x", value,
+                                              held_mac_low));
+    foreach (held_started[i]) if (held_started[i] != skip) wait_state(0, held_started[i], 1, ST_PPP_UP, 40000);
+    phase("commands to port 0 work again");
+    start_client(0, 40, client_mac(0, 40), CLIENT_START_PPPOE);
+    wait_state(0, 40, 1, ST_PPP_UP, 40000);
+  endtask
+
+  // Client starts on a port whose transmitter is held, with accesses to the other ports and the top between them
+  task automatic test_apb_held_port();
+    logic [31:0] value;
+    bit waiting;
+    bit error;
+    bit ended;
+    int stopped;
+    longint posted;
+    phase("hold tx0_tready, start ten clients on port 0, and access port 1, port 3, the top and SCRATCH after each");
+    hold_port0();
+    held_starts(0, 10, 1, 1, waiting);
+    if (waiting) fail($sformatf("port 0 %s did not end within 1 us while tx0_tready was held", held_waiting));
+    if (held_refused == 0) fail("no access to port 0 was refused while tx0_tready was held");
+    phase($sformatf("%0d clients started, %0d accesses to port 0 refused", held_started.size(), held_refused));
+
+    // Stop the first client while the transmitter is still held
+    stopped = -1;
+    if (held_started.size() > 0) begin
+      posted = cycle;
+      timed_access(1, port_address(0, REG_CLIENT_CMD), {CLIENT_STOP, 20'h0, 10'(held_started[0])}, APB_ACCESS_LIMIT, value, error,
+                   ended);
+      if (!ended) fail("port 0 CLIENT_CMD stop did not end within 1 us while tx0_tready was held");
+      if (!error) begin
+        stopped = held_started[0];
+        models[0].command(CLIENT_STOP, stopped, '0, posted);
+      end
+      phase($sformatf("stop of client %0d %s", held_started[0], error ? string'("refused") : string'("taken")));
+    end
+    other_accesses(99);
+    release_port0(stopped);
+  endtask
+
+  // Next access after rst_apb_n: a read of port 1 VLAN, a write and a read back, in either order
+  task automatic after_apb_reset(inout logic [31:0] vlan, input bit write_first, input string when);
+    logic [31:0] value;
+    logic [31:0] next_vlan;
+    next_vlan = 32'h0000_1000 | ((vlan + 32'h0000_0101) & 32'h0000_0FFF);
+    if (!write_first) begin
+      bounded_access(0, port_address(1, REG_VLAN), '0, APB_SETTLE_LIMIT, {"port 1 VLAN read ", when}, value);
+      if (value != vlan) fail($sformatf("port 1 VLAN read %s returned %08x, the register holds %08x", when, value, vlan));
+    end
+    bounded_access(1, port_address(1, REG_VLAN), next_vlan, APB_SETTLE_LIMIT, {"port 1 VLAN write ", when}, value);
+    bounded_access(0, port_address(1, REG_VLAN), '0, APB_SETTLE_LIMIT, {"port 1 VLAN read back ", when}, value);
+    if (value != next_vlan) fail($sformatf("port 1 VLAN write %s of %08x was lost, it reads %08x", when, next_vlan, value));
+    vlan = next_vlan;
+    models[1].vlan_id = vlan[11:0];
+  endtask
+
+  // rst_apb_n while an access waits for a held port
+  task automatic test_apb_reset_access();
+    logic [31:0] vlan;
+    logic [31:0] value;
+    bit waiting;
+    bit error;
+    bit ended;
+    int cycles;
+    vlan = 32'h0000_1005;
+    port_write(1, REG_VLAN, vlan);
+    models[1].vlan_enable = 1;
+    models[1].vlan_id = vlan[11:0];
+    phase("hold tx0_tready and start clients on port 0 until an access to port 0 waits or is refused");
+    hold_port0();
+    held_starts(0, 12, 0, 0, waiting);
+    if (waiting) begin
+      phase($sformatf("port 0 %s waits: rst_apb_n for 40 ns", held_waiting));
+      apb_reset(40ns);
+      after_apb_reset(vlan, 0, "after rst_apb_n cut a waiting access");
+    end else begin
+      if (held_refused == 0) fail("construction: no access to port 0 waited or was refused while tx0_tready was held");
+
+      // Cut accesses to the held port at every APB cycle of a refusal
+      cycles = int'(held_refused_length / 10ns) + 2;
+      phase($sformatf("a refusal takes %0d ns: rst_apb_n in each of %0d cycles of an access to port 0", int'(held_refused_length / 1ns),
+                      cycles + 1));
+      for (int offset = 0; offset <= cycles; offset++) begin
+        fork
+          begin
+            if (offset % 2 == 0) apb_access(0, port_address(0, REG_RETRY), '0, value, error, ended);
+            else apb_access(1, port_address(0, REG_CLIENT_MAC_LO), held_mac_low, value, error, ended);
+          end
+          begin
+            repeat (offset + 1) @(negedge clk_apb);
+            #(3ns);
+            apb_reset(40ns);
+          end
+        join
+        after_apb_reset(vlan, offset % 4 >= 2, $sformatf("after rst_apb_n in cycle %0d of an access to the held port", offset));
+      end
+    end
+    release_port0(-1);
+  endtask
+
+  // rst_core_n at an offset from the setup phase of a read or write that crosses to clk_core
+  task automatic core_reset_trial(int kind, int offset);
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] value;
+    bit write;
+    bit error;
+    bit ended;
+    string name;
+    write = kind >= 2;
+    case (kind)
+      0: begin
+        address = ADDR_STATUS;
+        expected = STATUS_READY;
+        name = "STATUS read";
+      end
+      1: begin
+        address = port_address(2, REG_RETRY);
+        expected = 32'h0000_0305;
+        name = "port 2 RETRY read";
+        port_write(2, REG_RETRY, expected);
+      end
+      2: begin
+        address = ADDR_TICK_CYCLES;
+        data = 32'd777;
+        expected = 32'd1000;
+        name = "TICK_CYCLES write";
+      end
+      default: begin
+        address = port_address(2, REG_RETRY);
+        data = 32'h0000_030A;
+        expected = 32'h0000_0308;
+        name = "port 2 RETRY write";
+      end
+    endcase
+    fork
+      timed_access(write, address, data, APB_SETTLE_LIMIT, value, error, ended);
+      begin
+        wait (apb_psel === 1'b1);
+        #(offset * 1ns);
+        core_reset(40ns, 0);
+      end
+    join
+    if (!ended) begin
+      fail($sformatf("%s with rst_core_n %0d ns after its setup did not end within 2 us", name, offset));
+    end else if (!write && !error && value != expected) begin
+      fail($sformatf("%s cut by rst_core_n %0d ns after its setup ended without apb_pslverr and returned %08x, the register holds %08x",
+                     name, offset, value, expected));
+    end
+    wait_ready();
+    port_block_check = 0;
+
+    // A write ended before the reset or was refused, so the register holds its reset value
+    if (write) expect_read(address, expected, $sformatf("%s cut by rst_core_n %0d ns after its setup", name, offset));
+  endtask
+
+  task automatic test_core_reset_access();
+    for (int kind = 0; kind < 4; kind++) begin
+      phase($sformatf("rst_core_n from %0d to %0d ns after the setup of a %s", (kind < 2) ? 24 : 27, (kind < 2) ? 63 : 57,
+                      (kind == 0) ? string'("STATUS read") : (kind == 1) ? string'("port RETRY read") :
+                      (kind == 2) ? string'("TICK_CYCLES write") : string'("port RETRY write")));
+      for (int offset = (kind < 2) ? 24 : 27; offset <= ((kind < 2) ? 63 : 57); offset += (kind < 2) ? 3 : 10) core_reset_trial(kind, offset);
+    end
+  endtask
+
+  // Transmit times of the unanswered clients' PADIs
+  localparam int HOLD_CLIENTS = 20;
+  bit padi_watch;
+  int padi_seen [HOLD_CLIENTS];
+  longint padi_cycles [HOLD_CLIENTS][$];
+
+  always @(posedge clk_core) begin
+    if (padi_watch) begin
+      for (int ctx = 0; ctx < HOLD_CLIENTS; ctx++) begin
+        if (seen_kind[0][ctx][TX_PADI] != padi_seen[ctx]) begin
+          padi_seen[ctx] = seen_kind[0][ctx][TX_PADI];
+          padi_cycles[ctx].push_back(kind_cycle[0][ctx][TX_PADI]);
+        end
+      end
+    end
+  end
+
+  // Unanswered clients with tx0_tready held for 40 ticks
+  // The clients start within one long tick, so that they retry together in ticks 4 and 8, and the hold covers
+  // ticks 10 to 50. After it each retries once at once and then every 4 ticks, up to the seventh retry.
+  task automatic test_retry_after_hold();
+    localparam int TICK = 300;
+    longint released;
+    longint gap;
+    int after;
+    logic [31:0] value;
+    for (int ctx = 0; ctx < HOLD_CLIENTS; ctx++) begin
+      drop_answer[0][ctx][TX_PADI] = 1000;
+      padi_seen[ctx] = 0;
+      padi_cycles[ctx].delete();
+    end
+    padi_watch = 1;
+    phase("start 20 unanswered PPPoE clients on port 0 in one long tick");
+    start_range(0, 0, HOLD_CLIENTS, CLIENT_START_PPPOE);
+    phase("ticks of 300 cycles from here, retry interval 4 ticks, 7 retries; hold tx0_tready from tick 10 to tick 50");
+    set_tick_cycles(TICK);
+    wait_cycles(10 * TICK);
+    tx_hold[0] = 1;
+    wait_cycles(40 * TICK);
+    released = cycle;
+    tx_hold[0] = 0;
+    phase("release tx0_tready");
+    wait_cycles(2 * TICK);
+    port_read(0, REG_CNT_TIMEOUTS, value);
+    if (value != 0) fail($sformatf("TIMEOUTS %0d two ticks after the release, while every client had retries left", value));
+    wait_cycles(24 * TICK);
+    wait_quiet(20000, "retries after the hold");
+    padi_watch = 0;
+
+    // Check each client's PADIs after the release
+    for (int ctx = 0; ctx < HOLD_CLIENTS; ctx++) begin
+      if (padi_cycles[ctx].size() != 8) begin
+        fail($sformatf("ctx %0d sent %0d PADI, a start and 7 retries expected", ctx, padi_cycles[ctx].size()));
+        continue;
+      end
+      after = 0;
+      while (after < 8 && padi_cycles[ctx][after] < released) after++;
+      if (after == 8 || padi_cycles[ctx][after] > released + 2 * TICK) begin
+        fail($sformatf("ctx %0d sent no retry within two ticks of the release", ctx));
+        continue;
+      end
+      for (int i = after + 1; i < 8; i++) begin
+        gap = padi_cycles[ctx][i] - padi_cycles[ctx][i - 1];
+        if (gap < 3 * TICK - 100 || gap > 5 * TICK + 100) begin
+          fail($sformatf("ctx %0d: retry %0d came %0d cycles after the one before, not 4 ticks (%0d cycles)", ctx, i, gap, 4 * TICK));
+        end
+      end
+    end
+    port_read(0, REG_CNT_TIMEOUTS, value);
+    if (value != HOLD_CLIENTS) fail($sformatf("TIMEOUTS %0d after the last retries, %0d expected", value, HOLD_CLIENTS));
+    for (int ctx = 0; ctx < HOLD_CLIENTS; ctx++) models[0].timeout(ctx, cycle);
+    phase("every client retried at once after the release and then every 4 ticks");
+  endtask
+
+  // Wait until a client has sent a number of IPCP requests
+  task automatic wait_ipcp_requests(int ctx, int count, int limit);
+    int waited;
+    waited = 0;
+    while (seen_kind[0][ctx][TX_IPCP_CONF_REQ] < count && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (seen_kind[0][ctx][TX_IPCP_CONF_REQ] < count) begin
+      fail($sformatf("ctx %0d sent %0d IPCP requests within %0d cycles, %0d expected", ctx, seen_kind[0][ctx][TX_IPCP_CONF_REQ], limit, count));
+    end
+  endtask
+
+  // IPCP Configure-Nak after two retries: the new request sets a deadline and gets the full retries
+  task automatic test_ipcp_nak_deadline();
+    localparam int CTX = 5;
+    logic [47:0] mac;
+    logic [31:0] value;
+    longint request_cycle;
+    longint retry_cycle;
+    mac = client_mac(0, CTX);
+    drop_answer[0][CTX][TX_IPCP_CONF_REQ] = 1000;
+    phase("bring a PPPoE client of port 0 to IPCP request sent, with its IPCP requests unanswered");
+    start_client(0, CTX, mac, CLIENT_START_PPPOE);
+    wait_ipcp_requests(CTX, 1, 8 * tick_cycles);
+    phase("let it retry twice, then send a Configure-Nak two ticks after the second retry");
+    wait_ipcp_requests(CTX, 3, 3 * 9 * tick_cycles);
+    wait_cycles(2 * tick_cycles);
+    send_rx(0, peers[0].ipcp(RX_IPCP_CONF_NAK, mac, session_of(0, CTX), {1'b0, models[0].contexts[CTX].xact}, offered_address(0, CTX)));
+    wait_ipcp_requests(CTX, 4, 1000);
+    request_cycle = kind_cycle[0][CTX][TX_IPCP_CONF_REQ];
+    phase("the request after the Nak retries 8 ticks later");
+    wait_ipcp_requests(CTX, 5, 10 * tick_cycles);
+    retry_cycle = kind_cycle[0][CTX][TX_IPCP_CONF_REQ];
+    if (retry_cycle - request_cycle < 7 * tick_cycles) begin
+      fail($sformatf("the first retry came %0d cycles after the request sent for the Nak, whose deadline is 8 ticks (%0d cycles) ahead",
+                     retry_cycle - request_cycle, 8 * tick_cycles));
+    end
+    phase("it gets three retries and then fails");
+    wait_ipcp_requests(CTX, 7, 3 * 9 * tick_cycles);
+    wait_cycles(10 * tick_cycles);
+    if (seen_kind[0][CTX][TX_IPCP_CONF_REQ] != 7) begin
+      fail($sformatf("ctx %0d sent %0d IPCP requests, 3 before the Nak and 4 after it expected", CTX, seen_kind[0][CTX][TX_IPCP_CONF_REQ]));
+    end
+    port_read(0, REG_CNT_TIMEOUTS, value);
+    if (value != 1) fail($sformatf("TIMEOUTS %0d after the last retry", value));
+    models[0].timeout(CTX, cycle);
+  endtask
+
+  // Keys that alias: the same mac[10:0] and signature
+  localparam logic [47:0] ALIAS_A = 48'h0E_01_91_AC_06_43;
+  localparam logic [47:0] ALIAS_B = 48'h0E_09_81_A8_0E_43;
+
+  // A stop of a client whose start found its key under another client
+  task automatic test_stop_alias();
+    logic [31:0] value;
+    if (key_signature(2'd0, KEY_PPPOE, ALIAS_A) != key_signature(2'd0, KEY_PPPOE, ALIAS_B)
+        || table_model.set_of(0, 2'd0, KEY_PPPOE, ALIAS_A) != table_model.set_of(0, 2'd0, KEY_PPPOE, ALIAS_B)) begin
+      fail("construction: the two MACs do not alias");
+    end
+    phase("start client 10 of port 0 with MAC A, then client 20 with MAC B, whose key aliases A's");
+    drop_answer[0][10][TX_PADI] = 1000;
+    drop_answer[0][20][TX_PADI] = 1000;
+    start_client(0, 10, ALIAS_A, CLIENT_START_PPPOE);
+    start_client(0, 20, ALIAS_B, CLIENT_START_PPPOE);
+    wait_quiet(20000, "starts");
+    phase("stop client 20, which leaves client 10's entry");
+    stop_client(0, 20);
+    wait_quiet(20000, "stop");
+    apb_read(ADDR_DELETES, value);
+    if (value != table_model.deletes) fail($sformatf("DELETES %0d after the stop of client 20, %0d expected: the stop removed client 10's entry",
+                                                     value, table_model.deletes));
+    phase("a PADO for MAC A reaches client 10");
+    send_rx(0, peers[0].discovery(RX_PADO, ALIAS_A, 16'd10, 16'h0, 0, 1));
+    wait_quiet(20000, "PADO");
+    if (seen_kind[0][10][TX_PADR] != 1) fail("client 10 sent no PADR for its PADO after the stop of client 20");
+    port_read(0, REG_CNT_INSERT_FAILED, value);
+    if (value != models[0].counters[CNT_INSERT_FAILED]) begin
+      fail($sformatf("port 0 INSERT_FAILED %0d, %0d expected for the start whose key was present", value, models[0].counters[CNT_INSERT_FAILED]));
+    end
+  endtask
+
+  // A start with the MAC of a running client of the same port and type
+  task automatic test_insert_present_other();
+    logic [47:0] mac;
+    logic [31:0] value;
+    int replies;
+    mac = client_mac(1, 10);
+    phase("bring up client 10 of port 1");
+    start_client(1, 10, mac, CLIENT_START_PPPOE);
+    wait_state(1, 10, 1, ST_PPP_UP, 40000);
+    wait_quiet(20000, "session");
+    phase("start client 20 with client 10's MAC: it fails and INSERT_FAILED counts it");
+    shares_key[1][10] = 1;
+    shares_key[1][20] = 1;
+    drop_answer[1][20][TX_PADI] = 1000;
+    start_client(1, 20, mac, CLIENT_START_PPPOE);
+    wait_quiet(20000, "start with a present key");
+    port_read(1, REG_CNT_INSERT_FAILED, value);
+    if (value != 1) fail($sformatf("port 1 INSERT_FAILED %0d after a start whose key another client holds, 1 expected", value));
+    if (models[1].contexts[20].state != ST_FAILED) fail("model: client 20 did not fail");
+    phase("client 10's session still answers, also after a stop of client 20");
+    replies = seen_kind[1][10][TX_LCP_ECHO_REPLY];
+    send_rx(1, peers[1].echo_request(mac, session_of(1, 10)));
+    wait_quiet(20000, "echo");
+    stop_client(1, 20);
+    wait_quiet(20000, "stop");
+    send_rx(1, peers[1].echo_request(mac, session_of(1, 10)));
+    wait_quiet(20000, "echo after the stop");
+    if (seen_kind[1][10][TX_LCP_ECHO_REPLY] != replies + 2) begin
+      fail($sformatf("client 10 answered %0d of 2 echo requests around the stop of client 20", seen_kind[1][10][TX_LCP_ECHO_REPLY] - replies));
+    end
+    apb_read(ADDR_DELETES, value);
+    if (value != table_model.deletes) fail($sformatf("DELETES %0d after the stop of client 20, %0d expected", value, table_model.deletes));
+  endtask
+
+  // A DHCP ACK without renewal options, taken after its REQUEST's deadline has fired and before that event
+  // tx0_tready is held from the REQUEST on, and four starts fill the transmit path, so that nothing enters
+  // the context pipeline and a command was the last to enter it. The REQUEST's entry fires in the hold, and
+  // the ACK arrives in it. On the release the ACK goes first, two ticks after the event's tick, or the event
+  // goes first and the client retries before it binds.
+  task automatic test_renewal_saturated();
+    localparam int CTX = 100;
+    localparam int INTERVAL = 16;
+    logic [47:0] mac;
+    logic [31:0] xid;
+    logic [3:0] kind;
+    rx_item ack;
+    longint requested;
+    bit waiting;
+    mac = client_mac(0, CTX);
+    client_t1[0][CTX] = -1;
+    client_lease[0][CTX] = -1;
+    drop_answer[0][CTX][TX_DHCP_REQUEST] = 1000;
+    for (int ctx = 200; ctx < 205; ctx++) drop_answer[0][ctx][TX_PADI] = 1000;
+    phase($sformatf("start a DHCP client on port 0, its REQUEST unanswered, with a retry interval of %0d ticks", INTERVAL));
+    start_client(0, CTX, mac, CLIENT_START_DHCP);
+    while (seen_kind[0][CTX][TX_DHCP_REQUEST] == 0) @(posedge clk_core);
+    requested = kind_cycle[0][CTX][TX_DHCP_REQUEST];
+    xid = models[0].xid(CTX);
+    held_ctx[0] = CTX;
+
+    // Keep later deadlines out of the hold
+    port_write(0, REG_RETRY, {21'h0, 3'(models[0].max_retries), 8'd255});
+    models[0].retry_ticks = 255;
+    phase("hold tx0_tready and fill the transmit path with five starts");
+    hold_port0();
+    held_starts(200, 5, 0, 0, waiting);
+    if (waiting || held_started.size() < 4) fail($sformatf("construction: %0d of 5 starts ended in the hold", held_started.size()));
+    phase("send the ACK without renewal options and let the REQUEST's deadline pass");
+    ack = peers[0].dhcp(RX_DHCP_ACK, mac, xid, offered_address(0, CTX), -1, -1, models[0].ticks_per_second, 0);
+    rx_queue[0].push_back(ack);
+    wait_cycles(int'(requested + (INTERVAL + 3) * tick_cycles - cycle));
+    phase("release tx0_tready");
+    tx_hold[0] = 0;
+    wait_quiet(20000, "release");
+    wait_cycles(4 * tick_cycles);
+    wait_quiet(20000, "after the release");
+
+    // Apply the frames and the ACK to the model in the order seen
+    if (held_frames[0].size() == 0) begin
+      phase("the ACK went first, and the REQUEST's timer event sent nothing");
+      models[0].receive(ack.desc, ack.start_cycle);
+    end else begin
+      kind = tx_kind(held_frames[0][0]);
+      if (kind == TX_DHCP_RENEW) begin
+        fail($sformatf("renewal REQUEST %0d ticks after the ACK, whose renewal time is 32,767 ticks",
+                       (held_cycles[0][0] - ack.start_cycle) / tick_cycles));
+      end else if (held_frames[0].size() == 1 && kind == TX_DHCP_REQUEST) begin
+        fail("construction: the REQUEST's timer event went before the ACK");
+      end else begin
+        fail($sformatf("ctx %0d sent %0d frames after the release, the first of kind %0d", CTX, held_frames[0].size(), kind));
+      end
+    end
+    held_frames[0].delete();
+    held_cycles[0].delete();
+    held_ctx[0] = -1;
+    if (models[0].contexts[CTX].state != ST_DHCP_BOUND) fail("model: the client did not bind");
+  endtask
+
   // Clear the bench state at time zero
   // Set every variable here, since a run may start from any value.
   function automatic void clear_bench_state();
@@ -3502,6 +4052,46 @@ module amesbury_sem_tb;
         configure(128, 2, 1);
         test_timer_expiry_race();
         test_timer_cancel();
+      end
+      "apb_held_port": begin
+        watchdog_cycles = cycle + 200_000;
+        configure(2000, 64, 3);
+        test_apb_held_port();
+      end
+      "apb_reset_access": begin
+        watchdog_cycles = cycle + 200_000;
+        configure(2000, 64, 3);
+        test_apb_reset_access();
+      end
+      "core_reset_access": begin
+        watchdog_cycles = cycle + 300_000;
+        configure(1000, 8, 3);
+        test_core_reset_access();
+      end
+      "retry_after_hold": begin
+        watchdog_cycles = cycle + 200_000;
+        configure(60000, 4, 7);
+        test_retry_after_hold();
+      end
+      "ipcp_nak_deadline": begin
+        watchdog_cycles = cycle + 200_000;
+        configure(200, 8, 3);
+        test_ipcp_nak_deadline();
+      end
+      "renewal_saturated": begin
+        watchdog_cycles = cycle + 200_000;
+        configure(100, 16, 7);
+        test_renewal_saturated();
+      end
+      "stop_alias": begin
+        watchdog_cycles = cycle + 200_000;
+        configure(2000, 16, 3);
+        test_stop_alias();
+      end
+      "insert_present_other": begin
+        watchdog_cycles = cycle + 200_000;
+        configure(2000, 16, 3);
+        test_insert_present_other();
       end
       default: fail($sformatf("unknown test %s", name));
     endcase

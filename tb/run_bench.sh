@@ -7,7 +7,9 @@ cd "$(dirname "$0")/.."
 build=build/bench/verilator
 mkdir -p "$build"
 runs=(workload window_mix resets peers deadlines two_ports capacity stall one_tick lookup_race registers peer_write_race
-      reloc_fill reloc_race reloc_rate timer_move timer_full timer_expiry_race insert_present)
+      reloc_fill reloc_race reloc_rate timer_move timer_full timer_expiry_race insert_present
+      apb_held_port apb_reset_access core_reset_access retry_after_hold renewal_saturated ipcp_nak_deadline stop_alias
+      insert_present_other)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
