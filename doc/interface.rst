@@ -428,7 +428,8 @@ Write ``CLIENT_MAC_HI`` and ``CLIENT_MAC_LO``, then ``CLIENT_CMD``. A start on a
 client that is idle or failed sets up its context, inserts its key into the
 lookup table and sends PADI or DISCOVER. A start on any other client is ignored.
 A stop sends PADT for a PPPoE client with a session, or RELEASE for a bound DHCP
-client, removes the key and makes the client idle. A command and a received
+client, removes the key that the client holds and makes the client idle. A key
+stored for another client is left in place. A command and a received
 frame for one client are applied in the order in which they reach the context
 pipeline, and each sees the other's result.
 

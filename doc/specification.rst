@@ -744,9 +744,12 @@ The top appends the requesting port to the key, so one MAC on two ports gives
 two entries. Each of the four ways has its own set index, the low 11 MAC bits
 XOR a rotation of the key's 24-bit signature (the interface document gives the
 functions). A contiguous block of one port's MACs therefore never shares a set
-within a way. An insert takes the lowest free way of its four places. Insert and
-delete read and then write, so each takes two pipeline slots, and a later
-operation on a set that is being written waits.
+within a way. An insert takes the lowest free way of its four places. A delete
+removes the matching entry only if the entry's context index is the request's,
+and misses otherwise. Two keys can share a signature and all four sets, and a
+stop must not remove the other client's key. Insert and delete read and then
+write, so each takes two pipeline slots, and a later operation on a set that is
+being written waits.
 
 Relocation
 ~~~~~~~~~~

@@ -186,7 +186,12 @@ module lookup_table_tb;
         end
       end
       OP_DELETE: begin
-        kind = model.remove(request.port, request.key_type, request.mac);
+        if (model.find_way(request.port, request.key_type, request.mac) >= 0
+            && model_ctx('{request.port, request.key_type, request.mac}) != request.ctx) begin
+          kind = RSP_DELETE_MISS;
+        end else begin
+          kind = model.remove(request.port, request.key_type, request.mac);
+        end
       end
       default: begin
         kind = model.lookup(request.port, request.key_type, request.mac, ctx) ? RSP_LOOKUP_HIT : RSP_LOOKUP_MISS;
@@ -433,7 +438,8 @@ module lookup_table_tb;
       occupant = model.way_entry[way][set];
       if ($urandom_range(3) == 0 && key_of(occupant, other)) begin
         race_lookups++;
-        pending.push_back(make(($urandom_range(9) == 0) ? OP_DELETE : OP_LOOKUP, other, random_gap()));
+        if ($urandom_range(9) == 0) pending.push_back(request_of(OP_DELETE, other, model_ctx(other), random_gap()));
+        else pending.push_back(make(OP_LOOKUP, other, random_gap()));
       end
       occupant = model.way_entry[0][other_way_set(way, set, occupant.signature, 0)];
       if (way > 0 && $urandom_range(5) == 0 && key_of(occupant, other)) begin
@@ -455,7 +461,7 @@ module lookup_table_tb;
         insert_with_races(random_key());
       end else if (pick < insert_share + delete_share && present.size() > 0) begin
         index = $urandom_range(present.size() - 1);
-        pending.push_back(make(OP_DELETE, present[index], random_gap()));
+        pending.push_back(request_of(OP_DELETE, present[index], model_ctx(present[index]), random_gap()));
         present.delete(index);
       end else if (pick < 90 && present.size() > 0) begin
         index = $urandom_range(present.size() - 1);
@@ -612,6 +618,43 @@ module lookup_table_tb;
     check_counters("present keys");
   endtask
 
+  // Deletes of present keys with another index than the stored one, alone and with their four places taken
+  task automatic foreign_deletes();
+    key_t keys [4][2];
+    key_t group;
+    int deletes;
+
+    $display("deletes of present keys with another index than the stored one");
+    for (int port = 0; port < 4; port++) begin
+      keys[port][0] = free_key(port[1:0]);
+      place_key(keys[port][0], 0);
+      group = free_key(port[1:0]);
+      for (int way = 0; way < 4; way++) place_key(way == 0 ? group : twin(group, way), way);
+      keys[port][1] = twin(group, 1 + port % 3);
+    end
+    deletes = model.deletes;
+    for (int port = 0; port < 4; port++) begin
+      for (int key = 0; key < 2; key++) pending.push_back(request_of(OP_DELETE, keys[port][key], other_ctx(keys[port][key]), 0));
+    end
+    drain();
+    if (delete_count != deletes) fail($sformatf("%0d deletes with another index removed an entry", delete_count - deletes));
+    for (int port = 0; port < 4; port++) begin
+      for (int key = 0; key < 2; key++) begin
+        if (model.find_way(keys[port][key].port, keys[port][key].key_type, keys[port][key].mac) < 0) fail("construction: a key is gone");
+      end
+    end
+    compare_table("foreign deletes");
+
+    $display("the same deletes with the stored index");
+    for (int port = 0; port < 4; port++) begin
+      for (int key = 0; key < 2; key++) pending.push_back(request_of(OP_DELETE, keys[port][key], model_ctx(keys[port][key]), 0));
+    end
+    drain();
+    if (delete_count != deletes + 8) fail($sformatf("%0d of 8 deletes with the stored index removed their entry", delete_count - deletes));
+    compare_table("own deletes");
+    check_counters("deletes by index");
+  endtask
+
   // Change the reset between clock edges, as the reset synchronizer would
   task automatic restart();
     @(negedge clk);
@@ -676,6 +719,7 @@ module lookup_table_tb;
     restart();
 
     present_key_inserts();
+    foreign_deletes();
     restart();
 
     $display("fill the table to refusals with racing lookups and deletes");

@@ -116,6 +116,7 @@ module lookup_table
   // Compare stage signals
   lookup_entry_t [3:0] entries;
   logic [3:0]  match;
+  logic [3:0]  own;
   logic [3:0]  free;
   logic [3:0]  first_free;
   logic [9:0]  match_ctx;
@@ -290,6 +291,7 @@ module lookup_table
   end
 
   // Compare every way with the key
+  // A delete also needs its own context index there, since two keys with one signature and one set look alike.
   assign entries = data_entries;
 
   always_comb begin
@@ -298,6 +300,7 @@ module lookup_table
                 && (entries[way].key_type == data_key_type)
                 && (entries[way].port == data_port)
                 && (entries[way].signature == data_signature);
+      own[way] = match[way] && (entries[way].ctx == data_ctx);
       free[way] = !entries[way].valid;
     end
   end
@@ -344,9 +347,9 @@ module lookup_table
         end
       end
       OP_DELETE: begin
-        if (hit) begin
+        if (|own) begin
           result_kind = RSP_DELETE_DONE;
-          pipeline_write_way = match;
+          pipeline_write_way = own;
         end else begin
           result_kind = RSP_DELETE_MISS;
         end
