@@ -391,7 +391,8 @@ saturate, and are cleared by ``rst_core_n`` only.
      - ``INSERT_FAILED``
      - RO
      - 0
-     - sessions failed because their lookup set was full
+     - starts that failed because their key's lookup set was full or another
+       client held the key
    * - 0x016
      - ``SESSIONS_UP``
      - RO
@@ -426,7 +427,10 @@ Client commands
 
 Write ``CLIENT_MAC_HI`` and ``CLIENT_MAC_LO``, then ``CLIENT_CMD``. A start on a
 client that is idle or failed sets up its context, inserts its key into the
-lookup table and sends PADI or DISCOVER. A start on any other client is ignored.
+lookup table and sends PADI or DISCOVER. The insert fails if the key's lookup
+set is full, or if the table already holds the key, or a key with the same
+signature and sets, for another client of the port. A key that the table holds
+for the same client counts as inserted. A start on any other client is ignored.
 A stop sends PADT for a PPPoE client with a session, or RELEASE for a bound DHCP
 client, removes the key that the client holds and makes the client idle. A key
 stored for another client is left in place. A command and a received
@@ -507,7 +511,7 @@ request also sets a deadline of ``CURRENT_TICK`` + ``RETRY.INTERVAL``.
      - deadline, no retries left
      - remove the key; failed
    * - any state
-     - lookup set full on insert
+     - the start's insert fails
      - failed
 
 Counting ``SESSIONS_UP`` happens on entering PPP up, and on entering bound from
@@ -608,7 +612,7 @@ Response word
        for a present entry)
      - bits 25:16 ``ctx`` of a timer event
    * - 13:0
-     - zero
+     - bits 13:4 the request's ``ctx``, bits 3:0 zero
      - bits 15:0 tick count
 
 Command word

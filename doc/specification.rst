@@ -942,7 +942,11 @@ An insert whose key is already present gets ``RSP_INSERT_PRESENT`` in D+1,
 writes nothing and counts nowhere. From release 1.2 its ``ctx`` field is the
 stored index of the matching entry, as for a lookup hit, which the results
 word's interface gives. Releases 1.0 and 1.1 return the request's own index
-there. Every other outcome of an insert carries the request's index.
+there. Every other outcome of an insert carries the request's index. Each
+result also carries the request's own index in its low bits (the interface,
+section Response word), so that the partition knows which client a present
+key's insert came from. It fails that client when the stored index is another
+client's, and ignores the outcome when it is the client's own.
 
 .. list-table::
    :header-rows: 1
@@ -990,8 +994,9 @@ reads:
 The only younger operation that has read when a move starts is therefore a
 lookup taken in D-1. Its result is valid in D+2, from the table as it was
 before the move, and overtakes the insert's. The partition matches lookup
-results to window entries by tag and takes set full, the only insert outcome it
-uses, as an event, so the order does not matter to it.
+results to window entries by tag and takes set full and a present key of
+another client, the only insert outcomes it uses, as events, so the order does
+not matter to it.
 
 .. list-table::
    :header-rows: 1

@@ -198,7 +198,7 @@ module lookup_table_tb;
       end
     endcase
     if (expected[request.port][tag].valid) fail($sformatf("tag %0d of port %0d reused", tag, request.port));
-    expected[request.port][tag] = '{1'b1, {kind, tag, ctx, 14'b0}, cycle + trip};
+    expected[request.port][tag] = '{1'b1, {kind, tag, ctx, request.ctx, 4'b0}, cycle + trip};
     outstanding++;
   endfunction
 

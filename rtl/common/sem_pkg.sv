@@ -41,12 +41,13 @@ package sem_pkg;
   localparam logic [3:0] RSP_TIMER_EVENT = 4'd8;
   localparam logic [3:0] RSP_TICK = 4'd9;
 
-  // Lookup, insert and delete outcomes: kind, tag, context index, zero
+  // Lookup, insert and delete outcomes: kind, tag, context index, the request's context index, zero
   typedef struct packed {
     logic [3:0] kind;         // 31:28
     logic [TAG_W-1:0] tag;    // 27:24
     logic [CTX_W-1:0] ctx;    // 23:14
-    logic [13:0] zero;        // 13:0
+    logic [CTX_W-1:0] request_ctx;  // 13:4
+    logic [3:0] zero;         // 3:0
   } rsp_result_t;
 
   // Timer events and ticks: kind, zero, context index, tick count

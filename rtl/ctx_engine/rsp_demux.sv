@@ -45,12 +45,14 @@ module rsp_demux
   logic [3:0] kind;
   logic [TAG_W-1:0] word_tag;
   logic [CTX_W-1:0] word_result_ctx;
+  logic [CTX_W-1:0] word_request_ctx;
   logic [CTX_W-1:0] word_timer_ctx;
   logic [TICK_W-1:0] word_tick;
 
   logic is_result;
   logic is_timer_event;
   logic is_insert_full;
+  logic is_insert_foreign;
   logic is_tick;
 
   event_entry_t push_entry;
@@ -85,6 +87,7 @@ module rsp_demux
   assign kind = word_q[31:28];
   assign word_tag = word_q[27:24];
   assign word_result_ctx = word_q[23:14];
+  assign word_request_ctx = word_q[13:4];
   assign word_timer_ctx = word_q[25:16];
   assign word_tick = word_q[15:0];
 
@@ -92,6 +95,7 @@ module rsp_demux
   assign is_result = word_valid_q && (kind == RSP_LOOKUP_HIT || kind == RSP_LOOKUP_MISS);
   assign is_timer_event = word_valid_q && kind == RSP_TIMER_EVENT;
   assign is_insert_full = word_valid_q && kind == RSP_INSERT_FULL;
+  assign is_insert_foreign = word_valid_q && kind == RSP_INSERT_PRESENT && word_result_ctx != word_request_ctx;
   assign is_tick = word_valid_q && kind == RSP_TICK;
 
   // Pass lookup results straight on
@@ -102,13 +106,15 @@ module rsp_demux
 
   // Normalize the event entry
   // The two words place the context index differently; an insert failure carries no tick.
+  // A key present under another context fails the insert as set full does.
   always_comb begin
     push_entry.kind = kind;
     if (kind == RSP_TIMER_EVENT) begin
       push_entry.ctx = word_timer_ctx;
       push_entry.tick = word_tick;
     end else begin
-      push_entry.ctx = word_result_ctx;
+      push_entry.kind = RSP_INSERT_FULL;
+      push_entry.ctx = word_request_ctx;
       push_entry.tick = '0;
     end
   end
@@ -116,7 +122,7 @@ module rsp_demux
   // Queue the events
   // The head sits in its own register so that the pipeline sees the event straight from flops.
   // New events always enter the store, which keeps the late ready off the store's enables.
-  assign push = is_timer_event || is_insert_full;
+  assign push = is_timer_event || is_insert_full || is_insert_foreign;
   assign pop = head_valid_q && event_ready;
   assign head_take = !head_valid_q || pop;
   assign store_out = head_take && store_count_q != 2'd0;

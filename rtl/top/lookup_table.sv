@@ -647,9 +647,9 @@ module lookup_table
 
   always_ff @(posedge clk) begin
     if (move_done || move_refused) begin
-      result_data <= {move_done ? RSP_INSERT_DONE : RSP_INSERT_FULL, move_tag, move_entry[33:24], 14'b0};
+      result_data <= {move_done ? RSP_INSERT_DONE : RSP_INSERT_FULL, move_tag, move_entry[33:24], move_entry[33:24], 4'b0};
     end else begin
-      result_data <= {result_kind, data_tag, result_ctx, 14'b0};
+      result_data <= {result_kind, data_tag, result_ctx, data_ctx, 4'b0};
     end
     write_sets <= next_write_sets;
     if (((move_state == MOVE_FIRST) || (move_state == MOVE_FAR)) && (next_move_state == move_state)) begin

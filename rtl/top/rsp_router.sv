@@ -22,8 +22,8 @@ module rsp_router (
 
   localparam int PLACES = 4;
 
-  // Result buffer holds kind, tag and context
-  logic [PLACES-1:0][17:0] buffer;
+  // Result buffer holds kind, tag and both context indices
+  logic [PLACES-1:0][27:0] buffer;
   logic [1:0] write_pointer;
   logic [1:0] read_pointer;
   logic [2:0] fill;
@@ -59,7 +59,7 @@ module rsp_router (
   // Pick the word taken
   always_comb begin
     if (take_buffer) begin
-      next_word = {buffer[read_pointer], 14'b0};
+      next_word = {buffer[read_pointer], 4'b0};
     end else if (take_result) begin
       next_word = result_data;
     end else begin
@@ -86,7 +86,7 @@ module rsp_router (
 
   always_ff @(posedge clk) begin
     if (push) begin
-      buffer[write_pointer] <= result_data[31:14];
+      buffer[write_pointer] <= result_data[31:4];
     end
   end
 
