@@ -511,7 +511,8 @@ request also sets a deadline of ``CURRENT_TICK`` + ``RETRY.INTERVAL``.
      - deadline, no retries left
      - remove the key; failed
    * - any state
-     - the start's insert fails
+     - the insert of the latest start fails (an outcome for the insert of an
+       earlier start is ignored)
      - failed
 
 Counting ``SESSIONS_UP`` happens on entering PPP up, and on entering bound from
@@ -572,7 +573,8 @@ Request word
      - 1 lookup, 2 insert, 3 delete, 4 timer arm, 5 read data, 6 timer move
    * - 107:104
      - ``tag``
-     - window entry of a lookup, returned with its result
+     - window entry of a lookup, else the low four bits of the client's
+       transaction counter. Lookup, insert and delete results return it.
    * - 103:102
      - ``key_type``
      - 1 PPPoE, 2 DHCP

@@ -305,7 +305,10 @@ context. ``WINDOW_DEPTH`` entries are in the window, and frames may use all but
 one. The last entry is reserved for timer events, insert outcomes and client
 commands, which hold an entry only from issue to write-back and never wait on
 the lookup pipeline. A client command does not hold its entry while its insert
-is in flight, because the insert outcome returns as an event of its own.
+is in flight, because the insert outcome returns as an event of its own. The
+insert's tag is the low four bits of the transaction counter that the start
+stepped, and the pipeline ignores an insert failure whose tag differs from the
+context's counter, since it belongs to an earlier start of that context.
 
 A frame's entry is held 14 cycles without contention: 7 for the lookup round
 trip, 3 to become the oldest ready entry and issue, 3 through the pipeline to

@@ -59,6 +59,7 @@ module ctx_pipe
     logic              key_valid;
     logic              key_delete;
     logic [1:0]        key_type;
+    logic [TAG_W-1:0]  key_tag;
     logic [MAC_W-1:0]  mac;
     logic              arm_valid;
     logic              arm_move;
@@ -348,6 +349,13 @@ module ctx_pipe
                      | ({128{read_bank_select_q[3]}} & bank_read_data[3]);
   assign read_context = read_word;
 
+  // Match an insert failure to the context's latest start
+  // An insert carries the low transaction counter bits that its start stepped, and its outcome returns them
+  // as the event's tick. Fewer than 16 starts of one context fit in the channels before an outcome comes back.
+  logic start_match;
+
+  assign start_match = read_context.xact[TAG_W-1:0] == reserved_tick[TAG_W-1:0];
+
   // Confirm the stored MAC and the DHCP transaction
   logic              mac_match;
   logic              xid_match;
@@ -385,7 +393,7 @@ module ctx_pipe
     apply_word_q <= read_context;
     apply_kind_q <= read_kind_q;
     apply_timer_q <= !read_frame_q && !reserved_client && reserved_kind == RSP_TIMER_EVENT;
-    apply_insert_full_q <= !read_frame_q && !reserved_client && reserved_kind == RSP_INSERT_FULL;
+    apply_insert_full_q <= !read_frame_q && !reserved_client && reserved_kind == RSP_INSERT_FULL && start_match;
     apply_client_q <= !read_frame_q && reserved_client;
     apply_mac_match_q <= mac_match;
     apply_xid_match_q <= xid_match;
@@ -582,6 +590,7 @@ module ctx_pipe
   assign record_in.key_valid = next_key_valid;
   assign record_in.key_delete = next_key_delete;
   assign record_in.key_type = next_key_type;
+  assign record_in.key_tag = next_word.xact[TAG_W-1:0];
   assign record_in.mac = next_word.mac;
   assign record_in.arm_valid = next_arm_valid;
   assign record_in.arm_move = next_arm_move;
@@ -630,6 +639,7 @@ module ctx_pipe
     end else begin
       update_word.op = record_head.arm_move ? REQ_TIMER_MOVE : REQ_TIMER_ARM;
     end
+    update_word.tag = record_head.key_tag;
     update_word.key_type = record_head.key_type;
     update_word.mac = record_head.mac;
     update_word.ctx = record_head.ctx;

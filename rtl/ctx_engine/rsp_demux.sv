@@ -105,7 +105,7 @@ module rsp_demux
   assign result_ctx = word_result_ctx;
 
   // Normalize the event entry
-  // The two words place the context index differently; an insert failure carries no tick.
+  // The two words place the context index differently; an insert failure carries its tag as the tick.
   // A key present under another context fails the insert as set full does.
   always_comb begin
     push_entry.kind = kind;
@@ -115,7 +115,7 @@ module rsp_demux
     end else begin
       push_entry.kind = RSP_INSERT_FULL;
       push_entry.ctx = word_request_ctx;
-      push_entry.tick = '0;
+      push_entry.tick = TICK_W'(word_tag);
     end
   end
 
