@@ -406,7 +406,8 @@ saturate, and are cleared by ``rst_core_n`` only.
      - ``INSERT_FAILED``
      - RO
      - 0
-     - sessions failed because their lookup set was full
+     - starts that failed because their key's lookup set was full or another
+       client held the key
    * - 0x016
      - ``SESSIONS_UP``
      - RO
@@ -445,10 +446,14 @@ Client commands
 
 Write ``CLIENT_MAC_HI`` and ``CLIENT_MAC_LO``, then ``CLIENT_CMD``. A start on a
 client that is idle or failed sets up its context, inserts its key into the
-lookup table and sends PADI or DISCOVER. A start on any other client is ignored.
+lookup table and sends PADI or DISCOVER. The insert fails if the key's lookup
+set is full, or if the table already holds the key, or a key with the same
+signature and sets, for another client of the port. A key that the table holds
+for the same client counts as inserted. A start on any other client is ignored.
 A start steps the transaction counter, which the sweep clears.
 A stop sends PADT for a PPPoE client with a session, or RELEASE for a DHCP
-client in bound or renewing, removes the key and makes the client idle.
+client in bound or renewing, removes the key that the client holds and makes
+the client idle. A key stored for another client is left in place.
 A stop of an idle client is ignored, and a failed client becomes idle without a
 delete request. A command and a received
 frame for one client are applied in the order in which they reach the context
@@ -535,7 +540,8 @@ that sets a deadline clears them.
      - deadline, no retries left
      - remove the key; failed
    * - any state
-     - lookup set full on insert
+     - the insert of the latest start fails (an outcome for the insert of an
+       earlier start is ignored)
      - failed
 
 Counting ``SESSIONS_UP`` happens on entering PPP up, and on entering bound from
@@ -596,7 +602,8 @@ Request word
      - 1 lookup, 2 insert, 3 delete, 4 timer arm, 5 read data, 6 timer move
    * - 107:104
      - ``tag``
-     - window entry of a lookup, returned with its result
+     - window entry of a lookup, else the low four bits of the client's
+       transaction counter. Lookup, insert and delete results return it.
    * - 103:102
      - ``key_type``
      - 1 PPPoE, 2 DHCP
@@ -636,7 +643,7 @@ Response word
        for a present entry)
      - bits 25:16 ``ctx`` of a timer event
    * - 13:0
-     - zero
+     - bits 13:4 the request's ``ctx``, bits 3:0 zero
      - bits 15:0 tick count
 
 Command word

@@ -305,7 +305,10 @@ context. ``WINDOW_DEPTH`` entries are in the window, and frames may use all but
 one. The last entry is reserved for timer events, insert outcomes and client
 commands, which hold an entry only from issue to write-back and never wait on
 the lookup pipeline. A client command does not hold its entry while its insert
-is in flight, because the insert outcome returns as an event of its own.
+is in flight, because the insert outcome returns as an event of its own. The
+insert's tag is the low four bits of the transaction counter that the start
+stepped, and the pipeline ignores an insert failure whose tag differs from the
+context's counter, since it belongs to an earlier start of that context.
 
 A frame's entry is held 14 cycles without contention: 7 for the lookup round
 trip, 3 to become the oldest ready entry and issue, 3 through the pipeline to
@@ -746,9 +749,12 @@ The top appends the requesting port to the key, so one MAC on two ports gives
 two entries. Each of the four ways has its own set index, the low 11 MAC bits
 XOR a rotation of the key's 24-bit signature (the interface document gives the
 functions). A contiguous block of one port's MACs therefore never shares a set
-within a way. An insert takes the lowest free way of its four places. Insert and
-delete read and then write, so each takes two pipeline slots, and a later
-operation on a set that is being written waits.
+within a way. An insert takes the lowest free way of its four places. A delete
+removes the matching entry only if the entry's context index is the request's,
+and misses otherwise. Two keys can share a signature and all four sets, and a
+stop must not remove the other client's key. Insert and delete read and then
+write, so each takes two pipeline slots, and a later operation on a set that is
+being written waits.
 
 Relocation
 ~~~~~~~~~~
@@ -941,7 +947,11 @@ An insert whose key is already present gets ``RSP_INSERT_PRESENT`` in D+1,
 writes nothing and counts nowhere. From release 1.2 its ``ctx`` field is the
 stored index of the matching entry, as for a lookup hit, which the results
 word's interface gives. Releases 1.0 and 1.1 return the request's own index
-there. Every other outcome of an insert carries the request's index.
+there. Every other outcome of an insert carries the request's index. Each
+result also carries the request's own index in its low bits (the interface,
+section Response word), so that the partition knows which client a present
+key's insert came from. It fails that client when the stored index is another
+client's, and ignores the outcome when it is the client's own.
 
 .. list-table::
    :header-rows: 1
@@ -989,8 +999,9 @@ reads:
 The only younger operation that has read when a move starts is therefore a
 lookup taken in D-1. Its result is valid in D+2, from the table as it was
 before the move, and overtakes the insert's. The partition matches lookup
-results to window entries by tag and takes set full, the only insert outcome it
-uses, as an event, so the order does not matter to it.
+results to window entries by tag and takes set full and a present key of
+another client, the only insert outcomes it uses, as events, so the order does
+not matter to it.
 
 .. list-table::
    :header-rows: 1
