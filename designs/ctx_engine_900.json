@@ -72,7 +72,7 @@
       "+test=resets",
       "+test=peers",
       "+test=deadlines",
-      "+test=two_ports",
+      "+test=two_ports,pado_tags,pads_refused,foreign_session,config_ack_echo,config_reject,ipcp_nak_ident,ack_ident,echo_before_open,ipcp_reack,dhcp_ip_options",
       "+test=capacity",
       "+test=stall",
       "+test=one_tick",

@@ -14,6 +14,7 @@ package sem_model_pkg;
     string name;
     int ctx;
     bit error_flag;
+    bit tags_any_order;
 
     function new(string name = "", int ctx = -1);
       this.name = name;
@@ -92,9 +93,44 @@ package sem_model_pkg;
       return text;
     endfunction
 
+    // Tags of a discovery frame, each as hex text
+    function void tag_list(ref string tags[$]);
+      int offset;
+      int last;
+      string text;
+      offset = payload_offset() + 6;
+      last = offset + int'(get16(payload_offset() + 4));
+      while (offset + 4 <= last) begin
+        text = "";
+        for (int i = 0; i < 4 + int'(get16(offset + 2)); i++) text = {text, $sformatf("%02x", get8(offset + i))};
+        tags.push_back(text);
+        offset += 4 + int'(get16(offset + 2));
+      end
+      tags.sort();
+    endfunction
+
     // Compare with another frame, return the first differing byte or -1
+    // A discovery frame whose tags may come in any order compares its tag area as a set.
     function int compare(frame_item other);
       int length;
+      int tag_start;
+      int tag_end;
+      string tags[$];
+      string other_tags[$];
+      if (tags_any_order) begin
+        tag_start = payload_offset() + 6;
+        tag_end = tag_start + int'(get16(payload_offset() + 4));
+        tag_list(tags);
+        other.tag_list(other_tags);
+        if (tags.size() != other_tags.size()) return tag_start;
+        foreach (tags[i]) if (tags[i] != other_tags[i]) return tag_start;
+        length = (data.size() > other.data.size()) ? data.size() : other.data.size();
+        for (int i = 0; i < length; i++) begin
+          if (i >= tag_start && i < tag_end) continue;
+          if (get8(i) != other.get8(i) || i >= data.size() || i >= other.data.size()) return i;
+        end
+        return -1;
+      end
       length = (data.size() > other.data.size()) ? data.size() : other.data.size();
       for (int i = 0; i < length; i++) begin
         if (get8(i) != other.get8(i) || i >= data.size() || i >= other.data.size()) return i;
@@ -103,15 +139,79 @@ package sem_model_pkg;
     endfunction
   endclass
 
-  // Compute an IPv4 header checksum
+  // Compute an IPv4 header checksum over the header length that IHL gives
   function automatic logic [15:0] ipv4_checksum(frame_item frame, int offset);
     int unsigned sum;
+    int header_bytes;
     sum = 0;
-    for (int i = 0; i < 20; i += 2) begin
+    header_bytes = 4 * int'(frame.get8(offset) & 8'h0F);
+    for (int i = 0; i < header_bytes; i += 2) begin
       if (i != 10) sum += frame.get16(offset + i);
     end
     while (sum > 32'hFFFF) sum = (sum & 32'hFFFF) + (sum >> 16);
     return ~sum[15:0];
+  endfunction
+
+  typedef byte unsigned bytes_t[$];
+
+  // PPPoE tags
+  localparam logic [15:0] TAG_AC_COOKIE = 16'h0104;
+  localparam logic [15:0] TAG_RELAY_SESSION_ID = 16'h0110;
+
+  // Find a tag of a discovery frame, return its offset or -1
+  function automatic int find_tag(frame_item frame, logic [15:0] tag);
+    int offset;
+    int last;
+    offset = frame.payload_offset() + 6;
+    last = offset + int'(frame.get16(frame.payload_offset() + 4));
+    while (offset + 4 <= last) begin
+      if (frame.get16(offset) == tag) return offset;
+      offset += 4 + int'(frame.get16(offset + 2));
+    end
+    return -1;
+  endfunction
+
+  // Copy a whole tag, header included, or nothing if the frame lacks it
+  function automatic bytes_t tag_bytes(frame_item frame, logic [15:0] tag);
+    bytes_t whole;
+    int offset;
+    offset = find_tag(frame, tag);
+    if (offset < 0) return whole;
+    for (int i = 0; i < 4 + int'(frame.get16(offset + 2)); i++) whole.push_back(frame.get8(offset + i));
+    return whole;
+  endfunction
+
+  // Options of an LCP or IPCP packet in a PPPoE session frame
+  function automatic bytes_t ppp_options(frame_item frame);
+    bytes_t options;
+    int offset;
+    offset = frame.payload_offset();
+    for (int i = 0; i < int'(frame.get16(offset + 10)) - 4; i++) options.push_back(frame.get8(offset + 12 + i));
+    return options;
+  endfunction
+
+  // Split the options of a Configure-Request, return those not recognised
+  // A Magic-Number of zero counts as not recognised, and an option running past the end takes the rest.
+  function automatic bytes_t rejected_options(bytes_t options, bit ipcp);
+    bytes_t rejected;
+    int offset;
+    int length;
+    bit known;
+    offset = 0;
+    while (offset < options.size()) begin
+      length = (offset + 1 < options.size()) ? options[offset + 1] : 0;
+      if (length < 2 || offset + length > options.size()) length = options.size() - offset;
+      if (ipcp) begin
+        known = options[offset] == 3 && length == 6;
+      end else begin
+        known = (options[offset] == 1 && length == 4)
+                || (options[offset] == 5 && length == 6
+                    && (options[offset + 2] | options[offset + 3] | options[offset + 4] | options[offset + 5]) != 0);
+      end
+      if (!known) for (int i = 0; i < length; i++) rejected.push_back(options[offset + i]);
+      offset += length;
+    end
+    return rejected;
   endfunction
 
   // Lookup table
@@ -551,8 +651,8 @@ package sem_model_pkg;
       return frame;
     endfunction
 
-    // Build a PPPoE discovery frame
-    function frame_item discovery(int ctx, logic [3:0] kind, logic [3:0] cookie_len, logic [63:0] cookie);
+    // Build a PPPoE discovery frame, a PADR with the tags that it returns from the PADO
+    function frame_item discovery(int ctx, logic [3:0] kind, bytes_t returned);
       frame_item frame;
       int length;
       logic [47:0] destination;
@@ -564,8 +664,7 @@ package sem_model_pkg;
       frame.put8(code);
       frame.put16((kind == TX_PADT) ? contexts[ctx].session : 16'h0000);
       length = 0;
-      if (kind != TX_PADT) length = 10;
-      if (kind == TX_PADR && cookie_len != 0) length += 4 + cookie_len;
+      if (kind != TX_PADT) length = 10 + returned.size();
       frame.put16(length[15:0]);
       if (kind != TX_PADT) begin
         frame.put16(16'h0101);
@@ -574,11 +673,7 @@ package sem_model_pkg;
         frame.put16(16'h0002);
         frame.put16({6'b0, ctx[9:0]});
       end
-      if (kind == TX_PADR && cookie_len != 0) begin
-        frame.put16(16'h0104);
-        frame.put16({12'b0, cookie_len});
-        for (int i = 0; i < cookie_len; i++) frame.put8(cookie[63 - 8 * i -: 8]);
-      end
+      foreach (returned[i]) frame.put8(returned[i]);
       frame.pad_to(MIN_FRAME_BYTES);
       return frame;
     endfunction
@@ -611,23 +706,53 @@ package sem_model_pkg;
       return ppp("LCP Conf-Req", ctx, 16'hC021, 8'd1, {1'b0, contexts[ctx].xact}, body);
     endfunction
 
-    function frame_item lcp_conf_ack(int ctx, frame_desc_t desc);
-      byte unsigned body[$];
-      if (desc.mru != 0) begin
-        body.push_back(8'd1);
-        body.push_back(8'd4);
-        body.push_back(desc.mru[15:8]);
-        body.push_back(desc.mru[7:0]);
+    // Answer a Configure-Request with an Ack of its options, or a Reject of those not recognised
+    function bit conf_reply(int ctx, bit ipcp, logic [7:0] ident, bytes_t options);
+      bytes_t rejected;
+      string name;
+      rejected = rejected_options(options, ipcp);
+      name = ipcp ? "IPCP" : "LCP";
+      if (rejected.size() > 0) begin
+        send(ctx, ppp({name, " Conf-Reject"}, ctx, ipcp ? 16'h8021 : 16'hC021, 8'd4, ident, rejected));
+        return 0;
       end
+      send(ctx, ppp({name, " Conf-Ack"}, ctx, ipcp ? 16'h8021 : 16'hC021, 8'd2, ident, options));
+      return 1;
+    endfunction
+
+    // Options of a received Configure-Request, from its bytes or else from its descriptor
+    function bytes_t request_options(frame_desc_t desc, frame_item frame);
+      bytes_t options;
+      if (frame != null) return ppp_options(frame);
+      if (desc.kind == RX_IPCP_CONF_REQ) begin
+        options = '{8'd3, 8'd6, desc.address[31:24], desc.address[23:16], desc.address[15:8], desc.address[7:0]};
+        return options;
+      end
+      if (desc.mru != 0) options = '{8'd1, 8'd4, desc.mru[15:8], desc.mru[7:0]};
       if (desc.magic != 0) begin
-        body.push_back(8'd5);
-        body.push_back(8'd6);
-        body.push_back(desc.magic[31:24]);
-        body.push_back(desc.magic[23:16]);
-        body.push_back(desc.magic[15:8]);
-        body.push_back(desc.magic[7:0]);
+        options.push_back(8'd5);
+        options.push_back(8'd6);
+        options.push_back(desc.magic[31:24]);
+        options.push_back(desc.magic[23:16]);
+        options.push_back(desc.magic[15:8]);
+        options.push_back(desc.magic[7:0]);
       end
-      return ppp("LCP Conf-Ack", ctx, 16'hC021, 8'd2, desc.ident, body);
+      return options;
+    endfunction
+
+    // Tags of a PADO that the PADR returns
+    function bytes_t returned_tags(frame_desc_t desc, frame_item frame);
+      bytes_t returned;
+      bytes_t relay;
+      if (frame == null) begin
+        if (desc.cookie_len != 0) returned = '{8'h01, 8'h04, 8'h00, {4'h0, desc.cookie_len}};
+        for (int i = 0; i < desc.cookie_len; i++) returned.push_back(desc.cookie[63 - 8 * i -: 8]);
+        return returned;
+      end
+      returned = tag_bytes(frame, TAG_AC_COOKIE);
+      relay = tag_bytes(frame, TAG_RELAY_SESSION_ID);
+      foreach (relay[i]) returned.push_back(relay[i]);
+      return returned;
     endfunction
 
     function frame_item lcp_echo_reply(int ctx, logic [7:0] ident);
@@ -734,9 +859,10 @@ package sem_model_pkg;
     endfunction
 
     function void send_kind(int ctx, logic [3:0] kind);
+      bytes_t no_tags;
       case (kind)
-        TX_PADI: send(ctx, discovery(ctx, TX_PADI, 4'd0, 64'd0));
-        TX_PADT: send(ctx, discovery(ctx, TX_PADT, 4'd0, 64'd0));
+        TX_PADI: send(ctx, discovery(ctx, TX_PADI, no_tags));
+        TX_PADT: send(ctx, discovery(ctx, TX_PADT, no_tags));
         TX_LCP_CONF_REQ: send(ctx, lcp_conf_req(ctx));
         TX_IPCP_CONF_REQ: send(ctx, ipcp("IPCP Conf-Req", ctx, 8'd1, {1'b0, contexts[ctx].xact}, contexts[ctx].address));
         default: send(ctx, dhcp(ctx, kind));
@@ -801,11 +927,15 @@ package sem_model_pkg;
     endfunction
 
     // Apply a received frame that the parser accepted
-    function void receive(frame_desc_t desc, longint now_cycle);
+    // Options and tags come from the frame's bytes where the caller gives them, else from the descriptor.
+    function void receive(frame_desc_t desc, longint now_cycle, frame_item received = null);
       logic [9:0] ctx_index;
       int ctx;
       logic [4:0] state;
       bit xid_ok;
+      bit own_ident;
+      bit acked;
+      frame_item reply;
       counters[CNT_RX_FRAMES]++;
       if (!table_model.lookup(port[1:0], desc.key_type, desc.client_mac, ctx_index)) begin
         counters[CNT_LOOKUP_MISS]++;
@@ -818,18 +948,21 @@ package sem_model_pkg;
         return;
       end
       xid_ok = (desc.magic == xid(ctx));
+      own_ident = (desc.ident == {1'b0, contexts[ctx].xact});
       case (desc.kind)
         RX_PADO: begin
           if (state == ST_PADI_SENT) begin
             if (ac_mac == '0) ac_mac = desc.peer_mac;
             contexts[ctx].state = ST_PADR_SENT;
             contexts[ctx].retries = '0;
-            send(ctx, discovery(ctx, TX_PADR, desc.cookie_len, desc.cookie));
+            reply = discovery(ctx, TX_PADR, returned_tags(desc, received));
+            reply.tags_any_order = received != null && find_tag(received, TAG_RELAY_SESSION_ID) >= 0;
+            send(ctx, reply);
             arm(ctx, retry_ticks, now_cycle);
           end
         end
         RX_PADS: begin
-          if (state == ST_PADR_SENT) begin
+          if (state == ST_PADR_SENT && desc.session != 16'h0000) begin
             contexts[ctx].session = desc.session;
             contexts[ctx].state = ST_LCP_REQ_SENT;
             contexts[ctx].retries = '0;
@@ -838,15 +971,15 @@ package sem_model_pkg;
           end
         end
         RX_PADT: begin
-          if (is_pppoe_state(state)) begin
+          if (is_pppoe_state(state) && desc.session == contexts[ctx].session) begin
             remove_key(ctx);
             contexts[ctx].state = ST_IDLE;
           end
         end
         RX_LCP_CONF_ACK: begin
-          if (state == ST_LCP_REQ_SENT) begin
+          if (state == ST_LCP_REQ_SENT && own_ident) begin
             contexts[ctx].state = ST_LCP_ACK_RCVD;
-          end else if (state == ST_LCP_ACK_SENT) begin
+          end else if (state == ST_LCP_ACK_SENT && own_ident) begin
             contexts[ctx].state = ST_IPCP_REQ_SENT;
             contexts[ctx].retries = '0;
             send_kind(ctx, TX_IPCP_CONF_REQ);
@@ -855,22 +988,23 @@ package sem_model_pkg;
         end
         RX_LCP_CONF_REQ: begin
           if (state == ST_LCP_REQ_SENT || state == ST_LCP_ACK_SENT) begin
-            contexts[ctx].state = ST_LCP_ACK_SENT;
-            send(ctx, lcp_conf_ack(ctx, desc));
+            acked = conf_reply(ctx, 0, desc.ident, request_options(desc, received));
+            contexts[ctx].state = acked ? ST_LCP_ACK_SENT : ST_LCP_REQ_SENT;
           end else if (state == ST_LCP_ACK_RCVD) begin
-            contexts[ctx].state = ST_IPCP_REQ_SENT;
-            contexts[ctx].retries = '0;
-            contexts[ctx].address = '0;
-            send(ctx, lcp_conf_ack(ctx, desc));
-            send_kind(ctx, TX_IPCP_CONF_REQ);
-            arm(ctx, retry_ticks, now_cycle);
+            if (conf_reply(ctx, 0, desc.ident, request_options(desc, received))) begin
+              contexts[ctx].state = ST_IPCP_REQ_SENT;
+              contexts[ctx].retries = '0;
+              contexts[ctx].address = '0;
+              send_kind(ctx, TX_IPCP_CONF_REQ);
+              arm(ctx, retry_ticks, now_cycle);
+            end
           end
         end
         RX_LCP_ECHO_REQ: begin
-          if (state >= ST_LCP_ACK_RCVD && state <= ST_PPP_UP) send(ctx, lcp_echo_reply(ctx, desc.ident));
+          if (state >= ST_IPCP_REQ_SENT && state <= ST_PPP_UP) send(ctx, lcp_echo_reply(ctx, desc.ident));
         end
         RX_LCP_TERM_REQ: begin
-          if (state >= ST_LCP_REQ_SENT && state <= ST_PADT_SENT) begin
+          if (state >= ST_LCP_REQ_SENT && state <= ST_PADT_SENT && desc.session == contexts[ctx].session) begin
             send(ctx, lcp_term_ack(ctx, desc.ident));
             remove_key(ctx);
             contexts[ctx].state = ST_IDLE;
@@ -879,25 +1013,28 @@ package sem_model_pkg;
         RX_IPCP_CONF_NAK: begin
           if (state == ST_IPCP_REQ_SENT || state == ST_IPCP_ACK_SENT) begin
             contexts[ctx].address = desc.address;
+            contexts[ctx].retries = '0;
             send_kind(ctx, TX_IPCP_CONF_REQ);
+            arm(ctx, retry_ticks, now_cycle);
           end
         end
         RX_IPCP_CONF_ACK: begin
-          if (state == ST_IPCP_REQ_SENT) begin
+          if (state == ST_IPCP_REQ_SENT && own_ident) begin
             contexts[ctx].state = ST_IPCP_ACK_RCVD;
-          end else if (state == ST_IPCP_ACK_SENT) begin
+          end else if (state == ST_IPCP_ACK_SENT && own_ident) begin
             contexts[ctx].state = ST_PPP_UP;
             counters[CNT_SESSIONS_UP]++;
           end
         end
         RX_IPCP_CONF_REQ: begin
-          if (state == ST_IPCP_REQ_SENT) begin
-            contexts[ctx].state = ST_IPCP_ACK_SENT;
-            send(ctx, ipcp("IPCP Conf-Ack", ctx, 8'd2, desc.ident, desc.address));
+          if (state == ST_IPCP_REQ_SENT || state == ST_IPCP_ACK_SENT) begin
+            acked = conf_reply(ctx, 1, desc.ident, request_options(desc, received));
+            contexts[ctx].state = acked ? ST_IPCP_ACK_SENT : ST_IPCP_REQ_SENT;
           end else if (state == ST_IPCP_ACK_RCVD) begin
-            contexts[ctx].state = ST_PPP_UP;
-            counters[CNT_SESSIONS_UP]++;
-            send(ctx, ipcp("IPCP Conf-Ack", ctx, 8'd2, desc.ident, desc.address));
+            if (conf_reply(ctx, 1, desc.ident, request_options(desc, received))) begin
+              contexts[ctx].state = ST_PPP_UP;
+              counters[CNT_SESSIONS_UP]++;
+            end
           end
         end
         RX_DHCP_OFFER: begin

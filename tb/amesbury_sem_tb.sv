@@ -214,7 +214,7 @@ module amesbury_sem_tb;
   // Queue a frame for a port and apply it to the model
   function automatic void send_rx(int port, rx_item item);
     models[port].last_armed = -1;
-    if (item.accepted && !item.bad) models[port].receive(item.desc, cycle);
+    if (item.accepted && !item.bad) models[port].receive(item.desc, cycle, item.frame);
     else models[port].counters[CNT_RX_DROPPED]++;
     if (models[port].last_armed >= 0) begin
       item.arm_ctx = models[port].last_armed;
@@ -2416,12 +2416,12 @@ module amesbury_sem_tb;
       foreach (held_frames[0][i]) kinds = {kinds, $sformatf(" kind %0d", tx_kind(held_frames[0][i]))};
       if (held_frames[0].size() == 1 && tx_kind(held_frames[0][0]) == TX_PADR) begin
         if (target >= LOW) order_padr++;
-        models[0].receive(item.desc, item.start_cycle);
+        models[0].receive(item.desc, item.start_cycle, item.frame);
       end else if (held_frames[0].size() == 2 && tx_kind(held_frames[0][0]) == TX_PADI && tx_kind(held_frames[0][1]) == TX_PADR) begin
         if (target >= LOW) order_retry++;
         if (target >= LOW && target < first_retry) first_retry = target;
         if (!models[0].check_frame(ctx, held_frames[0][0], held_cycles[0][0])) fail(models[0].last_error);
-        models[0].receive(item.desc, item.start_cycle);
+        models[0].receive(item.desc, item.start_cycle, item.frame);
         void'(held_frames[0].pop_front());
         void'(held_cycles[0].pop_front());
       end else begin
@@ -3011,6 +3011,476 @@ module amesbury_sem_tb;
     check_peer_registers(1);
   endtask
 
+  // Frame rules of PPPoE, PPP and DHCP
+  // A test holds the frames of one client per port and answers them itself, checking each before the model.
+  localparam int SILENCE_CYCLES = 500;
+  localparam int FRAME_WAIT_CYCLES = 2000;
+
+  function automatic bit same_bytes(bytes_t first, bytes_t second);
+    if (first.size() != second.size()) return 0;
+    foreach (first[i]) if (first[i] != second[i]) return 0;
+    return 1;
+  endfunction
+
+  function automatic string bytes_text(bytes_t data);
+    string text;
+    text = "";
+    foreach (data[i]) text = {text, $sformatf("%02x", data[i]), (i + 1 < data.size()) ? string'(" ") : string'("")};
+    return (data.size() == 0) ? "none" : text;
+  endfunction
+
+  function automatic string frame_text(frame_item frame);
+    return $sformatf("frame of EtherType %04x, %s", frame.ethertype(), frame.hex(frame.payload_offset(), 40));
+  endfunction
+
+  function automatic logic [7:0] own_ident(int port, int ctx);
+    return {1'b0, models[port].contexts[ctx].xact};
+  endfunction
+
+  function automatic bytes_t own_lcp_options(int port, int ctx);
+    return ppp_options(models[port].lcp_conf_req(ctx));
+  endfunction
+
+  // Bring a PPPoE client to a state with the peer's answers, then hold its frames
+  task automatic hold_at(int port, int ctx, logic [4:0] state);
+    logic [3:0] unanswered;
+    if (state == ST_PADI_SENT) begin
+      held_ctx[port] = ctx;
+      start_client(port, ctx, client_mac(port, ctx), CLIENT_START_PPPOE);
+      return;
+    end
+    case (state)
+      ST_PADR_SENT: unanswered = TX_PADR;
+      ST_LCP_REQ_SENT: unanswered = TX_LCP_CONF_REQ;
+      ST_IPCP_REQ_SENT: unanswered = TX_IPCP_CONF_REQ;
+      default: unanswered = 4'd0;
+    endcase
+    drop_answer[port][ctx][unanswered] = 1000;
+    start_client(port, ctx, client_mac(port, ctx), CLIENT_START_PPPOE);
+    wait_state(port, ctx, 1, state, 20000);
+    wait_quiet(20000, state_name(state), 32);
+    held_ctx[port] = ctx;
+    drop_answer[port][ctx][unanswered] = 0;
+  endtask
+
+  // Give the held client back to the model and stop it
+  task automatic release_client(int port, int ctx);
+    held_ctx[port] = -1;
+    stop_client(port, ctx);
+  endtask
+
+  // Take the held client's next frame, or null after the limit
+  task automatic take_frame(int port, int limit, output frame_item frame, output longint at);
+    int waited;
+    waited = 0;
+    while (held_frames[port].size() == 0 && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    frame = null;
+    at = cycle;
+    if (held_frames[port].size() == 0) return;
+    frame = held_frames[port].pop_front();
+    at = held_cycles[port].pop_front();
+  endtask
+
+  // Take a frame of one kind, or of any kind for kind 0, failing with the message otherwise
+  task automatic expect_frame(int port, logic [3:0] kind, string message, output frame_item frame, output longint at,
+                              input int limit = FRAME_WAIT_CYCLES);
+    take_frame(port, limit, frame, at);
+    if (frame == null) begin
+      fail($sformatf("port %0d: %s, nothing sent", port, message));
+    end else if (kind != 4'd0 && tx_kind(frame) != kind) begin
+      fail($sformatf("port %0d: %s, sent %s", port, message, frame_text(frame)));
+      frame = null;
+    end
+  endtask
+
+  // Check a held frame against the model
+  function automatic void model_frame(int port, frame_item frame, longint at);
+    if (frame != null && !models[port].check_frame(held_ctx[port], frame, at)) fail(models[port].last_error);
+  endfunction
+
+  task automatic take_model_frame(int port, logic [3:0] kind, string message);
+    frame_item frame;
+    longint at;
+    expect_frame(port, kind, message, frame, at);
+    model_frame(port, frame, at);
+  endtask
+
+  // Check that the held client sends nothing once the port's frames are in
+  task automatic expect_silence(int port, string message);
+    while (rx_queue[port].size() > 0 || rx_current[port] != null) @(posedge clk_core);
+    wait_cycles(SILENCE_CYCLES);
+    if (held_frames[port].size() > 0) begin
+      fail($sformatf("port %0d: %s, sent %s", port, message, frame_text(held_frames[port][0])));
+      held_frames[port].delete();
+      held_cycles[port].delete();
+    end
+  endtask
+
+  task automatic read_counter(int port, int index, output logic [31:0] value);
+    port_read(port, REG_CNT_RX_FRAMES + 12'(index), value);
+  endtask
+
+  // Check a Configure-Reject of the given options, then the model's bytes
+  task automatic expect_reject(int port, bit ipcp, logic [7:0] ident, bytes_t wanted, string what);
+    frame_item frame;
+    longint at;
+    int offset;
+    expect_frame(port, 4'd0, {"no reply to ", what}, frame, at);
+    if (frame == null) return;
+    offset = frame.payload_offset();
+    if (frame.get16(offset + 6) != (ipcp ? 16'h8021 : 16'hC021) || frame.get8(offset + 8) != 8'd4
+        || frame.get8(offset + 9) != ident || !same_bytes(ppp_options(frame), wanted)) begin
+      fail($sformatf("port %0d: %s answered by code %0d identifier %02x with options %s, expected Configure-Reject %02x of %s",
+                     port, what, frame.get8(offset + 8), frame.get8(offset + 9), bytes_text(ppp_options(frame)), ident,
+                     bytes_text(wanted)));
+    end
+    model_frame(port, frame, at);
+  endtask
+
+  // An empty AC-Cookie and a Relay-Session-Id return in the PADR
+  task automatic test_pado_tags();
+    frame_item frame;
+    longint at;
+    bytes_t tags;
+    bytes_t relay;
+    int offset;
+    phase("PADO with Service-Name, Host-Uniq and an AC-Cookie of length 0");
+    hold_at(0, 1, ST_PADI_SENT);
+    take_model_frame(0, TX_PADI, "no PADI after the start");
+    tags = '{8'h01, 8'h01, 8'h00, 8'h00, 8'h01, 8'h03, 8'h00, 8'h02, 8'h00, 8'h01, 8'h01, 8'h04, 8'h00, 8'h00};
+    send_rx(0, peers[0].discovery_tags(RX_PADO, client_mac(0, 1), 16'h0000, tags));
+    expect_frame(0, TX_PADR, "no PADR for the PADO with an empty AC-Cookie", frame, at);
+    if (frame != null) begin
+      offset = find_tag(frame, TAG_AC_COOKIE);
+      if (offset < 0 || frame.get16(offset + 2) != 16'h0000) begin
+        fail($sformatf("PADR lacks the AC-Cookie of length 0 that the PADO carried, tags %s", frame.hex(frame.payload_offset() + 6, 40)));
+      end
+    end
+    model_frame(0, frame, at);
+    release_client(0, 1);
+
+    phase("PADO with Service-Name, Host-Uniq and a Relay-Session-Id of 12 bytes");
+    hold_at(1, 1, ST_PADI_SENT);
+    take_model_frame(1, TX_PADI, "no PADI after the start");
+    relay = '{8'h01, 8'h10, 8'h00, 8'h0C, 8'hB1, 8'h62, 8'h03, 8'hD4, 8'h95, 8'h06, 8'h77, 8'hE8, 8'h19, 8'h8A, 8'h2B, 8'hFC};
+    tags = '{8'h01, 8'h01, 8'h00, 8'h00, 8'h01, 8'h03, 8'h00, 8'h02, 8'h00, 8'h01};
+    foreach (relay[i]) tags.push_back(relay[i]);
+    send_rx(1, peers[1].discovery_tags(RX_PADO, client_mac(1, 1), 16'h0000, tags));
+    expect_frame(1, TX_PADR, "no PADR for the PADO with a Relay-Session-Id", frame, at);
+    if (frame != null && !same_bytes(tag_bytes(frame, TAG_RELAY_SESSION_ID), relay)) begin
+      fail($sformatf("PADR returns Relay-Session-Id %s, the PADO's is %s", bytes_text(tag_bytes(frame, TAG_RELAY_SESSION_ID)),
+                     bytes_text(relay)));
+    end
+    model_frame(1, frame, at);
+    release_client(1, 1);
+  endtask
+
+  // A PADS of session 0 refuses the session
+  task automatic test_pads_refused();
+    frame_item frame;
+    longint at;
+    bytes_t tags;
+    phase("PADS with Host-Uniq, Service-Name-Error and session 0 in PADR sent");
+    hold_at(0, 2, ST_PADR_SENT);
+    tags = '{8'h01, 8'h03, 8'h00, 8'h02, 8'h00, 8'h02, 8'h02, 8'h01, 8'h00, 8'h00};
+    send_rx(0, peers[0].discovery_tags(RX_PADS, client_mac(0, 2), 16'h0000, tags));
+    expect_silence(0, "a PADS of session 0 with Service-Name-Error opened the session stage");
+    phase("the PADR times out and the client restarts from PADI");
+    expect_frame(0, TX_PADI, "no PADI retry after the refused PADR", frame, at, (models[0].retry_ticks + 2) * tick_cycles);
+    model_frame(0, frame, at);
+    release_client(0, 2);
+  endtask
+
+  // A PADT or Terminate-Request of another session leaves the session
+  task automatic test_foreign_session();
+    logic [31:0] deletes;
+    logic [15:0] foreign;
+    byte unsigned no_options[$];
+    bytes_t address_option;
+    phase("bring up one client on each port, in sessions 0001 to 0004");
+    for (int port = 0; port < 4; port++) begin
+      drop_answer[port][4][TX_PADR] = 1000;
+      drop_answer[port][4][TX_IPCP_CONF_REQ] = 1000;
+      start_client(port, 4, client_mac(port, 4), CLIENT_START_PPPOE);
+    end
+    for (int port = 0; port < 4; port++) wait_state(port, 4, 1, ST_PADR_SENT, 20000);
+    wait_quiet(20000, "PADR sent", 32);
+    for (int port = 0; port < 4; port++) begin
+      drop_answer[port][4][TX_PADR] = 0;
+      send_rx(port, peers[port].discovery(RX_PADS, client_mac(port, 4), 16'd4, 16'(port + 1), 0, 1));
+    end
+    for (int port = 0; port < 4; port++) wait_state(port, 4, 1, ST_IPCP_REQ_SENT, 20000);
+    wait_quiet(20000, "IPCP request sent", 32);
+
+    // Open IPCP without a Nak, acknowledging the client's request as sent
+    address_option = '{8'h03, 8'h06, 8'h0A, 8'hFF, 8'h00, 8'h01};
+    for (int port = 0; port < 4; port++) begin
+      held_ctx[port] = 4;
+      drop_answer[port][4][TX_IPCP_CONF_REQ] = 0;
+      send_rx(port, peers[port].conf_request(1, client_mac(port, 4), 16'(port + 1), 8'h70, address_option));
+      send_rx(port, peers[port].ipcp(RX_IPCP_CONF_ACK, client_mac(port, 4), 16'(port + 1), own_ident(port, 4),
+                                     models[port].contexts[4].address));
+    end
+    for (int port = 0; port < 4; port++) take_model_frame(port, TX_IPCP_CONF_ACK, "no IPCP Configure-Ack for the peer's request");
+    for (int port = 0; port < 4; port++) wait_state(port, 4, 1, ST_PPP_UP, 20000);
+    wait_quiet(20000, "sessions up", 32);
+    apb_read(ADDR_DELETES, deletes);
+
+    phase("PADT of sessions 0101 and 0104, Terminate-Request of sessions 0102 and 0103");
+    for (int port = 0; port < 4; port++) begin
+      foreign = 16'h0101 + 16'(port);
+      if (port == 0 || port == 3) send_rx(port, peers[port].discovery(RX_PADT, client_mac(port, 4), 16'h0, foreign, 0, 0));
+      else send_rx(port, peers[port].lcp_simple(RX_LCP_TERM_REQ, client_mac(port, 4), foreign, 8'h60 + 8'(port), no_options));
+    end
+    for (int port = 0; port < 4; port++) begin
+      expect_silence(port, $sformatf("a %s of session %04x was answered in session %04x", (port == 0 || port == 3) ? string'("PADT") : string'("Terminate-Request"),
+                                     16'h0101 + 16'(port), 16'(port + 1)));
+    end
+    expect_read(ADDR_DELETES, deletes, "DELETES after a PADT or Terminate-Request of another session");
+
+    phase("each session still answers an Echo-Request");
+    for (int port = 0; port < 4; port++) send_rx(port, peers[port].echo_request(client_mac(port, 4), 16'(port + 1)));
+    for (int port = 0; port < 4; port++) begin
+      take_model_frame(port, TX_LCP_ECHO_REPLY, $sformatf("no Echo-Reply in session %04x after a %s of session %04x", port + 1,
+                                                          (port == 0 || port == 3) ? string'("PADT") : string'("Terminate-Request"), 16'h0101 + 16'(port)));
+    end
+    for (int port = 0; port < 4; port++) release_client(port, 4);
+  endtask
+
+  // A Configure-Ack returns the request's options byte for byte
+  task automatic test_config_ack_echo();
+    frame_item frame;
+    longint at;
+    bytes_t options;
+    phase("LCP Configure-Request with Magic-Number before MRU in LCP request sent");
+    hold_at(0, 5, ST_LCP_REQ_SENT);
+    options = '{8'h05, 8'h06, 8'hCA, 8'hFE, 8'hF0, 8'h0D, 8'h01, 8'h04, 8'h05, 8'hC8};
+    send_rx(0, peers[0].conf_request(0, client_mac(0, 5), session_of(0, 5), 8'h31, options));
+    expect_frame(0, TX_LCP_CONF_ACK, "no LCP Configure-Ack for a request of MRU and Magic-Number", frame, at);
+    if (frame != null && (frame.get8(frame.payload_offset() + 9) != 8'h31 || !same_bytes(ppp_options(frame), options))) begin
+      fail($sformatf("LCP Configure-Ack identifier %02x options %s, the request's 31 %s", frame.get8(frame.payload_offset() + 9),
+                     bytes_text(ppp_options(frame)), bytes_text(options)));
+    end
+    model_frame(0, frame, at);
+    release_client(0, 5);
+  endtask
+
+  // Options not recognised come back in a Configure-Reject
+  task automatic test_config_reject();
+    logic [31:0] sessions_up;
+    logic [31:0] value;
+    bytes_t request;
+    bytes_t rejected;
+    bytes_t address_option;
+    logic [47:0] mac;
+    logic [15:0] session;
+    mac = client_mac(0, 6);
+    session = session_of(0, 6);
+    hold_at(0, 6, ST_LCP_REQ_SENT);
+    phase("LCP request with an unknown option 1e in LCP request sent");
+    request = '{8'h01, 8'h04, 8'h05, 8'hD4, 8'h1E, 8'h04, 8'hAA, 8'hBB, 8'h05, 8'h06, 8'h11, 8'h22, 8'h33, 8'h44};
+    rejected = '{8'h1E, 8'h04, 8'hAA, 8'hBB};
+    send_rx(0, peers[0].conf_request(0, mac, session, 8'h41, request));
+    expect_reject(0, 0, 8'h41, rejected, "an LCP request with option 1e");
+    phase("LCP request with a Magic-Number of zero");
+    request = '{8'h01, 8'h04, 8'h05, 8'hD4, 8'h05, 8'h06, 8'h00, 8'h00, 8'h00, 8'h00};
+    rejected = '{8'h05, 8'h06, 8'h00, 8'h00, 8'h00, 8'h00};
+    send_rx(0, peers[0].conf_request(0, mac, session, 8'h42, request));
+    expect_reject(0, 0, 8'h42, rejected, "an LCP request with a Magic-Number of zero");
+
+    // Reject in LCP ack sent, then the client's own request acknowledged
+    phase("a Reject in LCP ack sent returns to LCP request sent");
+    request = '{8'h01, 8'h04, 8'h05, 8'hD4, 8'h05, 8'h06, 8'h11, 8'h22, 8'h33, 8'h44};
+    send_rx(0, peers[0].conf_request(0, mac, session, 8'h43, request));
+    take_model_frame(0, TX_LCP_CONF_ACK, "no LCP Configure-Ack for an acceptable request");
+    request = '{8'h01, 8'h04, 8'h05, 8'hD4, 8'h1E, 8'h04, 8'hAA, 8'hBB, 8'h05, 8'h06, 8'h11, 8'h22, 8'h33, 8'h44};
+    rejected = '{8'h1E, 8'h04, 8'hAA, 8'hBB};
+    send_rx(0, peers[0].conf_request(0, mac, session, 8'h44, request));
+    expect_reject(0, 0, 8'h44, rejected, "an LCP request with option 1e in LCP ack sent");
+    send_rx(0, peers[0].lcp_simple(RX_LCP_CONF_ACK, mac, session, own_ident(0, 6), own_lcp_options(0, 6)));
+    expect_silence(0, "a Configure-Ack after a Reject in LCP ack sent opened LCP");
+    request = '{8'h01, 8'h04, 8'h05, 8'hD4, 8'h05, 8'h06, 8'h11, 8'h22, 8'h33, 8'h44};
+    send_rx(0, peers[0].conf_request(0, mac, session, 8'h45, request));
+    take_model_frame(0, TX_LCP_CONF_ACK, "no LCP Configure-Ack in LCP ack received");
+    take_model_frame(0, TX_IPCP_CONF_REQ, "no IPCP Configure-Request once LCP opened");
+
+    phase("IPCP request with an unknown option 2 in IPCP request sent");
+    request = '{8'h02, 8'h06, 8'h00, 8'h2D, 8'h0F, 8'h01, 8'h03, 8'h06, 8'h0A, 8'h00, 8'h00, 8'h01};
+    rejected = '{8'h02, 8'h06, 8'h00, 8'h2D, 8'h0F, 8'h01};
+    send_rx(0, peers[0].conf_request(1, mac, session, 8'h46, request));
+    expect_reject(0, 1, 8'h46, rejected, "an IPCP request with option 2");
+
+    // Reject in IPCP ack sent, then the client's own request acknowledged
+    phase("a Reject in IPCP ack sent returns to IPCP request sent");
+    address_option = '{8'h03, 8'h06, 8'h0A, 8'h00, 8'h00, 8'h01};
+    send_rx(0, peers[0].conf_request(1, mac, session, 8'h47, address_option));
+    take_model_frame(0, TX_IPCP_CONF_ACK, "no IPCP Configure-Ack for an acceptable request");
+    send_rx(0, peers[0].conf_request(1, mac, session, 8'h48, request));
+    expect_reject(0, 1, 8'h48, rejected, "an IPCP request with option 2 in IPCP ack sent");
+    read_counter(0, CNT_SESSIONS_UP, sessions_up);
+    send_rx(0, peers[0].ipcp(RX_IPCP_CONF_ACK, mac, session, own_ident(0, 6), models[0].contexts[6].address));
+    expect_silence(0, "an IPCP Configure-Ack after a Reject in IPCP ack sent");
+    read_counter(0, CNT_SESSIONS_UP, value);
+    if (value != sessions_up) fail("PPP up on an IPCP Configure-Ack after a Reject in IPCP ack sent");
+    release_client(0, 6);
+  endtask
+
+  // The IPCP request for a Configure-Nak takes the next identifier
+  task automatic test_ipcp_nak_ident();
+    frame_item frame;
+    longint at;
+    logic [7:0] old_ident;
+    logic [7:0] next_ident;
+    phase("IPCP Configure-Nak with a new address for the client's request");
+    hold_at(0, 7, ST_IPCP_REQ_SENT);
+    old_ident = own_ident(0, 7);
+    next_ident = {1'b0, old_ident[6:0] + 7'd1};
+    send_rx(0, peers[0].ipcp(RX_IPCP_CONF_NAK, client_mac(0, 7), session_of(0, 7), old_ident, offered_address(0, 7)));
+    expect_frame(0, TX_IPCP_CONF_REQ, "no IPCP Configure-Request after a Configure-Nak", frame, at);
+    if (frame != null && frame.get8(frame.payload_offset() + 9) != next_ident) begin
+      fail($sformatf("IPCP Configure-Request after a Configure-Nak has identifier %0d, expected the next one, %0d",
+                     frame.get8(frame.payload_offset() + 9), next_ident));
+    end
+    model_frame(0, frame, at);
+    phase("leave the new request unanswered until it is retried");
+    expect_frame(0, TX_IPCP_CONF_REQ, "no retry of the IPCP Configure-Request sent for the Nak", frame, at,
+                 (models[0].retry_ticks + 2) * tick_cycles);
+    model_frame(0, frame, at);
+    release_client(0, 7);
+  endtask
+
+  // A Configure-Ack of another identifier is discarded
+  task automatic test_ack_ident();
+    logic [31:0] sessions_up;
+    logic [31:0] value;
+    logic [47:0] mac;
+    logic [15:0] session;
+    bytes_t request;
+    mac = client_mac(0, 8);
+    session = session_of(0, 8);
+    hold_at(0, 8, ST_LCP_REQ_SENT);
+    phase("LCP Configure-Ack of identifier 101 with the request's options, then the peer's request");
+    send_rx(0, peers[0].lcp_simple(RX_LCP_CONF_ACK, mac, session, 8'd101, own_lcp_options(0, 8)));
+    request = '{8'h01, 8'h04, 8'h05, 8'hD4, 8'h05, 8'h06, 8'hA5, 8'hA5, 8'h00, 8'h08};
+    send_rx(0, peers[0].conf_request(0, mac, session, 8'h51, request));
+    take_model_frame(0, TX_LCP_CONF_ACK, "no LCP Configure-Ack for the peer's request");
+    expect_silence(0, $sformatf("LCP opened on a Configure-Ack of identifier 101, the request's is %0d", own_ident(0, 8)));
+
+    phase("IPCP Configure-Ack of identifier 101 with the request's options, then the peer's request");
+    send_rx(0, peers[0].lcp_simple(RX_LCP_CONF_ACK, mac, session, own_ident(0, 8), own_lcp_options(0, 8)));
+    take_model_frame(0, TX_IPCP_CONF_REQ, "no IPCP Configure-Request once LCP opened");
+    read_counter(0, CNT_SESSIONS_UP, sessions_up);
+    send_rx(0, peers[0].ipcp(RX_IPCP_CONF_ACK, mac, session, 8'd101, models[0].contexts[8].address));
+    request = '{8'h03, 8'h06, 8'h0A, 8'hFF, 8'h00, 8'h01};
+    send_rx(0, peers[0].conf_request(1, mac, session, 8'h52, request));
+    take_model_frame(0, TX_IPCP_CONF_ACK, "no IPCP Configure-Ack for the peer's request");
+    expect_silence(0, "an IPCP Configure-Ack of identifier 101");
+    read_counter(0, CNT_SESSIONS_UP, value);
+    if (value != sessions_up) fail($sformatf("PPP up on an IPCP Configure-Ack of identifier 101, the request's is %0d", own_ident(0, 8)));
+    release_client(0, 8);
+  endtask
+
+  // Echo-Requests before LCP opens are discarded
+  task automatic test_echo_before_open();
+    bytes_t request;
+    request = '{8'h01, 8'h04, 8'h05, 8'hD4, 8'h05, 8'h06, 8'h22, 8'h33, 8'h44, 8'h55};
+    hold_at(0, 9, ST_LCP_REQ_SENT);
+    hold_at(1, 9, ST_LCP_REQ_SENT);
+    phase("port 0 client to LCP ack received, port 1 client to LCP ack sent");
+    send_rx(0, peers[0].lcp_simple(RX_LCP_CONF_ACK, client_mac(0, 9), session_of(0, 9), own_ident(0, 9), own_lcp_options(0, 9)));
+    send_rx(1, peers[1].conf_request(0, client_mac(1, 9), session_of(1, 9), 8'h61, request));
+    take_model_frame(1, TX_LCP_CONF_ACK, "no LCP Configure-Ack for the peer's request");
+    expect_silence(0, "LCP Configure-Ack in LCP request sent");
+
+    phase("Echo-Request in LCP ack received and in LCP ack sent");
+    send_rx(0, peers[0].echo_request(client_mac(0, 9), session_of(0, 9)));
+    send_rx(1, peers[1].echo_request(client_mac(1, 9), session_of(1, 9)));
+    expect_silence(0, "Echo-Request in LCP ack received");
+    expect_silence(1, "Echo-Request in LCP ack sent");
+
+    phase("LCP opens on both, then an Echo-Request is answered");
+    send_rx(0, peers[0].conf_request(0, client_mac(0, 9), session_of(0, 9), 8'h62, request));
+    send_rx(1, peers[1].lcp_simple(RX_LCP_CONF_ACK, client_mac(1, 9), session_of(1, 9), own_ident(1, 9), own_lcp_options(1, 9)));
+    take_model_frame(0, TX_LCP_CONF_ACK, "no LCP Configure-Ack in LCP ack received");
+    take_model_frame(0, TX_IPCP_CONF_REQ, "no IPCP Configure-Request once LCP opened");
+    take_model_frame(1, TX_IPCP_CONF_REQ, "no IPCP Configure-Request once LCP opened");
+    for (int port = 0; port < 2; port++) begin
+      send_rx(port, peers[port].echo_request(client_mac(port, 9), session_of(port, 9)));
+      take_model_frame(port, TX_LCP_ECHO_REPLY, "no Echo-Reply once LCP is open");
+      release_client(port, 9);
+    end
+  endtask
+
+  // A repeated IPCP request in IPCP ack sent is acknowledged again
+  task automatic test_ipcp_reack();
+    frame_item frame;
+    longint at;
+    logic [31:0] sessions_up;
+    logic [31:0] value;
+    bytes_t request;
+    request = '{8'h03, 8'h06, 8'h0A, 8'hFF, 8'h00, 8'h01};
+    hold_at(0, 11, ST_IPCP_REQ_SENT);
+    phase("the peer's IPCP request, identifier 53, in IPCP request sent");
+    send_rx(0, peers[0].conf_request(1, client_mac(0, 11), session_of(0, 11), 8'h53, request));
+    take_model_frame(0, TX_IPCP_CONF_ACK, "no IPCP Configure-Ack for the peer's request");
+    phase("the same request again in IPCP ack sent");
+    send_rx(0, peers[0].conf_request(1, client_mac(0, 11), session_of(0, 11), 8'h53, request));
+    expect_frame(0, TX_IPCP_CONF_ACK, "no IPCP Configure-Ack for the repeated request in IPCP ack sent", frame, at);
+    if (frame != null && frame.get8(frame.payload_offset() + 9) != 8'h53) fail("IPCP Configure-Ack for the repeated request has another identifier");
+    model_frame(0, frame, at);
+    phase("the client's request acknowledged, PPP up");
+    read_counter(0, CNT_SESSIONS_UP, sessions_up);
+    send_rx(0, peers[0].ipcp(RX_IPCP_CONF_ACK, client_mac(0, 11), session_of(0, 11), own_ident(0, 11), models[0].contexts[11].address));
+    expect_silence(0, "an IPCP Configure-Ack in IPCP ack sent");
+    read_counter(0, CNT_SESSIONS_UP, value);
+    if (value != sessions_up + 1) fail("no PPP up on the Configure-Ack after the repeated request: the client left IPCP ack sent");
+    release_client(0, 11);
+  endtask
+
+  // IPv4 headers with options
+  task automatic test_dhcp_ip_options();
+    frame_item frame;
+    longint at;
+    rx_item item;
+    logic [31:0] xid;
+    logic [31:0] earlier;
+    logic [31:0] value;
+    logic [47:0] mac;
+    mac = client_mac(2, 12);
+    held_ctx[2] = 12;
+    start_client(2, 12, mac, CLIENT_START_DHCP);
+    expect_frame(2, TX_DHCP_DISCOVER, "no DISCOVER after the start", frame, at);
+    if (frame == null) return;
+    model_frame(2, frame, at);
+    xid = frame.get32(frame.payload_offset() + 32);
+    phase("OFFER whose IPv4 header has IHL 6, a Router Alert option");
+    peers[2].ip_option_bytes = 4;
+    send_rx(2, peers[2].dhcp(RX_DHCP_OFFER, mac, xid, offered_address(2, 12), -1, -1, models[2].ticks_per_second, 0));
+    expect_frame(2, TX_DHCP_REQUEST, "no REQUEST for an OFFER with IHL 6", frame, at);
+    model_frame(2, frame, at);
+    phase("ACK whose IPv4 header has IHL 15");
+    peers[2].ip_option_bytes = 40;
+    read_counter(2, CNT_SESSIONS_UP, earlier);
+    send_rx(2, peers[2].dhcp(RX_DHCP_ACK, mac, xid, offered_address(2, 12), -1, -1, models[2].ticks_per_second, 0));
+    expect_silence(2, "an ACK with IHL 15");
+    read_counter(2, CNT_SESSIONS_UP, value);
+    if (value != earlier + 1) fail("an ACK with IHL 15 did not bind the client");
+    phase("ACK whose IPv4 header has IHL 4 is dropped");
+    peers[2].ip_option_bytes = 0;
+    read_counter(2, CNT_RX_DROPPED, earlier);
+    item = peers[2].dhcp(RX_DHCP_ACK, mac, xid, offered_address(2, 12), -1, -1, models[2].ticks_per_second, 0);
+    item.frame.data[14] = 8'h44;
+    item.accepted = 0;
+    send_rx(2, item);
+    expect_silence(2, "an ACK with IHL 4");
+    read_counter(2, CNT_RX_DROPPED, value);
+    if (value != earlier + 1) fail("an ACK with IHL 4 was not dropped");
+    release_client(2, 12);
+  endtask
+
   // Peer register write in the cycle that an OFFER is learned
   localparam int RACE_CTX = 40;
   localparam int RACE_WRITE_DELAY = 100;
@@ -3502,6 +3972,56 @@ module amesbury_sem_tb;
         configure(128, 2, 1);
         test_timer_expiry_race();
         test_timer_cancel();
+      end
+      "pado_tags": begin
+        watchdog_cycles = cycle + 200_000;
+        configure(300, 16, 3);
+        test_pado_tags();
+      end
+      "pads_refused": begin
+        watchdog_cycles = cycle + 200_000;
+        configure(300, 16, 3);
+        test_pads_refused();
+      end
+      "foreign_session": begin
+        watchdog_cycles = cycle + 200_000;
+        configure(300, 16, 3);
+        test_foreign_session();
+      end
+      "config_ack_echo": begin
+        watchdog_cycles = cycle + 200_000;
+        configure(300, 16, 3);
+        test_config_ack_echo();
+      end
+      "config_reject": begin
+        watchdog_cycles = cycle + 200_000;
+        configure(300, 16, 3);
+        test_config_reject();
+      end
+      "ipcp_nak_ident": begin
+        watchdog_cycles = cycle + 200_000;
+        configure(300, 16, 3);
+        test_ipcp_nak_ident();
+      end
+      "ack_ident": begin
+        watchdog_cycles = cycle + 200_000;
+        configure(300, 16, 3);
+        test_ack_ident();
+      end
+      "echo_before_open": begin
+        watchdog_cycles = cycle + 200_000;
+        configure(300, 16, 3);
+        test_echo_before_open();
+      end
+      "ipcp_reack": begin
+        watchdog_cycles = cycle + 200_000;
+        configure(300, 16, 3);
+        test_ipcp_reack();
+      end
+      "dhcp_ip_options": begin
+        watchdog_cycles = cycle + 200_000;
+        configure(300, 16, 3);
+        test_dhcp_ip_options();
       end
       default: fail($sformatf("unknown test %s", name));
     endcase

@@ -7,7 +7,9 @@ cd "$(dirname "$0")/.."
 build=build/bench/verilator
 mkdir -p "$build"
 runs=(workload window_mix resets peers deadlines two_ports capacity stall one_tick lookup_race registers peer_write_race
-      reloc_fill reloc_race reloc_rate timer_move timer_full timer_expiry_race insert_present)
+      reloc_fill reloc_race reloc_rate timer_move timer_full timer_expiry_race insert_present
+      pado_tags pads_refused foreign_session config_ack_echo config_reject ipcp_nak_ident ack_ident echo_before_open
+      ipcp_reack dhcp_ip_options)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi

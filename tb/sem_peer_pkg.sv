@@ -47,6 +47,7 @@ package sem_peer_pkg;
     logic [7:0] ident;
     bit vlan_tag;
     logic [11:0] vlan_id;
+    int ip_option_bytes;
 
     function new(int port);
       this.port = port;
@@ -56,6 +57,7 @@ package sem_peer_pkg;
       ident = 8'h40;
       vlan_tag = 0;
       vlan_id = 12'h000;
+      ip_option_bytes = 0;
     endfunction
 
     function frame_desc_t blank_desc(logic [3:0] kind, logic [1:0] key_type, logic [47:0] client_mac, logic [47:0] peer_mac);
@@ -134,6 +136,32 @@ package sem_peer_pkg;
       return item;
     endfunction
 
+    // Build PADO, PADS or PADT with the given tag bytes
+    function rx_item discovery_tags(logic [3:0] kind, logic [47:0] client_mac, logic [15:0] session, bytes_t tags);
+      frame_item frame;
+      frame_desc_t desc;
+      rx_item item;
+      int cookie;
+      frame = header((kind == RX_PADO) ? "PADO" : (kind == RX_PADS) ? "PADS" : "PADT", client_mac, ac_mac, 16'h8863);
+      desc = blank_desc(kind, KEY_PPPOE, client_mac, ac_mac);
+      desc.session = session;
+      frame.put8(8'h11);
+      frame.put8((kind == RX_PADO) ? 8'h07 : (kind == RX_PADS) ? 8'h65 : 8'hA7);
+      frame.put16(session);
+      frame.put16(16'(tags.size()));
+      foreach (tags[i]) frame.put8(tags[i]);
+      frame.pad_to(MIN_FRAME_BYTES);
+
+      // Describe a short AC-Cookie as the parser keeps it
+      cookie = find_tag(frame, TAG_AC_COOKIE);
+      if (kind == RX_PADO && cookie >= 0 && frame.get16(cookie + 2) <= 8) begin
+        desc.cookie_len = frame.get16(cookie + 2);
+        for (int i = 0; i < desc.cookie_len; i++) desc.cookie[63 - 8 * i -: 8] = frame.get8(cookie + 4 + i);
+      end
+      item = new(frame, desc, 1);
+      return item;
+    endfunction
+
     function void put_cookie(frame_item frame, logic [63:0] cookie, int cookie_len);
       if (cookie_len == 0) return;
       frame.put16(16'h0104);
@@ -187,6 +215,30 @@ package sem_peer_pkg;
       return item;
     endfunction
 
+    // Build an LCP or IPCP Configure-Request with the given option bytes
+    function rx_item conf_request(bit ipcp, logic [47:0] client_mac, logic [15:0] session, logic [7:0] frame_ident,
+                                  bytes_t options);
+      rx_item item;
+      int offset;
+      item = ppp(ipcp ? RX_IPCP_CONF_REQ : RX_LCP_CONF_REQ, client_mac, session, ipcp ? 16'h8021 : 16'hC021, 8'd1,
+                 frame_ident, options);
+      item.frame.name = ipcp ? "IPCP Conf-Req" : "LCP Conf-Req";
+
+      // Describe the options the parser takes
+      offset = 0;
+      while (offset + 1 < options.size() && options[offset + 1] >= 2) begin
+        if (ipcp && options[offset] == 3 && offset + 6 <= options.size()) begin
+          item.desc.address = {options[offset + 2], options[offset + 3], options[offset + 4], options[offset + 5]};
+        end
+        if (!ipcp && options[offset] == 1 && offset + 4 <= options.size()) item.desc.mru = {options[offset + 2], options[offset + 3]};
+        if (!ipcp && options[offset] == 5 && offset + 6 <= options.size()) begin
+          item.desc.magic = {options[offset + 2], options[offset + 3], options[offset + 4], options[offset + 5]};
+        end
+        offset += options[offset + 1];
+      end
+      return item;
+    endfunction
+
     function rx_item lcp_simple(logic [3:0] kind, logic [47:0] client_mac, logic [15:0] session, logic [7:0] frame_ident,
                                 byte unsigned body[$]);
       rx_item item;
@@ -232,10 +284,10 @@ package sem_peer_pkg;
       desc = blank_desc(kind, KEY_DHCP, client_mac, server_mac);
       ip_offset = frame.data.size();
 
-      // IPv4 and UDP headers
-      frame.put8(8'h45);
+      // IPv4 and UDP headers, with options of Router Alert and then no-operations
+      frame.put8(8'h45 + 8'(ip_option_bytes / 4));
       frame.put8(8'h00);
-      frame.put16(16'd328);
+      frame.put16(16'(328 + ip_option_bytes));
       frame.put16(16'h1234);
       frame.put16(16'h0000);
       frame.put8(8'd128);
@@ -243,6 +295,8 @@ package sem_peer_pkg;
       frame.put16(16'h0000);
       frame.put32(server_ip);
       frame.put32(unicast ? address : 32'hFFFF_FFFF);
+      if (ip_option_bytes > 0) frame.put32(32'h9404_0000);
+      for (int i = 4; i < ip_option_bytes; i++) frame.put8(8'h01);
       frame.set16(ip_offset + 10, ipv4_checksum(frame, ip_offset));
       frame.put16(16'd67);
       frame.put16(16'd68);
@@ -288,7 +342,7 @@ package sem_peer_pkg;
       frame.put8(8'd4);
       frame.put32(server_ip);
       frame.put8(8'd255);
-      frame.pad_to(ip_offset + 28 + BOOTP_BYTES);
+      frame.pad_to(ip_offset + ip_option_bytes + 28 + BOOTP_BYTES);
 
       // Expected descriptor
       desc.magic = xid;
