@@ -1013,6 +1013,7 @@ package sem_model_pkg;
         RX_IPCP_CONF_NAK: begin
           if (state == ST_IPCP_REQ_SENT || state == ST_IPCP_ACK_SENT) begin
             contexts[ctx].address = desc.address;
+            contexts[ctx].xact = contexts[ctx].xact + 7'd1;
             contexts[ctx].retries = '0;
             send_kind(ctx, TX_IPCP_CONF_REQ);
             arm(ctx, retry_ticks, now_cycle);
