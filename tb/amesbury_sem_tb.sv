@@ -3183,7 +3183,7 @@ module amesbury_sem_tb;
     frame_item frame;
     longint at;
     bytes_t tags;
-    phase("PADS with Host-Uniq, Service-Name-Error and session 0 in PADR sent");
+    phase("PADS with Host-Uniq, a refusal of the Service-Name (tag 0201) and session 0, in PADR sent");
     hold_at(0, 2, ST_PADR_SENT);
     tags = '{8'h01, 8'h03, 8'h00, 8'h02, 8'h00, 8'h02, 8'h02, 8'h01, 8'h00, 8'h00};
     send_rx(0, peers[0].discovery_tags(RX_PADS, client_mac(0, 2), 16'h0000, tags));
