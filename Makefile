@@ -526,10 +526,11 @@ checks-latency: $(CTX_NETLIST) $(TOP_NETLIST) $(CELL_MODELS)
 	  --top top_netlist_tb +test=latency,$(CHECKS)/netlist_sim/latency.log)
 	@grep -q "latency: PASS" $(CHECKS)/netlist_sim/latency.log && echo "checks-latency: PASS"
 
-# Both benches with the probes of the inner buses, which sign-off's build of the bench leaves out
+# The unit benches, then the top bench with the probes of the inner buses, which sign-off's build of the bench leaves out
 .PHONY: checks-bench
 checks-bench:
 	tb/run_lookup_table_tb.sh
+	tb/run_ctx_engine_tb.sh
 	tb/run_bench.sh
 	@echo "checks-bench: PASS"
 

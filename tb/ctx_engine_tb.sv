@@ -1,0 +1,463 @@
+// Context engine partition testbench
+
+module ctx_engine_tb;
+
+  import sem_pkg::*;
+
+  localparam longint WATCHDOG_CYCLES = 20000;
+  localparam int ANSWER_CYCLES = 300;
+  localparam int SETTLE_CYCLES = 60;
+  localparam int RESET_CYCLES = 40;
+  localparam logic [CTX_W-1:0] CLIENT = 10'd100;
+  localparam logic [47:0] FIRST_MAC = 48'h02_5E_01_64_00_01;
+  localparam logic [47:0] SECOND_MAC = 48'h02_5E_02_64_00_02;
+  localparam logic [47:0] CONCENTRATOR_MAC = 48'h0A_AC_00_00_00_11;
+  localparam logic [47:0] BROADCAST_MAC = 48'hFF_FF_FF_FF_FF_FF;
+  localparam logic [7:0] CODE_PADO = 8'h07;
+  localparam logic [7:0] CODE_PADI = 8'h09;
+  localparam logic [7:0] CODE_PADR = 8'h19;
+
+  // Frame taken from the transmit stream
+  class sent_frame;
+    logic [7:0] data [$];
+    longint cycle;
+
+    function logic [47:0] field48(int offset);
+      logic [47:0] value;
+      value = '0;
+      for (int i = 0; i < 6; i++) value = {value[39:0], data[offset + i]};
+      return value;
+    endfunction
+
+    function logic [15:0] field16(int offset);
+      return {data[offset], data[offset + 1]};
+    endfunction
+
+    // Return the value of a two-byte tag, or -1 when the frame has none
+    function int tag_value(logic [15:0] tag_type);
+      int offset;
+      int last;
+      offset = 20;
+      last = 20 + field16(18);
+      while (offset + 4 <= last && offset + 4 <= data.size()) begin
+        if (field16(offset) == tag_type && field16(offset + 2) == 16'd2) return field16(offset + 4);
+        offset += 4 + field16(offset + 2);
+      end
+      return -1;
+    endfunction
+
+    function bit is_discovery(logic [7:0] code, logic [47:0] destination, logic [47:0] source, logic [CTX_W-1:0] ctx);
+      if (data.size() < 20) return 0;
+      return field48(0) == destination && field48(6) == source && field16(12) == 16'h8863 && data[14] == 8'h11
+             && data[15] == code && field16(16) == 16'h0000 && tag_value(16'h0103) == int'(ctx);
+    endfunction
+  endclass
+
+  logic clk;
+  logic rst_core_n;
+  longint cycle;
+  int errors;
+  string phase;
+
+  logic [127:0] rx_tdata;
+  logic [15:0] rx_tkeep;
+  logic rx_tlast;
+  logic rx_tuser;
+  logic rx_tvalid;
+  logic rx_tready;
+  logic [127:0] tx_tdata;
+  logic [15:0] tx_tkeep;
+  logic tx_tlast;
+  logic tx_tvalid;
+  logic tx_tready;
+  logic req_valid;
+  logic req_ready;
+  logic [111:0] req_data;
+  logic rsp_valid;
+  logic rsp_ready;
+  logic [31:0] rsp_data;
+  logic cmd_valid;
+  logic cmd_ready;
+  logic [31:0] cmd_data;
+  logic [7:0] scan_out;
+
+  ctx_engine dut (
+    .clk_core(clk),
+    .rst_core_n(rst_core_n),
+    .scan_en(1'b0),
+    .scan_in(8'h00),
+    .scan_out(scan_out),
+    .rx_tdata(rx_tdata),
+    .rx_tkeep(rx_tkeep),
+    .rx_tlast(rx_tlast),
+    .rx_tuser(rx_tuser),
+    .rx_tvalid(rx_tvalid),
+    .rx_tready(rx_tready),
+    .tx_tdata(tx_tdata),
+    .tx_tkeep(tx_tkeep),
+    .tx_tlast(tx_tlast),
+    .tx_tvalid(tx_tvalid),
+    .tx_tready(tx_tready),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_data(req_data),
+    .rsp_valid(rsp_valid),
+    .rsp_ready(rsp_ready),
+    .rsp_data(rsp_data),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready),
+    .cmd_data(cmd_data)
+  );
+
+  req_word_t requests [$];
+  logic [31:0] answers [$];
+  bit answer_offered;
+  logic [7:0] building [$];
+  sent_frame frames [$];
+
+  initial begin
+    clk = 1'b0;
+    forever #1 clk = ~clk;
+  end
+
+  // Count cycles and stop a hung run
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle >= WATCHDOG_CYCLES) begin
+      $display("ERROR cycle %0d: watchdog in phase %s", cycle, phase);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  function automatic void fail(string text);
+    errors++;
+    $display("ERROR cycle %0d: %s: %s", cycle, phase, text);
+  endfunction
+
+  // Play the top's side of the channels
+  // Inputs change on the falling edge, so a handshake seen there completes on the next rising edge.
+  always @(negedge clk) begin
+    if (req_valid && req_ready) requests.push_back(req_word_t'(req_data));
+
+    if (tx_tvalid && tx_tready) begin
+      for (int i = 0; i < 16; i++) begin
+        if (tx_tkeep[i]) building.push_back(tx_tdata[8 * i +: 8]);
+      end
+      if (tx_tlast) begin
+        sent_frame frame;
+        frame = new();
+        frame.data = building;
+        frame.cycle = cycle;
+        frames.push_back(frame);
+        building.delete();
+      end
+    end
+
+    if (answer_offered) void'(answers.pop_front());
+    if (!rst_core_n) answers.delete();
+    rsp_valid = answers.size() != 0;
+    rsp_data = rsp_valid ? answers[0] : '0;
+    answer_offered = rsp_valid && rsp_ready;
+  end
+
+  // Queue response words
+  function automatic logic [31:0] outcome_word(logic [3:0] kind, req_word_t request, logic [CTX_W-1:0] ctx);
+    return {kind, request.tag, ctx, request.ctx, 4'b0000};
+  endfunction
+
+  task automatic answer(logic [3:0] kind, req_word_t request, logic [CTX_W-1:0] ctx, string what);
+    $display("  cycle %0d: answer %s (tag %0d)", cycle, what, request.tag);
+    answers.push_back(outcome_word(kind, request, ctx));
+  endtask
+
+  task automatic idle(int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  // Reset the partition and wait for its sweep
+  task automatic reset_partition();
+    int waited;
+    rst_core_n = 1'b0;
+    idle(RESET_CYCLES);
+    rst_core_n = 1'b1;
+    requests.delete();
+    frames.delete();
+    building.delete();
+    waited = 0;
+    while (!cmd_ready) begin
+      idle(1);
+      waited++;
+      if (waited > 1000) begin
+        fail("the command channel never became ready after reset");
+        return;
+      end
+    end
+    $display("  cycle %0d: partition ready after %0d cycles", cycle, waited);
+  endtask
+
+  // Command channel
+  task automatic command_word(logic [31:0] word);
+    int waited;
+    cmd_valid = 1'b1;
+    cmd_data = word;
+    waited = 0;
+    while (!cmd_ready) begin
+      idle(1);
+      waited++;
+      if (waited > ANSWER_CYCLES) begin
+        fail($sformatf("command word %08h not taken", word));
+        break;
+      end
+    end
+    idle(1);
+    cmd_valid = 1'b0;
+  endtask
+
+  task automatic write_register(logic [11:0] address, logic [31:0] value);
+    command_word({CMD_WRITE, 16'h0000, address});
+    command_word(value);
+  endtask
+
+  task automatic client_command(logic [1:0] action, logic [47:0] mac, logic [CTX_W-1:0] ctx);
+    if (action != CLIENT_STOP) begin
+      write_register(REG_CLIENT_MAC_HI, {16'h0000, mac[47:32]});
+      write_register(REG_CLIENT_MAC_LO, mac[31:0]);
+    end
+    write_register(REG_CLIENT_CMD, {action, 20'h00000, ctx});
+    if (action == CLIENT_STOP) $display("  cycle %0d: stop client %0d", cycle, ctx);
+    else $display("  cycle %0d: start client %0d with MAC %012h", cycle, ctx, mac);
+  endtask
+
+  // Request channel
+  function automatic bit request_matches(req_word_t request, logic [3:0] op, logic [47:0] mac, logic [11:0] address);
+    if (request.op != op) return 0;
+    if (op == REQ_READ_DATA) return request.addr == address;
+    return request.mac == mac && request.key_type == KEY_PPPOE;
+  endfunction
+
+  task automatic await_request(logic [3:0] op, logic [47:0] mac, logic [11:0] address, string what,
+                               output req_word_t request, output bit found);
+    found = 0;
+    for (int waited = 0; waited <= ANSWER_CYCLES && !found; waited++) begin
+      foreach (requests[i]) begin
+        if (!found && request_matches(requests[i], op, mac, address)) begin
+          request = requests[i];
+          requests.delete(i);
+          found = 1;
+        end
+      end
+      if (!found) idle(1);
+    end
+    if (!found) fail($sformatf("no %s request", what));
+    else if (op != REQ_READ_DATA) $display("  cycle %0d: %s request, ctx %0d, tag %0d", cycle, what, request.ctx, request.tag);
+  endtask
+
+  function automatic bit request_seen(logic [3:0] op, logic [47:0] mac);
+    foreach (requests[i]) begin
+      if (request_matches(requests[i], op, mac, 12'h000)) return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] value);
+    req_word_t request;
+    bit found;
+    command_word({CMD_READ, 16'h0000, address});
+    await_request(REQ_READ_DATA, '0, address, $sformatf("read data of word %03h", address), request, found);
+    value = found ? request.data : 32'hxxxx_xxxx;
+  endtask
+
+  task automatic expect_register(logic [11:0] address, string name, logic [31:0] expected);
+    logic [31:0] value;
+    read_register(address, value);
+    if (value !== expected) fail($sformatf("%s reads %0d, expected %0d", name, value, expected));
+    else $display("  cycle %0d: %s = %0d", cycle, name, value);
+  endtask
+
+  // Transmit stream
+  function automatic int frame_index(logic [7:0] code, logic [47:0] destination, logic [47:0] source);
+    foreach (frames[i]) begin
+      if (frames[i].is_discovery(code, destination, source, CLIENT)) return i;
+    end
+    return -1;
+  endfunction
+
+  task automatic await_frame(logic [7:0] code, logic [47:0] destination, logic [47:0] source, string what);
+    int index;
+    index = -1;
+    for (int waited = 0; waited <= ANSWER_CYCLES && index < 0; waited++) begin
+      index = frame_index(code, destination, source);
+      if (index < 0) idle(1);
+    end
+    if (index < 0) fail($sformatf("no %s from %012h with Host-Uniq %0d", what, source, CLIENT));
+    else $display("  cycle %0d: %s from %012h with Host-Uniq %0d left in cycle %0d", cycle, what, source, CLIENT,
+                  frames[index].cycle);
+  endtask
+
+  // Receive stream
+  task automatic send_frame(logic [7:0] data [$]);
+    int beats;
+    int waited;
+    while (data.size() < 60) data.push_back(8'h00);
+    beats = (data.size() + 15) / 16;
+    for (int beat = 0; beat < beats; beat++) begin
+      rx_tdata = '0;
+      rx_tkeep = '0;
+      for (int i = 0; i < 16 && 16 * beat + i < data.size(); i++) begin
+        rx_tdata[8 * i +: 8] = data[16 * beat + i];
+        rx_tkeep[i] = 1'b1;
+      end
+      rx_tlast = beat == beats - 1;
+      rx_tvalid = 1'b1;
+      waited = 0;
+      while (!rx_tready && waited <= ANSWER_CYCLES) begin
+        idle(1);
+        waited++;
+      end
+      if (!rx_tready) fail("receive stream not ready");
+      idle(1);
+    end
+    rx_tvalid = 1'b0;
+    rx_tlast = 1'b0;
+  endtask
+
+  function automatic void put16(ref logic [7:0] data [$], input logic [15:0] value);
+    data.push_back(value[15:8]);
+    data.push_back(value[7:0]);
+  endfunction
+
+  function automatic void put_mac(ref logic [7:0] data [$], input logic [47:0] mac);
+    for (int i = 5; i >= 0; i--) data.push_back(mac[8 * i +: 8]);
+  endfunction
+
+  // Send a PADO to a client, answer its lookup with a hit on the client and wait for the PADR
+  task automatic offer(logic [47:0] client_mac);
+    logic [7:0] data [$];
+    req_word_t lookup;
+    bit found;
+    put_mac(data, client_mac);
+    put_mac(data, CONCENTRATOR_MAC);
+    put16(data, 16'h8863);
+    data.push_back(8'h11);
+    data.push_back(CODE_PADO);
+    put16(data, 16'h0000);
+    put16(data, 16'd12);
+    put16(data, 16'h0101);
+    put16(data, 16'h0000);
+    put16(data, 16'h0102);
+    put16(data, 16'd4);
+    put16(data, 16'h5345);
+    put16(data, 16'h4D31);
+    $display("  cycle %0d: PADO to %012h", cycle, client_mac);
+    send_frame(data);
+    await_request(REQ_LOOKUP, client_mac, 12'h000, "lookup", lookup, found);
+    if (found) answer(RSP_LOOKUP_HIT, lookup, CLIENT, $sformatf("lookup hit on client %0d", CLIENT));
+    await_frame(CODE_PADR, CONCENTRATOR_MAC, client_mac, "PADR");
+  endtask
+
+  // Check that a set full for an earlier start, answered after the restart's insert, is ignored
+  task automatic late_set_full();
+    req_word_t first_insert;
+    req_word_t first_delete;
+    req_word_t second_insert;
+    req_word_t last_delete;
+    bit found_first;
+    bit found_delete;
+    bit found_second;
+    bit found;
+    logic [31:0] sent;
+
+    phase = "late_set_full";
+    $display("phase %s", phase);
+    reset_partition();
+
+    // Start, stop and start again back to back
+    client_command(CLIENT_START_PPPOE, FIRST_MAC, CLIENT);
+    client_command(CLIENT_STOP, '0, CLIENT);
+    client_command(CLIENT_START_PPPOE, SECOND_MAC, CLIENT);
+    await_request(REQ_INSERT, FIRST_MAC, 12'h000, "first start's insert", first_insert, found_first);
+    await_request(REQ_DELETE, FIRST_MAC, 12'h000, "stop's delete", first_delete, found_delete);
+    await_request(REQ_INSERT, SECOND_MAC, 12'h000, "second start's insert", second_insert, found_second);
+    await_frame(CODE_PADI, BROADCAST_MAC, SECOND_MAC, "PADI");
+
+    // Answer the restart's insert before the first one's set full
+    if (found_delete) answer(RSP_DELETE_MISS, first_delete, CLIENT, "delete missed");
+    if (found_second) answer(RSP_INSERT_DONE, second_insert, CLIENT, "second insert done");
+    idle(SETTLE_CYCLES);
+    if (found_first) answer(RSP_INSERT_FULL, first_insert, CLIENT, "first insert set full");
+    idle(SETTLE_CYCLES);
+
+    // Check that the client is not failed and runs with the second MAC
+    expect_register(REG_CNT_INSERT_FAILED, "INSERT_FAILED", 32'd0);
+    offer(SECOND_MAC);
+    read_register(REG_CNT_TX_FRAMES, sent);
+    if (sent != 32'(frames.size())) fail($sformatf("TX_FRAMES reads %0d, %0d frames left", sent, frames.size()));
+
+    // Check that a stop removes the key that the client holds
+    client_command(CLIENT_STOP, '0, CLIENT);
+    await_request(REQ_DELETE, SECOND_MAC, 12'h000, "last stop's delete", last_delete, found);
+    if (found && last_delete.ctx != CLIENT) fail($sformatf("delete names client %0d", last_delete.ctx));
+  endtask
+
+  // Check that a set full answered before the restart fails the client and counts
+  task automatic set_full_in_order();
+    req_word_t first_insert;
+    req_word_t second_insert;
+    bit found;
+
+    phase = "set_full_in_order";
+    $display("phase %s", phase);
+    reset_partition();
+
+    // Fail the first start
+    client_command(CLIENT_START_PPPOE, FIRST_MAC, CLIENT);
+    await_request(REQ_INSERT, FIRST_MAC, 12'h000, "first start's insert", first_insert, found);
+    if (found) answer(RSP_INSERT_FULL, first_insert, CLIENT, "first insert set full");
+    idle(SETTLE_CYCLES);
+    expect_register(REG_CNT_INSERT_FAILED, "INSERT_FAILED", 32'd1);
+
+    // Stop the failed client, which removes no key
+    client_command(CLIENT_STOP, '0, CLIENT);
+    idle(SETTLE_CYCLES);
+    if (request_seen(REQ_DELETE, FIRST_MAC)) fail("the failed client's stop sent a delete");
+
+    // Start again and run
+    client_command(CLIENT_START_PPPOE, SECOND_MAC, CLIENT);
+    await_request(REQ_INSERT, SECOND_MAC, 12'h000, "second start's insert", second_insert, found);
+    if (found) answer(RSP_INSERT_DONE, second_insert, CLIENT, "second insert done");
+    await_frame(CODE_PADI, BROADCAST_MAC, SECOND_MAC, "PADI");
+    idle(SETTLE_CYCLES);
+    expect_register(REG_CNT_INSERT_FAILED, "INSERT_FAILED", 32'd1);
+    offer(SECOND_MAC);
+  endtask
+
+  initial begin
+    cycle = 0;
+    errors = 0;
+    phase = "reset";
+    rst_core_n = 1'b0;
+    rx_tdata = '0;
+    rx_tkeep = '0;
+    rx_tlast = 1'b0;
+    rx_tuser = 1'b0;
+    rx_tvalid = 1'b0;
+    tx_tready = 1'b1;
+    req_ready = 1'b1;
+    rsp_valid = 1'b0;
+    rsp_data = '0;
+    answer_offered = 0;
+    cmd_valid = 1'b0;
+    cmd_data = '0;
+    @(negedge clk);
+
+    late_set_full();
+    set_full_in_order();
+
+    $display("%0d cycles, %0d errors", cycle, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
