@@ -216,7 +216,11 @@ Only ``SCRATCH`` lives on ``clk_apb``. Every other register is on ``clk_core``,
 and the access crosses over a request and acknowledge handshake, so it takes
 several ``clk_apb`` cycles. An access completes with ``apb_pslverr`` set, and has
 no effect, when its address is unmapped or when the ``clk_core`` logic behind it
-is in reset or in its memory sweep. If ``rst_apb_n`` is asserted during an access,
+is in reset or in its memory sweep. An access to a port's registers that the
+port has not served within 512 ``clk_core`` cycles is refused the same way, with
+``apb_pslverr`` and no effect. No access therefore takes much longer than that,
+and a port that holds its command channel does not hold up accesses to the
+other ports or to the top registers. If ``rst_apb_n`` is asserted during an access,
 the access is abandoned. A write may or may not have taken effect, read data
 that arrives late is discarded, and the next access after the reset is not
 affected.
@@ -431,6 +435,11 @@ A stop sends PADT for a PPPoE client with a session, or RELEASE for a bound DHCP
 client, removes the key and makes the client idle. A command and a received
 frame for one client are applied in the order in which they reach the context
 pipeline, and each sees the other's result.
+
+A command waits in its port until the context pipeline takes it, which needs
+room in the transmit path, and the port serves no other access meanwhile. While
+``txN_tready`` stays low, that wait can outlast the bound given in the section
+APB, so accesses to the port are refused. Repeat them once ``txN_tready`` rises.
 
 Client behaviour
 ----------------

@@ -160,6 +160,7 @@ module amesbury_sem (
   logic [1:0]  command_port;
   logic [31:0] command_word;
   logic        command_ready;
+  logic        command_open;
 
   // Synchronize the resets
   reset_sync u_core_reset (
@@ -637,6 +638,7 @@ module amesbury_sem (
     .command_port(command_port),
     .command_word(command_word),
     .command_ready(command_ready),
+    .command_open(command_open),
     .partition_ready(partition_ready),
     .read_valid(read_valid),
     .read_address(read_address),
@@ -650,6 +652,7 @@ module amesbury_sem (
     .command_port(command_port),
     .command_word(command_word),
     .command_ready(command_ready),
+    .command_open(command_open),
     .cmd_valid(cmd_valid),
     .cmd_ready(cmd_ready),
     .cmd_data(cmd_data),

@@ -31,6 +31,7 @@ module apb_bridge
   output logic [1:0]       command_port,
   output logic [31:0]      command_word,
   input  logic             command_ready,
+  input  logic             command_open,
   input  logic [3:0]       partition_ready,
 
   // Read data from the stations
@@ -47,6 +48,9 @@ module apb_bridge
     STATE_ACK
   } state_t;
 
+  // Refuse a port access not served within 512 cycles of taking its request
+  localparam logic [8:0] WAIT_LIMIT = 9'd511;
+
   state_t state;
 
   logic        request_sync;
@@ -60,6 +64,9 @@ module apb_bridge
   logic [31:0] status;
   logic [3:0]  discard;
   logic        read_arrived;
+  logic [8:0]  wait_count;
+  logic        wait_over;
+  logic        port_open;
 
   // Synchronize the request
   sync_bit u_request_sync (
@@ -98,6 +105,20 @@ module apb_bridge
                      && !discard[access_port]
                      && (read_address[access_port] == access_address);
 
+  // Count the wait of the access
+  always_ff @(posedge clk) begin
+    if (!rst_n || (state == STATE_IDLE)) begin
+      wait_count <= '0;
+    end else if (!wait_over) begin
+      wait_count <= wait_count + 9'd1;
+    end
+  end
+
+  assign wait_over = wait_count == WAIT_LIMIT;
+
+  // Send a word only to a channel that will take it, with no late read of its port outstanding
+  assign port_open = command_open && !discard[access_port];
+
   // Run one access per request
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -119,7 +140,13 @@ module apb_bridge
           end
         end
         STATE_ACCESS: begin
-          if (!request_sync && !command_valid) begin
+          if (command_valid) begin
+            // Finish a write once its address word is out, so the partition never keeps half a pair.
+            if (command_ready) begin
+              command_valid <= access_write;
+              state <= access_write ? STATE_SEND_DATA : STATE_WAIT_READ;
+            end
+          end else if (!request_sync) begin
             state <= STATE_IDLE;
           end else if (access_top) begin
             if (access_write && (access_address == 12'h001)) begin
@@ -128,16 +155,12 @@ module apb_bridge
             crossing_read_data <= top_read_data;
             crossing_error <= 1'b0;
             state <= STATE_ACK;
-          end else if (!partition_ready[access_port]) begin
+          end else if (!partition_ready[access_port] || wait_over) begin
             crossing_read_data <= '0;
             crossing_error <= 1'b1;
             state <= STATE_ACK;
-          end else if (!command_valid) begin
+          end else if (port_open) begin
             command_valid <= 1'b1;
-          end else if (command_ready) begin
-            // Finish a write once its address word is out, so the partition never keeps half a pair.
-            command_valid <= access_write;
-            state <= access_write ? STATE_SEND_DATA : STATE_WAIT_READ;
           end
         end
         STATE_SEND_DATA: begin
@@ -155,6 +178,10 @@ module apb_bridge
             state <= request_sync ? STATE_ACK : STATE_IDLE;
           end else if (!request_sync) begin
             state <= STATE_IDLE;
+          end else if (wait_over) begin
+            crossing_read_data <= '0;
+            crossing_error <= 1'b1;
+            state <= STATE_ACK;
           end
         end
         default: begin
@@ -167,13 +194,13 @@ module apb_bridge
     end
   end
 
-  // Drop the late answer of an abandoned read
+  // Drop the late answer of an abandoned or refused read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       discard <= 4'b0000;
     end else begin
       for (int port = 0; port < 4; port++) begin
-        if ((state == STATE_WAIT_READ) && !request_sync && !read_arrived && (access_port == port[1:0])) begin
+        if ((state == STATE_WAIT_READ) && (!request_sync || wait_over) && !read_arrived && (access_port == port[1:0])) begin
           discard[port] <= 1'b1;
         end else if (read_valid[port]) begin
           discard[port] <= 1'b0;
