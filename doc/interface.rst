@@ -222,8 +222,8 @@ port has not served within 512 ``clk_core`` cycles is refused the same way, with
 and a port that holds its command channel does not hold up accesses to the
 other ports or to the top registers. If ``rst_apb_n`` is asserted during an access,
 the access is abandoned. A write may or may not have taken effect, read data
-that arrives late is discarded, and the next access after the reset is not
-affected.
+that arrives late is discarded, and the next access after the reset is served
+correctly, though it may wait until ``clk_core`` has dropped the abandoned one.
 
 Address map
 ~~~~~~~~~~~

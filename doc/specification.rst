@@ -242,7 +242,8 @@ crossing in either direction.
    * - ``rst_apb_n`` alone
      - The APB slave resets and ``SCRATCH`` clears. Sessions keep running. An
        access in flight is abandoned: the ``clk_core`` half sees its request
-       fall before its acknowledge, aborts, and discards late read data.
+       fall before its acknowledge, ends the access without acknowledging it,
+       discards late read data, and then takes the next request.
    * - both
      - as both of the above
 

@@ -120,6 +120,8 @@ module apb_bridge
   assign port_open = command_open && !discard[access_port];
 
   // Run one access per request
+  // A fall of the request is noted in any state, so an access abandoned by rst_apb_n ends without an
+  // acknowledge and a request that is already high afterwards is taken as a new one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
@@ -130,11 +132,12 @@ module apb_bridge
       command_valid <= 1'b0;
       tick_cycles <= 32'd1000;
     end else begin
+      if (!request_sync) begin
+        request_taken <= 1'b0;
+      end
       case (state)
         STATE_IDLE: begin
-          if (!request_sync) begin
-            request_taken <= 1'b0;
-          end else if (!request_taken) begin
+          if (request_sync && !request_taken) begin
             request_taken <= 1'b1;
             state <= STATE_ACCESS;
           end
@@ -168,7 +171,7 @@ module apb_bridge
             command_valid <= 1'b0;
             crossing_read_data <= '0;
             crossing_error <= 1'b0;
-            state <= request_sync ? STATE_ACK : STATE_IDLE;
+            state <= (request_sync && request_taken) ? STATE_ACK : STATE_IDLE;
           end
         end
         STATE_WAIT_READ: begin
@@ -209,7 +212,7 @@ module apb_bridge
     end
   end
 
-  // Capture the request fields once the request is seen
+  // Capture the request fields when the request is taken
   always_ff @(posedge clk) begin
     if ((state == STATE_IDLE) && request_sync && !request_taken) begin
       access_write <= crossing_write;
