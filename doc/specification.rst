@@ -238,7 +238,8 @@ crossing in either direction.
        256 cycles and the lookup table for 2,048. Until the sweep ends,
        ``rxN_tready`` is low and APB accesses to ``clk_core`` registers end
        with ``apb_pslverr``. An access in flight when the reset arrives ends
-       with ``apb_pslverr``. ``SCRATCH`` keeps its value.
+       with ``apb_pslverr``, or with its answer if ``clk_core`` had already
+       given it. ``SCRATCH`` keeps its value.
    * - ``rst_apb_n`` alone
      - The APB slave resets and ``SCRATCH`` clears. Sessions keep running. An
        access in flight is abandoned: the ``clk_core`` half sees its request

@@ -121,14 +121,13 @@ module apb_bridge
 
   // Run one access per request
   // A fall of the request is noted in any state, so an access abandoned by rst_apb_n ends without an
-  // acknowledge and a request that is already high afterwards is taken as a new one.
+  // acknowledge and a request that is already high afterwards is taken as a new one. The read data
+  // and error have no reset: they stay stable behind an acknowledge that rst_core_n cuts short.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
       request_taken <= 1'b1;
       crossing_ack <= 1'b0;
-      crossing_error <= 1'b0;
-      crossing_read_data <= '0;
       command_valid <= 1'b0;
       tick_cycles <= 32'd1000;
     end else begin
