@@ -465,7 +465,7 @@ request also sets a deadline of ``CURRENT_TICK`` + ``RETRY.INTERVAL``.
      - send IPCP Configure-Request; IPCP request sent
    * - IPCP request sent or IPCP ack sent
      - IPCP Configure-Nak
-     - take the address, send IPCP Configure-Request again
+     - take the address, new transaction, send IPCP Configure-Request with its retries counted from zero
    * - IPCP request sent
      - IPCP Configure-Ack
      - IPCP ack received

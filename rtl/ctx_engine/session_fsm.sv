@@ -224,13 +224,13 @@ module session_fsm
                         || lcp_ack_sent || to_ipcp_req_sent || ipcp_ack_rcvd || ipcp_ack_sent || to_ppp_up
                         || to_selecting || offer_accept || to_bound || timer_renew;
   assign arm_retry = start || pado_accept || pads_accept || to_ipcp_req_sent || offer_accept || nak_restart
-                     || timer_retry || timer_renew;
+                     || ipcp_nak || timer_retry || timer_renew;
   assign arm_renew = to_bound;
   assign arm_any = arm_retry || arm_renew || timer_rearm;
   assign retries_clear = start || pado_accept || pads_accept || to_ipcp_req_sent || offer_accept || nak_restart
-                         || timer_renew;
+                         || ipcp_nak || timer_renew;
   assign address_load = ipcp_nak || offer_accept || ack_bind;
-  assign xact_step = start || nak_restart || timer_renew;
+  assign xact_step = start || ipcp_nak || nak_restart || timer_renew;
 
   // Next state
   assign next.state = ({5{!state_change}} & current.state)
