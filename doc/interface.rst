@@ -449,7 +449,7 @@ request also sets a deadline of ``CURRENT_TICK`` + ``RETRY.INTERVAL``.
      - PADO
      - learn AC MAC, send PADR; PADR sent
    * - PADR sent
-     - PADS
+     - PADS with a session ID other than 0
      - keep the session ID, send LCP Configure-Request; LCP request sent
    * - LCP request sent
      - LCP Configure-Ack
@@ -482,10 +482,10 @@ request also sets a deadline of ``CURRENT_TICK`` + ``RETRY.INTERVAL``.
      - LCP Echo-Request
      - send Echo-Reply
    * - any PPPoE state after PADR sent
-     - LCP Terminate-Request
+     - LCP Terminate-Request of the client's session
      - send Terminate-Ack, remove the key; idle
    * - any PPPoE state
-     - PADT
+     - PADT of the client's session, which is 0 until the PADS
      - remove the key; idle
    * - selecting
      - OFFER

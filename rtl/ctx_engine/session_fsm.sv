@@ -93,6 +93,7 @@ module session_fsm
   // Event decode
   logic frame_accept;
   logic frame_mismatch;
+  logic session_match;
   logic rx_pado;
   logic rx_pads;
   logic rx_padt;
@@ -117,6 +118,7 @@ module session_fsm
 
   assign frame_mismatch = event_frame && (!mac_match || state_idle);
   assign frame_accept = event_frame && mac_match && !state_idle;
+  assign session_match = peer_session == current.session;
   assign rx_pado = frame_accept && frame_kind == RX_PADO;
   assign rx_pads = frame_accept && frame_kind == RX_PADS;
   assign rx_padt = frame_accept && frame_kind == RX_PADT;
@@ -174,7 +176,7 @@ module session_fsm
   assign stop_release = command_stop && (state_bound || state_renewing);
   assign stop_delete = command_stop && !state_failed;
   assign pado_accept = rx_pado && state_padi_sent;
-  assign pads_accept = rx_pads && state_padr_sent;
+  assign pads_accept = rx_pads && state_padr_sent && peer_session != 16'd0;
   assign lcp_ack_rcvd = rx_lcp_conf_ack && state_lcp_req_sent;
   assign lcp_ack_sent = rx_lcp_conf_req && state_lcp_req_sent;
   assign lcp_reack = rx_lcp_conf_req && state_lcp_ack_sent;
@@ -186,8 +188,8 @@ module session_fsm
   assign ipcp_up_on_req = rx_ipcp_conf_req && state_ipcp_ack_rcvd;
   assign ipcp_up_on_ack = rx_ipcp_conf_ack && state_ipcp_ack_sent;
   assign echo_reply = rx_lcp_echo_req && state_echo;
-  assign terminate = rx_lcp_term_req && state_negotiated;
-  assign padt_close = rx_padt && state_pppoe;
+  assign terminate = rx_lcp_term_req && state_negotiated && session_match;
+  assign padt_close = rx_padt && state_pppoe && session_match;
   assign offer_accept = rx_dhcp_offer && state_selecting;
   assign ack_bind = rx_dhcp_ack && state_requesting;
   assign ack_renew = rx_dhcp_ack && state_renewing;
