@@ -452,7 +452,7 @@ request also sets a deadline of ``CURRENT_TICK`` + ``RETRY.INTERVAL``.
      - PADS with a session ID other than 0
      - keep the session ID, send LCP Configure-Request; LCP request sent
    * - LCP request sent
-     - LCP Configure-Ack
+     - LCP Configure-Ack with the identifier of the client's last request
      - LCP ack received
    * - LCP request sent
      - LCP Configure-Request
@@ -461,13 +461,13 @@ request also sets a deadline of ``CURRENT_TICK`` + ``RETRY.INTERVAL``.
      - LCP Configure-Request
      - send Configure-Ack and IPCP Configure-Request; IPCP request sent
    * - LCP ack sent
-     - LCP Configure-Ack
+     - LCP Configure-Ack with the identifier of the client's last request
      - send IPCP Configure-Request; IPCP request sent
    * - IPCP request sent or IPCP ack sent
      - IPCP Configure-Nak
      - take the address, new transaction, send IPCP Configure-Request with its retries counted from zero
    * - IPCP request sent
-     - IPCP Configure-Ack
+     - IPCP Configure-Ack with the identifier of the client's last request
      - IPCP ack received
    * - IPCP request sent
      - IPCP Configure-Request
@@ -476,7 +476,7 @@ request also sets a deadline of ``CURRENT_TICK`` + ``RETRY.INTERVAL``.
      - IPCP Configure-Request
      - send IPCP Configure-Ack; PPP up
    * - IPCP ack sent
-     - IPCP Configure-Ack
+     - IPCP Configure-Ack with the identifier of the client's last request
      - PPP up
    * - LCP open or PPP up
      - LCP Echo-Request

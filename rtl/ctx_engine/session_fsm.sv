@@ -94,6 +94,7 @@ module session_fsm
   logic frame_accept;
   logic frame_mismatch;
   logic session_match;
+  logic ident_match;
   logic rx_pado;
   logic rx_pads;
   logic rx_padt;
@@ -119,16 +120,17 @@ module session_fsm
   assign frame_mismatch = event_frame && (!mac_match || state_idle);
   assign frame_accept = event_frame && mac_match && !state_idle;
   assign session_match = peer_session == current.session;
+  assign ident_match = peer_ident == {1'b0, current.xact};
   assign rx_pado = frame_accept && frame_kind == RX_PADO;
   assign rx_pads = frame_accept && frame_kind == RX_PADS;
   assign rx_padt = frame_accept && frame_kind == RX_PADT;
   assign rx_lcp_conf_req = frame_accept && frame_kind == RX_LCP_CONF_REQ;
-  assign rx_lcp_conf_ack = frame_accept && frame_kind == RX_LCP_CONF_ACK;
+  assign rx_lcp_conf_ack = frame_accept && frame_kind == RX_LCP_CONF_ACK && ident_match;
   assign rx_lcp_echo_req = frame_accept && frame_kind == RX_LCP_ECHO_REQ;
   assign rx_lcp_term_req = frame_accept && frame_kind == RX_LCP_TERM_REQ;
   assign rx_ipcp_conf_req = frame_accept && frame_kind == RX_IPCP_CONF_REQ;
   assign rx_ipcp_conf_nak = frame_accept && frame_kind == RX_IPCP_CONF_NAK;
-  assign rx_ipcp_conf_ack = frame_accept && frame_kind == RX_IPCP_CONF_ACK;
+  assign rx_ipcp_conf_ack = frame_accept && frame_kind == RX_IPCP_CONF_ACK && ident_match;
   assign rx_dhcp_reply = frame_accept && frame_kind >= RX_DHCP_OFFER && frame_kind <= RX_DHCP_NAK;
   assign rx_dhcp_offer = rx_dhcp_reply && xid_match && frame_kind == RX_DHCP_OFFER;
   assign rx_dhcp_ack = rx_dhcp_reply && xid_match && frame_kind == RX_DHCP_ACK;
