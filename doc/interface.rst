@@ -478,7 +478,7 @@ request also sets a deadline of ``CURRENT_TICK`` + ``RETRY.INTERVAL``.
    * - IPCP ack sent
      - IPCP Configure-Ack with the identifier of the client's last request
      - PPP up
-   * - LCP open or PPP up
+   * - IPCP request sent, IPCP ack received, IPCP ack sent or PPP up
      - LCP Echo-Request
      - send Echo-Reply
    * - any PPPoE state after PADR sent

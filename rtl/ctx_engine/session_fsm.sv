@@ -86,7 +86,7 @@ module session_fsm
   assign state_ipcp = state_ipcp_req_sent || state_ipcp_ack_rcvd || state_ipcp_ack_sent;
   assign state_pppoe = current.state >= ST_PADI_SENT && current.state <= ST_PADT_SENT;
   assign state_negotiated = current.state >= ST_LCP_REQ_SENT && current.state <= ST_PADT_SENT;
-  assign state_echo = current.state >= ST_LCP_ACK_RCVD && current.state <= ST_PPP_UP;
+  assign state_echo = current.state >= ST_IPCP_REQ_SENT && current.state <= ST_PPP_UP;
   assign state_retry = state_padi_sent || state_padr_sent || state_lcp || state_ipcp || state_selecting
                        || state_requesting || state_renewing;
 
