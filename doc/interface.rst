@@ -478,6 +478,9 @@ request also sets a deadline of ``CURRENT_TICK`` + ``RETRY.INTERVAL``.
    * - IPCP ack sent
      - IPCP Configure-Ack with the identifier of the client's last request
      - PPP up
+   * - IPCP ack sent
+     - IPCP Configure-Request
+     - send IPCP Configure-Ack; IPCP ack sent
    * - IPCP request sent, IPCP ack received, IPCP ack sent or PPP up
      - LCP Echo-Request
      - send Echo-Reply

@@ -159,6 +159,7 @@ module session_fsm
   logic ipcp_nak;
   logic ipcp_ack_rcvd;
   logic ipcp_ack_sent;
+  logic ipcp_reack;
   logic ipcp_up_on_req;
   logic ipcp_up_on_ack;
   logic echo_reply;
@@ -187,6 +188,7 @@ module session_fsm
   assign ipcp_nak = rx_ipcp_conf_nak && (state_ipcp_req_sent || state_ipcp_ack_sent);
   assign ipcp_ack_rcvd = rx_ipcp_conf_ack && state_ipcp_req_sent;
   assign ipcp_ack_sent = rx_ipcp_conf_req && state_ipcp_req_sent;
+  assign ipcp_reack = rx_ipcp_conf_req && state_ipcp_ack_sent;
   assign ipcp_up_on_req = rx_ipcp_conf_req && state_ipcp_ack_rcvd;
   assign ipcp_up_on_ack = rx_ipcp_conf_ack && state_ipcp_ack_sent;
   assign echo_reply = rx_lcp_echo_req && state_echo;
@@ -297,7 +299,7 @@ module session_fsm
   assign send_lcp_conf_req = pads_accept || (timer_retry && state_lcp);
   assign send_lcp_conf_ack = lcp_ack_sent || lcp_reack;
   assign send_ipcp_conf_req = lcp_open_on_ack || ipcp_nak || (timer_retry && state_ipcp);
-  assign send_ipcp_conf_ack = ipcp_ack_sent || ipcp_up_on_req;
+  assign send_ipcp_conf_ack = ipcp_ack_sent || ipcp_reack || ipcp_up_on_req;
   assign send_discover = command_start_dhcp || nak_restart || (timer_retry && state_selecting);
   assign send_request = offer_accept || (timer_retry && state_requesting);
   assign send_renew = timer_renew || (timer_retry && state_renewing);
