@@ -488,10 +488,10 @@ that sets a deadline clears them.
      - PADO
      - learn AC MAC, send PADR; PADR sent
    * - PADR sent
-     - PADS
+     - PADS with a session ID other than 0
      - keep the session ID, send LCP Configure-Request; LCP request sent
    * - LCP request sent
-     - LCP Configure-Ack
+     - LCP Configure-Ack with the identifier of the client's last request
      - LCP ack received
    * - LCP request sent
      - LCP Configure-Request
@@ -503,13 +503,13 @@ that sets a deadline clears them.
      - LCP Configure-Request
      - send Configure-Ack; LCP ack sent
    * - LCP ack sent
-     - LCP Configure-Ack
+     - LCP Configure-Ack with the identifier of the client's last request
      - send IPCP Configure-Request; IPCP request sent
    * - IPCP request sent or IPCP ack sent
      - IPCP Configure-Nak
-     - take the address, send IPCP Configure-Request again
+     - take the address, new transaction, send IPCP Configure-Request with its retries counted from zero
    * - IPCP request sent
-     - IPCP Configure-Ack
+     - IPCP Configure-Ack with the identifier of the client's last request
      - IPCP ack received
    * - IPCP request sent
      - IPCP Configure-Request
@@ -518,16 +518,19 @@ that sets a deadline clears them.
      - IPCP Configure-Request
      - send IPCP Configure-Ack; PPP up
    * - IPCP ack sent
-     - IPCP Configure-Ack
+     - IPCP Configure-Ack with the identifier of the client's last request
      - PPP up
-   * - LCP open or PPP up
+   * - IPCP ack sent
+     - IPCP Configure-Request
+     - send IPCP Configure-Ack; IPCP ack sent
+   * - IPCP request sent, IPCP ack received, IPCP ack sent or PPP up
      - LCP Echo-Request
      - send Echo-Reply
    * - LCP request sent to PPP up
-     - LCP Terminate-Request
+     - LCP Terminate-Request of the client's session
      - send Terminate-Ack, remove the key; idle
    * - any PPPoE state
-     - PADT
+     - PADT of the client's session, which is 0 until the PADS
      - remove the key; idle
    * - selecting
      - OFFER

@@ -86,13 +86,15 @@ module session_fsm
   assign state_ipcp = state_ipcp_req_sent || state_ipcp_ack_rcvd || state_ipcp_ack_sent;
   assign state_pppoe = current.state >= ST_PADI_SENT && current.state <= ST_PADT_SENT;
   assign state_negotiated = current.state >= ST_LCP_REQ_SENT && current.state <= ST_PADT_SENT;
-  assign state_echo = current.state >= ST_LCP_ACK_RCVD && current.state <= ST_PPP_UP;
+  assign state_echo = current.state >= ST_IPCP_REQ_SENT && current.state <= ST_PPP_UP;
   assign state_retry = state_padi_sent || state_padr_sent || state_lcp || state_ipcp || state_selecting
                        || state_requesting || state_renewing;
 
   // Event decode
   logic frame_accept;
   logic frame_mismatch;
+  logic session_match;
+  logic ident_match;
   logic rx_pado;
   logic rx_pads;
   logic rx_padt;
@@ -117,16 +119,18 @@ module session_fsm
 
   assign frame_mismatch = event_frame && (!mac_match || state_idle);
   assign frame_accept = event_frame && mac_match && !state_idle;
+  assign session_match = peer_session == current.session;
+  assign ident_match = peer_ident == {1'b0, current.xact};
   assign rx_pado = frame_accept && frame_kind == RX_PADO;
   assign rx_pads = frame_accept && frame_kind == RX_PADS;
   assign rx_padt = frame_accept && frame_kind == RX_PADT;
   assign rx_lcp_conf_req = frame_accept && frame_kind == RX_LCP_CONF_REQ;
-  assign rx_lcp_conf_ack = frame_accept && frame_kind == RX_LCP_CONF_ACK;
+  assign rx_lcp_conf_ack = frame_accept && frame_kind == RX_LCP_CONF_ACK && ident_match;
   assign rx_lcp_echo_req = frame_accept && frame_kind == RX_LCP_ECHO_REQ;
   assign rx_lcp_term_req = frame_accept && frame_kind == RX_LCP_TERM_REQ;
   assign rx_ipcp_conf_req = frame_accept && frame_kind == RX_IPCP_CONF_REQ;
   assign rx_ipcp_conf_nak = frame_accept && frame_kind == RX_IPCP_CONF_NAK;
-  assign rx_ipcp_conf_ack = frame_accept && frame_kind == RX_IPCP_CONF_ACK;
+  assign rx_ipcp_conf_ack = frame_accept && frame_kind == RX_IPCP_CONF_ACK && ident_match;
   assign rx_dhcp_reply = frame_accept && frame_kind >= RX_DHCP_OFFER && frame_kind <= RX_DHCP_NAK;
   assign rx_dhcp_offer = rx_dhcp_reply && xid_match && frame_kind == RX_DHCP_OFFER;
   assign rx_dhcp_ack = rx_dhcp_reply && xid_match && frame_kind == RX_DHCP_ACK;
@@ -155,6 +159,7 @@ module session_fsm
   logic ipcp_nak;
   logic ipcp_ack_rcvd;
   logic ipcp_ack_sent;
+  logic ipcp_reack;
   logic ipcp_up_on_req;
   logic ipcp_up_on_ack;
   logic echo_reply;
@@ -174,7 +179,7 @@ module session_fsm
   assign stop_release = command_stop && (state_bound || state_renewing);
   assign stop_delete = command_stop && !state_failed;
   assign pado_accept = rx_pado && state_padi_sent;
-  assign pads_accept = rx_pads && state_padr_sent;
+  assign pads_accept = rx_pads && state_padr_sent && peer_session != 16'd0;
   assign lcp_ack_rcvd = rx_lcp_conf_ack && state_lcp_req_sent;
   assign lcp_ack_sent = rx_lcp_conf_req && state_lcp_req_sent;
   assign lcp_reack = rx_lcp_conf_req && state_lcp_ack_sent;
@@ -183,11 +188,12 @@ module session_fsm
   assign ipcp_nak = rx_ipcp_conf_nak && (state_ipcp_req_sent || state_ipcp_ack_sent);
   assign ipcp_ack_rcvd = rx_ipcp_conf_ack && state_ipcp_req_sent;
   assign ipcp_ack_sent = rx_ipcp_conf_req && state_ipcp_req_sent;
+  assign ipcp_reack = rx_ipcp_conf_req && state_ipcp_ack_sent;
   assign ipcp_up_on_req = rx_ipcp_conf_req && state_ipcp_ack_rcvd;
   assign ipcp_up_on_ack = rx_ipcp_conf_ack && state_ipcp_ack_sent;
   assign echo_reply = rx_lcp_echo_req && state_echo;
-  assign terminate = rx_lcp_term_req && state_negotiated;
-  assign padt_close = rx_padt && state_pppoe;
+  assign terminate = rx_lcp_term_req && state_negotiated && session_match;
+  assign padt_close = rx_padt && state_pppoe && session_match;
   assign offer_accept = rx_dhcp_offer && state_selecting;
   assign ack_bind = rx_dhcp_ack && state_requesting;
   assign ack_renew = rx_dhcp_ack && state_renewing;
@@ -224,13 +230,13 @@ module session_fsm
                         || lcp_ack_sent || to_ipcp_req_sent || ipcp_ack_rcvd || ipcp_ack_sent || to_ppp_up
                         || to_selecting || offer_accept || to_bound || timer_renew;
   assign arm_retry = start || pado_accept || pads_accept || to_ipcp_req_sent || offer_accept || nak_restart
-                     || timer_retry || timer_renew;
+                     || ipcp_nak || timer_retry || timer_renew;
   assign arm_renew = to_bound;
   assign arm_any = arm_retry || arm_renew || timer_rearm;
   assign retries_clear = start || pado_accept || pads_accept || to_ipcp_req_sent || offer_accept || nak_restart
-                         || timer_renew;
+                         || ipcp_nak || timer_renew;
   assign address_load = ipcp_nak || offer_accept || ack_bind;
-  assign xact_step = start || nak_restart || timer_renew;
+  assign xact_step = start || ipcp_nak || nak_restart || timer_renew;
 
   // Next state
   assign next.state = ({5{!state_change}} & current.state)
@@ -293,7 +299,7 @@ module session_fsm
   assign send_lcp_conf_req = pads_accept || (timer_retry && state_lcp);
   assign send_lcp_conf_ack = lcp_ack_sent || lcp_reack;
   assign send_ipcp_conf_req = lcp_open_on_ack || ipcp_nak || (timer_retry && state_ipcp);
-  assign send_ipcp_conf_ack = ipcp_ack_sent || ipcp_up_on_req;
+  assign send_ipcp_conf_ack = ipcp_ack_sent || ipcp_reack || ipcp_up_on_req;
   assign send_discover = command_start_dhcp || nak_restart || (timer_retry && state_selecting);
   assign send_request = offer_accept || (timer_retry && state_requesting);
   assign send_renew = timer_renew || (timer_retry && state_renewing);
