@@ -476,7 +476,7 @@ frame or event not listed for a state is ignored. Every step that sends a
 request also sets a deadline of ``CURRENT_TICK`` + ``RETRY.INTERVAL``.
 The waiting states are PADI sent to IPCP ack sent, selecting, requesting and
 renewing. A retry counts one in the context's retries, and any other request
-that sets a deadline clears them.
+clears them.
 
 .. list-table::
    :header-rows: 1
