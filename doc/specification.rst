@@ -442,6 +442,8 @@ each wheel reads the slot of the new tick count, sends a timer event with the
 tick count for each index in it, clears the slot, and sends the tick count to
 its partition. The partition computes every deadline from the last tick count
 it received, so a client started after a long idle time gets a correct deadline.
+A timer event is due when its context's deadline is not after that same count,
+whatever tick the event was sent in.
 
 A context has at most one outstanding wheel entry, recorded in its ``armed``
 bit, and the wheel finds that entry from the context's stored deadline. An arm

@@ -358,8 +358,8 @@ module ctx_pipe
   assign mac_match = read_context.mac == read_mac_q;
   assign xid_match = read_magic_q == {read_context.xact, read_ctx_q, 15'd0};
 
-  // Compare the deadline in serial order
-  assign deadline_distance = read_context.deadline - reserved_tick;
+  // Compare the deadline in serial order with the count the new deadlines start from
+  assign deadline_distance = read_context.deadline - now_tick;
   assign before_deadline = !deadline_distance[TICK_W-1] && deadline_distance != '0;
 
   // Compute the deadlines an update may set
