@@ -361,7 +361,7 @@ saturate, and are cleared by ``rst_core_n`` only.
      - ``CURRENT_TICK``
      - RO
      - 0
-     - the tick count last received from the timer wheel
+     - the tick generator's count, a few cycles late
    * - 0x010
      - ``RX_FRAMES``
      - RO
@@ -524,9 +524,12 @@ Channels between the top and a partition
 
 Each context engine partition ``ctx_engine`` talks to the top over three
 valid/ready channels on ``clk_core``. A transfer happens in a cycle where both
-valid and ready are high. Every partition output comes straight from a flop,
-and every input goes straight into a flop, except ``tx_tready`` and
-``req_ready``, which load the channel's output register directly.
+valid and ready are high. The partition also takes the tick count of a timer
+event or tick word that waits for ``rsp_ready``, and while a word of another
+kind waits, the top puts a tick word in its place for one cycle after each tick.
+Every partition output comes straight from a flop, and every input goes straight
+into a flop, except ``tx_tready`` and ``req_ready``, which load the channel's
+output register directly.
 
 .. list-table::
    :header-rows: 1

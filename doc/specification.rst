@@ -423,6 +423,13 @@ followed before. Results keep their order
 among themselves, and so do events. The order between a result and an event is
 free at the interface.
 
+The partition follows the tick count of every timer event and tick word on the
+channel, taken or not, so the router keeps the count current while the
+partition holds the channel. A timer event or tick word takes the generator's
+count when it enters the channel register and again in each cycle that it is
+held. A held word of another kind gives its place to a tick word for one cycle
+after each tick, and then returns ahead of the second entry.
+
 Context pipeline
 ----------------
 
@@ -437,13 +444,13 @@ Timers
 ------
 
 Each port has a wheel of 256 slots, and each slot holds up to five context
-indices. The tick generator counts ``TICK_CYCLES`` cycles per tick. At every tick
-each wheel reads the slot of the new tick count, sends a timer event with the
-tick count for each index in it, clears the slot, and sends the tick count to
-its partition. The partition computes every deadline from the last tick count
-it received, so a client started after a long idle time gets a correct deadline.
-A timer event is due when its context's deadline is not after that same count,
-whatever tick the event was sent in.
+indices. The tick generator counts ``TICK_CYCLES`` cycles per tick. At every
+tick each wheel reads the slot of the new tick count, sends a timer event for
+each index in it, clears the slot, and sends a tick word to its partition. Both
+carry the generator's count, not the wheel's. The partition computes every
+deadline from the last tick count it received, so a client started after a long
+idle time gets a correct deadline. A timer event is due when its context's
+deadline is not after that same count, whatever tick the event was sent in.
 
 A context has at most one outstanding wheel entry, recorded in its ``armed``
 bit, and the wheel finds that entry from the context's stored deadline. An arm
@@ -475,11 +482,14 @@ With a T1 of 1,800 s, the tick must therefore be at least 55 ms.
      - the old entry's tick, and the event acts on ``D`` or re-arms for it
 
 ``T`` is the wheel's tick count when the request leaves the wheel's arm queue.
-The partition's tick count trails it by the few cycles of the response path,
-and a request takes a few cycles to reach the wheel. A deadline set at least one
-tick ahead therefore fires at its tick, or one tick later when its request meets
-a tick on the way. A request that a stalled port holds back past its deadline
-fires at the first tick after it reaches the wheel.
+The partition's tick count trails the generator's by the few cycles of the
+response path, also while the partition holds the channel back, and a request
+takes a few cycles to reach the wheel. The wheel's own count falls behind while
+its events wait, and catches up afterwards, but a deadline set in that time
+counts from the generator's tick and is still after ``T``. A deadline set at
+least one tick ahead therefore fires at its tick, or one tick later when its
+request meets a tick on the way. A request that a stalled port holds back past
+its deadline fires at the first tick after it reaches the wheel.
 
 Arms and moves
 ~~~~~~~~~~~~~~

@@ -40,6 +40,7 @@ module rsp_demux
 
   logic ready_q;
   logic ready_next;
+  logic word_offered_q;
   logic word_valid_q;
   logic [31:0] word_q;
   logic [3:0] kind;
@@ -51,7 +52,7 @@ module rsp_demux
   logic is_result;
   logic is_timer_event;
   logic is_insert_full;
-  logic is_tick;
+  logic carries_tick;
 
   event_entry_t push_entry;
   logic push;
@@ -68,11 +69,13 @@ module rsp_demux
   logic [2:0] count_filled;
   logic [TICK_W-1:0] now_tick_q;
 
-  // Register the response word
+  // Register the response word, taken or not
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      word_offered_q <= 1'b0;
       word_valid_q <= 1'b0;
     end else begin
+      word_offered_q <= rsp_valid;
       word_valid_q <= rsp_valid && ready_q;
     end
   end
@@ -92,7 +95,7 @@ module rsp_demux
   assign is_result = word_valid_q && (kind == RSP_LOOKUP_HIT || kind == RSP_LOOKUP_MISS);
   assign is_timer_event = word_valid_q && kind == RSP_TIMER_EVENT;
   assign is_insert_full = word_valid_q && kind == RSP_INSERT_FULL;
-  assign is_tick = word_valid_q && kind == RSP_TICK;
+  assign carries_tick = word_offered_q && (kind == RSP_TICK || kind == RSP_TIMER_EVENT);
 
   // Pass lookup results straight on
   assign result_valid = is_result;
@@ -192,11 +195,12 @@ module rsp_demux
 
   assign rsp_ready = ready_q;
 
-  // Follow the tick count
+  // Follow the tick count of every timer event and tick word offered
+  // A word held back by a full queue still carries the current count, which the router keeps up to date.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       now_tick_q <= '0;
-    end else if (is_tick || is_timer_event) begin
+    end else if (carries_tick) begin
       now_tick_q <= word_tick;
     end
   end

@@ -261,6 +261,7 @@ module amesbury_sem (
   rsp_router u_router0 (
     .clk(clk_core),
     .rst_n(rst_core_sync_n),
+    .tick_count(tick_count),
     .result_valid(result_valid[0]),
     .result_data(result_data),
     .credit_return(credit_return[0]),
@@ -349,6 +350,7 @@ module amesbury_sem (
   rsp_router u_router1 (
     .clk(clk_core),
     .rst_n(rst_core_sync_n),
+    .tick_count(tick_count),
     .result_valid(result_valid[1]),
     .result_data(result_data),
     .credit_return(credit_return[1]),
@@ -437,6 +439,7 @@ module amesbury_sem (
   rsp_router u_router2 (
     .clk(clk_core),
     .rst_n(rst_core_sync_n),
+    .tick_count(tick_count),
     .result_valid(result_valid[2]),
     .result_data(result_data),
     .credit_return(credit_return[2]),
@@ -525,6 +528,7 @@ module amesbury_sem (
   rsp_router u_router3 (
     .clk(clk_core),
     .rst_n(rst_core_sync_n),
+    .tick_count(tick_count),
     .result_valid(result_valid[3]),
     .result_data(result_data),
     .credit_return(credit_return[3]),

@@ -1,8 +1,11 @@
 // Response router above one partition
 
-module rsp_router (
+module rsp_router
+  import sem_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
+  input  logic [15:0] tick_count,
 
   // Results from the lookup table
   input  logic        result_valid,
@@ -40,6 +43,20 @@ module rsp_router (
   logic        spare_valid;
   logic [31:0] spare_data;
   logic        head_free;
+  logic        load;
+
+  // Tick count in a held channel
+  logic        stalled;
+  logic        channel_counts;
+  logic        spare_counts;
+  logic        stamp;
+  logic        park;
+  logic        tick_parity;
+  logic        tick_owed;
+  logic        parked_valid;
+  logic [5:0]  parked_high;
+  logic [15:0] parked_low;
+  logic [15:0] spare_low;
 
   assign buffer_empty = fill == 3'd0;
 
@@ -100,23 +117,62 @@ module rsp_router (
   end
 
   // Output buffer
+  // A word set aside for a tick word returns to the channel in the next cycle, before the spare.
   assign head_free = !rsp_valid || rsp_ready;
+  assign load = head_free && !parked_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
       spare_valid <= 1'b0;
+      parked_valid <= 1'b0;
     end else begin
-      if (head_free) begin
+      if (load) begin
         rsp_valid <= spare_valid || take;
       end
-      spare_valid <= !head_free && (spare_valid || take);
+      spare_valid <= !load && (spare_valid || take);
+      parked_valid <= park;
+    end
+  end
+
+  // Keep the tick count flowing while the partition holds the channel
+  // The partition reads the count of a timer event or tick word that it has not taken, so a held one takes
+  // each new count, and a held word of another kind gives its place to a tick word for a cycle after a tick.
+  assign stalled = rsp_valid && !rsp_ready;
+  assign channel_counts = rsp_data[31:28] == RSP_TIMER_EVENT || rsp_data[31:28] == RSP_TICK;
+  assign spare_counts = spare_data[31:28] == RSP_TIMER_EVENT || spare_data[31:28] == RSP_TICK;
+  assign park = stalled && !parked_valid && !channel_counts && tick_owed;
+  assign stamp = park || (stalled && channel_counts);
+  assign spare_low = spare_counts ? tick_count : spare_data[15:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tick_parity <= 1'b0;
+      tick_owed <= 1'b0;
+    end else begin
+      tick_parity <= tick_count[0];
+      tick_owed <= (tick_owed || tick_count[0] != tick_parity) && !stamp;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_free && (spare_valid || take)) begin
-      rsp_data <= spare_valid ? spare_data : next_word;
+    if (park) begin
+      parked_high <= rsp_data[31:26];
+      parked_low <= rsp_data[15:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (parked_valid) begin
+      rsp_data[31:26] <= parked_high;
+      rsp_data[15:0] <= parked_low;
+    end else if (park) begin
+      rsp_data[31:26] <= {RSP_TICK, 2'b00};
+      rsp_data[15:0] <= tick_count;
+    end else if (stalled && channel_counts) begin
+      rsp_data[15:0] <= tick_count;
+    end else if (load && (spare_valid || take)) begin
+      rsp_data <= spare_valid ? {spare_data[31:16], spare_low} : next_word;
     end
   end
 

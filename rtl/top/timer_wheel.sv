@@ -103,7 +103,6 @@ module timer_wheel
   logic             event_busy;
   logic [2:0]       event_count;
   logic [4:0][9:0]  event_ctx;
-  logic [15:0]      event_tick;
   logic [2:0]       event_index;
   logic [9:0]       event_next_ctx;
   logic             event_load;
@@ -426,7 +425,6 @@ module timer_wheel
     if (event_load) begin
       event_count <= modify_word.count;
       event_ctx <= modify_word.ctx;
-      event_tick <= now;
     end
   end
 
@@ -445,7 +443,8 @@ module timer_wheel
     end
   end
 
-  // Send each context, then the tick
+  // Send each context, then the tick, with the generator's count
+  // The count is that of the cycle the word leaves, which after a held channel is ahead of the wheel's own.
   assign event_valid = event_busy;
 
   always_comb begin
@@ -460,9 +459,9 @@ module timer_wheel
 
   always_comb begin
     if (event_index == event_count) begin
-      event_data = {RSP_TICK, 2'b00, 10'd0, event_tick};
+      event_data = {RSP_TICK, 2'b00, 10'd0, global_tick};
     end else begin
-      event_data = {RSP_TIMER_EVENT, 2'b00, event_next_ctx, event_tick};
+      event_data = {RSP_TIMER_EVENT, 2'b00, event_next_ctx, global_tick};
     end
   end
 
