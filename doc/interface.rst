@@ -84,8 +84,8 @@ Received frames
 The receiver accepts one optional 802.1Q tag with any VID. It recognises the
 frames below and drops all others, counting them in ``RX_DROPPED``. A frame is
 also dropped when ``tuser`` is set in its last beat, when it is too short for its
-headers, when its IPv4 header checksum is wrong, or when its AC-Cookie is longer
-than 8 bytes.
+headers, when its IPv4 header length (IHL) is below 5 or its header checksum
+over IHL × 4 bytes is wrong, or when its AC-Cookie is longer than 8 bytes.
 
 .. list-table::
    :header-rows: 1
@@ -103,11 +103,14 @@ than 8 bytes.
      - EtherType 0x8864, protocol 0x8021, code 1, 3, 2
      - identifier, IP-Address option (3)
    * - DHCP OFFER, ACK, NAK
-     - EtherType 0x0800, UDP to port 68, BOOTP op 2, option 53 = 2, 5, 6
+     - EtherType 0x0800, IPv4 with IHL 5 to 15, UDP to port 68 behind the IPv4
+       options, BOOTP op 2, option 53 = 2, 5, 6
      - xid, yiaddr, options 54 (server identifier), 58 (T1) and 51 (lease time)
 
 Tags and options may appear in any order. The receiver reads the first 64 bytes
-of the tag or option area and ignores what follows. A PPPoE frame belongs to the
+of the tag or option area and ignores what follows. Behind an IPv4 header with
+options it reads 4 × ((IHL − 5) mod 4) bytes fewer of the DHCP options.
+A PPPoE frame belongs to the
 client whose MAC is the destination address, and a DHCP frame to the client whose
 MAC is in ``chaddr``. The renewal time is T1 from option 58, or half the lease
 time from option 51, or 32,767 ticks when neither is present. It is converted to

@@ -52,22 +52,33 @@ module rx_header_fields
   logic [7:0] ident;
 
   // IPv4, UDP and BOOTP fields
+  // The fields behind the IPv4 header sit ip_shift bytes later than with a 20-byte header.
+  logic [3:0] ip_words;
+  logic [8:0] ip_shift;
+  logic [8:0] port_at;
+  logic [8:0] op_at;
+  logic [8:0] xid_at;
+  logic [8:0] your_at;
+  logic [8:0] hardware_at;
+  logic [8:0] cookie_at;
   logic udp_protocol;
   logic udp_port;
   logic bootp_reply;
   logic [31:0] xid;
   logic [31:0] your_address;
   logic [MAC_W-1:0] hardware_address;
-  logic magic_cookie;
+  logic [1:0] magic_half;
+  logic [1:0] magic_half_next;
   logic magic_cookie_next;
 
   // Header checksum
-  logic [15:0] first_word;
-  logic [15:0] last_word;
+  logic [5:0] header_end;
+  logic [7:0] word_inside;
   logic [3:0][16:0] pair_sum;
+  logic pair_valid;
   logic [1:0][17:0] quad_sum;
-  logic [16:0] end_sum;
-  logic [19:0] total_sum;
+  logic quad_valid;
+  logic [21:0] total_sum;
   logic [16:0] folded_sum;
   logic checksum_good;
 
@@ -75,6 +86,7 @@ module rx_header_fields
   logic [63:0][7:0] area;
   logic [4:0] capture_step;
   logic capture_active;
+  logic [3:0] option_lead;
 
   // Record
   logic frame_short;
@@ -114,8 +126,8 @@ module rx_header_fields
       source <= {bytes[6], bytes[7], bytes[8], bytes[9], bytes[10], bytes[11]};
       discovery <= ({bytes[12], bytes[13]} == 16'h8863) && (bytes[14] == 8'h11);
       session_frame <= ({bytes[12], bytes[13]} == 16'h8864) && (bytes[14] == 8'h11) && (bytes[15] == 8'h00);
-      ipv4 <= ({bytes[12], bytes[13]} == 16'h0800) && (bytes[14] == 8'h45);
-      first_word <= {bytes[14], bytes[15]};
+      ipv4 <= ({bytes[12], bytes[13]} == 16'h0800) && (bytes[14][7:4] == 4'd4) && (bytes[14][3:0] >= 4'd5);
+      ip_words <= bytes[14][3:0] - 4'd5;
       case (bytes[15])
         8'h07: discovery_kind <= RX_PADO;
         8'h65: discovery_kind <= RX_PADS;
@@ -125,7 +137,7 @@ module rx_header_fields
     end
   end
 
-  // Beat 1: PPPoE and PPP headers, IPv4 header words
+  // Beat 1: PPPoE and PPP headers, IPv4 protocol
   always_ff @(posedge clk) begin
     if (accept && beat_index == 5'd1) begin
       session <= {bytes[0], bytes[1]};
@@ -134,9 +146,6 @@ module rx_header_fields
       lcp_bad <= ({bytes[8], bytes[9]} < 16'd4) || ({1'b0, bytes[2], bytes[3]} < {1'b0, bytes[8], bytes[9]} + 17'd2);
       ident <= bytes[7];
       udp_protocol <= (bytes[7] == 8'd17);
-      for (int pair = 0; pair < 4; pair++) begin
-        pair_sum[pair] <= {1'b0, bytes[4 * pair], bytes[4 * pair + 1]} + {1'b0, bytes[4 * pair + 2], bytes[4 * pair + 3]};
-      end
     end
   end
 
@@ -184,55 +193,104 @@ module rx_header_fields
     end
   end
 
-  // Beat 2: UDP port, BOOTP op, transaction ID
+  // Place the UDP and BOOTP fields behind the IPv4 options
+  // Every field starts at an even byte, so each 16-bit half lies within one beat.
+  assign ip_shift = {3'd0, ip_words, 2'b00};
+  assign port_at = 9'd36 + ip_shift;
+  assign op_at = 9'd42 + ip_shift;
+  assign xid_at = 9'd46 + ip_shift;
+  assign your_at = 9'd58 + ip_shift;
+  assign hardware_at = 9'd70 + ip_shift;
+  assign cookie_at = 9'd278 + ip_shift;
+
+  // Take the UDP port, BOOTP op, transaction ID, offered and hardware addresses
   always_ff @(posedge clk) begin
-    if (accept && beat_index == 5'd2) begin
-      last_word <= {bytes[0], bytes[1]};
-      udp_port <= ({bytes[4], bytes[5]} == 16'd68);
-      bootp_reply <= (bytes[10] == 8'd2);
-      xid[31:16] <= {bytes[14], bytes[15]};
+    if (accept) begin
+      if (beat_index == port_at[8:4]) udp_port <= {bytes[port_at[3:0]], bytes[port_at[3:0] + 4'd1]} == 16'd68;
+      if (beat_index == op_at[8:4]) bootp_reply <= bytes[op_at[3:0]] == 8'd2;
+      for (int half = 0; half < 2; half++) begin
+        if (beat_index == 5'((xid_at + 9'(2 * half)) >> 4)) begin
+          xid[31 - 16 * half -: 16] <= {bytes[4'(xid_at + 9'(2 * half))], bytes[4'(xid_at + 9'(2 * half + 1))]};
+        end
+        if (beat_index == 5'((your_at + 9'(2 * half)) >> 4)) begin
+          your_address[31 - 16 * half -: 16] <= {bytes[4'(your_at + 9'(2 * half))], bytes[4'(your_at + 9'(2 * half + 1))]};
+        end
+      end
+      for (int half = 0; half < 3; half++) begin
+        if (beat_index == 5'((hardware_at + 9'(2 * half)) >> 4)) begin
+          hardware_address[47 - 16 * half -: 16] <= {bytes[4'(hardware_at + 9'(2 * half))], bytes[4'(hardware_at + 9'(2 * half + 1))]};
+        end
+      end
     end
   end
 
-  // Beat 3: transaction ID and offered address
-  always_ff @(posedge clk) begin
-    if (accept && beat_index == 5'd3) begin
-      xid[15:0] <= {bytes[0], bytes[1]};
-      your_address <= {bytes[10], bytes[11], bytes[12], bytes[13]};
+  // Check the magic cookie by halves, which the options can put in two beats
+  always_comb begin
+    magic_half_next = magic_half;
+    if (beat_index == cookie_at[8:4]) begin
+      magic_half_next[1] = {bytes[cookie_at[3:0]], bytes[cookie_at[3:0] + 4'd1]} == 16'h6382;
+    end
+    if (beat_index == 5'((cookie_at + 9'd2) >> 4)) begin
+      magic_half_next[0] = {bytes[4'(cookie_at + 9'd2)], bytes[4'(cookie_at + 9'd3)]} == 16'h5363;
     end
   end
 
-  // Beat 4: client hardware address
+  assign magic_cookie_next = &magic_half_next;
+
   always_ff @(posedge clk) begin
-    if (accept && beat_index == 5'd4) begin
-      hardware_address <= {bytes[6], bytes[7], bytes[8], bytes[9], bytes[10], bytes[11]};
+    if (accept) begin
+      magic_half <= magic_half_next;
     end
   end
 
-  // Beat 17: magic cookie
-  assign magic_cookie_next = (beat_index == 5'd17) ? ({bytes[6], bytes[7], bytes[8], bytes[9]} == 32'h63825363) : magic_cookie;
+  // Add the header words, IHL * 2 of them from byte 14, beat by beat
+  // Words past the header are masked, so beats 1 to 4 hold every word after the first.
+  assign header_end = 6'd17 + {1'b0, ip_words, 1'b0};
 
-  always_ff @(posedge clk) begin
-    if (accept && beat_index == 5'd17) begin
-      magic_cookie <= magic_cookie_next;
+  always_comb begin
+    for (int word = 0; word < 8; word++) begin
+      word_inside[word] = {beat_index, 3'(word)} < {2'b0, header_end};
     end
   end
 
-  // Add the header words
-  // These sums run every cycle; a DHCP frame ends long after its header.
+  always_ff @(posedge clk) begin
+    if (accept && beat_index >= 5'd1 && beat_index <= 5'd4) begin
+      for (int pair = 0; pair < 4; pair++) begin
+        pair_sum[pair] <= {1'b0, {bytes[4 * pair], bytes[4 * pair + 1]} & {16{word_inside[2 * pair]}}}
+                          + {1'b0, {bytes[4 * pair + 2], bytes[4 * pair + 3]} & {16{word_inside[2 * pair + 1]}}};
+      end
+    end
+  end
+
+  // Start the sum at byte 14 of a new frame, and drop the last beats of the one before
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_valid <= 1'b0;
+      quad_valid <= 1'b0;
+    end else begin
+      pair_valid <= accept && beat_index >= 5'd1 && beat_index <= 5'd4;
+      quad_valid <= pair_valid && !(accept && beat_index == 5'd0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     quad_sum[0] <= {1'b0, pair_sum[0]} + {1'b0, pair_sum[1]};
     quad_sum[1] <= {1'b0, pair_sum[2]} + {1'b0, pair_sum[3]};
-    end_sum <= {1'b0, first_word} + {1'b0, last_word};
-    total_sum <= {2'b0, quad_sum[0]} + {2'b0, quad_sum[1]} + {3'b0, end_sum};
-    folded_sum <= {1'b0, total_sum[15:0]} + {13'd0, total_sum[19:16]};
+    if (accept && beat_index == 5'd0) begin
+      total_sum <= {6'd0, bytes[14], bytes[15]};
+    end else if (quad_valid) begin
+      total_sum <= total_sum + {4'd0, quad_sum[0]} + {4'd0, quad_sum[1]};
+    end
+    folded_sum <= {1'b0, total_sum[15:0]} + {11'd0, total_sum[21:16]};
     checksum_good <= (folded_sum[15:0] + {15'd0, folded_sum[16]}) == 16'hFFFF;
   end
 
   // Capture the option area
-  // Tags start at byte 20, PPP options at 26 and DHCP options at 282.
-  assign capture_step = beat_index - (ipv4 ? 5'd17 : 5'd1);
+  // Tags start at byte 20, PPP options at 26 and DHCP options at 282 plus the IPv4 options. The DHCP area
+  // moves by whole beats only, and the up to 12 bytes ahead of the options read as pad options.
+  assign capture_step = beat_index - (ipv4 ? 5'd17 + {3'd0, ip_words[3:2]} : 5'd1);
   assign capture_active = accept && (discovery || session_frame || ipv4) && (beat_index != 5'd0) && (capture_step < 5'd5);
+  assign option_lead = {ip_words[1:0], 2'b00};
 
   always_ff @(posedge clk) begin
     for (int position = 0; position < 64; position++) begin
@@ -240,7 +298,11 @@ module rx_header_fields
         area[position] <= bytes[(position + 4) % 16];
       end
       if (capture_active && !discovery && capture_step == 5'((position + 10) / 16)) begin
-        area[position] <= bytes[(position + 10) % 16];
+        if (position < 12 && ipv4 && 4'(position) < option_lead) begin
+          area[position] <= 8'd0;
+        end else begin
+          area[position] <= bytes[(position + 10) % 16];
+        end
       end
     end
   end
@@ -250,8 +312,8 @@ module rx_header_fields
   // Check the frame length
   assign frame_short = beat_length < (beat_tagged ? 12'd56 : 12'd60);
   assign pppoe_short = {5'd0, beat_length} < pppoe_need;
-  assign dhcp_long = beat_length >= 12'd282;
-  assign dhcp_options = beat_length - 12'd282;
+  assign dhcp_long = beat_length >= 12'd282 + {3'd0, ip_shift};
+  assign dhcp_options = beat_length - 12'd282 - {6'd0, ip_words[3:2], 4'd0};
   assign dhcp_remain = (dhcp_options >= 12'd64) ? 7'd64 : dhcp_options[6:0];
 
   // Classify the frame
