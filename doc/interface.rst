@@ -85,14 +85,9 @@ Received frames
 The receiver accepts one optional 802.1Q tag with any VID. It recognises the
 frames below and drops all others, counting them in ``RX_DROPPED``. A frame is
 also dropped when ``tuser`` is set in its last beat, when it is too short for its
-<<<<<<< HEAD
-headers, when its IPv4 header checksum is wrong, or when its AC-Cookie is longer
-than 8 bytes.
-The UDP checksum is not checked.
-=======
 headers, when its IPv4 header length (IHL) is below 5 or its header checksum
 over IHL × 4 bytes is wrong, or when its AC-Cookie is longer than 8 bytes.
->>>>>>> timer
+The UDP checksum is not checked.
 
 .. list-table::
    :header-rows: 1
@@ -388,11 +383,8 @@ saturate, and are cleared by ``rst_core_n`` only.
      - ``CURRENT_TICK``
      - RO
      - 0
-<<<<<<< HEAD
-     - the count of the last timer event or tick word received
-=======
-     - the tick generator's count, a few cycles late
->>>>>>> timer
+     - the tick count of the last timer event or tick word received, which is
+       the tick generator's count a few cycles late
    * - 0x010
      - ``RX_FRAMES``
      - RO
