@@ -171,6 +171,16 @@ package sem_pkg;
   localparam logic [3:0] RX_DHCP_OFFER = 4'd11;
   localparam logic [3:0] RX_DHCP_ACK = 4'd12;
   localparam logic [3:0] RX_DHCP_NAK = 4'd13;
+  localparam logic [3:0] RX_LCP_CONF_REQ_REJECT = 4'd14;
+  localparam logic [3:0] RX_IPCP_CONF_REQ_REJECT = 4'd15;
+
+  // Frame data bytes, byte 0 in the top bits
+  // A PADO keeps its AC-Cookie in bytes 0-7 and its Relay-Session-Id in bytes 8-19. A Configure-Request keeps the
+  // options of its reply from byte 0. A DHCP reply keeps the server identifier in bytes 8-11, the xid in bytes 12-15
+  // and yiaddr in bytes 16-19, where an IPCP Configure-Nak keeps its IP-Address.
+  localparam int DATA_BYTES = 20;
+  localparam int COOKIE_BYTES = 8;
+  localparam int RELAY_BYTES = 12;
 
   // Frame descriptor, receive parser to context pipeline
   typedef struct packed {
@@ -180,13 +190,10 @@ package sem_pkg;
     logic [MAC_W-1:0] peer_mac;     // source
     logic [15:0] session;           // PPPoE session ID
     logic [7:0] ident;              // LCP or IPCP identifier
-    logic [31:0] magic;             // LCP magic number, or DHCP xid
-    logic [15:0] mru;               // LCP MRU option, 0 when absent
-    logic [31:0] address;           // IPCP address option, or DHCP yiaddr
-    logic [31:0] server;            // DHCP server identifier
     logic [TICK_W-1:0] renew_ticks; // DHCP T1 in ticks, saturated
-    logic [3:0] cookie_len;         // AC-Cookie length in bytes, 0 to 8
-    logic [63:0] cookie;            // AC-Cookie, first byte in 63:56
+    logic [3:0] cookie_size;        // AC-Cookie length + 1, 0 when absent
+    logic [4:0] data_length;        // reply option bytes, or Relay-Session-Id length + 1 (0 when absent)
+    logic [8*DATA_BYTES-1:0] data;
   } frame_desc_t;
 
   // Frames that the transmit builder makes
@@ -213,13 +220,12 @@ package sem_pkg;
     logic [6:0] xact;               // our identifier and the DHCP xid derive from it
     logic [15:0] session;
     logic [7:0] ident;              // the peer's identifier, for acks and replies
-    logic [31:0] magic;             // the peer's magic number, for an LCP ack
-    logic [15:0] mru;
-    logic [31:0] address;           // requested or acknowledged address
-    logic [3:0] cookie_len;
-    logic [63:0] cookie;
+    logic [31:0] address;           // requested address
+    logic reject;                   // a Configure-Reject in place of the Configure-Ack
+    logic [3:0] cookie_size;
+    logic [4:0] data_length;
+    logic [8*DATA_BYTES-1:0] data;  // data bytes of the received frame, 0 for other events
     logic [47:0] peer_mac;          // PADR destination from the PADO, 0 otherwise
-    logic [31:0] server;            // REQUEST server identifier from the OFFER, 0 otherwise
   } tx_req_t;
 
   // Key signature: a fold of the key above the low MAC bits

@@ -131,12 +131,11 @@ module ctx_pipe
   logic [MAC_W-1:0]  late_peer_mac;
   logic [15:0]       late_session;
   logic [7:0]        late_ident;
-  logic [31:0]       late_magic;
-  logic [15:0]       late_mru;
   logic [31:0]       late_address;
   logic [31:0]       late_server;
-  logic [3:0]        late_cookie_len;
-  logic [63:0]       late_cookie;
+  logic [3:0]        late_cookie_size;
+  logic [4:0]        late_data_length;
+  logic [8*DATA_BYTES-1:0] late_data;
 
   window_table #(
     .WINDOW_DEPTH(WINDOW_DEPTH)
@@ -173,12 +172,11 @@ module ctx_pipe
     .late_peer_mac(late_peer_mac),
     .late_session(late_session),
     .late_ident(late_ident),
-    .late_magic(late_magic),
-    .late_mru(late_mru),
     .late_address(late_address),
     .late_server(late_server),
-    .late_cookie_len(late_cookie_len),
-    .late_cookie(late_cookie)
+    .late_cookie_size(late_cookie_size),
+    .late_data_length(late_data_length),
+    .late_data(late_data)
   );
 
   // Event queue
@@ -430,13 +428,11 @@ module ctx_pipe
     .max_retries(max_retries),
     .peer_session(late_session),
     .peer_ident(late_ident),
-    .peer_magic(late_magic),
-    .peer_mru(late_mru),
     .peer_address(late_address),
-    .cookie_len(late_cookie_len),
-    .cookie(late_cookie),
+    .peer_cookie_size(late_cookie_size),
+    .peer_data_length(late_data_length),
+    .peer_data(late_data),
     .peer_mac(late_peer_mac),
-    .peer_server(late_server),
     .next(next_word),
     .store(next_store),
     .tx_valid(next_tx_valid),

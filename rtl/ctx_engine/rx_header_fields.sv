@@ -283,8 +283,7 @@ module rx_header_fields
     if (ipv4) begin
       desc_next.key_type = KEY_DHCP;
       desc_next.client_mac = hardware_address;
-      desc_next.magic = xid;
-      desc_next.address = your_address;
+      desc_next.data[63:0] = {xid, your_address};
       mode_next = WALK_DHCP;
       remain_next = dhcp_remain;
       drop_next = !(udp_protocol && udp_port && bootp_reply && magic_cookie_next && dhcp_long && checksum_good);

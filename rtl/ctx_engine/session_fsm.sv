@@ -20,13 +20,11 @@ module session_fsm
   input  logic [2:0]        max_retries,
   input  logic [15:0]       peer_session,
   input  logic [7:0]        peer_ident,
-  input  logic [31:0]       peer_magic,
-  input  logic [15:0]       peer_mru,
   input  logic [31:0]       peer_address,
-  input  logic [3:0]        cookie_len,
-  input  logic [63:0]       cookie,
+  input  logic [3:0]        peer_cookie_size,
+  input  logic [4:0]        peer_data_length,
+  input  logic [8*DATA_BYTES-1:0] peer_data,
   input  logic [MAC_W-1:0]  peer_mac,
-  input  logic [31:0]       peer_server,
   output context_t          next,
   output logic              store,
   output logic              tx_valid,
@@ -97,10 +95,12 @@ module session_fsm
   logic rx_pads;
   logic rx_padt;
   logic rx_lcp_conf_req;
+  logic rx_lcp_conf_rej;
   logic rx_lcp_conf_ack;
   logic rx_lcp_echo_req;
   logic rx_lcp_term_req;
   logic rx_ipcp_conf_req;
+  logic rx_ipcp_conf_rej;
   logic rx_ipcp_conf_nak;
   logic rx_ipcp_conf_ack;
   logic rx_dhcp_reply;
@@ -121,10 +121,12 @@ module session_fsm
   assign rx_pads = frame_accept && frame_kind == RX_PADS;
   assign rx_padt = frame_accept && frame_kind == RX_PADT;
   assign rx_lcp_conf_req = frame_accept && frame_kind == RX_LCP_CONF_REQ;
+  assign rx_lcp_conf_rej = frame_accept && frame_kind == RX_LCP_CONF_REQ_REJECT;
   assign rx_lcp_conf_ack = frame_accept && frame_kind == RX_LCP_CONF_ACK;
   assign rx_lcp_echo_req = frame_accept && frame_kind == RX_LCP_ECHO_REQ;
   assign rx_lcp_term_req = frame_accept && frame_kind == RX_LCP_TERM_REQ;
   assign rx_ipcp_conf_req = frame_accept && frame_kind == RX_IPCP_CONF_REQ;
+  assign rx_ipcp_conf_rej = frame_accept && frame_kind == RX_IPCP_CONF_REQ_REJECT;
   assign rx_ipcp_conf_nak = frame_accept && frame_kind == RX_IPCP_CONF_NAK;
   assign rx_ipcp_conf_ack = frame_accept && frame_kind == RX_IPCP_CONF_ACK;
   assign rx_dhcp_reply = frame_accept && frame_kind >= RX_DHCP_OFFER && frame_kind <= RX_DHCP_NAK;
@@ -152,11 +154,15 @@ module session_fsm
   logic lcp_reack;
   logic lcp_open_on_req;
   logic lcp_open_on_ack;
+  logic lcp_reject;
+  logic lcp_unack;
   logic ipcp_nak;
   logic ipcp_ack_rcvd;
   logic ipcp_ack_sent;
   logic ipcp_up_on_req;
   logic ipcp_up_on_ack;
+  logic ipcp_reject;
+  logic ipcp_unack;
   logic echo_reply;
   logic terminate;
   logic padt_close;
@@ -180,11 +186,15 @@ module session_fsm
   assign lcp_reack = rx_lcp_conf_req && state_lcp_ack_sent;
   assign lcp_open_on_req = rx_lcp_conf_req && state_lcp_ack_rcvd;
   assign lcp_open_on_ack = rx_lcp_conf_ack && state_lcp_ack_sent;
+  assign lcp_reject = rx_lcp_conf_rej && state_lcp;
+  assign lcp_unack = lcp_reject && state_lcp_ack_sent;
   assign ipcp_nak = rx_ipcp_conf_nak && (state_ipcp_req_sent || state_ipcp_ack_sent);
   assign ipcp_ack_rcvd = rx_ipcp_conf_ack && state_ipcp_req_sent;
   assign ipcp_ack_sent = rx_ipcp_conf_req && state_ipcp_req_sent;
   assign ipcp_up_on_req = rx_ipcp_conf_req && state_ipcp_ack_rcvd;
   assign ipcp_up_on_ack = rx_ipcp_conf_ack && state_ipcp_ack_sent;
+  assign ipcp_reject = rx_ipcp_conf_rej && state_ipcp;
+  assign ipcp_unack = ipcp_reject && state_ipcp_ack_sent;
   assign echo_reply = rx_lcp_echo_req && state_echo;
   assign terminate = rx_lcp_term_req && state_negotiated;
   assign padt_close = rx_padt && state_pppoe;
@@ -222,7 +232,7 @@ module session_fsm
   assign to_bound = ack_bind || ack_renew;
   assign state_change = to_idle || to_failed || to_padi_sent || pado_accept || pads_accept || lcp_ack_rcvd
                         || lcp_ack_sent || to_ipcp_req_sent || ipcp_ack_rcvd || ipcp_ack_sent || to_ppp_up
-                        || to_selecting || offer_accept || to_bound || timer_renew;
+                        || to_selecting || offer_accept || to_bound || timer_renew || lcp_unack || ipcp_unack;
   assign arm_retry = start || pado_accept || pads_accept || to_ipcp_req_sent || offer_accept || nak_restart
                      || timer_retry || timer_renew;
   assign arm_renew = to_bound;
@@ -239,9 +249,11 @@ module session_fsm
                       | ({5{pads_accept}} & ST_LCP_REQ_SENT)
                       | ({5{lcp_ack_rcvd}} & ST_LCP_ACK_RCVD)
                       | ({5{lcp_ack_sent}} & ST_LCP_ACK_SENT)
+                      | ({5{lcp_unack}} & ST_LCP_REQ_SENT)
                       | ({5{to_ipcp_req_sent}} & ST_IPCP_REQ_SENT)
                       | ({5{ipcp_ack_rcvd}} & ST_IPCP_ACK_RCVD)
                       | ({5{ipcp_ack_sent}} & ST_IPCP_ACK_SENT)
+                      | ({5{ipcp_unack}} & ST_IPCP_REQ_SENT)
                       | ({5{to_ppp_up}} & ST_PPP_UP)
                       | ({5{to_selecting}} & ST_DHCP_SELECTING)
                       | ({5{offer_accept}} & ST_DHCP_REQUESTING)
@@ -291,9 +303,9 @@ module session_fsm
 
   assign send_padi = command_start_pppoe || (timer_retry && (state_padi_sent || state_padr_sent));
   assign send_lcp_conf_req = pads_accept || (timer_retry && state_lcp);
-  assign send_lcp_conf_ack = lcp_ack_sent || lcp_reack;
+  assign send_lcp_conf_ack = lcp_ack_sent || lcp_reack || lcp_reject;
   assign send_ipcp_conf_req = lcp_open_on_ack || ipcp_nak || (timer_retry && state_ipcp);
-  assign send_ipcp_conf_ack = ipcp_ack_sent || ipcp_up_on_req;
+  assign send_ipcp_conf_ack = ipcp_ack_sent || ipcp_up_on_req || ipcp_reject;
   assign send_discover = command_start_dhcp || nak_restart || (timer_retry && state_selecting);
   assign send_request = offer_accept || (timer_retry && state_requesting);
   assign send_renew = timer_renew || (timer_retry && state_renewing);
@@ -320,16 +332,16 @@ module session_fsm
   assign tx_req.xact = next.xact;
   assign tx_req.session = next.session;
   assign tx_req.ident = peer_ident;
-  assign tx_req.magic = peer_magic;
-  assign tx_req.mru = peer_mru;
-  assign tx_req.address = send_ipcp_conf_ack ? peer_address : next.address;
-  assign tx_req.cookie_len = cookie_len;
-  assign tx_req.cookie = cookie;
+  assign tx_req.address = next.address;
+  assign tx_req.reject = lcp_reject || ipcp_reject;
+  assign tx_req.cookie_size = peer_cookie_size;
+  assign tx_req.data_length = peer_data_length;
+  assign tx_req.data = peer_data;
 
   // Carry the peer of this frame
-  // The learned peer registers take the value only after the builder has read them.
+  // The learned peer registers take the value only after the builder has read them. The OFFER's server
+  // identifier travels in the data bytes.
   assign tx_req.peer_mac = {MAC_W{pado_accept}} & peer_mac;
-  assign tx_req.server = {32{offer_accept}} & peer_server;
 
   // Peer learning
   assign learn_ac = pado_accept;

@@ -7,6 +7,7 @@ module tx_beat_generator (
   input  logic [511:0] header_head,
   input  logic [127:0] header_options,
   input  logic header_dhcp,
+  input  logic header_long,
   input  logic header_tagged,
   input  logic [15:0] header_tag,
   output logic header_take,
@@ -62,10 +63,11 @@ module tx_beat_generator (
   end
 
   // Keep of the last beat
+  // Keep all of a tagged frame's last beat only for a PADR whose returned tags pass byte 56.
   always_comb begin
     push_keep = 16'hFFFF;
     if (last_beat) begin
-      push_keep = 16'h0FFF;
+      push_keep = (header_tagged && header_long) ? 16'hFFFF : 16'h0FFF;
       if (header_dhcp) begin
         push_keep = header_tagged ? 16'h03FF : 16'h003F;
       end

@@ -26,6 +26,7 @@ module tx_builder
   logic [511:0] header_head;
   logic [127:0] header_options;
   logic header_dhcp;
+  logic header_long;
   logic header_tagged;
   logic [15:0] header_tag;
   logic header_take;
@@ -52,6 +53,7 @@ module tx_builder
     .header_head(header_head),
     .header_options(header_options),
     .header_dhcp(header_dhcp),
+    .header_long(header_long),
     .header_tagged(header_tagged),
     .header_tag(header_tag),
     .header_take(header_take)
@@ -64,6 +66,7 @@ module tx_builder
     .header_head(header_head),
     .header_options(header_options),
     .header_dhcp(header_dhcp),
+    .header_long(header_long),
     .header_tagged(header_tagged),
     .header_tag(header_tag),
     .header_take(header_take),

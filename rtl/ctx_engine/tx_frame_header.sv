@@ -17,6 +17,7 @@ module tx_frame_header
   output logic [511:0] header_head,
   output logic [127:0] header_options,
   output logic header_dhcp,
+  output logic header_long,
   output logic header_tagged,
   output logic [15:0] header_tag,
   input  logic header_take
@@ -53,8 +54,19 @@ module tx_frame_header
   logic [7:0] our_ident;
   logic [63:0][7:0] head;
   logic [15:0][7:0] options;
-  logic [7:0] lcp_length;
-  logic [63:0] cookie_mask;
+  logic [15:0] reply_protocol;
+  logic [7:0] reply_code;
+  logic [4:0] reply_length;
+  logic [DATA_BYTES-1:0][7:0] reply_options;
+  logic cookie_seen;
+  logic relay_seen;
+  logic [4:0] cookie_tag_length;
+  logic [4:0] relay_tag_length;
+  logic [95:0] cookie_tag;
+  logic [127:0] relay_tag;
+  logic [223:0] relay_placed;
+  logic [223:0] returned_tags;
+  logic long_frame;
   logic transfer;
 
   assign tx_ready = !request_valid;
@@ -95,13 +107,15 @@ module tx_frame_header
   // An unset register gives way to the peer that the request carries, because the register learns
   // from a PADO or OFFER only after the PADR or REQUEST made from it is taken here.
   assign request_ac_mac = (client_ac_mac != 48'd0) ? client_ac_mac : tx_req.peer_mac;
-  assign request_server = (server_ip != 32'd0) ? server_ip : tx_req.server;
+  assign request_server = (server_ip != 32'd0) ? server_ip : tx_req.data[95:64];
 
   always_ff @(posedge clk) begin
     if (tx_valid && tx_ready) begin
       request <= tx_req;
       request.peer_mac <= request_ac_mac;
-      request.server <= request_server;
+      if (tx_req.kind == TX_DHCP_REQUEST || tx_req.kind == TX_DHCP_RENEW || tx_req.kind == TX_DHCP_RELEASE) begin
+        request.data[95:64] <= request_server;
+      end
       peer_mac <= server_mac;
       request_tagged <= vlan_enable;
       request_vid <= vlan_id;
@@ -111,7 +125,7 @@ module tx_frame_header
   // Add the header words
   // The constant words sum to 8659h; the four cycles are counted by age.
   assign ip_source = unicast_dhcp ? request.address : 32'h0000_0000;
-  assign ip_destination = unicast_dhcp ? request.server : 32'hFFFF_FFFF;
+  assign ip_destination = unicast_dhcp ? request.data[95:64] : 32'hFFFF_FFFF;
 
   always_ff @(posedge clk) begin
     source_sum <= {1'b0, ip_source[31:16]} + {1'b0, ip_source[15:0]};
@@ -125,7 +139,6 @@ module tx_frame_header
   assign our_magic = {16'h5E5E, 6'd0, request.ctx};
   assign our_ident = {1'b0, request.xact};
   assign xid = {request.xact, request.ctx, 15'd0};
-  assign lcp_length = 8'd4 + ((request.mru != 16'd0) ? 8'd4 : 8'd0) + ((request.magic != 32'd0) ? 8'd6 : 8'd0);
 
   // Choose the destination
   always_comb begin
@@ -138,10 +151,27 @@ module tx_frame_header
     end
   end
 
-  // Mask the cookie to its length
+  // Place the returned tags of a PADR
+  // The AC-Cookie comes first, so the Relay-Session-Id moves by the cookie's length; both values arrive masked.
+  assign cookie_seen = (request.cookie_size != 4'd0);
+  assign relay_seen = (request.data_length != 5'd0);
+  assign cookie_tag_length = cookie_seen ? 5'd3 + {1'b0, request.cookie_size} : 5'd0;
+  assign relay_tag_length = relay_seen ? 5'd3 + request.data_length : 5'd0;
+  assign cookie_tag = {16'h0104, 12'd0, request.cookie_size - 4'd1, request.data[159:96]};
+  assign relay_tag = {16'h0110, 11'd0, request.data_length - 5'd1, request.data[95:0]};
+  assign relay_placed = cookie_seen ? ({24'd0, relay_tag, 72'd0} >> {request.cookie_size, 3'd0}) : {relay_tag, 96'd0};
+  assign returned_tags = ({224{cookie_seen}} & {cookie_tag, 128'd0}) | ({224{relay_seen}} & relay_placed);
+  assign long_frame = (kind == TX_PADR) && ({1'b0, cookie_tag_length} + {1'b0, relay_tag_length} > 6'd26);
+
+  // Choose the Configure-Ack or Configure-Reject
+  // Zero the bytes past the reply's options, where the data bytes still hold the rest of the request.
+  assign reply_protocol = (kind == TX_LCP_CONF_ACK) ? 16'hC021 : 16'h8021;
+  assign reply_code = request.reject ? 8'h04 : 8'h02;
+  assign reply_length = request.data_length;
+
   always_comb begin
-    for (int position = 0; position < 8; position++) begin
-      cookie_mask[63 - 8 * position -: 8] = (request.cookie_len > 4'(position)) ? 8'hFF : 8'h00;
+    for (int position = 0; position < DATA_BYTES; position++) begin
+      reply_options[position] = (reply_length > 5'(position)) ? request.data[8 * DATA_BYTES - 1 - 8 * position -: 8] : 8'h00;
     end
   end
 
@@ -161,10 +191,11 @@ module tx_frame_header
         {head[20], head[21], head[22], head[23]} = 32'h0101_0000;
         {head[24], head[25], head[26], head[27]} = 32'h0103_0002;
         {head[28], head[29]} = {6'd0, request.ctx};
-        if (kind == TX_PADR && request.cookie_len != 4'd0) begin
-          {head[18], head[19]} = 16'd14 + {12'd0, request.cookie_len};
-          {head[30], head[31], head[32], head[33]} = {24'h010400, 4'd0, request.cookie_len};
-          {head[34], head[35], head[36], head[37], head[38], head[39], head[40], head[41]} = request.cookie & cookie_mask;
+        if (kind == TX_PADR) begin
+          {head[18], head[19]} = 16'd10 + {11'd0, cookie_tag_length} + {11'd0, relay_tag_length};
+          for (int position = 0; position < 28; position++) begin
+            head[30 + position] = returned_tags[223 - 8 * position -: 8];
+          end
         end
       end
       TX_PADT: begin
@@ -179,17 +210,12 @@ module tx_frame_header
         {head[30], head[31]} = 16'h0506;
         {head[32], head[33], head[34], head[35]} = our_magic;
       end
-      TX_LCP_CONF_ACK: begin
+      TX_LCP_CONF_ACK, TX_IPCP_CONF_ACK: begin
         {head[12], head[13]} = 16'h8864;
-        {head[18], head[19], head[20], head[21]} = {8'h00, lcp_length + 8'd2, 16'hC021};
-        {head[22], head[23], head[24], head[25]} = {8'h02, request.ident, 8'h00, lcp_length};
-        if (request.mru != 16'd0) begin
-          {head[26], head[27], head[28], head[29]} = {16'h0104, request.mru};
-          if (request.magic != 32'd0) begin
-            {head[30], head[31], head[32], head[33], head[34], head[35]} = {16'h0506, request.magic};
-          end
-        end else if (request.magic != 32'd0) begin
-          {head[26], head[27], head[28], head[29], head[30], head[31]} = {16'h0506, request.magic};
+        {head[18], head[19], head[20], head[21]} = {8'h00, 3'd0, reply_length + 5'd6, reply_protocol};
+        {head[22], head[23], head[24], head[25]} = {reply_code, request.ident, 8'h00, 3'd0, reply_length + 5'd4};
+        for (int position = 0; position < DATA_BYTES; position++) begin
+          head[26 + position] = reply_options[position];
         end
       end
       TX_LCP_ECHO_REPLY: begin
@@ -203,14 +229,10 @@ module tx_frame_header
         {head[18], head[19], head[20], head[21]} = 32'h0006_C021;
         {head[22], head[23], head[24], head[25]} = {8'h06, request.ident, 16'd4};
       end
-      TX_IPCP_CONF_REQ, TX_IPCP_CONF_ACK: begin
+      TX_IPCP_CONF_REQ: begin
         {head[12], head[13]} = 16'h8864;
         {head[18], head[19], head[20], head[21]} = 32'h000C_8021;
-        if (kind == TX_IPCP_CONF_REQ) begin
-          {head[22], head[23], head[24], head[25]} = {8'h01, our_ident, 16'd10};
-        end else begin
-          {head[22], head[23], head[24], head[25]} = {8'h02, request.ident, 16'd10};
-        end
+        {head[22], head[23], head[24], head[25]} = {8'h01, our_ident, 16'd10};
         {head[26], head[27], head[28], head[29], head[30], head[31]} = {16'h0306, request.address};
       end
       default: begin
@@ -245,13 +267,13 @@ module tx_frame_header
         {options[3], options[4]} = 16'h3204;
         {options[5], options[6], options[7], options[8]} = request.address;
         {options[9], options[10]} = 16'h3604;
-        {options[11], options[12], options[13], options[14]} = request.server;
+        {options[11], options[12], options[13], options[14]} = request.data[95:64];
         options[15] = 8'hFF;
       end
       TX_DHCP_RELEASE: begin
         options[2] = 8'h07;
         {options[3], options[4]} = 16'h3604;
-        {options[5], options[6], options[7], options[8]} = request.server;
+        {options[5], options[6], options[7], options[8]} = request.data[95:64];
         options[9] = 8'hFF;
       end
       default: options[2] = 8'h03;
@@ -274,6 +296,7 @@ module tx_frame_header
       header_head <= head;
       header_options <= options;
       header_dhcp <= dhcp_kind;
+      header_long <= long_frame;
       header_tagged <= request_tagged;
       header_tag <= {4'd0, request_vid};
     end

@@ -37,12 +37,11 @@ module window_table
   output logic [MAC_W-1:0]  late_peer_mac,
   output logic [15:0]       late_session,
   output logic [7:0]        late_ident,
-  output logic [31:0]       late_magic,
-  output logic [15:0]       late_mru,
   output logic [31:0]       late_address,
   output logic [31:0]       late_server,
-  output logic [3:0]        late_cookie_len,
-  output logic [63:0]       late_cookie
+  output logic [3:0]        late_cookie_size,
+  output logic [4:0]        late_data_length,
+  output logic [8*DATA_BYTES-1:0] late_data
 );
 
   localparam int FRAMES = WINDOW_DEPTH - 1;
@@ -54,13 +53,10 @@ module window_table
     logic [MAC_W-1:0]  peer_mac;
     logic [15:0]       session;
     logic [7:0]        ident;
-    logic [31:0]       magic;
-    logic [15:0]       mru;
-    logic [31:0]       address;
-    logic [31:0]       server;
     logic [TICK_W-1:0] renew_ticks;
-    logic [3:0]        cookie_len;
-    logic [63:0]       cookie;
+    logic [3:0]        cookie_size;
+    logic [4:0]        data_length;
+    logic [8*DATA_BYTES-1:0] data;
   } entry_t;
 
   logic [FRAMES-1:0] busy_q;
@@ -224,13 +220,10 @@ module window_table
   assign incoming.peer_mac = desc.peer_mac;
   assign incoming.session = desc.session;
   assign incoming.ident = desc.ident;
-  assign incoming.magic = desc.magic;
-  assign incoming.mru = desc.mru;
-  assign incoming.address = desc.address;
-  assign incoming.server = desc.server;
   assign incoming.renew_ticks = desc.renew_ticks;
-  assign incoming.cookie_len = desc.cookie_len;
-  assign incoming.cookie = desc.cookie;
+  assign incoming.cookie_size = desc.cookie_size;
+  assign incoming.data_length = desc.data_length;
+  assign incoming.data = desc.data;
 
   for (genvar i = 0; i < FRAMES; i++) begin : g_entry
     logic   entry_clock;
@@ -261,7 +254,7 @@ module window_table
       if (early_index == TAG_W'(i)) begin
         early_kind = early_kind | entry_data[i].kind;
         early_mac = early_mac | entry_data[i].client_mac;
-        early_magic = early_magic | entry_data[i].magic;
+        early_magic = early_magic | entry_data[i].data[63:32];
         early_renew_ticks = early_renew_ticks | entry_data[i].renew_ticks;
       end
     end
@@ -273,25 +266,22 @@ module window_table
     late_peer_mac = '0;
     late_session = '0;
     late_ident = '0;
-    late_magic = '0;
-    late_mru = '0;
-    late_address = '0;
-    late_server = '0;
-    late_cookie_len = '0;
-    late_cookie = '0;
+    late_cookie_size = '0;
+    late_data_length = '0;
+    late_data = '0;
     for (int i = 0; i < FRAMES; i++) begin
       if (late_index == TAG_W'(i)) begin
         late_peer_mac = late_peer_mac | entry_data[i].peer_mac;
         late_session = late_session | entry_data[i].session;
         late_ident = late_ident | entry_data[i].ident;
-        late_magic = late_magic | entry_data[i].magic;
-        late_mru = late_mru | entry_data[i].mru;
-        late_address = late_address | entry_data[i].address;
-        late_server = late_server | entry_data[i].server;
-        late_cookie_len = late_cookie_len | entry_data[i].cookie_len;
-        late_cookie = late_cookie | entry_data[i].cookie;
+        late_cookie_size = late_cookie_size | entry_data[i].cookie_size;
+        late_data_length = late_data_length | entry_data[i].data_length;
+        late_data = late_data | entry_data[i].data;
       end
     end
   end
+
+  assign late_address = late_data[31:0];
+  assign late_server = late_data[95:64];
 
 endmodule
