@@ -75,7 +75,9 @@ Each port ``N`` (0 to 3) has one AXI4-Stream receive and one transmit channel of
 The first byte on the wire is the first destination MAC byte, in
 ``tdata[7:0]`` of the first beat. The stream carries no frame check sequence,
 because the port MAC adds and strips it. A transmitted frame is padded with zero
-bytes to 60 bytes, a VLAN tag included. The transmitter keeps ``tdata``, ``tkeep`` and ``tlast`` stable
+bytes to 60 bytes, a VLAN tag included. A tagged PADR whose AC-Cookie and
+Relay-Session-Id tags take more than 26 bytes does not fit in 60 bytes and is 64
+bytes long. The transmitter keeps ``tdata``, ``tkeep`` and ``tlast`` stable
 while ``tvalid`` is high and ``tready`` is low, as AXI4-Stream requires.
 
 Received frames
@@ -84,8 +86,9 @@ Received frames
 The receiver accepts one optional 802.1Q tag with any VID. It recognises the
 frames below and drops all others, counting them in ``RX_DROPPED``. A frame is
 also dropped when ``tuser`` is set in its last beat, when it is too short for its
-headers, when its IPv4 header checksum is wrong, or when its AC-Cookie is longer
-than 8 bytes.
+headers, when its IPv4 header checksum is wrong, when its AC-Cookie is longer
+than 8 bytes, or when it is a PADO whose Relay-Session-Id is longer than 12
+bytes.
 
 .. list-table::
    :header-rows: 1
@@ -95,13 +98,14 @@ than 8 bytes.
      - Fields taken
    * - PADO, PADS, PADT
      - EtherType 0x8863, version and type 0x11, code 0x07, 0x65, 0xA7
-     - session ID, AC-Cookie tag (0x0104)
+     - session ID, AC-Cookie tag (0x0104), Relay-Session-Id tag (0x0110) of a PADO
    * - LCP Configure-Request, Configure-Ack, Echo-Request, Terminate-Request
      - EtherType 0x8864, protocol 0xC021, code 1, 2, 9, 5
-     - identifier, MRU option (1), Magic-Number option (5)
+     - identifier, the options of a Configure-Request
    * - IPCP Configure-Request, Configure-Nak, Configure-Ack
      - EtherType 0x8864, protocol 0x8021, code 1, 3, 2
-     - identifier, IP-Address option (3)
+     - identifier, the options of a Configure-Request, the IP-Address option (3) of
+       a Configure-Nak
    * - DHCP OFFER, ACK, NAK
      - EtherType 0x0800, UDP to port 68, BOOTP op 2, option 53 = 2, 5, 6
      - xid, yiaddr, options 54 (server identifier), 58 (T1) and 51 (lease time)
@@ -112,6 +116,16 @@ client whose MAC is the destination address, and a DHCP frame to the client whos
 MAC is in ``chaddr``. The renewal time is T1 from option 58, or half the lease
 time from option 51, or 32,767 ticks when neither is present. It is converted to
 ticks with ``TICKS_PER_SECOND`` and saturates at 32,767 ticks.
+
+The emulator recognises three options in a Configure-Request, LCP MRU (type 1,
+length 4), LCP Magic-Number (type 5, length 6) with a value other than zero, and
+IPCP IP-Address (type 3, length 6). A request whose options are all recognised is
+answered by a Configure-Ack that carries them byte for byte, in their order. Any
+other request is answered by a Configure-Reject that carries exactly the options
+not recognised, a zero Magic-Number among them, byte for byte and in their order.
+A reply carries at most 20 bytes of options. A request whose reply would carry
+more is ignored, so it sends nothing, changes no state and counts only in
+``RX_FRAMES``, and the peer sends it again.
 
 Transmitted frames
 ~~~~~~~~~~~~~~~~~~
@@ -131,25 +145,28 @@ MAC and the server's address come from the peer registers.
      - code 0x09, session 0, Service-Name (empty), Host-Uniq (2 bytes, context index)
    * - PADR
      - AC MAC
-     - code 0x19, session 0, Service-Name, Host-Uniq, AC-Cookie as received in the PADO
+     - code 0x19, session 0, Service-Name, Host-Uniq, then the AC-Cookie and the
+       Relay-Session-Id tags as received in the PADO, each when the PADO has it
    * - PADT
      - AC MAC
      - code 0xA7, the session ID, no tags
    * - LCP Configure-Request
      - AC MAC
      - identifier = transaction counter, MRU 1492, own Magic-Number
-   * - LCP Configure-Ack
+   * - LCP Configure-Ack or Configure-Reject
      - AC MAC
-     - the peer's identifier, its MRU and Magic-Number options echoed
+     - the peer's identifier and the reply's options, as given under Received
+       frames
    * - LCP Echo-Reply, Terminate-Ack
      - AC MAC
      - the peer's identifier; Echo-Reply carries the own Magic-Number
    * - IPCP Configure-Request
      - AC MAC
      - identifier = transaction counter, IP-Address option with the context's address
-   * - IPCP Configure-Ack
+   * - IPCP Configure-Ack or Configure-Reject
      - AC MAC
-     - the peer's identifier and its IP-Address option
+     - the peer's identifier and the reply's options, as given under Received
+       frames
    * - DHCP DISCOVER
      - broadcast
      - from 0.0.0.0 to 255.255.255.255, broadcast flag, option 53 = 1
@@ -437,7 +454,10 @@ Client behaviour
 
 A client is one context, 0 to 1,023 on each port. Its state changes as below; a
 frame or event not listed for a state is ignored. Every step that sends a
-request also sets a deadline of ``CURRENT_TICK`` + ``RETRY.INTERVAL``.
+request also sets a deadline of ``CURRENT_TICK`` + ``RETRY.INTERVAL``. A
+Configure-Request in the table has only recognised options (Received frames),
+and one to reject has others. A Configure-Reject is a reply, so it leaves the
+deadline and the retry count as they are.
 
 .. list-table::
    :header-rows: 1
@@ -460,6 +480,12 @@ request also sets a deadline of ``CURRENT_TICK`` + ``RETRY.INTERVAL``.
    * - LCP ack received
      - LCP Configure-Request
      - send Configure-Ack and IPCP Configure-Request; IPCP request sent
+   * - LCP request sent or LCP ack received
+     - LCP Configure-Request to reject
+     - send Configure-Reject
+   * - LCP ack sent
+     - LCP Configure-Request to reject
+     - send Configure-Reject; LCP request sent
    * - LCP ack sent
      - LCP Configure-Ack
      - send IPCP Configure-Request; IPCP request sent
@@ -475,6 +501,12 @@ request also sets a deadline of ``CURRENT_TICK`` + ``RETRY.INTERVAL``.
    * - IPCP ack received
      - IPCP Configure-Request
      - send IPCP Configure-Ack; PPP up
+   * - IPCP request sent or IPCP ack received
+     - IPCP Configure-Request to reject
+     - send IPCP Configure-Reject
+   * - IPCP ack sent
+     - IPCP Configure-Request to reject
+     - send IPCP Configure-Reject; IPCP request sent
    * - IPCP ack sent
      - IPCP Configure-Ack
      - PPP up

@@ -1433,5 +1433,9 @@ Known limits
 - A moved entry that had passed more than four filled slots fires at its old
   time, since the move's cancel stops before it. Its timer event then acts on
   the new deadline, late if it has passed, or re-arms for it.
-- AC-Cookies over 8 bytes are not supported, and only the first 64 bytes of
-  PPPoE tags and DHCP options are read.
+- AC-Cookies over 8 bytes, Relay-Session-Ids over 12 bytes and replies to a
+  Configure-Request with over 20 bytes of options are not supported, and only
+  the first 64 bytes of PPPoE tags and DHCP options are read.
+- The option walker steps through an option that a Configure-Request's reply
+  rejects one byte a cycle, where it takes any other option in one cycle, so such
+  a request holds the receive parser for a cycle per rejected byte.
