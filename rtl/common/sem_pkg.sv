@@ -176,8 +176,9 @@ package sem_pkg;
 
   // Frame data bytes, byte 0 in the top bits
   // A PADO keeps its AC-Cookie in bytes 0-7 and its Relay-Session-Id in bytes 8-19. A Configure-Request keeps the
-  // options of its reply from byte 0. A DHCP reply keeps the server identifier in bytes 8-11, the xid in bytes 12-15
-  // and yiaddr in bytes 16-19, where an IPCP Configure-Nak keeps its IP-Address.
+  // options of its reply from byte 0. A DHCP reply keeps its renewal time in ticks (T1, saturated) in bytes 0-1, the
+  // server identifier in bytes 8-11, the xid in bytes 12-15 and yiaddr in bytes 16-19, where an IPCP Configure-Nak
+  // keeps its IP-Address.
   localparam int DATA_BYTES = 20;
   localparam int COOKIE_BYTES = 8;
   localparam int RELAY_BYTES = 12;
@@ -190,7 +191,6 @@ package sem_pkg;
     logic [MAC_W-1:0] peer_mac;     // source
     logic [15:0] session;           // PPPoE session ID
     logic [7:0] ident;              // LCP or IPCP identifier
-    logic [TICK_W-1:0] renew_ticks; // DHCP T1 in ticks, saturated
     logic [3:0] cookie_size;        // AC-Cookie length + 1, 0 when absent
     logic [4:0] data_length;        // reply option bytes, or Relay-Session-Id length + 1 (0 when absent)
     logic [8*DATA_BYTES-1:0] data;

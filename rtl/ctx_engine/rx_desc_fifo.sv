@@ -60,13 +60,13 @@ module rx_desc_fifo
   end
 
   // Write a pushed descriptor
-  // Its renewal ticks arrive from the multiply two cycles later.
+  // A DHCP reply's renewal ticks arrive from the multiply two cycles later, into data bytes that other frames use.
   always_ff @(posedge clk) begin
     if (push_valid) begin
       entry[write_pointer] <= push_desc;
     end
-    if (product_valid) begin
-      entry[product_entry].renew_ticks <= renew_ticks;
+    if (product_valid && entry[product_entry].key_type == KEY_DHCP) begin
+      entry[product_entry].data[159:144] <= renew_ticks;
     end
   end
 

@@ -53,7 +53,6 @@ module window_table
     logic [MAC_W-1:0]  peer_mac;
     logic [15:0]       session;
     logic [7:0]        ident;
-    logic [TICK_W-1:0] renew_ticks;
     logic [3:0]        cookie_size;
     logic [4:0]        data_length;
     logic [8*DATA_BYTES-1:0] data;
@@ -220,7 +219,6 @@ module window_table
   assign incoming.peer_mac = desc.peer_mac;
   assign incoming.session = desc.session;
   assign incoming.ident = desc.ident;
-  assign incoming.renew_ticks = desc.renew_ticks;
   assign incoming.cookie_size = desc.cookie_size;
   assign incoming.data_length = desc.data_length;
   assign incoming.data = desc.data;
@@ -255,7 +253,7 @@ module window_table
         early_kind = early_kind | entry_data[i].kind;
         early_mac = early_mac | entry_data[i].client_mac;
         early_magic = early_magic | entry_data[i].data[63:32];
-        early_renew_ticks = early_renew_ticks | entry_data[i].renew_ticks;
+        early_renew_ticks = early_renew_ticks | entry_data[i].data[159:144];
       end
     end
   end
