@@ -107,10 +107,10 @@ module rx_option_walker
   assign reply_room = ({3'd0, reply_base} + option_length) <= 8'(DATA_BYTES);
 
   // Copy a rejected option one byte a cycle
-  // The walk steps through every rejected option a byte at a time, even one without room, so that the
-  // room check stays off the path to the area shifter; only an option with room is written.
+  // The walk steps through every rejected option a byte at a time, even one without room, so that only the
+  // option's type and length reach the area shifter's select; only an option with room is written.
   assign copy_start = busy && request && !copying && option_fits && !recognised;
-  assign copy_step = copying || copy_start;
+  assign copy_step = copying || (request && !recognised);
   assign copy_write = copying ? copy_keep : (copy_start && reply_room);
   assign write_position = copying ? fill : reply_base;
 
@@ -130,10 +130,9 @@ module rx_option_walker
       end
       WALK_LCP, WALK_IPCP: begin
         fits = option_fits;
-        stop = !fits;
+        stop = !fits && !copying;
         step_variable = option_length[5:0];
         if (copy_step) begin
-          stop = 1'b0;
           step_fixed = 3'd1;
           step_variable = 6'd0;
         end
