@@ -108,7 +108,7 @@ module rx_option_walker
 
   // Copy a rejected option one byte a cycle
   // The walk steps through every rejected option a byte at a time, even one without room, so that only the
-  // option's type and length reach the area shifter's select; only an option with room is written.
+  // option's type, length and value reach the area shifter's select. Only an option with room is written.
   assign copy_start = busy && request && !copying && option_fits && !recognised;
   assign copy_step = copying || (request && !recognised);
   assign copy_write = copying ? copy_keep : (copy_start && reply_room);
@@ -203,7 +203,7 @@ module rx_option_walker
     end
 
     // Build the reply of a Configure-Request
-    // A recognised option lengthens the Configure-Ack until a rejected one appears; a reply that would pass
+    // A recognised option lengthens the Configure-Ack until a rejected one appears. A reply that would pass
     // the data bytes makes the request ignored.
     if (busy && request && copying) begin
       fill_next = fill + {4'd0, copy_keep};

@@ -152,7 +152,7 @@ module tx_frame_header
   end
 
   // Place the returned tags of a PADR
-  // The AC-Cookie comes first, so the Relay-Session-Id moves by the cookie's length; both values arrive masked.
+  // The AC-Cookie comes first, so the Relay-Session-Id moves by the cookie's length. The walker has masked both values.
   assign cookie_seen = (request.cookie_size != 4'd0);
   assign relay_seen = (request.data_length != 5'd0);
   assign cookie_tag_length = cookie_seen ? 5'd3 + {1'b0, request.cookie_size} : 5'd0;
