@@ -4,6 +4,23 @@ package sem_model_pkg;
 
   import sem_pkg::*;
 
+  // Descriptor of the frames that the peer sends
+  typedef struct packed {
+    logic [3:0] kind;
+    logic [1:0] key_type;
+    logic [MAC_W-1:0] client_mac;
+    logic [MAC_W-1:0] peer_mac;
+    logic [15:0] session;
+    logic [7:0] ident;
+    logic [31:0] magic;
+    logic [15:0] mru;
+    logic [31:0] address;
+    logic [31:0] server;
+    logic [TICK_W-1:0] renew_ticks;
+    logic [3:0] cookie_len;
+    logic [63:0] cookie;
+  } frame_desc_t;
+
   localparam logic [47:0] BROADCAST_MAC = 48'hFFFF_FFFF_FFFF;
   localparam int MIN_FRAME_BYTES = 60;
   localparam int BOOTP_BYTES = 300;

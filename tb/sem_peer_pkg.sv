@@ -20,14 +20,14 @@ package sem_peer_pkg;
   // Frame to send with the descriptor the parser should form
   class rx_item;
     frame_item frame;
-    frame_desc_t desc;
+    sem_model_pkg::frame_desc_t desc;
     bit accepted;
     bit bad;
     longint start_cycle;
     int arm_ctx;
     int arm_serial;
 
-    function new(frame_item frame, frame_desc_t desc, bit accepted);
+    function new(frame_item frame, sem_model_pkg::frame_desc_t desc, bit accepted);
       this.frame = frame;
       this.desc = desc;
       this.accepted = accepted;
@@ -60,8 +60,8 @@ package sem_peer_pkg;
       ip_option_bytes = 0;
     endfunction
 
-    function frame_desc_t blank_desc(logic [3:0] kind, logic [1:0] key_type, logic [47:0] client_mac, logic [47:0] peer_mac);
-      frame_desc_t desc;
+    function sem_model_pkg::frame_desc_t blank_desc(logic [3:0] kind, logic [1:0] key_type, logic [47:0] client_mac, logic [47:0] peer_mac);
+      sem_model_pkg::frame_desc_t desc;
       desc = '0;
       desc.kind = kind;
       desc.key_type = key_type;
@@ -87,7 +87,7 @@ package sem_peer_pkg;
     function rx_item discovery(logic [3:0] kind, logic [47:0] client_mac, logic [15:0] host_uniq, logic [15:0] session,
                                int cookie_len, int layout);
       frame_item frame;
-      frame_desc_t desc;
+      sem_model_pkg::frame_desc_t desc;
       rx_item item;
       logic [63:0] cookie;
       int length;
@@ -139,7 +139,7 @@ package sem_peer_pkg;
     // Build PADO, PADS or PADT with the given tag bytes
     function rx_item discovery_tags(logic [3:0] kind, logic [47:0] client_mac, logic [15:0] session, bytes_t tags);
       frame_item frame;
-      frame_desc_t desc;
+      sem_model_pkg::frame_desc_t desc;
       rx_item item;
       int cookie;
       frame = header((kind == RX_PADO) ? "PADO" : (kind == RX_PADS) ? "PADS" : "PADT", client_mac, ac_mac, 16'h8863);
@@ -173,7 +173,7 @@ package sem_peer_pkg;
     function rx_item ppp(logic [3:0] kind, logic [47:0] client_mac, logic [15:0] session, logic [15:0] protocol,
                          logic [7:0] code, logic [7:0] frame_ident, byte unsigned body[$]);
       frame_item frame;
-      frame_desc_t desc;
+      sem_model_pkg::frame_desc_t desc;
       rx_item item;
       int length;
       frame = header("PPP", client_mac, ac_mac, 16'h8864);
@@ -273,7 +273,7 @@ package sem_peer_pkg;
     function rx_item dhcp(logic [3:0] kind, logic [47:0] client_mac, logic [31:0] xid, logic [31:0] address,
                           longint t1, longint lease, logic [7:0] ticks_per_second, bit unicast);
       frame_item frame;
-      frame_desc_t desc;
+      sem_model_pkg::frame_desc_t desc;
       rx_item item;
       int ip_offset;
       longint renew;
