@@ -255,9 +255,10 @@ CTX_GRADE_VIEWS := $(foreach grade,$(GRADES),$(foreach mode,func shift,$(CTX_VIE
 $(CTX_VIEWS)/ctx_engine_%.func.sdc: constraints/ctx_engine.func.sdc
 	@mkdir -p $(@D)
 	$(call grade_sdc,$<,$*,$@)
+# The partition's shift constraints have no period of the grade, so each grade gets a plain copy
 $(CTX_VIEWS)/ctx_engine_%.shift.sdc: constraints/ctx_engine.shift.sdc
 	@mkdir -p $(@D)
-	$(call grade_sdc,$<,$*,$@)
+	cp $< $@
 $(CTX_VIEWS)/ctx_engine_%.port_windows.csv: signoff/ctx_engine_common.toml signoff/ctx_engine.limits.toml \
   signoff/ctx_engine_900.limits.toml flow/handoff/port_windows.py
 	@mkdir -p $(@D)
