@@ -133,7 +133,6 @@ module timer_check;
     int ctx;
     int bound;
     item = events.pop_front();
-    partition_tick = item.tick;
     if (item.tick_word) return;
     ctx = item.ctx;
     events_queued[ctx]--;
@@ -143,7 +142,8 @@ module timer_check;
     end
 
     // Re-arm an early event for the same deadline
-    if (before_deadline(deadline[ctx][15:0], item.tick[15:0])) begin
+    // The partition's count follows the generator while events wait, so the due test uses that count.
+    if (before_deadline(deadline[ctx][15:0], partition_tick[15:0])) begin
       early_events++;
       send(timer_request(1'b1, 1'b1, 1'b1, deadline[ctx][15:0], deadline[ctx][15:0]), ctx, deadline[ctx]);
       return;
@@ -272,6 +272,7 @@ module timer_check;
     int fired[$];
     event_t item;
     wheel_tick++;
+    partition_tick = wheel_tick;
     void'(wheel.fire(wheel_tick[15:0], fired));
     foreach (fired[i]) begin
       item.tick_word = 0;
