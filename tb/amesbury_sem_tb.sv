@@ -509,8 +509,8 @@ module amesbury_sem_tb;
 `ifdef SEM_PROBES
   // Sample the response into each partition before the edge that transfers it
   // The probes reach inside the design, which sign-off's bench may not do, so they are built only where
-  // SEM_PROBES is defined (tb/run_bench.sh). The response word is seen nowhere else: the partition uses only
-  // the set-full outcome of an insert.
+  // SEM_PROBES is defined (tb/run_bench.sh). The response word is seen nowhere else: the partition acts only
+  // on the failures of an insert, set full and a key present under another context.
   always @(negedge clk_core) begin
     if (reset_acted && !core_in_reset) begin
       if (dut.u_ctx0.rsp_valid === 1'b1 && dut.u_ctx0.rsp_ready === 1'b1) check_insert_result(0, dut.u_ctx0.rsp_data);
