@@ -50,7 +50,9 @@ module rsp_router
   logic        channel_counts;
   logic        spare_counts;
   logic        stamp;
+  logic        park_held;
   logic        park;
+  logic        load_word;
   logic        tick_parity;
   logic        tick_owed;
   logic        parked_valid;
@@ -138,10 +140,14 @@ module rsp_router
   // Keep the tick count flowing while the partition holds the channel
   // The partition reads the count of a timer event or tick word that it has not taken, so a held one takes
   // each new count, and a held word of another kind gives its place to a tick word for a cycle after a tick.
+  // The choice of what a held word becomes does not wait for rsp_ready, which comes late from the partition;
+  // only the load of a new word does, as before.
   assign stalled = rsp_valid && !rsp_ready;
   assign channel_counts = rsp_data[31:28] == RSP_TIMER_EVENT || rsp_data[31:28] == RSP_TICK;
   assign spare_counts = spare_data[31:28] == RSP_TIMER_EVENT || spare_data[31:28] == RSP_TICK;
-  assign park = stalled && !parked_valid && !channel_counts && tick_owed;
+  assign park_held = rsp_valid && !parked_valid && !channel_counts && tick_owed;
+  assign park = park_held && !rsp_ready;
+  assign load_word = load && (spare_valid || take);
   assign stamp = park || (stalled && channel_counts);
   assign spare_low = spare_counts ? tick_count : spare_data[15:0];
 
@@ -156,23 +162,23 @@ module rsp_router
   end
 
   always_ff @(posedge clk) begin
-    if (park) begin
+    if (park_held) begin
       parked_high <= rsp_data[31:26];
       parked_low <= rsp_data[15:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (parked_valid) begin
+    if (load_word) begin
+      rsp_data <= spare_valid ? {spare_data[31:16], spare_low} : next_word;
+    end else if (parked_valid) begin
       rsp_data[31:26] <= parked_high;
       rsp_data[15:0] <= parked_low;
-    end else if (park) begin
+    end else if (park_held) begin
       rsp_data[31:26] <= {RSP_TICK, 2'b00};
       rsp_data[15:0] <= tick_count;
-    end else if (stalled && channel_counts) begin
+    end else if (rsp_valid && channel_counts) begin
       rsp_data[15:0] <= tick_count;
-    end else if (load && (spare_valid || take)) begin
-      rsp_data <= spare_valid ? {spare_data[31:16], spare_low} : next_word;
     end
   end
 
