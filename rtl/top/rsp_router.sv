@@ -52,7 +52,9 @@ module rsp_router
   logic        stamp;
   logic        park_held;
   logic        park;
-  logic        load_word;
+  logic [31:0] new_word;
+  logic [31:0] word_taken;
+  logic [31:0] word_held;
   logic        tick_parity;
   logic        tick_owed;
   logic        parked_valid;
@@ -140,14 +142,11 @@ module rsp_router
   // Keep the tick count flowing while the partition holds the channel
   // The partition reads the count of a timer event or tick word that it has not taken, so a held one takes
   // each new count, and a held word of another kind gives its place to a tick word for a cycle after a tick.
-  // The choice of what a held word becomes does not wait for rsp_ready, which comes late from the partition;
-  // only the load of a new word does, as before.
   assign stalled = rsp_valid && !rsp_ready;
   assign channel_counts = rsp_data[31:28] == RSP_TIMER_EVENT || rsp_data[31:28] == RSP_TICK;
   assign spare_counts = spare_data[31:28] == RSP_TIMER_EVENT || spare_data[31:28] == RSP_TICK;
   assign park_held = rsp_valid && !parked_valid && !channel_counts && tick_owed;
   assign park = park_held && !rsp_ready;
-  assign load_word = load && (spare_valid || take);
   assign stamp = park || (stalled && channel_counts);
   assign spare_low = spare_counts ? tick_count : spare_data[15:0];
 
@@ -168,18 +167,36 @@ module rsp_router
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_word) begin
-      rsp_data <= spare_valid ? {spare_data[31:16], spare_low} : next_word;
-    end else if (parked_valid) begin
-      rsp_data[31:26] <= parked_high;
-      rsp_data[15:0] <= parked_low;
-    end else if (park_held) begin
-      rsp_data[31:26] <= {RSP_TICK, 2'b00};
-      rsp_data[15:0] <= tick_count;
-    end else if (rsp_valid && channel_counts) begin
-      rsp_data[15:0] <= tick_count;
+  // Build the next word for a taken channel and for a held one
+  // Both come from registers, and rsp_ready, which comes late from the partition, only picks between them.
+  assign new_word = spare_valid ? {spare_data[31:16], spare_low} : next_word;
+
+  always_comb begin
+    if (parked_valid) begin
+      word_taken = {parked_high, rsp_data[25:16], parked_low};
+    end else if (spare_valid || take) begin
+      word_taken = new_word;
+    end else begin
+      word_taken = rsp_data;
     end
+  end
+
+  always_comb begin
+    if (parked_valid) begin
+      word_held = {parked_high, rsp_data[25:16], parked_low};
+    end else if (!rsp_valid && (spare_valid || take)) begin
+      word_held = new_word;
+    end else if (park_held) begin
+      word_held = {RSP_TICK, 2'b00, rsp_data[25:16], tick_count};
+    end else if (rsp_valid && channel_counts) begin
+      word_held = {rsp_data[31:16], tick_count};
+    end else begin
+      word_held = rsp_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rsp_data <= rsp_ready ? word_taken : word_held;
   end
 
   // Copy every word taken into the spare, kept only when the channel stalls
