@@ -235,7 +235,8 @@ The APB port is an APB3 slave on ``clk_apb`` with a 16-bit byte address.
        ends with ``apb_pslverr`` and has no effect.
    * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
      - out
-     - read data, completion and error
+     - read data, completion and error. ``apb_prdata`` is zero when
+       ``apb_pslverr`` is set.
 
 ``ID`` and ``SCRATCH`` live on ``clk_apb``. Every other register is on ``clk_core``,
 and the access crosses over a request and acknowledge handshake, so it takes

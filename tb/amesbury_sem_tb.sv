@@ -656,6 +656,7 @@ module amesbury_sem_tb;
           error = (apb_pslverr === 1'b1);
           if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1) fail($sformatf("apb_pslverr unknown at %04x", request.address));
           if (!request.write && !error && $isunknown(apb_prdata)) fail($sformatf("apb_prdata unknown at %04x", request.address));
+          if (error && apb_prdata !== '0) fail($sformatf("APB access to %04x ended with apb_pslverr and read data %08x, not zero", request.address, apb_prdata));
           break;
         end
         waited++;
