@@ -32,54 +32,54 @@ Buses
      - ``capture_in_*`` to ``capture_out_*``
      - M2-M7
      - ``u_capture.u_stage0`` (576); ``u_capture.u_stage1`` (576); ``u_capture.u_stage2`` (576)
-     - 6572
-     - 176.5
-     - 13.4
+     - 6687
+     - 185.1
+     - 30.9
      - 3
    * - ``request0``
      - 114
      - ``u_ctx0`` to ``u_arbiter``
      - M2-M7
      - ``u_station0`` (89)
-     - 609
-     - 184.0
-     - 10.7
+     - 640
+     - 230.7
+     - 16.6
      - 2
    * - ``response0``
      - 34
      - ``u_router0`` to ``u_ctx0``
      - M2-M7
      - none
-     - 81
-     - 228.7
-     - 41.6
+     - 93
+     - 272.4
+     - 36.7
      - 1
    * - ``command0``
      - 34
      - ``u_cmd`` to ``u_ctx0``
      - M2-M7
      - none
-     - 110
-     - 346.2
-     - 43.7
+     - 126
+     - 437.2
+     - 42.5
      - 1
    * - ``rx0``
      - 148
      - ``rx0_*`` to ``u_ctx0``
-     - M2-M6
+     - M2-M5
      - none
      - 148
-     - 244.9
-     - 20.9
+     - 323.0
+     - 45.2
      - 1
    * - ``tx0``
      - 147
      - ``u_ctx0`` to ``tx0_*``
-     - M2-M7
+     - M2-M6
      - none
      - 147
-     - 178.5
-     - 26.9
+     - 281.9
+     - 40.3
      - 0
    * - ``arm0``
      - 50
@@ -87,35 +87,35 @@ Buses
      - M2-M7
      - none
      - 144
-     - 188.0
-     - 25.1
+     - 283.0
+     - 27.9
      - 1
    * - ``request1``
      - 114
      - ``u_ctx1`` to ``u_arbiter``
      - M2-M7
      - ``u_station1`` (89)
-     - 432
-     - 184.0
-     - 10.7
+     - 507
+     - 230.7
+     - 16.6
      - 2
    * - ``response1``
      - 34
      - ``u_router1`` to ``u_ctx1``
      - M2-M7
      - none
-     - 96
-     - 374.4
-     - 31.9
+     - 85
+     - 239.3
+     - 38.1
      - 1
    * - ``command1``
      - 34
      - ``u_cmd`` to ``u_ctx1``
      - M2-M7
      - none
-     - 53
-     - 345.9
-     - 41.1
+     - 69
+     - 571.4
+     - 35.4
      - 1
    * - ``rx1``
      - 148
@@ -123,53 +123,53 @@ Buses
      - M2-M6
      - none
      - 148
-     - 242.5
-     - 32.3
+     - 336.2
+     - 45.2
      - 1
    * - ``tx1``
      - 147
      - ``u_ctx1`` to ``tx1_*``
-     - M2-M7
+     - M2-M6
      - none
      - 147
-     - 176.4
-     - 22.4
+     - 293.7
+     - 40.3
      - 0
    * - ``arm1``
      - 50
      - ``u_station1`` to ``u_wheel1``
      - M2-M7
      - none
-     - 118
-     - 207.9
-     - 32.6
+     - 109
+     - 288.0
+     - 20.1
      - 1
    * - ``request2``
      - 114
      - ``u_ctx2`` to ``u_arbiter``
      - M2-M7
      - ``u_station2`` (89)
-     - 225
-     - 184.0
-     - 10.7
+     - 173
+     - 230.7
+     - 8.8
      - 2
    * - ``response2``
      - 34
      - ``u_router2`` to ``u_ctx2``
      - M2-M7
      - none
-     - 77
-     - 317.9
-     - 33.2
+     - 80
+     - 337.9
+     - 25.3
      - 1
    * - ``command2``
      - 34
      - ``u_cmd`` to ``u_ctx2``
      - M2-M7
      - none
-     - 53
-     - 330.3
-     - 42.5
+     - 60
+     - 225.5
+     - 35.4
      - 1
    * - ``rx2``
      - 148
@@ -177,8 +177,8 @@ Buses
      - M2-M6
      - none
      - 148
-     - 257.6
-     - 20.9
+     - 337.1
+     - 45.2
      - 1
    * - ``tx2``
      - 147
@@ -186,44 +186,44 @@ Buses
      - M2-M5
      - none
      - 147
-     - 191.8
-     - 27.0
+     - 295.3
+     - 40.3
      - 0
    * - ``arm2``
      - 50
      - ``u_station2`` to ``u_wheel2``
      - M2-M7
      - none
-     - 142
-     - 245.0
-     - 19.4
+     - 123
+     - 252.7
+     - 8.8
      - 1
    * - ``request3``
      - 114
      - ``u_ctx3`` to ``u_arbiter``
      - M2-M7
      - ``u_station3`` (89)
-     - 506
-     - 184.0
-     - 10.7
+     - 473
+     - 230.7
+     - 16.6
      - 2
    * - ``response3``
      - 34
      - ``u_router3`` to ``u_ctx3``
      - M2-M7
      - none
-     - 93
-     - 225.7
-     - 35.6
+     - 97
+     - 278.2
+     - 30.6
      - 1
    * - ``command3``
      - 34
      - ``u_cmd`` to ``u_ctx3``
      - M2-M7
      - none
-     - 160
-     - 294.0
-     - 46.7
+     - 116
+     - 211.7
+     - 36.3
      - 1
    * - ``rx3``
      - 148
@@ -231,71 +231,71 @@ Buses
      - M2-M6
      - none
      - 148
-     - 245.6
-     - 18.9
+     - 322.6
+     - 45.2
      - 1
    * - ``tx3``
      - 147
      - ``u_ctx3`` to ``tx3_*``
-     - M2-M7
+     - M2-M6
      - none
      - 147
-     - 179.8
-     - 25.0
+     - 280.9
+     - 40.3
      - 0
    * - ``arm3``
      - 50
      - ``u_station3`` to ``u_wheel3``
      - M2-M7
      - none
-     - 132
-     - 188.0
-     - 31.8
+     - 140
+     - 255.3
+     - 25.3
      - 1
    * - ``result``
      - 40
      - ``u_lookup`` to ``u_router0`` ``u_router1`` ``u_router2`` ``u_router3``
      - M2-M7
      - none
-     - 699
-     - 215.8
-     - 12.9
+     - 801
+     - 239.3
+     - 30.6
      - 1
    * - ``apb``
      - 85
      - ``apb_*`` to ``u_apb_regs``
      - M2-M7
      - none
-     - 274
-     - 984.8
-     - 30.4
+     - 235
+     - 972.1
+     - 37.3
      - 1
    * - ``scan``
      - 82
-     - ``scan_in`` to ``u_apb_regs`` ``u_capture`` ``u_ctx0`` ``u_ctx1`` ``u_ctx2`` ``u_ctx3`` ``u_lookup`` ``u_station0`` ``u_station2`` ``u_wheel1`` ``u_wheel2``
+     - ``scan_in`` to ``u_apb_regs`` ``u_capture`` ``u_cmd`` ``u_ctx0`` ``u_ctx1`` ``u_ctx2`` ``u_ctx3`` ``u_lookup`` ``u_router2`` ``u_station0`` ``u_station2`` ``u_wheel2``
      - M2-M7
      - none
-     - 248
-     - 159.5
-     - 16.4
+     - 232
+     - 199.4
+     - 27.8
      - 1
    * - ``reset_core``
      - 1
      - ``rst_core_n`` to ``u_ctx0`` ``u_ctx1`` ``u_ctx2`` ``u_ctx3``
      - M2-M7
      - ``u_core_reset`` (1); ``u_core_reset`` (1); ``partition_reset_n`` (4)
-     - 24
-     - 196.1
-     - 10.3
+     - 31
+     - 255.3
+     - 32.5
      - 4
    * - ``reset_apb``
      - 1
      - ``rst_apb_n`` to ``u_apb_regs``
      - M2-M7
      - ``u_apb_reset`` (1); ``u_apb_reset`` (1)
-     - 43
-     - 984.8
-     - 33.1
+     - 46
+     - 972.1
+     - 40.2
      - 3
 
 The columns are read as follows.
@@ -319,9 +319,9 @@ The columns are read as follows.
   none, so the transmit streams, which leave the partition's output registers
   straight to the pins, have a latency of 0.
 
-Every bus meets setup and hold. The worst setup slack of any bus is 159.5 ps
-(``scan`` at the slow corner) and the worst hold slack 10.3 ps
-(``reset_core`` at the fast corner), against 48 ps and 5 ps for the whole flat
+Every bus meets setup and hold. The worst setup slack of any bus is 185.1 ps
+(``capture`` at the slow corner) and the worst hold slack 8.8 ps
+(``request2`` at the fast corner), against 114 ps and 5 ps for the whole flat
 design.
 
 Capture corridor
@@ -486,28 +486,20 @@ M2 16% for the horizontal runs, and M5 16%, M3 9% and M7 5% for the vertical
 runs. The M3 wire lies mostly on the arbiter's ingress logic and on short nets
 inside the stations, which are left free. The latency is two cycles from the
 partition key register to the ingress register, which are edges 0 and 2 of the
-lookup round trip. The worst setup slack is 184.0 ps at the slow corner, and
-the worst hold slack 10.7 ps at the fast corner.
+lookup round trip. The worst setup slack is 230.7 ps at the slow corner, and
+the worst hold slack 8.8 ps at the fast corner.
 
 Run
 ---
 
-The figures come from ``make checks-busplan`` on the routed partition of run
-R12 and the ECO'd top of run R14 (release 1.2), which changes only the logic
-of the lookup table's result register. Against the R12 top, the buses timed
-at the top's ports (capture, streams, scan) read 0.3 to 12.3 ps more setup
-slack and up to 4.5 ps less hold slack, and the others differ by under 1 ps.
-No port path changed: every cell and wire delay on them is equal in both tops.
-The port delays are set against the mean clock arrival by naming the one
-register whose arrival lies closest to the mean as the reference pin, and
-dozens of registers lie within a few femtoseconds of it. The ECO's wires
-changed the coupling of 83 clock nets by at most 0.36 fF, which moved the mean
-by 0.05 ps and picked another reference register (at SS a lookup router's
-buffer in place of a partition's window entry). Each port path then shares a
-different part of the clock tree with the reference, so its common-path
-credit changes: on the capture outputs it rose from 17.7 to 59.8 ps, and on
-``rx1_tready`` at FF it fell from 19.8 to 15.7 ps. The launch side of the
-inputs moved by 3.8 ps.
+The table and the slacks above come from ``make checks-busplan`` at 830.08
+MHz on the routed partition and top of run R21. The wire lengths, layer shares
+and station places in the sections on the corridor and the request band were
+measured on the routed tops of R12 and R14 (release 1.2) and were not taken
+again. The port delays are set against the mean clock arrival by naming the
+one register whose arrival lies closest to the mean as the reference pin, so
+each port path shares part of the clock tree with that register and gets
+common-path credit from it.
 
 That credit is given only on the outputs, and the chip's receiving registers
 do not share this tree, so it can be optimistic by up to 70 ps at SS and 41
@@ -518,12 +510,12 @@ and constraints), no port is missed. The worst output setup slack at SS is
 on the capture outputs (R14; 3.0 ps in R12), with 6.6 ps on the transmit
 outputs. The inputs get no credit and read the same either way. The command writes the
 full measurement, with the wire of each bus by layer and the places of its
-stations, to ``build/checks/busplan/measured.csv``. The capture repeaters by
+stations, to ``build/checks/grade_830/busplan/measured.csv``. The capture repeaters by
 hop above were counted in R10's routed netlist, and its chain slews come from a
 timing session on its extracted wires. The figures that name R07 or R09 were
 not measured again.
 
-The two fixed latencies were shown again on the routed netlists of R14 by the
+The two fixed latencies were shown again on the routed netlists of R21 by the
 netlist testbench (``make checks-latency``):
 
 ::
@@ -535,13 +527,15 @@ netlist testbench (``make checks-latency``):
 Checking the plan
 -----------------
 
-``make checks-busplan`` traces every bus again on the routed netlists of both
+``make checks-busplan GRADE=830`` traces every bus again on the routed netlists of both
 levels, times it at the slow and the fast corner, and reads its wires from the
 routed top. It then compares the table above with the measurement. Widths,
 ends, layers, stations, repeaters and latencies must match exactly, and each
 slack must lie within 5 ps of the stated figure and must not be negative. When
 you change the top's layout, run the command and take the new figures into the
 table, which
-``python3 checks/busplan/busplan.py table --measured build/checks/busplan/measured.csv``
+``python3 checks/busplan/busplan.py table --measured build/checks/grade_830/busplan/measured.csv``
 prints in the form used here. You can check another copy of the plan with
-``make checks-busplan BUSPLAN_PLAN=FILE``.
+``make checks-busplan GRADE=830 BUSPLAN_PLAN=FILE``. The slacks are those
+of 830.08 MHz, so the check at the 900 MHz grade (``GRADE=900``) differs in
+them.

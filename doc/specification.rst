@@ -364,43 +364,43 @@ first beat of the first frame to that of the last.
      - 5.06
      - 5.06
      - 5.07
-     - 31,905
+     - 33,654
    * - 5
      - 4.12
      - 4.12
      - 4.11
      - 4.10
-     - 33,203
+     - 34,909
    * - 6
      - 4.10
      - 4.10
      - 4.10
      - 4.09
-     - 33,095
+     - 35,596
    * - 7
      - 4.10
      - 4.10
      - 4.09
      - 4.09
-     - 34,255
+     - 35,662
    * - 8
      - 4.09
      - 4.09
      - 4.09
      - 4.09
-     - 34,902
+     - 36,715
 
 From depth 5 up, the receive port sets the rate, since it delivers at most one
 minimum-size frame every 4 cycles. At depth 4 the requirements allow one frame
 every 7 cycles, and the run measured 5.07, although its own check of 5 cycles
-fails there. Each entry costs about 420 cells in the
-window. Outside it, synthesis varies by a few hundred cells between builds, so
-depth 5 comes out above depth 6. The workload run, with echo requests to random contexts and without
+fails there. Each entry costs about 770 cells on average, and synthesis
+varies by a few hundred cells between builds. The table was measured with the
+RTL of run R21 (commit 089c6f0). The workload run, with echo requests to random contexts and without
 commands or timers, measured 4.00 cycles per frame on every port at depth 8.
 
 ``WINDOW_DEPTH`` is kept at 8 because it is the smallest depth that still
 sustains one frame every 5 cycles at the 35-cycle hold that arbitration waits
-can cause, and not only at the 14 cycles of an uncontended entry. The 1,700
+can cause, and not only at the 14 cycles of an uncontended entry. The 1,800
 cells that depth 5 would save would not bring a partition near its planned
 28,000 cells either.
 
