@@ -39,6 +39,19 @@ the routed top of release 1.1 finds no change of ports, pin shapes, pin order,
 outline or clock tree, and moves no cell of the start. The partition's views
 are those of release 1.1.
 
+After release 1.2
+-----------------
+
+The repairs on main change no pin. The abstracts of both levels of run R21,
+the layout with the repairs, have the pins, pin shapes, pin order and outline
+of release 1.2 (``checks/handoff/lef_pins.py`` against release 1.2's abstracts). What you
+see at the block's ports changes only in the register bus: an access to a port
+that does not take it within 512 ``clk_core`` cycles ends with
+``apb_pslverr`` and no effect, and read data is zero with ``apb_pslverr``
+(Amesbury-SEM interface, section APB port). Until the next release, the
+figures of this document are those of release 1.2, and R21's clock arrivals,
+power and port margins are in its run record.
+
 Hand-off views
 --------------
 
