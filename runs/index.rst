@@ -398,6 +398,30 @@ file.
      - 121,423 (47%) after the tree
      - 36,699 (190,091 with the partitions)
      - 133 (2,113 with the partitions)
+   * - R21
+     - ``ctx_engine``
+     - 49ea01f
+     - final, sign-off at 830.08 MHz (``SIGNOFF PASS``)
+     - +0.058
+     - 0
+     - +0.005 (FF)
+     - 0
+     - 0
+     - 12,572 (52.1%)
+     - 40,636
+     - 432
+   * - R21
+     - ``amesbury_sem``
+     - 089c6f0
+     - final, sign-off at 830.08 MHz (``SIGNOFF PASS``)
+     - +0.180
+     - 0
+     - +0.010 (FF)
+     - 567 tracks (pending)
+     - 0
+     - 121,806 (47.0%)
+     - 37,677 (200,221 with the partitions)
+     - 78 (1,806 with the partitions)
 
 Records
 -------
@@ -424,3 +448,4 @@ Records
    r17_layout_900
    r18_clock_branch
    r20_layout_pins
+   r21_repairs

@@ -10,44 +10,79 @@ the south edge under a top level (`amesbury_sem`) that holds the lookup table,
 one timer wheel per port, the arbitration, the APB registers and a three-stage
 576-bit capture bus for the traffic generator.
 
-![Routed top level of run R20](doc/images/amesbury_sem_layout.png)
+![Routed top level of run R21](doc/images/amesbury_sem_layout.png)
 
-The picture was drawn from the routed top of run R20 by
+The picture was drawn from the routed top of run R21 by
 `make amesbury_sem-layout-picture`: the four partitions on the south edge, the
 lookup SRAMs at the middle, a timer wheel above each partition and the capture
-corridor above the row. `doc/images/` also holds the routed partition, both
-placed levels and release 1.2's ECO'd top (`amesbury_sem_eco_layout.png`,
+corridor above the row. `doc/images/` also holds the routed partition of R21,
+both placed levels and release 1.2's ECO'd top (`amesbury_sem_eco_layout.png`,
 run R14).
 
 ## Status
 
-**Release 1.3** is in progress on main: a 900 MHz speed grade (1,111 ps) of
-both levels on one layout, which must also stay signed off at the
-requirements' 830.08 MHz (1,205 ps), with release 1.2's fix in the RTL. Each
-level is laid out once at 1,111 ps, and four sign-off configurations judge
-that one layout: `ctx_engine` and `amesbury_sem` at 830.08 MHz,
-`ctx_engine_900` and `amesbury_sem_900` at 900 MHz. No release run of 1.3 has
-been made yet, so the figures below are those of the development runs named
-beside them, in the working build, and none of them is signed off.
+**Main** mends eighteen defects of the RTL of release 1.2, and both levels
+were laid out again with the repairs in run R21 (`runs/r21_repairs.rst`) and
+signed off at 830.08 MHz: `SIGNOFF PASS ctx_engine` (27 checks) and
+`SIGNOFF PASS amesbury_sem` (29 checks, the partition's run under `levels`),
+each in its whole run. No release has been cut from it. The 900 MHz grade is deferred: the flow still lays both levels
+out at 1,111 ps, but `ctx_engine_900` and `amesbury_sem_900` were not run on
+R21 and stay open.
 
-| Release 1.3 target | Limit | Development runs | Source |
+The repairs, which the interface and the specification describe, keep every
+pin, the pin order and the outline of release 1.2:
+
+- Register bus: an access to a port that does not take it within 512
+  `clk_core` cycles, such as one whose transmitter is held, is refused with
+  `apb_pslverr` and no effect, so it no longer holds up the other ports and
+  the top. `rst_apb_n` frees the bus, an answer in flight survives
+  `rst_core_n`, and `apb_prdata` is zero whenever `apb_pslverr` is set.
+- Timers: the partition's tick count stays current while its response channel
+  is held, so retries after a transmit hold keep their interval; a timer
+  event's due test counts from the same tick as its deadline; the request sent
+  for an IPCP Configure-Nak sets a deadline, clears the retries and takes a new
+  identifier.
+- Lookup table: a stop deletes only its own client's entry; a start whose key
+  another client holds fails and counts in `INSERT_FAILED`; an insert outcome
+  acts only on the start that asked for it.
+- Frames: the PADR returns an empty AC-Cookie and the Relay-Session-Id; a
+  Configure-Ack carries the request's options byte for byte, and options the
+  emulator does not recognise get a Configure-Reject; a PADS of session 0, a
+  PADT or Terminate-Request of another session and a Configure-Ack of another
+  identifier are ignored; an Echo-Request is answered only once LCP is open; a
+  repeated IPCP Configure-Request in IPCP ack sent is acked again; DHCP replies
+  with IPv4 options are taken.
+
+Each repair has a test that failed before it, in the testbench or, for the
+late insert outcome, in a bench of the partition alone
+(`tb/run_ctx_engine_tb.sh`). Release 1.2's ECO stage and patches are kept in
+`eco/` and `flow/amesbury_sem_eco/`, outside the build and CI; they run at
+commit 22e3666 (`eco/README.rst`).
+
+| Target | Limit | R21 | Source |
 |---|---|---|---|
-| Setup at 1,111 ps, SS | >= 0 | R17d sign-off: partition +15.3 ps, top +79.9 ps; R20 flow: partition +13.3 ps, top +58.0 ps | sign-off `--only slack`, flow log |
-| Hold at FF | >= 0, flat no worse than +4 ps | R17d sign-off: partition +4.2 ps, top +10.2 ps; R20 flow: +4.1 ps, +10.0 ps | sign-off `--only slack`, flow log |
-| Placed cells, whole design | at most 192,000 | R20: 190,091 | `checks-cells` |
-| Hold buffers, whole design | at most 5,000 | R20: 2,113 | `checks-cells` |
-| Global routing overflow | 0, never above 17 tracks | R20: 469 tracks, open (`signoff/pending`) | flow log |
-| Top clock tree cells | at most 454 | R18: 349; R20: 455, one over | `checks-cells` |
-| Top clock tree power, TT, 830.08 MHz | at most 3.09 mW | R18: 2.67 mW; R20 not measured | `checks/power/power.tcl` |
-| Top mean clock insertion at SS | no later than 526.5 ps | R18: 504.3 ps; R20: 487.2 ps | views |
-| Pins, pin order, outline | as release 1.2 | R20: both abstracts equal release 1.2's | `make handoff-pins` |
-| Test command | passes, about 20 minutes | `.ci/run` on a clean clone of 053b547: passed in 38 min beside three sign-off runs | CI |
+| Setup at SS, 830.08 MHz | >= 0 | partition +57.8 ps, top +179.9 ps, flat +114 ps | sign-off, `checks-flat` |
+| Hold at FF (and SS) | >= 0, flat no worse than +4 ps | partition +4.7 ps, top +10.0 ps, flat +5 ps | sign-off, `checks-flat` |
+| Placed cells, whole design | at most 192,000 (release 1.1) | 200,221, over: the repairs add about 2,000 cells a partition | `checks-cells` |
+| Hold buffers, whole design | at most 5,000 | 1,806 | `checks-cells` |
+| Global routing overflow of the top | 0, at most 17 tracks | 567 tracks, open (`signoff/pending`) | flow log |
+| Top clock tree cells | at most 454 | 325 | `checks-cells` |
+| Top mean clock insertion SS / TT / FF | | 522.0 / 385.8 / 306.1 ps | views |
+| Power at TT on the workload | below 230.7 mW (release 1.1) | 229.2 mW (sign-off, estimate); 229.8 mW by `checks-power`, the top's clock 2.87 mW | sign-off `power`, `checks-power` |
+| Static IR drop per rail | partition 0.8%, top 1.7%, 2.5% in all | partition 0.35% VDD, 0.34% VSS; top 1.54% VDD, 1.31% VSS; 1.89% and 1.65% in all | sign-off, `checks-figures` |
+| Partition utilization, channels, SLVT | 53%; at most 12 um; at most 32% | 52.1%; 10.04 um and 8.10 um; partition 2.0%, top 1.7% | `checks-figures` |
+| Partition port budgets in all four placements | met | worst use 94.1% SS | `checks-budgets` |
+| Bus plan against the routed design | matches | 30 buses match | `checks-busplan` |
+| Scan shift, four-state check, latencies | every chain; 3 and at most 11 cycles | 8 and 41 chains; 3 and 7 cycles | `checks-scan`, `checks-xcheck`, `checks-latency` |
+| Pins, pin order, outline | as release 1.2 | both abstracts equal release 1.2's | `checks/handoff/lef_pins.py` |
+| Test command | passes | `.ci/run` on a clean clone of b09697b: passed in 25 min beside the top's sign-off run | `.ci/run` |
 
-Release 1.2's ECO stage has left main: the fix is in `rtl/`, and
-`runs/r16_measure_900.rst` times release 1.2's layouts at 1,111 ps. The
-partition's port windows are one set for both grades (specification, section
-Partition port budgets), and the sign-off constraints count port delays from
-the mean clock arrival as a number.
+The sign-off figures stand in `runs/signoff.csv`. The layouts of both levels
+come from commit 089c6f0 (the partition's RTL and flow are those of 49ea01f).
+The partition's sign-off run used the bench as it stood before e746215, and
+the top's began at c14cf70, before b09697b added a check to `config_reject`;
+CI at b09697b ran the bench, coverage and mutants with both checks. Later
+commits change only documents and run records.
 
 **Release 1.2** is commit 22e3666, built from a clean checkout and signed off
 in run R15 (`runs/r15_release.rst`): `SIGNOFF PASS ctx_engine` (27 checks) and
@@ -130,8 +165,8 @@ its `--release` bars.
 
 The outline was frozen with the first full RTL at commit f9538d0, and joins
 the limits. The RTL in `rtl/` is that of release 1.0 with release 1.2's fix
-of the lookup table (commit 0435078), and the outline and the pins stay as
-released:
+of the lookup table (commit 0435078) and the repairs laid out in R21, and the
+outline and the pins stay as released:
 
 | Item | Width | Height | Area |
 |---|---|---|---|
@@ -140,31 +175,50 @@ released:
 
 ## Open
 
-- Release 1.3 has no release run yet: `make -j 2 signoff`, `make release`
-  and `make handoff` from a clean checkout, with all four configurations.
-  Its release notes and the integration notes' figures of both grades wait
-  for that run; the integration notes still give release 1.2's. On R20 only
-  part of the sign-off and of the own checks has run (`runs/r20_layout_pins.rst`),
-  and `doc/bus_plan.rst` still gives release 1.2's routed buses.
-- R20's top clock tree has 455 cells, one over release 1.0's 454 (R18, with
-  the pins placed anew, had 349); its clock power was not measured.
-- Global routing of the top ends over its derated capacity at 1,111 ps
-  (57 tracks in R17d, 27 at global route with the grid's two-row stacks),
-  above release 1.1's 17 tracks, every edge with free tracks; the detailed
-  router ends without violations. Three attempts are recorded in R17.
+- The 900 MHz grade is deferred. `ctx_engine_900` and `amesbury_sem_900`
+  were not run on R21, and `make signoff`, `make release`, `make checks` and
+  `make handoff` still include them, so those targets do not end clean. No
+  release run has been made of R21, and the integration notes and release
+  notes give release 1.2's figures.
+- Placed cells of the whole design are 200,221 in R21, over release 1.1's
+  bar of 192,000: the repairs add about 2,000 cells to each partition (36,715
+  in synthesis against 34,681), mostly in the option walker, the frame header
+  and the IPv4 header reader.
+- Global routing of the top ends 567 tracks over its derated capacity in R21,
+  above release 1.1's 17, every edge with free tracks, on the capture bus's
+  lanes in the corridor; the detailed router ends without violations. The
+  overflow rose with release 1.2's pins and the west capture stage's branch
+  (R20), and the attempts of R17 are recorded there.
+- The flow's final report of the top reads -10.0 ps of hold at SS on the west
+  capture stage's inputs, timed from a reference register behind a timer
+  wheel's clock gate, where the flow's hold step and the flat check with the
+  sign-off constraints read +10.1 and +19 ps; sign-off's timing judges it.
+- Sign-off's mutant check passes at both levels but leaves survivors that no
+  test kills yet. At the top: the refused access's clear of the read data,
+  inverted (the bench's new check of zero read data with `apb_pslverr` kills
+  a hand-made copy of it, but sign-off's mutant hands on the port's read
+  register, which no refused access in the bench follows a nonzero read of),
+  and a state bit of the APB bridge's request bookkeeping, which only a new
+  access arriving in the few cycles while an abandoned write sends its data
+  word would show; the older three (a command word address bit that the top
+  never sets, the APB request synchronizer's reset value, a counter's upper
+  bit) no input within the specification tells from the design
+  (`runs/r14_eco.rst`). In the partition: an arm of the event queue's frame
+  grant, the frame header's second-frame reset, and the IPCP Reject's state
+  term, for which `config_reject` gained a check after the run (it kills a
+  hand-made copy; sign-off's mutant check has not run on it).
+- The bench's sign-off runs take about 43 s together, over the 40 s that
+  keeps gate-level simulation and mutants quick.
 - Known limits of the function, in the specification: linear set functions
   refuse some strided MAC plans, a moved timer entry that had passed more than
-  four filled slots fires at its old time, full slots delay deadlines, and
-  start storms hold a port's requests.
-- Sign-off's mutant check leaves three survivors at the top (a command word
-  address bit that the top never sets, the APB request synchronizer's reset
-  value, a counter's upper bit) that no input sequence within the
-  specification tells from the design; `runs/r14_eco.rst` gives the reasons.
+  four filled slots fires at its old time, full slots delay deadlines, start
+  storms hold a port's requests, a Configure-Request whose reply would carry
+  over 20 bytes of options is ignored, and a Relay-Session-Id over 12 bytes
+  drops its PADO.
 - Timing through the SRAMs, power and IR drop are estimates, since the kit's
   SRAM stand-ins have typical-only timing views and no power data.
 - The sign-off command's lock check has nothing to compare in a clean clone
-  and reports N/A there; the limits files, the testbench and the reference
-  model are those of the lock.
+  and reports N/A there; the limits files are those of the lock.
 
 ## Build and test
 
@@ -208,7 +262,9 @@ sign-off and own checks read the partition's views from
 ctx_engine-place` or `make amesbury_sem-route`. Results go to `build/`, which
 can be a link to a folder outside the checkout. The testbench alone runs with
 `tb/run_bench.sh`, which also builds the probes of the design's inner buses
-that sign-off's bench leaves out (`SEM_PROBES`).
+that sign-off's bench leaves out (`SEM_PROBES`); `make checks-bench` runs it
+with the lookup table's own bench (`tb/run_lookup_table_tb.sh`) and the bench
+of the partition alone (`tb/run_ctx_engine_tb.sh`).
 
 ## Documents
 
