@@ -111,8 +111,8 @@ Second review
        insert was in flight let a timer event block the response channel, and
        the results behind it, for ever.
      - high
-     - A command holds a window entry only from issue to write-back. Insert
-       outcomes and timer events go into an event buffer of the response
+     - A command holds a window entry only from issue to write-back. Failed
+       insert outcomes and timer events go into an event buffer of the response
        demultiplexer, not into the window, so results always get through.
      - ``stall`` and ``one_tick``
    * - 14. Registering ``tx_tready`` and ``req_ready`` at the partition boundary

@@ -404,9 +404,11 @@ can cause, and not only at the 14 cycles of an uncontended entry. The 1,800
 cells that depth 5 would save would not bring a partition near its planned
 28,000 cells either.
 
-Timer events, ticks and insert outcomes go into a four-entry event buffer in
-``rsp_demux``, outside the window, so a result is never blocked behind an event
-that waits for a window entry. The top admits a lookup only when its port's
+Timer events and failed insert outcomes (set full, or a key that another
+client holds) go into a four-entry event buffer in ``rsp_demux``, outside the
+window, so a result is never blocked behind an event that waits for a window
+entry. A tick word only sets the partition's tick count, and an insert that
+succeeds or finds the client's own key leaves nothing in the buffer. The top admits a lookup only when its port's
 result buffer has a free place, so the shared lookup pipeline never waits on
 one port.
 
