@@ -536,7 +536,7 @@ so it leaves the deadline and the retry count as they are.
      - LCP Configure-Ack with the identifier of the client's last request
      - send IPCP Configure-Request; IPCP request sent
    * - IPCP request sent or IPCP ack sent
-     - IPCP Configure-Nak
+     - IPCP Configure-Nak with the identifier of the client's last request
      - take the address, new transaction, send IPCP Configure-Request with its retries counted from zero
    * - IPCP request sent
      - IPCP Configure-Ack with the identifier of the client's last request

@@ -131,7 +131,7 @@ module session_fsm
   assign rx_lcp_term_req = frame_accept && frame_kind == RX_LCP_TERM_REQ;
   assign rx_ipcp_conf_req = frame_accept && frame_kind == RX_IPCP_CONF_REQ;
   assign rx_ipcp_conf_rej = frame_accept && frame_kind == RX_IPCP_CONF_REQ_REJECT;
-  assign rx_ipcp_conf_nak = frame_accept && frame_kind == RX_IPCP_CONF_NAK;
+  assign rx_ipcp_conf_nak = frame_accept && frame_kind == RX_IPCP_CONF_NAK && ident_match;
   assign rx_ipcp_conf_ack = frame_accept && frame_kind == RX_IPCP_CONF_ACK && ident_match;
   assign rx_dhcp_reply = frame_accept && frame_kind >= RX_DHCP_OFFER && frame_kind <= RX_DHCP_NAK;
   assign rx_dhcp_offer = rx_dhcp_reply && xid_match && frame_kind == RX_DHCP_OFFER;
