@@ -114,8 +114,8 @@ The UDP checksum is not checked.
      - xid, yiaddr, options 54 (server identifier), 58 (T1) and 51 (lease time)
 
 Tags and options may appear in any order. The receiver reads the first 64 bytes
-of the tag or option area and ignores what follows. Behind an IPv4 header with
-options it reads 4 × ((IHL − 5) mod 4) bytes fewer of the DHCP options.
+of the tag or option area and ignores what follows. The DHCP option area starts
+right after the magic cookie, whatever the IHL.
 A PPPoE frame belongs to the
 client whose MAC is the destination address, and a DHCP frame to the client whose
 MAC is in ``chaddr``. The renewal time is T1 from option 58, or half the lease

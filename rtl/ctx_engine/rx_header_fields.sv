@@ -83,10 +83,15 @@ module rx_header_fields
   logic checksum_good;
 
   // Option area capture
+  localparam int AREA_STARTS [5] = '{2, 4, 6, 10, 14};
   logic [63:0][7:0] area;
+  logic [8:0] area_at;
+  logic [4:0] start_select;
+  logic [15:0][7:0] lined;
+  logic [15:0] wrapped;
   logic [4:0] capture_step;
+  logic [4:0] step_hit;
   logic capture_active;
-  logic [3:0] option_lead;
 
   // Record
   logic frame_short;
@@ -285,24 +290,44 @@ module rx_header_fields
     checksum_good <= (folded_sum[15:0] + {15'd0, folded_sum[16]}) == 16'hFFFF;
   end
 
+  // Locate the option area
+  // Tags start at byte 20, PPP options at 26 and DHCP options at 282 plus the IPv4 options, so the area
+  // starts at one of five even bytes of a beat.
+  assign area_at = discovery ? 9'd20 : session_frame ? 9'd26 : 9'd282 + ip_shift;
+
+  always_comb begin
+    for (int choice = 0; choice < 5; choice++) begin
+      start_select[choice] = area_at[3:0] == 4'(AREA_STARTS[choice]);
+    end
+  end
+
+  // Turn each beat to the area's start
+  // In step k, column j holds area byte 16 k + j, or byte 16 (k - 1) + j where it wrapped past the beat end.
+  always_comb begin
+    for (int column = 0; column < 16; column++) begin
+      lined[column] = 8'd0;
+      wrapped[column] = 1'b0;
+      for (int choice = 0; choice < 5; choice++) begin
+        lined[column] |= bytes[(column + AREA_STARTS[choice]) % 16] & {8{start_select[choice]}};
+        wrapped[column] |= start_select[choice] && (column + AREA_STARTS[choice] >= 16);
+      end
+    end
+  end
+
   // Capture the option area
-  // Tags start at byte 20, PPP options at 26 and DHCP options at 282 plus the IPv4 options. The DHCP area
-  // moves by whole beats only, and the up to 12 bytes ahead of the options read as pad options.
-  assign capture_step = beat_index - (ipv4 ? 5'd17 + {3'd0, ip_words[3:2]} : 5'd1);
-  assign capture_active = accept && (discovery || session_frame || ipv4) && (beat_index != 5'd0) && (capture_step < 5'd5);
-  assign option_lead = {ip_words[1:0], 2'b00};
+  assign capture_step = beat_index - area_at[8:4];
+  assign capture_active = accept && (discovery || session_frame || ipv4);
+
+  always_comb begin
+    for (int step = 0; step < 5; step++) begin
+      step_hit[step] = capture_step == 5'(step);
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int position = 0; position < 64; position++) begin
-      if (capture_active && discovery && capture_step == 5'((position + 4) / 16)) begin
-        area[position] <= bytes[(position + 4) % 16];
-      end
-      if (capture_active && !discovery && capture_step == 5'((position + 10) / 16)) begin
-        if (position < 12 && ipv4 && 4'(position) < option_lead) begin
-          area[position] <= 8'd0;
-        end else begin
-          area[position] <= bytes[(position + 10) % 16];
-        end
+      if (capture_active && (wrapped[position % 16] ? step_hit[position / 16 + 1] : step_hit[position / 16])) begin
+        area[position] <= lined[position % 16];
       end
     end
   end
@@ -313,7 +338,7 @@ module rx_header_fields
   assign frame_short = beat_length < (beat_tagged ? 12'd56 : 12'd60);
   assign pppoe_short = {5'd0, beat_length} < pppoe_need;
   assign dhcp_long = beat_length >= 12'd282 + {3'd0, ip_shift};
-  assign dhcp_options = beat_length - 12'd282 - {6'd0, ip_words[3:2], 4'd0};
+  assign dhcp_options = beat_length - 12'd282 - {3'd0, ip_shift};
   assign dhcp_remain = (dhcp_options >= 12'd64) ? 7'd64 : dhcp_options[6:0];
 
   // Classify the frame
