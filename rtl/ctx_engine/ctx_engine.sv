@@ -76,6 +76,8 @@ module ctx_engine
   logic [CTX_W-1:0] client_ctx;
   logic [MAC_W-1:0] client_mac;
   logic client_ready;
+  logic client_place;
+  logic place_return;
 
   logic [TICK_W-1:0] now_tick;
   logic [7:0] retry_ticks;
@@ -181,6 +183,8 @@ module ctx_engine
     .client_ctx(client_ctx),
     .client_mac(client_mac),
     .client_ready(client_ready),
+    .client_place(client_place),
+    .place_return(place_return),
     .now_tick(now_tick),
     .retry_ticks(retry_ticks),
     .max_retries(max_retries),
@@ -262,6 +266,9 @@ module ctx_engine
     .event_ctx(event_ctx),
     .event_tick(event_tick),
     .event_ready(event_ready),
+    .place_free(client_place),
+    .place_claim(client_ready),
+    .place_return(place_return),
     .now_tick(now_tick)
   );
 

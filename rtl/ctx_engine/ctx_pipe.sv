@@ -31,6 +31,8 @@ module ctx_pipe
   input  logic [CTX_W-1:0]  client_ctx,
   input  logic [MAC_W-1:0]  client_mac,
   output logic              client_ready,
+  input  logic              client_place,
+  output logic              place_return,
   input  logic [TICK_W-1:0] now_tick,
   input  logic [7:0]        retry_ticks,
   input  logic [2:0]        max_retries,
@@ -212,6 +214,7 @@ module ctx_pipe
     .client_ctx(client_ctx),
     .client_mac(client_mac),
     .client_ready(client_ready),
+    .client_place(client_place),
     .output_room(output_room),
     .issued_valid(issue_valid_q),
     .issued_ctx(issue_ctx_q),
@@ -477,7 +480,7 @@ module ctx_pipe
     commit_word_q <= next_word;
   end
 
-  // Counter pulses and learned peers
+  // Counter pulses, learned peers and event places of commands without an insert
   logic              learn_ac_valid_q;
   logic              learn_server_valid_q;
   logic [MAC_W-1:0]  learn_mac_q;
@@ -488,6 +491,7 @@ module ctx_pipe
   logic              count_retry_q;
   logic              count_timeout_q;
   logic              count_stale_event_q;
+  logic              place_return_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -499,6 +503,7 @@ module ctx_pipe
       count_retry_q <= 1'b0;
       count_timeout_q <= 1'b0;
       count_stale_event_q <= 1'b0;
+      place_return_q <= 1'b0;
     end else begin
       learn_ac_valid_q <= apply_valid_q && next_learn_ac;
       learn_server_valid_q <= apply_valid_q && next_learn_server;
@@ -508,6 +513,7 @@ module ctx_pipe
       count_retry_q <= apply_valid_q && next_count_retry;
       count_timeout_q <= apply_valid_q && next_count_timeout;
       count_stale_event_q <= apply_valid_q && next_count_stale_event;
+      place_return_q <= apply_valid_q && apply_client_q && !(next_key_valid && !next_key_delete);
     end
   end
 
@@ -527,6 +533,7 @@ module ctx_pipe
   assign count_retry = count_retry_q;
   assign count_timeout = count_timeout_q;
   assign count_stale_event = count_stale_event_q;
+  assign place_return = place_return_q;
 
   // Output room
   // Every issue reserves one place in each output queue; the place comes back when the queue

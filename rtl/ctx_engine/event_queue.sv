@@ -22,6 +22,7 @@ module event_queue
   input  logic [CTX_W-1:0]  client_ctx,
   input  logic [MAC_W-1:0]  client_mac,
   output logic              client_ready,
+  input  logic              client_place,
   input  logic              output_room,
   input  logic              issued_valid,
   input  logic [CTX_W-1:0]  issued_ctx,
@@ -67,7 +68,7 @@ module event_queue
 
   assign frame_eligible = frame_valid && output_room && !frame_blocked;
   assign event_eligible = enable && event_valid && !reserved_busy_q && output_room && !event_blocked;
-  assign client_eligible = enable && client_valid && !reserved_busy_q && output_room && !client_blocked;
+  assign client_eligible = enable && client_valid && client_place && !reserved_busy_q && output_room && !client_blocked;
 
   // Round robin over frames, events and commands
   logic frame_grant;

@@ -25,6 +25,11 @@ module rsp_demux
   output logic [TICK_W-1:0] event_tick,
   input  logic event_ready,
 
+  // Event places held for the outcomes of client commands
+  output logic place_free,
+  input  logic place_claim,
+  input  logic place_return,
+
   // Tick count
   output logic [TICK_W-1:0] now_tick
 );
@@ -54,7 +59,9 @@ module rsp_demux
   logic is_timer_event;
   logic is_insert_full;
   logic is_insert_foreign;
+  logic is_insert_outcome;
   logic carries_tick;
+  logic held_untimed;
 
   event_entry_t push_entry;
   logic push;
@@ -68,6 +75,7 @@ module rsp_demux
   logic [1:0] write_pointer_q;
   logic [1:0] read_pointer_q;
   logic [1:0] store_count_q;
+  logic [2:0] claimed_q;
   logic [2:0] count_filled;
   logic [TICK_W-1:0] now_tick_q;
 
@@ -99,6 +107,7 @@ module rsp_demux
   assign is_timer_event = word_valid_q && kind == RSP_TIMER_EVENT;
   assign is_insert_full = word_valid_q && kind == RSP_INSERT_FULL;
   assign is_insert_foreign = word_valid_q && kind == RSP_INSERT_PRESENT && word_result_ctx != word_request_ctx;
+  assign is_insert_outcome = word_valid_q && (kind == RSP_INSERT_DONE || kind == RSP_INSERT_PRESENT || kind == RSP_INSERT_FULL);
   assign carries_tick = word_offered_q && (kind == RSP_TICK || kind == RSP_TIMER_EVENT);
 
   // Pass lookup results straight on
@@ -184,12 +193,29 @@ module rsp_demux
   assign event_ctx = head_q.ctx;
   assign event_tick = head_q.tick;
 
+  // Hold a place for each client command until its insert's outcome arrives
+  // A command that sends no insert gives its place back after write-back.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claimed_q <= '0;
+    end else begin
+      claimed_q <= claimed_q + {2'b00, place_claim} - {2'b00, is_insert_outcome} - {2'b00, place_return};
+    end
+  end
+
   // Keep room for words in flight
   // A word accepted now is queued one cycle later, so ready stays high only while the queue
-  // holds a free place for that word and for one more. The count ignores this cycle's pop,
-  // which comes late from the pipeline's event selection and would not fit the cycle with it.
-  assign count_filled = {2'b00, head_valid_q} + {1'b0, store_count_q} + {2'b00, push};
-  assign ready_next = enable && (ready_q ? count_filled <= 3'd2 : count_filled <= 3'd3);
+  // holds a free place for that word and for one more, beside the places held for commands.
+  // The count ignores this cycle's pop, which comes late from the pipeline's event selection
+  // and would not fit the cycle with it.
+  assign count_filled = {2'b00, head_valid_q} + {1'b0, store_count_q} + {2'b00, push} + claimed_q;
+
+  // Take a held word that needs no free place in the next cycle
+  // Results, outcomes and ticks never wait for a timer event's place: a failed insert already
+  // holds its place. Ready pulses for one cycle only, since the word behind it is not yet known.
+  assign held_untimed = word_offered_q && !word_valid_q && !ready_q && kind != RSP_TIMER_EVENT;
+
+  assign ready_next = enable && ((ready_q ? count_filled <= 3'd2 : count_filled <= 3'd3) || held_untimed);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -198,6 +224,9 @@ module rsp_demux
       ready_q <= ready_next;
     end
   end
+
+  // Let a command claim a place only when a timer event accepted now and one accepted next still fit
+  assign place_free = ({1'b0, count_filled} + {3'b000, ready_q}) <= 4'd2;
 
   assign rsp_ready = ready_q;
 

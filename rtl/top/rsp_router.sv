@@ -45,6 +45,10 @@ module rsp_router
   logic        head_free;
   logic        load;
 
+  // Timer event in the channel, and a result to pass it
+  logic        channel_timer;
+  logic        swap;
+
   // Tick count in a held channel
   logic        stalled;
   logic        channel_counts;
@@ -70,9 +74,12 @@ module rsp_router
   assign room = !spare_valid;
 
   // Results go first, then events
+  // An event waits while the channel holds a timer event, so the output buffer never holds two and a
+  // result can always pass the one that the partition has no place for.
+  assign channel_timer = rsp_valid && rsp_data[31:28] == RSP_TIMER_EVENT;
   assign take_buffer = room && !buffer_empty;
   assign take_result = room && buffer_empty && result_valid;
-  assign event_ready = room && buffer_empty && !result_valid;
+  assign event_ready = room && buffer_empty && !result_valid && !channel_timer;
   assign take_event = event_ready && event_valid;
   assign take = take_buffer || take_result || take_event;
   assign push = result_valid && !take_result;
@@ -147,7 +154,7 @@ module rsp_router
   assign spare_counts = spare_data[31:28] == RSP_TIMER_EVENT || spare_data[31:28] == RSP_TICK;
   assign park_held = rsp_valid && !parked_valid && !channel_counts && tick_owed;
   assign park = park_held && !rsp_ready;
-  assign stamp = park || (stalled && channel_counts);
+  assign stamp = park || (stalled && channel_counts && !swap);
   assign spare_low = spare_counts ? tick_count : spare_data[15:0];
 
   always_ff @(posedge clk) begin
@@ -166,6 +173,10 @@ module rsp_router
       parked_low <= rsp_data[15:0];
     end
   end
+
+  // Move a result in the spare ahead of a timer event in the channel
+  // The partition may hold a timer event for as long as its event buffer is full, but takes a result at once.
+  assign swap = channel_timer && spare_valid;
 
   // Build the next word for a taken channel and for a held one
   // Both come from registers, and rsp_ready, which comes late from the partition, only picks between them.
@@ -188,6 +199,8 @@ module rsp_router
       word_held = new_word;
     end else if (park_held) begin
       word_held = {RSP_TICK, 2'b00, rsp_data[25:16], tick_count};
+    end else if (swap) begin
+      word_held = new_word;
     end else if (rsp_valid && channel_counts) begin
       word_held = {rsp_data[31:16], tick_count};
     end else begin
@@ -200,8 +213,11 @@ module rsp_router
   end
 
   // Copy every word taken into the spare, kept only when the channel stalls
+  // A swap puts the channel's timer event there, which a taken channel leaves unused.
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (swap) begin
+      spare_data <= rsp_data;
+    end else if (take) begin
       spare_data <= next_word;
     end
   end
