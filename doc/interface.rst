@@ -610,6 +610,9 @@ valid/ready channels on ``clk_core``. A transfer happens in a cycle where both
 valid and ready are high. The partition also takes the tick count of a timer
 event or tick word that waits for ``rsp_ready``, and while a word of another
 kind waits, the top puts a tick word in its place for one cycle after each tick.
+Only a timer event waits for ``rsp_ready`` for long, while the partition's event
+buffer is full. Every other word is taken within a few cycles (Amesbury-SEM
+specification, section Window and throughput).
 Every partition output comes straight from a flop, and every input goes straight
 into a flop, except ``tx_tready`` and ``req_ready``, which load the channel's
 output register directly.
