@@ -176,13 +176,11 @@ package sem_pkg;
   localparam logic [3:0] RX_IPCP_CONF_REQ_REJECT = 4'd15;
 
   // Frame data bytes, byte 0 in the top bits
-  // A PADO keeps its AC-Cookie in bytes 0-7 and its Relay-Session-Id in bytes 8-19. A Configure-Request keeps the
-  // options of its reply from byte 0. A DHCP reply keeps its renewal time in ticks (T1, saturated) in bytes 0-1, the
-  // server identifier in bytes 8-11, the xid in bytes 12-15 and yiaddr in bytes 16-19, where an IPCP Configure-Nak
-  // keeps its IP-Address.
-  localparam int DATA_BYTES = 20;
-  localparam int COOKIE_BYTES = 8;
-  localparam int RELAY_BYTES = 12;
+  // A PADO keeps its first AC-Cookie and first Relay-Session-Id tags from byte 0, whole and in their order. A
+  // Configure-Request keeps the options of its reply from byte 0. A DHCP reply keeps its renewal time in ticks (T1,
+  // saturated) in bytes 44-45, the server identifier in bytes 52-55, the xid in bytes 56-59 and yiaddr in bytes 60-63,
+  // where an IPCP Configure-Nak keeps its IP-Address.
+  localparam int DATA_BYTES = 64;
 
   // Frame descriptor, receive parser to context pipeline
   typedef struct packed {
@@ -192,8 +190,7 @@ package sem_pkg;
     logic [MAC_W-1:0] peer_mac;     // source
     logic [15:0] session;           // PPPoE session ID
     logic [7:0] ident;              // LCP or IPCP identifier
-    logic [3:0] cookie_size;        // AC-Cookie length + 1, 0 when absent
-    logic [4:0] data_length;        // reply option bytes, or Relay-Session-Id length + 1 (0 when absent)
+    logic [6:0] data_length;        // reply option bytes, or returned tag bytes of a PADO
     logic [8*DATA_BYTES-1:0] data;
   } frame_desc_t;
 
@@ -223,8 +220,7 @@ package sem_pkg;
     logic [7:0] ident;              // the peer's identifier, for acks and replies
     logic [31:0] address;           // requested address
     logic reject;                   // a Configure-Reject in place of the Configure-Ack
-    logic [3:0] cookie_size;
-    logic [4:0] data_length;
+    logic [6:0] data_length;
     logic [8*DATA_BYTES-1:0] data;  // data bytes of the received frame, 0 for other events
     logic [47:0] peer_mac;          // PADR destination from the PADO, 0 otherwise
   } tx_req_t;

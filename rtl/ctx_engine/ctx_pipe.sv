@@ -134,8 +134,7 @@ module ctx_pipe
   logic [7:0]        late_ident;
   logic [31:0]       late_address;
   logic [31:0]       late_server;
-  logic [3:0]        late_cookie_size;
-  logic [4:0]        late_data_length;
+  logic [6:0]        late_data_length;
   logic [8*DATA_BYTES-1:0] late_data;
 
   window_table #(
@@ -175,7 +174,6 @@ module ctx_pipe
     .late_ident(late_ident),
     .late_address(late_address),
     .late_server(late_server),
-    .late_cookie_size(late_cookie_size),
     .late_data_length(late_data_length),
     .late_data(late_data)
   );
@@ -437,7 +435,6 @@ module ctx_pipe
     .peer_session(late_session),
     .peer_ident(late_ident),
     .peer_address(late_address),
-    .peer_cookie_size(late_cookie_size),
     .peer_data_length(late_data_length),
     .peer_data(late_data),
     .peer_mac(late_peer_mac),

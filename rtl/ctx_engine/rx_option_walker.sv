@@ -15,7 +15,6 @@ module rx_option_walker
   output logic done_fire,
   output logic done_drop,
   output frame_desc_t done_desc,
-  output logic done_ignore,
   output logic [31:0] done_seconds,
   output logic done_seconds_valid,
   input  logic done_ready
@@ -40,10 +39,10 @@ module rx_option_walker
   logic [31:0] lease;
   logic lease_seen;
   logic rejecting;
-  logic too_long;
-  logic [4:0] fill;
+  logic cookie_taken;
+  logic relay_taken;
+  logic [6:0] fill;
   logic [5:0] copy_left;
-  logic copy_keep;
 
   // Current entry
   logic [15:0] tag_type;
@@ -52,6 +51,9 @@ module rx_option_walker
   logic [7:0] option_length;
   logic [31:0] option_word;
   logic fits;
+  logic entry_stop;
+  logic [2:0] entry_fixed;
+  logic [5:0] entry_variable;
   logic stop;
   logic [2:0] step_fixed;
   logic [5:0] step_variable;
@@ -60,17 +62,27 @@ module rx_option_walker
   logic [511:0] area_shifted;
   logic [511:0] area_next;
 
-  // Reply of a Configure-Request
+  // Reply of a Configure-Request, returned tags of a PADO
   logic request;
   logic recognised;
-  logic copying;
-  logic [4:0] reply_base;
-  logic reply_room;
   logic option_fits;
-  logic copy_start;
-  logic copy_step;
-  logic copy_write;
-  logic [4:0] write_position;
+  logic tag_wanted;
+  logic option_rejected;
+  logic copying;
+  logic entry_copy;
+  logic [6:0] entry_size;
+  logic entry_long;
+  logic long_step;
+
+  // Packer
+  logic pack;
+  logic [6:0] pack_at;
+  logic [3:0] pack_count;
+  logic [7:0] count_mask;
+  logic [15:0] lane_mask;
+  logic [2:0] first_word;
+  logic [2:0] second_word;
+  logic [7:0][7:0] lane_bytes;
 
   // Results with the current entry
   frame_desc_t desc_next;
@@ -80,12 +92,8 @@ module rx_option_walker
   logic [31:0] lease_next;
   logic lease_seen_next;
   logic rejecting_next;
-  logic too_long_next;
-  logic [4:0] fill_next;
+  logic [6:0] fill_next;
   logic [5:0] copy_left_next;
-  logic tag_long;
-  logic [63:0] cookie_mask;
-  logic [95:0] relay_mask;
 
   assign tag_type = {area[0], area[1]};
   assign tag_length = {area[2], area[3]};
@@ -102,59 +110,72 @@ module rx_option_walker
                                          : (option_type == 8'd3 && option_length == 8'd6);
   assign option_fits = (remain >= 7'd2) && (option_length >= 8'd2) && (option_length[7] == 1'b0)
                        && (option_length[6:0] <= remain);
-  assign copying = (copy_left != 6'd0);
-  assign reply_base = (rejecting || recognised) ? fill : 5'd0;
-  assign reply_room = ({3'd0, reply_base} + option_length) <= 8'(DATA_BYTES);
 
-  // Copy a rejected option one byte a cycle
-  // The walk steps through every rejected option a byte at a time, even one without room, so that only the
-  // option's type, length and value reach the area shifter's select. Only an option with room is written.
-  assign copy_start = busy && request && !copying && option_fits && !recognised;
-  assign copy_step = copying || (request && !recognised);
-  assign copy_write = copying ? copy_keep : (copy_start && reply_room);
-  assign write_position = copying ? fill : reply_base;
+  // Choose the entries to copy
+  // A PADO returns its first AC-Cookie and first Relay-Session-Id, and a Configure-Request's reply turns into a
+  // Configure-Reject at its first option not recognised. An entry of more than 8 bytes is copied 8 bytes a cycle.
+  assign copying = (copy_left != 6'd0);
+  assign tag_wanted = mode == WALK_TAGS && desc.kind == RX_PADO
+                      && ((tag_type == 16'h0104 && !cookie_taken) || (tag_type == 16'h0110 && !relay_taken));
+  assign option_rejected = request && !recognised;
+  assign entry_copy = busy && !copying && fits && (tag_wanted || option_rejected);
+  assign entry_size = (mode == WALK_TAGS) ? {1'b0, tag_length[5:0]} + 7'd4 : option_length[6:0];
+  assign entry_long = (mode == WALK_TAGS) ? (tag_length[5:0] > 6'd4) : (option_length[6:0] > 7'd8);
+
+  // Find a long entry to copy
+  // The step leaves out the entry's fit, since an entry that does not fit ends the walk.
+  assign long_step = !copying && entry_long && (tag_wanted || option_rejected);
+
+  // Place the copied bytes
+  // The first option to reject restarts the reply at byte 0, over the recognised options.
+  assign pack = copying || entry_copy;
+  assign pack_at = (copying || mode == WALK_TAGS || rejecting) ? fill : 7'd0;
+  assign pack_count = copying ? ((copy_left > 6'd8) ? 4'd8 : copy_left[3:0])
+                              : (entry_long ? 4'd8 : entry_size[3:0]);
 
   // Size the current entry
-  // Each entry is checked to lie inside the area; one that does not ends the walk.
+  // Each entry is checked to lie inside the area; one that does not ends the walk. An option of 64 bytes fills the
+  // area, so it ends the walk too unless its request copies it.
   always_comb begin
     fits = 1'b0;
-    stop = 1'b1;
-    step_fixed = 3'd0;
-    step_variable = 6'd0;
+    entry_stop = 1'b1;
+    entry_fixed = 3'd0;
+    entry_variable = 6'd0;
     case (mode)
       WALK_TAGS: begin
         fits = (remain >= 7'd4) && (tag_length[15:6] == 10'd0) && ({1'b0, tag_length[5:0]} + 7'd4 <= remain);
-        stop = !fits || (tag_type == 16'h0000);
-        step_fixed = 3'd4;
-        step_variable = tag_length[5:0];
+        entry_stop = !fits || (tag_type == 16'h0000);
+        entry_fixed = 3'd4;
+        entry_variable = tag_length[5:0];
       end
       WALK_LCP, WALK_IPCP: begin
         fits = option_fits;
-        stop = !fits && !copying;
-        step_variable = option_length[5:0];
-        if (copy_step) begin
-          step_fixed = 3'd1;
-          step_variable = 6'd0;
-        end
+        entry_stop = !fits || (option_length[6] && !request);
+        entry_variable = option_length[5:0];
       end
       WALK_DHCP: begin
         if (option_type == 8'd0) begin
           fits = (remain >= 7'd1);
-          stop = !fits;
-          step_fixed = 3'd1;
+          entry_stop = !fits;
+          entry_fixed = 3'd1;
         end else begin
           fits = (remain >= 7'd2) && (option_length[7:6] == 2'd0) && ({1'b0, option_length[5:0]} + 7'd2 <= remain);
-          stop = !fits || (option_type == 8'd255);
-          step_fixed = 3'd2;
-          step_variable = option_length[5:0];
+          entry_stop = !fits || (option_type == 8'd255);
+          entry_fixed = 3'd2;
+          entry_variable = option_length[5:0];
         end
       end
       default: begin
         fits = 1'b0;
-        stop = 1'b1;
+        entry_stop = 1'b1;
       end
     endcase
   end
+
+  // Step over the entry, or over the next bytes of one to copy
+  assign stop = entry_stop && !copying;
+  assign step_fixed = (copying || long_step) ? 3'd0 : entry_fixed;
+  assign step_variable = copying ? {2'd0, pack_count} : (long_step ? 6'd8 : entry_variable);
 
   assign consumed = {4'd0, step_fixed} + {1'b0, step_variable};
   assign done = busy && (stop || consumed == remain);
@@ -163,15 +184,19 @@ module rx_option_walker
   assign area_shifted = area >> {step_variable, 3'd0};
   assign area_next = area_shifted >> {step_fixed, 3'd0};
 
-  // Mask the cookie and the relay session to their lengths
+  // Rotate the next 8 bytes to the lanes of the reply offset
+  // The two aligned words at the offset take them under byte enables. The second word never wraps, since a
+  // copy ends by byte 64.
   always_comb begin
-    for (int position = 0; position < COOKIE_BYTES; position++) begin
-      cookie_mask[63 - 8 * position -: 8] = (tag_length[3:0] > 4'(position)) ? 8'hFF : 8'h00;
-    end
-    for (int position = 0; position < RELAY_BYTES; position++) begin
-      relay_mask[95 - 8 * position -: 8] = (tag_length[3:0] > 4'(position)) ? 8'hFF : 8'h00;
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_bytes[lane] = area[3'(lane) - pack_at[2:0]];
+      count_mask[lane] = (pack_count > 4'(lane));
     end
   end
+
+  assign lane_mask = {8'd0, count_mask} << pack_at[2:0];
+  assign first_word = pack_at[5:3];
+  assign second_word = pack_at[5:3] + 3'd1;
 
   // Take the values of the current entry
   always_comb begin
@@ -182,46 +207,30 @@ module rx_option_walker
     lease_next = lease;
     lease_seen_next = lease_seen;
     rejecting_next = rejecting;
-    too_long_next = too_long;
     fill_next = fill;
     copy_left_next = copy_left;
-    tag_long = 1'b0;
-    if (busy && mode == WALK_TAGS && remain >= 7'd4 && tag_type == 16'h0104) begin
-      tag_long = (tag_length > 16'(COOKIE_BYTES));
-      if (fits && !tag_long) begin
-        desc_next.cookie_size = tag_length[3:0] + 4'd1;
-        desc_next.data[159:96] = {area[4], area[5], area[6], area[7], area[8], area[9], area[10], area[11]} & cookie_mask;
-      end
+
+    // Lengthen the Configure-Ack by each recognised option until one is rejected
+    if (busy && !copying && request && option_fits && recognised && !rejecting) begin
+      fill_next = fill + option_length[6:0];
     end
-    if (busy && mode == WALK_TAGS && desc.kind == RX_PADO && remain >= 7'd4 && tag_type == 16'h0110) begin
-      tag_long = (tag_length > 16'(RELAY_BYTES));
-      if (fits && !tag_long) begin
-        desc_next.data_length = {1'b0, tag_length[3:0]} + 5'd1;
-        desc_next.data[95:0] = {area[4], area[5], area[6], area[7], area[8], area[9], area[10], area[11], area[12], area[13],
-                                area[14], area[15]} & relay_mask;
-      end
+    if (entry_copy && option_rejected) begin
+      rejecting_next = 1'b1;
     end
 
-    // Build the reply of a Configure-Request
-    // A recognised option lengthens the Configure-Ack until a rejected one appears. A reply that would pass
-    // the data bytes makes the request ignored.
-    if (busy && request && copying) begin
-      fill_next = fill + {4'd0, copy_keep};
-      copy_left_next = copy_left - 6'd1;
+    // Copy through the packer
+    if (pack) begin
+      fill_next = pack_at + {3'd0, pack_count};
     end
-    if (busy && request && !copying && option_fits && recognised && !rejecting) begin
-      fill_next = fill + option_length[4:0];
-      too_long_next = too_long || !reply_room;
-    end
-    if (busy && request && !copying && option_fits && !recognised) begin
-      rejecting_next = 1'b1;
-      too_long_next = (rejecting && too_long) || !reply_room;
-      fill_next = reply_base + {4'd0, reply_room};
-      copy_left_next = option_length[5:0] - 6'd1;
+    if (copying) begin
+      copy_left_next = copy_left - {2'd0, pack_count};
+    end else if (entry_copy && entry_long) begin
+      copy_left_next = entry_size[5:0] - 6'd8;
     end
     for (int position = 0; position < DATA_BYTES; position++) begin
-      if (copy_write && write_position == 5'(position)) begin
-        desc_next.data[8 * DATA_BYTES - 1 - 8 * position -: 8] = area[0];
+      if (pack && ((first_word == 3'(position / 8) && lane_mask[position % 8])
+                   || (second_word == 3'(position / 8) && lane_mask[8 + position % 8]))) begin
+        desc_next.data[8 * DATA_BYTES - 1 - 8 * position -: 8] = lane_bytes[position % 8];
       end
     end
 
@@ -249,9 +258,7 @@ module rx_option_walker
   // Finish the descriptor
   always_comb begin
     done_desc = desc_next;
-    if (request) begin
-      done_desc.data_length = fill_next;
-    end
+    done_desc.data_length = fill_next;
     if (request && rejecting_next) begin
       done_desc.kind = (mode == WALK_LCP) ? RX_LCP_CONF_REQ_REJECT : RX_IPCP_CONF_REQ_REJECT;
     end
@@ -265,9 +272,7 @@ module rx_option_walker
     end
   end
 
-  // Drop a request whose reply would not fit, without counting it in RX_DROPPED
-  assign done_ignore = request && too_long_next;
-  assign done_drop = drop || tag_long || done_ignore || (done_desc.kind == 4'd0);
+  assign done_drop = drop || (done_desc.kind == 4'd0);
   assign done_fire = done && (done_drop || done_ready);
 
   // Choose T1, else half the lease
@@ -306,14 +311,13 @@ module rx_option_walker
       lease <= 32'd0;
       lease_seen <= 1'b0;
       rejecting <= 1'b0;
-      too_long <= 1'b0;
-      fill <= 5'd0;
+      cookie_taken <= 1'b0;
+      relay_taken <= 1'b0;
+      fill <= 7'd0;
       copy_left <= 6'd0;
-      copy_keep <= 1'b0;
     end else if (busy && !done) begin
       desc <= desc_next;
       remain <= remain - consumed;
-      drop <= drop || tag_long;
       area <= area_next;
       message <= message_next;
       renewal <= renewal_next;
@@ -321,12 +325,10 @@ module rx_option_walker
       lease <= lease_next;
       lease_seen <= lease_seen_next;
       rejecting <= rejecting_next;
-      too_long <= too_long_next;
+      cookie_taken <= cookie_taken || (entry_copy && tag_wanted && tag_type == 16'h0104);
+      relay_taken <= relay_taken || (entry_copy && tag_wanted && tag_type == 16'h0110);
       fill <= fill_next;
       copy_left <= copy_left_next;
-      if (copy_start) begin
-        copy_keep <= reply_room;
-      end
     end
   end
 

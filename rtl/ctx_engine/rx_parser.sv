@@ -50,7 +50,6 @@ module rx_parser
   logic done_fire;
   logic done_drop;
   frame_desc_t done_desc;
-  logic done_ignore;
   logic [31:0] done_seconds;
   logic done_seconds_valid;
   logic done_ready;
@@ -123,7 +122,6 @@ module rx_parser
     .done_fire(done_fire),
     .done_drop(done_drop),
     .done_desc(done_desc),
-    .done_ignore(done_ignore),
     .done_seconds(done_seconds),
     .done_seconds_valid(done_seconds_valid),
     .done_ready(done_ready)
@@ -150,7 +148,7 @@ module rx_parser
       count_rx_dropped <= 1'b0;
     end else begin
       count_rx_frame <= done_fire;
-      count_rx_dropped <= done_fire && done_drop && !done_ignore;
+      count_rx_dropped <= done_fire && done_drop;
     end
   end
 

@@ -21,8 +21,7 @@ module session_fsm
   input  logic [15:0]       peer_session,
   input  logic [7:0]        peer_ident,
   input  logic [31:0]       peer_address,
-  input  logic [3:0]        peer_cookie_size,
-  input  logic [4:0]        peer_data_length,
+  input  logic [6:0]        peer_data_length,
   input  logic [8*DATA_BYTES-1:0] peer_data,
   input  logic [MAC_W-1:0]  peer_mac,
   output context_t          next,
@@ -340,7 +339,6 @@ module session_fsm
   assign tx_req.ident = peer_ident;
   assign tx_req.address = next.address;
   assign tx_req.reject = lcp_reject || ipcp_reject;
-  assign tx_req.cookie_size = peer_cookie_size;
   assign tx_req.data_length = peer_data_length;
   assign tx_req.data = peer_data;
 

@@ -4,10 +4,11 @@ module tx_beat_generator (
   input  logic clk,
   input  logic rst_n,
   input  logic header_valid,
-  input  logic [511:0] header_head,
+  input  logic [767:0] header_head,
   input  logic [127:0] header_options,
   input  logic header_dhcp,
-  input  logic header_long,
+  input  logic [4:0] header_last,
+  input  logic [15:0] header_keep,
   input  logic header_tagged,
   input  logic [15:0] header_tag,
   output logic header_take,
@@ -22,12 +23,12 @@ module tx_beat_generator (
   // Beat position
   logic [4:0] beat_index;
   logic last_beat;
-  logic [3:0][127:0] head_beats;
+  logic [5:0][127:0] head_beats;
   logic [127:0] plain_beat;
   logic [31:0] carry;
 
   assign head_beats = header_head;
-  assign last_beat = (beat_index == (header_dhcp ? 5'd21 : 5'd3));
+  assign last_beat = (beat_index == header_last);
   assign push_valid = header_valid && push_ready;
   assign header_take = push_valid && last_beat;
 
@@ -35,8 +36,8 @@ module tx_beat_generator (
   // DHCP beats 4, 17 and 18 carry the hardware address, cookie and options; the rest is zero.
   always_comb begin
     plain_beat = 128'd0;
-    if (beat_index[4:2] == 3'd0) begin
-      plain_beat = head_beats[beat_index[1:0]];
+    if (beat_index < 5'd6) begin
+      plain_beat = head_beats[beat_index[2:0]];
     end
     if (header_dhcp && beat_index == 5'd4) begin
       plain_beat[95:48] = header_head[95:48];
@@ -62,17 +63,7 @@ module tx_beat_generator (
     end
   end
 
-  // Keep of the last beat
-  // Keep all of a tagged frame's last beat only for a PADR whose returned tags pass byte 56.
-  always_comb begin
-    push_keep = 16'hFFFF;
-    if (last_beat) begin
-      push_keep = (header_tagged && header_long) ? 16'hFFFF : 16'h0FFF;
-      if (header_dhcp) begin
-        push_keep = header_tagged ? 16'h03FF : 16'h003F;
-      end
-    end
-  end
+  assign push_keep = last_beat ? header_keep : 16'hFFFF;
 
   assign push_last = last_beat;
 

@@ -23,10 +23,11 @@ module tx_builder
 
   // Header register
   logic header_valid;
-  logic [511:0] header_head;
+  logic [767:0] header_head;
   logic [127:0] header_options;
   logic header_dhcp;
-  logic header_long;
+  logic [4:0] header_last;
+  logic [15:0] header_keep;
   logic header_tagged;
   logic [15:0] header_tag;
   logic header_take;
@@ -53,7 +54,8 @@ module tx_builder
     .header_head(header_head),
     .header_options(header_options),
     .header_dhcp(header_dhcp),
-    .header_long(header_long),
+    .header_last(header_last),
+    .header_keep(header_keep),
     .header_tagged(header_tagged),
     .header_tag(header_tag),
     .header_take(header_take)
@@ -66,7 +68,8 @@ module tx_builder
     .header_head(header_head),
     .header_options(header_options),
     .header_dhcp(header_dhcp),
-    .header_long(header_long),
+    .header_last(header_last),
+    .header_keep(header_keep),
     .header_tagged(header_tagged),
     .header_tag(header_tag),
     .header_take(header_take),

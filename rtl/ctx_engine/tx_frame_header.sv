@@ -14,10 +14,11 @@ module tx_frame_header
   input  logic vlan_enable,
   input  logic [11:0] vlan_id,
   output logic header_valid,
-  output logic [511:0] header_head,
+  output logic [767:0] header_head,
   output logic [127:0] header_options,
   output logic header_dhcp,
-  output logic header_long,
+  output logic [4:0] header_last,
+  output logic [15:0] header_keep,
   output logic header_tagged,
   output logic [15:0] header_tag,
   input  logic header_take
@@ -52,22 +53,18 @@ module tx_frame_header
   logic [31:0] our_magic;
   logic [31:0] xid;
   logic [7:0] our_ident;
-  logic [63:0][7:0] head;
+  logic [95:0][7:0] head;
   logic [15:0][7:0] options;
   logic [15:0] reply_protocol;
   logic [7:0] reply_code;
-  logic [4:0] reply_length;
+  logic [6:0] reply_length;
   logic [DATA_BYTES-1:0][7:0] reply_options;
-  logic cookie_seen;
-  logic relay_seen;
-  logic [4:0] cookie_tag_length;
-  logic [4:0] relay_tag_length;
-  logic [95:0] cookie_tag;
-  logic [127:0] relay_tag;
-  logic [223:0] relay_placed;
-  logic [223:0] returned_tags;
-  logic long_frame;
   logic transfer;
+
+  // Frame length
+  logic [8:0] frame_bytes;
+  logic [8:0] wire_bytes;
+  logic [8:0] final_byte;
 
   assign tx_ready = !request_valid;
 
@@ -151,31 +148,37 @@ module tx_frame_header
     end
   end
 
-  // Place the returned tags of a PADR
-  // The AC-Cookie comes first, so the Relay-Session-Id moves by the cookie's length. The walker has masked both values.
-  assign cookie_seen = (request.cookie_size != 4'd0);
-  assign relay_seen = (request.data_length != 5'd0);
-  assign cookie_tag_length = cookie_seen ? 5'd3 + {1'b0, request.cookie_size} : 5'd0;
-  assign relay_tag_length = relay_seen ? 5'd3 + request.data_length : 5'd0;
-  assign cookie_tag = {16'h0104, 12'd0, request.cookie_size - 4'd1, request.data[159:96]};
-  assign relay_tag = {16'h0110, 11'd0, request.data_length - 5'd1, request.data[95:0]};
-  assign relay_placed = cookie_seen ? ({24'd0, relay_tag, 72'd0} >> {request.cookie_size, 3'd0}) : {relay_tag, 96'd0};
-  assign returned_tags = ({224{cookie_seen}} & {cookie_tag, 128'd0}) | ({224{relay_seen}} & relay_placed);
-  assign long_frame = (kind == TX_PADR) && ({1'b0, cookie_tag_length} + {1'b0, relay_tag_length} > 6'd26);
-
-  // Choose the Configure-Ack or Configure-Reject
-  // Zero the bytes past the reply's options, where the data bytes still hold the rest of the request.
+  // Take the reply's options or the PADO's returned tags
+  // Zero the bytes past them, where the data bytes of a Configure-Request still hold the rest of the request.
   assign reply_protocol = (kind == TX_LCP_CONF_ACK) ? 16'hC021 : 16'h8021;
   assign reply_code = request.reject ? 8'h04 : 8'h02;
   assign reply_length = request.data_length;
 
   always_comb begin
     for (int position = 0; position < DATA_BYTES; position++) begin
-      reply_options[position] = (reply_length > 5'(position)) ? request.data[8 * DATA_BYTES - 1 - 8 * position -: 8] : 8'h00;
+      reply_options[position] = (reply_length > 7'(position)) ? request.data[8 * DATA_BYTES - 1 - 8 * position -: 8] : 8'h00;
     end
   end
 
-  // Build the first 64 bytes
+  // Size the frame
+  // Only a PADR, a reply and a DHCP frame can pass 56 bytes; padding makes every frame at least 60 bytes long.
+  always_comb begin
+    frame_bytes = 9'd0;
+    if (kind == TX_PADR) begin
+      frame_bytes = 9'd30 + {2'd0, reply_length};
+    end
+    if (kind == TX_LCP_CONF_ACK || kind == TX_IPCP_CONF_ACK) begin
+      frame_bytes = 9'd26 + {2'd0, reply_length};
+    end
+    if (dhcp_kind) begin
+      frame_bytes = 9'd342;
+    end
+  end
+
+  assign wire_bytes = frame_bytes + (request_tagged ? 9'd4 : 9'd0);
+  assign final_byte = (wire_bytes < 9'd60) ? 9'd59 : wire_bytes - 9'd1;
+
+  // Build the first 96 bytes
   always_comb begin
     head = '0;
     {head[0], head[1], head[2], head[3], head[4], head[5]} = destination;
@@ -192,9 +195,9 @@ module tx_frame_header
         {head[24], head[25], head[26], head[27]} = 32'h0103_0002;
         {head[28], head[29]} = {6'd0, request.ctx};
         if (kind == TX_PADR) begin
-          {head[18], head[19]} = 16'd10 + {11'd0, cookie_tag_length} + {11'd0, relay_tag_length};
-          for (int position = 0; position < 28; position++) begin
-            head[30 + position] = returned_tags[223 - 8 * position -: 8];
+          {head[18], head[19]} = 16'd10 + {9'd0, reply_length};
+          for (int position = 0; position < DATA_BYTES; position++) begin
+            head[30 + position] = reply_options[position];
           end
         end
       end
@@ -212,8 +215,8 @@ module tx_frame_header
       end
       TX_LCP_CONF_ACK, TX_IPCP_CONF_ACK: begin
         {head[12], head[13]} = 16'h8864;
-        {head[18], head[19], head[20], head[21]} = {8'h00, 3'd0, reply_length + 5'd6, reply_protocol};
-        {head[22], head[23], head[24], head[25]} = {reply_code, request.ident, 8'h00, 3'd0, reply_length + 5'd4};
+        {head[18], head[19], head[20], head[21]} = {8'h00, {1'b0, reply_length} + 8'd6, reply_protocol};
+        {head[22], head[23], head[24], head[25]} = {reply_code, request.ident, 8'h00, {1'b0, reply_length} + 8'd4};
         for (int position = 0; position < DATA_BYTES; position++) begin
           head[26 + position] = reply_options[position];
         end
@@ -296,7 +299,8 @@ module tx_frame_header
       header_head <= head;
       header_options <= options;
       header_dhcp <= dhcp_kind;
-      header_long <= long_frame;
+      header_last <= final_byte[8:4];
+      header_keep <= 16'hFFFF >> (4'd15 - final_byte[3:0]);
       header_tagged <= request_tagged;
       header_tag <= {4'd0, request_vid};
     end

@@ -39,8 +39,7 @@ module window_table
   output logic [7:0]        late_ident,
   output logic [31:0]       late_address,
   output logic [31:0]       late_server,
-  output logic [3:0]        late_cookie_size,
-  output logic [4:0]        late_data_length,
+  output logic [6:0]        late_data_length,
   output logic [8*DATA_BYTES-1:0] late_data
 );
 
@@ -53,8 +52,7 @@ module window_table
     logic [MAC_W-1:0]  peer_mac;
     logic [15:0]       session;
     logic [7:0]        ident;
-    logic [3:0]        cookie_size;
-    logic [4:0]        data_length;
+    logic [6:0]        data_length;
     logic [8*DATA_BYTES-1:0] data;
   } entry_t;
 
@@ -219,7 +217,6 @@ module window_table
   assign incoming.peer_mac = desc.peer_mac;
   assign incoming.session = desc.session;
   assign incoming.ident = desc.ident;
-  assign incoming.cookie_size = desc.cookie_size;
   assign incoming.data_length = desc.data_length;
   assign incoming.data = desc.data;
 
@@ -264,7 +261,6 @@ module window_table
     late_peer_mac = '0;
     late_session = '0;
     late_ident = '0;
-    late_cookie_size = '0;
     late_data_length = '0;
     late_data = '0;
     for (int i = 0; i < FRAMES; i++) begin
@@ -272,7 +268,6 @@ module window_table
         late_peer_mac = late_peer_mac | entry_data[i].peer_mac;
         late_session = late_session | entry_data[i].session;
         late_ident = late_ident | entry_data[i].ident;
-        late_cookie_size = late_cookie_size | entry_data[i].cookie_size;
         late_data_length = late_data_length | entry_data[i].data_length;
         late_data = late_data | entry_data[i].data;
       end
