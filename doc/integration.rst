@@ -604,5 +604,4 @@ specification states (Amesbury-SEM specification, section Known limits):
 - A moved entry that had passed more than four filled slots fires at its old
   time. Its timer event then acts on the new deadline, late if it has passed,
   or re-arms for it.
-- AC-Cookies over 8 bytes are not supported, and only the first 64 bytes of
-  PPPoE tags and DHCP options are read.
+- Only the first 64 bytes of PPPoE tags and DHCP options are read.

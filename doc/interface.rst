@@ -76,10 +76,10 @@ Each port ``N`` (0 to 3) has one AXI4-Stream receive and one transmit channel of
 The first byte on the wire is the first destination MAC byte, in
 ``tdata[7:0]`` of the first beat. The stream carries no frame check sequence,
 because the port MAC adds and strips it. A transmitted frame is padded with zero
-bytes to 60 bytes, a VLAN tag included. A tagged PADR whose AC-Cookie and
-Relay-Session-Id tags take more than 26 bytes does not fit in 60 bytes and is 64
-bytes long. The transmitter keeps ``tdata``, ``tkeep`` and ``tlast`` stable
-while ``tvalid`` is high and ``tready`` is low, as AXI4-Stream requires.
+bytes to 60 bytes, a VLAN tag included. Without the tag, a PADR is at most 94
+bytes long and a Configure-Ack or Configure-Reject at most 90 bytes. The
+transmitter keeps ``tdata``, ``tkeep`` and ``tlast`` stable while ``tvalid`` is
+high and ``tready`` is low, as AXI4-Stream requires.
 
 Received frames
 ~~~~~~~~~~~~~~~
@@ -88,8 +88,7 @@ The receiver accepts one optional 802.1Q tag with any VID. It recognises the
 frames below and drops all others, counting them in ``RX_DROPPED``. A frame is
 also dropped when ``tuser`` is set in its last beat, when it is too short for its
 headers, when its IPv4 header length (IHL) is below 5 or its header checksum
-over IHL × 4 bytes is wrong, when its AC-Cookie is longer than 8 bytes, or when
-it is a PADO whose Relay-Session-Id is longer than 12 bytes.
+over IHL × 4 bytes is wrong.
 The UDP checksum is not checked.
 
 .. list-table::
@@ -100,7 +99,8 @@ The UDP checksum is not checked.
      - Fields taken
    * - PADO, PADS, PADT
      - EtherType 0x8863, version and type 0x11, code 0x07, 0x65, 0xA7
-     - session ID, AC-Cookie tag (0x0104), Relay-Session-Id tag (0x0110) of a PADO
+     - session ID, and of a PADO the first AC-Cookie tag (0x0104) and the first
+       Relay-Session-Id tag (0x0110), whole and at any length
    * - LCP Configure-Request, Configure-Ack, Echo-Request, Terminate-Request
      - EtherType 0x8864, protocol 0xC021, code 1, 2, 9, 5
      - identifier, the options of a Configure-Request
@@ -129,9 +129,8 @@ IPCP IP-Address (type 3, length 6). A request whose options are all recognised i
 answered by a Configure-Ack that carries them byte for byte, in their order. Any
 other request is answered by a Configure-Reject that carries exactly the options
 not recognised, a zero Magic-Number among them, byte for byte and in their order.
-A reply carries at most 20 bytes of options. A request whose reply would carry
-more is ignored, so it sends nothing, changes no state and counts only in
-``RX_FRAMES``, and the peer sends it again.
+The reply takes every such option that lies wholly within the first 64 bytes of
+options, whatever its length, so it carries up to 64 bytes of options.
 
 Transmitted frames
 ~~~~~~~~~~~~~~~~~~
@@ -151,8 +150,9 @@ MAC and the server's address come from the peer registers.
      - code 0x09, session 0, Service-Name (empty), Host-Uniq (2 bytes, context index)
    * - PADR
      - AC MAC
-     - code 0x19, session 0, Service-Name, Host-Uniq, then the AC-Cookie and the
-       Relay-Session-Id tags as received in the PADO, each when the PADO has it
+     - code 0x19, session 0, Service-Name, Host-Uniq, then the PADO's first
+       AC-Cookie and first Relay-Session-Id tags, unchanged and in the PADO's
+       order, each when the PADO has it
    * - PADT
      - AC MAC
      - code 0xA7, the session ID, no tags

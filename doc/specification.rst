@@ -297,6 +297,50 @@ that is being written runs from registers, and the ingress register is the
 SRAM address. The two long hops, from the station to the ingress and from the result to the
 station, cross up to half the die width (about 330 um) in one cycle each.
 
+Frame descriptor
+----------------
+
+The receive parser hands each frame to the pipeline as a descriptor, which
+carries 64 data bytes and a data length besides the header fields. The data
+bytes go through the descriptor queue, the window entry and the transmit queue
+to the transmit builder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Data bytes
+     - Data length
+   * - PADO
+     - the first AC-Cookie and the first Relay-Session-Id tag, each whole
+       (type, length and value), in the PADO's order, from byte 0
+     - bytes of the two tags
+   * - LCP or IPCP Configure-Request
+     - the options of the reply from byte 0, then the rest of the request
+     - bytes of the reply's options
+   * - IPCP Configure-Nak
+     - the IP-Address in bytes 60 to 63
+     - 0
+   * - DHCP OFFER, ACK, NAK
+     - the renewal time in ticks in bytes 44 and 45, the server identifier in
+       bytes 52 to 55, ``xid`` in bytes 56 to 59 and ``yiaddr`` in bytes 60
+       to 63
+     - 0
+
+The receiver reads at most 64 bytes of tags or options, so the returned tags
+and the reply's options never pass 64 bytes. The transmit builder appends the
+first data-length bytes after the PADR's Host-Uniq, or after the Configure-Ack
+or Configure-Reject header, and zeroes the rest. Its frame header holds 96
+bytes, six beats, which the longest PADR needs.
+
+The option walker takes one tag or option a cycle. It copies a returned tag or
+an option to reject through an 8-byte packer, which rotates the entry's first 8
+bytes to the reply offset and writes them into the two aligned 8-byte words
+there under byte enables. An entry of up to 8 bytes therefore takes one cycle,
+and a longer one a cycle for each further 8 bytes or part of them. The
+minimum-size Configure-Requests of the throughput requirement take as many
+cycles as they have options, whether their reply rejects some or not.
+
 Window and throughput
 ---------------------
 
@@ -1459,9 +1503,4 @@ Known limits
 - A moved entry that had passed more than four filled slots fires at its old
   time, since the move's cancel stops before it. Its timer event then acts on
   the new deadline, late if it has passed, or re-arms for it.
-- AC-Cookies over 8 bytes, Relay-Session-Ids over 12 bytes and replies to a
-  Configure-Request with over 20 bytes of options are not supported, and only
-  the first 64 bytes of PPPoE tags and DHCP options are read.
-- The option walker steps through an option that a Configure-Request's reply
-  rejects one byte a cycle, where it takes any other option in one cycle, so such
-  a request holds the receive parser for a cycle per rejected byte.
+- Only the first 64 bytes of PPPoE tags and DHCP options are read.
