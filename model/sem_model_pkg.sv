@@ -4,7 +4,11 @@ package sem_model_pkg;
 
   import sem_pkg::*;
 
+  // Bytes of the tag or option area that the receiver reads
+  localparam int READ_BYTES = 64;
+
   // Descriptor of the frames that the peer sends
+  // The AC-Cookie and Relay-Session-Id of a PADO keep their bytes at any length that the receiver reads.
   typedef struct packed {
     logic [3:0] kind;
     logic [1:0] key_type;
@@ -17,8 +21,12 @@ package sem_model_pkg;
     logic [31:0] address;
     logic [31:0] server;
     logic [TICK_W-1:0] renew_ticks;
-    logic [3:0] cookie_len;
-    logic [63:0] cookie;
+    logic cookie_seen;
+    logic [6:0] cookie_len;
+    logic [8*READ_BYTES-1:0] cookie;
+    logic relay_seen;
+    logic [6:0] relay_len;
+    logic [8*READ_BYTES-1:0] relay;
   } frame_desc_t;
 
   localparam logic [47:0] BROADCAST_MAC = 48'hFFFF_FFFF_FFFF;
@@ -176,12 +184,17 @@ package sem_model_pkg;
   localparam logic [15:0] TAG_RELAY_SESSION_ID = 16'h0110;
 
   // Find a tag of a discovery frame, return its offset or -1
-  function automatic int find_tag(frame_item frame, logic [15:0] tag);
+  // With read_only set, only a tag that lies wholly within the bytes that the receiver reads counts.
+  function automatic int find_tag(frame_item frame, logic [15:0] tag, bit read_only = 0);
     int offset;
+    int first;
     int last;
-    offset = frame.payload_offset() + 6;
+    first = frame.payload_offset() + 6;
+    offset = first;
     last = offset + int'(frame.get16(frame.payload_offset() + 4));
+    if (read_only && last > first + READ_BYTES) last = first + READ_BYTES;
     while (offset + 4 <= last) begin
+      if (read_only && offset + 4 + int'(frame.get16(offset + 2)) > last) return -1;
       if (frame.get16(offset) == tag) return offset;
       offset += 4 + int'(frame.get16(offset + 2));
     end
@@ -189,10 +202,10 @@ package sem_model_pkg;
   endfunction
 
   // Copy a whole tag, header included, or nothing if the frame lacks it
-  function automatic bytes_t tag_bytes(frame_item frame, logic [15:0] tag);
+  function automatic bytes_t tag_bytes(frame_item frame, logic [15:0] tag, bit read_only = 0);
     bytes_t whole;
     int offset;
-    offset = find_tag(frame, tag);
+    offset = find_tag(frame, tag, read_only);
     if (offset < 0) return whole;
     for (int i = 0; i < 4 + int'(frame.get16(offset + 2)); i++) whole.push_back(frame.get8(offset + i));
     return whole;
@@ -205,6 +218,23 @@ package sem_model_pkg;
     offset = frame.payload_offset();
     for (int i = 0; i < int'(frame.get16(offset + 10)) - 4; i++) options.push_back(frame.get8(offset + 12 + i));
     return options;
+  endfunction
+
+  // Options of a Configure-Request that lie within the bytes that the receiver reads
+  // An option running past the end of the request takes the rest.
+  function automatic bytes_t read_options(bytes_t options);
+    bytes_t taken;
+    int offset;
+    int length;
+    offset = 0;
+    while (offset < options.size()) begin
+      length = (offset + 1 < options.size()) ? options[offset + 1] : 0;
+      if (length < 2 || offset + length > options.size()) length = options.size() - offset;
+      if (offset + length > READ_BYTES) break;
+      for (int i = 0; i < length; i++) taken.push_back(options[offset + i]);
+      offset += length;
+    end
+    return taken;
   endfunction
 
   // Split the options of a Configure-Request, return those not recognised
@@ -729,6 +759,7 @@ package sem_model_pkg;
     function bit conf_reply(int ctx, bit ipcp, logic [7:0] ident, bytes_t options);
       bytes_t rejected;
       string name;
+      options = read_options(options);
       rejected = rejected_options(options, ipcp);
       name = ipcp ? "IPCP" : "LCP";
       if (rejected.size() > 0) begin
@@ -764,12 +795,15 @@ package sem_model_pkg;
       bytes_t returned;
       bytes_t relay;
       if (frame == null) begin
-        if (desc.cookie_len != 0) returned = '{8'h01, 8'h04, 8'h00, {4'h0, desc.cookie_len}};
-        for (int i = 0; i < desc.cookie_len; i++) returned.push_back(desc.cookie[63 - 8 * i -: 8]);
+        if (desc.cookie_seen) returned = '{8'h01, 8'h04, 8'h00, {1'b0, desc.cookie_len}};
+        for (int i = 0; i < desc.cookie_len; i++) returned.push_back(desc.cookie[8 * READ_BYTES - 1 - 8 * i -: 8]);
+        if (desc.relay_seen) relay = '{8'h01, 8'h10, 8'h00, {1'b0, desc.relay_len}};
+        for (int i = 0; i < desc.relay_len; i++) relay.push_back(desc.relay[8 * READ_BYTES - 1 - 8 * i -: 8]);
+        foreach (relay[i]) returned.push_back(relay[i]);
         return returned;
       end
-      returned = tag_bytes(frame, TAG_AC_COOKIE);
-      relay = tag_bytes(frame, TAG_RELAY_SESSION_ID);
+      returned = tag_bytes(frame, TAG_AC_COOKIE, 1);
+      relay = tag_bytes(frame, TAG_RELAY_SESSION_ID, 1);
       foreach (relay[i]) returned.push_back(relay[i]);
       return returned;
     endfunction
@@ -976,7 +1010,7 @@ package sem_model_pkg;
             contexts[ctx].state = ST_PADR_SENT;
             contexts[ctx].retries = '0;
             reply = discovery(ctx, TX_PADR, returned_tags(desc, received));
-            reply.tags_any_order = received != null && find_tag(received, TAG_RELAY_SESSION_ID) >= 0;
+            reply.tags_any_order = (received != null) ? find_tag(received, TAG_RELAY_SESSION_ID, 1) >= 0 : desc.relay_seen;
             send(ctx, reply);
             arm(ctx, retry_ticks, now_cycle);
           end
@@ -1031,7 +1065,7 @@ package sem_model_pkg;
           end
         end
         RX_IPCP_CONF_NAK: begin
-          if (state == ST_IPCP_REQ_SENT || state == ST_IPCP_ACK_SENT) begin
+          if ((state == ST_IPCP_REQ_SENT || state == ST_IPCP_ACK_SENT) && own_ident) begin
             contexts[ctx].address = desc.address;
             contexts[ctx].xact = contexts[ctx].xact + 7'd1;
             contexts[ctx].retries = '0;

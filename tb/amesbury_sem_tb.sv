@@ -2905,8 +2905,6 @@ module amesbury_sem_tb;
     item.frame.set16(12, 16'h86DD);
     item.accepted = 0;
     send_rx(0, item);
-    item = peers[0].discovery(RX_PADO, mac, 16'h1, 16'h0, 12, 1);
-    send_rx(0, item);
     item = peers[2].dhcp(RX_DHCP_ACK, client_mac(2, 10), 32'h1, 32'h1, 5, 10, 8'd4, 0);
     item.frame.data[14 + 10] ^= 8'h01;
     item.accepted = 0;
@@ -2919,6 +2917,8 @@ module amesbury_sem_tb;
     item.frame.data[22] = 8'd12;
     item.accepted = 0;
     send_rx(1, item);
+    phase("send a PADO with an AC-Cookie of 12 bytes to a client in PPP up, which ignores it");
+    send_rx(0, peers[0].discovery(RX_PADO, mac, 16'h1, 16'h0, 12, 1));
     phase("send frames for unknown clients and a signature twin");
     send_rx(3, peers[3].echo_request(48'h02_99_99_99_99_99, 16'h1));
     send_rx(3, peers[3].dhcp(RX_DHCP_OFFER, 48'h02_99_99_99_99_98, 32'h5, 32'h1, 5, 10, 8'd13, 0));
@@ -3484,6 +3484,204 @@ module amesbury_sem_tb;
     read_counter(2, CNT_RX_DROPPED, value);
     if (value != earlier + 1) fail("an ACK with IHL 4 was not dropped");
     release_client(2, 12);
+  endtask
+
+  // An IPCP Configure-Nak of another identifier is discarded
+  // In the crossing, the peer's Nak of the request and its Nak of the retry, which keeps the identifier, both
+  // arrive: the first starts a new request, and the second names the request before it.
+  task automatic test_ipcp_nak_other();
+    logic [31:0] sessions_up;
+    logic [31:0] value;
+    logic [47:0] mac;
+    logic [15:0] session;
+    logic [7:0] ident;
+    logic [7:0] other;
+    bytes_t request;
+    frame_item frame;
+    longint at;
+    request = '{8'h03, 8'h06, 8'h0A, 8'hFF, 8'h00, 8'h01};
+    mac = client_mac(0, 13);
+    session = session_of(0, 13);
+    hold_at(0, 13, ST_IPCP_REQ_SENT);
+    ident = own_ident(0, 13);
+    other = ident + 8'd50;
+    phase($sformatf("IPCP Configure-Nak of identifier %0d in IPCP request sent, the request's is %0d", other, ident));
+    read_counter(0, CNT_SESSIONS_UP, sessions_up);
+    send_rx(0, peers[0].ipcp(RX_IPCP_CONF_NAK, mac, session, other, offered_address(0, 13)));
+    expect_silence(0, $sformatf("an IPCP Configure-Nak of identifier %0d, the request's is %0d", other, ident));
+    phase($sformatf("the Configure-Ack of request %0d still opens IPCP", ident));
+    send_rx(0, peers[0].ipcp(RX_IPCP_CONF_ACK, mac, session, ident, models[0].contexts[13].address));
+    send_rx(0, peers[0].conf_request(1, mac, session, 8'h54, request));
+    take_model_frame(0, TX_IPCP_CONF_ACK, "no IPCP Configure-Ack for the peer's request");
+    expect_silence(0, "PPP up");
+    read_counter(0, CNT_SESSIONS_UP, value);
+    if (value != sessions_up + 1) fail($sformatf("no PPP up on the Configure-Ack of request %0d after a Nak of identifier %0d", ident, other));
+    release_client(0, 13);
+
+    // Crossing of a retry and the peer's Nak
+    mac = client_mac(1, 13);
+    session = session_of(1, 13);
+    hold_at(1, 13, ST_IPCP_REQ_SENT);
+    ident = own_ident(1, 13);
+    phase($sformatf("leave IPCP request %0d unanswered until it is retried", ident));
+    expect_frame(1, TX_IPCP_CONF_REQ, "no retry of the IPCP Configure-Request", frame, at, (models[1].retry_ticks + 2) * tick_cycles);
+    model_frame(1, frame, at);
+    phase($sformatf("Configure-Naks of the request and of its retry, both of identifier %0d", ident));
+    send_rx(1, peers[1].ipcp(RX_IPCP_CONF_NAK, mac, session, ident, offered_address(1, 13)));
+    send_rx(1, peers[1].ipcp(RX_IPCP_CONF_NAK, mac, session, ident, offered_address(1, 13)));
+    take_model_frame(1, TX_IPCP_CONF_REQ, "no IPCP Configure-Request for the first Configure-Nak");
+    expect_silence(1, $sformatf("a second Configure-Nak of identifier %0d after request %0d", ident, own_ident(1, 13)));
+    phase($sformatf("the Configure-Ack of request %0d opens IPCP", own_ident(1, 13)));
+    read_counter(1, CNT_SESSIONS_UP, sessions_up);
+    send_rx(1, peers[1].ipcp(RX_IPCP_CONF_ACK, mac, session, own_ident(1, 13), models[1].contexts[13].address));
+    send_rx(1, peers[1].conf_request(1, mac, session, 8'h55, request));
+    take_model_frame(1, TX_IPCP_CONF_ACK, "no IPCP Configure-Ack for the peer's request");
+    expect_silence(1, "PPP up");
+    read_counter(1, CNT_SESSIONS_UP, value);
+    if (value != sessions_up + 1) fail($sformatf("no PPP up on the Configure-Ack of request %0d after the crossing", own_ident(1, 13)));
+    release_client(1, 13);
+  endtask
+
+  // A PPPoE tag of a given type and length, its bytes counting up from a first value
+  function automatic bytes_t numbered_tag(logic [15:0] tag, int length, logic [7:0] first);
+    bytes_t whole;
+    whole = '{tag[15:8], tag[7:0], 8'(length >> 8), 8'(length)};
+    for (int i = 0; i < length; i++) whole.push_back(first + 8'(i));
+    return whole;
+  endfunction
+
+  // Send a PADO with the given AC-Cookie and Relay-Session-Id to a client in PADI sent, and check its PADR
+  task automatic long_tags_trial(int port, int ctx, int cookie_length, int relay_length);
+    frame_item frame;
+    longint at;
+    bytes_t cookie;
+    bytes_t relay;
+    bytes_t tags;
+    logic [31:0] dropped;
+    logic [31:0] value;
+    string what;
+    what = $sformatf("a PADO with an AC-Cookie of %0d bytes and a Relay-Session-Id of %0d bytes", cookie_length, relay_length);
+    phase($sformatf("port %0d: %s", port, what));
+    hold_at(port, ctx, ST_PADI_SENT);
+    take_model_frame(port, TX_PADI, "no PADI after the start");
+    cookie = numbered_tag(TAG_AC_COOKIE, cookie_length, 8'hC0);
+    relay = numbered_tag(TAG_RELAY_SESSION_ID, relay_length, 8'h30);
+    tags = '{8'h01, 8'h01, 8'h00, 8'h00, 8'h01, 8'h03, 8'h00, 8'h02, 8'h00, 8'(ctx)};
+    foreach (cookie[i]) tags.push_back(cookie[i]);
+    foreach (relay[i]) tags.push_back(relay[i]);
+    read_counter(port, CNT_RX_DROPPED, dropped);
+    send_rx(port, peers[port].discovery_tags(RX_PADO, client_mac(port, ctx), 16'h0000, tags));
+    expect_frame(port, TX_PADR, {"no PADR for ", what}, frame, at);
+    if (frame != null && (!same_bytes(tag_bytes(frame, TAG_AC_COOKIE), cookie) || !same_bytes(tag_bytes(frame, TAG_RELAY_SESSION_ID), relay))) begin
+      fail($sformatf("PADR for %s returns AC-Cookie %s and Relay-Session-Id %s", what, bytes_text(tag_bytes(frame, TAG_AC_COOKIE)),
+                     bytes_text(tag_bytes(frame, TAG_RELAY_SESSION_ID))));
+    end
+    model_frame(port, frame, at);
+    read_counter(port, CNT_RX_DROPPED, value);
+    if (value != dropped) fail($sformatf("RX_DROPPED counts %s", what));
+    release_client(port, ctx);
+  endtask
+
+  // An AC-Cookie and a Relay-Session-Id of any length within the tags read return in the PADR
+  task automatic test_pado_long_tags();
+    long_tags_trial(0, 15, 8, 16);
+    long_tags_trial(1, 15, 24, 16);
+  endtask
+
+  // A Configure-Reject or Configure-Ack of over 20 bytes of options
+  task automatic test_config_reject_long();
+    frame_item frame;
+    longint at;
+    bytes_t request;
+    bytes_t rejected;
+    bytes_t magic;
+    logic [47:0] mac;
+    logic [15:0] session;
+    magic = '{8'h05, 8'h06, 8'h11, 8'h22, 8'h33, 8'h44};
+    mac = client_mac(0, 16);
+    session = session_of(0, 16);
+    hold_at(0, 16, ST_LCP_REQ_SENT);
+    phase("LCP request with MRU, CHAP, PFC, ACFC, MRRU, an Endpoint Discriminator of class 3 and Magic-Number");
+    rejected = '{8'h03, 8'h05, 8'hC2, 8'h23, 8'h05, 8'h07, 8'h02, 8'h08, 8'h02, 8'h11, 8'h04, 8'h05, 8'hDC,
+                 8'h13, 8'h09, 8'h03, mac[47:40], mac[39:32], mac[31:24], mac[23:16], mac[15:8], mac[7:0]};
+    request = '{8'h01, 8'h04, 8'h05, 8'hD4};
+    foreach (rejected[i]) request.push_back(rejected[i]);
+    foreach (magic[i]) request.push_back(magic[i]);
+    send_rx(0, peers[0].conf_request(0, mac, session, 8'h71, request));
+    expect_reject(0, 0, 8'h71, rejected, "an LCP request with 22 bytes of options to reject");
+
+    // Fill all 64 bytes of options, 54 of them to reject, so that the reply is longer than 64 bytes
+    phase("LCP request of 64 bytes of options, 54 of them to reject");
+    request = '{8'h01, 8'h04, 8'h05, 8'hD4};
+    rejected = '{8'h1E, 8'd40};
+    for (int i = 0; i < 38; i++) rejected.push_back(8'h80 + 8'(i));
+    rejected.push_back(8'h1F);
+    rejected.push_back(8'd14);
+    for (int i = 0; i < 12; i++) rejected.push_back(8'h40 + 8'(i));
+    for (int i = 0; i < 40; i++) request.push_back(rejected[i]);
+    foreach (magic[i]) request.push_back(magic[i]);
+    for (int i = 40; i < 54; i++) request.push_back(rejected[i]);
+    send_rx(0, peers[0].conf_request(0, mac, session, 8'h72, request));
+    expect_reject(0, 0, 8'h72, rejected, "an LCP request with 54 bytes of options to reject");
+
+    phase("LCP request of MRU, Magic-Number, MRU, Magic-Number and MRU, 24 bytes to acknowledge");
+    request = '{8'h01, 8'h04, 8'h05, 8'hD4, 8'h05, 8'h06, 8'h11, 8'h22, 8'h33, 8'h44, 8'h01, 8'h04, 8'h05, 8'hDC,
+                8'h05, 8'h06, 8'h11, 8'h22, 8'h33, 8'h44, 8'h01, 8'h04, 8'h05, 8'hD4};
+    send_rx(0, peers[0].conf_request(0, mac, session, 8'h73, request));
+    expect_frame(0, TX_LCP_CONF_ACK, "no LCP Configure-Ack for a request of 24 bytes of recognised options", frame, at);
+    if (frame != null && (frame.get8(frame.payload_offset() + 9) != 8'h73 || !same_bytes(ppp_options(frame), request))) begin
+      fail($sformatf("LCP Configure-Ack identifier %02x options %s, the request's 73 %s", frame.get8(frame.payload_offset() + 9),
+                     bytes_text(ppp_options(frame)), bytes_text(request)));
+    end
+    model_frame(0, frame, at);
+    release_client(0, 16);
+  endtask
+
+  // Lease time at bytes 56 to 61 of the DHCP options, behind IPv4 headers of IHL 5 on port 2 and IHL 6 on port 3
+  task automatic test_dhcp_far_lease();
+    localparam int CTX = 17;
+    localparam int RENEW_TICKS = 20;
+    longint acked [4];
+    longint waited;
+    longint gap;
+    phase("DHCP clients on ports 2 and 3, ACK without T1, lease 40 s at bytes 56 to 61 of the options, TICKS_PER_SECOND 1");
+    for (int port = 2; port < 4; port++) begin
+      port_write(port, REG_TICKS_PER_SECOND, 32'd1);
+      models[port].ticks_per_second = 8'd1;
+      peers[port].lease_offset = 56;
+      peers[port].ip_option_bytes = (port == 3) ? 4 : 0;
+      client_t1[port][CTX] = -1;
+      client_lease[port][CTX] = 40;
+      start_client(port, CTX, client_mac(port, CTX), CLIENT_START_DHCP);
+    end
+    for (int port = 2; port < 4; port++) begin
+      wait_state(port, CTX, 1, ST_DHCP_BOUND, 20000);
+      acked[port] = models[port].arm_cycle[CTX];
+    end
+
+    // Wait for both renewals, then judge each
+    phase($sformatf("wait for the renewals, %0d ticks after the ACKs", RENEW_TICKS));
+    waited = 0;
+    while ((seen_kind[2][CTX][TX_DHCP_RENEW] == 0 || seen_kind[3][CTX][TX_DHCP_RENEW] == 0) && waited < (RENEW_TICKS + 4) * tick_cycles) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    for (int port = 2; port < 4; port++) begin
+      if (seen_kind[port][CTX][TX_DHCP_RENEW] == 0) begin
+        fail($sformatf("port %0d: no renewal within %0d ticks of an ACK behind IHL %0d with option 51 at bytes 56 to 61, renewal due after %0d ticks",
+                       port, RENEW_TICKS + 4, (port == 3) ? 6 : 5, RENEW_TICKS));
+        continue;
+      end
+      gap = kind_cycle[port][CTX][TX_DHCP_RENEW] - acked[port];
+      phase($sformatf("port %0d: renewal %0d cycles after the ACK behind IHL %0d", port, gap, (port == 3) ? 6 : 5));
+      if (gap < (RENEW_TICKS - 1) * tick_cycles || gap > (RENEW_TICKS + 1) * tick_cycles) begin
+        fail($sformatf("port %0d: renewal %0d cycles after an ACK behind IHL %0d, %0d ticks of %0d cycles expected", port, gap,
+                       (port == 3) ? 6 : 5, RENEW_TICKS, tick_cycles));
+      end
+    end
+    wait_quiet(20000, "renewals");
+    for (int port = 2; port < 4; port++) stop_client(port, CTX);
+    wait_quiet(20000, "releases");
   endtask
 
   // Peer register write in the cycle that an OFFER is learned
@@ -4627,6 +4825,26 @@ module amesbury_sem_tb;
         watchdog_cycles = cycle + 200_000;
         configure(300, 16, 3);
         test_dhcp_ip_options();
+      end
+      "ipcp_nak_other": begin
+        watchdog_cycles = cycle + 200_000;
+        configure(300, 8, 3);
+        test_ipcp_nak_other();
+      end
+      "pado_long_tags": begin
+        watchdog_cycles = cycle + 200_000;
+        configure(300, 64, 3);
+        test_pado_long_tags();
+      end
+      "config_reject_long": begin
+        watchdog_cycles = cycle + 200_000;
+        configure(300, 64, 3);
+        test_config_reject_long();
+      end
+      "dhcp_far_lease": begin
+        watchdog_cycles = cycle + 200_000;
+        configure(100, 16, 3);
+        test_dhcp_far_lease();
       end
       default: fail($sformatf("unknown test %s", name));
     endcase

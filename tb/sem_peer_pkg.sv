@@ -48,6 +48,7 @@ package sem_peer_pkg;
     bit vlan_tag;
     logic [11:0] vlan_id;
     int ip_option_bytes;
+    int lease_offset;
 
     function new(int port);
       this.port = port;
@@ -58,6 +59,7 @@ package sem_peer_pkg;
       vlan_tag = 0;
       vlan_id = 12'h000;
       ip_option_bytes = 0;
+      lease_offset = 0;
     endfunction
 
     function sem_model_pkg::frame_desc_t blank_desc(logic [3:0] kind, logic [1:0] key_type, logic [47:0] client_mac, logic [47:0] peer_mac);
@@ -128,12 +130,26 @@ package sem_peer_pkg;
       length = frame.data.size() - length_offset - 2;
       frame.set16(length_offset, length[15:0]);
       frame.pad_to(MIN_FRAME_BYTES);
-      if (kind == RX_PADO) begin
-        desc.cookie_len = (cookie_len > 8) ? 4'd0 : cookie_len[3:0];
-        desc.cookie = cookie;
-      end
-      item = new(frame, desc, cookie_len <= 8);
+      if (kind == RX_PADO) describe_tags(desc, frame);
+      item = new(frame, desc, 1);
       return item;
+    endfunction
+
+    // Describe the AC-Cookie and Relay-Session-Id tags that the receiver reads
+    function void describe_tags(ref sem_model_pkg::frame_desc_t desc, input frame_item frame);
+      int offset;
+      offset = find_tag(frame, TAG_AC_COOKIE, 1);
+      if (offset >= 0) begin
+        desc.cookie_seen = 1'b1;
+        desc.cookie_len = frame.get16(offset + 2);
+        for (int i = 0; i < desc.cookie_len; i++) desc.cookie[8 * READ_BYTES - 1 - 8 * i -: 8] = frame.get8(offset + 4 + i);
+      end
+      offset = find_tag(frame, TAG_RELAY_SESSION_ID, 1);
+      if (offset >= 0) begin
+        desc.relay_seen = 1'b1;
+        desc.relay_len = frame.get16(offset + 2);
+        for (int i = 0; i < desc.relay_len; i++) desc.relay[8 * READ_BYTES - 1 - 8 * i -: 8] = frame.get8(offset + 4 + i);
+      end
     endfunction
 
     // Build PADO, PADS or PADT with the given tag bytes
@@ -141,7 +157,6 @@ package sem_peer_pkg;
       frame_item frame;
       sem_model_pkg::frame_desc_t desc;
       rx_item item;
-      int cookie;
       frame = header((kind == RX_PADO) ? "PADO" : (kind == RX_PADS) ? "PADS" : "PADT", client_mac, ac_mac, 16'h8863);
       desc = blank_desc(kind, KEY_PPPOE, client_mac, ac_mac);
       desc.session = session;
@@ -151,13 +166,7 @@ package sem_peer_pkg;
       frame.put16(16'(tags.size()));
       foreach (tags[i]) frame.put8(tags[i]);
       frame.pad_to(MIN_FRAME_BYTES);
-
-      // Describe a short AC-Cookie as the parser keeps it
-      cookie = find_tag(frame, TAG_AC_COOKIE);
-      if (kind == RX_PADO && cookie >= 0 && frame.get16(cookie + 2) <= 8) begin
-        desc.cookie_len = frame.get16(cookie + 2);
-        for (int i = 0; i < desc.cookie_len; i++) desc.cookie[63 - 8 * i -: 8] = frame.get8(cookie + 4 + i);
-      end
+      if (kind == RX_PADO) describe_tags(desc, frame);
       item = new(frame, desc, 1);
       return item;
     endfunction
@@ -276,6 +285,8 @@ package sem_peer_pkg;
       sem_model_pkg::frame_desc_t desc;
       rx_item item;
       int ip_offset;
+      int options_offset;
+      int length;
       longint renew;
       logic [7:0] message;
       message = (kind == RX_DHCP_OFFER) ? 8'd2 : (kind == RX_DHCP_ACK) ? 8'd5 : 8'd6;
@@ -320,6 +331,9 @@ package sem_peer_pkg;
       frame.put32(32'h6382_5363);
 
       // Options, the server identifier after the others
+      // With a lease offset the server identifier comes first, and a domain name fills the options up to the
+      // offset, where the lease time starts.
+      options_offset = frame.data.size();
       frame.put8(8'd53);
       frame.put8(8'd1);
       frame.put8(message);
@@ -327,6 +341,15 @@ package sem_peer_pkg;
         frame.put8(8'd1);
         frame.put8(8'd4);
         frame.put32(32'hFFFF_FF00);
+        if (lease_offset > 0) begin
+          frame.put8(8'd54);
+          frame.put8(8'd4);
+          frame.put32(server_ip);
+          length = options_offset + lease_offset - frame.data.size() - 2;
+          frame.put8(8'd15);
+          frame.put8(8'(length));
+          while (frame.data.size() < options_offset + lease_offset) frame.put8(8'h61);
+        end
         if (lease >= 0) begin
           frame.put8(8'd51);
           frame.put8(8'd4);
@@ -338,11 +361,19 @@ package sem_peer_pkg;
           frame.put32(t1[31:0]);
         end
       end
-      frame.put8(8'd54);
-      frame.put8(8'd4);
-      frame.put32(server_ip);
+      if (lease_offset == 0 || kind == RX_DHCP_NAK) begin
+        frame.put8(8'd54);
+        frame.put8(8'd4);
+        frame.put32(server_ip);
+      end
       frame.put8(8'd255);
       frame.pad_to(ip_offset + ip_option_bytes + 28 + BOOTP_BYTES);
+
+      // Fit the IPv4 and UDP lengths to options that run past the BOOTP message's 300 bytes
+      length = frame.data.size() - ip_offset;
+      frame.set16(ip_offset + 2, 16'(length));
+      frame.set16(ip_offset + ip_option_bytes + 24, 16'(length - ip_option_bytes - 20));
+      frame.set16(ip_offset + 10, ipv4_checksum(frame, ip_offset));
 
       // Expected descriptor
       desc.magic = xid;
