@@ -4,7 +4,7 @@ module ctx_engine_tb;
 
   import sem_pkg::*;
 
-  localparam longint WATCHDOG_CYCLES = 20000;
+  localparam longint WATCHDOG_CYCLES = 60000;
   localparam int ANSWER_CYCLES = 300;
   localparam int SETTLE_CYCLES = 60;
   localparam int RESET_CYCLES = 40;
@@ -16,6 +16,12 @@ module ctx_engine_tb;
   localparam logic [7:0] CODE_PADO = 8'h07;
   localparam logic [7:0] CODE_PADI = 8'h09;
   localparam logic [7:0] CODE_PADR = 8'h19;
+  localparam logic [7:0] CODE_PADS = 8'h65;
+  localparam int RATE_CLIENTS = 16;
+  localparam int RATE_FRAMES = 1200;
+  localparam int RATE_DEPTH = 12;
+  localparam int LOOKUP_CYCLES = 7;
+  localparam real RATE_LIMIT = 5.0;
 
   // Frame taken from the transmit stream
   class sent_frame;
@@ -81,37 +87,101 @@ module ctx_engine_tb;
   logic [31:0] cmd_data;
   logic [7:0] scan_out;
 
+  // Partitions at the default depth and at WINDOW_DEPTH 12
+  // The bench drives one of them, chosen by deep, and holds the other in reset.
+  logic deep;
+  logic [1:0] rst_of;
+  logic rx_tready_of [2];
+  logic [127:0] tx_tdata_of [2];
+  logic [15:0] tx_tkeep_of [2];
+  logic tx_tlast_of [2];
+  logic tx_tvalid_of [2];
+  logic req_valid_of [2];
+  logic [111:0] req_data_of [2];
+  logic rsp_ready_of [2];
+  logic cmd_ready_of [2];
+  logic [7:0] scan_out_of [2];
+
+  assign rst_of = {rst_core_n && deep, rst_core_n && !deep};
+  assign rx_tready = rx_tready_of[deep];
+  assign tx_tdata = tx_tdata_of[deep];
+  assign tx_tkeep = tx_tkeep_of[deep];
+  assign tx_tlast = tx_tlast_of[deep];
+  assign tx_tvalid = tx_tvalid_of[deep];
+  assign req_valid = req_valid_of[deep];
+  assign req_data = req_data_of[deep];
+  assign rsp_ready = rsp_ready_of[deep];
+  assign cmd_ready = cmd_ready_of[deep];
+  assign scan_out = scan_out_of[deep];
+
   ctx_engine dut (
     .clk_core(clk),
-    .rst_core_n(rst_core_n),
+    .rst_core_n(rst_of[0]),
     .scan_en(1'b0),
     .scan_in(8'h00),
-    .scan_out(scan_out),
+    .scan_out(scan_out_of[0]),
     .rx_tdata(rx_tdata),
     .rx_tkeep(rx_tkeep),
     .rx_tlast(rx_tlast),
     .rx_tuser(rx_tuser),
     .rx_tvalid(rx_tvalid),
-    .rx_tready(rx_tready),
-    .tx_tdata(tx_tdata),
-    .tx_tkeep(tx_tkeep),
-    .tx_tlast(tx_tlast),
-    .tx_tvalid(tx_tvalid),
+    .rx_tready(rx_tready_of[0]),
+    .tx_tdata(tx_tdata_of[0]),
+    .tx_tkeep(tx_tkeep_of[0]),
+    .tx_tlast(tx_tlast_of[0]),
+    .tx_tvalid(tx_tvalid_of[0]),
     .tx_tready(tx_tready),
-    .req_valid(req_valid),
+    .req_valid(req_valid_of[0]),
     .req_ready(req_ready),
-    .req_data(req_data),
+    .req_data(req_data_of[0]),
     .rsp_valid(rsp_valid),
-    .rsp_ready(rsp_ready),
+    .rsp_ready(rsp_ready_of[0]),
     .rsp_data(rsp_data),
     .cmd_valid(cmd_valid),
-    .cmd_ready(cmd_ready),
+    .cmd_ready(cmd_ready_of[0]),
+    .cmd_data(cmd_data)
+  );
+
+  ctx_engine #(
+    .WINDOW_DEPTH(RATE_DEPTH)
+  ) deep_dut (
+    .clk_core(clk),
+    .rst_core_n(rst_of[1]),
+    .scan_en(1'b0),
+    .scan_in(8'h00),
+    .scan_out(scan_out_of[1]),
+    .rx_tdata(rx_tdata),
+    .rx_tkeep(rx_tkeep),
+    .rx_tlast(rx_tlast),
+    .rx_tuser(rx_tuser),
+    .rx_tvalid(rx_tvalid),
+    .rx_tready(rx_tready_of[1]),
+    .tx_tdata(tx_tdata_of[1]),
+    .tx_tkeep(tx_tkeep_of[1]),
+    .tx_tlast(tx_tlast_of[1]),
+    .tx_tvalid(tx_tvalid_of[1]),
+    .tx_tready(tx_tready),
+    .req_valid(req_valid_of[1]),
+    .req_ready(req_ready),
+    .req_data(req_data_of[1]),
+    .rsp_valid(rsp_valid),
+    .rsp_ready(rsp_ready_of[1]),
+    .rsp_data(rsp_data),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready_of[1]),
     .cmd_data(cmd_data)
   );
 
   req_word_t requests [$];
   logic [31:0] answers [$];
   bit answer_offered;
+
+  // Answers given by the bench itself after a lookup round trip without contention
+  bit auto_answer;
+  logic [31:0] delayed_answers [$];
+  longint delayed_due [$];
+  int ctx_of_mac [logic [47:0]];
+  longint first_beat_cycles [$];
   logic [7:0] building [$];
   sent_frame frames [$];
 
@@ -132,13 +202,21 @@ module ctx_engine_tb;
 
   function automatic void fail(string text);
     errors++;
-    $display("ERROR cycle %0d: %s: %s", cycle, phase, text);
+    $display("BENCH FAIL: %s: %s (cycle %0d)", phase, text, cycle);
   endfunction
 
   // Play the top's side of the channels
   // Inputs change on the falling edge, so a handshake seen there completes on the next rising edge.
   always @(negedge clk) begin
-    if (req_valid && req_ready) requests.push_back(req_word_t'(req_data));
+    if (req_valid && req_ready) begin
+      if (auto_answer) answer_later(req_word_t'(req_data));
+      else requests.push_back(req_word_t'(req_data));
+    end
+    while (delayed_due.size() != 0 && delayed_due[0] <= cycle) begin
+      answers.push_back(delayed_answers.pop_front());
+      void'(delayed_due.pop_front());
+    end
+    if (rx_tvalid && rx_tready && rx_first_beat) first_beat_cycles.push_back(cycle);
 
     if (tx_tvalid && tx_tready) begin
       for (int i = 0; i < 16; i++) begin
@@ -155,7 +233,11 @@ module ctx_engine_tb;
     end
 
     if (answer_offered) void'(answers.pop_front());
-    if (!rst_core_n) answers.delete();
+    if (!rst_core_n) begin
+      answers.delete();
+      delayed_answers.delete();
+      delayed_due.delete();
+    end
     rsp_valid = answers.size() != 0;
     rsp_data = rsp_valid ? answers[0] : '0;
     answer_offered = rsp_valid && rsp_ready;
@@ -164,6 +246,22 @@ module ctx_engine_tb;
   // Queue response words
   function automatic logic [31:0] outcome_word(logic [3:0] kind, req_word_t request, logic [CTX_W-1:0] ctx);
     return {kind, request.tag, ctx, request.ctx, 4'b0000};
+  endfunction
+
+  // Answer a lookup with a hit on the context that holds its MAC, and an insert as done
+  // Timer arms and moves need no answer, and the bench sends no timer events.
+  function automatic void answer_later(req_word_t request);
+    logic [31:0] word;
+    if (request.op == REQ_LOOKUP) begin
+      if (ctx_of_mac.exists(request.mac)) word = outcome_word(RSP_LOOKUP_HIT, request, CTX_W'(ctx_of_mac[request.mac]));
+      else word = outcome_word(RSP_LOOKUP_MISS, request, '0);
+    end else if (request.op == REQ_INSERT) begin
+      word = outcome_word(RSP_INSERT_DONE, request, request.ctx);
+    end else begin
+      return;
+    end
+    delayed_answers.push_back(word);
+    delayed_due.push_back(cycle + LOOKUP_CYCLES - 1);
   endfunction
 
   task automatic answer(logic [3:0] kind, req_word_t request, logic [CTX_W-1:0] ctx, string what);
@@ -296,12 +394,15 @@ module ctx_engine_tb;
   endtask
 
   // Receive stream
+  bit rx_first_beat;
+
   task automatic send_frame(logic [7:0] data [$]);
     int beats;
     int waited;
     while (data.size() < 60) data.push_back(8'h00);
     beats = (data.size() + 15) / 16;
     for (int beat = 0; beat < beats; beat++) begin
+      rx_first_beat = beat == 0;
       rx_tdata = '0;
       rx_tkeep = '0;
       for (int i = 0; i < 16 && 16 * beat + i < data.size(); i++) begin
@@ -432,9 +533,132 @@ module ctx_engine_tb;
     offer(SECOND_MAC);
   endtask
 
+  // Header of a PPPoE discovery or session frame from the access concentrator
+  function automatic void pppoe_header(ref logic [7:0] data [$], input logic [47:0] client_mac, input logic [7:0] code,
+                                       input logic [15:0] session, input int length);
+    put_mac(data, client_mac);
+    put_mac(data, CONCENTRATOR_MAC);
+    put16(data, (code == 8'h00) ? 16'h8864 : 16'h8863);
+    data.push_back(8'h11);
+    data.push_back(code);
+    put16(data, session);
+    put16(data, 16'(length));
+  endfunction
+
+  // Wait for one more transmitted frame
+  task automatic await_next(int sent, string what);
+    for (int waited = 0; waited <= ANSWER_CYCLES && frames.size() == sent; waited++) idle(1);
+    if (frames.size() == sent) fail($sformatf("no frame sent for %s", what));
+  endtask
+
+  // Bring a client to LCP request sent with the bench's answers
+  task automatic client_to_lcp(logic [CTX_W-1:0] ctx, logic [47:0] mac, logic [15:0] session);
+    logic [7:0] data [$];
+    logic [7:0] code;
+    int sent;
+    ctx_of_mac[mac] = ctx;
+    sent = frames.size();
+    client_command(CLIENT_START_PPPOE, mac, ctx);
+    await_next(sent, $sformatf("the start of client %0d", ctx));
+    for (int step = 0; step < 2; step++) begin
+      code = (step == 0) ? CODE_PADO : CODE_PADS;
+      data.delete();
+      pppoe_header(data, mac, code, (code == CODE_PADS) ? session : 16'h0000, 4);
+      put16(data, 16'h0101);
+      put16(data, 16'h0000);
+      sent = frames.size();
+      send_frame(data);
+      await_next(sent, $sformatf("the frame of code %02h to client %0d", code, ctx));
+    end
+  endtask
+
+  // Configure-Requests of MRU, Authentication-Protocol PAP and Magic-Number to 16 clients in LCP request sent, at
+  // WINDOW_DEPTH 12, in runs of 1 to 8 to one client, each answered by a Configure-Reject of PAP
+  task automatic reject_rate();
+    logic [7:0] data [$];
+    logic [7:0] ident;
+    logic [47:0] macs [RATE_CLIENTS];
+    logic [47:0] expected_mac [$];
+    logic [7:0] expected_ident [$];
+    logic [7:0] options [14] = '{8'h01, 8'h04, 8'h05, 8'hD4, 8'h03, 8'h04, 8'hC0, 8'h23, 8'h05, 8'h06, 8'hA5, 8'h5A, 8'h00, 8'h00};
+    int ctx;
+    int left;
+    int first;
+    int rejects;
+    real interval;
+    sent_frame frame;
+
+    phase = "reject_rate";
+    $display("phase %s", phase);
+    deep = 1'b1;
+    auto_answer = 1;
+    reset_partition();
+    for (int i = 0; i < RATE_CLIENTS; i++) begin
+      macs[i] = FIRST_MAC + 48'(i << 8);
+      client_to_lcp(CTX_W'(i), macs[i], 16'h0100 + 16'(i));
+    end
+    idle(SETTLE_CYCLES);
+    $display("  cycle %0d: %0d clients in LCP request sent, %0d frames sent", cycle, RATE_CLIENTS, frames.size());
+
+    // Send the requests back to back
+    first = frames.size();
+    first_beat_cycles.delete();
+    left = 0;
+    ctx = 0;
+    for (int i = 0; i < RATE_FRAMES; i++) begin
+      if (left == 0) begin
+        ctx = $urandom_range(RATE_CLIENTS - 1);
+        left = 1 + $urandom_range(7);
+      end
+      ident = 8'(i);
+      data.delete();
+      pppoe_header(data, macs[ctx], 8'h00, 16'h0100 + 16'(ctx), 20);
+      put16(data, 16'hC021);
+      data.push_back(8'h01);
+      data.push_back(ident);
+      put16(data, 16'd18);
+      foreach (options[j]) data.push_back(options[j]);
+      data[$] = 8'(ctx);
+      send_frame(data);
+      expected_mac.push_back(macs[ctx]);
+      expected_ident.push_back(ident);
+      left--;
+    end
+    idle(ANSWER_CYCLES);
+
+    // Measure from the first beat of the first frame to that of the last
+    interval = real'(first_beat_cycles[$] - first_beat_cycles[0]) / real'(first_beat_cycles.size() - 1);
+    $display("  cycle %0d: %0d Configure-Requests at %0.3f cycles per frame", cycle, first_beat_cycles.size(), interval);
+    $display("FIGURE reject_interval_cycles %0.3f", interval);
+    if (first_beat_cycles.size() != RATE_FRAMES) fail($sformatf("%0d first beats seen for %0d frames", first_beat_cycles.size(), RATE_FRAMES));
+    if (interval > RATE_LIMIT) begin
+      fail($sformatf("%0.3f cycles per Configure-Request to reject at WINDOW_DEPTH %0d, at most %0.1f", interval, RATE_DEPTH, RATE_LIMIT));
+    end
+
+    // Check each Configure-Reject in order
+    rejects = 0;
+    for (int i = first; i < frames.size(); i++) begin
+      frame = frames[i];
+      if (rejects >= RATE_FRAMES || frame.data.size() < 30 || frame.field48(0) != CONCENTRATOR_MAC
+          || frame.field48(6) != expected_mac[rejects] || frame.field16(20) != 16'hC021 || frame.data[22] != 8'h04
+          || frame.data[23] != expected_ident[rejects] || frame.field16(24) != 16'd8 || frame.field16(26) != 16'h0304
+          || frame.field16(28) != 16'hC023) begin
+        fail($sformatf("frame %0d after the requests is not the Configure-Reject of PAP for request %0d", i - first, rejects));
+        break;
+      end
+      rejects++;
+    end
+    $display("  cycle %0d: %0d Configure-Rejects", cycle, rejects);
+    if (rejects != RATE_FRAMES) fail($sformatf("%0d Configure-Rejects for %0d requests", rejects, RATE_FRAMES));
+    auto_answer = 0;
+  endtask
+
   initial begin
     cycle = 0;
     errors = 0;
+    deep = 1'b0;
+    auto_answer = 0;
+    rx_first_beat = 0;
     phase = "reset";
     rst_core_n = 1'b0;
     rx_tdata = '0;
@@ -453,6 +677,7 @@ module ctx_engine_tb;
 
     late_set_full();
     set_full_in_order();
+    reject_rate();
 
     $display("%0d cycles, %0d errors", cycle, errors);
     if (errors == 0) $display("BENCH PASS");
