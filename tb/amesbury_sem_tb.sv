@@ -188,6 +188,9 @@ module amesbury_sem_tb;
   int insert_results_checked;
   int present_results_checked;
   int moves_started;
+  bit starting [4];
+  logic [49:0] starting_key [4];
+  frame_item starting_frames [4][$];
 
   // Report a failure and stop
   function automatic void fail(string message);
@@ -333,6 +336,12 @@ module amesbury_sem_tb;
     kind = tx_kind(frame);
     key_type = (frame.ethertype() == 16'h0800) ? KEY_DHCP : KEY_PPPOE;
     source = frame.get_mac(6);
+
+    // Keep the frames of a start whose write has not ended, for the model to see after the start
+    if (starting[port] && starting_key[port] == {key_type, source}) begin
+      starting_frames[port].push_back(frame);
+      return;
+    end
     tx_frames_seen[port]++;
     if (!ctx_of_key[port].exists({key_type, source})) begin
       fail($sformatf("port %0d: frame from unknown client %012x: %s", port, source, frame.hex(0, 64)));
@@ -3684,6 +3693,238 @@ module amesbury_sem_tb;
     wait_quiet(20000, "releases");
   endtask
 
+  // Transmit held while unanswered clients retry every tick and frames for no client keep coming
+  // The unanswered clients start within one long tick, which then shortens, so that their timer events fill the
+  // partition's event path during the hold. How results and timer events meet at the release depends on the hold's
+  // offset from the tick, so the trials take offsets across a tick, each after a core reset. The short holds, with
+  // one start and a counter read right after the release, load the request path otherwise than the long ones.
+  localparam int HOLD_TICK = 300;
+  localparam int HOLD_PAIRS = 12;
+  localparam int HOLD_LATE_CYCLES = 400;
+  localparam int HOLD_FRAME_GAP = 25;
+  localparam int HOLD_RETRY_TICKS = 8;
+  localparam int HOLD_SESSION = 70;
+  localparam int HOLD_PRESENT = 100;
+  localparam int HOLD_LONG_TRIALS = 4;
+  localparam int HOLD_SHORT_TRIALS = 12;
+  localparam logic [47:0] STRANGER_MAC = 48'h02_66_00_00_00_01;
+
+  // Start a client of port 0 while tx0_tready is held
+  // A start refused with pslverr has no effect, so only a start that ended without it goes to the model. Its insert
+  // outcome is expected before the write ends, and taken back if the start is refused. Its frames wait for the model
+  // until the write ends.
+  task automatic hold_start(int ctx, logic [47:0] mac, logic [1:0] action, output bit started);
+    logic [31:0] value;
+    logic [1:0] key_type;
+    insert_result_t wanted;
+    frame_item frame;
+    longint posted;
+    int outcomes;
+    int way;
+    bit error;
+    bit ended;
+    started = 0;
+    key_type = (action == CLIENT_START_DHCP) ? KEY_DHCP : KEY_PPPOE;
+    timed_access(1, port_address(0, REG_CLIENT_MAC_LO), mac[31:0], APB_ACCESS_LIMIT, value, error, ended);
+    if (!ended) begin
+      fail($sformatf("port 0 CLIENT_MAC_LO write for client %0d did not end within 1 us", ctx));
+      return;
+    end
+    if (error) begin
+      phase($sformatf("port 0 refused the CLIENT_MAC_LO write for client %0d", ctx));
+      return;
+    end
+    way = table_model.find_way(2'd0, key_type, mac);
+    if (way >= 0) wanted = '{RSP_INSERT_PRESENT, table_model.way_entry[way][table_model.set_of(way, 2'd0, key_type, mac)].ctx};
+    else if (table_model.would_fit(2'd0, key_type, mac)) wanted = '{RSP_INSERT_DONE, 10'(ctx)};
+    else fail($sformatf("construction: client %0d's key has no free place", ctx));
+    models[0].insert_results.push_back(wanted);
+    outcomes = models[0].insert_results.size();
+    posted = cycle;
+    starting_key[0] = {key_type, mac};
+    starting[0] = 1;
+    timed_access(1, port_address(0, REG_CLIENT_CMD), {action, 20'h0, 10'(ctx)}, APB_ACCESS_LIMIT, value, error, ended);
+    starting[0] = 0;
+    if (!ended) begin
+      fail($sformatf("port 0 CLIENT_CMD write starting client %0d did not end within 1 us", ctx));
+    end else if (error) begin
+      if (models[0].insert_results.size() == outcomes) void'(models[0].insert_results.pop_back());
+      phase($sformatf("port 0 refused the start of client %0d", ctx));
+    end else begin
+      ctx_of_key[0][{key_type, mac}] = ctx;
+      models[0].command(action, ctx, mac, posted);
+      void'(models[0].insert_results.pop_back());
+      models[0].confirm_arm(ctx, models[0].arm_serial[ctx], cycle);
+      started = 1;
+    end
+
+    // Check the frames that came out during the write
+    while (starting_frames[0].size() > 0) begin
+      frame = starting_frames[0].pop_front();
+      handle_tx(0, frame);
+    end
+  endtask
+
+  // Wait until a port 0 counter reads the model's value
+  // The counters of frames still in the window lag, so the read repeats for a while. Each read must end without
+  // pslverr.
+  task automatic settled_counter(int index, string what);
+    logic [31:0] value;
+    for (int tries = 0; tries < 20; tries++) begin
+      bounded_access(0, port_address(0, REG_CNT_RX_FRAMES + 12'(index)), '0, APB_ACCESS_LIMIT,
+                     $sformatf("%s: port 0 %s read after the release", what, counter_name(index)), value);
+      if (value == models[0].counters[index] || error_count > 0) break;
+      wait_cycles(100);
+    end
+    if (value != models[0].counters[index]) begin
+      fail($sformatf("%s: port 0 %s %0d after the release, %0d expected", what, counter_name(index), value, models[0].counters[index]));
+    end
+  endtask
+
+  // One hold of tx0_tready of a given length, at an offset from the tick, with starts written in its last cycles
+  // With present set, each start takes the key of a bound DHCP client, so that its insert fails.
+  task automatic hold_trial(int trial, int offset, int length, int starts, bit present);
+    int started;
+    int frames;
+    int sent;
+    int retried;
+    int retriers;
+    int requests_before [2 * HOLD_PAIRS];
+    longint held;
+    longint waited;
+    string what;
+    what = $sformatf("trial %0d, hold of %0d cycles from %0d cycles into a tick", trial, length, offset);
+    if (trial > 0) begin
+      core_reset(100ns, 0);
+      wait_ready();
+      port_block_check = 0;
+      clear_test_state();
+    end
+    configure(60000, 64, 7);
+    start_client(0, HOLD_SESSION, client_mac(0, HOLD_SESSION), CLIENT_START_PPPOE);
+    wait_state(0, HOLD_SESSION, 1, ST_PPP_UP, 20000);
+    if (present) begin
+      start_range(0, HOLD_PRESENT, starts, CLIENT_START_DHCP);
+      wait_state(0, HOLD_PRESENT, starts, ST_DHCP_BOUND, 20000);
+    end
+
+    // Start unanswered PPPoE and DHCP clients in pairs that share a MAC, retrying every tick
+    port_write(0, REG_RETRY, 32'h0000_0701);
+    models[0].retry_ticks = 8'd1;
+    for (int ctx = 0; ctx < HOLD_PAIRS; ctx++) begin
+      drop_answer[0][ctx][TX_PADI] = 1000;
+      drop_answer[0][HOLD_PAIRS + ctx][TX_DHCP_DISCOVER] = 1000;
+      start_client(0, ctx, client_mac(0, ctx), CLIENT_START_PPPOE);
+      client_command(0, HOLD_PAIRS + ctx, client_mac(0, ctx), CLIENT_START_DHCP);
+    end
+    set_tick_cycles(HOLD_TICK);
+    wait_cycles(HOLD_TICK + offset);
+
+    // Hold, with a frame for no client every 25 cycles and a DHCP client starting on port 1
+    phase($sformatf("%s: hold tx0_tready", what));
+    models[0].latency_cycles = length + 4 * HOLD_TICK;
+    tx_hold[0] = 1;
+    held = cycle;
+    frames = length / HOLD_FRAME_GAP;
+    rx_pace[0] = HOLD_FRAME_GAP;
+    rx_due[0] = cycle;
+    for (int i = 0; i < frames; i++) send_rx(0, peers[0].echo_request(STRANGER_MAC, 16'h0001));
+    start_client(1, 0, client_mac(1, 0), CLIENT_START_DHCP);
+    wait_cycles(int'(held + length - HOLD_LATE_CYCLES - cycle));
+
+    // Write the starts in the hold's last cycles, and release it on time
+    started = 0;
+    retriers = 0;
+    fork
+      begin
+        bit one;
+        for (int i = 0; i < starts; i++) begin
+          if (present) begin
+            shares_key[0][40 + i] = 1;
+            shares_key[0][HOLD_PRESENT + i] = 1;
+            drop_answer[0][40 + i][TX_DHCP_DISCOVER] = 1000;
+            hold_start(40 + i, client_mac(0, HOLD_PRESENT + i), CLIENT_START_DHCP, one);
+          end else begin
+            drop_answer[0][30 + i][TX_PADI] = 1000;
+            hold_start(30 + i, client_mac(0, 30 + i), CLIENT_START_PPPOE, one);
+          end
+          started += one;
+        end
+      end
+      begin
+        wait_cycles(int'(held + length - cycle));
+        tx_hold[0] = 0;
+        sent = tx_frames_seen[0];
+        foreach (requests_before[ctx]) begin
+          requests_before[ctx] = seen_kind[0][ctx][TX_PADI] + seen_kind[0][ctx][TX_DHCP_DISCOVER];
+          if (models[0].contexts[ctx].retries < models[0].max_retries) retriers++;
+          else requests_before[ctx] = -1;
+        end
+        phase("release tx0_tready");
+      end
+    join
+    phase($sformatf("%0d of %0d starts in the hold taken", started, starts));
+
+    // Receive: every frame for no client is taken
+    waited = 0;
+    while ((rx_queue[0].size() > 0 || rx_current[0] != null) && waited < 4000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (rx_queue[0].size() > 0 || rx_current[0] != null) begin
+      fail($sformatf("%s: rx0_tready stays low after the release, %0d of %0d frames for no client still queued", what,
+                     rx_queue[0].size(), frames));
+      return;
+    end
+
+    // Registers: accesses to the port end without pslverr, and find every miss and failed insert counted
+    settled_counter(CNT_LOOKUP_MISS, what);
+    if (present) settled_counter(CNT_INSERT_FAILED, what);
+
+    // Transmit: the session answers an Echo-Request, and every unanswered client with retries left retries
+    phase("send an Echo-Request in the session of port 0, and wait for the retries");
+    send_rx(0, peers[0].echo_request(client_mac(0, HOLD_SESSION), session_of(0, HOLD_SESSION)));
+    waited = 0;
+    while (models[0].pending_frames() > 0 && waited < 4000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (models[0].pending_frames() > 0) begin
+      report_pending();
+      fail($sformatf("%s: port 0 sent %0d frames since the release and leaves %0d frames unsent", what, tx_frames_seen[0] - sent,
+                     models[0].pending_frames()));
+      return;
+    end
+    wait_cycles(HOLD_RETRY_TICKS * HOLD_TICK);
+    retried = 0;
+    foreach (requests_before[ctx]) begin
+      if (requests_before[ctx] >= 0 && seen_kind[0][ctx][TX_PADI] + seen_kind[0][ctx][TX_DHCP_DISCOVER] > requests_before[ctx]) retried++;
+    end
+    if (retried < retriers) begin
+      fail($sformatf("%s: %0d of %0d unanswered clients with retries left retried within %0d ticks of the release", what, retried,
+                     retriers, HOLD_RETRY_TICKS));
+    end
+
+    // Other ports: the DHCP client of port 1 is bound
+    wait_state(1, 0, 1, ST_DHCP_BOUND, 20000);
+  endtask
+
+  // Holds of 3,000 cycles with eight starts in their last 400 cycles, then holds of 600 cycles with one start,
+  // at offsets across the tick, every other one with starts whose inserts fail, then a core reset
+  task automatic test_port_after_hold();
+    for (int trial = 0; trial < HOLD_LONG_TRIALS; trial++) begin
+      hold_trial(trial, trial * HOLD_TICK / HOLD_LONG_TRIALS, 3000, 8, trial[0]);
+    end
+    for (int trial = 0; trial < HOLD_SHORT_TRIALS; trial++) begin
+      hold_trial(HOLD_LONG_TRIALS + trial, trial * HOLD_TICK / HOLD_SHORT_TRIALS, 600, 1, trial[0]);
+    end
+    phase("reset the core after the last trial");
+    core_reset(100ns, 0);
+    wait_ready();
+    port_block_check = 0;
+    clear_test_state();
+  endtask
+
   // Peer register write in the cycle that an OFFER is learned
   localparam int RACE_CTX = 40;
   localparam int RACE_WRITE_DELAY = 100;
@@ -4578,6 +4819,8 @@ module amesbury_sem_tb;
       tx_start_cycle[port] = 0;
       tx_frames_seen[port] = 0;
       ctx_of_key[port].delete();
+      starting[port] = 0;
+      starting_frames[port].delete();
       client_t1[port].delete();
       client_lease[port].delete();
       mac_hi_cache[port] = 0;
@@ -4845,6 +5088,11 @@ module amesbury_sem_tb;
         watchdog_cycles = cycle + 200_000;
         configure(100, 16, 3);
         test_dhcp_far_lease();
+      end
+      "port_after_hold": begin
+        watchdog_cycles = cycle + 400_000;
+        configure(HOLD_TICK, 64, 7);
+        test_port_after_hold();
       end
       default: fail($sformatf("unknown test %s", name));
     endcase
