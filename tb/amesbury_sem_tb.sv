@@ -188,6 +188,9 @@ module amesbury_sem_tb;
   int insert_results_checked;
   int present_results_checked;
   int moves_started;
+  bit starting [4];
+  logic [49:0] starting_key [4];
+  frame_item starting_frames [4][$];
 
   // Report a failure and stop
   function automatic void fail(string message);
@@ -333,6 +336,12 @@ module amesbury_sem_tb;
     kind = tx_kind(frame);
     key_type = (frame.ethertype() == 16'h0800) ? KEY_DHCP : KEY_PPPOE;
     source = frame.get_mac(6);
+
+    // Keep the frames of a start whose write has not ended, for the model to see after the start
+    if (starting[port] && starting_key[port] == {key_type, source}) begin
+      starting_frames[port].push_back(frame);
+      return;
+    end
     tx_frames_seen[port]++;
     if (!ctx_of_key[port].exists({key_type, source})) begin
       fail($sformatf("port %0d: frame from unknown client %012x: %s", port, source, frame.hex(0, 64)));
@@ -2905,8 +2914,6 @@ module amesbury_sem_tb;
     item.frame.set16(12, 16'h86DD);
     item.accepted = 0;
     send_rx(0, item);
-    item = peers[0].discovery(RX_PADO, mac, 16'h1, 16'h0, 12, 1);
-    send_rx(0, item);
     item = peers[2].dhcp(RX_DHCP_ACK, client_mac(2, 10), 32'h1, 32'h1, 5, 10, 8'd4, 0);
     item.frame.data[14 + 10] ^= 8'h01;
     item.accepted = 0;
@@ -2919,6 +2926,8 @@ module amesbury_sem_tb;
     item.frame.data[22] = 8'd12;
     item.accepted = 0;
     send_rx(1, item);
+    phase("send a PADO with an AC-Cookie of 12 bytes to a client in PPP up, which ignores it");
+    send_rx(0, peers[0].discovery(RX_PADO, mac, 16'h1, 16'h0, 12, 1));
     phase("send frames for unknown clients and a signature twin");
     send_rx(3, peers[3].echo_request(48'h02_99_99_99_99_99, 16'h1));
     send_rx(3, peers[3].dhcp(RX_DHCP_OFFER, 48'h02_99_99_99_99_98, 32'h5, 32'h1, 5, 10, 8'd13, 0));
@@ -3484,6 +3493,436 @@ module amesbury_sem_tb;
     read_counter(2, CNT_RX_DROPPED, value);
     if (value != earlier + 1) fail("an ACK with IHL 4 was not dropped");
     release_client(2, 12);
+  endtask
+
+  // An IPCP Configure-Nak of another identifier is discarded
+  // In the crossing, the peer's Nak of the request and its Nak of the retry, which keeps the identifier, both
+  // arrive: the first starts a new request, and the second names the request before it.
+  task automatic test_ipcp_nak_other();
+    logic [31:0] sessions_up;
+    logic [31:0] value;
+    logic [47:0] mac;
+    logic [15:0] session;
+    logic [7:0] ident;
+    logic [7:0] other;
+    bytes_t request;
+    frame_item frame;
+    longint at;
+    request = '{8'h03, 8'h06, 8'h0A, 8'hFF, 8'h00, 8'h01};
+    mac = client_mac(0, 13);
+    session = session_of(0, 13);
+    hold_at(0, 13, ST_IPCP_REQ_SENT);
+    ident = own_ident(0, 13);
+    other = ident + 8'd50;
+    phase($sformatf("IPCP Configure-Nak of identifier %0d in IPCP request sent, the request's is %0d", other, ident));
+    read_counter(0, CNT_SESSIONS_UP, sessions_up);
+    send_rx(0, peers[0].ipcp(RX_IPCP_CONF_NAK, mac, session, other, offered_address(0, 13)));
+    expect_silence(0, $sformatf("an IPCP Configure-Nak of identifier %0d, the request's is %0d", other, ident));
+    phase($sformatf("the Configure-Ack of request %0d still opens IPCP", ident));
+    send_rx(0, peers[0].ipcp(RX_IPCP_CONF_ACK, mac, session, ident, models[0].contexts[13].address));
+    send_rx(0, peers[0].conf_request(1, mac, session, 8'h54, request));
+    take_model_frame(0, TX_IPCP_CONF_ACK, "no IPCP Configure-Ack for the peer's request");
+    expect_silence(0, "PPP up");
+    read_counter(0, CNT_SESSIONS_UP, value);
+    if (value != sessions_up + 1) fail($sformatf("no PPP up on the Configure-Ack of request %0d after a Nak of identifier %0d", ident, other));
+    release_client(0, 13);
+
+    // Crossing of a retry and the peer's Nak
+    mac = client_mac(1, 13);
+    session = session_of(1, 13);
+    hold_at(1, 13, ST_IPCP_REQ_SENT);
+    ident = own_ident(1, 13);
+    phase($sformatf("leave IPCP request %0d unanswered until it is retried", ident));
+    expect_frame(1, TX_IPCP_CONF_REQ, "no retry of the IPCP Configure-Request", frame, at, (models[1].retry_ticks + 2) * tick_cycles);
+    model_frame(1, frame, at);
+    phase($sformatf("Configure-Naks of the request and of its retry, both of identifier %0d", ident));
+    send_rx(1, peers[1].ipcp(RX_IPCP_CONF_NAK, mac, session, ident, offered_address(1, 13)));
+    send_rx(1, peers[1].ipcp(RX_IPCP_CONF_NAK, mac, session, ident, offered_address(1, 13)));
+    take_model_frame(1, TX_IPCP_CONF_REQ, "no IPCP Configure-Request for the first Configure-Nak");
+    expect_silence(1, $sformatf("a second Configure-Nak of identifier %0d after request %0d", ident, own_ident(1, 13)));
+    phase($sformatf("the Configure-Ack of request %0d opens IPCP", own_ident(1, 13)));
+    read_counter(1, CNT_SESSIONS_UP, sessions_up);
+    send_rx(1, peers[1].ipcp(RX_IPCP_CONF_ACK, mac, session, own_ident(1, 13), models[1].contexts[13].address));
+    send_rx(1, peers[1].conf_request(1, mac, session, 8'h55, request));
+    take_model_frame(1, TX_IPCP_CONF_ACK, "no IPCP Configure-Ack for the peer's request");
+    expect_silence(1, "PPP up");
+    read_counter(1, CNT_SESSIONS_UP, value);
+    if (value != sessions_up + 1) fail($sformatf("no PPP up on the Configure-Ack of request %0d after the crossing", own_ident(1, 13)));
+    release_client(1, 13);
+  endtask
+
+  // A PPPoE tag of a given type and length, its bytes counting up from a first value
+  function automatic bytes_t numbered_tag(logic [15:0] tag, int length, logic [7:0] first);
+    bytes_t whole;
+    whole = '{tag[15:8], tag[7:0], 8'(length >> 8), 8'(length)};
+    for (int i = 0; i < length; i++) whole.push_back(first + 8'(i));
+    return whole;
+  endfunction
+
+  // Send a PADO with the given AC-Cookie and Relay-Session-Id to a client in PADI sent, and check its PADR
+  task automatic long_tags_trial(int port, int ctx, int cookie_length, int relay_length);
+    frame_item frame;
+    longint at;
+    bytes_t cookie;
+    bytes_t relay;
+    bytes_t tags;
+    logic [31:0] dropped;
+    logic [31:0] value;
+    string what;
+    what = $sformatf("a PADO with an AC-Cookie of %0d bytes and a Relay-Session-Id of %0d bytes", cookie_length, relay_length);
+    phase($sformatf("port %0d: %s", port, what));
+    hold_at(port, ctx, ST_PADI_SENT);
+    take_model_frame(port, TX_PADI, "no PADI after the start");
+    cookie = numbered_tag(TAG_AC_COOKIE, cookie_length, 8'hC0);
+    relay = numbered_tag(TAG_RELAY_SESSION_ID, relay_length, 8'h30);
+    tags = '{8'h01, 8'h01, 8'h00, 8'h00, 8'h01, 8'h03, 8'h00, 8'h02, 8'h00, 8'(ctx)};
+    foreach (cookie[i]) tags.push_back(cookie[i]);
+    foreach (relay[i]) tags.push_back(relay[i]);
+    read_counter(port, CNT_RX_DROPPED, dropped);
+    send_rx(port, peers[port].discovery_tags(RX_PADO, client_mac(port, ctx), 16'h0000, tags));
+    expect_frame(port, TX_PADR, {"no PADR for ", what}, frame, at);
+    if (frame != null && (!same_bytes(tag_bytes(frame, TAG_AC_COOKIE), cookie) || !same_bytes(tag_bytes(frame, TAG_RELAY_SESSION_ID), relay))) begin
+      fail($sformatf("PADR for %s returns AC-Cookie %s and Relay-Session-Id %s", what, bytes_text(tag_bytes(frame, TAG_AC_COOKIE)),
+                     bytes_text(tag_bytes(frame, TAG_RELAY_SESSION_ID))));
+    end
+    model_frame(port, frame, at);
+    read_counter(port, CNT_RX_DROPPED, value);
+    if (value != dropped) fail($sformatf("RX_DROPPED counts %s", what));
+    release_client(port, ctx);
+  endtask
+
+  // An AC-Cookie and a Relay-Session-Id of any length within the tags read return in the PADR
+  task automatic test_pado_long_tags();
+    long_tags_trial(0, 15, 8, 16);
+    long_tags_trial(1, 15, 24, 16);
+  endtask
+
+  // A Configure-Reject or Configure-Ack of over 20 bytes of options
+  task automatic test_config_reject_long();
+    frame_item frame;
+    longint at;
+    bytes_t request;
+    bytes_t rejected;
+    bytes_t magic;
+    logic [47:0] mac;
+    logic [15:0] session;
+    magic = '{8'h05, 8'h06, 8'h11, 8'h22, 8'h33, 8'h44};
+    mac = client_mac(0, 16);
+    session = session_of(0, 16);
+    hold_at(0, 16, ST_LCP_REQ_SENT);
+    phase("LCP request with MRU, CHAP, PFC, ACFC, MRRU, an Endpoint Discriminator of class 3 and Magic-Number");
+    rejected = '{8'h03, 8'h05, 8'hC2, 8'h23, 8'h05, 8'h07, 8'h02, 8'h08, 8'h02, 8'h11, 8'h04, 8'h05, 8'hDC,
+                 8'h13, 8'h09, 8'h03, mac[47:40], mac[39:32], mac[31:24], mac[23:16], mac[15:8], mac[7:0]};
+    request = '{8'h01, 8'h04, 8'h05, 8'hD4};
+    foreach (rejected[i]) request.push_back(rejected[i]);
+    foreach (magic[i]) request.push_back(magic[i]);
+    send_rx(0, peers[0].conf_request(0, mac, session, 8'h71, request));
+    expect_reject(0, 0, 8'h71, rejected, "an LCP request with 22 bytes of options to reject");
+
+    // Fill all 64 bytes of options, 54 of them to reject, so that the reply is longer than 64 bytes
+    phase("LCP request of 64 bytes of options, 54 of them to reject");
+    request = '{8'h01, 8'h04, 8'h05, 8'hD4};
+    rejected = '{8'h1E, 8'd40};
+    for (int i = 0; i < 38; i++) rejected.push_back(8'h80 + 8'(i));
+    rejected.push_back(8'h1F);
+    rejected.push_back(8'd14);
+    for (int i = 0; i < 12; i++) rejected.push_back(8'h40 + 8'(i));
+    for (int i = 0; i < 40; i++) request.push_back(rejected[i]);
+    foreach (magic[i]) request.push_back(magic[i]);
+    for (int i = 40; i < 54; i++) request.push_back(rejected[i]);
+    send_rx(0, peers[0].conf_request(0, mac, session, 8'h72, request));
+    expect_reject(0, 0, 8'h72, rejected, "an LCP request with 54 bytes of options to reject");
+
+    phase("LCP request of MRU, Magic-Number, MRU, Magic-Number and MRU, 24 bytes to acknowledge");
+    request = '{8'h01, 8'h04, 8'h05, 8'hD4, 8'h05, 8'h06, 8'h11, 8'h22, 8'h33, 8'h44, 8'h01, 8'h04, 8'h05, 8'hDC,
+                8'h05, 8'h06, 8'h11, 8'h22, 8'h33, 8'h44, 8'h01, 8'h04, 8'h05, 8'hD4};
+    send_rx(0, peers[0].conf_request(0, mac, session, 8'h73, request));
+    expect_frame(0, TX_LCP_CONF_ACK, "no LCP Configure-Ack for a request of 24 bytes of recognised options", frame, at);
+    if (frame != null && (frame.get8(frame.payload_offset() + 9) != 8'h73 || !same_bytes(ppp_options(frame), request))) begin
+      fail($sformatf("LCP Configure-Ack identifier %02x options %s, the request's 73 %s", frame.get8(frame.payload_offset() + 9),
+                     bytes_text(ppp_options(frame)), bytes_text(request)));
+    end
+    model_frame(0, frame, at);
+    release_client(0, 16);
+  endtask
+
+  // Lease time at bytes 56 to 61 of the DHCP options, behind IPv4 headers of IHL 5 on port 2 and IHL 6 on port 3
+  task automatic test_dhcp_far_lease();
+    localparam int CTX = 17;
+    localparam int RENEW_TICKS = 20;
+    longint acked [4];
+    longint waited;
+    longint gap;
+    phase("DHCP clients on ports 2 and 3, ACK without T1, lease 40 s at bytes 56 to 61 of the options, TICKS_PER_SECOND 1");
+    for (int port = 2; port < 4; port++) begin
+      port_write(port, REG_TICKS_PER_SECOND, 32'd1);
+      models[port].ticks_per_second = 8'd1;
+      peers[port].lease_offset = 56;
+      peers[port].ip_option_bytes = (port == 3) ? 4 : 0;
+      client_t1[port][CTX] = -1;
+      client_lease[port][CTX] = 40;
+      start_client(port, CTX, client_mac(port, CTX), CLIENT_START_DHCP);
+    end
+    for (int port = 2; port < 4; port++) begin
+      wait_state(port, CTX, 1, ST_DHCP_BOUND, 20000);
+      acked[port] = models[port].arm_cycle[CTX];
+    end
+
+    // Wait for both renewals, then judge each
+    phase($sformatf("wait for the renewals, %0d ticks after the ACKs", RENEW_TICKS));
+    waited = 0;
+    while ((seen_kind[2][CTX][TX_DHCP_RENEW] == 0 || seen_kind[3][CTX][TX_DHCP_RENEW] == 0) && waited < (RENEW_TICKS + 4) * tick_cycles) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    for (int port = 2; port < 4; port++) begin
+      if (seen_kind[port][CTX][TX_DHCP_RENEW] == 0) begin
+        fail($sformatf("port %0d: no renewal within %0d ticks of an ACK behind IHL %0d with option 51 at bytes 56 to 61, renewal due after %0d ticks",
+                       port, RENEW_TICKS + 4, (port == 3) ? 6 : 5, RENEW_TICKS));
+        continue;
+      end
+      gap = kind_cycle[port][CTX][TX_DHCP_RENEW] - acked[port];
+      phase($sformatf("port %0d: renewal %0d cycles after the ACK behind IHL %0d", port, gap, (port == 3) ? 6 : 5));
+      if (gap < (RENEW_TICKS - 1) * tick_cycles || gap > (RENEW_TICKS + 1) * tick_cycles) begin
+        fail($sformatf("port %0d: renewal %0d cycles after an ACK behind IHL %0d, %0d ticks of %0d cycles expected", port, gap,
+                       (port == 3) ? 6 : 5, RENEW_TICKS, tick_cycles));
+      end
+    end
+    wait_quiet(20000, "renewals");
+    for (int port = 2; port < 4; port++) stop_client(port, CTX);
+    wait_quiet(20000, "releases");
+  endtask
+
+  // Transmit held while unanswered clients retry every tick and frames for no client keep coming
+  // The unanswered clients start within one long tick, which then shortens, so that their timer events fill the
+  // partition's event path during the hold. How results and timer events meet at the release depends on the hold's
+  // offset from the tick, so the trials take offsets across a tick, each after a core reset. The short holds, with
+  // one start and a counter read right after the release, load the request path otherwise than the long ones.
+  localparam int HOLD_TICK = 300;
+  localparam int HOLD_PAIRS = 12;
+  localparam int HOLD_LATE_CYCLES = 400;
+  localparam int HOLD_FRAME_GAP = 25;
+  localparam int HOLD_RETRY_TICKS = 8;
+  localparam int HOLD_SESSION = 70;
+  localparam int HOLD_PRESENT = 100;
+  localparam int HOLD_LONG_TRIALS = 4;
+  localparam int HOLD_SHORT_TRIALS = 12;
+  localparam logic [47:0] STRANGER_MAC = 48'h02_66_00_00_00_01;
+
+  // Start a client of port 0 while tx0_tready is held
+  // A start refused with pslverr has no effect, so only a start that ended without it goes to the model. Its insert
+  // outcome is expected before the write ends, and taken back if the start is refused. Its frames wait for the model
+  // until the write ends.
+  task automatic hold_start(int ctx, logic [47:0] mac, logic [1:0] action, output bit started);
+    logic [31:0] value;
+    logic [1:0] key_type;
+    insert_result_t wanted;
+    frame_item frame;
+    longint posted;
+    int outcomes;
+    int way;
+    bit error;
+    bit ended;
+    started = 0;
+    key_type = (action == CLIENT_START_DHCP) ? KEY_DHCP : KEY_PPPOE;
+    timed_access(1, port_address(0, REG_CLIENT_MAC_LO), mac[31:0], APB_ACCESS_LIMIT, value, error, ended);
+    if (!ended) begin
+      fail($sformatf("port 0 CLIENT_MAC_LO write for client %0d did not end within 1 us", ctx));
+      return;
+    end
+    if (error) begin
+      phase($sformatf("port 0 refused the CLIENT_MAC_LO write for client %0d", ctx));
+      return;
+    end
+    way = table_model.find_way(2'd0, key_type, mac);
+    if (way >= 0) wanted = '{RSP_INSERT_PRESENT, table_model.way_entry[way][table_model.set_of(way, 2'd0, key_type, mac)].ctx};
+    else if (table_model.would_fit(2'd0, key_type, mac)) wanted = '{RSP_INSERT_DONE, 10'(ctx)};
+    else fail($sformatf("construction: client %0d's key has no free place", ctx));
+    models[0].insert_results.push_back(wanted);
+    outcomes = models[0].insert_results.size();
+    posted = cycle;
+    starting_key[0] = {key_type, mac};
+    starting[0] = 1;
+    timed_access(1, port_address(0, REG_CLIENT_CMD), {action, 20'h0, 10'(ctx)}, APB_ACCESS_LIMIT, value, error, ended);
+    starting[0] = 0;
+    if (!ended) begin
+      fail($sformatf("port 0 CLIENT_CMD write starting client %0d did not end within 1 us", ctx));
+    end else if (error) begin
+      if (models[0].insert_results.size() == outcomes) void'(models[0].insert_results.pop_back());
+      phase($sformatf("port 0 refused the start of client %0d", ctx));
+    end else begin
+      ctx_of_key[0][{key_type, mac}] = ctx;
+      models[0].command(action, ctx, mac, posted);
+      void'(models[0].insert_results.pop_back());
+      models[0].confirm_arm(ctx, models[0].arm_serial[ctx], cycle);
+      started = 1;
+    end
+
+    // Check the frames that came out during the write
+    while (starting_frames[0].size() > 0) begin
+      frame = starting_frames[0].pop_front();
+      handle_tx(0, frame);
+    end
+  endtask
+
+  // Wait until a port 0 counter reads the model's value
+  // The counters of frames still in the window lag, so the read repeats for a while. Each read must end without
+  // pslverr.
+  task automatic settled_counter(int index, string what);
+    logic [31:0] value;
+    for (int tries = 0; tries < 20; tries++) begin
+      bounded_access(0, port_address(0, REG_CNT_RX_FRAMES + 12'(index)), '0, APB_ACCESS_LIMIT,
+                     $sformatf("%s: port 0 %s read after the release", what, counter_name(index)), value);
+      if (value == models[0].counters[index] || error_count > 0) break;
+      wait_cycles(100);
+    end
+    if (value != models[0].counters[index]) begin
+      fail($sformatf("%s: port 0 %s %0d after the release, %0d expected", what, counter_name(index), value, models[0].counters[index]));
+    end
+  endtask
+
+  // One hold of tx0_tready of a given length, at an offset from the tick, with starts written in its last cycles
+  // With present set, each start takes the key of a bound DHCP client, so that its insert fails.
+  task automatic hold_trial(int trial, int offset, int length, int starts, bit present);
+    int started;
+    int frames;
+    int sent;
+    int retried;
+    int retriers;
+    int requests_before [2 * HOLD_PAIRS];
+    longint held;
+    longint waited;
+    string what;
+    what = $sformatf("trial %0d, hold of %0d cycles from %0d cycles into a tick", trial, length, offset);
+    if (trial > 0) begin
+      core_reset(100ns, 0);
+      wait_ready();
+      port_block_check = 0;
+      clear_test_state();
+    end
+    configure(60000, 64, 7);
+    start_client(0, HOLD_SESSION, client_mac(0, HOLD_SESSION), CLIENT_START_PPPOE);
+    wait_state(0, HOLD_SESSION, 1, ST_PPP_UP, 20000);
+    if (present) begin
+      start_range(0, HOLD_PRESENT, starts, CLIENT_START_DHCP);
+      wait_state(0, HOLD_PRESENT, starts, ST_DHCP_BOUND, 20000);
+    end
+
+    // Start unanswered PPPoE and DHCP clients in pairs that share a MAC, retrying every tick
+    port_write(0, REG_RETRY, 32'h0000_0701);
+    models[0].retry_ticks = 8'd1;
+    for (int ctx = 0; ctx < HOLD_PAIRS; ctx++) begin
+      drop_answer[0][ctx][TX_PADI] = 1000;
+      drop_answer[0][HOLD_PAIRS + ctx][TX_DHCP_DISCOVER] = 1000;
+      start_client(0, ctx, client_mac(0, ctx), CLIENT_START_PPPOE);
+      client_command(0, HOLD_PAIRS + ctx, client_mac(0, ctx), CLIENT_START_DHCP);
+    end
+    set_tick_cycles(HOLD_TICK);
+    wait_cycles(HOLD_TICK + offset);
+
+    // Hold, with a frame for no client every 25 cycles and a DHCP client starting on port 1
+    phase($sformatf("%s: hold tx0_tready", what));
+    models[0].latency_cycles = length + 4 * HOLD_TICK;
+    tx_hold[0] = 1;
+    held = cycle;
+    frames = length / HOLD_FRAME_GAP;
+    rx_pace[0] = HOLD_FRAME_GAP;
+    rx_due[0] = cycle;
+    for (int i = 0; i < frames; i++) send_rx(0, peers[0].echo_request(STRANGER_MAC, 16'h0001));
+    start_client(1, 0, client_mac(1, 0), CLIENT_START_DHCP);
+    wait_cycles(int'(held + length - HOLD_LATE_CYCLES - cycle));
+
+    // Write the starts in the hold's last cycles, and release it on time
+    started = 0;
+    retriers = 0;
+    fork
+      begin
+        bit one;
+        for (int i = 0; i < starts; i++) begin
+          if (present) begin
+            shares_key[0][40 + i] = 1;
+            shares_key[0][HOLD_PRESENT + i] = 1;
+            drop_answer[0][40 + i][TX_DHCP_DISCOVER] = 1000;
+            hold_start(40 + i, client_mac(0, HOLD_PRESENT + i), CLIENT_START_DHCP, one);
+          end else begin
+            drop_answer[0][30 + i][TX_PADI] = 1000;
+            hold_start(30 + i, client_mac(0, 30 + i), CLIENT_START_PPPOE, one);
+          end
+          started += one;
+        end
+      end
+      begin
+        wait_cycles(int'(held + length - cycle));
+        tx_hold[0] = 0;
+        sent = tx_frames_seen[0];
+        foreach (requests_before[ctx]) begin
+          requests_before[ctx] = seen_kind[0][ctx][TX_PADI] + seen_kind[0][ctx][TX_DHCP_DISCOVER];
+          if (models[0].contexts[ctx].retries < models[0].max_retries) retriers++;
+          else requests_before[ctx] = -1;
+        end
+        phase("release tx0_tready");
+      end
+    join
+    phase($sformatf("%0d of %0d starts in the hold taken", started, starts));
+
+    // Receive: every frame for no client is taken
+    waited = 0;
+    while ((rx_queue[0].size() > 0 || rx_current[0] != null) && waited < 4000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (rx_queue[0].size() > 0 || rx_current[0] != null) begin
+      fail($sformatf("%s: rx0_tready stays low after the release, %0d of %0d frames for no client still queued", what,
+                     rx_queue[0].size(), frames));
+      return;
+    end
+
+    // Registers: accesses to the port end without pslverr, and find every miss and failed insert counted
+    settled_counter(CNT_LOOKUP_MISS, what);
+    if (present) settled_counter(CNT_INSERT_FAILED, what);
+
+    // Transmit: the session answers an Echo-Request, and every unanswered client with retries left retries
+    phase("send an Echo-Request in the session of port 0, and wait for the retries");
+    send_rx(0, peers[0].echo_request(client_mac(0, HOLD_SESSION), session_of(0, HOLD_SESSION)));
+    waited = 0;
+    while (models[0].pending_frames() > 0 && waited < 4000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (models[0].pending_frames() > 0) begin
+      report_pending();
+      fail($sformatf("%s: port 0 sent %0d frames since the release and leaves %0d frames unsent", what, tx_frames_seen[0] - sent,
+                     models[0].pending_frames()));
+      return;
+    end
+    wait_cycles(HOLD_RETRY_TICKS * HOLD_TICK);
+    retried = 0;
+    foreach (requests_before[ctx]) begin
+      if (requests_before[ctx] >= 0 && seen_kind[0][ctx][TX_PADI] + seen_kind[0][ctx][TX_DHCP_DISCOVER] > requests_before[ctx]) retried++;
+    end
+    if (retried < retriers) begin
+      fail($sformatf("%s: %0d of %0d unanswered clients with retries left retried within %0d ticks of the release", what, retried,
+                     retriers, HOLD_RETRY_TICKS));
+    end
+
+    // Other ports: the DHCP client of port 1 is bound
+    wait_state(1, 0, 1, ST_DHCP_BOUND, 20000);
+  endtask
+
+  // Holds of 3,000 cycles with eight starts in their last 400 cycles, then holds of 600 cycles with one start,
+  // at offsets across the tick, every other one with starts whose inserts fail, then a core reset
+  task automatic test_port_after_hold();
+    for (int trial = 0; trial < HOLD_LONG_TRIALS; trial++) begin
+      hold_trial(trial, trial * HOLD_TICK / HOLD_LONG_TRIALS, 3000, 8, trial[0]);
+    end
+    for (int trial = 0; trial < HOLD_SHORT_TRIALS; trial++) begin
+      hold_trial(HOLD_LONG_TRIALS + trial, trial * HOLD_TICK / HOLD_SHORT_TRIALS, 600, 1, trial[0]);
+    end
+    phase("reset the core after the last trial");
+    core_reset(100ns, 0);
+    wait_ready();
+    port_block_check = 0;
+    clear_test_state();
   endtask
 
   // Peer register write in the cycle that an OFFER is learned
@@ -4380,6 +4819,8 @@ module amesbury_sem_tb;
       tx_start_cycle[port] = 0;
       tx_frames_seen[port] = 0;
       ctx_of_key[port].delete();
+      starting[port] = 0;
+      starting_frames[port].delete();
       client_t1[port].delete();
       client_lease[port].delete();
       mac_hi_cache[port] = 0;
@@ -4627,6 +5068,31 @@ module amesbury_sem_tb;
         watchdog_cycles = cycle + 200_000;
         configure(300, 16, 3);
         test_dhcp_ip_options();
+      end
+      "ipcp_nak_other": begin
+        watchdog_cycles = cycle + 200_000;
+        configure(300, 8, 3);
+        test_ipcp_nak_other();
+      end
+      "pado_long_tags": begin
+        watchdog_cycles = cycle + 200_000;
+        configure(300, 64, 3);
+        test_pado_long_tags();
+      end
+      "config_reject_long": begin
+        watchdog_cycles = cycle + 200_000;
+        configure(300, 64, 3);
+        test_config_reject_long();
+      end
+      "dhcp_far_lease": begin
+        watchdog_cycles = cycle + 200_000;
+        configure(100, 16, 3);
+        test_dhcp_far_lease();
+      end
+      "port_after_hold": begin
+        watchdog_cycles = cycle + 400_000;
+        configure(HOLD_TICK, 64, 7);
+        test_port_after_hold();
       end
       default: fail($sformatf("unknown test %s", name));
     endcase
