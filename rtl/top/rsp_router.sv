@@ -57,8 +57,11 @@ module rsp_router
   logic        park_held;
   logic        park;
   logic [31:0] new_word;
-  logic [31:0] word_taken;
-  logic [31:0] word_held;
+  // Keep both candidate words as nets so that rsp_ready stays the last select
+  // Without the keep, synthesis folded rsp_ready into the choice of source, three gates deep ahead of a
+  // select line with a fan-out of 32, and the port missed its 520 ps budget.
+  (* keep *) logic [31:0] word_taken;
+  (* keep *) logic [31:0] word_held;
   logic        tick_parity;
   logic        tick_owed;
   logic        parked_valid;
