@@ -348,11 +348,11 @@ Each partition must accept one minimum-size frame (64 bytes, 4 beats) every 5
 cycles on all four ports at once, including back-to-back frames to one context.
 A frame holds its window entry from the key register to the write-back of its
 context. ``WINDOW_DEPTH`` entries are in the window, and frames may use all but
-one. The last entry is reserved for timer events, failed insert outcomes and client
-commands, which hold an entry only from issue to write-back and never wait on
-the lookup pipeline. A client command does not hold its entry while its insert
-is in flight, because the insert outcome returns as an event of its own. The
-insert's tag is the low four bits of the transaction counter that the start
+one. The last entry is reserved for timer events, failed insert outcomes and
+client commands, which hold an entry only from issue to write-back and never
+wait on the lookup pipeline. A client command does not hold its entry while its
+insert is in flight, because the insert outcome returns as an event of its own.
+The insert's tag is the low four bits of the transaction counter that the start
 stepped, and the pipeline ignores an insert failure whose tag differs from the
 context's counter, since it belongs to an earlier start of that context.
 
@@ -448,13 +448,13 @@ can cause, and not only at the 14 cycles of an uncontended entry. The 1,800
 cells that depth 5 would save would not bring a partition near its planned
 28,000 cells either.
 
-Timer events and failed insert outcomes (set full, or a key that another
-client holds) go into a four-entry event buffer in ``rsp_demux``, outside the
-window, so a result is never blocked behind an event that waits for a window
-entry. A tick word only sets the partition's tick count, and an insert that
-succeeds or finds the client's own key leaves nothing in the buffer. The top admits a lookup only when its port's
-result buffer has a free place, so the shared lookup pipeline never waits on
-one port.
+Timer events and failed insert outcomes (set full, or a key that another client
+holds) go into a four-entry event buffer in ``rsp_demux``, outside the window,
+so a result is never blocked behind an event that waits for a window entry. A
+tick word only sets the partition's tick count, and an insert that succeeds or
+finds the client's own key leaves nothing in the buffer. The top admits a
+lookup only when its port's result buffer has a free place, so the shared
+lookup pipeline never waits on one port.
 
 The response router takes one word a cycle, a buffered result first, then a new
 result, then a timer event or tick, into a two-entry output buffer. The first
@@ -463,20 +463,21 @@ second holds a word taken while the partition stalls. The router takes a word
 only while the second entry is empty, and takes no timer event or tick while
 the channel register holds a timer event, so the buffer never holds two timer
 events. When the channel register holds a timer event and the second entry a
-result, the router swaps them. Its choice, the result buffer,
-``credit_return`` and the wheel's ``event_ready`` therefore start from
-registers, and ``rsp_ready`` only moves the output buffer. With ``rsp_ready``
-held high the second entry stays empty and the router sends one word a cycle
-with the timing of a single register, so the round trip keeps its seven
-edges. A timer event then leaves at most every second cycle. A credit returns in the cycle after a result leaves the result buffer or
-bypasses it, whichever entry of the output buffer it enters.
+result, the router swaps them. Its choice, the result buffer, ``credit_return``
+and the wheel's ``event_ready`` therefore start from registers, and
+``rsp_ready`` only moves the output buffer. With ``rsp_ready`` held high the
+second entry stays empty and the router sends one word a cycle with the timing
+of a single register, so the round trip keeps its seven edges. A timer event
+then leaves at most every second cycle. A credit returns in the cycle after a
+result leaves the result buffer or bypasses it, whichever entry of the output
+buffer it enters.
 
 During a stall the router takes one word more than a single register would.
 That word reaches the partition ahead of the results that arrive later in the
 stall, so a timer event can go out ahead of a result that it would have
-followed before, and a swap sends a result ahead of a timer event. Results keep their order
-among themselves, and so do events. The order between a result and an event is
-free at the interface.
+followed before, and a swap sends a result ahead of a timer event. Results keep
+their order among themselves, and so do events. The order between a result and
+an event is free at the interface.
 
 The partition takes a result, an insert outcome or a tick word by its third
 cycle on the channel, whatever the event buffer holds, and keeps ``rsp_ready``
