@@ -101,3 +101,9 @@ set_input_delay -clock clk_apb 0 [get_ports rst_apb_n]
 set_max_delay $clk_core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_apb_n}]
 # Skip hold on the raw resets, which the two-stage synchronizers absorb.
 set_false_path -hold -from [get_ports {rst_core_n rst_apb_n}]
+
+# Partition ready into the response routers
+# Sign-off gives the top 520 ps from a partition's rsp_ready pin to the router's registers, while the period
+# leaves the flow over 200 ps of slack there, so repair never shortens that net. Take 330 ps off the period
+# on these paths, which holds the top's side of rsp_ready near 450 ps at SS.
+set_max_delay [expr {$clk_core_period - 330}] -through [get_pins u_ctx*/rsp_ready]
