@@ -32,45 +32,45 @@ Buses
      - ``capture_in_*`` to ``capture_out_*``
      - M2-M7
      - ``u_capture.u_stage0`` (576); ``u_capture.u_stage1`` (576); ``u_capture.u_stage2`` (576)
-     - 6687
-     - 185.1
-     - 30.9
+     - 6674
+     - 188.1
+     - 27.2
      - 3
    * - ``request0``
      - 114
      - ``u_ctx0`` to ``u_arbiter``
      - M2-M7
      - ``u_station0`` (89)
-     - 640
-     - 230.7
-     - 16.6
+     - 530
+     - 217.3
+     - 23.8
      - 2
    * - ``response0``
      - 34
      - ``u_router0`` to ``u_ctx0``
      - M2-M7
      - none
-     - 93
-     - 272.4
-     - 36.7
+     - 74
+     - 213.9
+     - 48.2
      - 1
    * - ``command0``
      - 34
      - ``u_cmd`` to ``u_ctx0``
      - M2-M7
      - none
-     - 126
-     - 437.2
-     - 42.5
+     - 140
+     - 373.4
+     - 44.1
      - 1
    * - ``rx0``
      - 148
      - ``rx0_*`` to ``u_ctx0``
-     - M2-M5
+     - M2-M6
      - none
      - 148
-     - 323.0
-     - 45.2
+     - 324.1
+     - 55.3
      - 1
    * - ``tx0``
      - 147
@@ -78,44 +78,44 @@ Buses
      - M2-M6
      - none
      - 147
-     - 281.9
-     - 40.3
+     - 294.6
+     - 38.4
      - 0
    * - ``arm0``
      - 50
      - ``u_station0`` to ``u_wheel0``
      - M2-M7
      - none
-     - 144
-     - 283.0
-     - 27.9
+     - 130
+     - 217.3
+     - 33.3
      - 1
    * - ``request1``
      - 114
      - ``u_ctx1`` to ``u_arbiter``
      - M2-M7
      - ``u_station1`` (89)
-     - 507
-     - 230.7
-     - 16.6
+     - 388
+     - 231.1
+     - 23.8
      - 2
    * - ``response1``
      - 34
      - ``u_router1`` to ``u_ctx1``
      - M2-M7
      - none
-     - 85
-     - 239.3
-     - 38.1
+     - 75
+     - 254.2
+     - 51.0
      - 1
    * - ``command1``
      - 34
      - ``u_cmd`` to ``u_ctx1``
      - M2-M7
      - none
-     - 69
-     - 571.4
-     - 35.4
+     - 61
+     - 251.4
+     - 35.8
      - 1
    * - ``rx1``
      - 148
@@ -123,53 +123,53 @@ Buses
      - M2-M6
      - none
      - 148
-     - 336.2
-     - 45.2
+     - 319.8
+     - 55.8
      - 1
    * - ``tx1``
      - 147
      - ``u_ctx1`` to ``tx1_*``
-     - M2-M6
+     - M2-M5
      - none
      - 147
-     - 293.7
-     - 40.3
+     - 290.4
+     - 37.2
      - 0
    * - ``arm1``
      - 50
      - ``u_station1`` to ``u_wheel1``
      - M2-M7
      - none
-     - 109
-     - 288.0
-     - 20.1
+     - 96
+     - 240.3
+     - 22.0
      - 1
    * - ``request2``
      - 114
      - ``u_ctx2`` to ``u_arbiter``
      - M2-M7
      - ``u_station2`` (89)
-     - 173
-     - 230.7
-     - 8.8
+     - 324
+     - 231.1
+     - 22.7
      - 2
    * - ``response2``
      - 34
      - ``u_router2`` to ``u_ctx2``
      - M2-M7
      - none
-     - 80
-     - 337.9
-     - 25.3
+     - 78
+     - 285.8
+     - 46.5
      - 1
    * - ``command2``
      - 34
      - ``u_cmd`` to ``u_ctx2``
      - M2-M7
      - none
-     - 60
-     - 225.5
-     - 35.4
+     - 47
+     - 584.3
+     - 43.3
      - 1
    * - ``rx2``
      - 148
@@ -177,53 +177,53 @@ Buses
      - M2-M6
      - none
      - 148
-     - 337.1
-     - 45.2
+     - 317.7
+     - 63.4
      - 1
    * - ``tx2``
      - 147
      - ``u_ctx2`` to ``tx2_*``
-     - M2-M5
+     - M2-M6
      - none
      - 147
-     - 295.3
-     - 40.3
+     - 287.9
+     - 38.4
      - 0
    * - ``arm2``
      - 50
      - ``u_station2`` to ``u_wheel2``
      - M2-M7
      - none
-     - 123
-     - 252.7
-     - 8.8
+     - 131
+     - 272.4
+     - 30.2
      - 1
    * - ``request3``
      - 114
      - ``u_ctx3`` to ``u_arbiter``
      - M2-M7
      - ``u_station3`` (89)
-     - 473
-     - 230.7
-     - 16.6
+     - 572
+     - 231.1
+     - 23.8
      - 2
    * - ``response3``
      - 34
      - ``u_router3`` to ``u_ctx3``
      - M2-M7
      - none
-     - 97
-     - 278.2
-     - 30.6
+     - 76
+     - 170.0
+     - 52.4
      - 1
    * - ``command3``
      - 34
      - ``u_cmd`` to ``u_ctx3``
      - M2-M7
      - none
-     - 116
-     - 211.7
-     - 36.3
+     - 110
+     - 416.7
+     - 33.5
      - 1
    * - ``rx3``
      - 148
@@ -231,62 +231,62 @@ Buses
      - M2-M6
      - none
      - 148
-     - 322.6
-     - 45.2
+     - 312.3
+     - 61.1
      - 1
    * - ``tx3``
      - 147
      - ``u_ctx3`` to ``tx3_*``
-     - M2-M6
+     - M2-M7
      - none
      - 147
-     - 280.9
-     - 40.3
+     - 283.1
+     - 38.4
      - 0
    * - ``arm3``
      - 50
      - ``u_station3`` to ``u_wheel3``
      - M2-M7
      - none
-     - 140
-     - 255.3
-     - 25.3
+     - 112
+     - 239.0
+     - 31.7
      - 1
    * - ``result``
      - 40
      - ``u_lookup`` to ``u_router0`` ``u_router1`` ``u_router2`` ``u_router3``
      - M2-M7
      - none
-     - 801
-     - 239.3
-     - 30.6
+     - 849
+     - 170.0
+     - 13.3
      - 1
    * - ``apb``
      - 85
      - ``apb_*`` to ``u_apb_regs``
      - M2-M7
      - none
-     - 235
-     - 972.1
-     - 37.3
+     - 312
+     - 961.4
+     - 40.2
      - 1
    * - ``scan``
      - 82
-     - ``scan_in`` to ``u_apb_regs`` ``u_capture`` ``u_cmd`` ``u_ctx0`` ``u_ctx1`` ``u_ctx2`` ``u_ctx3`` ``u_lookup`` ``u_router2`` ``u_station0`` ``u_station2`` ``u_wheel2``
+     - ``scan_in`` to ``u_apb_regs`` ``u_capture`` ``u_ctx0`` ``u_ctx1`` ``u_ctx2`` ``u_ctx3`` ``u_lookup`` ``u_router0`` ``u_router2`` ``u_tick`` ``u_wheel3``
      - M2-M7
      - none
-     - 232
-     - 199.4
-     - 27.8
+     - 222
+     - 203.2
+     - 19.8
      - 1
    * - ``reset_core``
      - 1
      - ``rst_core_n`` to ``u_ctx0`` ``u_ctx1`` ``u_ctx2`` ``u_ctx3``
      - M2-M7
      - ``u_core_reset`` (1); ``u_core_reset`` (1); ``partition_reset_n`` (4)
-     - 31
-     - 255.3
-     - 32.5
+     - 33
+     - 273.5
+     - 53.1
      - 4
    * - ``reset_apb``
      - 1
@@ -294,8 +294,8 @@ Buses
      - M2-M7
      - ``u_apb_reset`` (1); ``u_apb_reset`` (1)
      - 46
-     - 972.1
-     - 40.2
+     - 961.4
+     - 41.3
      - 3
 
 The columns are read as follows.
@@ -319,10 +319,10 @@ The columns are read as follows.
   none, so the transmit streams, which leave the partition's output registers
   straight to the pins, have a latency of 0.
 
-Every bus meets setup and hold. The worst setup slack of any bus is 185.1 ps
-(``capture`` at the slow corner) and the worst hold slack 8.8 ps
-(``request2`` at the fast corner), against 114 ps and 5 ps for the whole flat
-design.
+Every bus meets setup and hold. The worst setup slack of any bus is 170.0 ps
+(``result`` and ``response3``, one path, at the slow corner) and the worst hold
+slack 13.3 ps (``result`` at the fast corner), against 124 ps and 4 ps for the
+whole flat design.
 
 Capture corridor
 ----------------
@@ -486,14 +486,14 @@ M2 16% for the horizontal runs, and M5 16%, M3 9% and M7 5% for the vertical
 runs. The M3 wire lies mostly on the arbiter's ingress logic and on short nets
 inside the stations, which are left free. The latency is two cycles from the
 partition key register to the ingress register, which are edges 0 and 2 of the
-lookup round trip. The worst setup slack is 230.7 ps at the slow corner, and
-the worst hold slack 8.8 ps at the fast corner.
+lookup round trip. The worst setup slack is 217.3 ps at the slow corner, and
+the worst hold slack 22.7 ps at the fast corner.
 
 Run
 ---
 
 The table and the slacks above come from ``make checks-busplan`` at 830.08
-MHz on the routed partition and top of run R21. The wire lengths, layer shares
+MHz on the routed partition and top of run R22. The wire lengths, layer shares
 and station places in the sections on the corridor and the request band were
 measured on the routed tops of R12 and R14 (release 1.2) and were not taken
 again. The port delays are set against the mean clock arrival by naming the
@@ -515,7 +515,7 @@ hop above were counted in R10's routed netlist, and its chain slews come from a
 timing session on its extracted wires. The figures that name R07 or R09 were
 not measured again.
 
-The two fixed latencies were shown again on the routed netlists of R21 by the
+The two fixed latencies were shown again on the routed netlists of R22 by the
 netlist testbench (``make checks-latency``):
 
 ::

@@ -404,47 +404,48 @@ first beat of the first frame to that of the last.
      - Port 3
      - Partition cells
    * - 4
-     - 5.06
-     - 5.06
+     - 5.07
      - 5.06
      - 5.07
-     - 33,654
+     - 5.07
+     - 43,313
    * - 5
      - 4.12
-     - 4.12
+     - 4.11
      - 4.11
      - 4.10
-     - 34,909
+     - 44,652
    * - 6
      - 4.10
      - 4.10
      - 4.10
      - 4.09
-     - 35,596
+     - 45,336
    * - 7
-     - 4.10
+     - 4.09
      - 4.10
      - 4.09
      - 4.09
-     - 35,662
+     - 45,890
    * - 8
      - 4.09
      - 4.09
      - 4.09
      - 4.09
-     - 36,715
+     - 47,005
 
 From depth 5 up, the receive port sets the rate, since it delivers at most one
 minimum-size frame every 4 cycles. At depth 4 the requirements allow one frame
 every 7 cycles, and the run measured 5.07, although its own check of 5 cycles
-fails there. Each entry costs about 770 cells on average, and synthesis
-varies by a few hundred cells between builds. The table was measured with the
-RTL of run R21 (commit 089c6f0). The workload run, with echo requests to random contexts and without
-commands or timers, measured 4.00 cycles per frame on every port at depth 8.
+fails there. Each entry costs about 920 cells on average, most of them in its
+64 data bytes, and synthesis varies by a few hundred cells between builds. The
+table was measured with the RTL of run R22 (commit 4b27cd5). The workload run,
+with echo requests to random contexts and without commands or timers, measured
+4.00 cycles per frame on every port at depth 8.
 
 ``WINDOW_DEPTH`` is kept at 8 because it is the smallest depth that still
 sustains one frame every 5 cycles at the 35-cycle hold that arbitration waits
-can cause, and not only at the 14 cycles of an uncontended entry. The 1,800
+can cause, and not only at the 14 cycles of an uncontended entry. The 2,350
 cells that depth 5 would save would not bring a partition near its planned
 28,000 cells either.
 
@@ -1187,11 +1188,13 @@ Size
 ----
 
 The first synthesis (slow corner, every register kept as written, before the
-scan swap) gave the counts below. The partition is about 24% over its planned
-28,000 cells, mostly in the receive parser, whose option walker shifts a 64-byte
-register by one tag or option a cycle. The top's own logic is about 13% over its
-planned 17,000. Both are well inside the ceilings of the limits (56,000 and
-34,000).
+scan swap) gave the counts below. The partition was then about 24% over its
+planned 28,000 cells, mostly in the receive parser, whose option walker shifts
+a 64-byte register by one tag or option a cycle, and the top's own logic about
+13% over its planned 17,000. Since the frame descriptor carries 64 data bytes
+(run R22), the same synthesis gives 47,005 cells for the partition, 15,132 of
+them flops, and 25,277 for the top. Both stay inside the ceilings of the
+limits (56,000 and 34,000).
 
 .. list-table::
    :header-rows: 1
