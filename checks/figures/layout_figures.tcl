@@ -18,19 +18,6 @@ foreach file [concat $::env(FIG_LEFS) $::env(FIG_DEF)] {
   }
 }
 puts "figures: $level from $::env(FIG_DEF)"
-
-# Read the listed misses: a target that the design misses is reported, and fails once it is met
-set misses_file [file join [file dirname [info script]] .. listed_misses.tsv]
-if {![file readable $misses_file]} {
-  stop "missing $misses_file"
-}
-set listed {}
-foreach line [split [read [open $misses_file]] "\n"] {
-  if {$line ne "" && [string index $line 0] ne "#"} {
-    lassign [split $line "\t"] miss_level miss_target miss_reason
-    dict set listed "$miss_level $miss_target" $miss_reason
-  }
-}
 foreach lef $::env(FIG_LEFS) {
   read_lef $lef
 }
@@ -81,16 +68,8 @@ if {$level eq "ctx_engine"} {
   set utilization [expr {100.0 * $used_area / $core_area}]
   puts "FIGURE utilization_pct_$level [format %.1f $utilization]"
   puts "figures: $level: utilization [format %.1f $utilization]% (target 53%, within 4 points)"
-  set met [expr {abs($utilization - 53.0) <= 4.0}]
-  if {![dict exists $listed "$level utilization"]} {
-    if {!$met} {
-      incr failures
-    }
-  } elseif {$met} {
-    puts "figures: FAIL utilization is met but listed as missed: take it off checks/listed_misses.tsv"
+  if {abs($utilization - 53.0) > 4.0} {
     incr failures
-  } else {
-    puts "figures: MISS utilization, listed: [dict get $listed "$level utilization"]"
   }
 }
 

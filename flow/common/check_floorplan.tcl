@@ -11,33 +11,6 @@ proc check {condition text} {
   }
 }
 
-# Read the listed misses: a target that the design misses is reported, and fails once it is met
-set listed {}
-set misses_file [file join [file dirname [info script]] .. .. checks listed_misses.tsv]
-if {![file readable $misses_file]} {
-  puts "check: FAIL  missing $misses_file"
-  exit 1
-}
-foreach line [split [read [open $misses_file]] "\n"] {
-  if {$line eq "" || [string index $line 0] eq "#"} {
-    continue
-  }
-  lassign [split $line "\t"] miss_level miss_target miss_reason
-  dict set listed "$miss_level $miss_target" $miss_reason
-}
-proc check_listed {target condition text} {
-  global failures listed level
-  set met [uplevel 1 [list expr $condition]]
-  if {![dict exists $listed "$level $target"]} {
-    uplevel 1 [list check $condition $text]
-  } elseif {$met} {
-    puts "check: FAIL  $text, but it is listed as missed: take it off checks/listed_misses.tsv"
-    incr failures
-  } else {
-    puts "check: MISS  $text, listed: [dict get $listed "$level $target"]"
-  }
-}
-
 # Read the inputs, failing on any that is missing
 foreach name {LEVEL CHECK_DEF CHECK_LEFS CHECK_CONFIG} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -132,7 +105,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $cell_area / $core_area}]
 if {$utilization_target ne ""} {
-  check_listed utilization {abs($utilization - $utilization_target) <= 4.0} "utilization [format %.1f $utilization]% within 4 points of $utilization_target%"
+  check {abs($utilization - $utilization_target) <= 4.0} "utilization [format %.1f $utilization]% within 4 points of $utilization_target%"
 } else {
   puts "check: info  utilization [format %.1f $utilization]%"
 }
