@@ -333,13 +333,16 @@ first data-length bytes after the PADR's Host-Uniq, or after the Configure-Ack
 or Configure-Reject header, and zeroes the rest. Its frame header holds 96
 bytes, six beats, which the longest PADR needs.
 
-The option walker takes one tag or option a cycle. It copies a returned tag or
-an option to reject through an 8-byte packer, which rotates the entry's first 8
-bytes to the reply offset and writes them into the two aligned 8-byte words
-there under byte enables. An entry of up to 8 bytes therefore takes one cycle,
-and a longer one a cycle for each further 8 bytes or part of them. The
-minimum-size Configure-Requests of the throughput requirement take as many
-cycles as they have options, whether their reply rejects some or not.
+The option walker takes one tag or option a cycle, whatever its length, so a
+frame costs it as many cycles as it has tags or options. It builds the reply
+inside its own 64-byte copy of the tags or options. Each step turns that copy
+by the entry's length, which moves a returned tag or an option to reject
+behind the bytes still to walk and lets the bytes of any other entry drop out.
+The last step turns the kept entries back to byte 0. At ``WINDOW_DEPTH`` 12
+the partition takes one frame every 4.0 cycles, both of minimum-size PADOs
+carrying Service-Name, Host-Uniq, an 8-byte AC-Cookie and a 12-byte
+Relay-Session-Id and of minimum-size Configure-Requests with a 24-byte option
+to reject, and one every 5.0 cycles at depth 4.
 
 Window and throughput
 ---------------------

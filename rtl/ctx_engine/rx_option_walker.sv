@@ -27,8 +27,16 @@ module rx_option_walker
   localparam logic [2:0] WALK_DHCP = 3'd4;
 
   // Walk state
+  // The area doubles as the reply. Kept entries collect at its end, behind the bytes not yet walked, and the
+  // last step turns them to byte 0.
   logic busy;
-  frame_desc_t desc;
+  logic [3:0] kind;
+  logic [1:0] key_type;
+  logic [MAC_W-1:0] client_mac;
+  logic [MAC_W-1:0] peer_mac;
+  logic [15:0] session;
+  logic [7:0] ident;
+  logic [63:0] dhcp_words;
   logic [2:0] mode;
   logic [6:0] remain;
   logic drop;
@@ -38,11 +46,11 @@ module rx_option_walker
   logic renewal_seen;
   logic [31:0] lease;
   logic lease_seen;
+  logic [31:0] address;
   logic rejecting;
   logic cookie_taken;
   logic relay_taken;
   logic [6:0] fill;
-  logic [5:0] copy_left;
 
   // Current entry
   logic [15:0] tag_type;
@@ -54,13 +62,8 @@ module rx_option_walker
   logic entry_stop;
   logic [2:0] entry_fixed;
   logic [5:0] entry_variable;
-  logic stop;
-  logic [2:0] step_fixed;
-  logic [5:0] step_variable;
   logic [6:0] consumed;
   logic done;
-  logic [511:0] area_shifted;
-  logic [511:0] area_next;
 
   // Reply of a Configure-Request, returned tags of a PADO
   logic request;
@@ -68,32 +71,24 @@ module rx_option_walker
   logic option_fits;
   logic tag_wanted;
   logic option_rejected;
-  logic copying;
-  logic entry_copy;
-  logic [6:0] entry_size;
-  logic entry_long;
-  logic long_step;
+  logic restart;
+  logic keep;
+  logic [6:0] fill_base;
 
-  // Packer
-  logic pack;
-  logic [6:0] pack_at;
-  logic [3:0] pack_count;
-  logic [7:0] count_mask;
-  logic [15:0] lane_mask;
-  logic [2:0] first_word;
-  logic [2:0] second_word;
-  logic [7:0][7:0] lane_bytes;
+  // Rotator
+  logic [5:0] turn;
+  logic [63:0][7:0] turned;
+  logic [63:0][7:0] area_next;
 
   // Results with the current entry
-  frame_desc_t desc_next;
   logic [7:0] message_next;
   logic [31:0] renewal_next;
   logic renewal_seen_next;
   logic [31:0] lease_next;
   logic lease_seen_next;
+  logic [31:0] address_next;
   logic rejecting_next;
   logic [6:0] fill_next;
-  logic [5:0] copy_left_next;
 
   assign tag_type = {area[0], area[1]};
   assign tag_length = {area[2], area[3]};
@@ -102,40 +97,28 @@ module rx_option_walker
   assign option_word = {area[2], area[3], area[4], area[5]};
 
   // Classify the option of a Configure-Request
-  // Recognised options are LCP MRU, a non-zero LCP Magic-Number and the IPCP IP-Address. The reply starts as the
-  // request's own options, already in the data bytes, and the first other option turns it into a Configure-Reject.
-  assign request = (mode == WALK_LCP && desc.kind == RX_LCP_CONF_REQ) || (mode == WALK_IPCP && desc.kind == RX_IPCP_CONF_REQ);
+  // Recognised options are LCP MRU, a non-zero LCP Magic-Number and the IPCP IP-Address. The reply keeps the
+  // request's options while they are recognised, and the first other option turns it into a Configure-Reject.
+  assign request = (mode == WALK_LCP && kind == RX_LCP_CONF_REQ) || (mode == WALK_IPCP && kind == RX_IPCP_CONF_REQ);
   assign recognised = (mode == WALK_LCP) ? ((option_type == 8'd1 && option_length == 8'd4)
                                             || (option_type == 8'd5 && option_length == 8'd6 && option_word != 32'd0))
                                          : (option_type == 8'd3 && option_length == 8'd6);
   assign option_fits = (remain >= 7'd2) && (option_length >= 8'd2) && (option_length[7] == 1'b0)
                        && (option_length[6:0] <= remain);
 
-  // Choose the entries to copy
-  // A PADO returns its first AC-Cookie and first Relay-Session-Id, and a Configure-Request's reply turns into a
-  // Configure-Reject at its first option not recognised. An entry of more than 8 bytes is copied 8 bytes a cycle.
-  assign copying = (copy_left != 6'd0);
-  assign tag_wanted = mode == WALK_TAGS && desc.kind == RX_PADO
+  // Choose the entries to keep
+  // A PADO returns its first AC-Cookie and first Relay-Session-Id. A Configure-Reject restarts the reply at its
+  // first option, over the recognised ones before it.
+  assign tag_wanted = mode == WALK_TAGS && kind == RX_PADO
                       && ((tag_type == 16'h0104 && !cookie_taken) || (tag_type == 16'h0110 && !relay_taken));
   assign option_rejected = request && !recognised;
-  assign entry_copy = busy && !copying && fits && (tag_wanted || option_rejected);
-  assign entry_size = (mode == WALK_TAGS) ? {1'b0, tag_length[5:0]} + 7'd4 : option_length[6:0];
-  assign entry_long = (mode == WALK_TAGS) ? (tag_length[5:0] > 6'd4) : (option_length[6:0] > 7'd8);
-
-  // Find a long entry to copy
-  // The step leaves out the entry's fit, since an entry that does not fit ends the walk.
-  assign long_step = !copying && entry_long && (tag_wanted || option_rejected);
-
-  // Place the copied bytes
-  // The first option to reject restarts the reply at byte 0, over the recognised options.
-  assign pack = copying || entry_copy;
-  assign pack_at = (copying || mode == WALK_TAGS || rejecting) ? fill : 7'd0;
-  assign pack_count = copying ? ((copy_left > 6'd8) ? 4'd8 : copy_left[3:0])
-                              : (entry_long ? 4'd8 : entry_size[3:0]);
+  assign restart = option_rejected && !rejecting;
+  assign keep = busy && fits && (tag_wanted || option_rejected || (request && !rejecting));
+  assign fill_base = restart ? 7'd0 : fill;
 
   // Size the current entry
   // Each entry is checked to lie inside the area; one that does not ends the walk. An option of 64 bytes fills the
-  // area, so it ends the walk too unless its request copies it.
+  // area, so it ends the walk too unless it belongs to a request.
   always_comb begin
     fits = 1'b0;
     entry_stop = 1'b1;
@@ -172,77 +155,47 @@ module rx_option_walker
     endcase
   end
 
-  // Step over the entry, or over the next bytes of one to copy
-  assign stop = entry_stop && !copying;
-  assign step_fixed = (copying || long_step) ? 3'd0 : entry_fixed;
-  assign step_variable = copying ? {2'd0, pack_count} : (long_step ? 6'd8 : entry_variable);
-
-  assign consumed = {4'd0, step_fixed} + {1'b0, step_variable};
-  assign done = busy && (stop || consumed == remain);
-
   // Step over the current entry
-  assign area_shifted = area >> {step_variable, 3'd0};
-  assign area_next = area_shifted >> {step_fixed, 3'd0};
+  assign consumed = {4'd0, entry_fixed} + {1'b0, entry_variable};
+  assign done = busy && (entry_stop || consumed == remain);
 
-  // Rotate the next 8 bytes to the lanes of the reply offset
-  // The two aligned words at the offset take them under byte enables. The second word never wraps, since a
-  // copy ends by byte 64.
+  // Turn the area by the step, or at the end by the reply's length back to byte 0
+  // A step of 64 bytes turns by zero, which is right, since it ends the walk.
+  assign turn = done ? -fill_base[5:0] : consumed[5:0];
+
   always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      lane_bytes[lane] = area[3'(lane) - pack_at[2:0]];
-      count_mask[lane] = (pack_count > 4'(lane));
+    for (int position = 0; position < 64; position++) begin
+      turned[position] = area[6'(position) + turn];
     end
   end
 
-  assign lane_mask = {8'd0, count_mask} << pack_at[2:0];
-  assign first_word = pack_at[5:3];
-  assign second_word = pack_at[5:3] + 3'd1;
+  // Hold the kept bytes in place behind a skipped entry
+  always_comb begin
+    for (int position = 0; position < 64; position++) begin
+      area_next[position] = (keep || 7'(position) < 7'd64 - fill) ? turned[position] : area[position];
+    end
+  end
 
   // Take the values of the current entry
   always_comb begin
-    desc_next = desc;
     message_next = message;
     renewal_next = renewal;
     renewal_seen_next = renewal_seen;
     lease_next = lease;
     lease_seen_next = lease_seen;
-    rejecting_next = rejecting;
-    fill_next = fill;
-    copy_left_next = copy_left;
-
-    // Lengthen the Configure-Ack by each recognised option until one is rejected
-    if (busy && !copying && request && option_fits && recognised && !rejecting) begin
-      fill_next = fill + option_length[6:0];
-    end
-    if (entry_copy && option_rejected) begin
-      rejecting_next = 1'b1;
-    end
-
-    // Copy through the packer
-    if (pack) begin
-      fill_next = pack_at + {3'd0, pack_count};
-    end
-    if (copying) begin
-      copy_left_next = copy_left - {2'd0, pack_count};
-    end else if (entry_copy && entry_long) begin
-      copy_left_next = entry_size[5:0] - 6'd8;
-    end
-    for (int position = 0; position < DATA_BYTES; position++) begin
-      if (pack && ((first_word == 3'(position / 8) && lane_mask[position % 8])
-                   || (second_word == 3'(position / 8) && lane_mask[8 + position % 8]))) begin
-        desc_next.data[8 * DATA_BYTES - 1 - 8 * position -: 8] = lane_bytes[position % 8];
-      end
-    end
+    address_next = address;
+    rejecting_next = rejecting || (busy && fits && option_rejected);
+    fill_next = keep ? fill_base + consumed : fill;
 
     if (busy && fits && mode == WALK_IPCP && !request && option_type == 8'd3 && option_length == 8'd6) begin
-      desc_next.data[31:0] = option_word;
+      address_next = option_word;
     end
     if (busy && fits && mode == WALK_DHCP) begin
       if (option_type == 8'd53 && option_length == 8'd1) begin
         message_next = area[2];
       end
       if (option_type == 8'd54 && option_length == 8'd4) begin
-        desc_next.data[95:64] = option_word;
+        address_next = option_word;
       end
       if (option_type == 8'd58 && option_length == 8'd4) begin
         renewal_next = option_word;
@@ -256,9 +209,26 @@ module rx_option_walker
   end
 
   // Finish the descriptor
+  // A DHCP reply keeps the server identifier in bytes 52 to 55 and xid and yiaddr behind it, and an IPCP packet
+  // other than a request keeps its IP-Address in bytes 60 to 63.
   always_comb begin
-    done_desc = desc_next;
+    done_desc = '0;
+    done_desc.kind = kind;
+    done_desc.key_type = key_type;
+    done_desc.client_mac = client_mac;
+    done_desc.peer_mac = peer_mac;
+    done_desc.session = session;
+    done_desc.ident = ident;
     done_desc.data_length = fill_next;
+    for (int position = 0; position < DATA_BYTES; position++) begin
+      done_desc.data[8 * DATA_BYTES - 1 - 8 * position -: 8] = turned[position];
+    end
+    if (mode == WALK_DHCP) begin
+      done_desc.data[95:0] = {address_next, dhcp_words};
+    end
+    if (mode == WALK_IPCP && !request) begin
+      done_desc.data[31:0] = address_next;
+    end
     if (request && rejecting_next) begin
       done_desc.kind = (mode == WALK_LCP) ? RX_LCP_CONF_REQ_REJECT : RX_IPCP_CONF_REQ_REJECT;
     end
@@ -278,7 +248,7 @@ module rx_option_walker
   // Choose T1, else half the lease
   // A PPPoE frame passes zero seconds, so its renewal ticks are zero.
   assign done_seconds = renewal_seen_next ? renewal_next : {1'b0, lease_next[31:1]};
-  assign done_seconds_valid = renewal_seen_next || lease_seen_next || (desc.key_type != KEY_DHCP);
+  assign done_seconds_valid = renewal_seen_next || lease_seen_next || (key_type != KEY_DHCP);
 
   assign record_take = record_valid && (!busy || done_fire);
 
@@ -295,12 +265,13 @@ module rx_option_walker
 
   always_ff @(posedge clk) begin
     if (record_take) begin
-      desc <= record_desc;
-      if (record_desc.kind == RX_LCP_CONF_REQ || record_desc.kind == RX_IPCP_CONF_REQ) begin
-        for (int position = 0; position < DATA_BYTES; position++) begin
-          desc.data[8 * DATA_BYTES - 1 - 8 * position -: 8] <= record_area[8 * position +: 8];
-        end
-      end
+      kind <= record_desc.kind;
+      key_type <= record_desc.key_type;
+      client_mac <= record_desc.client_mac;
+      peer_mac <= record_desc.peer_mac;
+      session <= record_desc.session;
+      ident <= record_desc.ident;
+      dhcp_words <= record_desc.data[63:0];
       mode <= record_mode;
       remain <= record_remain;
       drop <= record_drop;
@@ -310,13 +281,12 @@ module rx_option_walker
       renewal_seen <= 1'b0;
       lease <= 32'd0;
       lease_seen <= 1'b0;
+      address <= 32'd0;
       rejecting <= 1'b0;
       cookie_taken <= 1'b0;
       relay_taken <= 1'b0;
       fill <= 7'd0;
-      copy_left <= 6'd0;
     end else if (busy && !done) begin
-      desc <= desc_next;
       remain <= remain - consumed;
       area <= area_next;
       message <= message_next;
@@ -324,11 +294,11 @@ module rx_option_walker
       renewal_seen <= renewal_seen_next;
       lease <= lease_next;
       lease_seen <= lease_seen_next;
+      address <= address_next;
       rejecting <= rejecting_next;
-      cookie_taken <= cookie_taken || (entry_copy && tag_wanted && tag_type == 16'h0104);
-      relay_taken <= relay_taken || (entry_copy && tag_wanted && tag_type == 16'h0110);
+      cookie_taken <= cookie_taken || (keep && tag_wanted && tag_type == 16'h0104);
+      relay_taken <= relay_taken || (keep && tag_wanted && tag_type == 16'h0110);
       fill <= fill_next;
-      copy_left <= copy_left_next;
     end
   end
 
