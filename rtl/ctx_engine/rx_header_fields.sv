@@ -100,6 +100,13 @@ module rx_header_fields
   logic [11:0] dhcp_options;
   logic [6:0] dhcp_remain;
   frame_desc_t desc_next;
+  logic [3:0] record_kind;
+  logic [1:0] record_key_type;
+  logic [MAC_W-1:0] record_client_mac;
+  logic [MAC_W-1:0] record_peer_mac;
+  logic [15:0] record_session;
+  logic [7:0] record_ident;
+  logic [63:0] record_words;
   logic [2:0] mode_next;
   logic [6:0] remain_next;
   logic drop_next;
@@ -391,13 +398,32 @@ module rx_header_fields
     end
   end
 
+  // Hold the header fields, and of the data bytes only xid and yiaddr, the rest being zero
   always_ff @(posedge clk) begin
     if (accept && beat_last) begin
-      record_desc <= desc_next;
+      record_kind <= desc_next.kind;
+      record_key_type <= desc_next.key_type;
+      record_client_mac <= desc_next.client_mac;
+      record_peer_mac <= desc_next.peer_mac;
+      record_session <= desc_next.session;
+      record_ident <= desc_next.ident;
+      record_words <= desc_next.data[63:0];
       record_mode <= drop_next ? WALK_NONE : mode_next;
       record_remain <= drop_next ? 7'd0 : remain_next;
       record_drop <= drop_next;
     end
+  end
+
+  // Present the record as a descriptor
+  always_comb begin
+    record_desc = '0;
+    record_desc.kind = record_kind;
+    record_desc.key_type = record_key_type;
+    record_desc.client_mac = record_client_mac;
+    record_desc.peer_mac = record_peer_mac;
+    record_desc.session = record_session;
+    record_desc.ident = record_ident;
+    record_desc.data[63:0] = record_words;
   end
 
 endmodule
