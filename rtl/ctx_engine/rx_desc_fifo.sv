@@ -16,70 +16,60 @@ module rx_desc_fifo
   input  logic desc_ready
 );
 
-  // Entries
-  frame_desc_t [1:0] entry;
-  logic [1:0] complete;
-  logic read_pointer;
-  logic write_pointer;
-  logic [1:0] count;
+  // Entry
+  // The walker holds the frame behind it, so one entry keeps the frames flowing.
+  frame_desc_t entry;
+  logic full;
+  logic complete;
   logic pop;
 
   // Renewal multiply
   logic multiply_valid;
-  logic multiply_entry;
+  logic multiply_dhcp;
   logic [31:0] seconds;
   logic seconds_valid;
   logic product_valid;
-  logic product_entry;
+  logic product_dhcp;
   logic product_saturate;
   logic [18:0] product_low;
   logic [18:0] product_high;
   logic [22:0] product;
   logic [15:0] renew_ticks;
 
-  assign push_ready = (count != 2'd2);
-  assign desc_valid = (count != 2'd0) && complete[read_pointer];
-  assign desc = entry[read_pointer];
+  assign push_ready = !full;
+  assign desc_valid = full && complete;
+  assign desc = entry;
   assign pop = desc_valid && desc_ready;
 
-  // Pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_pointer <= 1'b0;
-      write_pointer <= 1'b0;
-      count <= 2'd0;
-    end else begin
-      if (pop) begin
-        read_pointer <= !read_pointer;
-      end
-      if (push_valid) begin
-        write_pointer <= !write_pointer;
-      end
-      count <= count + {1'b0, push_valid} - {1'b0, pop};
+      full <= 1'b0;
+    end else if (push_valid) begin
+      full <= 1'b1;
+    end else if (pop) begin
+      full <= 1'b0;
     end
   end
 
   // Write a pushed descriptor
-  // A DHCP reply's renewal ticks arrive from the multiply two cycles later, into data bytes that other frames use.
+  // A DHCP reply's renewal ticks arrive from the multiply two cycles later, into data bytes that other frames use,
+  // and only a DHCP reply waits for them.
   always_ff @(posedge clk) begin
     if (push_valid) begin
-      entry[write_pointer] <= push_desc;
+      entry <= push_desc;
     end
-    if (product_valid && entry[product_entry].key_type == KEY_DHCP) begin
-      entry[product_entry].data[159:144] <= renew_ticks;
+    if (product_valid && product_dhcp) begin
+      entry.data[159:144] <= renew_ticks;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      complete <= 2'b00;
-    end else begin
-      if (push_valid) begin
-        complete[write_pointer] <= 1'b0;
-      end
-      if (product_valid) begin
-        complete[product_entry] <= 1'b1;
-      end
+      complete <= 1'b0;
+    end else if (push_valid) begin
+      complete <= push_desc.key_type != KEY_DHCP;
+    end else if (product_valid && product_dhcp) begin
+      complete <= 1'b1;
     end
   end
 
@@ -96,7 +86,7 @@ module rx_desc_fifo
 
   always_ff @(posedge clk) begin
     if (push_valid) begin
-      multiply_entry <= write_pointer;
+      multiply_dhcp <= push_desc.key_type == KEY_DHCP;
       seconds <= push_seconds;
       seconds_valid <= push_seconds_valid;
     end
@@ -105,7 +95,7 @@ module rx_desc_fifo
   // Multiply by halves of the tick rate
   // Seconds at or above 2^15 saturate unless the rate is zero.
   always_ff @(posedge clk) begin
-    product_entry <= multiply_entry;
+    product_dhcp <= multiply_dhcp;
     product_low <= {4'd0, seconds[14:0]} * {15'd0, ticks_per_second[3:0]};
     product_high <= {4'd0, seconds[14:0]} * {15'd0, ticks_per_second[7:4]};
     product_saturate <= !seconds_valid || ((seconds[31:15] != 17'd0) && (ticks_per_second != 8'd0));
