@@ -4,7 +4,7 @@ module ctx_engine_tb;
 
   import sem_pkg::*;
 
-  localparam longint WATCHDOG_CYCLES = 60000;
+  localparam longint WATCHDOG_CYCLES = 200000;
   localparam int ANSWER_CYCLES = 300;
   localparam int SETTLE_CYCLES = 60;
   localparam int RESET_CYCLES = 40;
@@ -20,8 +20,15 @@ module ctx_engine_tb;
   localparam int RATE_CLIENTS = 16;
   localparam int RATE_FRAMES = 1200;
   localparam int RATE_DEPTH = 12;
+  localparam int SHALLOW_DEPTH = 4;
   localparam int LOOKUP_CYCLES = 7;
   localparam real RATE_LIMIT = 5.0;
+  localparam real SHALLOW_RATE_LIMIT = 7.0;
+
+  // Partitions the bench can drive
+  localparam int DEFAULT_DUT = 0;
+  localparam int DEEP_DUT = 1;
+  localparam int SHALLOW_DUT = 2;
 
   // Frame taken from the transmit stream
   class sent_frame;
@@ -47,6 +54,19 @@ module ctx_engine_tb;
       last = 20 + field16(18);
       while (offset + 4 <= last && offset + 4 <= data.size()) begin
         if (field16(offset) == tag_type && field16(offset + 2) == 16'd2) return field16(offset + 4);
+        offset += 4 + field16(offset + 2);
+      end
+      return -1;
+    endfunction
+
+    // Return the offset of a tag, or -1 when the frame has none
+    function int tag_offset(logic [15:0] tag_type);
+      int offset;
+      int last;
+      offset = 20;
+      last = 20 + field16(18);
+      while (offset + 4 <= last && offset + 4 <= data.size()) begin
+        if (field16(offset) == tag_type) return offset;
         offset += 4 + field16(offset + 2);
       end
       return -1;
@@ -87,32 +107,32 @@ module ctx_engine_tb;
   logic [31:0] cmd_data;
   logic [7:0] scan_out;
 
-  // Partitions at the default depth and at WINDOW_DEPTH 12
-  // The bench drives one of them, chosen by deep, and holds the other in reset.
-  logic deep;
-  logic [1:0] rst_of;
-  logic rx_tready_of [2];
-  logic [127:0] tx_tdata_of [2];
-  logic [15:0] tx_tkeep_of [2];
-  logic tx_tlast_of [2];
-  logic tx_tvalid_of [2];
-  logic req_valid_of [2];
-  logic [111:0] req_data_of [2];
-  logic rsp_ready_of [2];
-  logic cmd_ready_of [2];
-  logic [7:0] scan_out_of [2];
+  // Partitions at the default depth, at WINDOW_DEPTH 12 and at WINDOW_DEPTH 4
+  // The bench drives the one that chosen names, and holds the others in reset.
+  int chosen;
+  logic [2:0] rst_of;
+  logic rx_tready_of [3];
+  logic [127:0] tx_tdata_of [3];
+  logic [15:0] tx_tkeep_of [3];
+  logic tx_tlast_of [3];
+  logic tx_tvalid_of [3];
+  logic req_valid_of [3];
+  logic [111:0] req_data_of [3];
+  logic rsp_ready_of [3];
+  logic cmd_ready_of [3];
+  logic [7:0] scan_out_of [3];
 
-  assign rst_of = {rst_core_n && deep, rst_core_n && !deep};
-  assign rx_tready = rx_tready_of[deep];
-  assign tx_tdata = tx_tdata_of[deep];
-  assign tx_tkeep = tx_tkeep_of[deep];
-  assign tx_tlast = tx_tlast_of[deep];
-  assign tx_tvalid = tx_tvalid_of[deep];
-  assign req_valid = req_valid_of[deep];
-  assign req_data = req_data_of[deep];
-  assign rsp_ready = rsp_ready_of[deep];
-  assign cmd_ready = cmd_ready_of[deep];
-  assign scan_out = scan_out_of[deep];
+  assign rst_of = {rst_core_n && chosen == SHALLOW_DUT, rst_core_n && chosen == DEEP_DUT, rst_core_n && chosen == DEFAULT_DUT};
+  assign rx_tready = rx_tready_of[chosen];
+  assign tx_tdata = tx_tdata_of[chosen];
+  assign tx_tkeep = tx_tkeep_of[chosen];
+  assign tx_tlast = tx_tlast_of[chosen];
+  assign tx_tvalid = tx_tvalid_of[chosen];
+  assign req_valid = req_valid_of[chosen];
+  assign req_data = req_data_of[chosen];
+  assign rsp_ready = rsp_ready_of[chosen];
+  assign cmd_ready = cmd_ready_of[chosen];
+  assign scan_out = scan_out_of[chosen];
 
   ctx_engine dut (
     .clk_core(clk),
@@ -172,6 +192,36 @@ module ctx_engine_tb;
     .cmd_data(cmd_data)
   );
 
+  ctx_engine #(
+    .WINDOW_DEPTH(SHALLOW_DEPTH)
+  ) shallow_dut (
+    .clk_core(clk),
+    .rst_core_n(rst_of[2]),
+    .scan_en(1'b0),
+    .scan_in(8'h00),
+    .scan_out(scan_out_of[2]),
+    .rx_tdata(rx_tdata),
+    .rx_tkeep(rx_tkeep),
+    .rx_tlast(rx_tlast),
+    .rx_tuser(rx_tuser),
+    .rx_tvalid(rx_tvalid),
+    .rx_tready(rx_tready_of[2]),
+    .tx_tdata(tx_tdata_of[2]),
+    .tx_tkeep(tx_tkeep_of[2]),
+    .tx_tlast(tx_tlast_of[2]),
+    .tx_tvalid(tx_tvalid_of[2]),
+    .tx_tready(tx_tready),
+    .req_valid(req_valid_of[2]),
+    .req_ready(req_ready),
+    .req_data(req_data_of[2]),
+    .rsp_valid(rsp_valid),
+    .rsp_ready(rsp_ready_of[2]),
+    .rsp_data(rsp_data),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready_of[2]),
+    .cmd_data(cmd_data)
+  );
+
   req_word_t requests [$];
   logic [31:0] answers [$];
   bit answer_offered;
@@ -184,6 +234,21 @@ module ctx_engine_tb;
   longint first_beat_cycles [$];
   logic [7:0] building [$];
   sent_frame frames [$];
+
+  // Timer wheel of the top, for the phases that let deadlines fire
+  // Each tick fires every armed context whose deadline names it or an earlier tick, and a timer event
+  // waits for rsp_ready behind results, carrying the tick count while it waits.
+  bit timers_on;
+  int tick_low;
+  int tick_high;
+  longint next_tick;
+  logic [TICK_W-1:0] tick_count;
+  bit tick_owed;
+  logic [TICK_W-1:0] deadline_of [int];
+  logic [CTX_W-1:0] timer_events [$];
+  bit timer_offered;
+  bit tick_offered;
+  int timer_events_taken;
 
   initial begin
     clk = 1'b0;
@@ -209,8 +274,23 @@ module ctx_engine_tb;
   // Inputs change on the falling edge, so a handshake seen there completes on the next rising edge.
   always @(negedge clk) begin
     if (req_valid && req_ready) begin
+      if (timers_on) keep_deadline(req_word_t'(req_data));
       if (auto_answer) answer_later(req_word_t'(req_data));
       else requests.push_back(req_word_t'(req_data));
+    end
+    if (timers_on && cycle >= next_tick) begin
+      int fired [$];
+      fired.delete();
+      tick_count++;
+      tick_owed = 1;
+      next_tick = cycle + $urandom_range(tick_high, tick_low);
+      foreach (deadline_of[ctx]) begin
+        if (!before_tick(deadline_of[ctx], tick_count)) fired.push_back(ctx);
+      end
+      foreach (fired[i]) begin
+        timer_events.push_back(CTX_W'(fired[i]));
+        deadline_of.delete(fired[i]);
+      end
     end
     while (delayed_due.size() != 0 && delayed_due[0] <= cycle) begin
       answers.push_back(delayed_answers.pop_front());
@@ -233,15 +313,51 @@ module ctx_engine_tb;
     end
 
     if (answer_offered) void'(answers.pop_front());
+    if (timer_offered) begin
+      void'(timer_events.pop_front());
+      timer_events_taken++;
+    end
+    if (tick_offered) tick_owed = 0;
     if (!rst_core_n) begin
       answers.delete();
       delayed_answers.delete();
       delayed_due.delete();
+      timer_events.delete();
+      deadline_of.delete();
+      tick_owed = 0;
     end
-    rsp_valid = answers.size() != 0;
-    rsp_data = rsp_valid ? answers[0] : '0;
-    answer_offered = rsp_valid && rsp_ready;
+
+    // Offer results first, then timer events, then a tick word
+    answer_offered = 0;
+    timer_offered = 0;
+    tick_offered = 0;
+    rsp_valid = 1'b1;
+    if (answers.size() != 0) begin
+      rsp_data = answers[0];
+      answer_offered = rsp_ready;
+    end else if (timer_events.size() != 0) begin
+      rsp_data = {RSP_TIMER_EVENT, 2'b00, timer_events[0], tick_count};
+      timer_offered = rsp_ready;
+      tick_owed = 0;
+    end else if (tick_owed) begin
+      rsp_data = {RSP_TICK, 2'b00, CTX_W'(0), tick_count};
+      tick_offered = rsp_ready;
+    end else begin
+      rsp_valid = 1'b0;
+      rsp_data = '0;
+    end
   end
+
+  // Keep the deadline of each timer arm and move
+  function automatic void keep_deadline(req_word_t request);
+    if (request.op == REQ_TIMER_ARM || request.op == REQ_TIMER_MOVE) deadline_of[int'(request.ctx)] = request.data[TICK_W-1:0];
+  endfunction
+
+  function automatic bit before_tick(logic [TICK_W-1:0] deadline, logic [TICK_W-1:0] tick);
+    logic [TICK_W-1:0] distance;
+    distance = deadline - tick;
+    return !distance[TICK_W-1] && distance != '0;
+  endfunction
 
   // Queue response words
   function automatic logic [31:0] outcome_word(logic [3:0] kind, req_word_t request, logic [CTX_W-1:0] ctx);
@@ -249,7 +365,7 @@ module ctx_engine_tb;
   endfunction
 
   // Answer a lookup with a hit on the context that holds its MAC, and an insert as done
-  // Timer arms and moves need no answer, and the bench sends no timer events.
+  // Timer arms and moves need no answer.
   function automatic void answer_later(req_word_t request);
     logic [31:0] word;
     if (request.op == REQ_LOOKUP) begin
@@ -572,25 +688,27 @@ module ctx_engine_tb;
     end
   endtask
 
-  // Configure-Requests of MRU, Authentication-Protocol PAP and Magic-Number to 16 clients in LCP request sent, at
-  // WINDOW_DEPTH 12, in runs of 1 to 8 to one client, each answered by a Configure-Reject of PAP
-  task automatic reject_rate();
+  // Configure-Requests of the given options to 16 clients in LCP request sent, in runs of 1 to 8 to one client,
+  // each answered by a Configure-Reject of the rejected option
+  // The last option is a Magic-Number, whose last byte the request sets to the client's index.
+  task automatic reject_trial(string name, int dut, int depth, real limit, logic [7:0] options [$], logic [7:0] rejected [$],
+                              bit figure);
     logic [7:0] data [$];
     logic [7:0] ident;
     logic [47:0] macs [RATE_CLIENTS];
     logic [47:0] expected_mac [$];
     logic [7:0] expected_ident [$];
-    logic [7:0] options [14] = '{8'h01, 8'h04, 8'h05, 8'hD4, 8'h03, 8'h04, 8'hC0, 8'h23, 8'h05, 8'h06, 8'hA5, 8'h5A, 8'h00, 8'h00};
     int ctx;
     int left;
     int first;
     int rejects;
+    bit same;
     real interval;
     sent_frame frame;
 
-    phase = "reject_rate";
+    phase = name;
     $display("phase %s", phase);
-    deep = 1'b1;
+    chosen = dut;
     auto_answer = 1;
     reset_partition();
     for (int i = 0; i < RATE_CLIENTS; i++) begin
@@ -612,11 +730,11 @@ module ctx_engine_tb;
       end
       ident = 8'(i);
       data.delete();
-      pppoe_header(data, macs[ctx], 8'h00, 16'h0100 + 16'(ctx), 20);
+      pppoe_header(data, macs[ctx], 8'h00, 16'h0100 + 16'(ctx), 6 + options.size());
       put16(data, 16'hC021);
       data.push_back(8'h01);
       data.push_back(ident);
-      put16(data, 16'd18);
+      put16(data, 16'(4 + options.size()));
       foreach (options[j]) data.push_back(options[j]);
       data[$] = 8'(ctx);
       send_frame(data);
@@ -628,22 +746,25 @@ module ctx_engine_tb;
 
     // Measure from the first beat of the first frame to that of the last
     interval = real'(first_beat_cycles[$] - first_beat_cycles[0]) / real'(first_beat_cycles.size() - 1);
-    $display("  cycle %0d: %0d Configure-Requests at %0.3f cycles per frame", cycle, first_beat_cycles.size(), interval);
-    $display("FIGURE reject_interval_cycles %0.3f", interval);
+    $display("  cycle %0d: %0d Configure-Requests of %0d option bytes at %0.3f cycles per frame", cycle, first_beat_cycles.size(),
+             options.size(), interval);
+    if (figure) $display("FIGURE reject_interval_cycles %0.3f", interval);
     if (first_beat_cycles.size() != RATE_FRAMES) fail($sformatf("%0d first beats seen for %0d frames", first_beat_cycles.size(), RATE_FRAMES));
-    if (interval > RATE_LIMIT) begin
-      fail($sformatf("%0.3f cycles per Configure-Request to reject at WINDOW_DEPTH %0d, at most %0.1f", interval, RATE_DEPTH, RATE_LIMIT));
+    if (interval > limit) begin
+      fail($sformatf("%0.3f cycles per Configure-Request with %0d option bytes to reject at WINDOW_DEPTH %0d, at most %0.1f", interval,
+                     rejected.size(), depth, limit));
     end
 
     // Check each Configure-Reject in order
     rejects = 0;
     for (int i = first; i < frames.size(); i++) begin
       frame = frames[i];
-      if (rejects >= RATE_FRAMES || frame.data.size() < 30 || frame.field48(0) != CONCENTRATOR_MAC
-          || frame.field48(6) != expected_mac[rejects] || frame.field16(20) != 16'hC021 || frame.data[22] != 8'h04
-          || frame.data[23] != expected_ident[rejects] || frame.field16(24) != 16'd8 || frame.field16(26) != 16'h0304
-          || frame.field16(28) != 16'hC023) begin
-        fail($sformatf("frame %0d after the requests is not the Configure-Reject of PAP for request %0d", i - first, rejects));
+      same = rejects < RATE_FRAMES && frame.data.size() >= 26 + rejected.size() && frame.field48(0) == CONCENTRATOR_MAC
+             && frame.field48(6) == expected_mac[rejects] && frame.field16(20) == 16'hC021 && frame.data[22] == 8'h04
+             && frame.data[23] == expected_ident[rejects] && frame.field16(24) == 16'(4 + rejected.size());
+      foreach (rejected[j]) if (same && frame.data[26 + j] != rejected[j]) same = 0;
+      if (!same) begin
+        fail($sformatf("frame %0d after the requests is not the Configure-Reject for request %0d", i - first, rejects));
         break;
       end
       rejects++;
@@ -653,11 +774,239 @@ module ctx_engine_tb;
     auto_answer = 0;
   endtask
 
+  // Configure-Requests of MRU, Authentication-Protocol PAP and Magic-Number at WINDOW_DEPTH 12
+  task automatic reject_rate();
+    logic [7:0] options [$] = '{8'h01, 8'h04, 8'h05, 8'hD4, 8'h03, 8'h04, 8'hC0, 8'h23, 8'h05, 8'h06, 8'hA5, 8'h5A, 8'h00, 8'h00};
+    logic [7:0] rejected [$] = '{8'h03, 8'h04, 8'hC0, 8'h23};
+    reject_trial("reject_rate", DEEP_DUT, RATE_DEPTH, RATE_LIMIT, options, rejected, 1);
+  endtask
+
+  // Configure-Requests of MRU, a 12-byte Endpoint-Discriminator, a 16-byte Callback and Magic-Number, 64 bytes in all
+  task automatic reject_long_rate(string name, int dut, int depth, real limit);
+    logic [7:0] rejected [$] = '{8'h13, 8'h0C, 8'h01, 8'h45, 8'h4E, 8'h44, 8'h50, 8'h4F, 8'h49, 8'h4E, 8'h54, 8'h31,
+                                 8'h0D, 8'h10, 8'h01, 8'h2B, 8'h34, 8'h34, 8'h32, 8'h30, 8'h37, 8'h39, 8'h34, 8'h36, 8'h30, 8'h30, 8'h30, 8'h31};
+    logic [7:0] magic [$] = '{8'h05, 8'h06, 8'hA5, 8'h5A, 8'h00, 8'h00};
+    logic [7:0] options [$];
+    options = '{8'h01, 8'h04, 8'h05, 8'hD4};
+    foreach (rejected[i]) options.push_back(rejected[i]);
+    foreach (magic[i]) options.push_back(magic[i]);
+    reject_trial(name, dut, depth, limit, options, rejected, 0);
+  endtask
+
+  // Bytes of the AC-Cookie and Relay-Session-Id of each PADO
+  function automatic logic [7:0] cookie_byte(int pado, int index);
+    return 8'(pado * 5 + index * 29 + 8'h3C);
+  endfunction
+
+  function automatic logic [7:0] relay_byte(int pado, int index);
+    return 8'(pado * 11 + index * 17 + 8'hA1);
+  endfunction
+
+  // Minimum-size PADOs with Service-Name, Host-Uniq, an 8-byte AC-Cookie and a 12-byte Relay-Session-Id (58 bytes
+  // sent as 64) to 16 clients in PADI sent, in runs of 1 to 8 to one client
+  // The first PADO to a client is answered by a PADR that returns its AC-Cookie and Relay-Session-Id, and the
+  // client ignores the later ones.
+  task automatic pado_rate(string name, int dut, int depth, real limit);
+    logic [7:0] data [$];
+    logic [47:0] macs [RATE_CLIENTS];
+    int first_pado [RATE_CLIENTS];
+    bit answered [RATE_CLIENTS];
+    int ctx;
+    int left;
+    int first;
+    int sent;
+    int offered;
+    int padrs;
+    int cookie;
+    int relay;
+    bit same;
+    real interval;
+    sent_frame frame;
+
+    phase = name;
+    $display("phase %s", phase);
+    chosen = dut;
+    auto_answer = 1;
+    reset_partition();
+    for (int i = 0; i < RATE_CLIENTS; i++) begin
+      macs[i] = FIRST_MAC + 48'(i << 8);
+      ctx_of_mac[macs[i]] = i;
+      first_pado[i] = -1;
+      answered[i] = 0;
+      sent = frames.size();
+      client_command(CLIENT_START_PPPOE, macs[i], CTX_W'(i));
+      await_next(sent, $sformatf("the start of client %0d", i));
+    end
+    idle(SETTLE_CYCLES);
+    $display("  cycle %0d: %0d clients in PADI sent, %0d frames sent", cycle, RATE_CLIENTS, frames.size());
+
+    // Send the PADOs back to back
+    first = frames.size();
+    first_beat_cycles.delete();
+    left = 0;
+    ctx = 0;
+    for (int i = 0; i < RATE_FRAMES; i++) begin
+      if (left == 0) begin
+        ctx = $urandom_range(RATE_CLIENTS - 1);
+        left = 1 + $urandom_range(7);
+      end
+      if (first_pado[ctx] < 0) first_pado[ctx] = i;
+      data.delete();
+      pppoe_header(data, macs[ctx], CODE_PADO, 16'h0000, 38);
+      put16(data, 16'h0101);
+      put16(data, 16'h0000);
+      put16(data, 16'h0103);
+      put16(data, 16'd2);
+      put16(data, 16'(ctx));
+      put16(data, 16'h0104);
+      put16(data, 16'd8);
+      for (int j = 0; j < 8; j++) data.push_back(cookie_byte(i, j));
+      put16(data, 16'h0110);
+      put16(data, 16'd12);
+      for (int j = 0; j < 12; j++) data.push_back(relay_byte(i, j));
+      while (data.size() < 64) data.push_back(8'h00);
+      send_frame(data);
+      left--;
+    end
+    idle(ANSWER_CYCLES);
+
+    // Measure from the first beat of the first frame to that of the last
+    interval = real'(first_beat_cycles[$] - first_beat_cycles[0]) / real'(first_beat_cycles.size() - 1);
+    $display("  cycle %0d: %0d PADOs at %0.3f cycles per frame", cycle, first_beat_cycles.size(), interval);
+    if (first_beat_cycles.size() != RATE_FRAMES) fail($sformatf("%0d first beats seen for %0d frames", first_beat_cycles.size(), RATE_FRAMES));
+    if (interval > limit) begin
+      fail($sformatf("%0.3f cycles per PADO with an 8-byte AC-Cookie and a 12-byte Relay-Session-Id at WINDOW_DEPTH %0d, at most %0.1f",
+                     interval, depth, limit));
+    end
+
+    // Check one PADR for each client offered, returning the tags of its first PADO
+    padrs = 0;
+    for (int i = first; i < frames.size(); i++) begin
+      frame = frames[i];
+      ctx = -1;
+      foreach (macs[j]) if (frame.data.size() >= 20 && frame.field48(6) == macs[j]) ctx = j;
+      same = ctx >= 0 && frame.data[15] == CODE_PADR && frame.field48(0) == CONCENTRATOR_MAC && !answered[ctx];
+      cookie = frame.tag_offset(16'h0104);
+      relay = frame.tag_offset(16'h0110);
+      same = same && cookie >= 0 && relay >= 0 && frame.field16(cookie + 2) == 16'd8 && frame.field16(relay + 2) == 16'd12
+             && relay + 16 <= frame.data.size();
+      for (int j = 0; j < 8 && same; j++) if (frame.data[cookie + 4 + j] != cookie_byte(first_pado[ctx], j)) same = 0;
+      for (int j = 0; j < 12 && same; j++) if (frame.data[relay + 4 + j] != relay_byte(first_pado[ctx], j)) same = 0;
+      if (!same) begin
+        fail($sformatf("frame %0d after the PADOs is not the one PADR of a client returning its first PADO's tags", i - first));
+        break;
+      end
+      answered[ctx] = 1;
+      padrs++;
+    end
+    offered = 0;
+    foreach (first_pado[i]) if (first_pado[i] >= 0) offered++;
+    $display("  cycle %0d: %0d PADRs for %0d clients offered", cycle, padrs, offered);
+    if (padrs != offered) fail($sformatf("%0d PADRs for %0d clients offered", padrs, offered));
+    auto_answer = 0;
+  endtask
+
+  // Client commands among timer events
+  // A waiting command is taken before a second timer event issues ahead of it. Ahead of it wait at most the frame
+  // on the wire, the two build requests of the transmit queue and that one timer event, each a DISCOVER of 22 beats,
+  // and then the command's own issue and write-back.
+  localparam int TURN_CLIENTS = 20;
+  localparam int TURN_OTHERS = 12;
+  localparam int TURN_FRAME_BEATS = 22;
+  localparam int TURN_FRAMES_AHEAD = 4;
+  localparam int TURN_PIPELINE_CYCLES = 12;
+  localparam int TURN_WAIT_LIMIT = TURN_FRAMES_AHEAD * TURN_FRAME_BEATS + TURN_PIPELINE_CYCLES;
+  localparam int TURN_WAIT_CAP = 2000;
+  int turn_longest;
+  int turn_longest_events;
+  string turn_longest_command;
+  int turn_late;
+
+  // Write a client command and time it from its data word to the next word the channel takes
+  // A command that the partition has not taken by the cap ends the phase, since the channel is still held.
+  task automatic timed_command(logic [1:0] action, logic [47:0] mac, logic [CTX_W-1:0] ctx, output bit held);
+    int waited;
+    int events;
+    if (action != CLIENT_STOP) begin
+      write_register(REG_CLIENT_MAC_HI, {16'h0000, mac[47:32]});
+      write_register(REG_CLIENT_MAC_LO, mac[31:0]);
+    end
+    command_word({CMD_WRITE, 16'h0000, REG_CLIENT_CMD});
+    events = timer_events_taken;
+    command_word({action, 20'h00000, ctx});
+    waited = 1;
+    while (!cmd_ready && waited < TURN_WAIT_CAP) begin
+      idle(1);
+      waited++;
+    end
+    events = timer_events_taken - events;
+    if (waited > turn_longest) begin
+      turn_longest = waited;
+      turn_longest_events = events;
+      turn_longest_command = $sformatf("%s of client %0d", (action == CLIENT_STOP) ? string'("stop") : string'("start"), ctx);
+    end
+    if (waited > TURN_WAIT_LIMIT) turn_late++;
+    held = waited >= TURN_WAIT_CAP;
+    if (held) fail($sformatf("the partition took no word for %0d cycles after a client command", TURN_WAIT_CAP));
+  endtask
+
+  // Unanswered DHCP clients retrying every tick (RETRY interval 0) in ticks of 50 to 150 cycles, so that their
+  // timer events keep waiting for rsp_ready, with starts and stops of other clients and restarts of the failed ones
+  task automatic command_turn();
+    logic [47:0] mac;
+    bit held;
+    phase = "command_turn";
+    $display("phase %s", phase);
+    chosen = DEFAULT_DUT;
+    auto_answer = 1;
+    reset_partition();
+    turn_longest = 0;
+    turn_longest_events = 0;
+    timer_events_taken = 0;
+    tick_low = 50;
+    tick_high = 150;
+    next_tick = cycle + tick_low;
+    timers_on = 1;
+    write_register(REG_RETRY, 32'h0000_0700);
+
+    // Start the unanswered clients
+    held = 0;
+    turn_late = 0;
+    for (int i = 0; i < TURN_CLIENTS && !held; i++) timed_command(CLIENT_START_DHCP, SECOND_MAC + 48'(i << 8), CTX_W'(i), held);
+    $display("  cycle %0d: %0d DHCP clients started, %0d timer events taken", cycle, TURN_CLIENTS, timer_events_taken);
+
+    // Start and stop the others back to back, restarting an unanswered client after each
+    for (int i = 0; i < TURN_OTHERS && !held; i++) begin
+      mac = FIRST_MAC + 48'((200 + i) << 8);
+      timed_command(CLIENT_START_PPPOE, mac, CTX_W'(200 + i), held);
+      if (!held) timed_command(CLIENT_STOP, '0, CTX_W'(200 + i), held);
+      if (!held) timed_command(CLIENT_START_DHCP, SECOND_MAC + 48'((i % TURN_CLIENTS) << 8), CTX_W'(i % TURN_CLIENTS), held);
+    end
+    $display("  cycle %0d: longest command wait %0d cycles (%s) with %0d timer events taken meanwhile, at most %0d; %0d timer events taken, %0d frames sent",
+             cycle, turn_longest, turn_longest_command, turn_longest_events, TURN_WAIT_LIMIT, timer_events_taken, frames.size());
+    if (turn_late > 0) begin
+      fail($sformatf("%0d client commands waited longer than %0d cycles, the %s %0d cycles with %0d timer events taken meanwhile (%0d frames of %0d beats ahead: the one on the wire, two build requests and one timer event, and %0d cycles of issue and write-back)",
+                     turn_late, TURN_WAIT_LIMIT, turn_longest_command, turn_longest, turn_longest_events, TURN_FRAMES_AHEAD, TURN_FRAME_BEATS,
+                     TURN_PIPELINE_CYCLES));
+    end
+    if (!held && timer_events_taken < 2 * TURN_CLIENTS) fail($sformatf("construction: only %0d timer events taken", timer_events_taken));
+    timers_on = 0;
+    timer_events.delete();
+    deadline_of.delete();
+    auto_answer = 0;
+  endtask
+
   initial begin
     cycle = 0;
     errors = 0;
-    deep = 1'b0;
+    chosen = DEFAULT_DUT;
     auto_answer = 0;
+    timers_on = 0;
+    tick_count = '0;
+    tick_owed = 0;
+    timer_offered = 0;
+    tick_offered = 0;
+    timer_events_taken = 0;
     rx_first_beat = 0;
     phase = "reset";
     rst_core_n = 1'b0;
@@ -678,6 +1027,11 @@ module ctx_engine_tb;
     late_set_full();
     set_full_in_order();
     reject_rate();
+    reject_long_rate("reject_long_rate", DEEP_DUT, RATE_DEPTH, RATE_LIMIT);
+    pado_rate("pado_rate", DEEP_DUT, RATE_DEPTH, RATE_LIMIT);
+    reject_long_rate("reject_long_rate_depth4", SHALLOW_DUT, SHALLOW_DEPTH, SHALLOW_RATE_LIMIT);
+    pado_rate("pado_rate_depth4", SHALLOW_DUT, SHALLOW_DEPTH, SHALLOW_RATE_LIMIT);
+    command_turn();
 
     $display("%0d cycles, %0d errors", cycle, errors);
     if (errors == 0) $display("BENCH PASS");
