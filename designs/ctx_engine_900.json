@@ -72,7 +72,7 @@
       "+test=resets",
       "+test=peers,renewal_saturated,ipcp_nak_deadline,stop_alias,insert_present_other",
       "+test=deadlines,pado_tags,pads_refused,foreign_session,config_ack_echo,config_reject,ipcp_nak_ident,ack_ident,echo_before_open,ipcp_reack,dhcp_ip_options,ipcp_nak_other,pado_long_tags,config_reject_long,dhcp_far_lease",
-      "+test=two_ports,apb_held_port,apb_reset_access,core_reset_access,retry_after_hold",
+      "+test=two_ports,apb_held_port,apb_reset_access,core_reset_access,retry_after_hold,command_turn",
       "+test=capacity",
       "+test=stall,port_after_hold",
       "+test=one_tick",

@@ -4595,6 +4595,176 @@ module amesbury_sem_tb;
     phase("every client retried at once after the release and then every 4 ticks");
   endtask
 
+  // Commands among timer events
+  // A waiting command is taken before a second timer event issues ahead of it. Ahead of it wait at most the frame
+  // on the wire, the two build requests of the transmit queue and that one timer event, each a DISCOVER of 22 beats,
+  // and then the command's own issue and write-back.
+  localparam int TURN_DHCP_CLIENTS = 32;
+  localparam int TURN_OTHER_CLIENTS = 8;
+  localparam int TURN_OTHER_FIRST = 200;
+  localparam int TURN_FRAME_BEATS = 22;
+  localparam int TURN_FRAMES_AHEAD = 4;
+  localparam int TURN_PIPELINE_CYCLES = 12;
+  localparam int TURN_WAIT_LIMIT = TURN_FRAMES_AHEAD * TURN_FRAME_BEATS + TURN_PIPELINE_CYCLES;
+
+  // An access to the port waits for the command before it, and crosses to clk_core and back in 8 clk_apb cycles
+  localparam int TURN_CROSSING_CYCLES = 70;
+  localparam int TURN_ACCESS_LIMIT = TURN_WAIT_LIMIT + TURN_CROSSING_CYCLES;
+  int turn_access_longest;
+  bit turn_watch;
+  int turn_wait_longest;
+  int turn_wait_events;
+  int turn_waits;
+
+`ifdef SEM_PROBES
+  // Time each client command from its data word to the next word that the partition of port 0 can take
+  bit turn_data_next;
+  bit turn_command_word;
+  bit turn_waiting;
+  longint turn_since;
+  int turn_events;
+
+  always @(negedge clk_core) begin
+    longint waited;
+    if (!turn_watch || core_in_reset) begin
+      turn_data_next = 0;
+      turn_waiting = 0;
+    end else begin
+      if (turn_waiting) begin
+        if (dut.u_ctx0.rsp_valid === 1'b1 && dut.u_ctx0.rsp_ready === 1'b1 && dut.u_ctx0.rsp_data[31:28] == RSP_TIMER_EVENT) turn_events++;
+        if (dut.u_ctx0.cmd_ready === 1'b1) begin
+          turn_waiting = 0;
+          turn_waits++;
+          waited = cycle - turn_since;
+          if (waited > turn_wait_longest) begin
+            turn_wait_longest = waited;
+            turn_wait_events = turn_events;
+          end
+          if (waited > TURN_WAIT_LIMIT) begin
+            fail($sformatf("port 0 client command waited %0d cycles in the partition, %0d timer events taken meanwhile; at most %0d (%0d frames of %0d beats ahead: the one on the wire, two build requests and one timer event, and %0d cycles of issue and write-back)",
+                           waited, turn_events, TURN_WAIT_LIMIT, TURN_FRAMES_AHEAD, TURN_FRAME_BEATS, TURN_PIPELINE_CYCLES));
+          end
+        end
+      end
+      if (dut.u_ctx0.cmd_valid === 1'b1 && dut.u_ctx0.cmd_ready === 1'b1) begin
+        if (turn_data_next && turn_command_word) begin
+          turn_waiting = 1;
+          turn_since = cycle;
+          turn_events = 0;
+        end
+        turn_command_word = !turn_data_next && dut.u_ctx0.cmd_data[11:0] == REG_CLIENT_CMD;
+        turn_data_next = !turn_data_next && dut.u_ctx0.cmd_data[31:28] == CMD_WRITE;
+      end
+    end
+  end
+
+`endif
+
+  // Access a register of port 0, which must end without pslverr within the bound
+  task automatic turn_access(logic [11:0] word, logic [31:0] data, string name, output bit taken);
+    logic [31:0] value;
+    longint began;
+    longint length;
+    bit error;
+    bit ended;
+    began = cycle;
+    timed_access(1, port_address(0, word), data, APB_ACCESS_LIMIT, value, error, ended);
+    length = cycle - began;
+    taken = ended && !error;
+    if (length > turn_access_longest) turn_access_longest = length;
+    if (!ended) begin
+      fail($sformatf("port 0 %s did not end within 1 us", name));
+    end else if (error) begin
+      fail($sformatf("port 0 %s ended with apb_pslverr after %0d cycles, while tx0_tready was high", name, length));
+    end else if (length > TURN_ACCESS_LIMIT) begin
+      fail($sformatf("port 0 %s took %0d cycles, at most %0d (a command wait of %0d and the crossing)", name, length, TURN_ACCESS_LIMIT,
+                     TURN_WAIT_LIMIT));
+    end
+  endtask
+
+  // Start or stop a client of port 0, as hold_start does, with every access bounded
+  task automatic turn_command(int ctx, logic [1:0] action);
+    logic [47:0] mac;
+    frame_item frame;
+    longint posted;
+    int outcomes;
+    bit taken;
+    mac = client_mac(0, ctx);
+    outcomes = -1;
+    if (action != CLIENT_STOP) begin
+      turn_access(REG_CLIENT_MAC_HI, {16'h0, mac[47:32]}, $sformatf("CLIENT_MAC_HI write for client %0d", ctx), taken);
+      turn_access(REG_CLIENT_MAC_LO, mac[31:0], $sformatf("CLIENT_MAC_LO write for client %0d", ctx), taken);
+      if (!table_model.would_fit(2'd0, KEY_PPPOE, mac)) fail($sformatf("construction: client %0d's key has no free place", ctx));
+      models[0].insert_results.push_back('{RSP_INSERT_DONE, 10'(ctx)});
+      outcomes = models[0].insert_results.size();
+      starting_key[0] = {KEY_PPPOE, mac};
+      starting[0] = 1;
+    end
+    posted = cycle;
+    turn_access(REG_CLIENT_CMD, {action, 20'h0, 10'(ctx)}, $sformatf("CLIENT_CMD write %s client %0d",
+                (action == CLIENT_STOP) ? string'("stopping") : string'("starting"), ctx), taken);
+    starting[0] = 0;
+    if (!taken) begin
+      if (outcomes >= 0 && models[0].insert_results.size() == outcomes) void'(models[0].insert_results.pop_back());
+    end else if (action == CLIENT_STOP) begin
+      models[0].command(action, ctx, '0, posted);
+    end else begin
+      ctx_of_key[0][{KEY_PPPOE, mac}] = ctx;
+      models[0].command(action, ctx, mac, posted);
+      void'(models[0].insert_results.pop_back());
+      models[0].confirm_arm(ctx, models[0].arm_serial[ctx], cycle);
+    end
+
+    // Check the frames that came out during the write
+    while (starting_frames[0].size() > 0) begin
+      frame = starting_frames[0].pop_front();
+      handle_tx(0, frame);
+    end
+  endtask
+
+  // Unanswered DHCP clients whose retries keep timer events waiting at the top, with starts and stops of other
+  // clients written back to back meanwhile, and tx0_tready high throughout
+  task automatic test_command_turn();
+    logic [31:0] value;
+    int sent;
+    for (int ctx = 0; ctx < TURN_DHCP_CLIENTS; ctx++) drop_answer[0][ctx][TX_DHCP_DISCOVER] = 1000;
+    for (int ctx = TURN_OTHER_FIRST; ctx < TURN_OTHER_FIRST + TURN_OTHER_CLIENTS; ctx++) drop_answer[0][ctx][TX_PADI] = 1000;
+    turn_access_longest = 0;
+    turn_wait_longest = 0;
+    turn_wait_events = 0;
+    turn_waits = 0;
+    turn_watch = 1;
+    phase($sformatf("start %0d unanswered DHCP clients on port 0 in ticks of 1,000 cycles, retry interval 30 ticks, 7 retries",
+                    TURN_DHCP_CLIENTS));
+    start_range(0, 0, TURN_DHCP_CLIENTS, CLIENT_START_DHCP);
+
+    // Shorten the ticks, so that their DISCOVERs fall due faster than the transmitter sends them
+    phase($sformatf("ticks of 10 cycles: %0d DISCOVERs of %0d beats fall due every 300 cycles", TURN_DHCP_CLIENTS, TURN_FRAME_BEATS));
+    sent = tx_frames_seen[0];
+    set_tick_cycles(10);
+    while (seen_kind[0][0][TX_DHCP_DISCOVER] < 2) @(posedge clk_core);
+
+    // Start and stop the other clients back to back
+    phase($sformatf("first retries sent: start and stop %0d other clients back to back", TURN_OTHER_CLIENTS));
+    for (int ctx = TURN_OTHER_FIRST; ctx < TURN_OTHER_FIRST + TURN_OTHER_CLIENTS; ctx++) begin
+      turn_command(ctx, CLIENT_START_PPPOE);
+      turn_command(ctx, CLIENT_STOP);
+    end
+    phase($sformatf("%0d of %0d DISCOVERs sent when the last command ended", tx_frames_seen[0] - sent, 7 * TURN_DHCP_CLIENTS));
+    mac_hi_cache[0] = 0;
+
+    // Wait for the last retries and the timeouts
+    wait_quiet(40000, "retries of the DHCP clients");
+    wait_cycles(400);
+    port_read(0, REG_CNT_TIMEOUTS, value);
+    if (value != TURN_DHCP_CLIENTS) fail($sformatf("TIMEOUTS %0d after the last retries, %0d expected", value, TURN_DHCP_CLIENTS));
+    for (int ctx = 0; ctx < TURN_DHCP_CLIENTS; ctx++) models[0].timeout(ctx, cycle);
+    turn_watch = 0;
+    phase($sformatf("longest port 0 access %0d cycles (at most %0d); longest command wait %0d cycles with %0d timer events taken meanwhile, of %0d commands (at most %0d: %0d frames of %0d beats and %0d cycles of issue)",
+                    turn_access_longest, TURN_ACCESS_LIMIT, turn_wait_longest, turn_wait_events, turn_waits, TURN_WAIT_LIMIT,
+                    TURN_FRAMES_AHEAD, TURN_FRAME_BEATS, TURN_PIPELINE_CYCLES));
+  endtask
+
   // Wait until a client has sent a number of IPCP requests
   task automatic wait_ipcp_requests(int ctx, int count, int limit);
     int waited;
@@ -4805,6 +4975,7 @@ module amesbury_sem_tb;
   // Clear what one test sets up, before each test of a run
   function automatic void clear_test_state();
     answering = 0;
+    turn_watch = 0;
     answers_dropped = 0;
     for (int port = 0; port < 4; port++) begin
       rx_queue[port].delete();
@@ -5093,6 +5264,11 @@ module amesbury_sem_tb;
         watchdog_cycles = cycle + 400_000;
         configure(HOLD_TICK, 64, 7);
         test_port_after_hold();
+      end
+      "command_turn": begin
+        watchdog_cycles = cycle + 200_000;
+        configure(1000, 30, 7);
+        test_command_turn();
       end
       default: fail($sformatf("unknown test %s", name));
     endcase

@@ -11,7 +11,7 @@ runs=(workload window_mix resets peers deadlines two_ports capacity stall one_ti
       apb_held_port apb_reset_access core_reset_access retry_after_hold renewal_saturated ipcp_nak_deadline stop_alias
       insert_present_other
       pado_tags pads_refused foreign_session config_ack_echo config_reject ipcp_nak_ident ack_ident echo_before_open
-      ipcp_reack dhcp_ip_options ipcp_nak_other pado_long_tags config_reject_long dhcp_far_lease port_after_hold)
+      ipcp_reack dhcp_ip_options ipcp_nak_other pado_long_tags config_reject_long dhcp_far_lease port_after_hold command_turn)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
