@@ -203,19 +203,21 @@ module rsp_demux
     end
   end
 
-  // Keep room for words in flight
-  // A word accepted now is queued one cycle later, so ready stays high only while the queue
-  // holds a free place for that word and for one more, beside the places held for commands.
+  // Count the places taken
+  // A failed insert outcome counts in its command's claimed place until it enters the store.
   // The count ignores this cycle's pop, which comes late from the pipeline's event selection
   // and would not fit the cycle with it.
-  assign count_filled = {2'b00, head_valid_q} + {1'b0, store_count_q} + {2'b00, push} + claimed_q;
+  assign count_filled = {2'b00, head_valid_q} + {1'b0, store_count_q} + {2'b00, is_timer_event} + claimed_q;
 
   // Take a held word that needs no free place in the next cycle
   // Results, outcomes and ticks never wait for a timer event's place: a failed insert already
   // holds its place. Ready pulses for one cycle only, since the word behind it is not yet known.
   assign held_untimed = word_offered_q && !word_valid_q && !ready_q && kind != RSP_TIMER_EVENT;
 
-  assign ready_next = enable && ((ready_q ? count_filled <= 3'd2 : count_filled <= 3'd3) || held_untimed);
+  // Keep one place free of timer events for the next command
+  // A word accepted now is queued one cycle later, so ready stays high only while the places
+  // taken, that word and one more still leave a place free.
+  assign ready_next = enable && ((ready_q ? count_filled <= 3'd1 : count_filled <= 3'd2) || held_untimed);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -225,8 +227,10 @@ module rsp_demux
     end
   end
 
-  // Let a command claim a place only when a timer event accepted now and one accepted next still fit
-  assign place_free = ({1'b0, count_filled} + {3'b000, ready_q}) <= 4'd2;
+  // Let a command claim the place kept from timer events
+  // Timer words in flight at a claim can take the places that the rule keeps for them, and a
+  // claim never follows a claim in the next cycle, since a command holds the reserved entry.
+  assign place_free = count_filled <= 3'd3;
 
   assign rsp_ready = ready_q;
 
