@@ -99,11 +99,13 @@ module event_queue
   end
 
   // Move the turn past the source just served
+  // A frame taken while a waiting command has the turn leaves the turn with the command, so that the
+  // next timer event cannot pass it while the command waits for the reserved entry.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       turn_q <= 2'd0;
     end else if (frame_grant) begin
-      turn_q <= 2'd1;
+      turn_q <= (turn_q == 2'd2 && client_valid) ? 2'd2 : 2'd1;
     end else if (event_grant) begin
       turn_q <= 2'd2;
     end else if (client_grant) begin
