@@ -71,6 +71,8 @@ module event_queue
   assign client_eligible = enable && client_valid && client_place && !reserved_busy_q && output_room && !client_blocked;
 
   // Round robin over frames, events and commands
+  // In the command's turn an event also waits for a command that has its place and is held only by a
+  // hazard, so that a second event cannot pass the command.
   logic frame_grant;
   logic event_grant;
   logic client_grant;
@@ -88,7 +90,7 @@ module event_queue
       2'd2: begin
         client_grant = client_eligible;
         frame_grant = frame_eligible && !client_eligible;
-        event_grant = event_eligible && !client_eligible && !frame_eligible;
+        event_grant = event_eligible && !(client_valid && client_place) && !frame_eligible;
       end
       default: begin
         frame_grant = frame_eligible;
