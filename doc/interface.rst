@@ -486,9 +486,12 @@ frame for one client are applied in the order in which they reach the context
 pipeline, and each sees the other's result.
 
 A command waits in its port until the context pipeline takes it, which needs
-room in the transmit path, and the port serves no other access meanwhile. While
-``txN_tready`` stays low, that wait can outlast the bound given in the section
-APB, so accesses to the port are refused. Repeat them once ``txN_tready`` rises.
+room in the transmit path, and the port serves no other access meanwhile. The
+pipeline takes a waiting command in its turn among received frames and timer
+events, with at most one timer event ahead of it however many are due, so with
+``txN_tready`` high every access to the port ends within the bound given in the
+section APB. While ``txN_tready`` stays low, the wait can outlast that bound,
+so accesses to the port are refused. Repeat them once ``txN_tready`` rises.
 
 Client behaviour
 ----------------

@@ -482,13 +482,24 @@ an event is free at the interface.
 
 The partition takes a result, an insert outcome or a tick word by its third
 cycle on the channel, whatever the event buffer holds, and keeps ``rsp_ready``
-low only for a timer event that finds no free place. Each client command holds
+low only for a timer event that waits for a place. Each client command holds
 a place in the event buffer from its issue until its insert's outcome arrives,
 or until its write-back when it sends no insert, and it issues only while a
 place is free of timer events and of other commands. A failed insert outcome
 therefore always finds its place, so every word that answers a request holding
 a credit is taken without waiting for the pipeline, the port's credits always
 return, and only timer events wait at the top.
+
+A timer event is taken only while one place stays free beside the timer events
+and the places that commands hold, counting the words already on their way, so
+timer events never fill the last place and a place that the pipeline frees is
+not refilled while a command waits for it. The event queue serves frames,
+events from the buffer and commands in turn, and a command's turn follows each
+event. A frame issued while a waiting command has its turn leaves the turn with
+the command, and in that turn no event passes a command that has its place.
+Given room in the transmit path, a waiting command therefore issues before a
+second event from the buffer is issued ahead of it, however many timer events
+wait at the top.
 
 The partition follows the tick count of every timer event and tick word on the
 channel, taken or not, so the router keeps the count current while the
