@@ -4610,6 +4610,8 @@ module amesbury_sem_tb;
   // An access to the port waits for the command before it, and crosses to clk_core and back in 8 clk_apb cycles
   localparam int TURN_CROSSING_CYCLES = 70;
   localparam int TURN_ACCESS_LIMIT = TURN_WAIT_LIMIT + TURN_CROSSING_CYCLES;
+  // Every retry left when the last command ends, on the wire back to back, and the last deadline of 30 ticks
+  localparam int TURN_TIMEOUT_LIMIT = 7 * TURN_DHCP_CLIENTS * TURN_FRAME_BEATS + 30 * 10 + 1000;
   int turn_access_longest;
   bit turn_watch;
   int turn_wait_longest;
@@ -4727,6 +4729,7 @@ module amesbury_sem_tb;
   task automatic test_command_turn();
     logic [31:0] value;
     int sent;
+    int waited;
     for (int ctx = 0; ctx < TURN_DHCP_CLIENTS; ctx++) drop_answer[0][ctx][TX_DHCP_DISCOVER] = 1000;
     for (int ctx = TURN_OTHER_FIRST; ctx < TURN_OTHER_FIRST + TURN_OTHER_CLIENTS; ctx++) drop_answer[0][ctx][TX_PADI] = 1000;
     turn_access_longest = 0;
@@ -4754,10 +4757,18 @@ module amesbury_sem_tb;
     mac_hi_cache[0] = 0;
 
     // Wait for the last retries and the timeouts
+    // The model expects no retry of an unanswered client, so a quiet bench does not mean that they are done.
+    waited = 0;
+    do begin
+      wait_cycles(500);
+      waited += 500;
+      port_read(0, REG_CNT_TIMEOUTS, value);
+    end while (value != TURN_DHCP_CLIENTS && waited < TURN_TIMEOUT_LIMIT);
+    if (value != TURN_DHCP_CLIENTS) begin
+      fail($sformatf("TIMEOUTS %0d within %0d cycles of the last command, %0d expected", value, TURN_TIMEOUT_LIMIT, TURN_DHCP_CLIENTS));
+    end
+    phase($sformatf("%0d clients timed out within %0d cycles of the last command", value, waited));
     wait_quiet(40000, "retries of the DHCP clients");
-    wait_cycles(400);
-    port_read(0, REG_CNT_TIMEOUTS, value);
-    if (value != TURN_DHCP_CLIENTS) fail($sformatf("TIMEOUTS %0d after the last retries, %0d expected", value, TURN_DHCP_CLIENTS));
     for (int ctx = 0; ctx < TURN_DHCP_CLIENTS; ctx++) models[0].timeout(ctx, cycle);
     turn_watch = 0;
     phase($sformatf("longest port 0 access %0d cycles (at most %0d); longest command wait %0d cycles with %0d timer events taken meanwhile, of %0d commands (at most %0d: %0d frames of %0d beats and %0d cycles of issue)",
