@@ -250,6 +250,12 @@ module ctx_engine_tb;
   bit tick_offered;
   int timer_events_taken;
 
+  // Timer events of unarmed contexts of bank 1, one always offered while the flood is on
+  localparam int FLOOD_TIMER_BASE = 256;
+  localparam int FLOOD_TIMER_CONTEXTS = 16;
+  bit timer_flood;
+  int timer_flood_next;
+
   initial begin
     clk = 1'b0;
     forever #1 clk = ~clk;
@@ -316,6 +322,10 @@ module ctx_engine_tb;
     if (timer_offered) begin
       void'(timer_events.pop_front());
       timer_events_taken++;
+    end
+    if (timer_flood && timer_events.size() == 0) begin
+      timer_events.push_back(CTX_W'(FLOOD_TIMER_BASE + timer_flood_next));
+      timer_flood_next = (timer_flood_next + 1) % FLOOD_TIMER_CONTEXTS;
     end
     if (tick_offered) tick_owed = 0;
     if (!rst_core_n) begin
@@ -996,6 +1006,107 @@ module ctx_engine_tb;
     auto_answer = 0;
   endtask
 
+  // Client commands among frames at line rate and timer events
+  // The commands and the frames go to contexts of bank 0, so a frame's write-back can block a command in the cycle
+  // that the reserved entry comes free, and the timer events go to unarmed contexts of bank 1, which that write-back
+  // does not block. The frames are PADS of session 0 to clients in PADI sent, 4 beats each, which send nothing.
+  localparam int FLOOD_CLIENTS = 8;
+  localparam int FLOOD_PAIRS = 24;
+  localparam int FLOOD_COMMAND_BASE = 200;
+  localparam real FLOOD_FRAME_LIMIT = 6.0;
+  bit flood_done;
+  int flood_frames;
+
+  // Send PADS to the started clients back to back until told to stop
+  task automatic pads_flood(logic [47:0] macs [FLOOD_CLIENTS]);
+    logic [7:0] data [$];
+    int ctx;
+    flood_frames = 0;
+    while (!flood_done) begin
+      ctx = $urandom_range(FLOOD_CLIENTS - 1);
+      data.delete();
+      pppoe_header(data, macs[ctx], CODE_PADS, 16'h0000, 4);
+      put16(data, 16'h0101);
+      put16(data, 16'h0000);
+      while (data.size() < 64) data.push_back(8'h00);
+      send_frame(data);
+      flood_frames++;
+    end
+  endtask
+
+  task automatic command_turn_frames();
+    logic [47:0] macs [FLOOD_CLIENTS];
+    logic [47:0] mac;
+    longint start;
+    int sent;
+    int events;
+    bit held;
+    real interval;
+
+    phase = "command_turn_frames";
+    $display("phase %s", phase);
+    chosen = DEFAULT_DUT;
+    auto_answer = 1;
+    reset_partition();
+    turn_longest = 0;
+    turn_longest_events = 0;
+    turn_longest_command = "none";
+    turn_late = 0;
+
+    // Start the clients that receive the frames
+    for (int i = 0; i < FLOOD_CLIENTS; i++) begin
+      macs[i] = FIRST_MAC + 48'(i << 8);
+      ctx_of_mac[macs[i]] = i;
+      sent = frames.size();
+      client_command(CLIENT_START_PPPOE, macs[i], CTX_W'(i));
+      await_next(sent, $sformatf("the start of client %0d", i));
+    end
+    idle(SETTLE_CYCLES);
+
+    // Offer timer events throughout and send frames at line rate
+    timer_flood_next = 0;
+    timer_events_taken = 0;
+    first_beat_cycles.delete();
+    flood_done = 0;
+    timer_flood = 1;
+    start = cycle;
+    $display("  cycle %0d: timer events of bank 1 and PADS to %0d clients of bank 0 at line rate", cycle, FLOOD_CLIENTS);
+    fork
+      pads_flood(macs);
+      begin
+        idle(SETTLE_CYCLES);
+
+        // Start and stop other clients of bank 0 back to back
+        held = 0;
+        for (int i = 0; i < FLOOD_PAIRS && !held; i++) begin
+          mac = SECOND_MAC + 48'(i << 8);
+          timed_command(CLIENT_START_PPPOE, mac, CTX_W'(FLOOD_COMMAND_BASE + i), held);
+          if (!held) timed_command(CLIENT_STOP, '0, CTX_W'(FLOOD_COMMAND_BASE + i), held);
+        end
+        flood_done = 1;
+      end
+    join
+    timer_flood = 0;
+    events = timer_events_taken;
+    interval = (first_beat_cycles.size() > 1)
+               ? real'(first_beat_cycles[$] - first_beat_cycles[0]) / real'(first_beat_cycles.size() - 1) : 0.0;
+    $display("  cycle %0d: longest command wait %0d cycles (%s) with %0d timer events taken meanwhile, at most %0d",
+             cycle, turn_longest, turn_longest_command, turn_longest_events, TURN_WAIT_LIMIT);
+    $display("  cycle %0d: %0d PADS at %0.3f cycles per frame and %0d timer events taken in %0d cycles", cycle, flood_frames,
+             interval, events, cycle - start);
+    if (turn_late > 0) begin
+      fail($sformatf("%0d client commands waited longer than %0d cycles among frames at line rate and timer events, the %s %0d cycles with %0d timer events taken meanwhile",
+                     turn_late, TURN_WAIT_LIMIT, turn_longest_command, turn_longest, turn_longest_events));
+    end
+
+    // Check that frames and timer events kept coming
+    if (interval > FLOOD_FRAME_LIMIT) fail($sformatf("construction: PADS taken at %0.3f cycles per frame, at most %0.1f", interval, FLOOD_FRAME_LIMIT));
+    if (events < FLOOD_PAIRS) fail($sformatf("construction: only %0d timer events taken", events));
+    idle(SETTLE_CYCLES);
+    timer_events.delete();
+    auto_answer = 0;
+  endtask
+
   initial begin
     cycle = 0;
     errors = 0;
@@ -1007,6 +1118,8 @@ module ctx_engine_tb;
     timer_offered = 0;
     tick_offered = 0;
     timer_events_taken = 0;
+    timer_flood = 0;
+    timer_flood_next = 0;
     rx_first_beat = 0;
     phase = "reset";
     rst_core_n = 1'b0;
@@ -1032,6 +1145,7 @@ module ctx_engine_tb;
     reject_long_rate("reject_long_rate_depth4", SHALLOW_DUT, SHALLOW_DEPTH, SHALLOW_RATE_LIMIT);
     pado_rate("pado_rate_depth4", SHALLOW_DUT, SHALLOW_DEPTH, SHALLOW_RATE_LIMIT);
     command_turn();
+    command_turn_frames();
 
     $display("%0d cycles, %0d errors", cycle, errors);
     if (errors == 0) $display("BENCH PASS");
