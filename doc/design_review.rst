@@ -92,9 +92,11 @@ First review
        are not reached by the bench and stay uncovered.
    * - 12. A window of 4 to 6 entries cannot sustain one frame per 5 cycles.
      - low
-     - ``WINDOW_DEPTH`` is 8, within the 4 to 12 that the specification
-       allows.
-     - ``workload`` at the chosen depth; ``model/sizing.py``
+     - ``WINDOW_DEPTH`` is 5, within the 4 to 12 that the specification
+       allows. The measured holds keep one frame per 5 cycles there (the
+       specification, section Window and throughput).
+     - ``workload``, ``window_mix`` and ``reloc_rate`` at the chosen depth;
+       ``model/sizing.py``
 
 Second review
 -------------

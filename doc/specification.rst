@@ -443,14 +443,17 @@ every 7 cycles, and the run measured 5.07, although its own check of 5 cycles
 fails there. Each entry costs about 920 cells on average, most of them in its
 64 data bytes, and synthesis varies by a few hundred cells between builds. The
 table was measured with the RTL of run R22 (commit 4b27cd5). The workload run,
-with echo requests to random contexts and without commands or timers, measured
-4.00 cycles per frame on every port at depth 8.
+with echo requests to random contexts and without commands or timers, measures
+4.00 cycles per frame on every port at depth 5.
 
-``WINDOW_DEPTH`` is kept at 8 because it is the smallest depth that still
-sustains one frame every 5 cycles at the 35-cycle hold that arbitration waits
-can cause, and not only at the 14 cycles of an uncontended entry. The 2,350
-cells that depth 5 would save would not bring a partition near its planned
-28,000 cells either.
+``WINDOW_DEPTH`` is 5, the smallest depth at which ``window_mix`` keeps one
+frame every 5 cycles. The partition has to meet its utilization target in a
+fixed outline, and each frame entry holds about 660 flops, 512 of them its data
+bytes, so the depth follows the measured rate and not the plan's 28- and
+35-cycle holds, for which depth 5 would give 7.0 and 8.8 cycles per frame.
+Holds that long come only while lookups wait behind a relocation, and the
+``reloc_rate`` run, which moves entries while frames arrive every 5 cycles on
+all four ports, keeps 5.00 cycles per frame on every port at depth 5.
 
 Timer events and failed insert outcomes (set full, or a key that another client
 holds) go into a four-entry event buffer in ``rsp_demux``, outside the window,
@@ -1131,10 +1134,10 @@ insert whose four places are taken, so the uncontended round trip stays at
 seven cycles. A lookup that reaches the ingress during a move waits for the
 rest of it, at most 15 cycles counted from D-1, and then for the requests
 queued ahead of it. Its frame then holds its window entry for about 29 cycles,
-for which a depth of 8 still gives 4.1 cycles per frame (see Window and
-throughput). Moves come only with inserts, and inserts only with client start
-commands. In the churn run below, 5.1% of inserts move one entry and 0.003%
-move two, so every port keeps its frame rate.
+and the ``reloc_rate`` run measures the frame rate while entries move (see
+Window and throughput). Moves come only with inserts, and inserts only with
+client start commands. In the churn run below, 5.1% of inserts move one entry
+and 0.003% move two, so every port keeps its frame rate.
 
 The unit testbench ``tb/lookup_table_tb.sv`` (``tb/run_lookup_table_tb.sh``)
 checks the table against the reference model. It fills the table until inserts

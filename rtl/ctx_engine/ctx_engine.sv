@@ -3,7 +3,7 @@
 module ctx_engine
   import sem_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 8
+  parameter int WINDOW_DEPTH = 5
 ) (
   input  logic clk_core,
   input  logic rst_core_n,
