@@ -32,36 +32,36 @@ Buses
      - ``capture_in_*`` to ``capture_out_*``
      - M2-M7
      - ``u_capture.u_stage0`` (576); ``u_capture.u_stage1`` (576); ``u_capture.u_stage2`` (576)
-     - 6674
-     - 188.1
-     - 27.2
+     - 6896
+     - 180.1
+     - 25.5
      - 3
    * - ``request0``
      - 114
      - ``u_ctx0`` to ``u_arbiter``
      - M2-M7
      - ``u_station0`` (89)
-     - 530
-     - 217.3
-     - 23.8
+     - 635
+     - 224.9
+     - 20.0
      - 2
    * - ``response0``
      - 34
      - ``u_router0`` to ``u_ctx0``
      - M2-M7
      - none
-     - 74
-     - 213.9
-     - 48.2
+     - 67
+     - 225.7
+     - 43.4
      - 1
    * - ``command0``
      - 34
      - ``u_cmd`` to ``u_ctx0``
      - M2-M7
      - none
-     - 140
-     - 373.4
-     - 44.1
+     - 139
+     - 397.5
+     - 32.6
      - 1
    * - ``rx0``
      - 148
@@ -69,53 +69,53 @@ Buses
      - M2-M6
      - none
      - 148
-     - 324.1
-     - 55.3
+     - 320.3
+     - 65.1
      - 1
    * - ``tx0``
      - 147
      - ``u_ctx0`` to ``tx0_*``
-     - M2-M6
+     - M2-M5
      - none
      - 147
-     - 294.6
-     - 38.4
+     - 265.6
+     - 36.5
      - 0
    * - ``arm0``
      - 50
      - ``u_station0`` to ``u_wheel0``
      - M2-M7
      - none
-     - 130
-     - 217.3
-     - 33.3
+     - 131
+     - 224.9
+     - 11.3
      - 1
    * - ``request1``
      - 114
      - ``u_ctx1`` to ``u_arbiter``
      - M2-M7
      - ``u_station1`` (89)
-     - 388
-     - 231.1
-     - 23.8
+     - 416
+     - 258.7
+     - 15.4
      - 2
    * - ``response1``
      - 34
      - ``u_router1`` to ``u_ctx1``
      - M2-M7
      - none
-     - 75
-     - 254.2
-     - 51.0
+     - 77
+     - 251.1
+     - 45.2
      - 1
    * - ``command1``
      - 34
      - ``u_cmd`` to ``u_ctx1``
      - M2-M7
      - none
-     - 61
-     - 251.4
-     - 35.8
+     - 72
+     - 624.2
+     - 37.9
      - 1
    * - ``rx1``
      - 148
@@ -123,107 +123,107 @@ Buses
      - M2-M6
      - none
      - 148
-     - 319.8
-     - 55.8
+     - 313.7
+     - 65.7
      - 1
    * - ``tx1``
      - 147
      - ``u_ctx1`` to ``tx1_*``
-     - M2-M5
+     - M2-M7
      - none
      - 147
-     - 290.4
-     - 37.2
+     - 258.1
+     - 36.5
      - 0
    * - ``arm1``
      - 50
      - ``u_station1`` to ``u_wheel1``
      - M2-M7
      - none
-     - 96
-     - 240.3
-     - 22.0
+     - 111
+     - 261.6
+     - 11.6
      - 1
    * - ``request2``
      - 114
      - ``u_ctx2`` to ``u_arbiter``
      - M2-M7
      - ``u_station2`` (89)
-     - 324
-     - 231.1
-     - 22.7
+     - 245
+     - 258.7
+     - 21.5
      - 2
    * - ``response2``
      - 34
      - ``u_router2`` to ``u_ctx2``
      - M2-M7
      - none
-     - 78
-     - 285.8
-     - 46.5
+     - 70
+     - 265.1
+     - 27.5
      - 1
    * - ``command2``
      - 34
      - ``u_cmd`` to ``u_ctx2``
      - M2-M7
      - none
-     - 47
-     - 584.3
-     - 43.3
+     - 65
+     - 351.2
+     - 43.7
      - 1
    * - ``rx2``
      - 148
      - ``rx2_*`` to ``u_ctx2``
-     - M2-M6
+     - M2-M5
      - none
      - 148
-     - 317.7
-     - 63.4
+     - 331.0
+     - 58.6
      - 1
    * - ``tx2``
      - 147
      - ``u_ctx2`` to ``tx2_*``
-     - M2-M6
+     - M2-M5
      - none
      - 147
-     - 287.9
-     - 38.4
+     - 275.4
+     - 36.5
      - 0
    * - ``arm2``
      - 50
      - ``u_station2`` to ``u_wheel2``
      - M2-M7
      - none
-     - 131
-     - 272.4
-     - 30.2
+     - 147
+     - 258.7
+     - 22.4
      - 1
    * - ``request3``
      - 114
      - ``u_ctx3`` to ``u_arbiter``
      - M2-M7
      - ``u_station3`` (89)
-     - 572
-     - 231.1
-     - 23.8
+     - 496
+     - 258.7
+     - 21.5
      - 2
    * - ``response3``
      - 34
      - ``u_router3`` to ``u_ctx3``
      - M2-M7
      - none
-     - 76
-     - 170.0
-     - 52.4
+     - 79
+     - 236.3
+     - 27.1
      - 1
    * - ``command3``
      - 34
      - ``u_cmd`` to ``u_ctx3``
      - M2-M7
      - none
-     - 110
-     - 416.7
-     - 33.5
+     - 119
+     - 274.4
+     - 40.4
      - 1
    * - ``rx3``
      - 148
@@ -231,71 +231,71 @@ Buses
      - M2-M6
      - none
      - 148
-     - 312.3
-     - 61.1
+     - 345.2
+     - 54.6
      - 1
    * - ``tx3``
      - 147
      - ``u_ctx3`` to ``tx3_*``
-     - M2-M7
+     - M2-M6
      - none
      - 147
-     - 283.1
-     - 38.4
+     - 289.9
+     - 36.5
      - 0
    * - ``arm3``
      - 50
      - ``u_station3`` to ``u_wheel3``
      - M2-M7
      - none
-     - 112
-     - 239.0
-     - 31.7
+     - 126
+     - 282.9
+     - 31.3
      - 1
    * - ``result``
      - 40
      - ``u_lookup`` to ``u_router0`` ``u_router1`` ``u_router2`` ``u_router3``
      - M2-M7
      - none
-     - 849
-     - 170.0
-     - 13.3
+     - 871
+     - 225.7
+     - 14.9
      - 1
    * - ``apb``
      - 85
      - ``apb_*`` to ``u_apb_regs``
      - M2-M7
      - none
-     - 312
-     - 961.4
-     - 40.2
+     - 264
+     - 908.4
+     - 41.4
      - 1
    * - ``scan``
      - 82
-     - ``scan_in`` to ``u_apb_regs`` ``u_capture`` ``u_ctx0`` ``u_ctx1`` ``u_ctx2`` ``u_ctx3`` ``u_lookup`` ``u_router0`` ``u_router2`` ``u_tick`` ``u_wheel3``
+     - ``scan_in`` to ``u_apb_regs`` ``u_bridge`` ``u_capture`` ``u_cmd`` ``u_ctx0`` ``u_ctx1`` ``u_ctx2`` ``u_ctx3`` ``u_lookup`` ``u_station0`` ``u_wheel2`` ``u_wheel3``
      - M2-M7
      - none
-     - 222
-     - 203.2
-     - 19.8
+     - 224
+     - 217.6
+     - 25.6
      - 1
    * - ``reset_core``
      - 1
      - ``rst_core_n`` to ``u_ctx0`` ``u_ctx1`` ``u_ctx2`` ``u_ctx3``
      - M2-M7
      - ``u_core_reset`` (1); ``u_core_reset`` (1); ``partition_reset_n`` (4)
-     - 33
-     - 273.5
-     - 53.1
+     - 26
+     - 254.3
+     - 28.6
      - 4
    * - ``reset_apb``
      - 1
      - ``rst_apb_n`` to ``u_apb_regs``
      - M2-M7
      - ``u_apb_reset`` (1); ``u_apb_reset`` (1)
-     - 46
-     - 961.4
-     - 41.3
+     - 44
+     - 908.4
+     - 33.2
      - 3
 
 The columns are read as follows.
@@ -319,10 +319,10 @@ The columns are read as follows.
   none, so the transmit streams, which leave the partition's output registers
   straight to the pins, have a latency of 0.
 
-Every bus meets setup and hold. The worst setup slack of any bus is 170.0 ps
-(``result`` and ``response3``, one path, at the slow corner) and the worst hold
-slack 13.3 ps (``result`` at the fast corner), against 124 ps and 4 ps for the
-whole flat design.
+Every bus meets setup and hold. The worst setup slack of any bus is 180.1 ps
+(``capture``, at the slow corner) and the worst hold slack 11.3 ps (``arm0``
+at the fast corner), against 132 ps and 5 ps for the whole flat design. The
+table and these figures come from run R23.
 
 Capture corridor
 ----------------
@@ -425,7 +425,9 @@ reason and the figures (Clock trees).
 Measured
 ~~~~~~~~
 
-The bus has 454,200 um of wire, 50% on M4 and 41% on M6. M5 carries 5% and
+The figures of this section come from run R10. In R23 the bus has 464,400 um
+of wire (48% on M4 and 41% on M6) and 6,896 repeaters. In R10 it had
+454,200 um of wire, 50% on M4 and 41% on M6. M5 carries 5% and
 M2, M3 and M7 together 5%, mostly the ways into the register pins and the
 wires at the ports. The middle 80% of the long horizontal wires lie between
 y = 161 and 186 um. The bus has 6,572 repeaters: 3,682 in the chains, the
