@@ -2,6 +2,37 @@
 
 set block [ord::get_db_block]
 
+# Follow a net up through buffers and inverters to the clock port
+# A leaf behind a clock gate can lie nearer to a macro than any free leaf, and a macro hung on it is
+# clocked only while that gate is open.
+proc reaches_clock_port {net} {
+  for {set level 0} {$level < 64} {incr level} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "" || $input eq "NULL"} {
+      return 0
+    }
+    set net $input
+  }
+  return 0
+}
+
 # Find the leaf nets of the register tree and the places of their pins
 set leaves {}
 foreach net [$block getNets] {
@@ -17,7 +48,8 @@ foreach net [$block getNets] {
       break
     }
   }
-  if {$driver ne "" && [llength $places] > 1 && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+  if {$driver ne "" && [llength $places] > 1 && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]
+      && [reaches_clock_port $net]} {
     lappend leaves [list $net $places]
   }
 }
