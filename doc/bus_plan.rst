@@ -32,36 +32,36 @@ Buses
      - ``capture_in_*`` to ``capture_out_*``
      - M2-M7
      - ``u_capture.u_stage0`` (576); ``u_capture.u_stage1`` (576); ``u_capture.u_stage2`` (576)
-     - 6896
-     - 180.1
-     - 25.5
+     - 6708
+     - 179.5
+     - 26.6
      - 3
    * - ``request0``
      - 114
      - ``u_ctx0`` to ``u_arbiter``
      - M2-M7
      - ``u_station0`` (89)
-     - 635
-     - 224.9
-     - 20.0
+     - 656
+     - 265.6
+     - 29.1
      - 2
    * - ``response0``
      - 34
      - ``u_router0`` to ``u_ctx0``
      - M2-M7
      - none
-     - 67
-     - 225.7
-     - 43.4
+     - 66
+     - 227.3
+     - 43.0
      - 1
    * - ``command0``
      - 34
      - ``u_cmd`` to ``u_ctx0``
      - M2-M7
      - none
-     - 139
-     - 397.5
-     - 32.6
+     - 105
+     - 317.9
+     - 40.7
      - 1
    * - ``rx0``
      - 148
@@ -69,161 +69,161 @@ Buses
      - M2-M6
      - none
      - 148
-     - 320.3
-     - 65.1
+     - 338.0
+     - 47.9
      - 1
    * - ``tx0``
      - 147
      - ``u_ctx0`` to ``tx0_*``
-     - M2-M5
+     - M2-M6
      - none
      - 147
-     - 265.6
-     - 36.5
+     - 296.8
+     - 36.7
      - 0
    * - ``arm0``
      - 50
      - ``u_station0`` to ``u_wheel0``
      - M2-M7
      - none
-     - 131
-     - 224.9
-     - 11.3
+     - 104
+     - 310.0
+     - 30.0
      - 1
    * - ``request1``
      - 114
      - ``u_ctx1`` to ``u_arbiter``
      - M2-M7
      - ``u_station1`` (89)
-     - 416
-     - 258.7
-     - 15.4
+     - 512
+     - 265.6
+     - 24.0
      - 2
    * - ``response1``
      - 34
      - ``u_router1`` to ``u_ctx1``
      - M2-M7
      - none
-     - 77
-     - 251.1
-     - 45.2
+     - 69
+     - 258.0
+     - 53.9
      - 1
    * - ``command1``
      - 34
      - ``u_cmd`` to ``u_ctx1``
      - M2-M7
      - none
-     - 72
-     - 624.2
-     - 37.9
+     - 64
+     - 532.5
+     - 22.4
      - 1
    * - ``rx1``
      - 148
      - ``rx1_*`` to ``u_ctx1``
-     - M2-M6
+     - M2-M5
      - none
      - 148
-     - 313.7
-     - 65.7
+     - 326.3
+     - 59.1
      - 1
    * - ``tx1``
      - 147
      - ``u_ctx1`` to ``tx1_*``
-     - M2-M7
+     - M2-M6
      - none
      - 147
-     - 258.1
-     - 36.5
+     - 284.5
+     - 36.7
      - 0
    * - ``arm1``
      - 50
      - ``u_station1`` to ``u_wheel1``
      - M2-M7
      - none
-     - 111
-     - 261.6
-     - 11.6
+     - 115
+     - 368.7
+     - 25.1
      - 1
    * - ``request2``
      - 114
      - ``u_ctx2`` to ``u_arbiter``
      - M2-M7
      - ``u_station2`` (89)
-     - 245
-     - 258.7
-     - 21.5
+     - 204
+     - 265.6
+     - 19.6
      - 2
    * - ``response2``
      - 34
      - ``u_router2`` to ``u_ctx2``
      - M2-M7
      - none
-     - 70
-     - 265.1
-     - 27.5
+     - 75
+     - 226.5
+     - 42.0
      - 1
    * - ``command2``
      - 34
      - ``u_cmd`` to ``u_ctx2``
      - M2-M7
      - none
-     - 65
-     - 351.2
-     - 43.7
+     - 79
+     - 312.0
+     - 40.2
      - 1
    * - ``rx2``
      - 148
      - ``rx2_*`` to ``u_ctx2``
-     - M2-M5
+     - M2-M6
      - none
      - 148
-     - 331.0
-     - 58.6
+     - 324.6
+     - 63.6
      - 1
    * - ``tx2``
      - 147
      - ``u_ctx2`` to ``tx2_*``
-     - M2-M5
+     - M2-M6
      - none
      - 147
-     - 275.4
-     - 36.5
+     - 282.7
+     - 36.7
      - 0
    * - ``arm2``
      - 50
      - ``u_station2`` to ``u_wheel2``
      - M2-M7
      - none
-     - 147
-     - 258.7
-     - 22.4
+     - 141
+     - 296.0
+     - 10.9
      - 1
    * - ``request3``
      - 114
      - ``u_ctx3`` to ``u_arbiter``
      - M2-M7
      - ``u_station3`` (89)
-     - 496
-     - 258.7
-     - 21.5
+     - 482
+     - 265.6
+     - 25.7
      - 2
    * - ``response3``
      - 34
      - ``u_router3`` to ``u_ctx3``
      - M2-M7
      - none
-     - 79
-     - 236.3
-     - 27.1
+     - 83
+     - 224.9
+     - 42.8
      - 1
    * - ``command3``
      - 34
      - ``u_cmd`` to ``u_ctx3``
      - M2-M7
      - none
-     - 119
-     - 274.4
-     - 40.4
+     - 152
+     - 347.8
+     - 39.6
      - 1
    * - ``rx3``
      - 148
@@ -231,71 +231,71 @@ Buses
      - M2-M6
      - none
      - 148
-     - 345.2
-     - 54.6
+     - 327.9
+     - 64.2
      - 1
    * - ``tx3``
      - 147
      - ``u_ctx3`` to ``tx3_*``
-     - M2-M6
+     - M2-M7
      - none
      - 147
-     - 289.9
-     - 36.5
+     - 286.6
+     - 36.7
      - 0
    * - ``arm3``
      - 50
      - ``u_station3`` to ``u_wheel3``
      - M2-M7
      - none
-     - 126
-     - 282.9
-     - 31.3
+     - 130
+     - 275.9
+     - 32.8
      - 1
    * - ``result``
      - 40
      - ``u_lookup`` to ``u_router0`` ``u_router1`` ``u_router2`` ``u_router3``
      - M2-M7
      - none
-     - 871
-     - 225.7
-     - 14.9
+     - 832
+     - 224.9
+     - 28.8
      - 1
    * - ``apb``
      - 85
      - ``apb_*`` to ``u_apb_regs``
      - M2-M7
      - none
-     - 264
-     - 908.4
-     - 41.4
+     - 236
+     - 977.7
+     - 38.2
      - 1
    * - ``scan``
      - 82
-     - ``scan_in`` to ``u_apb_regs`` ``u_bridge`` ``u_capture`` ``u_cmd`` ``u_ctx0`` ``u_ctx1`` ``u_ctx2`` ``u_ctx3`` ``u_lookup`` ``u_station0`` ``u_wheel2`` ``u_wheel3``
+     - ``scan_in`` to ``u_apb_regs`` ``u_capture`` ``u_cmd`` ``u_ctx0`` ``u_ctx1`` ``u_ctx2`` ``u_ctx3`` ``u_lookup`` ``u_station0`` ``u_station2`` ``u_wheel1`` ``u_wheel3``
      - M2-M7
      - none
-     - 224
-     - 217.6
-     - 25.6
+     - 218
+     - 231.5
+     - 17.7
      - 1
    * - ``reset_core``
      - 1
      - ``rst_core_n`` to ``u_ctx0`` ``u_ctx1`` ``u_ctx2`` ``u_ctx3``
      - M2-M7
      - ``u_core_reset`` (1); ``u_core_reset`` (1); ``partition_reset_n`` (4)
-     - 26
-     - 254.3
-     - 28.6
+     - 28
+     - 275.5
+     - 36.6
      - 4
    * - ``reset_apb``
      - 1
      - ``rst_apb_n`` to ``u_apb_regs``
      - M2-M7
      - ``u_apb_reset`` (1); ``u_apb_reset`` (1)
-     - 44
-     - 908.4
-     - 33.2
+     - 45
+     - 977.7
+     - 41.3
      - 3
 
 The columns are read as follows.
@@ -319,9 +319,9 @@ The columns are read as follows.
   none, so the transmit streams, which leave the partition's output registers
   straight to the pins, have a latency of 0.
 
-Every bus meets setup and hold. The worst setup slack of any bus is 180.1 ps
-(``capture``, at the slow corner) and the worst hold slack 11.3 ps (``arm0``
-at the fast corner), against 132 ps and 5 ps for the whole flat design. The
+Every bus meets setup and hold. The worst setup slack of any bus is 179.5 ps
+(``capture``, at the slow corner) and the worst hold slack 10.9 ps (``arm2``
+at the fast corner), against 120 ps and 5 ps for the whole flat design. The
 table and these figures come from run R23.
 
 Capture corridor
@@ -425,8 +425,8 @@ reason and the figures (Clock trees).
 Measured
 ~~~~~~~~
 
-The figures of this section come from run R10. In R23 the bus has 464,400 um
-of wire (48% on M4 and 41% on M6) and 6,896 repeaters. In R10 it had
+The figures of this section come from run R10. In R23 the bus has 465,100 um
+of wire (47% on M4 and 41% on M6) and 6,708 repeaters. In R10 it had
 454,200 um of wire, 50% on M4 and 41% on M6. M5 carries 5% and
 M2, M3 and M7 together 5%, mostly the ways into the register pins and the
 wires at the ports. The middle 80% of the long horizontal wires lie between
