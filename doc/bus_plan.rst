@@ -488,14 +488,14 @@ M2 16% for the horizontal runs, and M5 16%, M3 9% and M7 5% for the vertical
 runs. The M3 wire lies mostly on the arbiter's ingress logic and on short nets
 inside the stations, which are left free. The latency is two cycles from the
 partition key register to the ingress register, which are edges 0 and 2 of the
-lookup round trip. The worst setup slack is 217.3 ps at the slow corner, and
-the worst hold slack 22.7 ps at the fast corner.
+lookup round trip. In R23 the worst setup slack is 265.6 ps at the slow corner,
+and the worst hold slack 19.6 ps at the fast corner.
 
 Run
 ---
 
 The table and the slacks above come from ``make checks-busplan`` at 830.08
-MHz on the routed partition and top of run R22. The wire lengths, layer shares
+MHz on the routed partition and top of run R23. The wire lengths, layer shares
 and station places in the sections on the corridor and the request band were
 measured on the routed tops of R12 and R14 (release 1.2) and were not taken
 again. The port delays are set against the mean clock arrival by naming the
@@ -517,7 +517,7 @@ hop above were counted in R10's routed netlist, and its chain slews come from a
 timing session on its extracted wires. The figures that name R07 or R09 were
 not measured again.
 
-The two fixed latencies were shown again on the routed netlists of R22 by the
+The two fixed latencies were shown again on the routed netlists of R23 by the
 netlist testbench (``make checks-latency``):
 
 ::

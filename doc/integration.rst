@@ -42,15 +42,18 @@ are those of release 1.1.
 After release 1.2
 -----------------
 
-The repairs on main change no pin. The abstracts of both levels of run R21,
-the layout with the repairs, have the pins, pin shapes, pin order and outline
-of release 1.2 (``checks/handoff/lef_pins.py`` against release 1.2's abstracts). What you
-see at the block's ports changes only in the register bus: an access to a port
-that does not take it within 512 ``clk_core`` cycles ends with
-``apb_pslverr`` and no effect, and read data is zero with ``apb_pslverr``
-(Amesbury-SEM interface, section APB port). Until the next release, the
-figures of this document are those of release 1.2, and R21's clock arrivals,
-power and port margins are in its run record.
+The mends on main change no pin. The ports, the scripts that place the pins
+and the outline are those of release 1.2, and the abstract of run R23's
+partition has the pins, pin shapes, pin order and outline of release 1.2
+(``checks/handoff/lef_pins.py`` against release 1.2's abstract). What you see
+at the block's ports changes in the register bus and in the frames: an access
+to a port that does not take it within 512 ``clk_core`` cycles ends with
+``apb_pslverr`` and no effect, read data is zero with ``apb_pslverr``
+(Amesbury-SEM interface, section APB port), and a transmitted PADR,
+Configure-Ack or Configure-Reject can now be longer than 64 bytes, a PADR up
+to 94 bytes without a VLAN tag (Amesbury-SEM interface, section Port streams).
+Until the next release, the figures of this document are those of release
+1.2, and R23's clock arrivals, power and port margins are in its run record.
 
 Hand-off views
 --------------

@@ -1208,10 +1208,11 @@ The first synthesis (slow corner, every register kept as written, before the
 scan swap) gave the counts below. The partition was then about 24% over its
 planned 28,000 cells, mostly in the receive parser, whose option walker shifts
 a 64-byte register by one tag or option a cycle, and the top's own logic about
-13% over its planned 17,000. Since the frame descriptor carries 64 data bytes
-(run R22), the same synthesis gives 47,005 cells for the partition, 15,132 of
-them flops, and 25,277 for the top. Both stay inside the ceilings of the
-limits (56,000 and 34,000).
+13% over its planned 17,000. With 64 data bytes in the frame descriptor, the
+reply built in place in the option walker and a window of 5 entries, the same
+synthesis gives 37,894 cells for the partition, 11,615 of them flops, and
+25,358 for the top (run R23). Both stay inside the ceilings of the limits
+(56,000 and 34,000).
 
 .. list-table::
    :header-rows: 1
