@@ -407,42 +407,42 @@ first beat of the first frame to that of the last.
      - Port 3
      - Partition cells
    * - 4
-     - 5.07
-     - 5.06
-     - 5.07
-     - 5.07
-     - 43,313
+     - 5.10
+     - 5.09
+     - 5.10
+     - 5.09
+     - 36,647
    * - 5
      - 4.12
-     - 4.11
-     - 4.11
+     - 4.12
+     - 4.12
      - 4.10
-     - 44,652
+     - 37,894
    * - 6
      - 4.10
      - 4.10
      - 4.10
-     - 4.09
-     - 45,336
+     - 4.10
+     - 38,721
    * - 7
-     - 4.09
+     - 4.10
      - 4.10
      - 4.09
      - 4.09
-     - 45,890
+     - 39,467
    * - 8
+     - 4.10
+     - 4.10
      - 4.09
      - 4.09
-     - 4.09
-     - 4.09
-     - 47,005
+     - 40,976
 
 From depth 5 up, the receive port sets the rate, since it delivers at most one
 minimum-size frame every 4 cycles. At depth 4 the requirements allow one frame
-every 7 cycles, and the run measured 5.07, although its own check of 5 cycles
-fails there. Each entry costs about 920 cells on average, most of them in its
+every 7 cycles, and the run measured 5.10, although its own check of 5 cycles
+fails there. Each entry costs about 1,080 cells on average, most of them in its
 64 data bytes, and synthesis varies by a few hundred cells between builds. The
-table was measured with the RTL of run R22 (commit 4b27cd5). The workload run,
+table was measured with the RTL of run R23 (commit 618a938). The workload run,
 with echo requests to random contexts and without commands or timers, measures
 4.00 cycles per frame on every port at depth 5.
 
