@@ -3138,9 +3138,19 @@ module amesbury_sem_tb;
     frame_item frame;
     longint at;
     int offset;
+    int payload_end;
     expect_frame(port, 4'd0, {"no reply to ", what}, frame, at);
     if (frame == null) return;
     offset = frame.payload_offset();
+
+    // Check the padding behind the PPPoE payload, which must be zero
+    payload_end = offset + 6 + int'(frame.get16(offset + 4));
+    for (int i = payload_end; i < frame.data.size(); i++) begin
+      if (frame.data[i] != 8'h00) begin
+        fail($sformatf("port %0d: the reply to %s has padding byte %0d of %0d set to %02x", port, what, i, frame.data.size(), frame.data[i]));
+        break;
+      end
+    end
     if (frame.get16(offset + 6) != (ipcp ? 16'h8021 : 16'hC021) || frame.get8(offset + 8) != 8'd4
         || frame.get8(offset + 9) != ident || !same_bytes(ppp_options(frame), wanted)) begin
       fail($sformatf("port %0d: %s answered by code %0d identifier %02x with options %s, expected Configure-Reject %02x of %s",
@@ -3499,6 +3509,7 @@ module amesbury_sem_tb;
   // In the crossing, the peer's Nak of the request and its Nak of the retry, which keeps the identifier, both
   // arrive: the first starts a new request, and the second names the request before it.
   task automatic test_ipcp_nak_other();
+    bytes_t long_option;
     logic [31:0] sessions_up;
     logic [31:0] value;
     logic [47:0] mac;
@@ -3518,6 +3529,11 @@ module amesbury_sem_tb;
     read_counter(0, CNT_SESSIONS_UP, sessions_up);
     send_rx(0, peers[0].ipcp(RX_IPCP_CONF_NAK, mac, session, other, offered_address(0, 13)));
     expect_silence(0, $sformatf("an IPCP Configure-Nak of identifier %0d, the request's is %0d", other, ident));
+    phase($sformatf("IPCP Configure-Ack of identifier %0d with one option of 64 bytes, which fills the option area", other));
+    long_option = '{8'h80, 8'd64};
+    for (int i = 0; i < 62; i++) long_option.push_back(8'h20 + 8'(i));
+    send_rx(0, peers[0].ppp(RX_IPCP_CONF_ACK, mac, session, 16'h8021, 8'd2, other, long_option));
+    expect_silence(0, $sformatf("an IPCP Configure-Ack of identifier %0d with an option of 64 bytes", other));
     phase($sformatf("the Configure-Ack of request %0d still opens IPCP", ident));
     send_rx(0, peers[0].ipcp(RX_IPCP_CONF_ACK, mac, session, ident, models[0].contexts[13].address));
     send_rx(0, peers[0].conf_request(1, mac, session, 8'h54, request));
@@ -3595,6 +3611,8 @@ module amesbury_sem_tb;
   task automatic test_pado_long_tags();
     long_tags_trial(0, 15, 8, 16);
     long_tags_trial(1, 15, 24, 16);
+    long_tags_trial(2, 15, 12, 20);
+    long_tags_trial(3, 15, 16, 24);
   endtask
 
   // A Configure-Reject or Configure-Ack of over 20 bytes of options
@@ -3616,8 +3634,11 @@ module amesbury_sem_tb;
     request = '{8'h01, 8'h04, 8'h05, 8'hD4};
     foreach (rejected[i]) request.push_back(rejected[i]);
     foreach (magic[i]) request.push_back(magic[i]);
+    // Send it twice back to back, so that the second request waits in another window entry
+    send_rx(0, peers[0].conf_request(0, mac, session, 8'h70, request));
     send_rx(0, peers[0].conf_request(0, mac, session, 8'h71, request));
-    expect_reject(0, 0, 8'h71, rejected, "an LCP request with 22 bytes of options to reject");
+    expect_reject(0, 0, 8'h70, rejected, "an LCP request with 22 bytes of options to reject");
+    expect_reject(0, 0, 8'h71, rejected, "a second LCP request with 22 bytes of options to reject, right behind the first");
 
     // Fill all 64 bytes of options, 54 of them to reject, so that the reply is longer than 64 bytes
     phase("LCP request of 64 bytes of options, 54 of them to reject");
