@@ -393,8 +393,8 @@ given as a parameter, counted as in Size before the scan swap
 (``tb/window_depth.sh`` runs both). In that run every port
 receives 1,200 minimum-size frames back to back, in runs of 1 to 8 to one
 context, while client starts and counter reads arrive over APB and the started
-clients, left unanswered, retry on their timers (34 starts, 12 reads and 94
-timer retries during the frames at depth 8). The interval is counted from the
+clients, left unanswered, retry on their timers (35 commands, 12 reads and 97
+timer retries during the frames at depth 5). The interval is counted from the
 first beat of the first frame to that of the last.
 
 .. list-table::
