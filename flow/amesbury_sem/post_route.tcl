@@ -75,5 +75,48 @@ if {[llength $removals] || [llength $additions]} {
   detailed_route {*}$::all_args
 }
 
+# Buffer the request runs whose partition output is slow on the routed wires
+# The partition's hold repair can leave a delay cell as an output's driver, and such a cell is too weak for
+# the run to the station: in R23 the first route read up to 355 ps of slew at SS on those outputs, against
+# the limit of 320 ps. A buffer beside the pin then takes the run, so that the delay cell drives a short wire.
+::route_eco::extract $::env(RESULTS_DIR)/5_2_route_runs.spef
+set run_slew_limit 256.0
+set slow_runs {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == ctx_engine"] -filter "direction == output"] {
+  if {[regexp {/req_(valid|data)} [get_full_name $pin]] && [get_property $pin slew_max] > $run_slew_limit} {
+    lappend slow_runs [get_full_name $pin] [get_property $pin slew_max]
+  }
+}
+puts "post_route: [expr {[llength $slow_runs] / 2}] request runs over [format %.0f $run_slew_limit] ps of slew at SS"
+if {[llength $slow_runs]} {
+  set places [::route_eco::places]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  global_route -start_incremental
+  set touched {}
+  set index 0
+  foreach {name slew} $slow_runs {
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {[$box yMax] / double($dbu) + 2.0}]
+    unset_dont_touch $net
+    set buffer [insert_buffer -net $net -buffer_cell BUFx4_ASAP7_75t_R -location [list $x $y] \
+      -buffer_name run_buffer_$index -net_name run_net_$index]
+    set_dont_touch [get_nets -of_objects [get_pins [get_full_name $buffer]/A]]
+    set_dont_touch [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]
+    lappend touched [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/A]]] \
+      [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]
+    puts "post_route: $name at [format %.0f $slew] ps: [get_full_name $buffer] beside the pin"
+    incr index
+  }
+  detailed_placement
+  check_placement -verbose
+  lassign [::route_eco::unroute $places $touched] nets unrouted
+  puts "post_route: $nets nets on changed or moved cells, $unrouted unrouted"
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+}
+
 # Hold repair on the routed wires
 source $::env(FLOW_DIR)/common/post_route.tcl
