@@ -41,7 +41,7 @@ Buses
      - ``u_ctx0`` to ``u_arbiter``
      - M2-M7
      - ``u_station0`` (89)
-     - 656
+     - 657
      - 265.6
      - 29.1
      - 2
@@ -203,7 +203,7 @@ Buses
      - ``u_ctx3`` to ``u_arbiter``
      - M2-M7
      - ``u_station3`` (89)
-     - 482
+     - 489
      - 265.6
      - 25.7
      - 2
@@ -478,7 +478,9 @@ the corridor's free top rows under the lookup ways.
 The vertical runs from the partitions' pins to the stations, 456 nets, are
 shorter than the longest span of the capture bus (103 um in a straight line at
 most), so they carry no repeater. They may use M4 to M7 and are kept from
-repair. The stations' other nets of 20 um or more are held to M4 to M7 as
+repair, except that after routing a run whose partition output has more than
+256 ps of slew at SS gets a BUFx4 beside the pin, since the partition's hold
+repair can leave a delay cell as that output's driver (12 runs in R23). The stations' other nets of 20 um or more are held to M4 to M7 as
 well, but keep their repair. Each port's ready comes straight from an inverter
 behind its station's ready register.
 

@@ -23,11 +23,13 @@ PARTITION = "ctx_engine"
 # The tree builder names its buffers clkbuf_*, the partition's hook its SRAM clock buffers clkbuf_macro_*,
 # and the top's hooks the partition clock-pin buffers u_ctxN_clock_delay*. Hold repair names its buffers
 # hold*, and design and timing repair theirs after the reason (rebuffer, load_slew, max_length, wire, split)
-# or the port (input, output), and the corridor hook its chain buffers capture_repeater*. remap* are gates that timing repair rebuilt, so they count as logic.
+# or the port (input, output), the corridor hook its chain buffers capture_repeater*, and the top's post-route
+# hook the buffers of slow request runs run_buffer_*. remap* are gates that timing repair rebuilt, so they count
+# as logic.
 TREE = re.compile(r"^(clkbuf_[0-9a-z_]+|u_ctx[0-3]_clock_delay\d+)$")
 TREE_HOOK = re.compile(r"^clkbuf_macro_\d+_")
 HOLD = re.compile(r"^hold\d+$")
-REPEATER = re.compile(r"^(rebuffer|load_slew|max_length|max_cap|wire|split|fanout|input|output|capture_repeater)\d+$")
+REPEATER = re.compile(r"^(rebuffer|load_slew|max_length|max_cap|wire|split|fanout|input|output|capture_repeater|run_buffer_)\d+$")
 REMAP = re.compile(r"^remap\d+$")
 TAP_NAME = re.compile(r"^(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_")
 FILL_NAME = re.compile(r"^(ECO_)?FILLER_")
