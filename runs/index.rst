@@ -422,6 +422,54 @@ file.
      - 121,806 (47.0%)
      - 37,677 (200,221 with the partitions)
      - 78 (1,806 with the partitions)
+   * - R22
+     - ``ctx_engine``
+     - 4b27cd5
+     - final, sign-off at 830.08 MHz (``SIGNOFF PASS``), not kept
+     - +0.035
+     - 0
+     - +0.004 (FF)
+     - 0
+     - 0
+     - 15,250 (63.1%)
+     - 52,950
+     - not counted
+   * - R22
+     - ``amesbury_sem``
+     - 96ee7a4
+     - final, sign-off at 830.08 MHz (``SIGNOFF PASS``), not kept
+     - +0.124
+     - 0
+     - +0.010 (FF)
+     - 894 tracks (pending)
+     - 0
+     - 121,201 (47.0%)
+     - 38,202 (250,002 with the partitions)
+     - (2,961 with the partitions)
+   * - R23
+     - ``ctx_engine``
+     - 618a938
+     - final, sign-off at 830.08 MHz (``SIGNOFF PASS``)
+     - +0.057
+     - 0
+     - +0.004 (FF)
+     - 0
+     - 0
+     - 13,118 (54.3%)
+     - 42,404
+     - 599
+   * - R23
+     - ``amesbury_sem``
+     - 618a938
+     - final, sign-off at 830.08 MHz (``SIGNOFF FAIL`` on power, ir and levels for want of the partition's report, open)
+     - +0.150
+     - 0
+     - +0.010 (FF)
+     - 1,046 tracks (pending)
+     - 0
+     - 121,862 (47.0%)
+     - 38,597 (208,213 with the partitions)
+     - 356 (2,752 with the partitions)
 
 Records
 -------
@@ -449,3 +497,5 @@ Records
    r18_clock_branch
    r20_layout_pins
    r21_repairs
+   r22_mends
+   r23_command_turn

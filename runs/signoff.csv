@@ -3,23 +3,22 @@ amesbury_sem,bench_capture_latency_cycles,3
 amesbury_sem,bench_frame_interval_cycles,4
 amesbury_sem,bench_reloc_fill_moves,4
 amesbury_sem,bench_reloc_rate_interval_cycles,5
-amesbury_sem,bench_timer_expiry_race_first_retry_offset,-29
+amesbury_sem,bench_timer_expiry_race_first_retry_offset,-27
 amesbury_sem,bench_timer_full_late_ticks,223
 amesbury_sem,bench_timer_move_retry_ticks,19.27
-amesbury_sem,bench_window_mix_interval_cycles,4.09
-amesbury_sem,cell_area_um2,5483.12
+amesbury_sem,bench_window_mix_interval_cycles,4.12
+amesbury_sem,cell_area_um2,5541.44
 amesbury_sem,core_area_um2,259148
 amesbury_sem,die_area_um2,259278
 amesbury_sem,excepted_endpoints,344
 amesbury_sem,exceptions,14
-amesbury_sem,hold_slack_ns,0.010016
+amesbury_sem,hold_slack_ns,0.009895
 amesbury_sem,max_delays_ns,1.205
 amesbury_sem,period_ns,1.205
-amesbury_sem,power_mw,229.224
-amesbury_sem,setup_slack_ns,0.179878
-amesbury_sem,synth_cells,24853
+amesbury_sem,setup_slack_ns,0.150169
+amesbury_sem,synth_cells,25636
 amesbury_sem,timed_endpoints,33868
-amesbury_sem,wire_length_um,924678
+amesbury_sem,wire_length_um,922372
 amesbury_sem_eco,bench_capture_latency_cycles,3
 amesbury_sem_eco,bench_frame_interval_cycles,4
 amesbury_sem_eco,bench_reloc_fill_moves,4
@@ -45,15 +44,15 @@ amesbury_sem_eco,timed_endpoints,33012
 amesbury_sem_eco,wire_length_um,883393
 ctx_engine,bench_capture_latency_cycles,3
 ctx_engine,bench_frame_interval_cycles,4
-ctx_engine,cell_area_um2,6852.18
+ctx_engine,cell_area_um2,7397.6
 ctx_engine,core_area_um2,24152.4
 ctx_engine,die_area_um2,24829.7
 ctx_engine,excepted_endpoints,0
 ctx_engine,exceptions,2
-ctx_engine,hold_slack_ns,0.004688
+ctx_engine,hold_slack_ns,0.004115
 ctx_engine,period_ns,1.205
-ctx_engine,power_mw,40.3543
-ctx_engine,setup_slack_ns,0.057821
-ctx_engine,synth_cells,36711
-ctx_engine,timed_endpoints,41518
-ctx_engine,wire_length_um,338596
+ctx_engine,power_mw,41.0162
+ctx_engine,setup_slack_ns,0.056724
+ctx_engine,synth_cells,37890
+ctx_engine,timed_endpoints,48112
+ctx_engine,wire_length_um,375831

@@ -10,33 +10,44 @@ the south edge under a top level (`amesbury_sem`) that holds the lookup table,
 one timer wheel per port, the arbitration, the APB registers and a three-stage
 576-bit capture bus for the traffic generator.
 
-![Routed top level of run R21](doc/images/amesbury_sem_layout.png)
+![Routed top level of run R23](doc/images/amesbury_sem_layout.png)
 
-The picture was drawn from the routed top of run R21 by
+The picture was drawn from the routed top of run R23 by
 `make amesbury_sem-layout-picture`: the four partitions on the south edge, the
 lookup SRAMs at the middle, a timer wheel above each partition and the capture
-corridor above the row. `doc/images/` also holds the routed partition of R21,
+corridor above the row. `doc/images/` also holds the routed partition of R23,
 both placed levels and release 1.2's ECO'd top (`amesbury_sem_eco_layout.png`,
 run R14).
 
 ## Status
 
-**Main** mends eighteen defects of the RTL of release 1.2, and both levels
-were laid out again with the repairs in run R21 (`runs/r21_repairs.rst`) and
-signed off at 830.08 MHz: `SIGNOFF PASS ctx_engine` (27 checks) and
-`SIGNOFF PASS amesbury_sem` (29 checks, the partition's run under `levels`),
-each in its whole run. No release has been cut from it. The 900 MHz grade is deferred: the flow still lays both levels
-out at 1,111 ps, but `ctx_engine_900` and `amesbury_sem_900` were not run on
-R21 and stay open.
+**Main** mends twenty-six defects of the RTL of release 1.2, and both levels
+were laid out again in run R23 (`runs/r23_command_turn.rst`). The partition
+is signed off at 830.08 MHz: `SIGNOFF PASS ctx_engine` (27 checks) in its
+whole run. The top is not signed off yet: its whole run at commit 37bb320
+passed 26 checks and failed `power`, `ir` and `levels`, because it was
+started beside the partition's run and found no partition report
+(`there is no file build/signoff/ctx_engine/report.json`). A second whole run
+of the top, started after the partition's had ended, had not ended when this
+README was written, so the top stays open (`signoff/pending`). No release has
+been cut from main. The 900 MHz grade is deferred: the flow still lays both levels out at
+1,111 ps, but `ctx_engine_900` and `amesbury_sem_900` were not run on R23 and
+stay open.
 
-The repairs, which the interface and the specification describe, keep every
-pin, the pin order and the outline of release 1.2:
+The mends keep every pin, the pin order and the outline of release 1.2, and
+the interface and the specification describe them:
 
 - Register bus: an access to a port that does not take it within 512
   `clk_core` cycles, such as one whose transmitter is held, is refused with
   `apb_pslverr` and no effect, so it no longer holds up the other ports and
   the top. `rst_apb_n` frees the bus, an answer in flight survives
   `rst_core_n`, and `apb_prdata` is zero whenever `apb_pslverr` is set.
+- Response channel and commands: a port no longer hangs after its
+  transmitter was held while frames and timer events kept coming, since
+  results and insert outcomes never wait behind a timer event. A client
+  command gets its turn among frames and timer events, with at most one timer
+  event ahead of it, so a port whose transmitter is never held serves every
+  access within the APB bound.
 - Timers: the partition's tick count stays current while its response channel
   is held, so retries after a transmit hold keep their interval; a timer
   event's due test counts from the same tick as its deadline; the request sent
@@ -45,44 +56,54 @@ pin, the pin order and the outline of release 1.2:
 - Lookup table: a stop deletes only its own client's entry; a start whose key
   another client holds fails and counts in `INSERT_FAILED`; an insert outcome
   acts only on the start that asked for it.
-- Frames: the PADR returns an empty AC-Cookie and the Relay-Session-Id; a
-  Configure-Ack carries the request's options byte for byte, and options the
-  emulator does not recognise get a Configure-Reject; a PADS of session 0, a
-  PADT or Terminate-Request of another session and a Configure-Ack of another
-  identifier are ignored; an Echo-Request is answered only once LCP is open; a
-  repeated IPCP Configure-Request in IPCP ack sent is acked again; DHCP replies
-  with IPv4 options are taken.
+- Frames: the frame descriptor carries 64 data bytes, so a PADO's AC-Cookie
+  and Relay-Session-Id of any length within the 64 bytes read come back
+  unchanged in the PADR, and a Configure-Ack or Configure-Reject carries up to
+  64 bytes of options; the option walker takes every tag or option in one
+  cycle, so such frames keep the rate of other frames. A Configure-Ack or
+  Configure-Nak of another identifier, a PADS of session 0, and a PADT or
+  Terminate-Request of another session are ignored; an Echo-Request is
+  answered only once LCP is open; a repeated IPCP Configure-Request in IPCP ack
+  sent is acked again; DHCP replies with IPv4 options are taken, and their
+  first 64 bytes of options are read whatever the IHL.
 
-Each repair has a test that failed before it, in the testbench or, for the
-late insert outcome, in a bench of the partition alone
-(`tb/run_ctx_engine_tb.sh`). Release 1.2's ECO stage and patches are kept in
-`eco/` and `flow/amesbury_sem_eco/`, outside the build and CI; they run at
-commit 22e3666 (`eco/README.rst`).
+The partition holds a window of 5 entries (`WINDOW_DEPTH`, 8 before R23),
+which keeps one frame every 4.12 cycles, so that with the 64 data bytes it
+meets its utilization target in the frozen outline. Each mend has a test that
+failed before it, in the testbench or in a bench of the partition alone
+(`tb/run_ctx_engine_tb.sh`, in `make checks-bench`); runs R21, R22 and R23
+list them. Release 1.2's ECO stage and patches are kept in `eco/` and
+`flow/amesbury_sem_eco/`, outside the build and CI; they run at commit 22e3666
+(`eco/README.rst`).
 
-| Target | Limit | R21 | Source |
+| Target | Limit | R23 | Source |
 |---|---|---|---|
-| Setup at SS, 830.08 MHz | >= 0 | partition +57.8 ps, top +179.9 ps, flat +114 ps | sign-off, `checks-flat` |
-| Hold at FF (and SS) | >= 0, flat no worse than +4 ps | partition +4.7 ps, top +10.0 ps, flat +5 ps | sign-off, `checks-flat` |
-| Placed cells, whole design | at most 192,000 (release 1.1) | 200,221, over: the repairs add about 2,000 cells a partition | `checks-cells` |
-| Hold buffers, whole design | at most 5,000 | 1,806 | `checks-cells` |
-| Global routing overflow of the top | 0, at most 17 tracks | 567 tracks, open (`signoff/pending`) | flow log |
-| Top clock tree cells | at most 454 | 325 | `checks-cells` |
-| Top mean clock insertion SS / TT / FF | | 522.0 / 385.8 / 306.1 ps | views |
-| Power at TT on the workload | below 230.7 mW (release 1.1) | 229.2 mW (sign-off, estimate); 229.8 mW by `checks-power`, the top's clock 2.87 mW | sign-off `power`, `checks-power` |
-| Static IR drop per rail | partition 0.8%, top 1.7%, 2.5% in all | partition 0.35% VDD, 0.34% VSS; top 1.54% VDD, 1.31% VSS; 1.89% and 1.65% in all | sign-off, `checks-figures` |
-| Partition utilization, channels, SLVT | 53%; at most 12 um; at most 32% | 52.1%; 10.04 um and 8.10 um; partition 2.0%, top 1.7% | `checks-figures` |
-| Partition port budgets in all four placements | met | worst use 94.1% SS | `checks-budgets` |
+| Setup at SS, 830.08 MHz | >= 0 | partition +56.7 ps, top +150.2 ps, flat +120 ps | sign-off, `checks-flat` |
+| Hold at FF (and SS) | >= 0, flat no worse than +4 ps | partition +4.1 ps, top +9.9 ps, flat +5 ps | sign-off, `checks-flat` |
+| Partition utilization | 53%, within 4 points | 53.7% placed, 54.3% routed (R22: 62.0% and 63.1%) | `ctx_engine-check`, `checks-figures` |
+| Frame rate of a partition | one frame per 5 cycles (per 7 at depth 4) | 4.12 cycles in `window_mix` at depth 5; 4.000 for minimum-size PADOs with long tags and for requests with long options to reject at depth 12 | bench, partition bench |
+| Placed cells, whole design | at most 192,000 (release 1.1) | 208,213, over: the 64 data bytes and the repairs add about 4,000 cells a partition | `checks-cells` |
+| Hold buffers, whole design | at most 5,000 | 2,752 | `checks-cells` |
+| Global routing overflow of the top | 0, at most 17 tracks | 1,046 tracks in the first route, 368 after the repair reroutes, open (`signoff/pending`) | flow log |
+| Top clock tree cells | at most 454 | 301 | `checks-cells` |
+| Mean clock insertion SS / TT / FF | | partition 266.8 / 191.6 / 148.1 ps, top 541.8 / 395.0 / 310.2 ps | views |
+| Power at TT on the workload | below 230.7 mW (release 1.1) | 232.4 mW by `checks-power`, over the bar; partition 41.0 mW (sign-off, estimate); the top's `power` check is open (above) | sign-off `power`, `checks-power` |
+| Static IR drop per rail | partition 0.8%, top 1.7%, 2.5% in all | partition 0.35% VDD, 0.34% VSS (sign-off); the top's `ir` check is open (above), so `checks-figures` fails on its missing report | sign-off, `checks-figures` |
+| Channels, SLVT | at most 12 um; at most 32% | 10.04 um and 8.10 um; partition 2.3%, top 2.4% | `checks-figures` |
+| Partition port budgets in all four placements | met | worst use 86.4% SS, 77.8% FF | `checks-budgets` |
 | Bus plan against the routed design | matches | 30 buses match | `checks-busplan` |
 | Scan shift, four-state check, latencies | every chain; 3 and at most 11 cycles | 8 and 41 chains; 3 and 7 cycles | `checks-scan`, `checks-xcheck`, `checks-latency` |
+| Coverage, lines and branches | 90% | partition 99.5%, 98.7%; top passed (figures in its report) | sign-off `coverage` |
+| Mutants caught | 85%, control 70% | partition 90%, control 95%; top passed, 3 survivors of 30 and 2 of 20 control | sign-off `mutants` |
 | Pins, pin order, outline | as release 1.2 | both abstracts equal release 1.2's | `checks/handoff/lef_pins.py` |
-| Test command | passes | `.ci/run` on a clean clone of b09697b: passed in 25 min beside the top's sign-off run | `.ci/run` |
+| Test command | passes | `.ci/run` on a clean clone of 37bb320 with an empty HOME: passed in 57 min, beside the top's sign-off run | `.ci/run` |
 
-The sign-off figures stand in `runs/signoff.csv`. The layouts of both levels
-come from commit 089c6f0 (the partition's RTL and flow are those of 49ea01f).
-The partition's sign-off run used the bench as it stood before e746215, and
-the top's began at c14cf70, before b09697b added a check to `config_reject`;
-CI at b09697b ran the bench, coverage and mutants with both checks. Later
-commits change only documents and run records.
+The sign-off figures stand in `runs/signoff.csv`, the top's from its run that failed `power`, `ir` and `levels`, so they have no power figure. The partition was laid
+out from commit 618a938 and the top from 37bb320, which adds the request run
+buffers to the top's post-route stage, and the own checks ran on those
+layouts. The partition's sign-off run ran at commit 666ca92, whose changes
+after 618a938 are the bench's new checks and documents, and the top's at
+37bb320. Later commits change only documents and run records.
 
 **Release 1.2** is commit 22e3666, built from a clean checkout and signed off
 in run R15 (`runs/r15_release.rst`): `SIGNOFF PASS ctx_engine` (27 checks) and
@@ -165,8 +186,8 @@ its `--release` bars.
 
 The outline was frozen with the first full RTL at commit f9538d0, and joins
 the limits. The RTL in `rtl/` is that of release 1.0 with release 1.2's fix
-of the lookup table (commit 0435078) and the repairs laid out in R21, and the
-outline and the pins stay as released:
+of the lookup table (commit 0435078) and the mends laid out in R21 to R23, and
+the outline and the pins stay as released:
 
 | Item | Width | Height | Area |
 |---|---|---|---|
@@ -175,46 +196,57 @@ outline and the pins stay as released:
 
 ## Open
 
+- The top's sign-off on R23: its only whole run so far failed `power`, `ir`
+  and `levels` for want of the partition's report, and passed the other 26
+  checks; it must run whole again after the partition's run.
 - The 900 MHz grade is deferred. `ctx_engine_900` and `amesbury_sem_900`
-  were not run on R21, and `make signoff`, `make release`, `make checks` and
+  were not run on R23, and `make signoff`, `make release`, `make checks` and
   `make handoff` still include them, so those targets do not end clean. No
-  release run has been made of R21, and the integration notes and release
+  release run has been made of R23, and the integration notes and release
   notes give release 1.2's figures.
-- Placed cells of the whole design are 200,221 in R21, over release 1.1's
-  bar of 192,000: the repairs add about 2,000 cells to each partition (36,715
-  in synthesis against 34,681), mostly in the option walker, the frame header
-  and the IPv4 header reader.
-- Global routing of the top ends 567 tracks over its derated capacity in R21,
-  above release 1.1's 17, every edge with free tracks, on the capture bus's
-  lanes in the corridor; the detailed router ends without violations. The
-  overflow rose with release 1.2's pins and the west capture stage's branch
-  (R20), and the attempts of R17 are recorded there.
-- The flow's final report of the top reads -10.0 ps of hold at SS on the west
-  capture stage's inputs, timed from a reference register behind a timer
-  wheel's clock gate, where the flow's hold step and the flat check with the
-  sign-off constraints read +10.1 and +19 ps; sign-off's timing judges it.
+- Placed cells of the whole design are 208,213 in R23, over release 1.1's
+  bar of 192,000: the 64 data bytes and the repairs add about 4,000 cells to
+  each partition (42,404 placed against 38,196 in R12).
+- Global routing of the top ends 1,046 tracks over its derated capacity in
+  R23's first route and 368 after the repair reroutes, above release 1.1's 17,
+  every edge with free tracks, on the capture bus's lanes in the corridor; the
+  detailed router ends without violations (`signoff/pending`). The overflow
+  rose with release 1.2's pins and the west capture stage's branch (R20), and
+  the attempts of R17 are recorded there.
+- The top's flow constraints bound the paths through the partitions'
+  `rsp_ready` by the period less 330 ps (`constraints/amesbury_sem.flow.sdc`),
+  a setting of the flow alone, so that the repair keeps the top's side of that
+  output within its port budget (R22).
+- The partition's hold repair leaves delay cells (HB2xp67) as the drivers of
+  ten `req_data` outputs, too weak for the longer request runs at the top. The
+  top's post-route stage buffers every run over 256 ps of slew (12 runs in
+  R23); taking the delay cells off the partition's outputs waits for its next
+  layout.
 - Sign-off's mutant check passes at both levels but leaves survivors that no
-  test kills yet. At the top: the refused access's clear of the read data,
-  inverted (the bench's new check of zero read data with `apb_pslverr` kills
-  a hand-made copy of it, but sign-off's mutant hands on the port's read
-  register, which no refused access in the bench follows a nonzero read of),
-  and a state bit of the APB bridge's request bookkeeping, which only a new
-  access arriving in the few cycles while an abandoned write sends its data
-  word would show; the older three (a command word address bit that the top
-  never sets, the APB request synchronizer's reset value, a counter's upper
-  bit) no input within the specification tells from the design
-  (`runs/r14_eco.rst`). In the partition: an arm of the event queue's frame
-  grant, the frame header's second-frame reset, and the IPCP Reject's state
-  term, for which `config_reject` gained a check after the run (it kills a
-  hand-made copy; sign-off's mutant check has not run on it).
-- The bench's sign-off runs take about 43 s together, over the 40 s that
+  test kills. In the partition: the update read of the reserved entry's index
+  with its top bit held at 0 (entry 0's data bytes, which a timer event's or
+  command's update does not use), the event queue's frame grant taking its
+  default arm in the command's turn (the partition's own `command_turn_frames`
+  kills a hand-made copy, but no run of the top's bench brings a frame and a
+  command together in that turn), and one of the frame header's 64 reply
+  length comparators with a bit held at 1 (a hand-made copy on all 64 is
+  caught by the padding check). At the top: a state bit of the APB bridge's
+  request bookkeeping, a command word address bit that the top never sets,
+  and the APB request synchronizer's reset value (`runs/r14_eco.rst`).
+- The window depth of 5 rests on the measured holds (4.12 cycles a frame in
+  `window_mix`), not on the plan's 28- to 35-cycle holds, for which it would
+  give 7.0 to 8.8 cycles a frame. The bench's `one_tick` run failed at depth 5
+  with the transmit path of R22 and passes with R23's RTL: its model applies a
+  peer's answer when the bench queues it, so a client's retry that crosses a
+  queued answer breaks the prediction. The margin is one of timing in the
+  bench and was not proved.
+- The bench's sign-off runs take about 50 s together, over the 40 s that
   keeps gate-level simulation and mutants quick.
 - Known limits of the function, in the specification: linear set functions
   refuse some strided MAC plans, a moved timer entry that had passed more than
   four filled slots fires at its old time, full slots delay deadlines, start
-  storms hold a port's requests, a Configure-Request whose reply would carry
-  over 20 bytes of options is ignored, and a Relay-Session-Id over 12 bytes
-  drops its PADO.
+  storms hold a port's requests, and only the first 64 bytes of PPPoE tags and
+  DHCP options are read.
 - Timing through the SRAMs, power and IR drop are estimates, since the kit's
   SRAM stand-ins have typical-only timing views and no power data.
 - The sign-off command's lock check has nothing to compare in a clean clone
