@@ -314,6 +314,6 @@ Not checked
 
 The 900 MHz configurations were not run. Pins were compared with release
 1.2's abstracts, not against a release run. The bench's ``one_tick`` run
-failed at depth 5 with the transmit path of R22, because its model applies a
+failed at depth 5 on R22's RTL, because its model applies a
 peer's answer when the bench queues it and a client's retry can cross it; it
 passes with R23's RTL, but that margin is one of timing and was not proved.

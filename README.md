@@ -30,9 +30,9 @@ started beside the partition's run and found no partition report
 (`there is no file build/signoff/ctx_engine/report.json`). A second whole run
 of the top, started after the partition's had ended, had not ended when this
 README was written, so the top stays open (`signoff/pending`). No release has
-been cut from main. The 900 MHz grade is deferred: the flow still lays both levels out at
-1,111 ps, but `ctx_engine_900` and `amesbury_sem_900` were not run on R23 and
-stay open.
+been cut from main. The 900 MHz grade is deferred: the flow still lays both
+levels out at 1,111 ps, but `ctx_engine_900` and `amesbury_sem_900` were not
+run on R23 and stay open.
 
 The mends keep every pin, the pin order and the outline of release 1.2, and
 the interface and the specification describe them:
@@ -93,7 +93,7 @@ list them. Release 1.2's ECO stage and patches are kept in `eco/` and
 | Partition port budgets in all four placements | met | worst use 86.4% SS, 77.8% FF | `checks-budgets` |
 | Bus plan against the routed design | matches | 30 buses match | `checks-busplan` |
 | Scan shift, four-state check, latencies | every chain; 3 and at most 11 cycles | 8 and 41 chains; 3 and 7 cycles | `checks-scan`, `checks-xcheck`, `checks-latency` |
-| Coverage, lines and branches | 90% | partition 99.5%, 98.7%; top passed (figures in its report) | sign-off `coverage` |
+| Coverage, lines and branches | 90% | partition 99.5%, 98.7%; top passed in its failed run (figures not kept) | sign-off `coverage` |
 | Mutants caught | 85%, control 70% | partition 90%, control 95%; top passed, 3 survivors of 30 and 2 of 20 control | sign-off `mutants` |
 | Pins, pin order, outline | as release 1.2 | both abstracts equal release 1.2's | `checks/handoff/lef_pins.py` |
 | Test command | passes | `.ci/run` on a clean clone of 37bb320 with an empty HOME: passed in 57 min, beside the top's sign-off run | `.ci/run` |
@@ -236,10 +236,12 @@ the outline and the pins stay as released:
 - The window depth of 5 rests on the measured holds (4.12 cycles a frame in
   `window_mix`), not on the plan's 28- to 35-cycle holds, for which it would
   give 7.0 to 8.8 cycles a frame. The bench's `one_tick` run failed at depth 5
-  with the transmit path of R22 and passes with R23's RTL: its model applies a
+  on R22's RTL and passes on R23's: its model applies a
   peer's answer when the bench queues it, so a client's retry that crosses a
   queued answer breaks the prediction. The margin is one of timing in the
   bench and was not proved.
+- Power at TT on the workload is 232.4 mW by `checks-power`, over release
+  1.1's 230.7 mW, and the top's sign-off `power` check has not judged R23.
 - The bench's sign-off runs take about 50 s together, over the 40 s that
   keeps gate-level simulation and mutants quick.
 - Known limits of the function, in the specification: linear set functions
