@@ -461,7 +461,7 @@ file.
    * - R23
      - ``amesbury_sem``
      - 618a938
-     - final, sign-off at 830.08 MHz (``SIGNOFF FAIL`` on power, ir and levels for want of the partition's report, open)
+     - final, sign-off at 830.08 MHz (``SIGNOFF FAIL`` on ir (2.0% VDD), open)
      - +0.150
      - 0
      - +0.010 (FF)

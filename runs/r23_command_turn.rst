@@ -285,12 +285,20 @@ partition report, which the partition's run wrote only when it ended; the
 sign-off command's help says to run a hardened block whole and then the top.
 Every other check of the top passed, among them slack (+150.2 ps at SS,
 +9.9 ps at FF), electrical, equivalence, drc, lvs, coverage and mutants (3
-survivors of 30, and 2 of 20 control). A second whole run of the top, started
-after the partition's had ended, had not ended when this record was written.
+survivors of 30, and 2 of 20 control). The second whole run, started after the partition's had ended, failed on
+IR drop alone::
+
+    SIGNOFF FAIL amesbury_sem (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+    FAIL  ir           1 of 2 items passed, 2312 s
+            fail drop/VDD: 2.0006 % (at most 1.7), 14 mV at clkbuf_leaf_133_clk_core (711.774, 156.87)
+
+The worst point is a clock leaf buffer near the east edge. R22's top read
+1.45%; the cause of the rise was not analysed in this round, so the top is
+not signed off.
 
 The partition reads 90% of 30 mutants caught (control 95%), coverage of
 99.5% of lines and 98.7% of branches, 41.0 mW on the workload, 0.35% of IR
-drop and 54.3% utilization. The top's power and IR drop were not judged (above).
+drop and 54.3% utilization. The top's power check passed in its second run; its IR drop fails (above).
 
 Own checks
 ----------

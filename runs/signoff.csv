@@ -15,6 +15,7 @@ amesbury_sem,exceptions,14
 amesbury_sem,hold_slack_ns,0.009895
 amesbury_sem,max_delays_ns,1.205
 amesbury_sem,period_ns,1.205
+amesbury_sem,power_mw,231.766
 amesbury_sem,setup_slack_ns,0.150169
 amesbury_sem,synth_cells,25636
 amesbury_sem,timed_endpoints,33868

@@ -24,12 +24,13 @@ run R14).
 **Main** mends twenty-six defects of the RTL of release 1.2, and both levels
 were laid out again in run R23 (`runs/r23_command_turn.rst`). The partition
 is signed off at 830.08 MHz: `SIGNOFF PASS ctx_engine` (27 checks) in its
-whole run. The top is not signed off yet: its whole run at commit 37bb320
-passed 26 checks and failed `power`, `ir` and `levels`, because it was
-started beside the partition's run and found no partition report
-(`there is no file build/signoff/ctx_engine/report.json`). A second whole run
-of the top, started after the partition's had ended, had not ended when this
-README was written, so the top stays open (`signoff/pending`). No release has
+whole run. The top is not signed off: its first whole run at commit 37bb320
+failed `power`, `ir` and `levels` because it was started beside the
+partition's run and found no partition report, and its second whole run,
+after the partition's, passed 28 checks and failed `ir` alone:
+`fail drop/VDD: 2.0006 % (at most 1.7), 14 mV at clkbuf_leaf_133_clk_core
+(711.774, 156.87)`, a clock leaf buffer at the east edge. The static drop of
+the top's grid is open (`signoff/pending`). No release has
 been cut from main. The 900 MHz grade is deferred: the flow still lays both
 levels out at 1,111 ps, but `ctx_engine_900` and `amesbury_sem_900` were not
 run on R23 and stay open.
@@ -87,13 +88,13 @@ list them. Release 1.2's ECO stage and patches are kept in `eco/` and
 | Global routing overflow of the top | 0, at most 17 tracks | 1,046 tracks in the first route, 368 after the repair reroutes, open (`signoff/pending`) | flow log |
 | Top clock tree cells | at most 454 | 301 | `checks-cells` |
 | Mean clock insertion SS / TT / FF | | partition 266.8 / 191.6 / 148.1 ps, top 541.8 / 395.0 / 310.2 ps | views |
-| Power at TT on the workload | below 230.7 mW (release 1.1) | 232.4 mW by `checks-power`, over the bar; partition 41.0 mW (sign-off, estimate); the top's `power` check is open (above) | sign-off `power`, `checks-power` |
-| Static IR drop per rail | partition 0.8%, top 1.7%, 2.5% in all | partition 0.35% VDD, 0.34% VSS (sign-off); the top's `ir` check is open (above), so `checks-figures` fails on its missing report | sign-off, `checks-figures` |
+| Power at TT on the workload | below 230.7 mW (release 1.1) | 232.4 mW by `checks-power`, over the bar; partition 41.0 mW (sign-off, estimate); the top's `power` check passed in its second run | sign-off `power`, `checks-power` |
+| Static IR drop per rail | partition 0.8%, top 1.7%, 2.5% in all | partition 0.35% VDD, 0.34% VSS (sign-off); top VDD 2.0006%, over its 1.7% (sign-off `ir` fails); `checks-figures` was not run again on the top's report | sign-off, `checks-figures` |
 | Channels, SLVT | at most 12 um; at most 32% | 10.04 um and 8.10 um; partition 2.3%, top 2.4% | `checks-figures` |
 | Partition port budgets in all four placements | met | worst use 86.4% SS, 77.8% FF | `checks-budgets` |
 | Bus plan against the routed design | matches | 30 buses match | `checks-busplan` |
 | Scan shift, four-state check, latencies | every chain; 3 and at most 11 cycles | 8 and 41 chains; 3 and 7 cycles | `checks-scan`, `checks-xcheck`, `checks-latency` |
-| Coverage, lines and branches | 90% | partition 99.5%, 98.7%; top passed in its failed run (figures not kept) | sign-off `coverage` |
+| Coverage, lines and branches | 90% | partition 99.5%, 98.7%; top passed | sign-off `coverage` |
 | Mutants caught | 85%, control 70% | partition 90%, control 95%; top passed, 3 survivors of 30 and 2 of 20 control | sign-off `mutants` |
 | Pins, pin order, outline | as release 1.2 | both abstracts equal release 1.2's | `checks/handoff/lef_pins.py` |
 | Test command | passes | `.ci/run` on a clean clone of 37bb320 with an empty HOME: passed in 57 min, beside the top's sign-off run | `.ci/run` |
@@ -196,9 +197,10 @@ the outline and the pins stay as released:
 
 ## Open
 
-- The top's sign-off on R23: its only whole run so far failed `power`, `ir`
-  and `levels` for want of the partition's report, and passed the other 26
-  checks; it must run whole again after the partition's run.
+- The top's sign-off on R23 fails `ir`: 2.0006% of static drop on VDD
+  against 1.7%, at a clock leaf buffer near the east edge (711.8, 156.9 um);
+  the other 28 checks of its second whole run passed. The cause was not
+  analysed in this round.
 - The 900 MHz grade is deferred. `ctx_engine_900` and `amesbury_sem_900`
   were not run on R23, and `make signoff`, `make release`, `make checks` and
   `make handoff` still include them, so those targets do not end clean. No
@@ -241,7 +243,7 @@ the outline and the pins stay as released:
   queued answer breaks the prediction. The margin is one of timing in the
   bench and was not proved.
 - Power at TT on the workload is 232.4 mW by `checks-power`, over release
-  1.1's 230.7 mW, and the top's sign-off `power` check has not judged R23.
+  1.1's 230.7 mW, while the top's sign-off `power` check passes.
 - The bench's sign-off runs take about 50 s together, over the 40 s that
   keeps gate-level simulation and mutants quick.
 - Known limits of the function, in the specification: linear set functions
