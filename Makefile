@@ -310,7 +310,7 @@ amesbury_sem-synth: $(TOP)/synth/amesbury_sem.v
 ctx_engine-abstract: $(CTX)/handoff_views.done
 
 $(TOP)/floorplan.hash: $(TOP)/synth/amesbury_sem.v $(CTX)/handoff_views.done FORCE
-	$(call stamp,$(TOP)/synth/amesbury_sem.v $(CTX_VIEWS)/ctx_engine.lef $(TOP_VIEWS) constraints/amesbury_sem.flow.sdc flow/amesbury_sem/config.mk flow/amesbury_sem/floorplan.tcl flow/common/scan_swap.tcl flow/common/pdn_top.tcl)
+	$(call stamp,$(TOP)/synth/amesbury_sem.v $(CTX_VIEWS)/ctx_engine.lef $(TOP_VIEWS) constraints/amesbury_sem.flow.sdc flow/amesbury_sem/config.mk flow/amesbury_sem/floorplan.tcl flow/common/scan_swap.tcl flow/common/pdn_top.tcl flow/amesbury_sem/post_pdn.tcl)
 
 $(TOP)/floorplan.def: $(TOP)/floorplan.hash
 	@echo "amesbury_sem: floorplan, partitions, macros, taps, power grid, scan swap"

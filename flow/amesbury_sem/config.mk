@@ -36,6 +36,7 @@ export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(FLOW_DIR)/common/pdn_top.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/amesbury_sem/post_pdn.tcl
 
 # Routing layers: signals on M1 to M7, M8 and M9 for power
 export MIN_ROUTING_LAYER = M2

@@ -13,13 +13,71 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.3 -starts_with GROUND
 # M8 stays at the layer's maximum width of 2 um, offset so that no strap crosses a partition's halo edge, where
 # the M7 strap vias would stand against the stacks of the M5 columns. M9 is at most 2 um wide too (the deck's
 # M9.W.5, which the 4.5 um straps of R05 broke): 1.8 um straps with one of each rail every 6.25 um put two or
 # three of each rail under every 16 um bump.
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 2.2
 add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.325 -pitch 6.25 -offset 4.0
+# Add M5 columns at the ends of the channel rows beside the partitions
+# The core columns stop at each partition's halo, so a channel row can end 4 to 5 um from the nearest column of
+# a rail, twice the distance found elsewhere, and its thin rails then drop most under the strong clock buffers
+# placed there: 2.0% on VDD at the east channel's top in run R23. A column of a rail goes in 0.5 um inside a
+# row end that lies over half a pitch from one, at least 1 um from the other columns, so that no two via stacks
+# stand side by side. The columns stop at the top of the partition row (flow/amesbury_sem/post_pdn.tcl).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_box [$block getCoreArea]
+set row_ends [list [expr {[$core_box xMin] / double($dbu)}] [expr {[$core_box xMax] / double($dbu)}]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ctx_engine"} {
+    set box [$inst getBBox]
+    lappend row_ends [expr {[$box xMin] / double($dbu) - $::env(MACRO_ROWS_HALO_X)}] \
+      [expr {[$box xMax] / double($dbu) + $::env(MACRO_ROWS_HALO_X)}]
+  }
+}
+set ::channel_columns {}
+foreach {left right} [lsort -real $row_ends] {
+  set columns {VSS {} VDD {}}
+  foreach net {VSS VDD} first {0.3 3.0} {
+    for {set x [expr {$first + ceil(($left - 0.5 - $first) / 5.4) * 5.4}]} {$x <= $right + 0.5} {set x [expr {$x + 5.4}]} {
+      dict lappend columns $net $x
+    }
+  }
+  set taken [concat {*}[dict values $columns]]
+  foreach net {VSS VDD} {
+    foreach end [list $left $right] inward {0.5 -0.5} {
+      set nearest 99.0
+      foreach x [dict get $columns $net] {
+        if {$x >= $left && $x <= $right} {
+          set nearest [expr {min($nearest, abs($x - $end))}]
+        }
+      }
+      if {$nearest <= 2.7} {
+        continue
+      }
+      set x [expr {$end + $inward}]
+      foreach step {1 2 3 4} {
+        set clear 1
+        foreach other $taken {
+          if {abs($other - $x) < 1.0} {
+            set clear 0
+          }
+        }
+        if {$clear} {
+          break
+        }
+        set x [expr {$x + $inward}]
+      }
+      lappend taken $x
+      lappend ::channel_columns $x
+      add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset [format %.3f [expr {$x - [$core_box xMin] / double($dbu)}]] \
+        -nets $net -number_of_straps 1
+      puts "pdn: channel column of $net at [format %.3f $x] um, row end [format %.3f $end] um"
+    }
+  }
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # The stacks from the M5 columns to M8 take two rows of cuts. With a whole M8 strap's 25 the M6 landing stood
