@@ -32,18 +32,18 @@ Buses
      - ``capture_in_*`` to ``capture_out_*``
      - M2-M7
      - ``u_capture.u_stage0`` (576); ``u_capture.u_stage1`` (576); ``u_capture.u_stage2`` (576)
-     - 6708
-     - 179.5
-     - 26.6
+     - 6727
+     - 163.0
+     - 19.1
      - 3
    * - ``request0``
      - 114
      - ``u_ctx0`` to ``u_arbiter``
      - M2-M7
      - ``u_station0`` (89)
-     - 657
-     - 265.6
-     - 29.1
+     - 633
+     - 136.5
+     - 16.6
      - 2
    * - ``response0``
      - 34
@@ -51,34 +51,34 @@ Buses
      - M2-M7
      - none
      - 66
-     - 227.3
-     - 43.0
+     - 208.6
+     - 49.3
      - 1
    * - ``command0``
      - 34
      - ``u_cmd`` to ``u_ctx0``
      - M2-M7
      - none
-     - 105
-     - 317.9
-     - 40.7
+     - 103
+     - 325.4
+     - 41.8
      - 1
    * - ``rx0``
      - 148
      - ``rx0_*`` to ``u_ctx0``
-     - M2-M6
+     - M2-M7
      - none
      - 148
-     - 338.0
-     - 47.9
+     - 331.5
+     - 56.6
      - 1
    * - ``tx0``
      - 147
      - ``u_ctx0`` to ``tx0_*``
-     - M2-M6
+     - M2-M5
      - none
      - 147
-     - 296.8
+     - 288.8
      - 36.7
      - 0
    * - ``arm0``
@@ -86,53 +86,53 @@ Buses
      - ``u_station0`` to ``u_wheel0``
      - M2-M7
      - none
-     - 104
-     - 310.0
-     - 30.0
+     - 108
+     - 197.2
+     - 21.9
      - 1
    * - ``request1``
      - 114
      - ``u_ctx1`` to ``u_arbiter``
      - M2-M7
      - ``u_station1`` (89)
-     - 512
-     - 265.6
-     - 24.0
+     - 515
+     - 136.5
+     - 16.6
      - 2
    * - ``response1``
      - 34
      - ``u_router1`` to ``u_ctx1``
      - M2-M7
      - none
-     - 69
-     - 258.0
-     - 53.9
+     - 72
+     - 184.7
+     - 10.4
      - 1
    * - ``command1``
      - 34
      - ``u_cmd`` to ``u_ctx1``
      - M2-M7
      - none
-     - 64
-     - 532.5
-     - 22.4
+     - 67
+     - 466.0
+     - 38.5
      - 1
    * - ``rx1``
      - 148
      - ``rx1_*`` to ``u_ctx1``
-     - M2-M5
+     - M2-M6
      - none
      - 148
-     - 326.3
-     - 59.1
+     - 332.4
+     - 64.2
      - 1
    * - ``tx1``
      - 147
      - ``u_ctx1`` to ``tx1_*``
-     - M2-M6
+     - M2-M7
      - none
      - 147
-     - 284.5
+     - 290.5
      - 36.7
      - 0
    * - ``arm1``
@@ -140,36 +140,36 @@ Buses
      - ``u_station1`` to ``u_wheel1``
      - M2-M7
      - none
-     - 115
-     - 368.7
-     - 25.1
+     - 110
+     - 296.8
+     - 23.0
      - 1
    * - ``request2``
      - 114
      - ``u_ctx2`` to ``u_arbiter``
      - M2-M7
      - ``u_station2`` (89)
-     - 204
-     - 265.6
-     - 19.6
+     - 194
+     - 136.5
+     - 16.6
      - 2
    * - ``response2``
      - 34
      - ``u_router2`` to ``u_ctx2``
      - M2-M7
      - none
-     - 75
-     - 226.5
-     - 42.0
+     - 74
+     - 228.2
+     - 51.1
      - 1
    * - ``command2``
      - 34
      - ``u_cmd`` to ``u_ctx2``
      - M2-M7
      - none
-     - 79
-     - 312.0
-     - 40.2
+     - 73
+     - 275.7
+     - 35.3
      - 1
    * - ``rx2``
      - 148
@@ -177,16 +177,16 @@ Buses
      - M2-M6
      - none
      - 148
-     - 324.6
-     - 63.6
+     - 334.0
+     - 64.2
      - 1
    * - ``tx2``
      - 147
      - ``u_ctx2`` to ``tx2_*``
-     - M2-M6
+     - M2-M5
      - none
      - 147
-     - 282.7
+     - 292.9
      - 36.7
      - 0
    * - ``arm2``
@@ -194,36 +194,36 @@ Buses
      - ``u_station2`` to ``u_wheel2``
      - M2-M7
      - none
-     - 141
-     - 296.0
-     - 10.9
+     - 136
+     - 213.4
+     - 23.0
      - 1
    * - ``request3``
      - 114
      - ``u_ctx3`` to ``u_arbiter``
      - M2-M7
      - ``u_station3`` (89)
-     - 489
-     - 265.6
-     - 25.7
+     - 481
+     - 136.5
+     - 16.6
      - 2
    * - ``response3``
      - 34
      - ``u_router3`` to ``u_ctx3``
      - M2-M7
      - none
-     - 83
-     - 224.9
-     - 42.8
+     - 87
+     - 190.7
+     - 46.1
      - 1
    * - ``command3``
      - 34
      - ``u_cmd`` to ``u_ctx3``
      - M2-M7
      - none
-     - 152
-     - 347.8
-     - 39.6
+     - 164
+     - 278.4
+     - 38.9
      - 1
    * - ``rx3``
      - 148
@@ -231,8 +231,8 @@ Buses
      - M2-M6
      - none
      - 148
-     - 327.9
-     - 64.2
+     - 327.6
+     - 60.6
      - 1
    * - ``tx3``
      - 147
@@ -240,7 +240,7 @@ Buses
      - M2-M7
      - none
      - 147
-     - 286.6
+     - 285.3
      - 36.7
      - 0
    * - ``arm3``
@@ -248,54 +248,54 @@ Buses
      - ``u_station3`` to ``u_wheel3``
      - M2-M7
      - none
-     - 130
-     - 275.9
-     - 32.8
+     - 141
+     - 197.9
+     - 32.1
      - 1
    * - ``result``
      - 40
      - ``u_lookup`` to ``u_router0`` ``u_router1`` ``u_router2`` ``u_router3``
      - M2-M7
      - none
-     - 832
-     - 224.9
-     - 28.8
+     - 865
+     - 184.7
+     - 10.4
      - 1
    * - ``apb``
      - 85
      - ``apb_*`` to ``u_apb_regs``
      - M2-M7
      - none
-     - 236
-     - 977.7
-     - 38.2
+     - 240
+     - 976.8
+     - 35.1
      - 1
    * - ``scan``
      - 82
      - ``scan_in`` to ``u_apb_regs`` ``u_capture`` ``u_cmd`` ``u_ctx0`` ``u_ctx1`` ``u_ctx2`` ``u_ctx3`` ``u_lookup`` ``u_station0`` ``u_station2`` ``u_wheel1`` ``u_wheel3``
      - M2-M7
      - none
-     - 218
-     - 231.5
-     - 17.7
+     - 219
+     - 209.4
+     - 39.6
      - 1
    * - ``reset_core``
      - 1
      - ``rst_core_n`` to ``u_ctx0`` ``u_ctx1`` ``u_ctx2`` ``u_ctx3``
      - M2-M7
      - ``u_core_reset`` (1); ``u_core_reset`` (1); ``partition_reset_n`` (4)
-     - 28
-     - 275.5
-     - 36.6
+     - 24
+     - 271.8
+     - 37.4
      - 4
    * - ``reset_apb``
      - 1
      - ``rst_apb_n`` to ``u_apb_regs``
      - M2-M7
      - ``u_apb_reset`` (1); ``u_apb_reset`` (1)
-     - 45
-     - 977.7
-     - 41.3
+     - 46
+     - 976.8
+     - 39.0
      - 3
 
 The columns are read as follows.
@@ -319,10 +319,11 @@ The columns are read as follows.
   none, so the transmit streams, which leave the partition's output registers
   straight to the pins, have a latency of 0.
 
-Every bus meets setup and hold. The worst setup slack of any bus is 179.5 ps
-(``capture``, at the slow corner) and the worst hold slack 10.9 ps (``arm2``
-at the fast corner), against 120 ps and 5 ps for the whole flat design. The
-table and these figures come from run R23.
+Every bus meets setup and hold. The worst setup slack of any bus is 136.5 ps
+(the four ``request`` buses, on the arbiter's shared ingress logic, at the slow
+corner) and the worst hold slack 10.4 ps (``response1`` and ``result`` at the
+fast corner), against 120 ps and 5 ps for the whole flat design. The table and
+these figures come from run R24.
 
 Capture corridor
 ----------------
@@ -425,8 +426,8 @@ reason and the figures (Clock trees).
 Measured
 ~~~~~~~~
 
-The figures of this section come from run R10. In R23 the bus has 465,100 um
-of wire (47% on M4 and 41% on M6) and 6,708 repeaters. In R10 it had
+The figures of this section come from run R10. In R24 the bus has 464,800 um
+of wire (47% on M4 and 42% on M6) and 6,727 repeaters. In R10 it had
 454,200 um of wire, 50% on M4 and 41% on M6. M5 carries 5% and
 M2, M3 and M7 together 5%, mostly the ways into the register pins and the
 wires at the ports. The middle 80% of the long horizontal wires lie between
@@ -480,7 +481,7 @@ shorter than the longest span of the capture bus (103 um in a straight line at
 most), so they carry no repeater. They may use M4 to M7 and are kept from
 repair, except that after routing a run whose partition output has more than
 256 ps of slew at SS gets a BUFx4 beside the pin, since the partition's hold
-repair can leave a delay cell as that output's driver (12 runs in R23). The stations' other nets of 20 um or more are held to M4 to M7 as
+repair can leave a delay cell as that output's driver (10 runs in R24). The stations' other nets of 20 um or more are held to M4 to M7 as
 well, but keep their repair. Each port's ready comes straight from an inverter
 behind its station's ready register.
 
@@ -490,14 +491,14 @@ M2 16% for the horizontal runs, and M5 16%, M3 9% and M7 5% for the vertical
 runs. The M3 wire lies mostly on the arbiter's ingress logic and on short nets
 inside the stations, which are left free. The latency is two cycles from the
 partition key register to the ingress register, which are edges 0 and 2 of the
-lookup round trip. In R23 the worst setup slack is 265.6 ps at the slow corner,
-and the worst hold slack 19.6 ps at the fast corner.
+lookup round trip. In R24 the worst setup slack is 136.5 ps at the slow corner,
+and the worst hold slack 16.6 ps at the fast corner.
 
 Run
 ---
 
 The table and the slacks above come from ``make checks-busplan`` at 830.08
-MHz on the routed partition and top of run R23. The wire lengths, layer shares
+MHz on the routed partition and top of run R24. The wire lengths, layer shares
 and station places in the sections on the corridor and the request band were
 measured on the routed tops of R12 and R14 (release 1.2) and were not taken
 again. The port delays are set against the mean clock arrival by naming the
@@ -519,7 +520,7 @@ hop above were counted in R10's routed netlist, and its chain slews come from a
 timing session on its extracted wires. The figures that name R07 or R09 were
 not measured again.
 
-The two fixed latencies were shown again on the routed netlists of R23 by the
+The two fixed latencies were shown again on the routed netlists of R24 by the
 netlist testbench (``make checks-latency``):
 
 ::
