@@ -470,6 +470,18 @@ file.
      - 121,862 (47.0%)
      - 38,597 (208,213 with the partitions)
      - 356 (2,752 with the partitions)
+   * - R24
+     - ``amesbury_sem``
+     - ff1a97e
+     - final, sign-off at 830.08 MHz (``SIGNOFF PASS``)
+     - +0.141
+     - 0
+     - +0.010 (FF)
+     - 759 tracks (pending)
+     - 0
+     - 121,855 (47.0%)
+     - 38,666 (208,282 with the partitions)
+     - 232 (2,628 with the partitions)
 
 Records
 -------
@@ -499,3 +511,4 @@ Records
    r21_repairs
    r22_mends
    r23_command_turn
+   r24_channel_grid

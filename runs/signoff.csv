@@ -7,19 +7,19 @@ amesbury_sem,bench_timer_expiry_race_first_retry_offset,-27
 amesbury_sem,bench_timer_full_late_ticks,223
 amesbury_sem,bench_timer_move_retry_ticks,19.27
 amesbury_sem,bench_window_mix_interval_cycles,4.12
-amesbury_sem,cell_area_um2,5541.44
+amesbury_sem,cell_area_um2,5533.18
 amesbury_sem,core_area_um2,259148
 amesbury_sem,die_area_um2,259278
 amesbury_sem,excepted_endpoints,344
 amesbury_sem,exceptions,14
-amesbury_sem,hold_slack_ns,0.009895
+amesbury_sem,hold_slack_ns,0.010164
 amesbury_sem,max_delays_ns,1.205
 amesbury_sem,period_ns,1.205
-amesbury_sem,power_mw,231.766
-amesbury_sem,setup_slack_ns,0.150169
+amesbury_sem,power_mw,231.919
+amesbury_sem,setup_slack_ns,0.141086
 amesbury_sem,synth_cells,25636
 amesbury_sem,timed_endpoints,33868
-amesbury_sem,wire_length_um,922372
+amesbury_sem,wire_length_um,927472
 amesbury_sem_eco,bench_capture_latency_cycles,3
 amesbury_sem_eco,bench_frame_interval_cycles,4
 amesbury_sem_eco,bench_reloc_fill_moves,4
