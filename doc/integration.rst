@@ -206,7 +206,9 @@ Its grid is built from the cell rails up to two top layers of straps.
    * - M5
      - vertical
      - 0.12 um, one of each rail every 5.4 um, ``VSS`` halfway between two
-       ``VDD``
+       ``VDD``; in the channels beside the partitions, up to the top of the
+       partition row, one more of a rail 0.5 um inside each row end that lies
+       over 2.7 um from a column of that rail
      - from the rails to the upper grid, and to the SRAMs' M4 rails
    * - M7
      - vertical
@@ -240,34 +242,35 @@ because their drops add: 0.8% for a partition and 1.7% for the top.
 .. list-table::
    :header-rows: 1
 
-   * - Level (R13, estimate)
+   * - Level (R23 partition, R24 top; estimate)
      - Limit
      - ``VDD``
      - ``VSS``
    * - ``ctx_engine``
      - 0.8%
-     - 0.42% (2.96 mV)
-     - 0.41% (2.86 mV)
+     - 0.35% (2.44 mV)
+     - 0.34% (2.36 mV)
    * - ``amesbury_sem``
      - 1.7%
-     - 1.14% (7.97 mV)
-     - 1.16% (8.13 mV)
+     - 1.37% (9.57 mV)
+     - 1.31% (9.17 mV)
    * - both levels
      - 2.5%
-     - 1.56% (10.93 mV)
-     - 1.57% (10.99 mV)
+     - 1.72% (12.01 mV)
+     - 1.65% (11.53 mV)
 
-The drops of each level are figures of its sign-off run of R13, and the row for
-both levels is their sum. They are estimates, since the SRAMs' power is assumed
+The drops of each level are figures of its sign-off run (the partition's of
+R23, built again in R24, and the top's of R24), and the row for both levels is
+their sum. They are estimates, since the SRAMs' power is assumed
 (5 mW for a 256 x 128, 4 mW for a 2048 x 39, 3 mW for a 256 x 64). Your grid
 above M9, the bumps and the package are not part of them. The levels' shares
 take up the whole 2.5%, so if your own budget for the block counts from the
-supply pins of the chip, your grid may use only what the levels leave: 0.94%
-(6.57 mV) on ``VDD`` and 0.93% (6.51 mV) on ``VSS`` at the R13 figures. That
+supply pins of the chip, your grid may use only what the levels leave: 0.78%
+(5.49 mV) on ``VDD`` and 0.85% (5.97 mV) on ``VSS`` at these figures. That
 share shrinks as the levels' drop grows towards their limits.
 
-The block takes 230.1 mW at TT in the workload test (estimate), the four
-partitions at 40.5 mW each included. That is about 330 mA on each rail.
+The block takes 231.9 mW at TT in the workload test (estimate, sign-off run of
+R24), the four partitions at 41.0 mW each included. That is about 330 mA on each rail.
 
 Clocks
 ------

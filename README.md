@@ -10,30 +10,28 @@ the south edge under a top level (`amesbury_sem`) that holds the lookup table,
 one timer wheel per port, the arbitration, the APB registers and a three-stage
 576-bit capture bus for the traffic generator.
 
-![Routed top level of run R23](doc/images/amesbury_sem_layout.png)
+![Routed top level of run R24](doc/images/amesbury_sem_layout.png)
 
-The picture was drawn from the routed top of run R23 by
+The picture was drawn from the routed top of run R24 by
 `make amesbury_sem-layout-picture`: the four partitions on the south edge, the
 lookup SRAMs at the middle, a timer wheel above each partition and the capture
 corridor above the row. `doc/images/` also holds the routed partition of R23,
-both placed levels and release 1.2's ECO'd top (`amesbury_sem_eco_layout.png`,
+the placed partition of R23 and top of R24, and release 1.2's ECO'd top (`amesbury_sem_eco_layout.png`,
 run R14).
 
 ## Status
 
-**Main** mends twenty-six defects of the RTL of release 1.2, and both levels
-were laid out again in run R23 (`runs/r23_command_turn.rst`). The partition
-is signed off at 830.08 MHz: `SIGNOFF PASS ctx_engine` (27 checks) in its
-whole run. The top is not signed off: its first whole run at commit 37bb320
-failed `power`, `ir` and `levels` because it was started beside the
-partition's run and found no partition report, and its second whole run,
-after the partition's, passed 28 checks and failed `ir` alone:
-`fail drop/VDD: 2.0006 % (at most 1.7), 14 mV at clkbuf_leaf_133_clk_core
-(711.774, 156.87)`, a clock leaf buffer at the east edge. The static drop of
-the top's grid is open (`signoff/pending`). No release has
-been cut from main. The 900 MHz grade is deferred: the flow still lays both
-levels out at 1,111 ps, but `ctx_engine_900` and `amesbury_sem_900` were not
-run on R23 and stay open.
+**Main** mends twenty-six defects of the RTL of release 1.2. Both levels
+were laid out again in run R23 (`runs/r23_command_turn.rst`), and the top once
+more in run R24 (`runs/r24_channel_grid.rst`), whose power grid adds M5
+columns at the ends of the channel rows beside the partitions, where R23's top
+had failed sign-off's IR drop at 2.0006%. Both levels are signed off at
+830.08 MHz, each in its whole run with `--record`: `SIGNOFF PASS ctx_engine`
+(27 checks) and then `SIGNOFF PASS amesbury_sem` (29 checks, the partition's
+run under `levels`). No release has been cut from main. The 900 MHz grade is
+deferred: the flow still lays both levels out at 1,111 ps, but
+`ctx_engine_900` and `amesbury_sem_900` were not run on these layouts and stay
+open.
 
 The mends keep every pin, the pin order and the outline of release 1.2, and
 the interface and the specification describe them:
@@ -77,34 +75,34 @@ list them. Release 1.2's ECO stage and patches are kept in `eco/` and
 `flow/amesbury_sem_eco/`, outside the build and CI; they run at commit 22e3666
 (`eco/README.rst`).
 
-| Target | Limit | R23 | Source |
+| Target | Limit | R23 partition, R24 top | Source |
 |---|---|---|---|
-| Setup at SS, 830.08 MHz | >= 0 | partition +56.7 ps, top +150.2 ps, flat +120 ps | sign-off, `checks-flat` |
-| Hold at FF (and SS) | >= 0, flat no worse than +4 ps | partition +4.1 ps, top +9.9 ps, flat +5 ps | sign-off, `checks-flat` |
+| Setup at SS, 830.08 MHz | >= 0 | partition +56.7 ps, top +141.1 ps, flat +120 ps | sign-off, `checks-flat` |
+| Hold at FF (and SS) | >= 0, flat no worse than +4 ps | partition +4.1 ps, top +10.2 ps, flat +5 ps | sign-off, `checks-flat` |
 | Partition utilization | 53%, within 4 points | 53.7% placed, 54.3% routed (R22: 62.0% and 63.1%) | `ctx_engine-check`, `checks-figures` |
 | Frame rate of a partition | one frame per 5 cycles (per 7 at depth 4) | 4.12 cycles in `window_mix` at depth 5; 4.000 for minimum-size PADOs with long tags and for requests with long options to reject at depth 12 | bench, partition bench |
-| Placed cells, whole design | at most 192,000 (release 1.1) | 208,213, over: the 64 data bytes and the repairs add about 4,000 cells a partition | `checks-cells` |
-| Hold buffers, whole design | at most 5,000 | 2,752 | `checks-cells` |
-| Global routing overflow of the top | 0, at most 17 tracks | 1,046 tracks in the first route, 368 after the repair reroutes, open (`signoff/pending`) | flow log |
-| Top clock tree cells | at most 454 | 301 | `checks-cells` |
-| Mean clock insertion SS / TT / FF | | partition 266.8 / 191.6 / 148.1 ps, top 541.8 / 395.0 / 310.2 ps | views |
-| Power at TT on the workload | below 230.7 mW (release 1.1) | 232.4 mW by `checks-power`, over the bar; partition 41.0 mW (sign-off, estimate); the top's `power` check passed in its second run | sign-off `power`, `checks-power` |
-| Static IR drop per rail | partition 0.8%, top 1.7%, 2.5% in all | partition 0.35% VDD, 0.34% VSS (sign-off); top VDD 2.0006%, over its 1.7% (sign-off `ir` fails); `checks-figures` was not run again on the top's report | sign-off, `checks-figures` |
-| Channels, SLVT | at most 12 um; at most 32% | 10.04 um and 8.10 um; partition 2.3%, top 2.4% | `checks-figures` |
-| Partition port budgets in all four placements | met | worst use 86.4% SS, 77.8% FF | `checks-budgets` |
+| Placed cells, whole design | at most 192,000 (release 1.1) | 208,282, over: the 64 data bytes and the repairs add about 4,000 cells a partition | `checks-cells` |
+| Hold buffers, whole design | at most 5,000 | 2,628 | `checks-cells` |
+| Global routing overflow of the top | 0, at most 17 tracks | 759 tracks in the first route, 202 after the repair reroutes, open (`signoff/pending`) | flow log |
+| Top clock tree cells | at most 454 | 330 | `checks-cells` |
+| Mean clock insertion SS / TT / FF | | partition 266.8 / 191.6 / 148.1 ps, top 509.5 / 375.1 / 297.1 ps (R23: 541.8 / 395.0 / 310.2) | views |
+| Power at TT on the workload | below 230.7 mW (release 1.1) | 232.5 mW by `checks-power`, over the bar; 231.9 mW by sign-off, partition 41.0 mW (estimates) | sign-off `power`, `checks-power` |
+| Static IR drop per rail | partition 0.8%, top 1.7%, 2.5% in all | partition 0.35% VDD, 0.34% VSS; top 1.37% VDD, 1.31% VSS; both levels 1.72% and 1.65% (estimates) | sign-off, `checks-figures` |
+| Channels, SLVT | at most 12 um; at most 32% | 10.04 um and 8.10 um; partition 2.3%, top 1.0% | `checks-figures` |
+| Partition port budgets in all four placements | met | worst use 82.3% SS, 76.7% FF | `checks-budgets` |
 | Bus plan against the routed design | matches | 30 buses match | `checks-busplan` |
 | Scan shift, four-state check, latencies | every chain; 3 and at most 11 cycles | 8 and 41 chains; 3 and 7 cycles | `checks-scan`, `checks-xcheck`, `checks-latency` |
-| Coverage, lines and branches | 90% | partition 99.5%, 98.7%; top passed | sign-off `coverage` |
-| Mutants caught | 85%, control 70% | partition 90%, control 95%; top passed, 3 survivors of 30 and 2 of 20 control | sign-off `mutants` |
-| Pins, pin order, outline | as release 1.2 | both abstracts equal release 1.2's | `checks/handoff/lef_pins.py` |
-| Test command | passes | `.ci/run` on a clean clone of 37bb320 with an empty HOME: passed in 57 min, beside the top's sign-off run | `.ci/run` |
+| Coverage, lines and branches | 90% | partition 99.5%, 98.7%; top 99.2%, 98.5% | sign-off `coverage` |
+| Mutants caught | 85%, control 70% | partition 90%, control 95%; top 90%, control 90% | sign-off `mutants` |
+| Pins, pin order, outline | as release 1.2 | both abstracts of R23 equal release 1.2's; R24's top abstract was not compared again, since that needs release 1.2's hand-off folder, which was not rebuilt; its pins come from the same pin script | `checks/handoff/lef_pins.py` |
+| Test command | passes | `.ci/run` on a clean clone of 6403562 with an empty HOME: passed in 66 min, beside the top's sign-off run | `.ci/run` |
 
-The sign-off figures stand in `runs/signoff.csv`, the top's from its run that failed `power`, `ir` and `levels`, so they have no power figure. The partition was laid
-out from commit 618a938 and the top from 37bb320, which adds the request run
-buffers to the top's post-route stage, and the own checks ran on those
-layouts. The partition's sign-off run ran at commit 666ca92, whose changes
-after 618a938 are the bench's new checks and documents, and the top's at
-37bb320. Later commits change only documents and run records.
+The sign-off figures of both levels stand in `runs/signoff.csv`. The
+partition was laid out from commit 618a938 (R23), and built again unchanged
+and signed off at 9bfdbbf. The top was laid out at ff1a97e (R24), which
+changes only its power grid, and signed off at 6403562, which adds the bus
+plan's regenerated table. The own checks ran on those layouts. Later commits
+change only documents and run records.
 
 **Release 1.2** is commit 22e3666, built from a clean checkout and signed off
 in run R15 (`runs/r15_release.rst`): `SIGNOFF PASS ctx_engine` (27 checks) and
@@ -197,20 +195,16 @@ the outline and the pins stay as released:
 
 ## Open
 
-- The top's sign-off on R23 fails `ir`: 2.0006% of static drop on VDD
-  against 1.7%, at a clock leaf buffer near the east edge (711.8, 156.9 um);
-  the other 28 checks of its second whole run passed. The cause was not
-  analysed in this round.
 - The 900 MHz grade is deferred. `ctx_engine_900` and `amesbury_sem_900`
-  were not run on R23, and `make signoff`, `make release`, `make checks` and
+  were not run on R23 and R24, and `make signoff`, `make release`, `make checks` and
   `make handoff` still include them, so those targets do not end clean. No
-  release run has been made of R23, and the integration notes and release
-  notes give release 1.2's figures.
-- Placed cells of the whole design are 208,213 in R23, over release 1.1's
+  release run has been made of R24, and the release notes give release 1.2's
+  figures.
+- Placed cells of the whole design are 208,282 in R24, over release 1.1's
   bar of 192,000: the 64 data bytes and the repairs add about 4,000 cells to
   each partition (42,404 placed against 38,196 in R12).
-- Global routing of the top ends 1,046 tracks over its derated capacity in
-  R23's first route and 368 after the repair reroutes, above release 1.1's 17,
+- Global routing of the top ends 759 tracks over its derated capacity in
+  R24's first route and 202 after the repair reroutes, above release 1.1's 17,
   every edge with free tracks, on the capture bus's lanes in the corridor; the
   detailed router ends without violations (`signoff/pending`). The overflow
   rose with release 1.2's pins and the west capture stage's branch (R20), and
@@ -221,8 +215,8 @@ the outline and the pins stay as released:
   output within its port budget (R22).
 - The partition's hold repair leaves delay cells (HB2xp67) as the drivers of
   ten `req_data` outputs, too weak for the longer request runs at the top. The
-  top's post-route stage buffers every run over 256 ps of slew (12 runs in
-  R23); taking the delay cells off the partition's outputs waits for its next
+  top's post-route stage buffers every run over 256 ps of slew (10 runs in
+  R24); taking the delay cells off the partition's outputs waits for its next
   layout.
 - Sign-off's mutant check passes at both levels but leaves survivors that no
   test kills. In the partition: the update read of the reserved entry's index
@@ -242,7 +236,7 @@ the outline and the pins stay as released:
   peer's answer when the bench queues it, so a client's retry that crosses a
   queued answer breaks the prediction. The margin is one of timing in the
   bench and was not proved.
-- Power at TT on the workload is 232.4 mW by `checks-power`, over release
+- Power at TT on the workload is 232.5 mW by `checks-power`, over release
   1.1's 230.7 mW, while the top's sign-off `power` check passes.
 - The bench's sign-off runs take about 50 s together, over the 40 s that
   keeps gate-level simulation and mutants quick.
