@@ -25,7 +25,10 @@ within them is at 715.8 um, since the one at 710.4 um lies in the halo. The
 rows' M1 and M2 rails are 18 nm wide, and the two clock leaf buffers that the
 tree placed at 711.8 and 712.0 um drew their current along 4 um of them.
 Elsewhere in the core no cell is more than 2.7 um from a column of each rail.
-The channel between ``u_ctx1`` and ``u_ctx2`` showed the same at 1.29%.
+A sign-off run of ``power`` and ``ir`` alone on R23's top, with the
+partition's power given as its 41.0 mW while the partition's own run was not
+yet done, wrote the drop at every pin: the channel between ``u_ctx1`` and
+``u_ctx2`` read 1.29% there, and the timer wheels up to 1.37%.
 
 Mend
 ----
@@ -38,7 +41,7 @@ capture corridor's tracks alone (commit ff1a97e). Ten columns were added, eight
 for VDD and two for VSS. On R23's layout with the grid drawn again, the same
 analysis read 0.98% at the east channel (2.20% before) and 0.59% at the middle
 one (1.38%), and the worst points moved to the timer wheels' supply pins (1.66%
-in that analysis, 1.37% in sign-off's on R23).
+in that analysis, 1.37% in sign-off's).
 
 The top was then laid out again from the floorplan at 1,111 ps. The flow's
 slack after routing was +42.5 ps of setup and +10.2 ps of hold (R23: +56.2 and
